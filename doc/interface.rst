@@ -1,0 +1,345 @@
+===========================================
+Greenling-A2A interface specification
+===========================================
+
+Greenling-A2A is seen from outside as one block, ``greenling_a2a``, with eight
+link ports, one AXI4 master, a command port on the core clock and a register
+port on the config clock. This document gives every port, word format,
+register and ordering rule that a testbench needs. Sizes come from the
+package ``a2a_pkg``.
+
+1 Ports
+=======
+
+1.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below.
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ==================================================
+``clk_core``       in     1      core clock, 941 ps
+``clk_cfg``        in     1      config clock, 4 ns, asynchronous to ``clk_core``
+``rst_core_n``     in     1      core reset, active low, asynchronous assertion
+``rst_cfg_n``      in     1      config reset, active low, asynchronous assertion
+``scan_en``        in     1      scan shift enable, 0 in functional mode
+``test_mode``      in     1      test mode, 0 in functional mode
+``scan_in``        in     144    scan chain inputs
+``scan_out``       out    144    scan chain outputs (0 until chains are stitched)
+=================  =====  =====  ==================================================
+
+1.2 Link ports
+--------------
+
+Buses of the eight ports are packed, port 0 in the low bits. Every link port
+is on ``clk_core``.
+
+====================  =====  =====  ==============================================
+Port                  Dir    Width  Meaning
+====================  =====  =====  ==============================================
+``link_tx_valid``     out    8      word valid, one bit a port
+``link_tx_ready``     in     8      link layer takes the word
+``link_tx_first``     out    8      word is a header or a credit word
+``link_tx_data``      out    1024   128 bits a port
+``link_rx_valid``     in     8      word valid; there is no ready
+``link_rx_first``     in     8      word is a header or a credit word
+``link_rx_data``      in     1024   128 bits a port
+====================  =====  =====  ==============================================
+
+A TX word moves in a cycle in which valid and ready are both 1. Once valid is
+1, the word and its first flag hold until the word moves. An RX word is taken
+in every cycle in which valid is 1.
+
+1.3 AXI4 master
+---------------
+
+The AXI4 ports are on ``clk_core``. Signals not listed (cache, protection,
+lock, QoS, user) are not present and take the AXI4 defaults.
+
+=====================  =====  =====  ============================================
+Port                   Dir    Width  Meaning
+=====================  =====  =====  ============================================
+``axi_arvalid``        out    1
+``axi_arready``        in     1
+``axi_araddr``         out    48     row address, a multiple of 128
+``axi_arid``           out    3      always 0
+``axi_arlen``          out    8      always 0 (one beat)
+``axi_arsize``         out    3      always 7 (128 bytes)
+``axi_arburst``        out    2      always 1 (INCR)
+``axi_rvalid``         in     1
+``axi_rready``         out    1
+``axi_rdata``          in     1024
+``axi_rid``            in     3      ignored
+``axi_rresp``          in     2      not OKAY sets the memory error
+``axi_rlast``          in     1      ignored
+``axi_awvalid``        out    1
+``axi_awready``        in     1
+``axi_awaddr``         out    48     row address, a multiple of 128
+``axi_awid``           out    3      the link port of the landing row
+``axi_awlen``          out    8      always 0
+``axi_awsize``         out    3      always 7
+``axi_awburst``        out    2      always 1
+``axi_wvalid``         out    1
+``axi_wready``         in     1
+``axi_wdata``          out    1024
+``axi_wstrb``          out    128    all ones, or all zeros after a core reset
+``axi_wlast``          out    1      always 1
+``axi_bvalid``         in     1
+``axi_bready``         out    1
+``axi_bid``            in     3      the AWID of the write
+``axi_bresp``          in     2      not OKAY sets the memory error
+=====================  =====  =====  ============================================
+
+1.4 Command port
+----------------
+
+The command port is on ``clk_core``.
+
+======================  =====  =====  ============================================
+Port                    Dir    Width  Meaning
+======================  =====  =====  ============================================
+``cmd_valid``           in     1      command offered
+``cmd_ready``           out    1      command accepted when valid and ready
+``cmd_send_base``       in     48     send area base, a multiple of 128
+``cmd_land_base``       in     48     landing area base, a multiple of 128
+``cmd_chunks``          in     8      slice length per peer, in 1 KB chunks (0 to 255)
+``cmd_tag``             in     8      exchange number, carried in every link word
+``cmd_done_valid``      out    1      completion, one cycle
+``cmd_done_tag``        out    8      the exchange number of that command
+``cmd_done_status``     out    5      error bits, 0 when the exchange succeeded
+======================  =====  =====  ============================================
+
+1.5 Register port
+-----------------
+
+The register port is on ``clk_cfg``.
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ==================================================
+``reg_req``        in     1      access requested
+``reg_write``      in     1      1 for a write
+``reg_addr``       in     16     byte address
+``reg_wdata``      in     32     write data
+``reg_ack``        out    1      access done, one cycle
+``reg_rdata``      out    32     read data, valid with ``reg_ack``
+=================  =====  =====  ==================================================
+
+A request is sampled on the clock edge at which ``reg_req`` is 1 and no
+acknowledge is pending. ``reg_ack`` is 1 in the following cycle, for one cycle.
+The requester holds ``reg_req`` and its fields until it sees ``reg_ack``, and
+may present the next request in the cycle after it. A request still present
+in the acknowledge cycle is not sampled again.
+
+2 Exchange
+==========
+
+2.1 Steps and ports
+-------------------
+
+The engine is rank ``r`` of ``N`` ranks (registers ``RANK`` and ``NRANKS``).
+An exchange runs steps ``s`` = 1 to ``N - 1``. In step ``s`` the engine sends
+its slice for rank ``d = (r + s) mod N`` and lands the slice from rank
+``q = (r - s) mod N``. Step ``s`` uses link port ``s mod 8`` for both
+directions. The local slice is not moved.
+
+Steps are opened in increasing order. Step ``s`` opens when its port has a
+free slot and ``s < oldest + WINDOW``, where ``oldest`` is the lowest step
+whose sent or landed bit is still 0.
+
+2.2 Memory addresses
+--------------------
+
+Each send slice and landing zone is ``cmd_chunks`` chunks of 1,024 bytes, and
+each chunk is 8 rows of 128 bytes.
+
+=========================  ================================================
+Row                        Address
+=========================  ================================================
+send, peer d, chunk c, row w    ``cmd_send_base + d * SEND_STRIDE + 1024 c + 128 w``
+landing, peer q, chunk c, row w ``cmd_land_base + q * LAND_STRIDE + 1024 c + 128 w``
+=========================  ================================================
+
+Addresses wrap at 2^48. Every read and write moves one whole row with all
+strobes set, except the zero-strobe writes of section 5.
+
+2.3 Link words
+--------------
+
+Every link word is 128 bits. A chunk is a header, 64 payload words and a
+trailer, sent back to back on one port with no other word between them. A
+credit word stands alone between chunks. Headers and credit words carry
+``first`` = 1, and payload words and trailers ``first`` = 0.
+
+The fields of headers and credit words are given below.
+
+============  ========  =========================================================
+Bits          Field     Meaning
+============  ========  =========================================================
+127:96        check     CRC-32C of bits 95:0
+95:92         type      1 header, 2 credit word; other values fail the check
+91:84         exchange  exchange number (``cmd_tag``)
+83:77         dest      rank that the word is for
+76:70         src       rank that sent the word
+69:63         step      step of the chunk (header); 0 in a credit word
+62:55         chunk     chunk index within the slice (header); 0 in a credit word
+54            cr_valid  1 when the word returns credits
+53:47         cr_step   step whose sender gets the credits
+46:43         cr_count  credits returned, 1 to 8
+42:0          zero      sent as 0, not checked
+============  ========  =========================================================
+
+A payload word holds 16 bytes of the slice, byte ``i`` in bits ``8i+7:8i``.
+Payload word ``j`` of chunk ``c`` is lane ``j mod 8`` of row ``j / 8`` of that
+chunk, so the words of a row go in lane order 0 to 7. The trailer holds the
+chunk's CRC-32C in bits 31:0 and zero above.
+
+Both CRCs are CRC-32C (Castagnoli, reflected polynomial 0x82F63B78, initial
+value and final XOR 0xFFFFFFFF), taken over bytes in increasing order. The
+header check covers the 12 bytes of bits 95:0, and the chunk CRC the 1,024
+payload bytes. The CRC of the ASCII string ``123456789`` is 0xE3069283.
+
+2.4 Credits
+-----------
+
+A credit lets a sender put one chunk of one step on the link. Each port of a
+receiver has a landing pool of 8 chunks. The receiver grants a credit only
+against a free pool chunk, which it reserves, and grants at most
+``cmd_chunks`` credits to each step. Among its open steps that still need
+credits, the lowest step is served first.
+
+Credits for step ``s`` go to the sender ``q = (r - s) mod N`` on port
+``s mod 8``, with ``cr_step`` = ``s``. They are carried by the next header
+that the port sends to ``q``, or by a credit word when the owed count reaches
+3, when the sender holds at most one unused credit of that step, or when the
+step has been granted all its credits. A credit word is sent before the next
+chunk.
+
+A sender sends the chunks of a step in order, one credit each. Credits that
+arrive for a step that is not open are kept in an early-credit table with the
+exchange number, one entry per exchange parity and step of the port, and a
+slot takes them over when it opens that step in that exchange. An entry whose
+exchange number differs from the step's at opening is discarded.
+
+2.5 Receive checks
+------------------
+
+A header or credit word is used only if its check is right, its type is 1 or
+2, and ``dest`` is this rank. A header is then accepted only if ``exchange``
+is the running exchange, a slot holds ``step`` with sender ``src``,
+``chunk`` is the next chunk expected from it, and an unused credit of that
+step is outstanding. A credit word is accepted only if ``exchange`` and
+``cr_step`` match an open step whose destination is ``src``, or go to the
+early-credit table. Each failed check records a protocol error.
+
+The credit fields of a header whose check is right are used even when its
+chunk is discarded. A discarded chunk is dropped up to the next word with
+``first`` = 1. A ``first`` = 1 word that arrives inside a chunk cuts the
+chunk: the protocol error is recorded, the rows already complete are still
+written, and the chunk does not count. Words from before a core reset, and
+any word while the core is in reset, fail these checks or are dropped.
+
+A chunk whose trailer CRC is wrong is written and counts, and a CRC error is
+recorded. The exchange then ends with that error in its status.
+
+3 Command and completion
+========================
+
+``cmd_ready`` is 1 when no exchange runs, the core is out of reset, the config
+domain is out of reset, and no AXI transfer from before a reset or abort is
+owed. The command's fields are taken in the cycle it is accepted. The engine
+then copies the configuration registers (section 4.3), and ``cmd_ready``
+stays 0 until the exchange completes.
+
+The exchange completes when every step carries its sent bit (its last chunk
+has left on the link) and its landed bit (every B response of its landing
+rows has returned). ``cmd_done_valid`` is then 1 for one cycle with the tag
+and status. With ``cmd_chunks`` = 0 or ``NRANKS`` = 1 the exchange completes
+without any link word or AXI transfer.
+
+The status bits are listed below. An error bit is reported only when its
+enable in ``ERR_ENABLE`` is 1; the time-out and config errors always end the
+exchange.
+
+======  ============  ==========================================================
+Bit     Name          Set when
+======  ============  ==========================================================
+0       crc           a trailer CRC was wrong
+1       protocol      a link word failed the checks of 2.5
+2       timeout       nothing moved for ``TIMEOUT`` cycles; the exchange is aborted
+3       config        a config reset met the configuration copy; nothing moved
+4       memory        an R or B response was not OKAY
+======  ============  ==========================================================
+
+Progress for the time-out is any accepted R beat, W beat or B response, and
+any step opened, sent or landed. An aborted exchange drops its slots and staging and
+waits for owed AXI transfers (section 5) before ``cmd_ready`` rises.
+
+4 Registers
+===========
+
+4.1 Map
+-------
+
+The registers are listed below. Unmapped addresses read 0 and ignore writes.
+Write data bits above a register's width are ignored and read 0.
+
+=======  ================  ======  =======  =====================================
+Addr     Name              Access  Reset    Meaning
+=======  ================  ======  =======  =====================================
+0x0000   ``ID``            RO      0x47A20001  block identity
+0x0004   ``RANK``          RW      0        own rank, 7 bits
+0x0008   ``NRANKS``        RW      2        ranks N, 8 bits, 1 to 128
+0x000C   ``WINDOW``        RW      16       steps open past the oldest, 8 bits, at least 1
+0x0010   ``SEND_STRIDE``   RW      0        bytes between send slices, bits 6:0 read 0
+0x0014   ``LAND_STRIDE``   RW      0        bytes between landing zones, bits 6:0 read 0
+0x0018   ``TIMEOUT``       RW      0        core cycles without progress, 0 disables
+0x001C   ``ERR_ENABLE``    RW      0x1F     status bit enables, 5 bits
+=======  ================  ======  =======  =====================================
+
+Values outside the ranges given (``NRANKS`` of 0 or above 128, ``WINDOW`` of
+0) give undefined exchanges but never hang the register port.
+
+4.2 Register accesses
+---------------------
+
+Accesses complete in order. A read returns the value after every earlier
+write.
+
+4.3 Configuration copy
+----------------------
+
+On accepting a command the core asks the register block for a copy. The
+register block holds every register steady from the request until the core
+releases it, and writes that arrive meanwhile are acknowledged and applied at
+the release, in order. A running exchange therefore never sees a register
+change, and writes made during an exchange apply to the next one.
+
+If the config domain is reset while the copy is requested or being taken,
+the registers return to defaults, the copy is discarded, and the command
+completes with the config status bit and no link word or AXI transfer.
+
+5 Resets
+========
+
+A reset of one domain alone has the effects listed below.
+
+=============  =============================================================================
+Reset          Effect
+=============  =============================================================================
+core alone     The exchange is aborted without completion. Slots, credits, staging and the
+               early-credit table are cleared. Registers keep their values. AXI requests
+               already offered stay valid until accepted. Afterwards owed R beats and B
+               responses are taken and dropped, and each AW owed its W beat gets one with
+               zero strobes. ``cmd_ready`` stays 0 until nothing is owed.
+config alone   Registers return to defaults and ``reg_ack`` stays 0. A running exchange
+               finishes on its copy. No command is accepted until the config reset ends.
+both together  Everything above, and the record of owed AXI transfers is cleared.
+=============  =============================================================================
+
+While the core is in reset no link, AXI or command port accepts a transfer:
+``link_tx_valid``, ``axi_rready``, ``axi_bready``, ``cmd_ready`` and
+``cmd_done_valid`` are 0 and ``link_rx`` words are dropped. While the config
+domain is in reset, ``reg_ack`` is 0. A W beat is never offered before its AW
+has been offered.
