@@ -1,0 +1,40 @@
+# ============================================================================
+# tools.mk : tool commands for synthesis, layout, simulation, equivalence
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQ      ?= eqcheck
+PNR_EXE := $(shell command -v $(PNR))
+
+TOOLS_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# ----------------------------------------------------------------------------
+# Synthesis of one level
+# ----------------------------------------------------------------------------
+# $(call synthesize,TOP,FILES,SDC,OUT_DIR,BLACKBOXES,BOX_LIBS)
+SYNTH_THREADS ?= 4
+synthesize = mkdir -p $(4) && \
+  env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+      SYNTH_BLACKBOX='$(5)' SYNTH_BOX_LIBS='$(6)' SYNTH_THREADS=$(SYNTH_THREADS) \
+      PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(SYNTH) $(TOOLS_DIR)synth.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The flow scripts run on the router's own binary, which takes OpenROAD's
+# commands; pictures stay with OpenROAD, since the router draws none.
+LAYOUT_EXE  := $(PNR_EXE)
+LAYOUT_RUN   = $(PNR_EXE) -no_init -exit
+PICTURE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# ----------------------------------------------------------------------------
+# Equivalence of a layout netlist against the RTL
+# ----------------------------------------------------------------------------
+# $(call equivalence,TOP,FILES,NETLIST,WORK_DIR)
+equivalence = $(TOOLS_DIR)equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' $(PLATFORM_DIR)
