@@ -1,0 +1,138 @@
+# ============================================================================
+# flow.mk : synthesis and layout stages of both levels
+# ============================================================================
+
+ROOT      ?= $(abspath .)
+BUILD     ?= $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LAYOUT_CORES := 4
+
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/$(1).json)
+
+.PHONY: synth-slice floorplan-slice gplace-slice place-slice abstract-slice \
+        ci-flow eq-slice synth-top place-top pictures
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+# A stage runs again when the content of its inputs changes, not their dates.
+# $(call stage,NAME,INPUT FILES,COMMANDS)
+STAMPS := $(BUILD)/stamps
+define stage
+	@mkdir -p $(STAMPS)
+	@sum=$$( { echo '$(2)'; cat $(2); } | sha256sum | cut -c1-16 ); \
+	if [ -f $(STAMPS)/$(1) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1))" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  echo "$(1): running"; \
+	  $(3); \
+	  echo $$sum > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ============================================================================
+# Port slice
+# ============================================================================
+SLICE_BUILD   := $(BUILD)/a2a_port_slice
+SLICE_RTL     ?= $(addprefix $(ROOT)/,$(call design_files,a2a_port_slice))
+SLICE_SDC     ?= $(ROOT)/constraints/a2a_port_slice.flow.sdc
+SLICE_CONFIG  := $(ROOT)/flow/a2a_port_slice/config.mk
+SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/a2a_port_slice/base
+SLICE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,slice_pins.tcl scan_swap.tcl slice_macros.tcl tapcell.tcl slice_pdn.tcl)
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD)/orfs FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
+  SLICE_NETLIST=$(SLICE_BUILD)/synth/synth.v SLICE_SDC=$(SLICE_SDC)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth-slice:
+	$(call stage,synth-slice,$(SLICE_RTL) $(SLICE_SDC) $(TOOLS_DIR)synth.tcl, \
+	  $(call synthesize,a2a_port_slice,$(SLICE_RTL),$(SLICE_SDC),$(SLICE_BUILD)/synth) && \
+	  $(ROOT)/flow/scripts/cell_mix.sh $(SLICE_BUILD)/synth)
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, pins, scan swap, banks, taps, power grid
+# ----------------------------------------------------------------------------
+floorplan-slice: synth-slice
+	$(call stage,floorplan-slice,$(STAMPS)/synth-slice $(SLICE_CONFIG) $(SLICE_SCRIPTS), \
+	  mkdir -p $(SLICE_RESULTS) && \
+	  cp $(SLICE_BUILD)/synth/synth.v $(SLICE_RESULTS)/1_2_yosys.v && \
+	  cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc && \
+	  $(SLICE_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+	    do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+# ----------------------------------------------------------------------------
+# Global placement and scan stitch
+# ----------------------------------------------------------------------------
+gplace-slice: floorplan-slice
+	$(call stage,gplace-slice,$(STAMPS)/floorplan-slice $(SLICE_CONFIG) $(ROOT)/flow/scripts/scan_stitch.tcl, \
+	  $(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# ----------------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------------
+place-slice: gplace-slice
+	$(call stage,place-slice,$(STAMPS)/gplace-slice $(SLICE_CONFIG) $(addprefix $(ROOT)/flow/scripts/,place_repair.tcl report_placed.tcl), \
+	  $(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	  mkdir -p $(SLICE_BUILD)/place && \
+	  env DESIGN_DB=$(SLICE_RESULTS)/3_place.odb DESIGN_SDC=$(SLICE_SDC) REPORT_DIR=$(SLICE_BUILD)/place \
+	      PLATFORM_DIR=$(PLATFORM_DIR) SCAN_CHAIN_LIMIT=500 \
+	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/report_placed.tcl | tee $(SLICE_BUILD)/place/report.log)
+
+# ----------------------------------------------------------------------------
+# CI: through global placement, then the checks that must hold there
+# ----------------------------------------------------------------------------
+ci-flow: gplace-slice
+	mkdir -p $(SLICE_BUILD)/ci
+	env DESIGN_DB=$(SLICE_RESULTS)/3_3_place_gp.odb DESIGN_SDC=$(SLICE_SDC) OUT_DIR=$(SLICE_BUILD)/ci \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/ci_checks.tcl > $(SLICE_BUILD)/ci/checks.log 2>&1 \
+	  || { tail -40 $(SLICE_BUILD)/ci/checks.log; exit 1; }
+	tail -12 $(SLICE_BUILD)/ci/checks.log
+
+eq-slice:
+	test -f $(SLICE_BUILD)/ci/placed.v || { echo "no placed netlist: run make ci-flow"; exit 1; }
+	$(call equivalence,a2a_port_slice,$(SLICE_RTL),$(SLICE_BUILD)/ci/placed.v,$(SLICE_BUILD)/eq)
+
+# ----------------------------------------------------------------------------
+# Abstract of the placed slice, one corner a session
+# ----------------------------------------------------------------------------
+SLICE_CORNERS := SS FF
+abstract-slice: place-slice
+	mkdir -p $(SLICE_BUILD)/abstract
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_BUILD)/abstract/no_driver.sdc
+	for corner in $(SLICE_CORNERS); do \
+	  env DESIGN_DB=$(SLICE_RESULTS)/3_place.odb DESIGN_SDC=$(SLICE_BUILD)/abstract/no_driver.sdc \
+	      CORNER_NAME=$$corner OUT_DIR=$(SLICE_BUILD)/abstract PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/abstract.tcl > $(SLICE_BUILD)/abstract/$$corner.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/abstract/$$corner.log; exit 1; }; \
+	done
+	ls -l $(SLICE_BUILD)/abstract
+
+# ============================================================================
+# Top
+# ============================================================================
+TOP_BUILD := $(BUILD)/greenling_a2a
+TOP_RTL   ?= $(addprefix $(ROOT)/,$(call design_files,greenling_a2a))
+TOP_SDC   ?= $(ROOT)/constraints/greenling_a2a.flow.sdc
+SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/abstract/a2a_port_slice_SS.lib)
+
+# The slice stays a black box, so its units are read but not built.
+synth-top:
+	$(call stage,synth-top,$(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(TOOLS_DIR)synth.tcl, \
+	  $(call synthesize,greenling_a2a,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,a2a_port_slice,$(SLICE_LIB)) && \
+	  $(ROOT)/flow/scripts/cell_mix.sh $(TOP_BUILD)/synth)
+
+# ============================================================================
+# Pictures
+# ============================================================================
+pictures:
+	mkdir -p $(BUILD)/pictures
+	env DESIGN_DEF=$(SLICE_BUILD)/place/placed.def PICTURE=$(BUILD)/pictures/a2a_port_slice.png \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PICTURE_RUN) $(ROOT)/flow/scripts/picture.tcl

@@ -1,0 +1,20 @@
+# ============================================================================
+# picture.tcl : layout picture of a placed level
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}] {
+  read_lef $lef
+}
+read_def $::env(DESIGN_DEF)
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution 0.1 $::env(PICTURE)

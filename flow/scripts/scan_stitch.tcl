@@ -1,0 +1,175 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by placed location
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The clock port that reaches a pin through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      foreach input {A CLK} {
+        set pin [$inst findITerm $input]
+        if {$pin ne "NULL"} {
+          set next [$pin getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return unknown
+}
+
+# Removes the tie cell and any buffers that drive a scan output, then joins the
+# port to the net of the chain's last flop
+proc connect_scan_out {bterm net} {
+  set old [$bterm getNet]
+  $bterm disconnect
+  while {$old ne "NULL" && [llength [$old getITerms]] > 0} {
+    set driver_net "NULL"
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set input [$inst findITerm A]
+        if {$input ne "NULL"} {
+          set driver_net [$input getNet]
+        }
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+    set old $driver_net
+  }
+  $bterm connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops by clock domain
+# ----------------------------------------------------------------------------
+# A synchronizer's first stage never ends a chain
+set first_stage_pattern {*sync*stage1*}
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm SI] getNet] ne "NULL"} {
+    error "[$inst getName] is already stitched"
+  }
+  dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+}
+
+# ----------------------------------------------------------------------------
+# Chains per domain, in proportion to its flops
+# ----------------------------------------------------------------------------
+set chain_count $::env(SCAN_CHAINS)
+set chain_limit $::env(SCAN_CHAIN_LIMIT)
+set total 0
+dict for {domain flops} $domains {
+  incr total [llength $flops]
+}
+set shares [dict create]
+set given 0
+dict for {domain flops} $domains {
+  set share [expr {max(1, int(round($chain_count * [llength $flops] / double($total))))}]
+  set share [expr {max($share, int(ceil([llength $flops] / double($chain_limit))))}]
+  dict set shares $domain $share
+  incr given $share
+}
+if {$given > $chain_count} {
+  error "scan needs $given chains of at most $chain_limit flops, the ports give $chain_count"
+}
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
+dict incr shares $largest [expr {$chain_count - $given}]
+
+# ----------------------------------------------------------------------------
+# Scan ports, west to east
+# ----------------------------------------------------------------------------
+set port_pairs {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "scan port pair $chain is missing"
+  }
+  lassign [$scan_in getFirstPinLocation] ok x y
+  lappend port_pairs [list $x $scan_in $scan_out]
+}
+set port_pairs [lsort -integer -index 0 $port_pairs]
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+# Each domain's flops are cut into columns of equal count, west to east. A
+# chain climbs the west half of its column and comes down the east half, so
+# it starts and ends near the south edge where its ports are.
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set pair_index 0
+dict for {domain flops} $domains {
+  set columns [dict get $shares $domain]
+  set placed {}
+  foreach inst $flops {
+    lappend placed [list {*}[center $inst] $inst]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set count [llength $placed]
+  for {set column 0} {$column < $columns} {incr column} {
+    set first [expr {$column * $count / $columns}]
+    set last  [expr {($column + 1) * $count / $columns - 1}]
+    set members [lrange $placed $first $last]
+    set middle [expr {[llength $members] / 2}]
+    set up   [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$middle - 1}]]]
+    set down [lsort -integer -decreasing -index 1 [lrange $members $middle end]]
+    set chain {}
+    foreach item [concat $up $down] {
+      lappend chain [lindex $item 2]
+    }
+    if {[string match $first_stage_pattern [[lindex $chain end] getName]]} {
+      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    }
+
+    lassign [lindex $port_pairs $pair_index] x scan_in scan_out
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$scan_in getName]]
+      $scan_in connect $previous
+    }
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]__scan"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    connect_scan_out $scan_out $previous
+    puts $report [format "%-14s %-10s %4d flops  %s .. %s" [$scan_in getName] $domain \
+      [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr pair_index
+  }
+}
+close $report
+puts "scan stitch: $total flops in $chain_count chains"
