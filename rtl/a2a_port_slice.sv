@@ -98,4 +98,215 @@ module a2a_port_slice
   output logic                      err_protocol
 );
 
+  localparam int S = OPEN_SLOTS;
+
+  // Scan chains are stitched in the layout
+  assign scan_out = '0;
+
+  // --------------------------------------------------------------------------
+  // Slots and credits
+  // --------------------------------------------------------------------------
+  logic                          next_valid;
+  logic [STAGE_BITS-1:0]         next_stage;
+  logic [STEP_BITS-1:0]          next_step;
+  logic [RANK_BITS-1:0]          next_dest;
+  logic [CHUNK_BITS-1:0]         next_chunk;
+  logic                          next_take;
+  logic                          header_credit_valid;
+  logic [STEP_BITS-1:0]          header_credit_step;
+  logic [3:0]                    header_credit_count;
+  logic                          credit_word_valid;
+  logic [RANK_BITS-1:0]          credit_word_dest;
+  logic [STEP_BITS-1:0]          credit_word_step;
+  logic [3:0]                    credit_word_count;
+  logic                          credit_word_take;
+  logic                          trailer_left;
+  logic [STAGE_BITS-1:0]         trailer_stage;
+
+  logic [S-1:0]                  slot_valid;
+  logic [S-1:0][STEP_BITS-1:0]   slot_step;
+  logic [S-1:0][RANK_BITS-1:0]   slot_src;
+  logic [S-1:0][CHUNK_BITS-1:0]  slot_next_chunk;
+  logic [S-1:0]                  slot_has_credit;
+  logic                          header_accept;
+  logic [S-1:0]                  header_slot;
+  logic                          chunk_done;
+  logic [S-1:0]                  chunk_slot;
+  logic                          credit_valid;
+  logic                          credit_current;
+  logic [XCHG_BITS-1:0]          credit_xchg;
+  logic [STEP_BITS-1:0]          credit_step;
+  logic [RANK_BITS-1:0]          credit_src;
+  logic [3:0]                    credit_count;
+  logic                          landing_free;
+  logic [S-1:0]                  landing_busy;
+
+  a2a_slice_slots u_slots (
+    .clk                 (clk_core),
+    .rst_n               (rst_n),
+    .active              (xchg_active),
+    .slice_index         (slice_index),
+    .xchg_number         (xchg_number),
+    .xchg_chunks         (xchg_chunks),
+    .open_valid          (open_valid),
+    .open_ready          (open_ready),
+    .open_step           (open_step),
+    .open_dest           (open_dest),
+    .open_src            (open_src),
+    .sent_valid          (sent_valid),
+    .sent_step           (sent_step),
+    .fetch_valid         (fetch_valid),
+    .fetch_ready         (fetch_ready),
+    .fetch_dest          (fetch_dest),
+    .fetch_chunk         (fetch_chunk),
+    .fetch_stage         (fetch_stage),
+    .staged_valid        (staged_valid),
+    .staged_stage        (staged_stage),
+    .next_valid          (next_valid),
+    .next_stage          (next_stage),
+    .next_step           (next_step),
+    .next_dest           (next_dest),
+    .next_chunk          (next_chunk),
+    .next_take           (next_take),
+    .header_credit_valid (header_credit_valid),
+    .header_credit_step  (header_credit_step),
+    .header_credit_count (header_credit_count),
+    .credit_word_valid   (credit_word_valid),
+    .credit_word_dest    (credit_word_dest),
+    .credit_word_step    (credit_word_step),
+    .credit_word_count   (credit_word_count),
+    .credit_word_take    (credit_word_take),
+    .trailer_left        (trailer_left),
+    .trailer_stage       (trailer_stage),
+    .slot_valid          (slot_valid),
+    .slot_step           (slot_step),
+    .slot_src            (slot_src),
+    .slot_next_chunk     (slot_next_chunk),
+    .slot_has_credit     (slot_has_credit),
+    .header_accept       (header_accept),
+    .header_slot         (header_slot),
+    .chunk_done          (chunk_done),
+    .chunk_slot          (chunk_slot),
+    .credit_valid        (credit_valid),
+    .credit_current      (credit_current),
+    .credit_xchg         (credit_xchg),
+    .credit_step         (credit_step),
+    .credit_src          (credit_src),
+    .credit_count        (credit_count),
+    .landing_free        (landing_free),
+    .landing_busy        (landing_busy)
+  );
+
+  // --------------------------------------------------------------------------
+  // Flit builder
+  // --------------------------------------------------------------------------
+  a2a_slice_tx u_tx (
+    .clk                 (clk_core),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .active              (xchg_active),
+    .slice_index         (slice_index),
+    .phase               (phase),
+    .xchg_number         (xchg_number),
+    .xchg_rank           (xchg_rank),
+    .link_tx_valid       (link_tx_valid),
+    .link_tx_ready       (link_tx_ready),
+    .link_tx_first       (link_tx_first),
+    .link_tx_data        (link_tx_data),
+    .next_valid          (next_valid),
+    .next_stage          (next_stage),
+    .next_step           (next_step),
+    .next_dest           (next_dest),
+    .next_chunk          (next_chunk),
+    .next_take           (next_take),
+    .header_credit_valid (header_credit_valid),
+    .header_credit_step  (header_credit_step),
+    .header_credit_count (header_credit_count),
+    .credit_word_valid   (credit_word_valid),
+    .credit_word_dest    (credit_word_dest),
+    .credit_word_step    (credit_word_step),
+    .credit_word_count   (credit_word_count),
+    .credit_word_take    (credit_word_take),
+    .trailer_left        (trailer_left),
+    .trailer_stage       (trailer_stage),
+    .txreq_valid         (txreq_valid),
+    .txreq_addr          (txreq_addr),
+    .txlane_data         (txlane_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Flit parser
+  // --------------------------------------------------------------------------
+  a2a_slice_rx u_rx (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .active          (xchg_active),
+    .slice_index     (slice_index),
+    .phase           (phase),
+    .xchg_number     (xchg_number),
+    .xchg_rank       (xchg_rank),
+    .xchg_chunks     (xchg_chunks),
+    .link_rx_valid   (link_rx_valid),
+    .link_rx_first   (link_rx_first),
+    .link_rx_data    (link_rx_data),
+    .slot_valid      (slot_valid),
+    .slot_step       (slot_step),
+    .slot_src        (slot_src),
+    .slot_next_chunk (slot_next_chunk),
+    .slot_has_credit (slot_has_credit),
+    .header_accept   (header_accept),
+    .header_slot     (header_slot),
+    .chunk_done      (chunk_done),
+    .chunk_slot      (chunk_slot),
+    .credit_valid    (credit_valid),
+    .credit_current  (credit_current),
+    .credit_xchg     (credit_xchg),
+    .credit_step     (credit_step),
+    .credit_src      (credit_src),
+    .credit_count    (credit_count),
+    .landing_free    (landing_free),
+    .landing_busy    (landing_busy),
+    .rxlane_valid    (rxlane_valid),
+    .rxlane_addr     (rxlane_addr),
+    .rxlane_data     (rxlane_data),
+    .wrow_valid      (wrow_valid),
+    .wrow_ready      (wrow_ready),
+    .wrow_stage      (wrow_stage),
+    .wrow_row        (wrow_row),
+    .wrow_src        (wrow_src),
+    .wrow_chunk      (wrow_chunk),
+    .wrow_step       (wrow_step),
+    .wrow_last       (wrow_last),
+    .wdone_valid     (wdone_valid),
+    .wdone_stage     (wdone_stage),
+    .err_crc         (err_crc),
+    .err_protocol    (err_protocol)
+  );
+
+  // --------------------------------------------------------------------------
+  // Staging banks
+  // --------------------------------------------------------------------------
+  a2a_slice_staging u_staging (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .slice_parity    (slice_index[0]),
+    .phase_parity    (phase[0]),
+    .rwr_valid       (rwr_valid),
+    .rwr_port_parity (rwr_port[0]),
+    .rwr_addr        (rwr_addr),
+    .rwr_data        (rwr_data),
+    .strd_valid      (strd_valid),
+    .strd_addr       (strd_addr),
+    .strd_data       (strd_data),
+    .lwr_valid       (lwr_valid),
+    .lwr_addr        (lwr_addr),
+    .lwr_data        (lwr_data),
+    .lrd_valid       (lrd_valid),
+    .lrd_port_parity (lrd_port[0]),
+    .lrd_addr        (lrd_addr),
+    .lrd_data        (lrd_data)
+  );
+
 endmodule

@@ -1,0 +1,742 @@
+// ============================================================================
+// a2a_slice_slots.sv : open step slots, credits and send stages
+// ============================================================================
+
+module a2a_slice_slots
+  import a2a_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   active,
+  input  logic [2:0]                             slice_index,
+  input  logic [XCHG_BITS-1:0]                   xchg_number,
+  input  logic [CHUNK_BITS-1:0]                  xchg_chunks,
+
+  // step open and sent
+  input  logic                                   open_valid,
+  output logic                                   open_ready,
+  input  logic [STEP_BITS-1:0]                   open_step,
+  input  logic [RANK_BITS-1:0]                   open_dest,
+  input  logic [RANK_BITS-1:0]                   open_src,
+  output logic                                   sent_valid,
+  output logic [STEP_BITS-1:0]                   sent_step,
+
+  // chunk fetch
+  output logic                                   fetch_valid,
+  input  logic                                   fetch_ready,
+  output logic [RANK_BITS-1:0]                   fetch_dest,
+  output logic [CHUNK_BITS-1:0]                  fetch_chunk,
+  output logic [STAGE_BITS-1:0]                  fetch_stage,
+  input  logic                                   staged_valid,
+  input  logic [STAGE_BITS-1:0]                  staged_stage,
+
+  // builder
+  output logic                                   next_valid,
+  output logic [STAGE_BITS-1:0]                  next_stage,
+  output logic [STEP_BITS-1:0]                   next_step,
+  output logic [RANK_BITS-1:0]                   next_dest,
+  output logic [CHUNK_BITS-1:0]                  next_chunk,
+  input  logic                                   next_take,
+  output logic                                   header_credit_valid,
+  output logic [STEP_BITS-1:0]                   header_credit_step,
+  output logic [3:0]                             header_credit_count,
+  output logic                                   credit_word_valid,
+  output logic [RANK_BITS-1:0]                   credit_word_dest,
+  output logic [STEP_BITS-1:0]                   credit_word_step,
+  output logic [3:0]                             credit_word_count,
+  input  logic                                   credit_word_take,
+  input  logic                                   trailer_left,
+  input  logic [STAGE_BITS-1:0]                  trailer_stage,
+
+  // parser
+  output logic [OPEN_SLOTS-1:0]                  slot_valid,
+  output logic [OPEN_SLOTS-1:0][STEP_BITS-1:0]   slot_step,
+  output logic [OPEN_SLOTS-1:0][RANK_BITS-1:0]   slot_src,
+  output logic [OPEN_SLOTS-1:0][CHUNK_BITS-1:0]  slot_next_chunk,
+  output logic [OPEN_SLOTS-1:0]                  slot_has_credit,
+  input  logic                                   header_accept,
+  input  logic [OPEN_SLOTS-1:0]                  header_slot,
+  input  logic                                   chunk_done,
+  input  logic [OPEN_SLOTS-1:0]                  chunk_slot,
+  input  logic                                   credit_valid,
+  input  logic                                   credit_current,
+  input  logic [XCHG_BITS-1:0]                   credit_xchg,
+  input  logic [STEP_BITS-1:0]                   credit_step,
+  input  logic [RANK_BITS-1:0]                   credit_src,
+  input  logic [3:0]                             credit_count,
+  input  logic                                   landing_free,
+  input  logic [OPEN_SLOTS-1:0]                  landing_busy
+);
+
+  localparam int S           = OPEN_SLOTS;
+  localparam int SLOT_BITS   = $clog2(OPEN_SLOTS);
+  localparam int EARLY       = 32;
+  localparam int UNCOVERED   = 4;
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+  // Pick the oldest requester; older[i][j] is 1 when slot i opened before j
+  function automatic logic [S-1:0] oldest(input logic [S-1:0]        request,
+                                          input logic [S-1:0][S-1:0] older);
+    logic [S-1:0] grant;
+    for (int i = 0; i < S; i++) begin
+      grant[i] = request[i];
+      for (int j = 0; j < S; j++) begin
+        if (j != i && request[j] && !older[i][j]) begin
+          grant[i] = 1'b0;
+        end
+      end
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [S-1:0] lowest(input logic [S-1:0] request);
+    logic [S-1:0] grant;
+    logic         found;
+    grant = '0;
+    found = 1'b0;
+    for (int i = 0; i < S; i++) begin
+      if (request[i] && !found) begin
+        grant[i] = 1'b1;
+        found    = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] slot_index(input logic [S-1:0] onehot);
+    logic [SLOT_BITS-1:0] index;
+    index = '0;
+    for (int i = 0; i < S; i++) begin
+      if (onehot[i]) begin
+        index = index | SLOT_BITS'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [2:0] stage_index(input logic [7:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (onehot[i]) begin
+        index = index | 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [7:0] lowest8(input logic [7:0] request);
+    logic [7:0] grant;
+    logic       found;
+    grant = '0;
+    found = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (request[i] && !found) begin
+        grant[i] = 1'b1;
+        found    = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+  // slots
+  logic [S-1:0]                  valid_q;
+  logic [S-1:0][STEP_BITS-1:0]   step_q;
+  logic [S-1:0][RANK_BITS-1:0]   dest_q;
+  logic [S-1:0][RANK_BITS-1:0]   src_q;
+  logic [S-1:0][S-1:0]           older_q;
+  logic [S-1:0][CHUNK_BITS-1:0]  fetch_next_q;
+  logic [S-1:0][CHUNK_BITS-1:0]  fetch_left_q;
+  logic [S-1:0][3:0]             credits_q;
+  logic [S-1:0][3:0]             cover_q;
+  logic [S-1:0][2:0]             uncovered_q;
+  logic [S-1:0]                  send_done_q;
+  logic [S-1:0]                  sent_pending_q;
+  logic [S-1:0][CHUNK_BITS-1:0]  grant_left_q;
+  logic [S-1:0][3:0]             owed_q;
+  logic [S-1:0][3:0]             outstanding_q;
+  logic [S-1:0][CHUNK_BITS-1:0]  receive_next_q;
+  logic [S-1:0][CHUNK_BITS-1:0]  receive_left_q;
+
+  // send stages
+  logic [7:0]                    stage_busy_q;
+  logic [7:0]                    stage_staged_q;
+  logic [7:0]                    stage_queued_q;
+  logic [7:0]                    stage_head_q;
+  logic [7:0]                    stage_last_q;
+  logic [7:0][S-1:0]             stage_slot_q;
+  logic [7:0][CHUNK_BITS-1:0]    stage_chunk_q;
+
+  // early credits
+  logic [EARLY-1:0]              early_valid_q;
+  logic [EARLY-1:0][XCHG_BITS-1:0] early_xchg_q;
+  logic [EARLY-1:0][3:0]         early_count_q;
+
+  // shared counters and pipelines
+  logic [3:0]                    pool_free_q;
+  logic [2:0]                    uncovered_total_q;
+  logic [S-1:0]                  fetch_mask_q;
+  logic                          fetch_hold_q;
+  logic [S-1:0]                  pick_mask_q;
+  logic                          pick_hold_q;
+  logic [S-1:0]                  due_q;
+  logic                          open_ready_q;
+  logic                          fetch_valid_q;
+  logic [RANK_BITS-1:0]          fetch_dest_q;
+  logic [CHUNK_BITS-1:0]         fetch_chunk_q;
+  logic [STAGE_BITS-1:0]         fetch_stage_q;
+  logic                          next_valid_q;
+  logic [STAGE_BITS-1:0]         next_stage_q;
+  logic [STEP_BITS-1:0]          next_step_q;
+  logic [RANK_BITS-1:0]          next_dest_q;
+  logic [CHUNK_BITS-1:0]         next_chunk_q;
+  logic                          sent_valid_q;
+  logic [STEP_BITS-1:0]          sent_step_q;
+
+  // --------------------------------------------------------------------------
+  // Step open
+  // --------------------------------------------------------------------------
+  logic                  open_accept;
+  logic [S-1:0]          open_slot;
+  logic [4:0]            open_entry;
+  logic [3:0]            open_credits;
+  logic [4:0]            credit_entry;
+  logic                  credit_port_ok;
+  logic [S-1:0]          credit_match;
+  logic                  credit_to_slot;
+  logic                  credit_to_table;
+  logic                  credit_bypass;
+
+  assign open_accept = active & open_valid & open_ready_q;
+  assign open_slot   = lowest(~valid_q);
+  assign open_entry  = {xchg_number[0], open_step[6:3]};
+
+  assign credit_entry   = {credit_xchg[0], credit_step[6:3]};
+  assign credit_port_ok = (credit_step[2:0] == slice_index) & (credit_count != 4'd0);
+
+  always_comb begin
+    for (int i = 0; i < S; i++) begin
+      credit_match[i] = credit_valid & credit_current & valid_q[i] &
+                        (step_q[i] == credit_step) & (dest_q[i] == credit_src) &
+                        (credit_count != 4'd0);
+    end
+  end
+
+  assign credit_to_slot  = |credit_match;
+  assign credit_to_table = credit_valid & ~credit_to_slot & credit_port_ok;
+
+  // A credit that reaches the table in the cycle its step opens is handed to the new slot, because the table read and write meet in that cycle
+  assign credit_bypass = credit_to_table & open_accept & (credit_entry == open_entry) &
+                         (credit_xchg == xchg_number);
+
+  always_comb begin
+    open_credits = '0;
+    if (early_valid_q[open_entry] && early_xchg_q[open_entry] == xchg_number) begin
+      open_credits = early_count_q[open_entry];
+    end
+    if (credit_bypass) begin
+      open_credits = open_credits + credit_count;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Builder pick
+  // --------------------------------------------------------------------------
+  logic [S-1:0] head_staged;
+  logic [S-1:0] credit_ready;
+  logic         pick_now;
+  logic [S-1:0] pick_slot;
+  logic [7:0]   pick_stage;
+  logic [7:0]   pick_follow;
+  logic [2:0]   pick_stage_index;
+  logic [CHUNK_BITS-1:0] pick_chunk;
+
+  always_comb begin
+    for (int i = 0; i < S; i++) begin
+      credit_ready[i] = (credits_q[i] != 4'd0);
+      head_staged[i]  = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        head_staged[i] = head_staged[i] |
+                         (stage_queued_q[s] & stage_head_q[s] & stage_staged_q[s] & stage_slot_q[s][i]);
+      end
+    end
+  end
+
+  assign pick_now  = active & ~next_valid_q & ~pick_hold_q & (|pick_mask_q);
+  assign pick_slot = oldest(pick_mask_q, older_q);
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      pick_stage[s] = stage_queued_q[s] & stage_head_q[s] & |(stage_slot_q[s] & pick_slot);
+    end
+  end
+
+  assign pick_stage_index = stage_index(pick_stage);
+  assign pick_chunk       = stage_chunk_q[pick_stage_index];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      pick_follow[s] = stage_queued_q[s] & |(stage_slot_q[s] & pick_slot) &
+                       (stage_chunk_q[s] == pick_chunk + 8'd1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fetch
+  // --------------------------------------------------------------------------
+  logic [S-1:0] fetch_candidate;
+  logic         fetch_now;
+  logic [S-1:0] fetch_slot;
+  logic [SLOT_BITS-1:0] fetch_slot_index;
+  logic [7:0]   fetch_free_stage;
+  logic         fetch_head;
+  logic         fetch_stage_free;
+
+  always_comb begin
+    for (int i = 0; i < S; i++) begin
+      fetch_candidate[i] = valid_q[i] & (fetch_left_q[i] != '0) &
+                           ((cover_q[i] != 4'd0) | (uncovered_total_q < 3'(UNCOVERED)));
+    end
+  end
+
+  assign fetch_free_stage = lowest8(~stage_busy_q);
+  assign fetch_stage_free = ~&stage_busy_q;
+  assign fetch_now        = active & ~fetch_valid_q & ~fetch_hold_q & fetch_stage_free & (|fetch_mask_q);
+  assign fetch_slot       = oldest(fetch_mask_q, older_q);
+  assign fetch_slot_index = slot_index(fetch_slot);
+
+  // The new stage heads its slot when no queued stage of the slot remains after this cycle's pick
+  always_comb begin
+    fetch_head = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      if (stage_queued_q[s] && |(stage_slot_q[s] & fetch_slot) && !(pick_now && pick_stage[s])) begin
+        fetch_head = 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credit grant and return
+  // --------------------------------------------------------------------------
+  logic [S-1:0] grant_need;
+  logic         grant_now;
+  logic [S-1:0] grant_slot;
+  logic [S-1:0] due_now;
+  logic [S-1:0] word_slot;
+  logic [SLOT_BITS-1:0] word_slot_index;
+  logic [S-1:0] header_match;
+  logic [S-1:0] header_slot_pick;
+  logic [SLOT_BITS-1:0] header_slot_index;
+
+  always_comb begin
+    for (int i = 0; i < S; i++) begin
+      grant_need[i] = valid_q[i] & (grant_left_q[i] != '0);
+      due_now[i]    = valid_q[i] & (owed_q[i] != 4'd0) &
+                      ((owed_q[i] >= 4'd3) | (outstanding_q[i] <= 4'd1) | (grant_left_q[i] == '0));
+      header_match[i] = valid_q[i] & (owed_q[i] != 4'd0) & (src_q[i] == next_dest_q);
+    end
+  end
+
+  assign grant_now  = active & (pool_free_q != 4'd0) & (|grant_need);
+  assign grant_slot = oldest(grant_need, older_q);
+
+  assign word_slot       = lowest(due_q & valid_q);
+  assign word_slot_index = slot_index(word_slot);
+  assign credit_word_valid = active & (|(due_q & valid_q)) & (owed_q[word_slot_index] != 4'd0);
+  assign credit_word_dest  = src_q[word_slot_index];
+  assign credit_word_step  = step_q[word_slot_index];
+  assign credit_word_count = owed_q[word_slot_index];
+
+  assign header_slot_pick    = lowest(header_match);
+  assign header_slot_index   = slot_index(header_slot_pick);
+  assign header_credit_valid = next_valid_q & (|header_match);
+  assign header_credit_step  = step_q[header_slot_index];
+  assign header_credit_count = owed_q[header_slot_index];
+
+  // --------------------------------------------------------------------------
+  // Slot release and sent report
+  // --------------------------------------------------------------------------
+  logic [S-1:0] release_now;
+  logic [S-1:0] sent_pick;
+  logic [S-1:0] trailer_slot;
+  logic         trailer_last;
+
+  always_comb begin
+    for (int i = 0; i < S; i++) begin
+      release_now[i] = valid_q[i] & send_done_q[i] & ~sent_pending_q[i] &
+                       (receive_left_q[i] == '0) & (owed_q[i] == 4'd0) & ~landing_busy[i];
+    end
+  end
+
+  assign sent_pick    = lowest(sent_pending_q);
+  assign trailer_slot = stage_slot_q[trailer_stage];
+  assign trailer_last = trailer_left & stage_busy_q[trailer_stage] & stage_last_q[trailer_stage];
+
+  // --------------------------------------------------------------------------
+  // Slot next state
+  // --------------------------------------------------------------------------
+  logic [S-1:0]                  valid_d;
+  logic [S-1:0][S-1:0]           older_d;
+  logic [S-1:0][CHUNK_BITS-1:0]  fetch_next_d;
+  logic [S-1:0][CHUNK_BITS-1:0]  fetch_left_d;
+  logic [S-1:0][3:0]             credits_d;
+  logic [S-1:0][3:0]             cover_d;
+  logic [S-1:0][2:0]             uncovered_d;
+  logic [S-1:0]                  send_done_d;
+  logic [S-1:0]                  sent_pending_d;
+  logic [S-1:0][CHUNK_BITS-1:0]  grant_left_d;
+  logic [S-1:0][3:0]             owed_d;
+  logic [S-1:0][3:0]             outstanding_d;
+  logic [S-1:0][CHUNK_BITS-1:0]  receive_next_d;
+  logic [S-1:0][CHUNK_BITS-1:0]  receive_left_d;
+  logic [2:0]                    uncovered_total_d;
+  logic [3:0]                    pool_free_d;
+
+  always_comb begin
+    logic [3:0] covered;
+    logic [2:0] newly_covered;
+
+    covered           = '0;
+    newly_covered     = '0;
+    valid_d           = valid_q;
+    older_d           = older_q;
+    fetch_next_d      = fetch_next_q;
+    fetch_left_d      = fetch_left_q;
+    credits_d         = credits_q;
+    cover_d           = cover_q;
+    uncovered_d       = uncovered_q;
+    send_done_d       = send_done_q;
+    sent_pending_d    = sent_pending_q;
+    grant_left_d      = grant_left_q;
+    owed_d            = owed_q;
+    outstanding_d     = outstanding_q;
+    receive_next_d    = receive_next_q;
+    receive_left_d    = receive_left_q;
+    uncovered_total_d = uncovered_total_q;
+    pool_free_d       = pool_free_q;
+
+    for (int i = 0; i < S; i++) begin
+
+      // credits arriving
+      if (credit_match[i]) begin
+        newly_covered     = (4'(uncovered_q[i]) < credit_count) ? uncovered_q[i] : credit_count[2:0];
+        credits_d[i]      = credits_q[i] + credit_count;
+        uncovered_d[i]    = uncovered_q[i] - newly_covered;
+        cover_d[i]        = cover_q[i] + credit_count - 4'(newly_covered);
+        uncovered_total_d = uncovered_total_d - newly_covered;
+      end
+
+      // chunk picked by the builder
+      if (pick_now && pick_slot[i]) begin
+        credits_d[i] = credits_d[i] - 4'd1;
+      end
+
+      // chunk fetched
+      if (fetch_now && fetch_slot[i]) begin
+        fetch_next_d[i] = fetch_next_q[i] + 8'd1;
+        fetch_left_d[i] = fetch_left_q[i] - 8'd1;
+        if (cover_d[i] != 4'd0) begin
+          cover_d[i] = cover_d[i] - 4'd1;
+        end else begin
+          uncovered_d[i]    = uncovered_d[i] + 3'd1;
+          uncovered_total_d = uncovered_total_d + 3'd1;
+        end
+      end
+
+      // last trailer left
+      if (trailer_last && trailer_slot[i]) begin
+        send_done_d[i]    = 1'b1;
+        sent_pending_d[i] = 1'b1;
+      end
+      if (sent_pick[i]) begin
+        sent_pending_d[i] = 1'b0;
+      end
+
+      // credits granted and returned
+      if (grant_now && grant_slot[i]) begin
+        grant_left_d[i] = grant_left_q[i] - 8'd1;
+      end
+      covered = '0;
+      if (credit_word_take && word_slot[i]) begin
+        covered = credit_word_count;
+      end
+      if (next_take && header_credit_valid && header_slot_pick[i]) begin
+        covered = header_credit_count;
+      end
+      owed_d[i]        = owed_q[i] - covered + ((grant_now && grant_slot[i]) ? 4'd1 : 4'd0);
+      outstanding_d[i] = outstanding_q[i] + covered - ((header_accept && header_slot[i]) ? 4'd1 : 4'd0);
+
+      // chunk landed and checked
+      if (chunk_done && chunk_slot[i]) begin
+        receive_next_d[i] = receive_next_q[i] + 8'd1;
+        receive_left_d[i] = receive_left_q[i] - 8'd1;
+      end
+
+      // slot released
+      if (release_now[i]) begin
+        valid_d[i] = 1'b0;
+      end
+
+      // step opened
+      if (open_accept && open_slot[i]) begin
+        valid_d[i]        = 1'b1;
+        fetch_next_d[i]   = '0;
+        fetch_left_d[i]   = xchg_chunks;
+        credits_d[i]      = open_credits;
+        cover_d[i]        = open_credits;
+        uncovered_d[i]    = '0;
+        send_done_d[i]    = (xchg_chunks == '0);
+        sent_pending_d[i] = (xchg_chunks == '0);
+        grant_left_d[i]   = xchg_chunks;
+        owed_d[i]         = '0;
+        outstanding_d[i]  = '0;
+        receive_next_d[i] = '0;
+        receive_left_d[i] = xchg_chunks;
+      end
+    end
+
+    // age order
+    if (open_accept) begin
+      for (int i = 0; i < S; i++) begin
+        for (int j = 0; j < S; j++) begin
+          if (open_slot[i]) begin
+            older_d[i][j] = 1'b0;
+          end else if (open_slot[j]) begin
+            older_d[i][j] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // landing pool
+    pool_free_d = pool_free_q + (landing_free ? 4'd1 : 4'd0) - (grant_now ? 4'd1 : 4'd0);
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      valid_q           <= '0;
+      send_done_q       <= '0;
+      sent_pending_q    <= '0;
+      uncovered_total_q <= '0;
+      pool_free_q       <= 4'(STAGE_CHUNKS);
+      fetch_mask_q      <= '0;
+      fetch_hold_q      <= 1'b0;
+      pick_mask_q       <= '0;
+      pick_hold_q       <= 1'b0;
+      due_q             <= '0;
+      open_ready_q      <= 1'b0;
+    end else begin
+      valid_q           <= valid_d;
+      send_done_q       <= send_done_d;
+      sent_pending_q    <= sent_pending_d;
+      uncovered_total_q <= uncovered_total_d;
+      pool_free_q       <= pool_free_d;
+      fetch_mask_q      <= fetch_candidate;
+      fetch_hold_q      <= fetch_now;
+      pick_mask_q       <= valid_q & head_staged & credit_ready;
+      pick_hold_q       <= pick_now;
+      due_q             <= due_now;
+      open_ready_q      <= ~&valid_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_q         <= '0;
+      dest_q         <= '0;
+      src_q          <= '0;
+      older_q        <= '0;
+      fetch_next_q   <= '0;
+      fetch_left_q   <= '0;
+      credits_q      <= '0;
+      cover_q        <= '0;
+      uncovered_q    <= '0;
+      grant_left_q   <= '0;
+      owed_q         <= '0;
+      outstanding_q  <= '0;
+      receive_next_q <= '0;
+      receive_left_q <= '0;
+    end else begin
+      older_q        <= older_d;
+      fetch_next_q   <= fetch_next_d;
+      fetch_left_q   <= fetch_left_d;
+      credits_q      <= credits_d;
+      cover_q        <= cover_d;
+      uncovered_q    <= uncovered_d;
+      grant_left_q   <= grant_left_d;
+      owed_q         <= owed_d;
+      outstanding_q  <= outstanding_d;
+      receive_next_q <= receive_next_d;
+      receive_left_q <= receive_left_d;
+      for (int i = 0; i < S; i++) begin
+        if (open_accept && open_slot[i]) begin
+          step_q[i] <= open_step;
+          dest_q[i] <= open_dest;
+          src_q[i]  <= open_src;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Send stages
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      stage_busy_q   <= '0;
+      stage_staged_q <= '0;
+      stage_queued_q <= '0;
+      stage_head_q   <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (staged_valid && staged_stage == 3'(s)) begin
+          stage_staged_q[s] <= 1'b1;
+        end
+        if (pick_now && pick_stage[s]) begin
+          stage_queued_q[s] <= 1'b0;
+          stage_head_q[s]   <= 1'b0;
+        end
+        if (pick_now && pick_follow[s]) begin
+          stage_head_q[s] <= 1'b1;
+        end
+        if (trailer_left && trailer_stage == 3'(s)) begin
+          stage_busy_q[s] <= 1'b0;
+        end
+        if (fetch_now && fetch_free_stage[s]) begin
+          stage_busy_q[s]   <= 1'b1;
+          stage_staged_q[s] <= 1'b0;
+          stage_queued_q[s] <= 1'b1;
+          stage_head_q[s]   <= fetch_head;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_last_q  <= '0;
+      stage_slot_q  <= '0;
+      stage_chunk_q <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (fetch_now && fetch_free_stage[s]) begin
+          stage_last_q[s]  <= (fetch_left_q[fetch_slot_index] == 8'd1);
+          stage_slot_q[s]  <= fetch_slot;
+          stage_chunk_q[s] <= fetch_next_q[fetch_slot_index];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Early credits
+  // --------------------------------------------------------------------------
+  // Kept across exchanges and cleared only by reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid_q <= '0;
+      early_xchg_q  <= '0;
+      early_count_q <= '0;
+    end else begin
+      if (open_accept) begin
+        early_valid_q[open_entry] <= 1'b0;
+      end
+      if (credit_to_table && !credit_bypass) begin
+        early_valid_q[credit_entry] <= 1'b1;
+        early_xchg_q[credit_entry]  <= credit_xchg;
+        if (early_valid_q[credit_entry] && early_xchg_q[credit_entry] == credit_xchg) begin
+          early_count_q[credit_entry] <= early_count_q[credit_entry] + credit_count;
+        end else begin
+          early_count_q[credit_entry] <= credit_count;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fetch request, builder choice and sent report
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      fetch_valid_q <= 1'b0;
+      next_valid_q  <= 1'b0;
+      sent_valid_q  <= 1'b0;
+    end else begin
+      if (fetch_now) begin
+        fetch_valid_q <= 1'b1;
+      end else if (fetch_ready) begin
+        fetch_valid_q <= 1'b0;
+      end
+      if (pick_now) begin
+        next_valid_q <= 1'b1;
+      end else if (next_take) begin
+        next_valid_q <= 1'b0;
+      end
+      sent_valid_q <= |sent_pending_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_dest_q  <= '0;
+      fetch_chunk_q <= '0;
+      fetch_stage_q <= '0;
+      next_stage_q  <= '0;
+      next_step_q   <= '0;
+      next_dest_q   <= '0;
+      next_chunk_q  <= '0;
+      sent_step_q   <= '0;
+    end else begin
+      if (fetch_now) begin
+        fetch_dest_q  <= dest_q[fetch_slot_index];
+        fetch_chunk_q <= fetch_next_q[fetch_slot_index];
+        fetch_stage_q <= stage_index(fetch_free_stage);
+      end
+      if (pick_now) begin
+        next_stage_q <= pick_stage_index;
+        next_step_q  <= step_q[slot_index(pick_slot)];
+        next_dest_q  <= dest_q[slot_index(pick_slot)];
+        next_chunk_q <= pick_chunk;
+      end
+      if (|sent_pending_q) begin
+        sent_step_q <= step_q[slot_index(sent_pick)];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+  assign open_ready  = open_ready_q;
+  assign sent_valid  = sent_valid_q;
+  assign sent_step   = sent_step_q;
+  assign fetch_valid = fetch_valid_q;
+  assign fetch_dest  = fetch_dest_q;
+  assign fetch_chunk = fetch_chunk_q;
+  assign fetch_stage = fetch_stage_q;
+  assign next_valid  = next_valid_q;
+  assign next_stage  = next_stage_q;
+  assign next_step   = next_step_q;
+  assign next_dest   = next_dest_q;
+  assign next_chunk  = next_chunk_q;
+
+  assign slot_valid  = valid_q;
+  assign slot_step   = step_q;
+  assign slot_src    = src_q;
+  assign slot_next_chunk = receive_next_q;
+
+  always_comb begin
+    for (int i = 0; i < S; i++) begin
+      slot_has_credit[i] = (outstanding_q[i] != 4'd0);
+    end
+  end
+
+endmodule

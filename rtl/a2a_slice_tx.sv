@@ -1,0 +1,435 @@
+// ============================================================================
+// a2a_slice_tx.sv : flit builder, TX word buffer and link TX registers
+// ============================================================================
+
+module a2a_slice_tx
+  import a2a_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      active,
+  input  logic [2:0]                slice_index,
+  input  logic [2:0]                phase,
+  input  logic [XCHG_BITS-1:0]      xchg_number,
+  input  logic [RANK_BITS-1:0]      xchg_rank,
+
+  // link
+  output logic                      link_tx_valid,
+  input  logic                      link_tx_ready,
+  output logic                      link_tx_first,
+  output logic [LANE_BITS-1:0]      link_tx_data,
+
+  // next chunk and credits from the slots
+  input  logic                      next_valid,
+  input  logic [STAGE_BITS-1:0]     next_stage,
+  input  logic [STEP_BITS-1:0]      next_step,
+  input  logic [RANK_BITS-1:0]      next_dest,
+  input  logic [CHUNK_BITS-1:0]     next_chunk,
+  output logic                      next_take,
+  input  logic                      header_credit_valid,
+  input  logic [STEP_BITS-1:0]      header_credit_step,
+  input  logic [3:0]                header_credit_count,
+  input  logic                      credit_word_valid,
+  input  logic [RANK_BITS-1:0]      credit_word_dest,
+  input  logic [STEP_BITS-1:0]      credit_word_step,
+  input  logic [3:0]                credit_word_count,
+  output logic                      credit_word_take,
+  output logic                      trailer_left,
+  output logic [STAGE_BITS-1:0]     trailer_stage,
+
+  // send staging read
+  output logic                      txreq_valid,
+  output logic [BANK_ADDR_BITS-1:0] txreq_addr,
+  input  logic [LANE_BITS-1:0]      txlane_data
+);
+
+  localparam int ENTRIES      = 16;
+  localparam int READ_LATENCY = 4;
+
+  localparam logic [1:0] KIND_PAYLOAD = 2'd0;
+  localparam logic [1:0] KIND_HEADER  = 2'd1;
+  localparam logic [1:0] KIND_TRAILER = 2'd2;
+  localparam logic [1:0] KIND_CREDIT  = 2'd3;
+
+  localparam logic [31:0] CRC_SEED = 32'hFFFFFFFF;
+
+  // --------------------------------------------------------------------------
+  // Word buffer state
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0][LANE_BITS-1:0]      entry_data;
+  logic [ENTRIES-1:0][1:0]                entry_kind_q;
+  logic [ENTRIES-1:0]                     entry_filled_q;
+  logic [ENTRIES-1:0]                     entry_checked_q;
+  logic [ENTRIES-1:0]                     entry_wanted_q;
+  logic [ENTRIES-1:0][2:0]                entry_lane_q;
+  logic [ENTRIES-1:0][BANK_ADDR_BITS-1:0] entry_addr_q;
+
+  // Pointers carry a wrap bit: write, drain and CRC position
+  logic [4:0]              write_ptr_q;
+  logic [4:0]              read_ptr_q;
+  logic [4:0]              check_ptr_q;
+
+  logic                    chunk_active_q;
+  logic [6:0]              word_index_q;
+  logic [STAGE_BITS-1:0]   chunk_stage_q;
+  logic [STAGE_BITS-1:0]   trailer_stage_q;
+
+  // --------------------------------------------------------------------------
+  // Position allocation
+  // --------------------------------------------------------------------------
+  logic       buffer_full;
+  logic       allocate;
+  logic       allocate_payload;
+  logic       allocate_trailer;
+  logic       allocate_credit;
+  logic       allocate_header;
+  logic [3:0] allocate_entry;
+
+  assign buffer_full      = (write_ptr_q[4] != read_ptr_q[4]) && (write_ptr_q[3:0] == read_ptr_q[3:0]);
+  assign allocate_entry   = write_ptr_q[3:0];
+  assign allocate_payload = chunk_active_q & ~word_index_q[6];
+  assign allocate_trailer = chunk_active_q & word_index_q[6];
+  assign allocate_credit  = ~chunk_active_q & credit_word_valid;
+  assign allocate_header  = ~chunk_active_q & ~credit_word_valid & next_valid;
+  assign allocate         = active & ~buffer_full &
+                            (allocate_payload | allocate_trailer | allocate_credit | allocate_header);
+
+  assign next_take        = allocate & allocate_header;
+  assign credit_word_take = allocate & allocate_credit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      chunk_active_q  <= 1'b0;
+      word_index_q    <= '0;
+      chunk_stage_q   <= '0;
+      trailer_stage_q <= '0;
+    end else if (allocate) begin
+      if (allocate_header) begin
+        chunk_active_q <= 1'b1;
+        word_index_q   <= '0;
+        chunk_stage_q  <= next_stage;
+      end
+      if (allocate_payload) begin
+        word_index_q <= word_index_q + 7'd1;
+      end
+      if (allocate_trailer) begin
+        chunk_active_q  <= 1'b0;
+        trailer_stage_q <= chunk_stage_q;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Header and credit words
+  // --------------------------------------------------------------------------
+  logic                    generate_valid_q;
+  logic [3:0]              generate_entry_q;
+  logic [95:0]             generate_fields_q;
+  logic [95:0]             header_fields;
+  logic [95:0]             credit_fields;
+  logic [31:0]             generate_crc;
+  logic [LANE_BITS-1:0]    generate_word;
+
+  assign header_fields = {WORD_HEADER, xchg_number, next_dest, xchg_rank, next_step, next_chunk,
+                          header_credit_valid, header_credit_step,
+                          header_credit_valid ? header_credit_count : 4'd0, 43'd0};
+  assign credit_fields = {WORD_CREDIT, xchg_number, credit_word_dest, xchg_rank, 7'd0, 8'd0,
+                          1'b1, credit_word_step, credit_word_count, 43'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      generate_valid_q <= 1'b0;
+    end else begin
+      generate_valid_q <= allocate & (allocate_header | allocate_credit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate && (allocate_header || allocate_credit)) begin
+      generate_entry_q  <= allocate_entry;
+      generate_fields_q <= allocate_header ? header_fields : credit_fields;
+    end
+  end
+
+  a2a_crc32c #(
+    .DATA_BITS (96)
+  ) u_header_crc (
+    .crc_in  (CRC_SEED),
+    .data    (generate_fields_q),
+    .crc_out (generate_crc)
+  );
+
+  assign generate_word = {~generate_crc, generate_fields_q};
+
+  // --------------------------------------------------------------------------
+  // Lane requests in rotation order
+  // --------------------------------------------------------------------------
+  logic [2:0]               request_lane;
+  logic [ENTRIES-1:0]       request_candidate;
+  logic [ENTRIES-1:0]       request_pick;
+  logic                     request_now;
+  logic [3:0]               request_entry;
+  logic                     txreq_valid_q;
+  logic [BANK_ADDR_BITS-1:0] txreq_addr_q;
+  logic [READ_LATENCY:0]    pipe_valid_q;
+  logic [READ_LATENCY:0][3:0] pipe_entry_q;
+
+  // The lane this slice reaches in the next cycle
+  assign request_lane = slice_index + phase + 3'd1;
+
+  always_comb begin
+    logic [ENTRIES-1:0] newer;
+    logic [ENTRIES-1:0] after_read;
+    logic               found;
+    for (int e = 0; e < ENTRIES; e++) begin
+      request_candidate[e] = entry_wanted_q[e] & (entry_lane_q[e] == request_lane);
+      after_read[e]        = (4'(e) >= read_ptr_q[3:0]);
+    end
+    newer        = request_candidate & after_read;
+    request_pick = '0;
+    found        = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (newer[e] && !found) begin
+        request_pick[e] = 1'b1;
+        found           = 1'b1;
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (request_candidate[e] && !found) begin
+        request_pick[e] = 1'b1;
+        found           = 1'b1;
+      end
+    end
+    request_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (request_pick[e]) begin
+        request_entry = request_entry | 4'(e);
+      end
+    end
+  end
+
+  assign request_now = active & (|request_candidate);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      txreq_valid_q <= 1'b0;
+      pipe_valid_q  <= '0;
+    end else begin
+      txreq_valid_q <= request_now;
+      pipe_valid_q  <= {pipe_valid_q[READ_LATENCY-1:0], request_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      txreq_addr_q <= '0;
+      pipe_entry_q <= '0;
+    end else begin
+      if (request_now) begin
+        txreq_addr_q <= entry_addr_q[request_entry];
+      end
+      pipe_entry_q <= {pipe_entry_q[READ_LATENCY-1:0], request_entry};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Chunk CRC in link order
+  // --------------------------------------------------------------------------
+  logic [3:0]            check_entry;
+  logic                  check_pending;
+  logic                  check_payload;
+  logic                  check_framing;
+  logic                  check_trailer;
+  logic                  check_word_valid_q;
+  logic [LANE_BITS-1:0]  check_word_q;
+  logic [31:0]           chunk_crc_q;
+  logic [31:0]           chunk_crc_next;
+  logic [31:0]           trailer_crc_q;
+
+  assign check_entry   = check_ptr_q[3:0];
+  assign check_pending = active & (check_ptr_q != write_ptr_q);
+  assign check_payload = check_pending & (entry_kind_q[check_entry] == KIND_PAYLOAD) & entry_filled_q[check_entry];
+  assign check_framing = check_pending & ((entry_kind_q[check_entry] == KIND_HEADER) |
+                                          (entry_kind_q[check_entry] == KIND_CREDIT));
+  // The trailer waits until the last payload word has left the CRC pipeline
+  assign check_trailer = check_pending & (entry_kind_q[check_entry] == KIND_TRAILER) & ~check_word_valid_q;
+
+  a2a_crc32c #(
+    .DATA_BITS (LANE_BITS)
+  ) u_chunk_crc (
+    .crc_in  (chunk_crc_q),
+    .data    (check_word_q),
+    .crc_out (chunk_crc_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      check_ptr_q        <= '0;
+      check_word_valid_q <= 1'b0;
+      chunk_crc_q        <= CRC_SEED;
+    end else begin
+      check_word_valid_q <= check_payload;
+      if (check_payload || check_framing || check_trailer) begin
+        check_ptr_q <= check_ptr_q + 5'd1;
+      end
+      if (check_trailer) begin
+        chunk_crc_q <= CRC_SEED;
+      end else if (check_word_valid_q) begin
+        chunk_crc_q <= chunk_crc_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_payload) begin
+      check_word_q <= entry_data[check_entry];
+    end
+    if (check_trailer) begin
+      trailer_crc_q <= ~chunk_crc_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Word buffer
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0] lane_write;
+  logic [ENTRIES-1:0] generate_write;
+  logic [ENTRIES-1:0] entry_clock;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    assign lane_write[e]     = pipe_valid_q[READ_LATENCY] & (pipe_entry_q[READ_LATENCY] == 4'(e));
+    assign generate_write[e] = generate_valid_q & (generate_entry_q == 4'(e));
+
+    a2a_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_write[e] | generate_write[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[e])
+    );
+
+    logic [LANE_BITS-1:0] data_q;
+
+    always_ff @(posedge entry_clock[e]) begin
+      data_q <= generate_write[e] ? generate_word : txlane_data;
+    end
+
+    assign entry_data[e] = data_q;
+  end
+
+  logic drain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      entry_kind_q    <= '0;
+      entry_filled_q  <= '0;
+      entry_checked_q <= '0;
+      entry_wanted_q  <= '0;
+      entry_lane_q    <= '0;
+      entry_addr_q    <= '0;
+      write_ptr_q     <= '0;
+      read_ptr_q      <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (lane_write[e] || generate_write[e]) begin
+          entry_filled_q[e] <= 1'b1;
+        end
+        if (request_pick[e] && request_now) begin
+          entry_wanted_q[e] <= 1'b0;
+        end
+        if (check_entry == 4'(e)) begin
+          if (check_payload || check_framing) begin
+            entry_checked_q[e] <= 1'b1;
+          end
+          if (check_trailer) begin
+            entry_checked_q[e] <= 1'b1;
+            entry_filled_q[e]  <= 1'b1;
+          end
+        end
+      end
+      if (allocate) begin
+        entry_filled_q[allocate_entry]  <= 1'b0;
+        entry_checked_q[allocate_entry] <= 1'b0;
+        entry_wanted_q[allocate_entry]  <= allocate_payload;
+        entry_lane_q[allocate_entry]    <= word_index_q[2:0];
+        entry_addr_q[allocate_entry]    <= {slice_index[2:1], chunk_stage_q, word_index_q[5:3]};
+        if (allocate_payload) begin
+          entry_kind_q[allocate_entry] <= KIND_PAYLOAD;
+        end else if (allocate_trailer) begin
+          entry_kind_q[allocate_entry] <= KIND_TRAILER;
+        end else if (allocate_header) begin
+          entry_kind_q[allocate_entry] <= KIND_HEADER;
+        end else begin
+          entry_kind_q[allocate_entry] <= KIND_CREDIT;
+        end
+        write_ptr_q <= write_ptr_q + 5'd1;
+      end
+      if (drain) begin
+        read_ptr_q <= read_ptr_q + 5'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link TX registers
+  // --------------------------------------------------------------------------
+  logic [3:0]           head_entry;
+  logic                 head_ready;
+  logic                 head_first;
+  logic                 head_trailer;
+  logic [LANE_BITS-1:0] head_word;
+  logic                 out_valid_q;
+  logic                 out_first_q;
+  logic                 out_trailer_q;
+  logic [LANE_BITS-1:0] out_data_q;
+  logic                 trailer_left_q;
+  logic [STAGE_BITS-1:0] trailer_left_stage_q;
+
+  assign head_entry   = read_ptr_q[3:0];
+  assign head_ready   = active & (read_ptr_q != write_ptr_q) & entry_filled_q[head_entry] &
+                        entry_checked_q[head_entry];
+  assign head_trailer = (entry_kind_q[head_entry] == KIND_TRAILER);
+  assign head_first   = (entry_kind_q[head_entry] == KIND_HEADER) | (entry_kind_q[head_entry] == KIND_CREDIT);
+  assign head_word    = head_trailer ? {96'd0, trailer_crc_q} : entry_data[head_entry];
+
+  // link_tx_ready arrives late in the cycle, so it only steers the load of the output registers
+  assign drain = head_ready & (~out_valid_q | link_tx_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q          <= 1'b0;
+      out_first_q          <= 1'b0;
+      out_trailer_q        <= 1'b0;
+      trailer_left_q       <= 1'b0;
+      trailer_left_stage_q <= '0;
+    end else begin
+      if (drain) begin
+        out_valid_q   <= 1'b1;
+        out_first_q   <= head_first;
+        out_trailer_q <= head_trailer;
+      end else if (link_tx_ready) begin
+        out_valid_q <= 1'b0;
+      end
+      trailer_left_q       <= active & out_valid_q & out_trailer_q & link_tx_ready;
+      trailer_left_stage_q <= trailer_stage_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain) begin
+      out_data_q <= head_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+  assign link_tx_valid = out_valid_q;
+  assign link_tx_first = out_first_q;
+  assign link_tx_data  = out_data_q;
+  assign trailer_left  = trailer_left_q;
+  assign trailer_stage = trailer_left_stage_q;
+  assign txreq_valid   = txreq_valid_q;
+  assign txreq_addr    = txreq_addr_q;
+
+endmodule
