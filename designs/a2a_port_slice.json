@@ -1,0 +1,31 @@
+{
+  "top": "a2a_port_slice",
+  "files": [
+    "rtl/a2a_pkg.sv",
+    "rtl/a2a_sram_256x128.sv",
+    "rtl/a2a_clock_gate.sv",
+    "rtl/a2a_sync.sv",
+    "rtl/a2a_port_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "greenling_a2a_tb",
+    "files": ["rtl/a2a_reset_sync.sv", "rtl/greenling_a2a.sv", "tb/models/fakeram_256x128.sv", "tb/greenling_a2a_tb.sv"],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_slice0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/a2a_ref_pkg.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/a2a_port_slice/config.mk", "sdc": ["constraints/a2a_port_slice.func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
