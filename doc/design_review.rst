@@ -67,7 +67,7 @@ The faults found in the architecture are listed below. All are fixed.
      - Record of owed transfers cleared only when both resets are asserted.
        After a core reset owed R and B are dropped, owed W beats are sent with
        zero strobes, and ``cmd_ready`` stays 0 until nothing is owed.
-     - ``+test=reset_core``, with a command in the first cycle after release
+     - ``+test=core_reset``, with a command in the first cycle after release
        and the memory contents checked.
    * - DR-06
      - high
@@ -77,7 +77,7 @@ The faults found in the architecture are listed below. All are fixed.
      - Request and acknowledge through synchronizers, registers held until
        released, a bounded delay on the held bus with a written reason, and
        ``cmd_ready`` 0 until the copy is done.
-     - ``+test=cfg_copy``, ``+test=reset_cfg``, and the sign-off crossing
+     - ``+test=registers``, ``+test=cfg_reset``, and the sign-off crossing
        check.
    * - DR-07
      - high
@@ -136,7 +136,7 @@ fixed in it.
        old exchanges from new, and stale credits or chunks are taken.
      - 8-bit exchange number from ``cmd_tag`` in every header and credit word,
        compared in full and stored with each early credit.
-     - ``+test=reset_core``, ``+test=timeout``, ``+test=skew``, and the
+     - ``+test=core_reset``, ``+test=timeout``, ``+test=skew``, and the
        message model.
    * - R2-2
      - high
@@ -145,7 +145,7 @@ fixed in it.
      - ``link_tx_first`` and ``link_rx_first``. A first word always starts a
        header or credit word and cuts a chunk as an error. After a reset or
        a bad header, words are discarded up to the next first word.
-     - ``+test=reset_core`` and ``+test=errors``.
+     - ``+test=core_reset`` and ``+test=errors``.
    * - R2-3
      - high
      - A core reset alone withdraws AXI requests and can shift all later
@@ -153,7 +153,7 @@ fixed in it.
      - AR, AW and W output registers and the owed record reset only when both
        resets are asserted. No W beat before its AW is offered, and the record
        keeps whichever of AW and W is still owed.
-     - ``+test=reset_core``
+     - ``+test=core_reset``
    * - R2-4
      - high
      - A config reset during the configuration copy starts an exchange with
@@ -161,7 +161,7 @@ fixed in it.
      - After loading the copy the core watches the acknowledge for longer
        than the synchronizer latency. If it falls, the copy is discarded and
        the command completes with the config bit before any AXI access.
-     - ``+test=reset_cfg`` and ``+test=cfg_copy``.
+     - ``+test=cfg_reset`` and ``+test=registers``.
    * - R2-5
      - medium
      - Credit words raise the link overhead to 4.5% at N = 128.
@@ -207,7 +207,7 @@ together are listed below.
      - Open. The ready and valid outputs of the command, link, R, B and
        register ports are gated by their domain's reset synchronizer output,
        which falls as soon as the reset is asserted.
-     - ``+test=reset_core`` and ``+test=reset_cfg``, with the reset asserted
+     - ``+test=core_reset`` and ``+test=cfg_reset``, with the reset asserted
        between edges during a transfer.
    * - R3-3
      - medium
@@ -216,7 +216,7 @@ together are listed below.
        accepted while the config domain is in reset.
      - Open. A reset synchronizer of ``rst_cfg_n`` on ``clk_core`` gates
        ``cmd_ready`` from the moment the config reset is asserted.
-     - ``+test=reset_cfg``
+     - ``+test=cfg_reset``
    * - R3-4
      - medium
      - ``ERR_ENABLE`` = 0 and ``TIMEOUT`` = 1,000. A peer stops, the exchange
@@ -298,7 +298,7 @@ together are listed below.
        a read returns every earlier write.
      - Reads return the live registers and the exchange sees the held copy
        (specification, section 7).
-     - ``+test=cfg_copy``
+     - ``+test=registers``
    * - R3-13
      - low
      - ``TIMEOUT`` is written with 0xFFFFFFFF and read back. Its width is not
