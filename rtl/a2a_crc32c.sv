@@ -34,7 +34,7 @@ module a2a_crc32c #(
     return state;
   endfunction
 
-  function automatic logic [DATA_BITS-1:0] data_mask(input int out_bit);
+  function automatic logic [DATA_BITS-1:0] data_mask(input logic [4:0] out_bit);
     logic [DATA_BITS-1:0] mask;
     logic [DATA_BITS-1:0] unit;
     logic [31:0]          result;
@@ -47,7 +47,7 @@ module a2a_crc32c #(
     return mask;
   endfunction
 
-  function automatic logic [31:0] state_mask(input int out_bit);
+  function automatic logic [31:0] state_mask(input logic [4:0] out_bit);
     logic [31:0] mask;
     logic [31:0] result;
     for (int in_bit = 0; in_bit < 32; in_bit++) begin
@@ -61,8 +61,8 @@ module a2a_crc32c #(
   // Parity trees
   // --------------------------------------------------------------------------
   for (genvar out_bit = 0; out_bit < 32; out_bit++) begin : g_bit
-    localparam logic [DATA_BITS-1:0] DATA_MASK  = data_mask(out_bit);
-    localparam logic [31:0]          STATE_MASK = state_mask(out_bit);
+    localparam logic [DATA_BITS-1:0] DATA_MASK  = data_mask(5'(out_bit));
+    localparam logic [31:0]          STATE_MASK = state_mask(5'(out_bit));
 
     assign crc_out[out_bit] = (^(data & DATA_MASK)) ^ (^(crc_in & STATE_MASK));
   end

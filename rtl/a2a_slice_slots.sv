@@ -151,7 +151,6 @@ module a2a_slice_slots
   logic [S-1:0][RANK_BITS-1:0]   src_q;
   logic [S-1:0][S-1:0]           older_q;
   logic [S-1:0][CHUNK_BITS-1:0]  fetch_next_q;
-  logic [S-1:0][CHUNK_BITS-1:0]  fetch_left_q;
   logic [S-1:0][3:0]             credits_q;
   logic [S-1:0][3:0]             cover_q;
   logic [S-1:0][2:0]             uncovered_q;
@@ -161,7 +160,6 @@ module a2a_slice_slots
   logic [S-1:0][3:0]             owed_q;
   logic [S-1:0][3:0]             outstanding_q;
   logic [S-1:0][CHUNK_BITS-1:0]  receive_next_q;
-  logic [S-1:0][CHUNK_BITS-1:0]  receive_left_q;
 
   // send stages
   logic [7:0]                    stage_busy_q;
@@ -207,7 +205,9 @@ module a2a_slice_slots
   logic [3:0]            open_credits;
   logic [4:0]            credit_entry;
   logic                  credit_port_ok;
+  logic [S-1:0]          credit_lookup;
   logic [S-1:0]          credit_match;
+  logic                  credit_late_open;
   logic                  credit_to_slot;
   logic                  credit_to_table;
   logic                  credit_bypass;
@@ -216,23 +216,71 @@ module a2a_slice_slots
   assign open_slot   = lowest(~valid_q);
   assign open_entry  = {xchg_number[0], open_step[6:3]};
 
-  assign credit_entry   = {credit_xchg[0], credit_step[6:3]};
-  assign credit_port_ok = (credit_step[2:0] == slice_index) & (credit_count != 4'd0);
+  // Credits are looked up in one cycle and applied in the next
+  logic                  credit_valid_q;
+  logic                  credit_current_q;
+  logic [XCHG_BITS-1:0]  credit_xchg_q;
+  logic [STEP_BITS-1:0]  credit_step_q;
+  logic [RANK_BITS-1:0]  credit_src_q;
+  logic [3:0]            credit_count_q;
+  logic [S-1:0]          credit_lookup_q;
+  logic                  opened_q;
+  logic [S-1:0]          opened_slot_q;
+  logic [4:0]            opened_entry_q;
+  logic [RANK_BITS-1:0]  opened_dest_q;
 
   always_comb begin
     for (int i = 0; i < S; i++) begin
-      credit_match[i] = credit_valid & credit_current & valid_q[i] &
-                        (step_q[i] == credit_step) & (dest_q[i] == credit_src) &
-                        (credit_count != 4'd0);
+      credit_lookup[i] = credit_valid & credit_current & valid_q[i] &
+                         (step_q[i] == credit_step) & (dest_q[i] == credit_src) &
+                         (credit_count != 4'd0);
     end
   end
 
+  assign credit_entry   = {credit_xchg_q[0], credit_step_q[6:3]};
+  assign credit_port_ok = (credit_step_q[2:0] == slice_index) & (credit_count_q != 4'd0);
+
+  // A slot that opened while its credit was looked up is matched here, and a slot that opens now never takes a stale match
+  assign credit_late_open = credit_valid_q & credit_current_q & ~|credit_lookup_q & credit_port_ok &
+                            opened_q & (credit_entry == opened_entry_q) &
+                            (credit_xchg_q == xchg_number) & (credit_src_q == opened_dest_q);
+
+  assign credit_match    = (credit_lookup_q | (credit_late_open ? opened_slot_q : '0)) &
+                           ~(open_accept ? open_slot : '0);
   assign credit_to_slot  = |credit_match;
-  assign credit_to_table = credit_valid & ~credit_to_slot & credit_port_ok;
+  assign credit_to_table = credit_valid_q & ~credit_to_slot & credit_port_ok;
 
   // A credit that reaches the table in the cycle its step opens is handed to the new slot, because the table read and write meet in that cycle
   assign credit_bypass = credit_to_table & open_accept & (credit_entry == open_entry) &
-                         (credit_xchg == xchg_number);
+                         (credit_xchg_q == xchg_number);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_valid_q   <= 1'b0;
+      credit_current_q <= 1'b0;
+      credit_xchg_q    <= '0;
+      credit_step_q    <= '0;
+      credit_src_q     <= '0;
+      credit_count_q   <= '0;
+      credit_lookup_q  <= '0;
+      opened_q         <= 1'b0;
+      opened_slot_q    <= '0;
+      opened_entry_q   <= '0;
+      opened_dest_q    <= '0;
+    end else begin
+      credit_valid_q   <= credit_valid;
+      credit_current_q <= credit_current;
+      credit_xchg_q    <= credit_xchg;
+      credit_step_q    <= credit_step;
+      credit_src_q     <= credit_src;
+      credit_count_q   <= credit_count;
+      credit_lookup_q  <= credit_lookup;
+      opened_q         <= open_accept;
+      opened_slot_q    <= open_slot;
+      opened_entry_q   <= open_entry;
+      opened_dest_q    <= open_dest;
+    end
+  end
 
   always_comb begin
     open_credits = '0;
@@ -240,7 +288,7 @@ module a2a_slice_slots
       open_credits = early_count_q[open_entry];
     end
     if (credit_bypass) begin
-      open_credits = open_credits + credit_count;
+      open_credits = open_credits + credit_count_q;
     end
   end
 
@@ -279,10 +327,27 @@ module a2a_slice_slots
   assign pick_stage_index = stage_index(pick_stage);
   assign pick_chunk       = stage_chunk_q[pick_stage_index];
 
+  // The next chunk of the picked slot becomes its head one cycle after the pick
+  logic                  picked_q;
+  logic [S-1:0]          picked_slot_q;
+  logic [CHUNK_BITS-1:0] picked_follow_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      picked_q        <= 1'b0;
+      picked_slot_q   <= '0;
+      picked_follow_q <= '0;
+    end else begin
+      picked_q        <= pick_now;
+      picked_slot_q   <= pick_slot;
+      picked_follow_q <= pick_chunk + 8'd1;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      pick_follow[s] = stage_queued_q[s] & |(stage_slot_q[s] & pick_slot) &
-                       (stage_chunk_q[s] == pick_chunk + 8'd1);
+      pick_follow[s] = picked_q & stage_queued_q[s] & |(stage_slot_q[s] & picked_slot_q) &
+                       (stage_chunk_q[s] == picked_follow_q);
     end
   end
 
@@ -299,7 +364,7 @@ module a2a_slice_slots
 
   always_comb begin
     for (int i = 0; i < S; i++) begin
-      fetch_candidate[i] = valid_q[i] & (fetch_left_q[i] != '0) &
+      fetch_candidate[i] = valid_q[i] & (fetch_next_q[i] != xchg_chunks) &
                            ((cover_q[i] != 4'd0) | (uncovered_total_q < 3'(UNCOVERED)));
     end
   end
@@ -345,9 +410,23 @@ module a2a_slice_slots
   assign grant_now  = active & (pool_free_q != 4'd0) & (|grant_need);
   assign grant_slot = oldest(grant_need, older_q);
 
-  assign word_slot       = lowest(due_q & valid_q);
+  logic [S-1:0] word_slot_q;
+  logic         word_valid_q;
+
+  // The credit word's slot is chosen a cycle ahead; its count is read when the word is built
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      word_valid_q <= 1'b0;
+      word_slot_q  <= '0;
+    end else begin
+      word_valid_q <= |(due_q & valid_q & ~return_slot);
+      word_slot_q  <= lowest(due_q & valid_q & ~return_slot);
+    end
+  end
+
+  assign word_slot       = word_slot_q;
   assign word_slot_index = slot_index(word_slot);
-  assign credit_word_valid = active & (|(due_q & valid_q)) & (owed_q[word_slot_index] != 4'd0);
+  assign credit_word_valid = active & word_valid_q & valid_q[word_slot_index] & (owed_q[word_slot_index] != 4'd0);
   assign credit_word_dest  = src_q[word_slot_index];
   assign credit_word_step  = step_q[word_slot_index];
   assign credit_word_count = owed_q[word_slot_index];
@@ -369,7 +448,7 @@ module a2a_slice_slots
   always_comb begin
     for (int i = 0; i < S; i++) begin
       release_now[i] = valid_q[i] & send_done_q[i] & ~sent_pending_q[i] &
-                       (receive_left_q[i] == '0) & (owed_q[i] == 4'd0) & ~landing_busy[i];
+                       (receive_next_q[i] == xchg_chunks) & (owed_q[i] == 4'd0) & ~landing_busy[i];
     end
   end
 
@@ -383,7 +462,6 @@ module a2a_slice_slots
   logic [S-1:0]                  valid_d;
   logic [S-1:0][S-1:0]           older_d;
   logic [S-1:0][CHUNK_BITS-1:0]  fetch_next_d;
-  logic [S-1:0][CHUNK_BITS-1:0]  fetch_left_d;
   logic [S-1:0][3:0]             credits_d;
   logic [S-1:0][3:0]             cover_d;
   logic [S-1:0][2:0]             uncovered_d;
@@ -393,20 +471,47 @@ module a2a_slice_slots
   logic [S-1:0][3:0]             owed_d;
   logic [S-1:0][3:0]             outstanding_d;
   logic [S-1:0][CHUNK_BITS-1:0]  receive_next_d;
-  logic [S-1:0][CHUNK_BITS-1:0]  receive_left_d;
   logic [2:0]                    uncovered_total_d;
   logic [3:0]                    pool_free_d;
 
-  always_comb begin
-    logic [3:0] covered;
-    logic [2:0] newly_covered;
+  // Credits reach one slot a cycle, so their sums are formed once
+  logic [3:0] match_credits;
+  logic [3:0] match_cover;
+  logic [2:0] match_uncovered;
+  logic [2:0] newly_covered;
+  logic [3:0] credit_credits;
+  logic [3:0] credit_cover;
+  logic [2:0] credit_uncovered;
+  logic [S-1:0] return_slot;
+  logic [3:0] return_outstanding;
 
-    covered           = '0;
-    newly_covered     = '0;
+  always_comb begin
+    match_credits      = '0;
+    match_cover        = '0;
+    match_uncovered    = '0;
+    return_outstanding = '0;
+    for (int i = 0; i < S; i++) begin
+      return_slot[i] = (credit_word_take & word_slot[i]) |
+                       (next_take & header_credit_valid & header_slot_pick[i]);
+      if (credit_match[i]) begin
+        match_credits   = match_credits | credits_q[i];
+        match_cover     = match_cover | cover_q[i];
+        match_uncovered = match_uncovered | uncovered_q[i];
+      end
+      if (return_slot[i]) begin
+        return_outstanding = return_outstanding | (outstanding_q[i] + owed_q[i]);
+      end
+    end
+    newly_covered    = (4'(match_uncovered) < credit_count_q) ? match_uncovered : credit_count_q[2:0];
+    credit_credits   = match_credits + credit_count_q;
+    credit_uncovered = match_uncovered - newly_covered;
+    credit_cover     = match_cover + credit_count_q - 4'(newly_covered);
+  end
+
+  always_comb begin
     valid_d           = valid_q;
     older_d           = older_q;
     fetch_next_d      = fetch_next_q;
-    fetch_left_d      = fetch_left_q;
     credits_d         = credits_q;
     cover_d           = cover_q;
     uncovered_d       = uncovered_q;
@@ -416,19 +521,16 @@ module a2a_slice_slots
     owed_d            = owed_q;
     outstanding_d     = outstanding_q;
     receive_next_d    = receive_next_q;
-    receive_left_d    = receive_left_q;
-    uncovered_total_d = uncovered_total_q;
+    uncovered_total_d = uncovered_total_q - (credit_to_slot ? newly_covered : 3'd0);
     pool_free_d       = pool_free_q;
 
     for (int i = 0; i < S; i++) begin
 
       // credits arriving
       if (credit_match[i]) begin
-        newly_covered     = (4'(uncovered_q[i]) < credit_count) ? uncovered_q[i] : credit_count[2:0];
-        credits_d[i]      = credits_q[i] + credit_count;
-        uncovered_d[i]    = uncovered_q[i] - newly_covered;
-        cover_d[i]        = cover_q[i] + credit_count - 4'(newly_covered);
-        uncovered_total_d = uncovered_total_d - newly_covered;
+        credits_d[i]   = credit_credits;
+        uncovered_d[i] = credit_uncovered;
+        cover_d[i]     = credit_cover;
       end
 
       // chunk picked by the builder
@@ -439,7 +541,6 @@ module a2a_slice_slots
       // chunk fetched
       if (fetch_now && fetch_slot[i]) begin
         fetch_next_d[i] = fetch_next_q[i] + 8'd1;
-        fetch_left_d[i] = fetch_left_q[i] - 8'd1;
         if (cover_d[i] != 4'd0) begin
           cover_d[i] = cover_d[i] - 4'd1;
         end else begin
@@ -461,20 +562,14 @@ module a2a_slice_slots
       if (grant_now && grant_slot[i]) begin
         grant_left_d[i] = grant_left_q[i] - 8'd1;
       end
-      covered = '0;
-      if (credit_word_take && word_slot[i]) begin
-        covered = credit_word_count;
-      end
-      if (next_take && header_credit_valid && header_slot_pick[i]) begin
-        covered = header_credit_count;
-      end
-      owed_d[i]        = owed_q[i] - covered + ((grant_now && grant_slot[i]) ? 4'd1 : 4'd0);
-      outstanding_d[i] = outstanding_q[i] + covered - ((header_accept && header_slot[i]) ? 4'd1 : 4'd0);
+      // a returned word carries every credit owed to its slot
+      owed_d[i] = (return_slot[i] ? 4'd0 : owed_q[i]) + ((grant_now && grant_slot[i]) ? 4'd1 : 4'd0);
+      outstanding_d[i] = (return_slot[i] ? return_outstanding : outstanding_q[i]) -
+                         ((header_accept && header_slot[i]) ? 4'd1 : 4'd0);
 
       // chunk landed and checked
       if (chunk_done && chunk_slot[i]) begin
         receive_next_d[i] = receive_next_q[i] + 8'd1;
-        receive_left_d[i] = receive_left_q[i] - 8'd1;
       end
 
       // slot released
@@ -486,7 +581,6 @@ module a2a_slice_slots
       if (open_accept && open_slot[i]) begin
         valid_d[i]        = 1'b1;
         fetch_next_d[i]   = '0;
-        fetch_left_d[i]   = xchg_chunks;
         credits_d[i]      = open_credits;
         cover_d[i]        = open_credits;
         uncovered_d[i]    = '0;
@@ -496,7 +590,6 @@ module a2a_slice_slots
         owed_d[i]         = '0;
         outstanding_d[i]  = '0;
         receive_next_d[i] = '0;
-        receive_left_d[i] = xchg_chunks;
       end
     end
 
@@ -555,7 +648,6 @@ module a2a_slice_slots
       src_q          <= '0;
       older_q        <= '0;
       fetch_next_q   <= '0;
-      fetch_left_q   <= '0;
       credits_q      <= '0;
       cover_q        <= '0;
       uncovered_q    <= '0;
@@ -563,11 +655,9 @@ module a2a_slice_slots
       owed_q         <= '0;
       outstanding_q  <= '0;
       receive_next_q <= '0;
-      receive_left_q <= '0;
     end else begin
       older_q        <= older_d;
       fetch_next_q   <= fetch_next_d;
-      fetch_left_q   <= fetch_left_d;
       credits_q      <= credits_d;
       cover_q        <= cover_d;
       uncovered_q    <= uncovered_d;
@@ -575,7 +665,6 @@ module a2a_slice_slots
       owed_q         <= owed_d;
       outstanding_q  <= outstanding_d;
       receive_next_q <= receive_next_d;
-      receive_left_q <= receive_left_d;
       for (int i = 0; i < S; i++) begin
         if (open_accept && open_slot[i]) begin
           step_q[i] <= open_step;
@@ -604,7 +693,7 @@ module a2a_slice_slots
           stage_queued_q[s] <= 1'b0;
           stage_head_q[s]   <= 1'b0;
         end
-        if (pick_now && pick_follow[s]) begin
+        if (pick_follow[s]) begin
           stage_head_q[s] <= 1'b1;
         end
         if (trailer_left && trailer_stage == 3'(s)) begin
@@ -628,7 +717,7 @@ module a2a_slice_slots
     end else begin
       for (int s = 0; s < 8; s++) begin
         if (fetch_now && fetch_free_stage[s]) begin
-          stage_last_q[s]  <= (fetch_left_q[fetch_slot_index] == 8'd1);
+          stage_last_q[s]  <= (fetch_next_q[fetch_slot_index] == xchg_chunks - 8'd1);
           stage_slot_q[s]  <= fetch_slot;
           stage_chunk_q[s] <= fetch_next_q[fetch_slot_index];
         end
@@ -651,11 +740,11 @@ module a2a_slice_slots
       end
       if (credit_to_table && !credit_bypass) begin
         early_valid_q[credit_entry] <= 1'b1;
-        early_xchg_q[credit_entry]  <= credit_xchg;
-        if (early_valid_q[credit_entry] && early_xchg_q[credit_entry] == credit_xchg) begin
-          early_count_q[credit_entry] <= early_count_q[credit_entry] + credit_count;
+        early_xchg_q[credit_entry]  <= credit_xchg_q;
+        if (early_valid_q[credit_entry] && early_xchg_q[credit_entry] == credit_xchg_q) begin
+          early_count_q[credit_entry] <= early_count_q[credit_entry] + credit_count_q;
         end else begin
-          early_count_q[credit_entry] <= credit_count;
+          early_count_q[credit_entry] <= credit_count_q;
         end
       end
     end

@@ -60,15 +60,14 @@ module a2a_slice_tx
   logic [ENTRIES-1:0][LANE_BITS-1:0]      entry_data;
   logic [ENTRIES-1:0][1:0]                entry_kind_q;
   logic [ENTRIES-1:0]                     entry_filled_q;
-  logic [ENTRIES-1:0]                     entry_checked_q;
+  logic [ENTRIES-1:0]                     entry_word_q;
   logic [ENTRIES-1:0]                     entry_wanted_q;
   logic [ENTRIES-1:0][2:0]                entry_lane_q;
   logic [ENTRIES-1:0][BANK_ADDR_BITS-1:0] entry_addr_q;
 
-  // Pointers carry a wrap bit: write, drain and CRC position
+  // Pointers carry a wrap bit
   logic [4:0]              write_ptr_q;
   logic [4:0]              read_ptr_q;
-  logic [4:0]              check_ptr_q;
 
   logic                    chunk_active_q;
   logic [6:0]              word_index_q;
@@ -85,13 +84,20 @@ module a2a_slice_tx
   logic       allocate_credit;
   logic       allocate_header;
   logic [3:0] allocate_entry;
+  logic       word_free;
+  logic       word_slot;
+  logic [1:0] word_busy_q;
+
+  // Header and credit words are held apart from the lane data, two at a time
+  assign word_free = ~&word_busy_q;
+  assign word_slot = word_busy_q[0];
 
   assign buffer_full      = (write_ptr_q[4] != read_ptr_q[4]) && (write_ptr_q[3:0] == read_ptr_q[3:0]);
   assign allocate_entry   = write_ptr_q[3:0];
   assign allocate_payload = chunk_active_q & ~word_index_q[6];
   assign allocate_trailer = chunk_active_q & word_index_q[6];
-  assign allocate_credit  = ~chunk_active_q & credit_word_valid;
-  assign allocate_header  = ~chunk_active_q & ~credit_word_valid & next_valid;
+  assign allocate_credit  = ~chunk_active_q & word_free & credit_word_valid;
+  assign allocate_header  = ~chunk_active_q & word_free & ~credit_word_valid & next_valid;
   assign allocate         = active & ~buffer_full &
                             (allocate_payload | allocate_trailer | allocate_credit | allocate_header);
 
@@ -123,13 +129,15 @@ module a2a_slice_tx
   // --------------------------------------------------------------------------
   // Header and credit words
   // --------------------------------------------------------------------------
-  logic                    generate_valid_q;
-  logic [3:0]              generate_entry_q;
-  logic [95:0]             generate_fields_q;
-  logic [95:0]             header_fields;
-  logic [95:0]             credit_fields;
-  logic [31:0]             generate_crc;
-  logic [LANE_BITS-1:0]    generate_word;
+  logic                       generate_valid_q;
+  logic [3:0]                 generate_entry_q;
+  logic                       generate_slot_q;
+  logic [95:0]                generate_fields_q;
+  logic [95:0]                header_fields;
+  logic [95:0]                credit_fields;
+  logic [31:0]                generate_crc;
+  logic [1:0][LANE_BITS-1:0]  word_data_q;
+  logic                       word_release;
 
   assign header_fields = {WORD_HEADER, xchg_number, next_dest, xchg_rank, next_step, next_chunk,
                           header_credit_valid, header_credit_step,
@@ -140,15 +148,26 @@ module a2a_slice_tx
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
       generate_valid_q <= 1'b0;
+      word_busy_q      <= '0;
     end else begin
       generate_valid_q <= allocate & (allocate_header | allocate_credit);
+      if (word_release) begin
+        word_busy_q[entry_word_q[head_entry]] <= 1'b0;
+      end
+      if (allocate && (allocate_header || allocate_credit)) begin
+        word_busy_q[word_slot] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (allocate && (allocate_header || allocate_credit)) begin
       generate_entry_q  <= allocate_entry;
+      generate_slot_q   <= word_slot;
       generate_fields_q <= allocate_header ? header_fields : credit_fields;
+    end
+    if (generate_valid_q) begin
+      word_data_q[generate_slot_q] <= {~generate_crc, generate_fields_q};
     end
   end
 
@@ -159,8 +178,6 @@ module a2a_slice_tx
     .data    (generate_fields_q),
     .crc_out (generate_crc)
   );
-
-  assign generate_word = {~generate_crc, generate_fields_q};
 
   // --------------------------------------------------------------------------
   // Lane requests in rotation order
@@ -234,63 +251,6 @@ module a2a_slice_tx
   end
 
   // --------------------------------------------------------------------------
-  // Chunk CRC in link order
-  // --------------------------------------------------------------------------
-  logic [3:0]            check_entry;
-  logic                  check_pending;
-  logic                  check_payload;
-  logic                  check_framing;
-  logic                  check_trailer;
-  logic                  check_word_valid_q;
-  logic [LANE_BITS-1:0]  check_word_q;
-  logic [31:0]           chunk_crc_q;
-  logic [31:0]           chunk_crc_next;
-  logic [31:0]           trailer_crc_q;
-
-  assign check_entry   = check_ptr_q[3:0];
-  assign check_pending = active & (check_ptr_q != write_ptr_q);
-  assign check_payload = check_pending & (entry_kind_q[check_entry] == KIND_PAYLOAD) & entry_filled_q[check_entry];
-  assign check_framing = check_pending & ((entry_kind_q[check_entry] == KIND_HEADER) |
-                                          (entry_kind_q[check_entry] == KIND_CREDIT));
-  // The trailer waits until the last payload word has left the CRC pipeline
-  assign check_trailer = check_pending & (entry_kind_q[check_entry] == KIND_TRAILER) & ~check_word_valid_q;
-
-  a2a_crc32c #(
-    .DATA_BITS (LANE_BITS)
-  ) u_chunk_crc (
-    .crc_in  (chunk_crc_q),
-    .data    (check_word_q),
-    .crc_out (chunk_crc_next)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !active) begin
-      check_ptr_q        <= '0;
-      check_word_valid_q <= 1'b0;
-      chunk_crc_q        <= CRC_SEED;
-    end else begin
-      check_word_valid_q <= check_payload;
-      if (check_payload || check_framing || check_trailer) begin
-        check_ptr_q <= check_ptr_q + 5'd1;
-      end
-      if (check_trailer) begin
-        chunk_crc_q <= CRC_SEED;
-      end else if (check_word_valid_q) begin
-        chunk_crc_q <= chunk_crc_next;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (check_payload) begin
-      check_word_q <= entry_data[check_entry];
-    end
-    if (check_trailer) begin
-      trailer_crc_q <= ~chunk_crc_q;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Word buffer
   // --------------------------------------------------------------------------
   logic [ENTRIES-1:0] lane_write;
@@ -303,7 +263,7 @@ module a2a_slice_tx
 
     a2a_clock_gate u_gate (
       .clk         (clk),
-      .enable      (lane_write[e] | generate_write[e]),
+      .enable      (lane_write[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[e])
     );
@@ -311,7 +271,7 @@ module a2a_slice_tx
     logic [LANE_BITS-1:0] data_q;
 
     always_ff @(posedge entry_clock[e]) begin
-      data_q <= generate_write[e] ? generate_word : txlane_data;
+      data_q <= txlane_data;
     end
 
     assign entry_data[e] = data_q;
@@ -323,7 +283,7 @@ module a2a_slice_tx
     if (!rst_n || !active) begin
       entry_kind_q    <= '0;
       entry_filled_q  <= '0;
-      entry_checked_q <= '0;
+      entry_word_q    <= '0;
       entry_wanted_q  <= '0;
       entry_lane_q    <= '0;
       entry_addr_q    <= '0;
@@ -337,19 +297,10 @@ module a2a_slice_tx
         if (request_pick[e] && request_now) begin
           entry_wanted_q[e] <= 1'b0;
         end
-        if (check_entry == 4'(e)) begin
-          if (check_payload || check_framing) begin
-            entry_checked_q[e] <= 1'b1;
-          end
-          if (check_trailer) begin
-            entry_checked_q[e] <= 1'b1;
-            entry_filled_q[e]  <= 1'b1;
-          end
-        end
       end
       if (allocate) begin
-        entry_filled_q[allocate_entry]  <= 1'b0;
-        entry_checked_q[allocate_entry] <= 1'b0;
+        entry_filled_q[allocate_entry]  <= allocate_trailer;
+        entry_word_q[allocate_entry]    <= word_slot;
         entry_wanted_q[allocate_entry]  <= allocate_payload;
         entry_lane_q[allocate_entry]    <= word_index_q[2:0];
         entry_addr_q[allocate_entry]    <= {slice_index[2:1], chunk_stage_q, word_index_q[5:3]};
@@ -377,7 +328,10 @@ module a2a_slice_tx
   logic                 head_ready;
   logic                 head_first;
   logic                 head_trailer;
+  logic                 head_payload;
   logic [LANE_BITS-1:0] head_word;
+  logic [31:0]          chunk_crc_q;
+  logic [31:0]          chunk_crc_next;
   logic                 out_valid_q;
   logic                 out_first_q;
   logic                 out_trailer_q;
@@ -386,14 +340,43 @@ module a2a_slice_tx
   logic [STAGE_BITS-1:0] trailer_left_stage_q;
 
   assign head_entry   = read_ptr_q[3:0];
-  assign head_ready   = active & (read_ptr_q != write_ptr_q) & entry_filled_q[head_entry] &
-                        entry_checked_q[head_entry];
+  assign head_ready   = active & (read_ptr_q != write_ptr_q) & entry_filled_q[head_entry];
+  assign head_payload = (entry_kind_q[head_entry] == KIND_PAYLOAD);
   assign head_trailer = (entry_kind_q[head_entry] == KIND_TRAILER);
-  assign head_first   = (entry_kind_q[head_entry] == KIND_HEADER) | (entry_kind_q[head_entry] == KIND_CREDIT);
-  assign head_word    = head_trailer ? {96'd0, trailer_crc_q} : entry_data[head_entry];
+  assign head_first   = ~head_payload & ~head_trailer;
+
+  always_comb begin
+    if (head_payload) begin
+      head_word = entry_data[head_entry];
+    end else if (head_trailer) begin
+      head_word = {96'd0, ~chunk_crc_q};
+    end else begin
+      head_word = word_data_q[entry_word_q[head_entry]];
+    end
+  end
 
   // link_tx_ready arrives late in the cycle, so it only steers the load of the output registers
-  assign drain = head_ready & (~out_valid_q | link_tx_ready);
+  assign drain        = head_ready & (~out_valid_q | link_tx_ready);
+  assign word_release = drain & head_first;
+
+  // The chunk CRC follows the words as they load, so the trailer is ready right behind the last payload word
+  a2a_crc32c #(
+    .DATA_BITS (LANE_BITS)
+  ) u_chunk_crc (
+    .crc_in  (chunk_crc_q),
+    .data    (entry_data[head_entry]),
+    .crc_out (chunk_crc_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      chunk_crc_q <= CRC_SEED;
+    end else if (drain && head_payload) begin
+      chunk_crc_q <= chunk_crc_next;
+    end else if (drain && head_trailer) begin
+      chunk_crc_q <= CRC_SEED;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
