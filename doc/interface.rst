@@ -258,9 +258,9 @@ rows has returned). ``cmd_done_valid`` is then 1 for one cycle with the tag
 and status. With ``cmd_chunks`` = 0 or ``NRANKS`` = 1 the exchange completes
 without any link word or AXI transfer.
 
-The status bits are listed below. An error bit is reported only when its
-enable in ``ERR_ENABLE`` is 1; the time-out and config errors always end the
-exchange.
+The status bits are listed below. The crc, protocol and memory bits are
+reported only when their enables in ``ERR_ENABLE`` are 1. The time-out and
+config bits are always reported, because they end the exchange.
 
 ======  ============  ==========================================================
 Bit     Name          Set when
@@ -291,10 +291,10 @@ Addr     Name              Access  Reset    Meaning
 0x0000   ``ID``            RO      0x47A20001  block identity
 0x0004   ``RANK``          RW      0        own rank, 7 bits
 0x0008   ``NRANKS``        RW      2        ranks N, 8 bits, 1 to 128
-0x000C   ``WINDOW``        RW      16       steps open past the oldest, 8 bits, at least 1
+0x000C   ``WINDOW``        RW      127      steps open past the oldest, 8 bits, at least 1
 0x0010   ``SEND_STRIDE``   RW      0        bytes between send slices, bits 6:0 read 0
 0x0014   ``LAND_STRIDE``   RW      0        bytes between landing zones, bits 6:0 read 0
-0x0018   ``TIMEOUT``       RW      0        core cycles without progress, 0 disables
+0x0018   ``TIMEOUT``       RW      0x100000 core cycles without progress, 32 bits, 0 disables
 0x001C   ``ERR_ENABLE``    RW      0x1F     status bit enables, 5 bits
 =======  ================  ======  =======  =====================================
 
@@ -305,15 +305,15 @@ Values outside the ranges given (``NRANKS`` of 0 or above 128, ``WINDOW`` of
 ---------------------
 
 Accesses complete in order. A read returns the value after every earlier
-write.
+write, also while a configuration copy is held.
 
 4.3 Configuration copy
 ----------------------
 
 On accepting a command the core asks the register block for a copy. The
-register block holds every register steady from the request until the core
-releases it, and writes that arrive meanwhile are acknowledged and applied at
-the release, in order. A running exchange therefore never sees a register
+register block takes a snapshot of every register when it sees the request
+and holds the snapshot steady until the core releases it. Writes go to the
+registers at any time. A running exchange therefore never sees a register
 change, and writes made during an exchange apply to the next one.
 
 If the config domain is reset while the copy is requested or being taken,
@@ -338,8 +338,17 @@ config alone   Registers return to defaults and ``reg_ack`` stays 0. A running e
 both together  Everything above, and the record of owed AXI transfers is cleared.
 =============  =============================================================================
 
-While the core is in reset no link, AXI or command port accepts a transfer:
+While the core is in reset no link, AXI or command port accepts a transfer,
+from the first clock edge after the reset is asserted:
 ``link_tx_valid``, ``axi_rready``, ``axi_bready``, ``cmd_ready`` and
 ``cmd_done_valid`` are 0 and ``link_rx`` words are dropped. While the config
 domain is in reset, ``reg_ack`` is 0. A W beat is never offered before its AW
 has been offered.
+
+6 Shared addresses
+==================
+
+The engine issues its reads and writes in no fixed order across ports and
+steps. Where two landing rows or a landing row and a send row share an
+address (for example with ``LAND_STRIDE`` = 0), the memory contents are
+undefined afterwards, and the engine still completes the exchange.

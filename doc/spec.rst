@@ -151,9 +151,12 @@ AWID equal to the port, and sets the step's landed bit when the B response of
 the ``wrow_last`` row returns. B responses return in order for each AWID, so
 every earlier row of the step has landed by then.
 
-While ``xchg_active`` is 0 the slice holds every slot free, drops link words,
-and clears its staging free lists and credit counts. The early-credit table is
-cleared only by reset.
+While ``xchg_active`` is 0 the slice holds every slot free, drops chunks, and
+clears its staging free lists and credit counts. Credit words and the credit
+fields of headers that pass their checks still go to the early-credit table,
+because a peer that has started the next exchange grants credits for it
+before this rank's command arrives. The early-credit table is cleared only by
+reset.
 
 2.8 Fetch and credit rules
 --------------------------
