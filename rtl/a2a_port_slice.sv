@@ -103,6 +103,17 @@ module a2a_port_slice
   // Scan chains are stitched in the layout
   assign scan_out = '0;
 
+  // The index is tied at the top; a local copy keeps the port off every path
+  logic [2:0] index_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      index_q <= '0;
+    end else begin
+      index_q <= slice_index;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Slots and credits
   // --------------------------------------------------------------------------
@@ -145,7 +156,7 @@ module a2a_port_slice
     .clk                 (clk_core),
     .rst_n               (rst_n),
     .active              (xchg_active),
-    .slice_index         (slice_index),
+    .slice_index         (index_q),
     .xchg_number         (xchg_number),
     .xchg_chunks         (xchg_chunks),
     .open_valid          (open_valid),
@@ -205,7 +216,7 @@ module a2a_port_slice
     .rst_n               (rst_n),
     .scan_en             (scan_en),
     .active              (xchg_active),
-    .slice_index         (slice_index),
+    .slice_index         (index_q),
     .phase               (phase),
     .xchg_number         (xchg_number),
     .xchg_rank           (xchg_rank),
@@ -242,7 +253,7 @@ module a2a_port_slice
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .active          (xchg_active),
-    .slice_index     (slice_index),
+    .slice_index     (index_q),
     .phase           (phase),
     .xchg_number     (xchg_number),
     .xchg_rank       (xchg_rank),
@@ -291,7 +302,7 @@ module a2a_port_slice
     .clk             (clk_core),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .slice_parity    (slice_index[0]),
+    .slice_parity    (index_q[0]),
     .phase_parity    (phase[0]),
     .rwr_valid       (rwr_valid),
     .rwr_port_parity (rwr_port[0]),

@@ -115,6 +115,7 @@ module a2a_slice_rx
   logic                 word_good_q;
   logic                 word_header_q;
   logic                 word_current_q;
+  logic [S-1:0]         word_slot_q;
 
   a2a_crc32c #(
     .DATA_BITS (96)
@@ -142,6 +143,18 @@ module a2a_slice_rx
     end
   end
 
+  // Step and source are compared a cycle early; a slot's step and source hold while it is open, and no header can reach a slot in the cycle it opens
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_slot_q <= '0;
+    end else begin
+      for (int i = 0; i < S; i++) begin
+        word_slot_q[i] <= (slot_step[i] == pin_data_q[F_STEP_LO +: STEP_BITS]) &
+                          (slot_src[i] == pin_data_q[F_SRC_LO +: RANK_BITS]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     word_data_q <= pin_data_q;
   end
@@ -156,7 +169,6 @@ module a2a_slice_rx
   logic [31:0]           chunk_crc_q;
   logic [31:0]           chunk_crc_next;
 
-  logic [STEP_BITS-1:0]  word_step;
   logic [RANK_BITS-1:0]  word_src;
   logic [CHUNK_BITS-1:0] word_chunk;
   logic [S-1:0]          header_match;
@@ -174,14 +186,13 @@ module a2a_slice_rx
   logic                  reject;
   logic                  trailer_bad;
 
-  assign word_step  = word_data_q[F_STEP_LO +: STEP_BITS];
   assign word_src   = word_data_q[F_SRC_LO +: RANK_BITS];
   assign word_chunk = word_data_q[F_CHUNK_LO +: CHUNK_BITS];
 
   always_comb begin
     for (int i = 0; i < S; i++) begin
-      header_match[i] = slot_valid[i] & slot_has_credit[i] & (slot_step[i] == word_step) &
-                        (slot_src[i] == word_src) & (slot_next_chunk[i] == word_chunk);
+      header_match[i] = slot_valid[i] & slot_has_credit[i] & word_slot_q[i] &
+                        (slot_next_chunk[i] == word_chunk);
     end
   end
 
@@ -304,8 +315,18 @@ module a2a_slice_rx
     assign lane_data[k] = data_q;
   end
 
-  // The lane this slice drives on rxlane in the next cycle
-  assign drive_lane = slice_index + phase + 3'd1;
+  // The lane this slice drives on rxlane in the next cycle, formed a cycle early
+  logic [2:0] drive_lane_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drive_lane_q <= '0;
+    end else begin
+      drive_lane_q <= slice_index + phase + 3'd2;
+    end
+  end
+
+  assign drive_lane = drive_lane_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin

@@ -431,9 +431,27 @@ module a2a_slice_slots
   assign credit_word_step  = step_q[word_slot_index];
   assign credit_word_count = owed_q[word_slot_index];
 
-  assign header_slot_pick    = lowest(header_match);
-  assign header_slot_index   = slot_index(header_slot_pick);
-  assign header_credit_valid = next_valid_q & (|header_match);
+  // The header's credit slot is chosen a cycle ahead, so the builder takes a chunk only from its second cycle on
+  logic [S-1:0] header_slot_q;
+  logic         header_found_q;
+  logic         next_settled_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      header_slot_q  <= '0;
+      header_found_q <= 1'b0;
+      next_settled_q <= 1'b0;
+    end else begin
+      header_slot_q  <= lowest(header_match & ~return_slot);
+      header_found_q <= |(header_match & ~return_slot);
+      next_settled_q <= next_valid_q & ~next_take;
+    end
+  end
+
+  assign header_slot_pick    = header_slot_q;
+  assign header_slot_index   = slot_index(header_slot_q);
+  assign header_credit_valid = next_valid_q & header_found_q & valid_q[header_slot_index] &
+                               (owed_q[header_slot_index] != 4'd0);
   assign header_credit_step  = step_q[header_slot_index];
   assign header_credit_count = owed_q[header_slot_index];
 
@@ -484,12 +502,13 @@ module a2a_slice_slots
   logic [2:0] credit_uncovered;
   logic [S-1:0] return_slot;
   logic [3:0] return_outstanding;
+  logic [3:0] word_outstanding;
+  logic [3:0] header_outstanding;
 
   always_comb begin
     match_credits      = '0;
     match_cover        = '0;
     match_uncovered    = '0;
-    return_outstanding = '0;
     for (int i = 0; i < S; i++) begin
       return_slot[i] = (credit_word_take & word_slot[i]) |
                        (next_take & header_credit_valid & header_slot_pick[i]);
@@ -498,10 +517,10 @@ module a2a_slice_slots
         match_cover     = match_cover | cover_q[i];
         match_uncovered = match_uncovered | uncovered_q[i];
       end
-      if (return_slot[i]) begin
-        return_outstanding = return_outstanding | (outstanding_q[i] + owed_q[i]);
-      end
     end
+    word_outstanding   = outstanding_q[word_slot_index] + owed_q[word_slot_index];
+    header_outstanding = outstanding_q[header_slot_index] + owed_q[header_slot_index];
+    return_outstanding = credit_word_take ? word_outstanding : header_outstanding;
     newly_covered    = (4'(match_uncovered) < credit_count_q) ? match_uncovered : credit_count_q[2:0];
     credit_credits   = match_credits + credit_count_q;
     credit_uncovered = match_uncovered - newly_covered;
@@ -811,7 +830,7 @@ module a2a_slice_slots
   assign fetch_dest  = fetch_dest_q;
   assign fetch_chunk = fetch_chunk_q;
   assign fetch_stage = fetch_stage_q;
-  assign next_valid  = next_valid_q;
+  assign next_valid  = next_valid_q & next_settled_q;
   assign next_stage  = next_stage_q;
   assign next_step   = next_step_q;
   assign next_dest   = next_dest_q;

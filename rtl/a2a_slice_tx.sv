@@ -192,8 +192,18 @@ module a2a_slice_tx
   logic [READ_LATENCY:0]    pipe_valid_q;
   logic [READ_LATENCY:0][3:0] pipe_entry_q;
 
-  // The lane this slice reaches in the next cycle
-  assign request_lane = slice_index + phase + 3'd1;
+  // The lane this slice reaches in the next cycle, formed a cycle early
+  logic [2:0] request_lane_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_lane_q <= '0;
+    end else begin
+      request_lane_q <= slice_index + phase + 3'd2;
+    end
+  end
+
+  assign request_lane = request_lane_q;
 
   always_comb begin
     logic [ENTRIES-1:0] newer;
@@ -332,6 +342,7 @@ module a2a_slice_tx
   logic [LANE_BITS-1:0] head_word;
   logic [31:0]          chunk_crc_q;
   logic [31:0]          chunk_crc_next;
+  logic                 out_payload_q;
   logic                 out_valid_q;
   logic                 out_first_q;
   logic                 out_trailer_q;
@@ -349,7 +360,7 @@ module a2a_slice_tx
     if (head_payload) begin
       head_word = entry_data[head_entry];
     end else if (head_trailer) begin
-      head_word = {96'd0, ~chunk_crc_q};
+      head_word = {96'd0, ~chunk_crc_next};
     end else begin
       head_word = word_data_q[entry_word_q[head_entry]];
     end
@@ -359,22 +370,26 @@ module a2a_slice_tx
   assign drain        = head_ready & (~out_valid_q | link_tx_ready);
   assign word_release = drain & head_first;
 
-  // The chunk CRC follows the words as they load, so the trailer is ready right behind the last payload word
+  // Each payload word enters the chunk CRC when the next word loads behind it, and the trailer takes the last one in directly
   a2a_crc32c #(
     .DATA_BITS (LANE_BITS)
   ) u_chunk_crc (
     .crc_in  (chunk_crc_q),
-    .data    (entry_data[head_entry]),
+    .data    (out_data_q),
     .crc_out (chunk_crc_next)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
-      chunk_crc_q <= CRC_SEED;
-    end else if (drain && head_payload) begin
-      chunk_crc_q <= chunk_crc_next;
-    end else if (drain && head_trailer) begin
-      chunk_crc_q <= CRC_SEED;
+      chunk_crc_q   <= CRC_SEED;
+      out_payload_q <= 1'b0;
+    end else if (drain) begin
+      out_payload_q <= head_payload;
+      if (head_trailer) begin
+        chunk_crc_q <= CRC_SEED;
+      end else if (out_payload_q) begin
+        chunk_crc_q <= chunk_crc_next;
+      end
     end
   end
 
