@@ -1,0 +1,97 @@
+# ============================================================================
+# a2a_port_slice.flow.sdc : port slice, layout with test controls free
+# ============================================================================
+
+# Units are those of the ASAP7 Liberty: ps and fF.
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set core_period 941
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Layout leaves both test controls free, so that the scan shift paths get
+# hold repair beside the functional ones. The controls stay steady while the
+# core runs, so they are bounded to one core period from the pin in place of
+# a port budget, and their hold is not checked.
+set_max_delay  $core_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Port environment and variation
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The staging banks have only a typical view, so they carry twice the derate
+set staging_banks [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -early 0.90 $staging_banks
+set_timing_derate -cell_delay -late  1.10 $staging_banks
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+set link_inputs  [get_ports {link_tx_ready link_rx_valid link_rx_first link_rx_data}]
+set link_outputs [get_ports {link_tx_valid link_tx_first link_tx_data}]
+
+set partition_inputs [get_ports {
+  rst_n slice_index phase
+  xchg_active xchg_number xchg_rank xchg_chunks
+  open_valid open_step open_dest open_src
+  fetch_ready staged_valid staged_stage
+  rwr_valid rwr_port rwr_addr rwr_data
+  strd_valid strd_addr txlane_data
+  lwr_valid lwr_addr lwr_data
+  wrow_ready
+  lrd_valid lrd_port lrd_addr
+  wdone_valid wdone_stage
+  scan_in
+}]
+set partition_outputs [get_ports {
+  open_ready sent_valid sent_step
+  fetch_valid fetch_dest fetch_chunk fetch_stage
+  txreq_valid txreq_addr strd_data
+  rxlane_valid rxlane_addr rxlane_data
+  wrow_valid wrow_stage wrow_row wrow_src wrow_chunk wrow_step wrow_last
+  lrd_data
+  err_crc err_protocol
+  scan_out
+}]
+
+# ----------------------------------------------------------------------------
+# clk_core ports
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# The link pins sit on the north band, one port buffer away from the top's
+# own pins, so they take the top's link budget plus that buffer and its wire.
+set link_top_share 50
+set link_budget    [expr {612 + $link_top_share}]
+
+# A path between slices through the top gives 20% of the cycle to the
+# launching slice, 65% to the top and 15% to the capturing slice.
+set input_budget  [expr {0.85 * $core_period}]
+set output_budget [expr {0.80 * $core_period}]
+
+# Link port
+set_input_delay  {*}$outside -max $link_budget $link_inputs
+set_input_delay  {*}$outside -min 0            $link_inputs
+set_output_delay {*}$outside -max $link_budget $link_outputs
+set_output_delay {*}$outside -min 0            $link_outputs
+
+# Top and other slices
+set_input_delay  {*}$outside -max $input_budget  $partition_inputs
+set_input_delay  {*}$outside -min 0              $partition_inputs
+set_output_delay {*}$outside -max $output_budget $partition_outputs
+set_output_delay {*}$outside -min 0              $partition_outputs

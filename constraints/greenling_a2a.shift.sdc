@@ -1,0 +1,127 @@
+# ============================================================================
+# greenling_a2a.shift.sdc : top level, scan shift mode
+# ============================================================================
+
+# Units are those of the ASAP7 Liberty: ps and fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+set shift_period 10000
+
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name clk_cfg  -period $shift_period [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Shift mode selects the scan inputs of every flop, enables every clock gate
+# and drives each reset straight from its pin.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Port environment and variation
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+set core_inputs [get_ports {
+  link_tx_ready link_rx_valid link_rx_first link_rx_data
+  axi_arready axi_rvalid axi_rdata axi_rid axi_rresp axi_rlast
+  axi_awready axi_wready axi_bvalid axi_bid axi_bresp
+  cmd_valid cmd_send_base cmd_land_base cmd_chunks cmd_tag
+}]
+set core_outputs [get_ports {
+  link_tx_valid link_tx_first link_tx_data
+  axi_arvalid axi_araddr axi_arid axi_arlen axi_arsize axi_arburst axi_rready
+  axi_awvalid axi_awaddr axi_awid axi_awlen axi_awsize axi_awburst
+  axi_wvalid axi_wdata axi_wstrb axi_wlast axi_bready
+  cmd_ready cmd_done_valid cmd_done_tag cmd_done_status
+}]
+
+set cfg_inputs  [get_ports {reg_req reg_write reg_addr reg_wdata}]
+set cfg_outputs [get_ports {reg_ack reg_rdata}]
+
+# Scan chain 0 holds the register block's flops, every other chain is clk_core
+set cfg_scan_chain 0
+set core_scan_in   {}
+set core_scan_out  {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain != $cfg_scan_chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set core_inputs  [concat $core_inputs  [get_ports $core_scan_in]]
+set core_outputs [concat $core_outputs [get_ports $core_scan_out]]
+set cfg_inputs   [concat $cfg_inputs   [get_ports "scan_in\[$cfg_scan_chain\]"]]
+set cfg_outputs  [concat $cfg_outputs  [get_ports "scan_out\[$cfg_scan_chain\]"]]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set cfg_outside  [at_mean_arrival clk_cfg]
+set shift_budget [expr {0.40 * $shift_period}]
+
+set_input_delay  {*}$core_outside -max $shift_budget $core_inputs
+set_input_delay  {*}$core_outside -min 0             $core_inputs
+set_output_delay {*}$core_outside -max $shift_budget $core_outputs
+set_output_delay {*}$core_outside -min 0             $core_outputs
+
+set_input_delay  {*}$cfg_outside  -max $shift_budget $cfg_inputs
+set_input_delay  {*}$cfg_outside  -min 0             $cfg_inputs
+set_output_delay {*}$cfg_outside  -max $shift_budget $cfg_outputs
+set_output_delay {*}$cfg_outside  -min 0             $cfg_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings between clk_core and clk_cfg
+# ----------------------------------------------------------------------------
+# The functional paths between the domains stay in the netlist in shift mode,
+# because the scan flops' data checks do not depend on the scan enable. They
+# keep their functional bounds, which are tighter than any shift period.
+set core_period 941
+set sync_bound  $core_period
+
+# The clocks are asynchronous and every path between them ends at the first
+# stage of an a2a_sync. Each is bounded to one core period from the launching
+# clock pin, and hold is not checked because no edge relation exists.
+set_max_delay  $sync_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay  $sync_bound -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+
+# Configuration copy
+set config_settle_cycles 2
+set config_bus_bound     [expr {$config_settle_cycles * $core_period}]
+
+# The held registers freeze before the acknowledge and are loaded by the core
+# config_settle_cycles core cycles after it is synchronized, as in functional
+# mode.
+set held_registers [get_cells -hierarchical *held_*]
+if {![llength $held_registers]} {
+  error "no held configuration registers: the copy bound would cover every path into clk_core"
+}
+set_max_delay $config_bus_bound -ignore_clock_latency -from $held_registers -to [get_clocks clk_core]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+set reset_bound $core_period
+
+# The resets stay asynchronous inputs in shift mode, where they reach the
+# flops through the synchronizers' bypass. They keep the functional bound and
+# are held steady while the chains shift.
+set_max_delay  $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
