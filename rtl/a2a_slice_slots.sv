@@ -218,16 +218,16 @@ module a2a_slice_slots
 
   // Credits are looked up in one cycle and applied in the next
   logic                  credit_valid_q;
-  logic                  credit_current_q;
   logic [XCHG_BITS-1:0]  credit_xchg_q;
-  logic [STEP_BITS-1:0]  credit_step_q;
-  logic [RANK_BITS-1:0]  credit_src_q;
+  logic [3:0]            credit_group_q;
   logic [3:0]            credit_count_q;
   logic [S-1:0]          credit_lookup_q;
-  logic                  opened_q;
+  logic                  credit_port_ok_q;
+  logic                  credit_same_q;
+  logic                  credit_late_q;
   logic [S-1:0]          opened_slot_q;
-  logic [4:0]            opened_entry_q;
-  logic [RANK_BITS-1:0]  opened_dest_q;
+  logic                  credit_port_ok_now;
+  logic                  credit_late_now;
 
   always_comb begin
     for (int i = 0; i < S; i++) begin
@@ -237,13 +237,15 @@ module a2a_slice_slots
     end
   end
 
-  assign credit_entry   = {credit_xchg_q[0], credit_step_q[6:3]};
-  assign credit_port_ok = (credit_step_q[2:0] == slice_index) & (credit_count_q != 4'd0);
+  assign credit_entry       = {credit_xchg_q[0], credit_group_q};
+  assign credit_port_ok_now = (credit_step[2:0] == slice_index) & (credit_count != 4'd0);
+  assign credit_port_ok     = credit_port_ok_q;
 
-  // A slot that opened while its credit was looked up is matched here, and a slot that opens now never takes a stale match
-  assign credit_late_open = credit_valid_q & credit_current_q & ~|credit_lookup_q & credit_port_ok &
-                            opened_q & (credit_entry == opened_entry_q) &
-                            (credit_xchg_q == xchg_number) & (credit_src_q == opened_dest_q);
+  // A slot that opens while its credit is looked up is matched in the next cycle, and a slot that opens then never takes a stale match
+  assign credit_late_now  = credit_valid & credit_current & ~|credit_lookup & credit_port_ok_now &
+                            open_accept & ({credit_xchg[0], credit_step[6:3]} == open_entry) &
+                            (credit_xchg == xchg_number) & (credit_src == open_dest);
+  assign credit_late_open = credit_late_q;
 
   assign credit_match    = (credit_lookup_q | (credit_late_open ? opened_slot_q : '0)) &
                            ~(open_accept ? open_slot : '0);
@@ -251,34 +253,29 @@ module a2a_slice_slots
   assign credit_to_table = credit_valid_q & ~credit_to_slot & credit_port_ok;
 
   // A credit that reaches the table in the cycle its step opens is handed to the new slot, because the table read and write meet in that cycle
-  assign credit_bypass = credit_to_table & open_accept & (credit_entry == open_entry) &
-                         (credit_xchg_q == xchg_number);
+  assign credit_bypass = credit_to_table & open_accept & (credit_entry == open_entry) & credit_same_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_valid_q   <= 1'b0;
-      credit_current_q <= 1'b0;
       credit_xchg_q    <= '0;
-      credit_step_q    <= '0;
-      credit_src_q     <= '0;
+      credit_group_q   <= '0;
       credit_count_q   <= '0;
       credit_lookup_q  <= '0;
-      opened_q         <= 1'b0;
+      credit_port_ok_q <= 1'b0;
+      credit_same_q    <= 1'b0;
+      credit_late_q    <= 1'b0;
       opened_slot_q    <= '0;
-      opened_entry_q   <= '0;
-      opened_dest_q    <= '0;
     end else begin
       credit_valid_q   <= credit_valid;
-      credit_current_q <= credit_current;
       credit_xchg_q    <= credit_xchg;
-      credit_step_q    <= credit_step;
-      credit_src_q     <= credit_src;
+      credit_group_q   <= credit_step[6:3];
       credit_count_q   <= credit_count;
       credit_lookup_q  <= credit_lookup;
-      opened_q         <= open_accept;
+      credit_port_ok_q <= credit_port_ok_now;
+      credit_same_q    <= (credit_xchg == xchg_number);
+      credit_late_q    <= credit_late_now;
       opened_slot_q    <= open_slot;
-      opened_entry_q   <= open_entry;
-      opened_dest_q    <= open_dest;
     end
   end
 
@@ -426,7 +423,7 @@ module a2a_slice_slots
 
   assign word_slot       = word_slot_q;
   assign word_slot_index = slot_index(word_slot);
-  assign credit_word_valid = active & word_valid_q & valid_q[word_slot_index] & (owed_q[word_slot_index] != 4'd0);
+  assign credit_word_valid = active & word_valid_q;
   assign credit_word_dest  = src_q[word_slot_index];
   assign credit_word_step  = step_q[word_slot_index];
   assign credit_word_count = owed_q[word_slot_index];
@@ -450,8 +447,7 @@ module a2a_slice_slots
 
   assign header_slot_pick    = header_slot_q;
   assign header_slot_index   = slot_index(header_slot_q);
-  assign header_credit_valid = next_valid_q & header_found_q & valid_q[header_slot_index] &
-                               (owed_q[header_slot_index] != 4'd0);
+  assign header_credit_valid = next_valid_q & header_found_q;
   assign header_credit_step  = step_q[header_slot_index];
   assign header_credit_count = owed_q[header_slot_index];
 
@@ -655,7 +651,7 @@ module a2a_slice_slots
       fetch_hold_q      <= fetch_now;
       pick_mask_q       <= valid_q & head_staged & credit_ready;
       pick_hold_q       <= pick_now;
-      due_q             <= due_now;
+      due_q             <= due_now & ~return_slot;
       open_ready_q      <= ~&valid_d;
     end
   end
