@@ -1,0 +1,496 @@
+// ============================================================================
+// a2a_write_engine.sv : landing rows to AXI writes and landed steps
+// ============================================================================
+
+module a2a_write_engine
+  import a2a_pkg::*;
+(
+  input  logic                                  clk_core,
+  input  logic                                  rst_n,
+  input  logic                                  active,
+  input  logic [40:0]                           land_base,
+  input  logic [24:0]                           land_stride,
+
+  // landing rows offered by the slices
+  input  logic [PORTS-1:0]                      wrow_valid,
+  output logic [PORTS-1:0]                      wrow_ready,
+  input  logic [PORTS-1:0][STAGE_BITS-1:0]      wrow_stage,
+  input  logic [PORTS-1:0][ROW_INDEX_BITS-1:0]  wrow_row,
+  input  logic [PORTS-1:0][RANK_BITS-1:0]       wrow_src,
+  input  logic [PORTS-1:0][CHUNK_BITS-1:0]      wrow_chunk,
+  input  logic [PORTS-1:0][STEP_BITS-1:0]       wrow_step,
+  input  logic [PORTS-1:0]                      wrow_last,
+
+  // landing staging read
+  output logic [PORTS-1:0]                      lrd_valid,
+  output logic [PORTS-1:0][2:0]                 lrd_port,
+  output logic [PORTS-1:0][BANK_ADDR_BITS-1:0]  lrd_addr,
+  input  logic [ROW_BITS-1:0]                   lrd_data,
+
+  // W beat accepted
+  output logic [PORTS-1:0]                      wdone_valid,
+  output logic [PORTS-1:0][STAGE_BITS-1:0]      wdone_stage,
+
+  // write address and data, loaded by the tracker
+  output logic                                  aw_request,
+  output logic [40:0]                           aw_row,
+  output logic [AXI_ID_BITS-1:0]                aw_id,
+  input  logic                                  aw_taken,
+  output logic                                  w_request,
+  output logic [ROW_BITS-1:0]                   w_data,
+  input  logic                                  w_taken,
+  input  logic                                  w_accepted,
+
+  // write response
+  input  logic                                  axi_bvalid,
+  output logic                                  axi_bready,
+  input  logic [AXI_ID_BITS-1:0]                axi_bid,
+  input  logic [1:0]                            axi_bresp,
+  input  logic [9:0]                            response_owed,
+
+  output logic                                  landed_valid,
+  output logic [STEP_BITS-1:0]                  landed_step,
+  output logic                                  memory_error,
+  output logic                                  progress
+);
+
+  // Accepted rows wait in a ring until their W beat is loaded. The landing
+  // reads are issued from the ring, and a row whose data arrives while the W
+  // register cannot take it is read again, with every row after it, so that
+  // no buffer is needed for the rows in flight. The ring holds one entry
+  // less than its depth, so that a full ring never looks fully issued.
+  localparam int PAIRS            = PORTS / 2;
+  localparam int RING_DEPTH       = 8;
+  localparam int READ_LATENCY     = 5;
+  localparam int LANDED_DEPTH     = 4;
+  localparam int AW_QUEUE_DEPTH   = 8;
+  localparam logic [9:0] RESPONSE_LIMIT = 10'd384;
+
+  function automatic logic [PAIRS-1:0] round_robin(logic [PAIRS-1:0] requests, logic [1:0] last);
+    logic [PAIRS-1:0] grant;
+    logic [1:0]       index;
+    grant = '0;
+    for (int offset = PAIRS; offset >= 1; offset--) begin
+      index = last + 2'(offset);
+      if (requests[index]) begin
+        grant        = '0;
+        grant[index] = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  function automatic logic [1:0] encode_pair(logic [PAIRS-1:0] one_hot);
+    logic [1:0] index;
+    index = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (one_hot[pair]) begin
+        index = 2'(pair);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [2:0] encode_port(logic [PORTS-1:0] one_hot);
+    logic [2:0] index;
+    index = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (one_hot[port]) begin
+        index = 3'(port);
+      end
+    end
+    return index;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Row acceptance
+  // --------------------------------------------------------------------------
+  // Grants alternate between even and odd ports where both have rows, so
+  // that the landing reads can follow each other without a gap.
+  logic [PORTS-1:0]      accept_hot;
+  logic                  accepted;
+  logic [2:0]            accept_port;
+  logic [3:0]            ring_count;
+  logic [3:0]            ring_count_next;
+  logic                  room;
+  logic [PORTS-1:0]      landed_full;
+  logic [PORTS-1:0]      eligible;
+  logic [1:0][PAIRS-1:0] parity_requests;
+  logic [1:0][PAIRS-1:0] parity_grant;
+  logic [1:0][1:0]       last_pair;
+  logic                  granting;
+  logic                  granted_parity;
+  logic                  last_parity;
+  logic                  grant_parity;
+  logic                  grant_any;
+  logic [PORTS-1:0]      grant;
+
+  assign accept_hot      = wrow_ready & wrow_valid;
+  assign accepted        = |accept_hot;
+  assign accept_port     = encode_port(accept_hot);
+  assign ring_count_next = ring_count + {3'd0, accepted} - {3'd0, w_taken};
+  assign room            = (ring_count_next < 4'(RING_DEPTH - 1));
+  assign granting        = |wrow_ready;
+  assign granted_parity  = |(wrow_ready & 8'hAA);
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_eligible
+    assign eligible[port] = active && room && (response_owed < RESPONSE_LIMIT)
+                         && wrow_valid[port] && !wrow_ready[port]
+                         && !(wrow_last[port] && landed_full[port]);
+    assign parity_requests[port % 2][port / 2] = eligible[port];
+    assign grant[port] = grant_any && (grant_parity == 1'(port % 2)) && parity_grant[port % 2][port / 2];
+  end
+
+  always_comb begin
+    if (granting) begin
+      grant_parity = !granted_parity;
+    end else if (|parity_requests[!last_parity]) begin
+      grant_parity = !last_parity;
+    end else begin
+      grant_parity = last_parity;
+    end
+  end
+
+  assign parity_grant[0] = round_robin(parity_requests[0], last_pair[0]);
+  assign parity_grant[1] = round_robin(parity_requests[1], last_pair[1]);
+  assign grant_any       = |parity_requests[grant_parity];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      wrow_ready  <= '0;
+      last_parity <= 1'b0;
+      last_pair   <= '0;
+    end else begin
+      wrow_ready <= grant;
+      if (grant_any) begin
+        last_parity             <= grant_parity;
+        last_pair[grant_parity] <= encode_pair(parity_grant[grant_parity]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Accepted row registers
+  // --------------------------------------------------------------------------
+  logic                   row_valid;
+  logic [2:0]             row_port;
+  logic [RANK_BITS-1:0]   row_src;
+  logic [CHUNK_BITS-1:0]  row_chunk;
+  logic [2:0]             row_index;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= accepted;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (accepted) begin
+      row_port  <= accept_port;
+      row_src   <= wrow_src[accept_port];
+      row_chunk <= wrow_chunk[accept_port];
+      row_index <= wrow_row[accept_port];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write address
+  // --------------------------------------------------------------------------
+  logic        address_valid;
+  logic [40:0] address_row;
+  logic [2:0]  address_id;
+  logic [43:0] aw_queue_head;
+  logic        aw_queue_not_empty;
+
+  a2a_row_address #(
+    .TAG_BITS (3)
+  ) u_row_address (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .clear     (!active),
+    .in_valid  (row_valid),
+    .in_base   (land_base),
+    .in_stride (land_stride),
+    .in_peer   (row_src),
+    .in_offset ({row_chunk, row_index}),
+    .in_tag    (row_port),
+    .out_valid (address_valid),
+    .out_row   (address_row),
+    .out_tag   (address_id)
+  );
+
+  // The queue falls through when empty, so an address reaches the AW
+  // register ahead of its row's data.
+  a2a_queue #(
+    .WIDTH (44),
+    .DEPTH (AW_QUEUE_DEPTH)
+  ) u_aw_queue (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .clear     (!active),
+    .push      (address_valid && !(!aw_queue_not_empty && aw_taken)),
+    .push_data ({address_id, address_row}),
+    .pop       (aw_taken && aw_queue_not_empty),
+    .head      (aw_queue_head),
+    .not_empty (aw_queue_not_empty),
+    .full      ()
+  );
+
+  assign aw_request = aw_queue_not_empty || address_valid;
+  assign aw_row     = aw_queue_not_empty ? aw_queue_head[40:0]  : address_row;
+  assign aw_id      = aw_queue_not_empty ? aw_queue_head[43:41] : address_id;
+
+  // --------------------------------------------------------------------------
+  // Row ring
+  // --------------------------------------------------------------------------
+  logic [8:0]  ring         [RING_DEPTH];
+  logic [2:0]  ring_tail;
+  logic [2:0]  ring_head;
+  logic [2:0]  ring_issue;
+  logic [8:0]  issue_entry;
+  logic [5:0]  head_tag;
+  logic        issue;
+  logic        issued_last;
+  logic        issued_parity;
+  logic        epoch;
+  logic        arrived;
+  logic        rewind;
+
+  assign issue_entry = ring[ring_issue];
+  assign head_tag    = ring[ring_head][8:3];
+
+  always_ff @(posedge clk_core) begin
+    if (accepted) begin
+      ring[ring_tail] <= {accept_port, wrow_stage[accept_port], wrow_row[accept_port]};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      ring_tail  <= '0;
+      ring_head  <= '0;
+      ring_count <= '0;
+    end else begin
+      if (accepted) begin
+        ring_tail <= ring_tail + 3'd1;
+      end
+      if (w_taken) begin
+        ring_head <= ring_head + 3'd1;
+      end
+      ring_count <= ring_count_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Landing staging read
+  // --------------------------------------------------------------------------
+  // Two reads of one parity never issue in consecutive cycles. A rewind
+  // restarts at the ring head and flips the epoch, so that the data of reads
+  // already in flight is dropped on arrival.
+  assign issue = active && (ring_issue != ring_tail) && !rewind
+              && !(issued_last && (issue_entry[6] == issued_parity));
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      ring_issue    <= '0;
+      issued_last   <= 1'b0;
+      issued_parity <= 1'b0;
+      epoch         <= 1'b0;
+    end else begin
+      issued_last <= issue;
+      if (issue) begin
+        issued_parity <= issue_entry[6];
+      end
+      if (rewind) begin
+        ring_issue <= ring_head;
+        epoch      <= !epoch;
+      end else if (issue) begin
+        ring_issue <= ring_issue + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      lrd_valid <= '0;
+    end else begin
+      lrd_valid <= {PORTS{issue}};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (issue) begin
+      for (int lane = 0; lane < PORTS; lane++) begin
+        lrd_port[lane] <= issue_entry[8:6];
+        lrd_addr[lane] <= {issue_entry[8:7], issue_entry[5:0]};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Landing data arrival
+  // --------------------------------------------------------------------------
+  logic [READ_LATENCY-1:0] arrival_valid;
+  logic [READ_LATENCY-1:0] arrival_epoch;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      arrival_valid <= '0;
+    end else begin
+      arrival_valid <= {arrival_valid[READ_LATENCY-2:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    arrival_epoch <= {arrival_epoch[READ_LATENCY-2:0], epoch};
+  end
+
+  // The arriving row is always the ring head, and its data goes straight
+  // from the slices' read registers to the W register.
+  assign arrived   = arrival_valid[READ_LATENCY-1] && (arrival_epoch[READ_LATENCY-1] == epoch);
+  assign w_request = active && arrived;
+  assign w_data    = lrd_data;
+  assign rewind    = arrived && !w_taken;
+
+  // --------------------------------------------------------------------------
+  // W beat accepted
+  // --------------------------------------------------------------------------
+  logic                  beat_valid;
+  logic [2:0]            beat_port;
+  logic [STAGE_BITS-1:0] beat_stage;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      beat_valid <= 1'b0;
+    end else if (w_taken) begin
+      beat_valid <= 1'b1;
+    end else if (w_accepted) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (w_taken) begin
+      beat_port  <= head_tag[5:3];
+      beat_stage <= head_tag[2:0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      wdone_valid <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        wdone_valid[port] <= w_accepted && beat_valid && (beat_port == 3'(port));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      wdone_stage[port] <= beat_stage;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write responses and landed steps
+  // --------------------------------------------------------------------------
+  // B responses return in order for each AWID. Every port numbers its rows
+  // from 1 and queues the number of each step's last row, so the step has
+  // landed when the response count reaches the queue head.
+  logic                         response_seen;
+  logic [AXI_ID_BITS-1:0]       response_id;
+  logic [1:0]                   response_code;
+  logic [PORTS-1:0][9:0]        row_number;
+  logic [PORTS-1:0][9:0]        response_number;
+  logic [PORTS-1:0][13:0]       landed_head;
+  logic [PORTS-1:0]             landed_pending;
+  logic [PORTS-1:0]             landed_match;
+  logic [PORTS-1:0]             landed_pop;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      axi_bready <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      response_seen <= 1'b0;
+    end else begin
+      response_seen <= axi_bvalid && axi_bready && active;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    response_id   <= axi_bid;
+    response_code <= axi_bresp;
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_landed
+    logic push_last;
+
+    assign push_last         = accept_hot[port] && wrow_last[port];
+    assign landed_match[port] = landed_pending[port] && (landed_head[port][9:0] == response_number[port]);
+    assign landed_pop[port]   = response_seen && (response_id == 3'(port)) && landed_match[port];
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n || !active) begin
+        row_number[port]      <= 10'd1;
+        response_number[port] <= 10'd1;
+      end else begin
+        if (accept_hot[port]) begin
+          row_number[port] <= row_number[port] + 10'd1;
+        end
+        if (response_seen && (response_id == 3'(port))) begin
+          response_number[port] <= response_number[port] + 10'd1;
+        end
+      end
+    end
+
+    a2a_queue #(
+      .WIDTH (14),
+      .DEPTH (LANDED_DEPTH)
+    ) u_landed_steps (
+      .clk       (clk_core),
+      .rst_n     (rst_n),
+      .clear     (!active),
+      .push      (push_last),
+      .push_data ({wrow_step[port][STEP_BITS-1:3], row_number[port]}),
+      .pop       (landed_pop[port]),
+      .head      (landed_head[port]),
+      .not_empty (landed_pending[port]),
+      .full      (landed_full[port])
+    );
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      landed_valid <= 1'b0;
+    end else begin
+      landed_valid <= |landed_pop;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    landed_step <= {landed_head[response_id][13:10], response_id};
+  end
+
+  // --------------------------------------------------------------------------
+  // Errors and progress
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      memory_error <= 1'b0;
+      progress     <= 1'b0;
+    end else begin
+      memory_error <= response_seen && (response_code != 2'b00);
+      progress     <= response_seen || (w_accepted && beat_valid);
+    end
+  end
+
+endmodule
