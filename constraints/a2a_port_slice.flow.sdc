@@ -45,7 +45,7 @@ set link_inputs  [get_ports {link_tx_ready link_rx_valid link_rx_first link_rx_d
 set link_outputs [get_ports {link_tx_valid link_tx_first link_tx_data}]
 
 set partition_inputs [get_ports {
-  rst_n slice_index phase
+  rst_n phase
   xchg_active xchg_number xchg_rank xchg_chunks
   open_valid open_step open_dest open_src
   fetch_ready staged_valid staged_stage
@@ -74,9 +74,9 @@ set partition_outputs [get_ports {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# The link pins sit on the north band, one port buffer away from the top's
-# own pins, so they take the top's link budget plus that buffer and its wire.
-set link_top_share 50
+# The link pins sit below the top's north band, which takes 5% of the cycle
+# for its port buffer and wire on top of the link layers' 612 ps.
+set link_top_share [expr {0.05 * $core_period}]
 set link_budget    [expr {612 + $link_top_share}]
 
 # A path between slices through the top gives 20% of the cycle to the
@@ -95,3 +95,12 @@ set_input_delay  {*}$outside -max $input_budget  $partition_inputs
 set_input_delay  {*}$outside -min 0              $partition_inputs
 set_output_delay {*}$outside -max $output_budget $partition_outputs
 set_output_delay {*}$outside -min 0              $partition_outputs
+
+# ----------------------------------------------------------------------------
+# Slice index
+# ----------------------------------------------------------------------------
+# The top ties slice_index to each slice's own number, so it never changes.
+# It has no port budget, and its paths only need to settle within one core
+# period of the pin, with no hold check.
+set_max_delay  $core_period -ignore_clock_latency -from [get_ports slice_index]
+set_false_path -hold -from [get_ports slice_index]

@@ -43,7 +43,7 @@ set link_inputs  [get_ports {link_tx_ready link_rx_valid link_rx_first link_rx_d
 set link_outputs [get_ports {link_tx_valid link_tx_first link_tx_data}]
 
 set partition_inputs [get_ports {
-  rst_n slice_index phase
+  rst_n phase
   xchg_active xchg_number xchg_rank xchg_chunks
   open_valid open_step open_dest open_src
   fetch_ready staged_valid staged_stage
@@ -72,8 +72,8 @@ set partition_outputs [get_ports {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# The link pins take the top's shift budget plus its port buffer and wire
-set link_top_share 50
+# The link pins take the top's shift budget plus the north band's share
+set link_top_share 47
 set link_budget    [expr {0.40 * $shift_period + $link_top_share}]
 
 # The functional split of the cycle holds in shift mode too
@@ -91,3 +91,14 @@ set_input_delay  {*}$outside -max $input_budget  $partition_inputs
 set_input_delay  {*}$outside -min 0              $partition_inputs
 set_output_delay {*}$outside -max $output_budget $partition_outputs
 set_output_delay {*}$outside -min 0              $partition_outputs
+
+# ----------------------------------------------------------------------------
+# Slice index
+# ----------------------------------------------------------------------------
+set core_period 941
+
+# The top ties slice_index to each slice's own number, so it never changes.
+# It has no port budget, and its paths only need to settle within one core
+# period of the pin, with no hold check.
+set_max_delay  $core_period -ignore_clock_latency -from [get_ports slice_index]
+set_false_path -hold -from [get_ports slice_index]
