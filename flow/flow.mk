@@ -11,7 +11,7 @@ LAYOUT_CORES := 4
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/$(1).json)
 
 .PHONY: synth-slice floorplan-slice gplace-slice place-slice abstract-slice \
-        ci-flow eq-slice synth-top place-top pictures
+        ci-flow check-floorplan eq-slice synth-top place-top pictures
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -27,7 +27,7 @@ define stage
 	else \
 	  rm -f $(STAMPS)/$(1); \
 	  echo "$(1): running"; \
-	  $(3); \
+	  { $(3); } || exit 1; \
 	  echo $$sum > $(STAMPS)/$(1); \
 	fi
 endef
@@ -94,6 +94,10 @@ ci-flow: gplace-slice
 	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/ci_checks.tcl > $(SLICE_BUILD)/ci/checks.log 2>&1 \
 	  || { tail -40 $(SLICE_BUILD)/ci/checks.log; exit 1; }
 	tail -12 $(SLICE_BUILD)/ci/checks.log
+
+check-floorplan:
+	env DESIGN_DB=$(SLICE_RESULTS)/3_3_place_gp.odb DESIGN_CONFIG=$(SLICE_CONFIG) \
+	  $(LAYOUT_RUN) $(ROOT)/scripts/check_floorplan.tcl
 
 eq-slice:
 	test -f $(SLICE_BUILD)/ci/placed.v || { echo "no placed netlist: run make ci-flow"; exit 1; }

@@ -13,8 +13,14 @@ foreach lef [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}] {
 }
 read_def $::env(DESIGN_DEF)
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(PICTURE)
+# The grid hides the cells, and display controls need a window, so the
+# supply wires are dropped from this session's copy
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+
+save_image -resolution 0.4 $::env(PICTURE)

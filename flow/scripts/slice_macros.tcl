@@ -58,6 +58,15 @@ foreach name $land_banks y $rows {
   place_macro -macro_name $name -location [list $east_x $y] -orientation R0 -exact
 }
 
+# ----------------------------------------------------------------------------
+# Keep-out round each bank, so its pins stay reachable
+# ----------------------------------------------------------------------------
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 foreach name [concat $send_banks $land_banks] {
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [ord::microns_to_dbu $halo_x]}] [expr {[$box yMin] - [ord::microns_to_dbu $halo_y]}] \
+    [expr {[$box xMax] + [ord::microns_to_dbu $halo_x]}] [expr {[$box yMax] + [ord::microns_to_dbu $halo_y]}]
 }
