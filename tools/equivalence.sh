@@ -9,6 +9,7 @@ rtl_files=$2
 netlist=$3
 work=$4
 platform=$5
+rtl_dir=$6
 
 # The checker refuses paths through links and inputs in its own folder
 mkdir -p "$work"
@@ -34,7 +35,7 @@ done
 # Reference, without the scan outputs that layout adds
 # ----------------------------------------------------------------------------
 gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out \
-  -o "$work/in/ref.v" $rtl_files > "$work/ref.log" 2>&1 \
+  -o "$work/in/ref.v" -y "$rtl_dir" $rtl_files > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 
 # ----------------------------------------------------------------------------

@@ -49,9 +49,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Units that the design list leaves out are found by module name in the RTL folder
 foreach box $boxes {
   read_rtl -blackbox $box
 }
+read_rtl -library_dir $env(SYNTH_RTL_DIR)
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
