@@ -417,11 +417,14 @@ module a2a_read_engine
     end
   end
 
+  // One stage register serves every port, since one stage completes a cycle
+  logic [STAGE_BITS-1:0] staged_stage_shared;
+
   always_ff @(posedge clk_core) begin
-    for (int port = 0; port < PORTS; port++) begin
-      staged_stage[port] <= delay_stage[STAGED_DELAY-1];
-    end
+    staged_stage_shared <= delay_stage[STAGED_DELAY-1];
   end
+
+  assign staged_stage = {PORTS{staged_stage_shared}};
 
   // --------------------------------------------------------------------------
   // Errors and progress

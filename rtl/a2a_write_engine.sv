@@ -388,11 +388,14 @@ module a2a_write_engine
     end
   end
 
+  // One stage register serves every port, since one beat is accepted a cycle
+  logic [STAGE_BITS-1:0] wdone_stage_shared;
+
   always_ff @(posedge clk_core) begin
-    for (int port = 0; port < PORTS; port++) begin
-      wdone_stage[port] <= beat_stage;
-    end
+    wdone_stage_shared <= beat_stage;
   end
+
+  assign wdone_stage = {PORTS{wdone_stage_shared}};
 
   // --------------------------------------------------------------------------
   // Write responses and landed steps
