@@ -109,7 +109,14 @@ module a2a_axi_tracker
   always_ff @(posedge clk_core) begin
     if (aw_taken) begin
       write_row <= aw_row;
-      axi_awid  <= aw_id;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_axi_n) begin
+      axi_awid <= '0;
+    end else if (aw_taken) begin
+      axi_awid <= aw_id;
     end
   end
 

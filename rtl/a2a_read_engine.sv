@@ -187,7 +187,8 @@ module a2a_read_engine
     // ------------------------------------------------------------------------
     // Fetch whose rows are being read
     // ------------------------------------------------------------------------
-    assign take_next = next_valid && (!current_valid[parity] || (row_taken[parity] && (current_row[parity] == 3'd7)));
+    assign take_next = next_valid
+                    && (!current_valid[parity] || (row_taken[parity] && (current_row[parity] == 3'd7)));
 
     always_ff @(posedge clk_core) begin
       if (!rst_n || !active) begin
@@ -241,7 +242,8 @@ module a2a_read_engine
 
   assign ar_parity  = (current_valid == 2'b11) ? !ar_last_parity : current_valid[1];
   assign ar_row     = current_row_address[ar_parity];
-  assign ar_request = active && current_valid[ar_parity] && !(ar_loaded_last && (ar_parity == ar_last_parity));
+  assign ar_request = active && current_valid[ar_parity]
+                   && !(ar_loaded_last && (ar_parity == ar_last_parity));
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || !active) begin
