@@ -116,10 +116,11 @@ set_output_delay {*}$cfg_outside -min 0           $cfg_outputs
 # ----------------------------------------------------------------------------
 set sync_bound $core_period
 
-# The clocks are asynchronous and every path between them ends at the first
-# stage of an a2a_sync. Each is bounded to one core period from the launching
-# clock pin, so the synchronizer keeps most of its settling time, and hold is
-# not checked because no edge relation exists.
+# The clocks are asynchronous, and every path between them but the held
+# configuration below ends at the first stage of an a2a_sync. Each is bounded
+# to one core period from the launching clock pin, which keeps the handshake
+# latency that a2a_config_copy counts on. Hold is not checked because the
+# clocks have no edge relation.
 set_max_delay  $sync_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_max_delay  $sync_bound -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
@@ -129,12 +130,13 @@ set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 set config_settle_cycles 2
 set config_bus_bound     [expr {$config_settle_cycles * $core_period}]
 
-# The held registers of the register block are not synchronized. They freeze
-# a config cycle before the acknowledge is raised, and the core loads its copy
-# config_settle_cycles core cycles after the acknowledge leaves its
-# synchronizer. The bound of config_settle_cycles core periods is therefore
-# at least one core period short of the time the bus has been steady, which
-# covers setup, uncertainty and the clock latencies that the bound ignores.
+# The held registers of the register block cross without a synchronizer.
+# They stop loading a config cycle before the acknowledge rises, and the core
+# loads its copy config_settle_cycles + 1 core cycles after the acknowledge
+# leaves its synchronizer. A bound of config_settle_cycles core periods thus
+# leaves over a config cycle for setup, uncertainty and the clock latencies
+# that the bound ignores. config_settle_cycles follows SETTLE_CYCLES in
+# a2a_config_copy.
 set held_registers [get_cells -hierarchical *held_*]
 if {![llength $held_registers]} {
   error "no held configuration registers: the copy bound would cover every path into clk_core"

@@ -94,9 +94,11 @@ set_output_delay {*}$cfg_outside  -min 0             $cfg_outputs
 set core_period 941
 set sync_bound  $core_period
 
-# The clocks are asynchronous and every path between them ends at the first
-# stage of an a2a_sync. Each is bounded to one core period from the launching
-# clock pin, and hold is not checked because no edge relation exists.
+# The clocks are asynchronous, and every path between them but the held
+# configuration below ends at the first stage of an a2a_sync. Each is bounded
+# to one core period from the launching clock pin, which keeps the handshake
+# latency that a2a_config_copy counts on. Hold is not checked because the
+# clocks have no edge relation.
 set_max_delay  $sync_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_max_delay  $sync_bound -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
@@ -106,9 +108,9 @@ set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 set config_settle_cycles 2
 set config_bus_bound     [expr {$config_settle_cycles * $core_period}]
 
-# The held registers freeze before the acknowledge and are loaded by the core
-# config_settle_cycles core cycles after it is synchronized, as in functional
-# mode.
+# The held registers freeze a config cycle before the acknowledge rises and
+# are loaded config_settle_cycles + 1 core cycles after it is synchronized, as
+# in functional mode.
 set held_registers [get_cells -hierarchical *held_*]
 if {![llength $held_registers]} {
   error "no held configuration registers: the copy bound would cover every path into clk_core"

@@ -1,0 +1,231 @@
+===========================================
+Greenling-A2A timing constraints
+===========================================
+
+Greenling-A2A is constrained at two levels, the top ``greenling_a2a`` and the
+port slice ``a2a_port_slice``. Each level has one SDC file for each sign-off
+mode and one for layout. All times are in ps and all loads in fF, the units of
+the ASAP7 Liberty. The shares of the cycle that these files carry out are
+derived in the specification, section 10.
+
+1 Files
+=======
+
+The files in ``constraints/`` are listed below. Each is complete on its own,
+so that a flow may copy it to another folder and read it there.
+
+============================  =====  =========================  ==============
+File                          Level  Read by                    Test controls
+============================  =====  =========================  ==============
+``greenling_a2a.func.sdc``    top    sign-off, mode ``func``    held at 0
+``greenling_a2a.shift.sdc``   top    sign-off, mode ``shift``   held at 1
+``greenling_a2a.flow.sdc``    top    synthesis and layout       free, bounded
+``a2a_port_slice.func.sdc``   slice  sign-off, mode ``func``    held at 0
+``a2a_port_slice.shift.sdc``  slice  sign-off, mode ``shift``   held at 1
+``a2a_port_slice.flow.sdc``   slice  synthesis and layout       free, bounded
+============================  =====  =========================  ==============
+
+The layout files are the functional files with ``scan_en`` and ``test_mode``
+left free, so that the scan shift paths get hold repair along with the
+functional ones. The flow must source its file again after clock tree
+synthesis and before timing repair, with ``::clock_tree_built`` set to 1,
+because the port budgets then count from the mean clock arrival at the
+registers (section 4). Liberty views are written from the functional file
+without its ``set_driving_cell`` line, which stands alone on one line so that
+it can be filtered out.
+
+Every file sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so
+synthesis must be allowed to read that folder.
+
+2 Clocks
+========
+
+The clocks are listed below. Both are created on their ports, and neither has
+a generated clock.
+
+============  ========  =========  =================  ================
+Clock         ``func``  ``shift``  Setup uncertainty  Hold uncertainty
+============  ========  =========  =================  ================
+``clk_core``  941       10,000     28                 8
+``clk_cfg``   4,000     10,000     28                 8
+============  ========  =========  =================  ================
+
+The two clocks are asynchronous in every mode. They are never grouped.
+Section 6.1 bounds every path between them.
+
+3 Environment
+=============
+
+Every input, the clock ports included, is driven by ``BUFx2_ASAP7_75t_R`` and
+every output carries 4 fF. That load is one gate input of about 0.5 fF and
+about 20 um of wire at 0.15 to 0.19 fF/um, the kit's figures for M2 to M6.
+
+Cells and nets are derated by 5% early and late. The staging banks
+(``fakeram_256x128``) have only a typical view and are derated by 10% early
+and late on their cell delays. The derate is set on the library cell, so it
+applies to all 32 instances.
+
+4 Top port budgets
+==================
+
+Port budgets are external delays against the mean clock arrival at the
+registers of the port's clock. Before the clock tree is built they count from
+the clock edge. Every ``-min`` delay is 0. The ``-max`` delays at the top are
+listed below.
+
+==============================================  ============  ========  =========
+Ports                                           Clock         ``func``  ``shift``
+==============================================  ============  ========  =========
+``link_tx_*``, ``link_rx_*``                    ``clk_core``  612       4,000
+``axi_rdata`` (input)                           ``clk_core``  424       4,000
+``axi_wdata`` (output)                          ``clk_core``  424       4,000
+other ``axi_*``, ``cmd_*``, scan chains 1-143   ``clk_core``  376.4     4,000
+``reg_*``, scan chain 0                         ``clk_cfg``   1,600     4,000
+==============================================  ============  ========  =========
+
+Scan chain 0 holds the register block and is timed on ``clk_cfg``. All other
+chains are timed on ``clk_core``. The clock ports and the resets have no port
+delay (section 6.3).
+
+5 Slice port budgets
+====================
+
+A path from one slice through the top to another slice gives 20% of the cycle
+to the launching slice, 65% to the top and 15% to the capturing slice. A slice
+output therefore has an external delay of 80% of the period and a slice input
+85%. The link ports of the slice lie below the top's north band, which takes
+5% of the period (47 ps) for its port buffer and wire, so they get the top's
+612 ps plus 47 ps. The external delays of the slice are listed below.
+
+===============  ===================  ========  =========
+Ports            Share                ``func``  ``shift``
+===============  ===================  ========  =========
+``link_*``       top budget and 5%    659.05    4,047
+other inputs     85%                  799.85    8,500
+other outputs    80%                  752.8     8,000
+``slice_index``  none                 bounded   bounded
+===============  ===================  ========  =========
+
+An input therefore leaves the slice 141 ps from its pin to the capturing
+register, 113 ps after setup uncertainty, and must meet a register at once.
+This holds for ``rst_n`` and ``phase`` as well.
+
+6 Exceptions
+============
+
+Every exception is listed below with its reason. None is a multicycle path,
+and no false path cuts a setup check.
+
+==========================================  ==========  ===========  ==========================
+Paths                                       Bound       Files        Reason
+==========================================  ==========  ===========  ==========================
+``clk_core`` to ``clk_cfg`` and back        941         top          synchronizers (6.1)
+held registers to ``clk_core``              1,882       top          configuration copy (6.2)
+from ``rst_core_n`` and ``rst_cfg_n``       941         top          asynchronous resets (6.3)
+from ``slice_index``                        941         slice        tied at the top (6.4)
+from ``scan_en`` and ``test_mode``          941         layout       static controls (6.5)
+``scan_en`` and ``test_mode``               held at 0   ``func``     functional mode (6.5)
+``scan_en`` and ``test_mode``               held at 1   ``shift``    scan shift mode (6.5)
+==========================================  ==========  ===========  ==========================
+
+Every ``set_max_delay`` takes ``-ignore_clock_latency``, and every bound is
+paired with a hold false path on the same paths. The shift files keep the
+functional bounds, because the data checks of ASAP7 scan flops do not depend
+on the scan enable, so the functional paths between the domains are still
+timed in shift mode.
+
+6.1 Crossings
+-------------
+
+Every path between ``clk_core`` and ``clk_cfg`` ends at the first stage of an
+``a2a_sync``, except the configuration bus of section 6.2. These are the copy
+request into the register block, and the acknowledge and the synchronized
+config reset into ``a2a_config_copy``. Each is bounded to one core period
+from the launching clock pin. This keeps the delay of a crossing below one
+core cycle, which the watch window of ``a2a_config_copy`` counts on, and
+keeps the two bits of its synchronizer within one cycle of each other. Hold
+is not checked, because the clocks have no edge relation. The sign-off check ``crossings`` verifies that each
+crossing is synchronized.
+
+6.2 Configuration copy
+----------------------
+
+The held registers of the register block (``held_*``) reach the core's copy
+registers without a synchronizer. The sequence below fixes how long the held
+bus is steady before the core loads it. The sequence is set by the register
+block and by ``SETTLE_CYCLES`` = 2 in ``a2a_config_copy``.
+
+=====================================================  =====================
+Event                                                  Earliest time
+=====================================================  =====================
+``clk_cfg`` edge at which ``hold`` rises, last load    H
+of the held registers
+``copy_acknowledge`` rises                             H + 4,000
+first stage of the acknowledge synchronizer samples    H + 4,000
+``acknowledge_seen`` rises                             H + 4,941
+state ``COPY_SETTLE`` entered                          H + 5,882
+``capture`` asserted                                   H + 6,823
+copy registers loaded                                  H + 7,764
+=====================================================  =====================
+
+The bound is ``config_settle_cycles`` core periods, 1,882 ps, and
+``config_settle_cycles`` must equal ``SETTLE_CYCLES``. It leaves over 5.8 ns
+for setup, uncertainty and the difference of the two clock latencies that the
+bound ignores. The held registers do not change again until the core drops
+its request, which it does only after the load. The sequence above is the
+proof of the bound. The testbench runs ``+test=registers`` and
+``+test=cfg_reset`` check the function of the copy.
+
+6.3 Resets
+----------
+
+``rst_core_n`` and ``rst_cfg_n`` are asserted at any time and released through
+``a2a_reset_sync``, and the AXI reset synchronizer takes their OR. They are
+bounded to one core period from the pin, so that both stages of each
+synchronizer see the release within one core cycle. Removal is not checked.
+In ``shift`` mode ``test_mode`` routes each reset from its pin to the flops
+past the synchronizers. The same bound then covers that path, and the resets
+are held steady while the chains shift.
+
+6.4 Slice index
+---------------
+
+The top ties ``slice_index`` of each slice to its own number, so the port
+never changes in the assembled design. At the slice level it has no port
+budget and is bounded to one core period from the pin, with no hold check.
+
+6.5 Test controls
+-----------------
+
+``scan_en`` and ``test_mode`` are held by case analysis, at 0 in ``func`` and
+at 1 in ``shift``. In the layout files they are free and bounded to one core
+period from the pin with no hold check, because they are steady while the
+core runs and change only between scan loads.
+
+7 Names
+=======
+
+The constraints find the objects below by name. A change of these names in
+the RTL must be followed here.
+
+========================================  ==================================
+Object                                    Found as
+========================================  ==================================
+held configuration registers              cells matching ``*held_*``
+register block's scan chain               ``scan_in[0]``, ``scan_out[0]``
+port groups                               the ports of the interface
+                                          specification, section 1
+========================================  ==================================
+
+If no cell matches ``*held_*``, the top files stop with an error, because the
+bound of section 6.2 would otherwise cover every path into ``clk_core``.
+
+8 Checks
+========
+
+The early sign-off check (``signoff run --early``) judges the files on the
+synthesized netlist of each level, with ideal clocks and no parasitics. At the
+top the slices are black boxes, so paths into and out of them are not judged
+there. Port budgets against the real clock tree, slack, and flat timing across
+both levels are judged only by the full sign-off run and by the flat timing
+script. The results of each run are recorded in ``runs/``.
