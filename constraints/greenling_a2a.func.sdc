@@ -135,7 +135,7 @@ set config_bus_bound     [expr {$config_settle_cycles * $core_period}]
 # leaves over a config cycle for setup, uncertainty and the clock latencies
 # that the bound ignores. config_settle_cycles follows SETTLE_CYCLES in
 # a2a_config_copy.
-set held_registers [get_cells -hierarchical *held_*]
+set held_registers [get_cells -hierarchical *register_block*held_*]
 if {![llength $held_registers]} {
   error "no held configuration registers: the copy bound would cover every path into clk_core"
 }

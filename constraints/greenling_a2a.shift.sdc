@@ -111,7 +111,7 @@ set config_bus_bound     [expr {$config_settle_cycles * $core_period}]
 # The held registers freeze a config cycle before the acknowledge rises and
 # are loaded config_settle_cycles + 1 core cycles after it is synchronized, as
 # in functional mode.
-set held_registers [get_cells -hierarchical *held_*]
+set held_registers [get_cells -hierarchical *register_block*held_*]
 if {![llength $held_registers]} {
   error "no held configuration registers: the copy bound would cover every path into clk_core"
 }

@@ -150,10 +150,10 @@ crossing is synchronized.
 6.2 Configuration copy
 ----------------------
 
-The held registers of the register block (``held_*``) reach the core's copy
-registers without a synchronizer. The sequence below fixes how long the held
-bus is steady before the core loads it. The sequence is set by the register
-block and by ``SETTLE_CYCLES`` = 2 in ``a2a_config_copy``.
+The held registers of the register block (``u_register_block.held_*``)
+reach the core's copy registers without a synchronizer. The sequence below
+fixes how long the held bus is steady before the core loads it. It is set
+by the register block and by ``SETTLE_CYCLES`` = 2 in ``a2a_config_copy``.
 
 =====================================================  =====================
 Event                                                  Earliest time
@@ -211,13 +211,13 @@ the RTL must be followed here.
 ========================================  ==================================
 Object                                    Found as
 ========================================  ==================================
-held configuration registers              cells matching ``*held_*``
+held configuration registers              ``*register_block*held_*``
 register block's scan chain               ``scan_in[0]``, ``scan_out[0]``
 port groups                               the ports of the interface
                                           specification, section 1
 ========================================  ==================================
 
-If no cell matches ``*held_*``, the top files stop with an error, because the
+If no cell matches that pattern, the top files stop with an error, because the
 bound of section 6.2 would otherwise cover every path into ``clk_core``.
 
 8 Checks
