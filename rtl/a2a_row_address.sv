@@ -8,6 +8,7 @@ module a2a_row_address #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                clear,
+  input  logic                advance,
 
   input  logic                in_valid,
   input  logic [40:0]         in_base,
@@ -22,7 +23,8 @@ module a2a_row_address #(
 );
 
   // Addresses are counted in 128-byte rows, so the peer product and the
-  // offset {chunk, row} add without shifts. The sum wraps at 2^41 rows.
+  // offset {chunk, row} add without shifts. The sum wraps at 2^41 rows. The
+  // whole pipeline holds while advance is low.
 
   // --------------------------------------------------------------------------
   // Stage 1: partial products in pairs, base plus offset
@@ -46,13 +48,13 @@ module a2a_row_address #(
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       stage1_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       stage1_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (advance && in_valid) begin
       stage1_pair0 <= pair_product(in_stride, in_peer[1:0]);
       stage1_pair1 <= pair_product(in_stride, in_peer[3:2]);
       stage1_pair2 <= pair_product(in_stride, in_peer[5:4]);
@@ -74,13 +76,13 @@ module a2a_row_address #(
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       stage2_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       stage2_valid <= stage1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage1_valid) begin
+    if (advance && stage1_valid) begin
       stage2_low  <= {2'b00, stage1_pair0} + {stage1_pair1, 2'b00};
       stage2_high <= {2'b00, stage1_pair2} + {2'b00, stage1_top, 2'b00};
       stage2_base <= stage1_base;
@@ -94,13 +96,13 @@ module a2a_row_address #(
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       out_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       out_valid <= stage2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_valid) begin
+    if (advance && stage2_valid) begin
       out_row <= stage2_base + {12'd0, stage2_low} + {8'd0, stage2_high, 4'd0};
       out_tag <= stage2_tag;
     end

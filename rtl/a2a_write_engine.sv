@@ -63,7 +63,6 @@ module a2a_write_engine
   localparam int RING_DEPTH       = 8;
   localparam int READ_LATENCY     = 5;
   localparam int LANDED_DEPTH     = 4;
-  localparam int AW_QUEUE_DEPTH   = 8;
   localparam logic [9:0] RESPONSE_LIMIT = 10'd384;
 
   function automatic logic [PAIRS-1:0] round_robin(logic [PAIRS-1:0] requests, logic [1:0] last);
@@ -170,100 +169,42 @@ module a2a_write_engine
   end
 
   // --------------------------------------------------------------------------
-  // Accepted row registers
-  // --------------------------------------------------------------------------
-  logic                   row_valid;
-  logic [2:0]             row_port;
-  logic [RANK_BITS-1:0]   row_src;
-  logic [CHUNK_BITS-1:0]  row_chunk;
-  logic [2:0]             row_index;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n || !active) begin
-      row_valid <= 1'b0;
-    end else begin
-      row_valid <= accepted;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (accepted) begin
-      row_port  <= accept_port;
-      row_src   <= wrow_src[accept_port];
-      row_chunk <= wrow_chunk[accept_port];
-      row_index <= wrow_row[accept_port];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Write address
-  // --------------------------------------------------------------------------
-  logic        address_valid;
-  logic [40:0] address_row;
-  logic [2:0]  address_id;
-  logic [43:0] aw_queue_head;
-  logic        aw_queue_not_empty;
-
-  a2a_row_address #(
-    .TAG_BITS (3)
-  ) u_row_address (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .clear     (!active),
-    .in_valid  (row_valid),
-    .in_base   (land_base),
-    .in_stride (land_stride),
-    .in_peer   (row_src),
-    .in_offset ({row_chunk, row_index}),
-    .in_tag    (row_port),
-    .out_valid (address_valid),
-    .out_row   (address_row),
-    .out_tag   (address_id)
-  );
-
-  // The queue falls through when empty, so an address reaches the AW
-  // register ahead of its row's data.
-  a2a_queue #(
-    .WIDTH (44),
-    .DEPTH (AW_QUEUE_DEPTH)
-  ) u_aw_queue (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .clear     (!active),
-    .push      (address_valid && !(!aw_queue_not_empty && aw_taken)),
-    .push_data ({address_id, address_row}),
-    .pop       (aw_taken && aw_queue_not_empty),
-    .head      (aw_queue_head),
-    .not_empty (aw_queue_not_empty),
-    .full      ()
-  );
-
-  assign aw_request = aw_queue_not_empty || address_valid;
-  assign aw_row     = aw_queue_not_empty ? aw_queue_head[40:0]  : address_row;
-  assign aw_id      = aw_queue_not_empty ? aw_queue_head[43:41] : address_id;
-
-  // --------------------------------------------------------------------------
   // Row ring
   // --------------------------------------------------------------------------
-  logic [8:0]  ring         [RING_DEPTH];
-  logic [2:0]  ring_tail;
-  logic [2:0]  ring_head;
-  logic [2:0]  ring_issue;
-  logic [8:0]  issue_entry;
-  logic [5:0]  head_tag;
-  logic        issue;
-  logic        issued_last;
-  logic        issued_parity;
-  logic        epoch;
-  logic        arrived;
-  logic        rewind;
+  // An entry holds the port, stage, row, source and chunk of a row. Three
+  // pointers walk the ring: the write address, the landing read and the
+  // W load, which frees the entry.
+  localparam int ENTRY_BITS = 3 + STAGE_BITS + ROW_INDEX_BITS + RANK_BITS + CHUNK_BITS;
 
-  assign issue_entry = ring[ring_issue];
-  assign head_tag    = ring[ring_head][8:3];
+  logic [ENTRY_BITS-1:0] ring [RING_DEPTH];
+  logic [2:0]            ring_tail;
+  logic [2:0]            ring_head;
+  logic [2:0]            ring_issue;
+  logic [2:0]            ring_address;
+  logic [ENTRY_BITS-1:0] issue_entry;
+  logic [2:0]            address_port;
+  logic [ROW_INDEX_BITS-1:0] address_index;
+  logic [RANK_BITS-1:0]  address_peer;
+  logic [CHUNK_BITS-1:0] address_chunk;
+  logic [5:0]            head_tag;
+  logic                  issue;
+  logic                  issued_last;
+  logic                  issued_parity;
+  logic                  epoch;
+  logic                  arrived;
+  logic                  rewind;
+
+  assign issue_entry   = ring[ring_issue];
+  assign address_port  = ring[ring_address][ENTRY_BITS-1 -: 3];
+  assign address_index = ring[ring_address][ENTRY_BITS-7 -: ROW_INDEX_BITS];
+  assign address_peer  = ring[ring_address][CHUNK_BITS +: RANK_BITS];
+  assign address_chunk = ring[ring_address][CHUNK_BITS-1:0];
+  assign head_tag      = ring[ring_head][ENTRY_BITS-1 -: 6];
 
   always_ff @(posedge clk_core) begin
     if (accepted) begin
-      ring[ring_tail] <= {accept_port, wrow_stage[accept_port], wrow_row[accept_port]};
+      ring[ring_tail] <= {accept_port, wrow_stage[accept_port], wrow_row[accept_port],
+                          wrow_src[accept_port], wrow_chunk[accept_port]};
     end
   end
 
@@ -284,13 +225,53 @@ module a2a_write_engine
   end
 
   // --------------------------------------------------------------------------
+  // Write address
+  // --------------------------------------------------------------------------
+  // The address pipeline holds while the AW register cannot take its
+  // output, so no queue is needed behind it.
+  logic        address_pending;
+  logic        address_advance;
+  logic        address_valid;
+
+  assign address_pending = (ring_address != ring_tail);
+  assign address_advance = !(address_valid && !aw_taken);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      ring_address <= '0;
+    end else if (address_pending && address_advance) begin
+      ring_address <= ring_address + 3'd1;
+    end
+  end
+
+  a2a_row_address #(
+    .TAG_BITS (3)
+  ) u_row_address (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .clear     (!active),
+    .advance   (address_advance),
+    .in_valid  (address_pending),
+    .in_base   (land_base),
+    .in_stride (land_stride),
+    .in_peer   (address_peer),
+    .in_offset ({address_chunk, address_index}),
+    .in_tag    (address_port),
+    .out_valid (address_valid),
+    .out_row   (aw_row),
+    .out_tag   (aw_id)
+  );
+
+  assign aw_request = address_valid;
+
+  // --------------------------------------------------------------------------
   // Landing staging read
   // --------------------------------------------------------------------------
   // Two reads of one parity never issue in consecutive cycles. A rewind
   // restarts at the ring head and flips the epoch, so that the data of reads
   // already in flight is dropped on arrival.
   assign issue = active && (ring_issue != ring_tail) && !rewind
-              && !(issued_last && (issue_entry[6] == issued_parity));
+              && !(issued_last && (issue_entry[ENTRY_BITS-3] == issued_parity));
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || !active) begin
@@ -301,7 +282,7 @@ module a2a_write_engine
     end else begin
       issued_last <= issue;
       if (issue) begin
-        issued_parity <= issue_entry[6];
+        issued_parity <= issue_entry[ENTRY_BITS-3];
       end
       if (rewind) begin
         ring_issue <= ring_head;
@@ -323,8 +304,8 @@ module a2a_write_engine
   always_ff @(posedge clk_core) begin
     if (issue) begin
       for (int lane = 0; lane < PORTS; lane++) begin
-        lrd_port[lane] <= issue_entry[8:6];
-        lrd_addr[lane] <= {issue_entry[8:7], issue_entry[5:0]};
+        lrd_port[lane] <= issue_entry[ENTRY_BITS-1 -: 3];
+        lrd_addr[lane] <= {issue_entry[ENTRY_BITS-1 -: 2], issue_entry[ENTRY_BITS-4 -: 6]};
       end
     end
   end
@@ -402,13 +383,14 @@ module a2a_write_engine
   // --------------------------------------------------------------------------
   // B responses return in order for each AWID. Every port numbers its rows
   // from 1 and queues the number of each step's last row, so the step has
-  // landed when the response count reaches the queue head.
+  // landed when the response count reaches the queue head. Row numbers wrap
+  // at 512, which the response limit keeps unambiguous.
   logic                         response_seen;
   logic [AXI_ID_BITS-1:0]       response_id;
   logic [1:0]                   response_code;
-  logic [PORTS-1:0][9:0]        row_number;
-  logic [PORTS-1:0][9:0]        response_number;
-  logic [PORTS-1:0][13:0]       landed_head;
+  logic [PORTS-1:0][8:0]        row_number;
+  logic [PORTS-1:0][8:0]        response_number;
+  logic [PORTS-1:0][12:0]       landed_head;
   logic [PORTS-1:0]             landed_pending;
   logic [PORTS-1:0]             landed_match;
   logic [PORTS-1:0]             landed_pop;
@@ -438,25 +420,25 @@ module a2a_write_engine
     logic push_last;
 
     assign push_last         = accept_hot[port] && wrow_last[port];
-    assign landed_match[port] = landed_pending[port] && (landed_head[port][9:0] == response_number[port]);
+    assign landed_match[port] = landed_pending[port] && (landed_head[port][8:0] == response_number[port]);
     assign landed_pop[port]   = response_seen && (response_id == 3'(port)) && landed_match[port];
 
     always_ff @(posedge clk_core) begin
       if (!rst_n || !active) begin
-        row_number[port]      <= 10'd1;
-        response_number[port] <= 10'd1;
+        row_number[port]      <= 9'd1;
+        response_number[port] <= 9'd1;
       end else begin
         if (accept_hot[port]) begin
-          row_number[port] <= row_number[port] + 10'd1;
+          row_number[port] <= row_number[port] + 9'd1;
         end
         if (response_seen && (response_id == 3'(port))) begin
-          response_number[port] <= response_number[port] + 10'd1;
+          response_number[port] <= response_number[port] + 9'd1;
         end
       end
     end
 
     a2a_queue #(
-      .WIDTH (14),
+      .WIDTH (13),
       .DEPTH (LANDED_DEPTH)
     ) u_landed_steps (
       .clk       (clk_core),
@@ -480,7 +462,7 @@ module a2a_write_engine
   end
 
   always_ff @(posedge clk_core) begin
-    landed_step <= {landed_head[response_id][13:10], response_id};
+    landed_step <= {landed_head[response_id][12:9], response_id};
   end
 
   // --------------------------------------------------------------------------
