@@ -103,14 +103,52 @@ module a2a_port_slice
   // Scan chains are stitched in the layout
   assign scan_out = '0;
 
-  // The index is tied at the top; a local copy keeps the port off every path
-  logic [2:0] index_q;
+  // --------------------------------------------------------------------------
+  // Boundary registers
+  // --------------------------------------------------------------------------
+  // Settings and events from the top are registered before any use, because
+  // the slice keeps only 15% of the cycle on its inputs.
+  logic                      rst_q;
+  logic [2:0]                index_q;
+  logic [2:0]                phase_q;
+  logic                      active_q;
+  logic [XCHG_BITS-1:0]      number_q;
+  logic [RANK_BITS-1:0]      rank_q;
+  logic [CHUNK_BITS-1:0]     chunks_q;
+  logic                      staged_valid_q;
+  logic [STAGE_BITS-1:0]     staged_stage_q;
+  logic                      wdone_valid_q;
+  logic [STAGE_BITS-1:0]     wdone_stage_q;
 
+  // The reset tree of the slice starts here
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      index_q <= '0;
+    rst_q <= rst_n;
+  end
+
+  // The phase register holds the phase of the current cycle, one ahead of its input
+  always_ff @(posedge clk_core) begin
+    if (!rst_q) begin
+      index_q        <= '0;
+      phase_q        <= '0;
+      active_q       <= 1'b0;
+      number_q       <= '0;
+      rank_q         <= '0;
+      chunks_q       <= '0;
+      staged_valid_q <= 1'b0;
+      staged_stage_q <= '0;
+      wdone_valid_q  <= 1'b0;
+      wdone_stage_q  <= '0;
     end else begin
-      index_q <= slice_index;
+      index_q        <= slice_index;
+      phase_q        <= phase + 3'd1;
+      active_q       <= xchg_active;
+      number_q       <= xchg_number;
+      rank_q         <= xchg_rank;
+      chunks_q       <= xchg_chunks;
+      staged_valid_q <= staged_valid;
+      staged_stage_q <= staged_stage;
+      wdone_valid_q  <= wdone_valid;
+      wdone_stage_q  <= wdone_stage;
     end
   end
 
@@ -154,11 +192,11 @@ module a2a_port_slice
 
   a2a_slice_slots u_slots (
     .clk                 (clk_core),
-    .rst_n               (rst_n),
-    .active              (xchg_active),
+    .rst_n               (rst_q),
+    .active              (active_q),
     .slice_index         (index_q),
-    .xchg_number         (xchg_number),
-    .xchg_chunks         (xchg_chunks),
+    .xchg_number         (number_q),
+    .xchg_chunks         (chunks_q),
     .open_valid          (open_valid),
     .open_ready          (open_ready),
     .open_step           (open_step),
@@ -171,8 +209,8 @@ module a2a_port_slice
     .fetch_dest          (fetch_dest),
     .fetch_chunk         (fetch_chunk),
     .fetch_stage         (fetch_stage),
-    .staged_valid        (staged_valid),
-    .staged_stage        (staged_stage),
+    .staged_valid        (staged_valid_q),
+    .staged_stage        (staged_stage_q),
     .next_valid          (next_valid),
     .next_stage          (next_stage),
     .next_step           (next_step),
@@ -213,13 +251,14 @@ module a2a_port_slice
   // --------------------------------------------------------------------------
   a2a_slice_tx u_tx (
     .clk                 (clk_core),
-    .rst_n               (rst_n),
+    .rst_n               (rst_q),
+    .link_rst_n          (rst_n),
     .scan_en             (scan_en),
-    .active              (xchg_active),
+    .active              (active_q),
     .slice_index         (index_q),
-    .phase               (phase),
-    .xchg_number         (xchg_number),
-    .xchg_rank           (xchg_rank),
+    .phase               (phase_q),
+    .xchg_number         (number_q),
+    .xchg_rank           (rank_q),
     .link_tx_valid       (link_tx_valid),
     .link_tx_ready       (link_tx_ready),
     .link_tx_first       (link_tx_first),
@@ -250,14 +289,15 @@ module a2a_port_slice
   // --------------------------------------------------------------------------
   a2a_slice_rx u_rx (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (rst_q),
+    .link_rst_n      (rst_n),
     .scan_en         (scan_en),
-    .active          (xchg_active),
+    .active          (active_q),
     .slice_index     (index_q),
-    .phase           (phase),
-    .xchg_number     (xchg_number),
-    .xchg_rank       (xchg_rank),
-    .xchg_chunks     (xchg_chunks),
+    .phase           (phase_q),
+    .xchg_number     (number_q),
+    .xchg_rank       (rank_q),
+    .xchg_chunks     (chunks_q),
     .link_rx_valid   (link_rx_valid),
     .link_rx_first   (link_rx_first),
     .link_rx_data    (link_rx_data),
@@ -289,8 +329,8 @@ module a2a_port_slice
     .wrow_chunk      (wrow_chunk),
     .wrow_step       (wrow_step),
     .wrow_last       (wrow_last),
-    .wdone_valid     (wdone_valid),
-    .wdone_stage     (wdone_stage),
+    .wdone_valid     (wdone_valid_q),
+    .wdone_stage     (wdone_stage_q),
     .err_crc         (err_crc),
     .err_protocol    (err_protocol)
   );
@@ -300,10 +340,10 @@ module a2a_port_slice
   // --------------------------------------------------------------------------
   a2a_slice_staging u_staging (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (rst_q),
     .scan_en         (scan_en),
     .slice_parity    (index_q[0]),
-    .phase_parity    (phase[0]),
+    .phase_parity    (phase_q[0]),
     .rwr_valid       (rwr_valid),
     .rwr_port_parity (rwr_port[0]),
     .rwr_addr        (rwr_addr),

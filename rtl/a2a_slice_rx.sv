@@ -7,6 +7,7 @@ module a2a_slice_rx
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   link_rst_n,
   input  logic                                   scan_en,
   input  logic                                   active,
   input  logic [2:0]                             slice_index,
@@ -91,8 +92,9 @@ module a2a_slice_rx
   logic                 pin_first_q;
   logic [LANE_BITS-1:0] pin_data_q;
 
+  // Words are dropped from the first edge of a reset, so the pin reset is used here
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n || !rst_n) begin
       pin_valid_q <= 1'b0;
       pin_first_q <= 1'b0;
     end else begin
@@ -506,7 +508,9 @@ module a2a_slice_rx
   logic [SLOT_BITS-1:0]      offer_slot;
   logic [ROW_INDEX_BITS-1:0] offer_row_index;
 
-  assign offer_load      = offer_row & (~wrow_valid_q | wrow_ready);
+  // A row is loaded only into an empty offer register, so wrow_ready meets one gate before its flop.
+  // Rows of a port come at most one in eight cycles, so the idle cycle after each costs nothing.
+  assign offer_load      = offer_row & ~wrow_valid_q;
   assign offer_slot      = slot_index(stage_slot_q[offer_stage]);
   assign offer_row_index = stage_offered_q[offer_stage][2:0];
 

@@ -72,23 +72,54 @@ module a2a_slice_slots
   localparam int SLOT_BITS   = $clog2(OPEN_SLOTS);
   localparam int EARLY       = 32;
   localparam int UNCOVERED   = 4;
+  localparam int PAIRS       = S * (S - 1) / 2;
 
   // --------------------------------------------------------------------------
   // Helpers
   // --------------------------------------------------------------------------
-  // Pick the oldest requester; older[i][j] is 1 when slot i opened before j
-  function automatic logic [S-1:0] oldest(input logic [S-1:0]        request,
-                                          input logic [S-1:0][S-1:0] older);
+  // Index of the pair i < j in the age triangle
+  function automatic int pair(input int i, input int j);
+    return i * S - (i * (i + 1)) / 2 + (j - i - 1);
+  endfunction
+
+  // Pick the oldest requester; order[pair(i, j)] is 1 when slot i opened before slot j
+  function automatic logic [S-1:0] oldest(input logic [S-1:0]     request,
+                                          input logic [PAIRS-1:0] order);
     logic [S-1:0] grant;
     for (int i = 0; i < S; i++) begin
       grant[i] = request[i];
       for (int j = 0; j < S; j++) begin
-        if (j != i && request[j] && !older[i][j]) begin
+        if (j > i && request[j] && !order[pair(i, j)]) begin
+          grant[i] = 1'b0;
+        end
+        if (j < i && request[j] && order[pair(j, i)]) begin
           grant[i] = 1'b0;
         end
       end
     end
     return grant;
+  endfunction
+
+  function automatic logic [3:0] select4(input logic [S-1:0]      onehot,
+                                         input logic [S-1:0][3:0] values);
+    logic [3:0] value;
+    value = '0;
+    for (int i = 0; i < S; i++) begin
+      value = value | (onehot[i] ? values[i] : 4'd0);
+    end
+    return value;
+  endfunction
+
+  function automatic logic at_least_two(input logic [S-1:0] request);
+    logic seen;
+    logic two;
+    seen = 1'b0;
+    two  = 1'b0;
+    for (int i = 0; i < S; i++) begin
+      two  = two | (seen & request[i]);
+      seen = seen | request[i];
+    end
+    return two;
   endfunction
 
   function automatic logic [S-1:0] lowest(input logic [S-1:0] request);
@@ -149,11 +180,10 @@ module a2a_slice_slots
   logic [S-1:0][STEP_BITS-1:0]   step_q;
   logic [S-1:0][RANK_BITS-1:0]   dest_q;
   logic [S-1:0][RANK_BITS-1:0]   src_q;
-  logic [S-1:0][S-1:0]           older_q;
+  logic [PAIRS-1:0]              before_q;
   logic [S-1:0][CHUNK_BITS-1:0]  fetch_next_q;
   logic [S-1:0][3:0]             credits_q;
-  logic [S-1:0][3:0]             cover_q;
-  logic [S-1:0][2:0]             uncovered_q;
+  logic [S-1:0][4:0]             balance_q;
   logic [S-1:0]                  send_done_q;
   logic [S-1:0]                  sent_pending_q;
   logic [S-1:0][CHUNK_BITS-1:0]  grant_left_q;
@@ -179,7 +209,9 @@ module a2a_slice_slots
   logic [3:0]                    pool_free_q;
   logic [2:0]                    uncovered_total_q;
   logic [S-1:0]                  fetch_mask_q;
-  logic                          fetch_hold_q;
+  logic                          fetch_go_q;
+  logic [S-1:0]                  fetch_slot_q;
+  logic [1:0]                    fetch_wait_q;
   logic [S-1:0]                  pick_mask_q;
   logic                          pick_hold_q;
   logic [S-1:0]                  due_q;
@@ -212,9 +244,33 @@ module a2a_slice_slots
   logic                  credit_to_table;
   logic                  credit_bypass;
 
-  assign open_accept = active & open_valid & open_ready_q;
+  // The open request is registered first and opens its slot in the next cycle
+  logic                  open_capture;
+  logic                  open_hold_q;
+  logic [STEP_BITS-1:0]  open_step_q;
+  logic [RANK_BITS-1:0]  open_dest_q;
+  logic [RANK_BITS-1:0]  open_src_q;
+
+  assign open_capture = open_valid & open_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      open_hold_q <= 1'b0;
+    end else begin
+      open_hold_q <= open_capture;
+    end
+  end
+
+  // The fields are used only in the cycle after a capture, so they load in every cycle
+  always_ff @(posedge clk) begin
+    open_step_q <= open_step;
+    open_dest_q <= open_dest;
+    open_src_q  <= open_src;
+  end
+
+  assign open_accept = open_hold_q;
   assign open_slot   = lowest(~valid_q);
-  assign open_entry  = {xchg_number[0], open_step[6:3]};
+  assign open_entry  = {xchg_number[0], open_step_q[6:3]};
 
   // Credits are looked up in one cycle and applied in the next
   logic                  credit_valid_q;
@@ -244,7 +300,7 @@ module a2a_slice_slots
   // A slot that opens while its credit is looked up is matched in the next cycle, and a slot that opens then never takes a stale match
   assign credit_late_now  = credit_valid & credit_current & ~|credit_lookup & credit_port_ok_now &
                             open_accept & ({credit_xchg[0], credit_step[6:3]} == open_entry) &
-                            (credit_xchg == xchg_number) & (credit_src == open_dest);
+                            (credit_xchg == xchg_number) & (credit_src == open_dest_q);
   assign credit_late_open = credit_late_q;
 
   assign credit_match    = (credit_lookup_q | (credit_late_open ? opened_slot_q : '0)) &
@@ -313,7 +369,7 @@ module a2a_slice_slots
   end
 
   assign pick_now  = active & ~next_valid_q & ~pick_hold_q & (|pick_mask_q);
-  assign pick_slot = oldest(pick_mask_q, older_q);
+  assign pick_slot = oldest(pick_mask_q, before_q);
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -351,6 +407,8 @@ module a2a_slice_slots
   // --------------------------------------------------------------------------
   // Fetch
   // --------------------------------------------------------------------------
+  // A fetch is chosen in one cycle and applied in the next. The next choice
+  // waits until the uncovered total has seen the applied one.
   logic [S-1:0] fetch_candidate;
   logic         fetch_now;
   logic [S-1:0] fetch_slot;
@@ -358,25 +416,30 @@ module a2a_slice_slots
   logic [7:0]   fetch_free_stage;
   logic         fetch_head;
   logic         fetch_stage_free;
+  logic [2:0]   uncovered_sum;
 
   always_comb begin
+    uncovered_sum = '0;
     for (int i = 0; i < S; i++) begin
       fetch_candidate[i] = valid_q[i] & (fetch_next_q[i] != xchg_chunks) &
-                           ((cover_q[i] != 4'd0) | (uncovered_total_q < 3'(UNCOVERED)));
+                           (~balance_q[i][4] & (balance_q[i] != '0) | (uncovered_total_q < 3'(UNCOVERED)));
+      if (valid_q[i] && balance_q[i][4]) begin
+        uncovered_sum = uncovered_sum - balance_q[i][2:0];
+      end
     end
   end
 
   assign fetch_free_stage = lowest8(~stage_busy_q);
   assign fetch_stage_free = ~&stage_busy_q;
-  assign fetch_now        = active & ~fetch_valid_q & ~fetch_hold_q & fetch_stage_free & (|fetch_mask_q);
-  assign fetch_slot       = oldest(fetch_mask_q, older_q);
-  assign fetch_slot_index = slot_index(fetch_slot);
+  assign fetch_now        = active & ~fetch_valid_q & ~fetch_go_q & ~|fetch_wait_q & fetch_stage_free & (|fetch_mask_q);
+  assign fetch_slot       = fetch_slot_q;
+  assign fetch_slot_index = slot_index(fetch_slot_q);
 
   // The new stage heads its slot when no queued stage of the slot remains after this cycle's pick
   always_comb begin
     fetch_head = 1'b1;
     for (int s = 0; s < 8; s++) begin
-      if (stage_queued_q[s] && |(stage_slot_q[s] & fetch_slot) && !(pick_now && pick_stage[s])) begin
+      if (stage_queued_q[s] && |(stage_slot_q[s] & fetch_slot_q) && !(pick_now && pick_stage[s])) begin
         fetch_head = 1'b0;
       end
     end
@@ -405,7 +468,7 @@ module a2a_slice_slots
   end
 
   assign grant_now  = active & (pool_free_q != 4'd0) & (|grant_need);
-  assign grant_slot = oldest(grant_need, older_q);
+  assign grant_slot = oldest(grant_need, before_q);
 
   logic [S-1:0] word_slot_q;
   logic         word_valid_q;
@@ -474,78 +537,74 @@ module a2a_slice_slots
   // Slot next state
   // --------------------------------------------------------------------------
   logic [S-1:0]                  valid_d;
-  logic [S-1:0][S-1:0]           older_d;
+  logic [PAIRS-1:0]              before_d;
   logic [S-1:0][CHUNK_BITS-1:0]  fetch_next_d;
   logic [S-1:0][3:0]             credits_d;
-  logic [S-1:0][3:0]             cover_d;
-  logic [S-1:0][2:0]             uncovered_d;
+  logic [S-1:0][4:0]             balance_d;
   logic [S-1:0]                  send_done_d;
   logic [S-1:0]                  sent_pending_d;
   logic [S-1:0][CHUNK_BITS-1:0]  grant_left_d;
   logic [S-1:0][3:0]             owed_d;
   logic [S-1:0][3:0]             outstanding_d;
   logic [S-1:0][CHUNK_BITS-1:0]  receive_next_d;
-  logic [2:0]                    uncovered_total_d;
   logic [3:0]                    pool_free_d;
 
-  // Credits reach one slot a cycle, so their sums are formed once
+  // Credits reach one slot a cycle and fetches another, so their sums are formed once
   logic [3:0] match_credits;
-  logic [3:0] match_cover;
-  logic [2:0] match_uncovered;
-  logic [2:0] newly_covered;
+  logic [4:0] match_balance;
+  logic [4:0] fetch_balance;
+  logic       fetch_matched;
   logic [3:0] credit_credits;
-  logic [3:0] credit_cover;
-  logic [2:0] credit_uncovered;
+  logic [4:0] credit_balance;
   logic [S-1:0] return_slot;
   logic [3:0] return_outstanding;
   logic [3:0] word_outstanding;
   logic [3:0] header_outstanding;
 
   always_comb begin
-    match_credits      = '0;
-    match_cover        = '0;
-    match_uncovered    = '0;
+    match_credits = '0;
+    match_balance = '0;
+    fetch_balance = '0;
     for (int i = 0; i < S; i++) begin
       return_slot[i] = (credit_word_take & word_slot[i]) |
                        (next_take & header_credit_valid & header_slot_pick[i]);
       if (credit_match[i]) begin
-        match_credits   = match_credits | credits_q[i];
-        match_cover     = match_cover | cover_q[i];
-        match_uncovered = match_uncovered | uncovered_q[i];
+        match_credits = match_credits | credits_q[i];
+        match_balance = match_balance | balance_q[i];
+      end
+      if (fetch_slot_q[i]) begin
+        fetch_balance = fetch_balance | balance_q[i];
       end
     end
-    word_outstanding   = outstanding_q[word_slot_index] + owed_q[word_slot_index];
-    header_outstanding = outstanding_q[header_slot_index] + owed_q[header_slot_index];
+    fetch_matched = fetch_go_q & |(fetch_slot_q & credit_match);
+    word_outstanding   = select4(word_slot_q, outstanding_q) + select4(word_slot_q, owed_q);
+    header_outstanding = select4(header_slot_q, outstanding_q) + select4(header_slot_q, owed_q);
     return_outstanding = credit_word_take ? word_outstanding : header_outstanding;
-    newly_covered    = (4'(match_uncovered) < credit_count_q) ? match_uncovered : credit_count_q[2:0];
-    credit_credits   = match_credits + credit_count_q;
-    credit_uncovered = match_uncovered - newly_covered;
-    credit_cover     = match_cover + credit_count_q - 4'(newly_covered);
+    credit_credits = match_credits + credit_count_q;
+    credit_balance = match_balance + 5'(credit_count_q) - 5'(fetch_matched);
+    fetch_balance  = fetch_balance - 5'd1;
   end
 
   always_comb begin
     valid_d           = valid_q;
-    older_d           = older_q;
+    before_d          = before_q;
     fetch_next_d      = fetch_next_q;
     credits_d         = credits_q;
-    cover_d           = cover_q;
-    uncovered_d       = uncovered_q;
+    balance_d         = balance_q;
     send_done_d       = send_done_q;
     sent_pending_d    = sent_pending_q;
     grant_left_d      = grant_left_q;
     owed_d            = owed_q;
     outstanding_d     = outstanding_q;
     receive_next_d    = receive_next_q;
-    uncovered_total_d = uncovered_total_q - (credit_to_slot ? newly_covered : 3'd0);
     pool_free_d       = pool_free_q;
 
     for (int i = 0; i < S; i++) begin
 
       // credits arriving
       if (credit_match[i]) begin
-        credits_d[i]   = credit_credits;
-        uncovered_d[i] = credit_uncovered;
-        cover_d[i]     = credit_cover;
+        credits_d[i] = credit_credits;
+        balance_d[i] = credit_balance;
       end
 
       // chunk picked by the builder
@@ -553,14 +612,11 @@ module a2a_slice_slots
         credits_d[i] = credits_d[i] - 4'd1;
       end
 
-      // chunk fetched
-      if (fetch_now && fetch_slot[i]) begin
+      // chunk fetched; a negative balance counts chunks that no credit covers yet
+      if (fetch_go_q && fetch_slot_q[i]) begin
         fetch_next_d[i] = fetch_next_q[i] + 8'd1;
-        if (cover_d[i] != 4'd0) begin
-          cover_d[i] = cover_d[i] - 4'd1;
-        end else begin
-          uncovered_d[i]    = uncovered_d[i] + 3'd1;
-          uncovered_total_d = uncovered_total_d + 3'd1;
+        if (!credit_match[i]) begin
+          balance_d[i] = fetch_balance;
         end
       end
 
@@ -597,8 +653,7 @@ module a2a_slice_slots
         valid_d[i]        = 1'b1;
         fetch_next_d[i]   = '0;
         credits_d[i]      = open_credits;
-        cover_d[i]        = open_credits;
-        uncovered_d[i]    = '0;
+        balance_d[i]      = 5'(open_credits);
         send_done_d[i]    = (xchg_chunks == '0);
         sent_pending_d[i] = (xchg_chunks == '0);
         grant_left_d[i]   = xchg_chunks;
@@ -611,11 +666,11 @@ module a2a_slice_slots
     // age order
     if (open_accept) begin
       for (int i = 0; i < S; i++) begin
-        for (int j = 0; j < S; j++) begin
+        for (int j = i + 1; j < S; j++) begin
           if (open_slot[i]) begin
-            older_d[i][j] = 1'b0;
+            before_d[pair(i, j)] = 1'b0;
           end else if (open_slot[j]) begin
-            older_d[i][j] = 1'b1;
+            before_d[pair(i, j)] = 1'b1;
           end
         end
       end
@@ -636,7 +691,9 @@ module a2a_slice_slots
       uncovered_total_q <= '0;
       pool_free_q       <= 4'(STAGE_CHUNKS);
       fetch_mask_q      <= '0;
-      fetch_hold_q      <= 1'b0;
+      fetch_go_q        <= 1'b0;
+      fetch_slot_q      <= '0;
+      fetch_wait_q      <= '0;
       pick_mask_q       <= '0;
       pick_hold_q       <= 1'b0;
       due_q             <= '0;
@@ -645,14 +702,16 @@ module a2a_slice_slots
       valid_q           <= valid_d;
       send_done_q       <= send_done_d;
       sent_pending_q    <= sent_pending_d;
-      uncovered_total_q <= uncovered_total_d;
+      uncovered_total_q <= uncovered_sum;
       pool_free_q       <= pool_free_d;
       fetch_mask_q      <= fetch_candidate;
-      fetch_hold_q      <= fetch_now;
+      fetch_go_q        <= fetch_now;
+      fetch_slot_q      <= oldest(fetch_mask_q, before_q);
+      fetch_wait_q      <= {fetch_wait_q[0], fetch_go_q};
       pick_mask_q       <= valid_q & head_staged & credit_ready;
       pick_hold_q       <= pick_now;
       due_q             <= due_now & ~return_slot;
-      open_ready_q      <= ~&valid_d;
+      open_ready_q      <= open_capture ? at_least_two(~valid_d) : ~&valid_d;
     end
   end
 
@@ -661,30 +720,28 @@ module a2a_slice_slots
       step_q         <= '0;
       dest_q         <= '0;
       src_q          <= '0;
-      older_q        <= '0;
+      before_q       <= '0;
       fetch_next_q   <= '0;
       credits_q      <= '0;
-      cover_q        <= '0;
-      uncovered_q    <= '0;
+      balance_q      <= '0;
       grant_left_q   <= '0;
       owed_q         <= '0;
       outstanding_q  <= '0;
       receive_next_q <= '0;
     end else begin
-      older_q        <= older_d;
+      before_q       <= before_d;
       fetch_next_q   <= fetch_next_d;
       credits_q      <= credits_d;
-      cover_q        <= cover_d;
-      uncovered_q    <= uncovered_d;
+      balance_q      <= balance_d;
       grant_left_q   <= grant_left_d;
       owed_q         <= owed_d;
       outstanding_q  <= outstanding_d;
       receive_next_q <= receive_next_d;
       for (int i = 0; i < S; i++) begin
         if (open_accept && open_slot[i]) begin
-          step_q[i] <= open_step;
-          dest_q[i] <= open_dest;
-          src_q[i]  <= open_src;
+          step_q[i] <= open_step_q;
+          dest_q[i] <= open_dest_q;
+          src_q[i]  <= open_src_q;
         end
       end
     end
@@ -714,7 +771,7 @@ module a2a_slice_slots
         if (trailer_left && trailer_stage == 3'(s)) begin
           stage_busy_q[s] <= 1'b0;
         end
-        if (fetch_now && fetch_free_stage[s]) begin
+        if (fetch_go_q && fetch_free_stage[s]) begin
           stage_busy_q[s]   <= 1'b1;
           stage_staged_q[s] <= 1'b0;
           stage_queued_q[s] <= 1'b1;
@@ -731,7 +788,7 @@ module a2a_slice_slots
       stage_chunk_q <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        if (fetch_now && fetch_free_stage[s]) begin
+        if (fetch_go_q && fetch_free_stage[s]) begin
           stage_last_q[s]  <= (fetch_next_q[fetch_slot_index] == xchg_chunks - 8'd1);
           stage_slot_q[s]  <= fetch_slot;
           stage_chunk_q[s] <= fetch_next_q[fetch_slot_index];
@@ -774,7 +831,7 @@ module a2a_slice_slots
       next_valid_q  <= 1'b0;
       sent_valid_q  <= 1'b0;
     end else begin
-      if (fetch_now) begin
+      if (fetch_go_q) begin
         fetch_valid_q <= 1'b1;
       end else if (fetch_ready) begin
         fetch_valid_q <= 1'b0;
@@ -799,7 +856,7 @@ module a2a_slice_slots
       next_chunk_q  <= '0;
       sent_step_q   <= '0;
     end else begin
-      if (fetch_now) begin
+      if (fetch_go_q) begin
         fetch_dest_q  <= dest_q[fetch_slot_index];
         fetch_chunk_q <= fetch_next_q[fetch_slot_index];
         fetch_stage_q <= stage_index(fetch_free_stage);

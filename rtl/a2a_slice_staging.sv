@@ -34,7 +34,7 @@ module a2a_slice_staging
   output logic [LANE_BITS-1:0]      lrd_data
 );
 
-  localparam int QUEUE = 2;
+  localparam int QUEUE = 4;
 
   // --------------------------------------------------------------------------
   // Bank roles for the next cycle
@@ -43,79 +43,69 @@ module a2a_slice_staging
   // Landing bank phase_parity takes the rotated write; the other is free for row-wide reads
   logic       send_free_bank;
   logic       land_free_bank;
-  logic       rwr_bank;
   logic       lrd_bank;
 
   assign send_free_bank = phase_parity;
   assign land_free_bank = ~phase_parity;
-  assign rwr_bank       = slice_parity ^ rwr_port_parity;
   assign lrd_bank       = slice_parity ^ lrd_port_parity;
 
   // --------------------------------------------------------------------------
-  // Row-wide write queues, one per send bank
+  // Row-wide write queue
   // --------------------------------------------------------------------------
-  logic [1:0][QUEUE-1:0]                     queue_valid_q;
-  logic [1:0][QUEUE-1:0][BANK_ADDR_BITS-1:0] queue_addr_q;
-  logic [1:0][QUEUE-1:0][LANE_BITS-1:0]      queue_data;
-  logic [1:0]                                queue_pop;
-  logic [1:0]                                direct_write;
-  logic [1:0]                                queue_push;
-  logic [1:0][QUEUE-1:0]                     queue_load;
-  logic [1:0][QUEUE-1:0]                     queue_clock;
+  // Rows enter in arrival order at a tail chosen from registers, and the head
+  // is written when its bank is free. Banks alternate with the rows' port
+  // parity, so the queue holds at most two rows.
+  logic [QUEUE-1:0]                     queue_valid_q;
+  logic [QUEUE-1:0]                     queue_parity_q;
+  logic [QUEUE-1:0][BANK_ADDR_BITS-1:0] queue_addr_q;
+  logic [QUEUE-1:0][LANE_BITS-1:0]      queue_data;
+  logic [QUEUE-1:0]                     queue_load;
+  logic [QUEUE-1:0]                     queue_clock;
+  logic [1:0]                           queue_head_q;
+  logic [1:0]                           queue_tail_q;
+  logic                                 queue_pop;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      queue_pop[b]    = queue_valid_q[b][0] & (send_free_bank == 1'(b));
-      direct_write[b] = rwr_valid & (rwr_bank == 1'(b)) & (send_free_bank == 1'(b)) & ~queue_valid_q[b][0];
-      queue_push[b]   = rwr_valid & (rwr_bank == 1'(b)) & ~direct_write[b];
-      // entry 0 is the head; a push lands behind whatever stays
-      queue_load[b][0] = queue_push[b] & (queue_pop[b] ? ~queue_valid_q[b][1] : ~queue_valid_q[b][0]);
-      queue_load[b][1] = queue_push[b] & ~queue_load[b][0];
-    end
-  end
+  assign queue_pop = queue_valid_q[queue_head_q] &
+                     ((slice_parity ^ queue_parity_q[queue_head_q]) == send_free_bank);
 
-  for (genvar b = 0; b < 2; b++) begin : g_queue
-    for (genvar q = 0; q < QUEUE; q++) begin : g_entry
-      logic shift_in;
-      if (q == 0) begin : g_head
-        assign shift_in = queue_pop[b] & queue_valid_q[b][1];
-      end else begin : g_tail
-        assign shift_in = 1'b0;
-      end
+  for (genvar q = 0; q < QUEUE; q++) begin : g_queue
+    assign queue_load[q] = rwr_valid & (queue_tail_q == 2'(q));
 
-      a2a_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (queue_load[b][q] | shift_in),
-        .test_enable (scan_en),
-        .gated_clk   (queue_clock[b][q])
-      );
+    a2a_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[q]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock[q])
+    );
 
-      always_ff @(posedge queue_clock[b][q]) begin
-        if (shift_in) begin
-          queue_data[b][q] <= queue_data[b][QUEUE-1];
-        end else begin
-          queue_data[b][q] <= rwr_data;
-        end
-      end
+    always_ff @(posedge queue_clock[q]) begin
+      queue_data[q] <= rwr_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid_q <= '0;
+      queue_parity_q <= '0;
       queue_addr_q  <= '0;
+      queue_head_q  <= '0;
+      queue_tail_q  <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (queue_pop[b]) begin
-          queue_valid_q[b][0] <= queue_valid_q[b][1];
-          queue_addr_q[b][0]  <= queue_addr_q[b][1];
-          queue_valid_q[b][1] <= 1'b0;
+      if (queue_pop) begin
+        queue_valid_q[queue_head_q] <= 1'b0;
+        queue_head_q                <= queue_head_q + 2'd1;
+      end
+      if (rwr_valid) begin
+        queue_tail_q <= queue_tail_q + 2'd1;
+      end
+      // The tail entry is empty, so its address loads in every cycle and only its valid waits for a row
+      for (int q = 0; q < QUEUE; q++) begin
+        if (queue_load[q]) begin
+          queue_valid_q[q] <= 1'b1;
         end
-        for (int q = 0; q < QUEUE; q++) begin
-          if (queue_load[b][q]) begin
-            queue_valid_q[b][q] <= 1'b1;
-            queue_addr_q[b][q]  <= rwr_addr;
-          end
+        if (queue_tail_q == 2'(q)) begin
+          queue_parity_q[q] <= rwr_port_parity;
+          queue_addr_q[q]   <= rwr_addr;
         end
       end
     end
@@ -124,19 +114,13 @@ module a2a_slice_staging
   // --------------------------------------------------------------------------
   // Send banks
   // --------------------------------------------------------------------------
+  // Only the free bank takes a row-wide write in a cycle, so both share one data register
   logic [1:0]                     send_enable_q;
   logic [1:0]                     send_write_q;
   logic [1:0][BANK_ADDR_BITS-1:0] send_addr_q;
-  logic [1:0][LANE_BITS-1:0]      send_wdata;
+  logic [LANE_BITS-1:0]           send_wdata_q;
   logic [1:0][LANE_BITS-1:0]      send_rdata;
-  logic [1:0]                     send_data_clock;
-  logic [1:0]                     send_write;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      send_write[b] = queue_pop[b] | direct_write[b];
-    end
-  end
+  logic                           send_data_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,9 +130,9 @@ module a2a_slice_staging
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (send_free_bank == 1'(b)) begin
-          send_enable_q[b] <= send_write[b];
+          send_enable_q[b] <= queue_pop;
           send_write_q[b]  <= 1'b1;
-          send_addr_q[b]   <= queue_valid_q[b][0] ? queue_addr_q[b][0] : rwr_addr;
+          send_addr_q[b]   <= queue_addr_q[queue_head_q];
         end else begin
           send_enable_q[b] <= strd_valid;
           send_write_q[b]  <= 1'b0;
@@ -158,24 +142,24 @@ module a2a_slice_staging
     end
   end
 
+  a2a_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (send_data_clock)
+  );
+
+  always_ff @(posedge send_data_clock) begin
+    send_wdata_q <= queue_data[queue_head_q];
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_send
-    a2a_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (send_write[b]),
-      .test_enable (scan_en),
-      .gated_clk   (send_data_clock[b])
-    );
-
-    always_ff @(posedge send_data_clock[b]) begin
-      send_wdata[b] <= queue_valid_q[b][0] ? queue_data[b][0] : rwr_data;
-    end
-
     a2a_sram_256x128 u_bank (
       .clk    (clk),
       .enable (send_enable_q[b]),
       .write  (send_write_q[b]),
       .addr   (send_addr_q[b]),
-      .wdata  (send_wdata[b]),
+      .wdata  (send_wdata_q),
       .rdata  (send_rdata[b])
     );
   end
@@ -212,11 +196,22 @@ module a2a_slice_staging
   logic [1:0]                     land_enable_q;
   logic [1:0]                     land_write_q;
   logic [1:0][BANK_ADDR_BITS-1:0] land_addr_q;
-  logic [1:0][LANE_BITS-1:0]      land_wdata_q;
+  logic [LANE_BITS-1:0]           land_wdata_q;
+  logic                           land_data_clock;
   logic [1:0][LANE_BITS-1:0]      land_rdata;
 
-  // A read for the bank in rotated use waits one cycle, when that bank is free
-  assign direct_read = lrd_valid & (lrd_bank == land_free_bank);
+  // A read for the bank in rotated use waits one cycle, when that bank is free.
+  // The port parity that reads at once is formed from registers, so the read
+  // request passes two gates before its flops.
+  logic direct_parity;
+
+  logic read_if_even;
+  logic read_if_odd;
+
+  assign direct_parity = slice_parity ^ land_free_bank;
+  assign direct_read   = lrd_valid & (lrd_port_parity == direct_parity);
+  assign read_if_even  = defer_valid_q | ~direct_parity;
+  assign read_if_odd   = defer_valid_q | direct_parity;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,7 +225,7 @@ module a2a_slice_staging
       defer_addr_q  <= lrd_addr;
       for (int b = 0; b < 2; b++) begin
         if (land_free_bank == 1'(b)) begin
-          land_enable_q[b] <= defer_valid_q | direct_read;
+          land_enable_q[b] <= lrd_valid ? (lrd_port_parity ? read_if_odd : read_if_even) : defer_valid_q;
           land_write_q[b]  <= 1'b0;
           land_addr_q[b]   <= defer_valid_q ? defer_addr_q : lrd_addr;
         end else begin
@@ -242,12 +237,16 @@ module a2a_slice_staging
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (land_free_bank != 1'(b) && lwr_valid) begin
-        land_wdata_q[b] <= lwr_data;
-      end
-    end
+  // Only the bank in rotated use is written in a cycle, so both share one data register
+  a2a_clock_gate u_land_gate (
+    .clk         (clk),
+    .enable      (lwr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (land_data_clock)
+  );
+
+  always_ff @(posedge land_data_clock) begin
+    land_wdata_q <= lwr_data;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_land
@@ -256,7 +255,7 @@ module a2a_slice_staging
       .enable (land_enable_q[b]),
       .write  (land_write_q[b]),
       .addr   (land_addr_q[b]),
-      .wdata  (land_wdata_q[b]),
+      .wdata  (land_wdata_q),
       .rdata  (land_rdata[b])
     );
   end

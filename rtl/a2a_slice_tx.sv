@@ -7,6 +7,7 @@ module a2a_slice_tx
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      link_rst_n,
   input  logic                      scan_en,
   input  logic                      active,
   input  logic [2:0]                slice_index,
@@ -187,30 +188,38 @@ module a2a_slice_tx
   logic [ENTRIES-1:0]       request_pick;
   logic                     request_now;
   logic [3:0]               request_entry;
+  logic [BANK_ADDR_BITS-1:0] request_addr;
   logic                     txreq_valid_q;
   logic [BANK_ADDR_BITS-1:0] txreq_addr_q;
   logic [READ_LATENCY:0]    pipe_valid_q;
   logic [READ_LATENCY:0][3:0] pipe_entry_q;
 
-  // The lane this slice reaches in the next cycle, formed a cycle early
-  logic [2:0] request_lane_q;
+  // Each entry is matched against the lane of the next cycle one cycle early,
+  // so the pick starts from a register
+  logic [ENTRIES-1:0] lane_match_q;
+
+  assign request_lane = slice_index + phase + 3'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_lane_q <= '0;
+      lane_match_q <= '0;
     end else begin
-      request_lane_q <= slice_index + phase + 3'd2;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (allocate && allocate_entry == 4'(e)) begin
+          lane_match_q[e] <= (word_index_q[2:0] == request_lane);
+        end else begin
+          lane_match_q[e] <= (entry_lane_q[e] == request_lane);
+        end
+      end
     end
   end
-
-  assign request_lane = request_lane_q;
 
   always_comb begin
     logic [ENTRIES-1:0] newer;
     logic [ENTRIES-1:0] after_read;
     logic               found;
     for (int e = 0; e < ENTRIES; e++) begin
-      request_candidate[e] = entry_wanted_q[e] & (entry_lane_q[e] == request_lane);
+      request_candidate[e] = entry_wanted_q[e] & lane_match_q[e];
       after_read[e]        = (4'(e) >= read_ptr_q[3:0]);
     end
     newer        = request_candidate & after_read;
@@ -229,9 +238,11 @@ module a2a_slice_tx
       end
     end
     request_entry = '0;
+    request_addr  = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (request_pick[e]) begin
         request_entry = request_entry | 4'(e);
+        request_addr  = request_addr | entry_addr_q[e];
       end
     end
   end
@@ -254,7 +265,7 @@ module a2a_slice_tx
       pipe_entry_q <= '0;
     end else begin
       if (request_now) begin
-        txreq_addr_q <= entry_addr_q[request_entry];
+        txreq_addr_q <= request_addr;
       end
       pipe_entry_q <= {pipe_entry_q[READ_LATENCY-1:0], request_entry};
     end
@@ -393,8 +404,9 @@ module a2a_slice_tx
     end
   end
 
+  // The link valid takes the reset straight from the pin, so that it is low from the first edge of a reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n || !rst_n) begin
       out_valid_q          <= 1'b0;
       out_first_q          <= 1'b0;
       out_trailer_q        <= 1'b0;
