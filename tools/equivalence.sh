@@ -8,14 +8,21 @@ top=$1
 rtl_files=$2
 netlist=$3
 work=$4
-platform=$5
-rtl_dir=$6
+stages=$5
+clocks=$6
+platform=$7
+rtl_dir=$8
 
 # The checker refuses paths through links and inputs in its own folder
 mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
+
+# Synthesis's intermediate netlists guide the search; without them the slice
+# does not finish within the budget
+test -f "$stages/hints.lec" || { echo "no synthesis stages in $stages"; exit 1; }
+cp -r "$stages" "$work/in/stages"
 
 libs=()
 for vt in RVT LVT SLVT; do
@@ -53,6 +60,8 @@ PY
 # Job
 # ----------------------------------------------------------------------------
 lib_list=$(printf "'%s', " "${libs[@]}")
+clock_list=$(printf "'%s', " $clocks)
+clock_count=$(wc -w <<< "$clocks")
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -63,14 +72,21 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk_core']
+clock: [${clock_list%, }]
+hints: ['in/stages']
 constants: {scan_en: 0, test_mode: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-budget_wall_s: 900
+budget_wall_s: 480
 threads: 4
 JOB
+
+# Glitches and crossings between asynchronous clocks are left to the
+# sign-off crossing check
+if ((clock_count > 1)); then
+  echo "control_rule: off" >> "$work/job.yaml"
+fi
 
 cd "$work"
 eqcheck --config job.yaml

@@ -21,7 +21,7 @@ SYNTH_THREADS ?= 4
 synthesize = mkdir -p $(4) && \
   env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
       SYNTH_BLACKBOX='$(5)' SYNTH_BOX_LIBS='$(6)' SYNTH_THREADS=$(SYNTH_THREADS) \
-      SYNTH_RTL_DIR=$(ROOT)/rtl PLATFORM_DIR=$(PLATFORM_DIR) \
+      SYNTH_RTL_DIR=$(SOURCE_ROOT)/rtl PLATFORM_DIR=$(PLATFORM_DIR) \
   $(SYNTH) $(TOOLS_DIR)synth.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -36,5 +36,6 @@ PICTURE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # ----------------------------------------------------------------------------
 # Equivalence of a layout netlist against the RTL
 # ----------------------------------------------------------------------------
-# $(call equivalence,TOP,FILES,NETLIST,WORK_DIR)
-equivalence = $(TOOLS_DIR)equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' $(PLATFORM_DIR) $(ROOT)/rtl
+# $(call equivalence,TOP,FILES,NETLIST,WORK_DIR,SYNTH_DIR,CLOCKS)
+equivalence = $(TOOLS_DIR)equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)/stages' '$(6)' \
+  $(PLATFORM_DIR) $(SOURCE_ROOT)/rtl
