@@ -8,7 +8,16 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_CORES := 4
 
-design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/$(1).json)
+# RTL, design lists and constraints may come from a clean export of a commit
+SOURCE_ROOT ?= $(ROOT)
+
+# Scan chain counts follow the package, so a change there reaches the stitch
+package_value = $(shell sed -n 's/^ *localparam int $(1) *= *\([0-9]*\) *;.*/\1/p' $(SOURCE_ROOT)/rtl/a2a_pkg.sv)
+SLICE_SCAN_CHAINS := $(call package_value,SLICE_SCAN_CHAINS)
+TOP_SCAN_CHAINS   := $(call package_value,TOP_SCAN_CHAINS)
+
+design_clocks = $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(SOURCE_ROOT)/designs/$(1).json)
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCE_ROOT)/designs/$(1).json)
 
 .PHONY: synth-slice floorplan-slice gplace-slice place-slice abstract-slice \
         ci-flow check-floorplan eq-slice synth-top place-top pictures
@@ -36,8 +45,8 @@ endef
 # Port slice
 # ============================================================================
 SLICE_BUILD   := $(BUILD)/a2a_port_slice
-SLICE_RTL     ?= $(addprefix $(ROOT)/,$(call design_files,a2a_port_slice))
-SLICE_SDC     ?= $(ROOT)/constraints/a2a_port_slice.flow.sdc
+SLICE_RTL     ?= $(addprefix $(SOURCE_ROOT)/,$(call design_files,a2a_port_slice))
+SLICE_SDC     ?= $(SOURCE_ROOT)/constraints/a2a_port_slice.flow.sdc
 SLICE_CONFIG  := $(ROOT)/flow/a2a_port_slice/config.mk
 SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/asap7/a2a_port_slice/base
 SLICE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,slice_pins.tcl scan_swap.tcl slice_macros.tcl tapcell.tcl slice_pdn.tcl)
@@ -45,7 +54,7 @@ SLICE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,slice_pins.tcl scan_swap.tcl 
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD)/orfs FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
-  SLICE_NETLIST=$(SLICE_BUILD)/synth/synth.v SLICE_SDC=$(SLICE_SDC)
+  SLICE_NETLIST=$(SLICE_BUILD)/synth/synth.v SLICE_SDC=$(SLICE_SDC) SCAN_CHAINS=$(SLICE_SCAN_CHAINS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -101,7 +110,7 @@ check-floorplan:
 
 eq-slice:
 	test -f $(SLICE_BUILD)/ci/placed.v || { echo "no placed netlist: run make ci-flow"; exit 1; }
-	$(call equivalence,a2a_port_slice,$(SLICE_RTL),$(SLICE_BUILD)/ci/placed.v,$(SLICE_BUILD)/eq)
+	$(call equivalence,a2a_port_slice,$(SLICE_RTL),$(SLICE_BUILD)/ci/placed.v,$(SLICE_BUILD)/eq,$(SLICE_BUILD)/synth,$(call design_clocks,a2a_port_slice))
 
 # ----------------------------------------------------------------------------
 # Abstract of the placed slice, one corner a session
@@ -122,8 +131,8 @@ abstract-slice: place-slice
 # Top
 # ============================================================================
 TOP_BUILD := $(BUILD)/greenling_a2a
-TOP_RTL   ?= $(addprefix $(ROOT)/,$(call design_files,greenling_a2a))
-TOP_SDC   ?= $(ROOT)/constraints/greenling_a2a.flow.sdc
+TOP_RTL   ?= $(addprefix $(SOURCE_ROOT)/,$(call design_files,greenling_a2a))
+TOP_SDC   ?= $(SOURCE_ROOT)/constraints/greenling_a2a.flow.sdc
 SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/abstract/a2a_port_slice_SS.lib)
 
 # The slice stays a black box, so its units are read but not built.

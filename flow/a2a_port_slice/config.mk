@@ -47,7 +47,6 @@ export MAX_ROUTING_LAYER     = M6
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export SCAN_CHAINS            = 16
 export SCAN_CHAIN_LIMIT       = 500
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
