@@ -8,11 +8,42 @@ module slice_loopback_tb;
   import a2a_pkg::*;
 
   localparam int RANK       = 5;
-  localparam int XCHG       = 8'h3C;
+  localparam int NRANKS     = 128;
   localparam int STEPS      = 40;
-  localparam int CHUNKS     = 4;
   localparam int LINK_DELAY = 24;
   localparam int TIMEOUT    = 40000;
+
+  // The link turns the loopback into traffic with peers: step s sends to
+  // rank RANK + s and lands from rank RANK - s, so every header and credit
+  // word has its ranks rewritten and its check made again on the way back.
+  function automatic logic [RANK_BITS-1:0] dest_of(int step);
+    return 7'((RANK + step) % NRANKS);
+  endfunction
+
+  function automatic logic [RANK_BITS-1:0] src_of(int step);
+    return 7'((RANK - step + NRANKS) % NRANKS);
+  endfunction
+
+  function automatic logic [31:0] check_of(logic [95:0] fields);
+    logic [31:0] state;
+    state = 32'hFFFFFFFF;
+    for (int i = 0; i < 96; i++) begin
+      if (state[0] ^ fields[i]) begin
+        state = (state >> 1) ^ 32'h82F63B78;
+      end else begin
+        state = state >> 1;
+      end
+    end
+    return ~state;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+  string test_name = "base";
+  logic [7:0] xchg = 8'h3C;
+  int   chunks     = 4;
+  int   errors     = 0;
 
   // --------------------------------------------------------------------------
   // Clock, reset and phase
@@ -97,14 +128,14 @@ module slice_loopback_tb;
       .link_rx_first (link_rx_first[p]),
       .link_rx_data  (link_rx_data[p]),
       .xchg_active   (active),
-      .xchg_number   (8'(XCHG)),
+      .xchg_number   (xchg),
       .xchg_rank     (7'(RANK)),
-      .xchg_chunks   (8'(CHUNKS)),
+      .xchg_chunks   (8'(chunks)),
       .open_valid    (open_valid[p]),
       .open_ready    (open_ready[p]),
       .open_step     (open_step[p]),
-      .open_dest     (7'(RANK)),
-      .open_src      (7'(RANK)),
+      .open_dest     (dest_of(open_step[p])),
+      .open_src      (src_of(open_step[p])),
       .sent_valid    (sent_valid[p]),
       .sent_step     (sent_step[p]),
       .fetch_valid   (fetch_valid[p]),
@@ -178,22 +209,130 @@ module slice_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Links with random backpressure
+  // Links with random backpressure, rank rewrite and faults
   // --------------------------------------------------------------------------
+  typedef enum int {FAULT_NONE, FAULT_HEADER, FAULT_CREDIT, FAULT_TRAILER, FAULT_CUT} fault_t;
+
   logic [LINK_DELAY-1:0][7:0]                link_delay_valid;
   logic [LINK_DELAY-1:0][7:0]                link_delay_first;
   logic [LINK_DELAY-1:0][7:0][LANE_BITS-1:0] link_delay_data;
-  int link_words [8];
+  int       link_words [8];
+  int       tx_word_index [8];
+  bit       tx_in_chunk [8];
+  fault_t   fault_kind = FAULT_NONE;
+  int       fault_port = 0;
+  bit       fault_armed = 0;
+  bit       fault_done = 0;
+  int       cut_left = 0;
+  int       withhold_port = -1;
+  int       withhold_step = -1;
+  int       withheld_count = 0;
+  logic [LANE_BITS-1:0] inject_word [8][$];
+  int       credited [128];
+
+  function automatic logic [LANE_BITS-1:0] reflect(logic [LANE_BITS-1:0] word);
+    logic [95:0] fields;
+    int          step;
+    fields = word[95:0];
+    if (fields[F_TYPE_LO +: 4] == WORD_HEADER) begin
+      step = int'(fields[F_STEP_LO +: STEP_BITS]);
+      fields[F_DEST_LO +: RANK_BITS] = 7'(RANK);
+      fields[F_SRC_LO +: RANK_BITS]  = src_of(step);
+    end else begin
+      step = int'(fields[F_CRSTEP_LO +: STEP_BITS]);
+      fields[F_DEST_LO +: RANK_BITS] = 7'(RANK);
+      fields[F_SRC_LO +: RANK_BITS]  = dest_of(step);
+    end
+    return {check_of(fields), fields};
+  endfunction
+
+  function automatic logic [LANE_BITS-1:0] credit_word(int step, int count);
+    logic [95:0] fields;
+    fields = '0;
+    fields[F_TYPE_LO +: 4]          = WORD_CREDIT;
+    fields[F_XCHG_LO +: XCHG_BITS]  = xchg;
+    fields[F_DEST_LO +: RANK_BITS]  = 7'(RANK);
+    fields[F_SRC_LO +: RANK_BITS]   = dest_of(step);
+    fields[F_CRVALID]               = 1'b1;
+    fields[F_CRSTEP_LO +: STEP_BITS] = 7'(step);
+    fields[F_CRCOUNT_LO +: 4]       = 4'(count);
+    return {check_of(fields), fields};
+  endfunction
 
   always @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
+      automatic bit                   moved = link_tx_valid[p] && link_tx_ready[p];
+      automatic bit                   keep  = moved;
+      automatic logic                 first = link_tx_first[p];
+      automatic logic [LANE_BITS-1:0] word  = link_tx_data[p];
+
       link_tx_ready[p] <= ($urandom_range(99) >= stall_percent);
-      link_delay_valid[0][p] <= link_tx_valid[p] & link_tx_ready[p];
-      link_delay_first[0][p] <= link_tx_first[p];
-      link_delay_data[0][p]  <= link_tx_data[p];
-      if (link_tx_valid[p] && link_tx_ready[p]) begin
+
+      if (moved) begin
         link_words[p]++;
+        if (first && word[F_TYPE_LO +: 4] == WORD_HEADER) begin
+          tx_in_chunk[p]   = 1;
+          tx_word_index[p] = 0;
+        end else if (tx_in_chunk[p]) begin
+          tx_word_index[p]++;
+          if (tx_word_index[p] == 65) begin
+            tx_in_chunk[p] = 0;
+          end
+        end
+        if (first) begin
+          word = reflect(word);
+        end
+
+        // credits of one step held back at the peer
+        if (first && word[F_TYPE_LO +: 4] == WORD_CREDIT && p == withhold_port &&
+            int'(word[F_CRSTEP_LO +: STEP_BITS]) == withhold_step) begin
+          withheld_count += int'(word[F_CRCOUNT_LO +: 4]);
+          keep = 0;
+        end
+        if (first && word[F_TYPE_LO +: 4] == WORD_CREDIT && keep) begin
+          credited[word[F_CRSTEP_LO +: STEP_BITS]] += int'(word[F_CRCOUNT_LO +: 4]);
+        end
+
+        // one fault on the armed port
+        if (fault_armed && p == fault_port) begin
+          case (fault_kind)
+            // a bit of the zero field, which only the check can catch
+            FAULT_HEADER: if (first && word[F_TYPE_LO +: 4] == WORD_HEADER) begin
+              word[0] = ~word[0];
+              fault_armed = 0;
+              fault_done  = 1;
+            end
+            FAULT_CREDIT: if (first && word[F_TYPE_LO +: 4] == WORD_CREDIT) begin
+              word[F_CRSTEP_LO] = ~word[F_CRSTEP_LO];
+              fault_armed = 0;
+              fault_done  = 1;
+            end
+            FAULT_TRAILER: if (!first && tx_word_index[p] == 65) begin
+              word[7] = ~word[7];
+              fault_armed = 0;
+              fault_done  = 1;
+            end
+            FAULT_CUT: if (!first && tx_word_index[p] == 20) begin
+              cut_left    = 46;
+              fault_armed = 0;
+              fault_done  = 1;
+            end
+            default: ;
+          endcase
+        end
+        if (p == fault_port && cut_left > 0 && !first) begin
+          cut_left--;
+          keep = 0;
+        end
+      end else if (!tx_in_chunk[p] && inject_word[p].size() != 0) begin
+        keep  = 1;
+        first = 1'b1;
+        word  = inject_word[p].pop_front();
       end
+
+      link_delay_valid[0][p] <= keep;
+      link_delay_first[0][p] <= first;
+      link_delay_data[0][p]  <= word;
     end
     for (int d = 1; d < LINK_DELAY; d++) begin
       link_delay_valid[d] <= link_delay_valid[d-1];
@@ -247,7 +386,20 @@ module slice_loopback_tb;
   int   read_parity = 0;
   logic [5:0][8:0] staged_delay;
   int   fetch_pick = 0;
-  int   errors = 0;
+  int   fetched [128];
+  int   uncovered_most [8];
+
+  // Chunks fetched beyond the credits seen on the link, summed over the steps of a port
+  function automatic int uncovered(int port);
+    int total;
+    total = 0;
+    for (int step = port; step < 128; step += 8) begin
+      if (fetched[step] > credited[step]) begin
+        total += fetched[step] - credited[step];
+      end
+    end
+    return total;
+  endfunction
 
   always @(posedge clk) begin
     automatic bit issued = 0;
@@ -257,11 +409,20 @@ module slice_loopback_tb;
     for (int n = 0; n < 8; n++) begin
       automatic int p = (fetch_pick + n) % 8;
       if (fetch_valid[p] && !fetch_ready[p] && !issued) begin
+        automatic int step = (fetch_dest[p] - RANK + NRANKS) % NRANKS;
         fetch_ready[p] <= 1'b1;
         issued = 1;
         fetch_pick = p + 1;
-        if (fetch_dest[p] != RANK) begin
-          $display("ERROR cycle %0d: fetch for rank %0d", cycle, fetch_dest[p]);
+        if (step % 8 != p || int'(fetch_chunk[p]) != fetched[step]) begin
+          $display("ERROR cycle %0d: port %0d fetches chunk %0d for rank %0d", cycle, p, fetch_chunk[p], fetch_dest[p]);
+          errors++;
+        end
+        fetched[step]++;
+        if (uncovered(p) > uncovered_most[p]) begin
+          uncovered_most[p] = uncovered(p);
+        end
+        if (uncovered(p) > 4) begin
+          $display("ERROR cycle %0d: port %0d holds %0d uncovered chunks", cycle, p, uncovered(p));
           errors++;
         end
         for (int w = 0; w < 8; w++) begin
@@ -317,7 +478,7 @@ module slice_loopback_tb;
     for (int p = 0; p < 8; p++) begin
       wrow_ready[p] <= ($urandom_range(99) >= stall_percent);
       if (wrow_valid[p] && wrow_ready[p]) begin
-        if (wrow_src[p] != RANK || wrow_step[p] % 8 != p) begin
+        if (wrow_step[p] % 8 != p || wrow_src[p] != src_of(wrow_step[p])) begin
           $display("ERROR cycle %0d: landing row src %0d step %0d on port %0d", cycle, wrow_src[p], wrow_step[p], p);
           errors++;
         end
@@ -363,23 +524,160 @@ module slice_loopback_tb;
   // --------------------------------------------------------------------------
   // Errors from the slices
   // --------------------------------------------------------------------------
+  // Errors are expected only on the faulted port, of the faulted kind, and
+  // on any port while an abandoned exchange drains
+  int  crc_seen [8];
+  int  protocol_seen [8];
+  bit  errors_allowed = 0;
+
   always @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
-      if (rst_n && (err_crc[p] || err_protocol[p])) begin
-        $display("ERROR cycle %0d: port %0d reports crc %0d protocol %0d", cycle, p, err_crc[p], err_protocol[p]);
-        errors++;
+      if (rst_n && err_crc[p] === 1'b1) begin
+        crc_seen[p]++;
+      end
+      if (rst_n && err_protocol[p] === 1'b1) begin
+        protocol_seen[p]++;
+      end
+      if (rst_n && !errors_allowed && (err_crc[p] !== 1'b0 || err_protocol[p] !== 1'b0)) begin
+        if (!(fault_done && p == fault_port &&
+              (fault_kind == FAULT_TRAILER ? err_crc[p] === 1'b1 && err_protocol[p] === 1'b0
+                                           : err_protocol[p] === 1'b1 && err_crc[p] === 1'b0))) begin
+          $display("ERROR cycle %0d: port %0d reports crc %b protocol %b", cycle, p, err_crc[p], err_protocol[p]);
+          errors++;
+        end
       end
     end
   end
 
   // --------------------------------------------------------------------------
+  // Exchanges
+  // --------------------------------------------------------------------------
+  function automatic bit finished();
+    return sent_count == STEPS && steps_landed == STEPS && rows_checked == STEPS * chunks * 8;
+  endfunction
+
+  // Clear the models and start an exchange with a new number
+  task automatic start_exchange(logic [7:0] number, int chunk_count);
+    xchg         = number;
+    chunks       = chunk_count;
+    sent_count   = 0;
+    steps_landed = 0;
+    rows_checked = 0;
+    for (int step = 0; step < 128; step++) begin
+      sent_seen[step] = 1'b0;
+      fetched[step]   = 0;
+      credited[step]  = 0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      next_open[p]      = (p == 0) ? 8 : p;
+      uncovered_most[p] = 0;
+      crc_seen[p]       = 0;
+      protocol_seen[p]  = 0;
+    end
+    @(posedge clk);
+    active <= 1'b1;
+  endtask
+
+  // Run until the exchange finishes or stops moving for a while
+  task automatic run_exchange(output int cycles);
+    int start;
+    int idle;
+    int last_words;
+    start      = cycle;
+    idle       = 0;
+    last_words = -1;
+    while (!finished() && cycle - start < TIMEOUT && idle < 3000) begin
+      @(posedge clk);
+      if (rows_checked + sent_count == last_words) begin
+        idle++;
+      end else begin
+        idle = 0;
+      end
+      last_words = rows_checked + sent_count;
+    end
+    cycles = cycle - start;
+  endtask
+
+  // Drop xchg_active, or also reset the slices, and drop all traffic the models hold
+  task automatic abandon(bit with_reset);
+    errors_allowed = 1;
+    active <= 1'b0;
+    if (with_reset) begin
+      rst_n <= 1'b0;
+    end
+    repeat (4) @(posedge clk);
+    read_queue[0].delete();
+    read_queue[1].delete();
+    write_queue[0].delete();
+    write_queue[1].delete();
+    staged_delay    = '0;
+    read_pipe_valid = '0;
+    for (int p = 0; p < 8; p++) begin
+      inject_word[p].delete();
+    end
+    rst_n <= 1'b1;
+    repeat (LINK_DELAY + 20) @(posedge clk);
+    fault_done     = 0;
+    fault_armed    = 0;
+    fault_kind     = FAULT_NONE;
+    errors_allowed = 0;
+  endtask
+
+  task automatic expect_complete(string name);
+    int cycles;
+    run_exchange(cycles);
+    repeat (20) @(posedge clk);
+    $display("%s: %0d cycles, rows checked %0d of %0d, steps sent %0d landed %0d of %0d",
+             name, cycles, rows_checked, STEPS * chunks * 8, sent_count, steps_landed, STEPS);
+    if (!finished()) begin
+      $display("ERROR: %s incomplete", name);
+      errors++;
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (open_ready[p] !== 1'b1) begin
+        $display("ERROR: port %0d holds a slot after %s", p, name);
+        errors++;
+      end
+    end
+  endtask
+
+  // Run an exchange with one fault, check its error and end it by an abort
+  task automatic faulted_exchange(logic [7:0] number, fault_t kind, int port, bit completes);
+    int cycles;
+    start_exchange(number, 4);
+    fault_kind  = kind;
+    fault_port  = port;
+    fault_armed = 1;
+    run_exchange(cycles);
+    repeat (LINK_DELAY + 20) @(posedge clk);
+    $display("fault %0d on port %0d: done %0d, crc %0d, protocol %0d, rows %0d, finished %0d",
+             kind, port, fault_done, crc_seen[port], protocol_seen[port], rows_checked, finished());
+    if (!fault_done) begin
+      $display("ERROR: fault %0d was never injected", kind);
+      errors++;
+    end
+    if (kind == FAULT_TRAILER ? crc_seen[port] == 0 : protocol_seen[port] == 0) begin
+      $display("ERROR: fault %0d on port %0d raised no error", kind, port);
+      errors++;
+    end
+    if (finished() != completes) begin
+      $display("ERROR: fault %0d exchange finished %0d, expected %0d", kind, finished(), completes);
+      errors++;
+    end
+    abandon(0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
   initial begin
-    int start;
+    int cycles;
     int words;
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "base";
     end
     open_valid    = '0;
     fetch_ready   = '0;
@@ -393,37 +691,75 @@ module slice_loopback_tb;
     read_pipe_valid = '0;
     link_delay_valid = '0;
     for (int p = 0; p < 8; p++) begin
-      next_open[p]  = (p == 0) ? 8 : p;
-      link_words[p] = 0;
+      link_words[p]    = 0;
+      tx_in_chunk[p]   = 0;
+      tx_word_index[p] = 0;
     end
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
-    active <= 1'b1;
-    start = cycle;
 
-    while ((sent_count < STEPS || steps_landed < STEPS || rows_checked < STEPS * CHUNKS * 8) &&
-           cycle - start < TIMEOUT) begin
-      @(posedge clk);
-    end
-    repeat (20) @(posedge clk);
+    case (test_name)
+      "base": begin
+        start_exchange(8'h3C, 4);
+        expect_complete("exchange");
+      end
+
+      // xchg_active falls in mid-traffic; the next exchange has the same
+      // parity, so the early credits of the first must be discarded
+      "abort", "reset": begin
+        start_exchange(8'h3C, 4);
+        repeat (700) @(posedge clk);
+        if (rows_checked == 0 || finished()) begin
+          $display("ERROR: %s came outside the traffic", test_name);
+          errors++;
+        end
+        abandon(test_name == "reset");
+        start_exchange(8'h3E, 4);
+        expect_complete("exchange after the abandoned one");
+      end
+
+      "errors": begin
+        faulted_exchange(8'h40, FAULT_HEADER, 2, 0);
+        faulted_exchange(8'h41, FAULT_CREDIT, 3, 0);
+        faulted_exchange(8'h42, FAULT_TRAILER, 4, 1);
+        faulted_exchange(8'h43, FAULT_CUT, 5, 0);
+        start_exchange(8'h44, 4);
+        expect_complete("exchange after the faults");
+      end
+
+      // The peer of port 1 holds back the credits of step 1 until the later
+      // steps of that port have been sent
+      "withhold": begin
+        start_exchange(8'h3C, 4);
+        withhold_port = 1;
+        withhold_step = 1;
+        while (!(sent_seen[9] && sent_seen[17] && sent_seen[25] && sent_seen[33]) && cycle < TIMEOUT) begin
+          @(posedge clk);
+        end
+        $display("withheld %0d credits of step 1, most uncovered on port 1: %0d, step 1 sent %0d",
+                 withheld_count, uncovered_most[1], sent_seen[1]);
+        if (sent_seen[1] || withheld_count == 0 || uncovered_most[1] != 4) begin
+          $display("ERROR: the withheld step did not hold the uncovered limit at 4");
+          errors++;
+        end
+        withhold_port = -1;
+        inject_word[1].push_back(credit_word(1, withheld_count));
+        credited[1] += withheld_count;
+        expect_complete("exchange with withheld credits");
+      end
+
+      default: begin
+        $display("ERROR: no test %s", test_name);
+        errors++;
+      end
+    endcase
 
     words = 0;
     for (int p = 0; p < 8; p++) begin
       words += link_words[p];
     end
-    $display("cycles %0d, link words %0d, rows checked %0d of %0d, steps sent %0d landed %0d of %0d",
-             cycle - start, words, rows_checked, STEPS * CHUNKS * 8, sent_count, steps_landed, STEPS);
-    for (int p = 0; p < 8; p++) begin
-      if (open_ready[p] !== 1'b1) begin
-        $display("ERROR: port %0d holds a slot after the run", p);
-        errors++;
-      end
-    end
-    if (sent_count != STEPS || steps_landed != STEPS || rows_checked != STEPS * CHUNKS * 8) begin
-      $display("ERROR: run incomplete");
-      errors++;
-    end
+    $display("test %s, stall %0d%%, link words %0d", test_name, stall_percent, words);
     if (errors == 0) begin
       $display("slice loopback: 1 passed, 0 failed");
     end else begin
