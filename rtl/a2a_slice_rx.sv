@@ -92,7 +92,7 @@ module a2a_slice_rx
   logic                 pin_first_q;
   logic [LANE_BITS-1:0] pin_data_q;
 
-  // Words are dropped from the first edge of a reset, so the pin reset is used here
+  // The pin reset is used here to drop words from the first edge of a reset
   always_ff @(posedge clk) begin
     if (!link_rst_n || !rst_n) begin
       pin_valid_q <= 1'b0;
@@ -508,8 +508,8 @@ module a2a_slice_rx
   logic [SLOT_BITS-1:0]      offer_slot;
   logic [ROW_INDEX_BITS-1:0] offer_row_index;
 
-  // A row is loaded only into an empty offer register, so wrow_ready meets one gate before its flop.
-  // Rows of a port come at most one in eight cycles, so the idle cycle after each costs nothing.
+  // A row loads only into an empty offer register, which keeps wrow_ready one gate from its flop.
+  // Rows of a port come at most one in eight cycles, and the idle cycle after each costs nothing.
   assign offer_load      = offer_row & ~wrow_valid_q;
   assign offer_slot      = slot_index(stage_slot_q[offer_stage]);
   assign offer_row_index = stage_offered_q[offer_stage][2:0];

@@ -261,7 +261,7 @@ module a2a_slice_slots
     end
   end
 
-  // The fields are used only in the cycle after a capture, so they load in every cycle
+  // The fields load in every cycle because they are read only in the cycle after a capture
   always_ff @(posedge clk) begin
     open_step_q <= open_step;
     open_dest_q <= open_dest;
@@ -549,7 +549,7 @@ module a2a_slice_slots
   logic [S-1:0][CHUNK_BITS-1:0]  receive_next_d;
   logic [3:0]                    pool_free_d;
 
-  // Credits reach one slot a cycle and fetches another, so their sums are formed once
+  // A credit and a fetch each reach one slot a cycle, and their sums are formed once
   logic [3:0] match_credits;
   logic [4:0] match_balance;
   logic [4:0] fetch_balance;

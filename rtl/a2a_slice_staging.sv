@@ -54,7 +54,7 @@ module a2a_slice_staging
   // --------------------------------------------------------------------------
   // Rows enter in arrival order at a tail chosen from registers, and the head
   // is written when its bank is free. Banks alternate with the rows' port
-  // parity, so the queue holds at most two rows.
+  // parity, and the queue holds at most two rows.
   logic [QUEUE-1:0]                     queue_valid_q;
   logic [QUEUE-1:0]                     queue_parity_q;
   logic [QUEUE-1:0][BANK_ADDR_BITS-1:0] queue_addr_q;
@@ -98,7 +98,7 @@ module a2a_slice_staging
       if (rwr_valid) begin
         queue_tail_q <= queue_tail_q + 2'd1;
       end
-      // The tail entry is empty, so its address loads in every cycle and only its valid waits for a row
+      // The empty tail entry loads its address in every cycle, and only its valid waits for a row
       for (int q = 0; q < QUEUE; q++) begin
         if (queue_load[q]) begin
           queue_valid_q[q] <= 1'b1;
@@ -114,7 +114,7 @@ module a2a_slice_staging
   // --------------------------------------------------------------------------
   // Send banks
   // --------------------------------------------------------------------------
-  // Only the free bank takes a row-wide write in a cycle, so both share one data register
+  // Both send banks share one data register, since only the free bank takes a row-wide write
   logic [1:0]                     send_enable_q;
   logic [1:0]                     send_write_q;
   logic [1:0][BANK_ADDR_BITS-1:0] send_addr_q;
@@ -201,7 +201,7 @@ module a2a_slice_staging
   logic [1:0][LANE_BITS-1:0]      land_rdata;
 
   // A read for the bank in rotated use waits one cycle, when that bank is free.
-  // The port parity that reads at once is formed from registers, so the read
+  // The port parity that reads at once is formed from registers, and the read
   // request passes two gates before its flops.
   logic direct_parity;
 
@@ -237,7 +237,7 @@ module a2a_slice_staging
     end
   end
 
-  // Only the bank in rotated use is written in a cycle, so both share one data register
+  // Both landing banks share one data register, since only the bank in rotated use is written
   a2a_clock_gate u_land_gate (
     .clk         (clk),
     .enable      (lwr_valid),

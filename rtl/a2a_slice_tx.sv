@@ -194,8 +194,8 @@ module a2a_slice_tx
   logic [READ_LATENCY:0]    pipe_valid_q;
   logic [READ_LATENCY:0][3:0] pipe_entry_q;
 
-  // Each entry is matched against the lane of the next cycle one cycle early,
-  // so the pick starts from a register
+  // Each entry is matched against the lane of the next cycle a cycle early,
+  // and the pick starts from that register
   logic [ENTRIES-1:0] lane_match_q;
 
   assign request_lane = slice_index + phase + 3'd2;
@@ -404,7 +404,7 @@ module a2a_slice_tx
     end
   end
 
-  // The link valid takes the reset straight from the pin, so that it is low from the first edge of a reset
+  // The link valid takes the reset from the pin to be low from the first edge of a reset
   always_ff @(posedge clk) begin
     if (!link_rst_n || !rst_n) begin
       out_valid_q          <= 1'b0;
