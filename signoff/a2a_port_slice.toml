@@ -19,6 +19,27 @@ sdc  = ["constraints/a2a_port_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/a2a_port_slice.shift.sdc"]
 
+# Boundary budgets of the slice: the link pins take the top's budget plus the
+# north band, and every other pin meets the top through its 65% share.
+[[timing.port]]
+name      = ["link_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.659]
+output_ns = [0.0, 0.659]
+
+[[timing.port]]
+name      = ["link_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.047]
+output_ns = [0.0, 4.047]
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0, 85]
+output_pct = [0, 80]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4.0
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -19,6 +19,17 @@ sdc  = ["constraints/greenling_a2a.func.sdc"]
 name = "shift"
 sdc  = ["constraints/greenling_a2a.shift.sdc"]
 
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "a2a_port_slice"
+lef  = "build/a2a_port_slice/abstract/a2a_port_slice.lef"
+gds  = "build/a2a_port_slice/final/final.gds"
+lib  = { slow = "build/a2a_port_slice/abstract/a2a_port_slice_SS.lib", fast = "build/a2a_port_slice/abstract/a2a_port_slice_FF.lib" }
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
