@@ -97,11 +97,11 @@ The staging read takes 5 cycles, within the 7 that the rotation allows.
 
 The top drives ``rwr_valid``, ``rwr_port``, ``rwr_addr`` and ``rwr_data``
 (lane k) to every slice in the same cycle, from the R input registers. A slice
-writes the lane into bank ``(k - rwr_port) mod 2`` in the first cycle in which
-that bank is not in rotated use, at most one cycle later. The top never
-offers two rows of the same port parity in consecutive cycles, so a slice
-holds at most one deferred write. Each slice keeps a queue of four rows for
-margin.
+registers the lane and writes it into bank ``(k - rwr_port) mod 2`` in the
+first cycle in which that bank is not in rotated use, at most two cycles after
+the offer. The top never offers two rows of the same port parity in
+consecutive cycles, so a slice holds at most one deferred write. Each slice
+keeps a queue of four rows for margin.
 
 The top pulses ``staged_valid`` to slice p at least 4 cycles after the last
 row of a stage was offered, so every slice has written it before the builder

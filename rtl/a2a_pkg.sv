@@ -25,7 +25,7 @@ package a2a_pkg;
   localparam int STATUS_BITS     = 5;
 
   // Open step slots per port; set from the first synthesis, 8 to 32 accepted
-  localparam int OPEN_SLOTS      = 16;
+  localparam int OPEN_SLOTS      = 8;
 
   // --------------------------------------------------------------------------
   // Scan
