@@ -20,7 +20,7 @@ design_clocks = $(shell python3 -c 'import json,sys; print(" ".join(c["port"] fo
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCE_ROOT)/designs/$(1).json)
 
 .PHONY: synth-slice floorplan-slice gplace-slice place-slice abstract-slice \
-        ci-flow check-floorplan eq-slice synth-top place-top pictures
+        ci-flow check-floorplan eq-slice synth-top floorplan-top gplace-top place-top pictures
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -133,19 +133,58 @@ abstract-slice: place-slice
 TOP_BUILD := $(BUILD)/greenling_a2a
 TOP_RTL   ?= $(addprefix $(SOURCE_ROOT)/,$(call design_files,greenling_a2a))
 TOP_SDC   ?= $(SOURCE_ROOT)/constraints/greenling_a2a.flow.sdc
-SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/abstract/a2a_port_slice_SS.lib)
+SLICE_LIB ?= $(SLICE_BUILD)/abstract/a2a_port_slice_SS.lib
 
 # The slice stays a black box, so its units are read but not built.
-synth-top:
+synth-top: abstract-slice
 	$(call stage,synth-top,$(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(TOOLS_DIR)synth.tcl, \
 	  $(call synthesize,greenling_a2a,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,a2a_port_slice,$(SLICE_LIB)) && \
 	  $(ROOT)/flow/scripts/cell_mix.sh $(TOP_BUILD)/synth)
 
+# ----------------------------------------------------------------------------
+# Floorplan, scan swap, global placement and stitch, repair
+# ----------------------------------------------------------------------------
+TOP_CONFIG  := $(ROOT)/flow/greenling_a2a/config.mk
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/greenling_a2a/base
+TOP_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_pins.tcl top_slices.tcl scan_swap.tcl tapcell.tcl top_pdn.tcl)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
+  TOP_NETLIST=$(TOP_BUILD)/synth/synth.v TOP_SDC=$(TOP_SDC) SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
+  SLICE_ABSTRACT=$(SLICE_BUILD)/abstract
+
+floorplan-top: synth-top
+	$(call stage,floorplan-top,$(STAMPS)/synth-top $(TOP_CONFIG) $(TOP_SCRIPTS), \
+	  mkdir -p $(TOP_RESULTS) && \
+	  cp $(TOP_BUILD)/synth/synth.v $(TOP_RESULTS)/1_2_yosys.v && \
+	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && \
+	  $(TOP_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+	    do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+gplace-top: floorplan-top
+	$(call stage,gplace-top,$(STAMPS)/floorplan-top $(TOP_CONFIG) $(ROOT)/flow/scripts/scan_stitch.tcl, \
+	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place-top: gplace-top
+	$(call stage,place-top,$(STAMPS)/gplace-top $(TOP_CONFIG) $(addprefix $(ROOT)/flow/scripts/,place_repair.tcl report_placed.tcl), \
+	  $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	  mkdir -p $(TOP_BUILD)/place && \
+	  env DESIGN_DB=$(TOP_RESULTS)/3_place.odb DESIGN_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/place \
+	      PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_ABSTRACT=$(SLICE_BUILD)/abstract \
+	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/report_placed.tcl | tee $(TOP_BUILD)/place/report.log)
+
 # ============================================================================
 # Pictures
 # ============================================================================
+# The top is drawn at the slice's scale and shrunk fourfold, because the
+# drawing leaves out cells narrower than about two pixels
 pictures:
 	mkdir -p $(BUILD)/pictures
 	env DESIGN_DEF=$(SLICE_BUILD)/place/placed.def PICTURE=$(BUILD)/pictures/a2a_port_slice.png \
-	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PICTURE_RUN) $(ROOT)/flow/scripts/picture.tcl
+	env DESIGN_DEF=$(TOP_BUILD)/place/placed.def PICTURE=$(BUILD)/pictures/greenling_a2a_full.png \
+	    PICTURE_RESOLUTION=0.25 EXTRA_LEFS=$(SLICE_BUILD)/abstract/a2a_port_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PICTURE_RUN) $(ROOT)/flow/scripts/picture.tcl
+	python3 $(ROOT)/flow/scripts/shrink_png.py $(BUILD)/pictures/greenling_a2a_full.png $(BUILD)/pictures/greenling_a2a.png 4

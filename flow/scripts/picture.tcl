@@ -23,4 +23,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.25 $::env(PICTURE)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)

@@ -14,3 +14,10 @@ foreach vt {RVT LVT SLVT} {
 
 # The bank has a typical view only, which the SDC derates
 read_liberty $lib_dir/fakeram_256x128.lib
+
+# Hardened blocks of a top, one view a corner
+if {[info exists ::env(BLOCK_ABSTRACT)]} {
+  foreach lib [glob -nocomplain $::env(BLOCK_ABSTRACT)/*_${corner}.lib] {
+    read_liberty $lib
+  }
+}

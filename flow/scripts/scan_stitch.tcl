@@ -105,8 +105,24 @@ if {$given > $chain_count} {
 set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
 dict incr shares $largest [expr {$chain_count - $given}]
 
+# Domains named in SCAN_DOMAIN_ORDER take the first chains, in that order,
+# because the constraints assign chains to clocks by number
+set order {}
+if {[info exists ::env(SCAN_DOMAIN_ORDER)]} {
+  foreach domain $::env(SCAN_DOMAIN_ORDER) {
+    if {[dict exists $domains $domain]} {
+      lappend order $domain
+    }
+  }
+}
+foreach domain [dict keys $domains] {
+  if {$domain ni $order} {
+    lappend order $domain
+  }
+}
+
 # ----------------------------------------------------------------------------
-# Scan ports, west to east
+# Scan ports in chain order
 # ----------------------------------------------------------------------------
 set port_pairs {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -115,43 +131,51 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan port pair $chain is missing"
   }
-  lassign [$scan_in getFirstPinLocation] ok x y
-  lappend port_pairs [list $x $scan_in $scan_out]
+  lappend port_pairs [list $chain $scan_in $scan_out]
 }
-set port_pairs [lsort -integer -index 0 $port_pairs]
 
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
-# Each domain's flops are cut into columns of equal count, west to east. A
-# chain climbs the west half of its column and comes down the east half, so
-# it starts and ends near the south edge where its ports are.
+# With the ports on the south edge, each domain's flops are cut into columns
+# of equal count, west to east. A chain climbs the west half of its column
+# and comes down the east half, so it starts and ends near its ports. With
+# the ports on the west edge the same is done with rows, south to north: a
+# chain runs east along the south half of its row and back along the north.
+if {[info exists ::env(SCAN_PORT_EDGE)] && $::env(SCAN_PORT_EDGE) eq "west"} {
+  set cut 1
+  set run 0
+} else {
+  set cut 0
+  set run 1
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set pair_index 0
-dict for {domain flops} $domains {
-  set columns [dict get $shares $domain]
+foreach domain $order {
+  set flops [dict get $domains $domain]
+  set strips [dict get $shares $domain]
   set placed {}
   foreach inst $flops {
     lappend placed [list {*}[center $inst] $inst]
   }
-  set placed [lsort -integer -index 0 $placed]
+  set placed [lsort -integer -index $cut $placed]
   set count [llength $placed]
-  for {set column 0} {$column < $columns} {incr column} {
-    set first [expr {$column * $count / $columns}]
-    set last  [expr {($column + 1) * $count / $columns - 1}]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * $count / $strips}]
+    set last  [expr {($strip + 1) * $count / $strips - 1}]
     set members [lrange $placed $first $last]
     set middle [expr {[llength $members] / 2}]
-    set up   [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$middle - 1}]]]
-    set down [lsort -integer -decreasing -index 1 [lrange $members $middle end]]
+    set out  [lsort -integer -increasing -index $run [lrange $members 0 [expr {$middle - 1}]]]
+    set back [lsort -integer -decreasing -index $run [lrange $members $middle end]]
     set chain {}
-    foreach item [concat $up $down] {
+    foreach item [concat $out $back] {
       lappend chain [lindex $item 2]
     }
     if {[string match $first_stage_pattern [[lindex $chain end] getName]]} {
       set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
     }
 
-    lassign [lindex $port_pairs $pair_index] x scan_in scan_out
+    lassign [lindex $port_pairs $pair_index] chain_index scan_in scan_out
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block [$scan_in getName]]

@@ -1,0 +1,40 @@
+# ============================================================================
+# top_pdn.tcl : top power grid, M7 to M9 over the slices
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Top grid
+# ----------------------------------------------------------------------------
+# M8 and M9 carry the power, and the M9 straps are the supply pins fed from
+# bumps over the die. Narrow M7 straps take it down to the rails and to the
+# slices, because pdngen cannot join rails to M9 past parallel M8 straps.
+# pdngen's default cuts on V6 and V8 are too close for the kit's spacing
+# rules, hence the cut pitches.
+set v6_pitch {0.078 0.078}
+set v8_pitch {0.114 0.114}
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 2.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 2.0 -pitch 43.2 -offset 10.8
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $v6_pitch
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_pitch
+
+# ----------------------------------------------------------------------------
+# Port slices
+# ----------------------------------------------------------------------------
+# The slices' M6 supply pins run east-west under the M7 straps
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells a2a_port_slice \
+  -orient {R0} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_pitch
