@@ -20,7 +20,7 @@ design_clocks = $(shell python3 -c 'import json,sys; print(" ".join(c["port"] fo
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCE_ROOT)/designs/$(1).json)
 
 .PHONY: synth-slice floorplan-slice gplace-slice place-slice abstract-slice \
-        ci-flow check-floorplan eq-slice synth-top floorplan-top gplace-top place-top pictures
+        ci-flow ci-slice ci-top check-floorplan eq-slice synth-top floorplan-top gplace-top place-top pictures
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -94,9 +94,12 @@ place-slice: gplace-slice
 	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/report_placed.tcl | tee $(SLICE_BUILD)/place/report.log)
 
 # ----------------------------------------------------------------------------
-# CI: through global placement, then the checks that must hold there
+# CI: each level through global placement, then the checks that must hold
+# there. The top needs the views of the placed slice.
 # ----------------------------------------------------------------------------
-ci-flow: gplace-slice
+ci-flow: ci-slice
+
+ci-slice: gplace-slice
 	mkdir -p $(SLICE_BUILD)/ci
 	env DESIGN_DB=$(SLICE_RESULTS)/3_3_place_gp.odb DESIGN_SDC=$(SLICE_SDC) OUT_DIR=$(SLICE_BUILD)/ci \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -104,8 +107,18 @@ ci-flow: gplace-slice
 	  || { tail -40 $(SLICE_BUILD)/ci/checks.log; exit 1; }
 	tail -12 $(SLICE_BUILD)/ci/checks.log
 
-check-floorplan:
+ci-top: gplace-top
+	mkdir -p $(TOP_BUILD)/ci
+	env DESIGN_DB=$(TOP_RESULTS)/3_3_place_gp.odb DESIGN_SDC=$(TOP_SDC) OUT_DIR=$(TOP_BUILD)/ci \
+	    PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_ABSTRACT=$(SLICE_BUILD)/abstract \
+	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/ci_checks.tcl > $(TOP_BUILD)/ci/checks.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/ci/checks.log; exit 1; }
+	tail -12 $(TOP_BUILD)/ci/checks.log
+
+check-floorplan: gplace-slice gplace-top
 	env DESIGN_DB=$(SLICE_RESULTS)/3_3_place_gp.odb DESIGN_CONFIG=$(SLICE_CONFIG) \
+	  $(LAYOUT_RUN) $(ROOT)/scripts/check_floorplan.tcl
+	env DESIGN_DB=$(TOP_RESULTS)/3_3_place_gp.odb DESIGN_CONFIG=$(TOP_CONFIG) \
 	  $(LAYOUT_RUN) $(ROOT)/scripts/check_floorplan.tcl
 
 eq-slice:

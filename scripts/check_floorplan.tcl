@@ -1,19 +1,37 @@
 # ============================================================================
-# check_floorplan.tcl : placed slice against floorplan and scan targets
+# check_floorplan.tcl : placed level against floorplan and scan targets
 # ============================================================================
+
+read_db $::env(DESIGN_DB)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set level [$block getName]
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-set target_utilization  52.0
-set utilization_margin  3.0
 set channel_limit       12.0
 set chain_limit         500
-set top_signal_layer    M6
-set supply_pin_layer    M6
 set north_prefixes      {link_}
 set north_layers        {M5}
-set south_layers        {M3 M5}
+if {$level eq "a2a_port_slice"} {
+  set target_utilization  52.0
+  set utilization_margin  3.0
+  set top_signal_layer    M6
+  set supply_pin_layer    M6
+  set south_prefixes      {*}
+  set south_layers        {M3 M5}
+  set west_prefixes       {}
+} else {
+  set link_band           5.0
+  set band_margin         0.5
+  set top_signal_layer    M7
+  set supply_pin_layer    M9
+  set south_prefixes      {axi_}
+  set south_layers        {M3 M5 M7}
+  set west_prefixes       {cmd_ reg_ clk_ rst_ scan_ test_mode}
+  set west_layers         {M4 M6}
+}
 
 # ----------------------------------------------------------------------------
 # Flow settings, as the layout read them
@@ -30,10 +48,7 @@ foreach {name value} [array get ::env CHECK_*] {
   dict set settings [string range $name 6 end] $value
 }
 
-read_db $::env(DESIGN_DB)
 set legal [expr {[info exists ::env(LEGAL_PLACEMENT)] && $::env(LEGAL_PLACEMENT)}]
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
 set failures {}
 proc fail {text} {
   lappend ::failures $text
@@ -76,18 +91,18 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-if {abs($utilization - $target_utilization) > $utilization_margin} {
+if {$level eq "a2a_port_slice" && abs($utilization - $target_utilization) > $utilization_margin} {
   fail [format "utilization %.1f%% is not within %.0f of %.0f%%" $utilization $utilization_margin $target_utilization]
 }
 
 # ----------------------------------------------------------------------------
-# Banks: columns, orientation, channels and keep-outs
+# Slice banks: columns, orientation, channels and keep-outs
 # ----------------------------------------------------------------------------
 set core_left  [um [$core xMin]]
 set core_right [um [$core xMax]]
 set half [expr {($core_left + $core_right) / 2}]
 lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
-foreach inst $macros {
+foreach inst [expr {$level eq "a2a_port_slice" ? $macros : {}}] {
   set name [$inst getName]
   set box  [$inst getBBox]
   set orient [$inst getOrient]
@@ -156,14 +171,101 @@ foreach inst $macros {
     }
   }
 }
-if {[llength $macros] != 4} {
+if {$level eq "a2a_port_slice" && [llength $macros] != 4} {
   fail "[llength $macros] banks, expected 4"
+}
+
+# ----------------------------------------------------------------------------
+# Top: slices in one row, port order west to east, under the link band
+# ----------------------------------------------------------------------------
+proc keep_out_covers {box halo_x halo_y} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set keep [$blockage getBBox]
+    if {[$keep xMin] <= [$box xMin] - [ord::microns_to_dbu $halo_x] &&
+        [$keep xMax] >= [$box xMax] + [ord::microns_to_dbu $halo_x] &&
+        [$keep yMin] <= [$box yMin] - [ord::microns_to_dbu $halo_y] &&
+        [$keep yMax] >= [$box yMax] + [ord::microns_to_dbu $halo_y]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set slice_boxes [dict create]
+if {$level ne "a2a_port_slice"} {
+  foreach inst $macros {
+    if {![regexp {^u_slice([0-9]+)$} [$inst getName] -> port]} {
+      fail "hardened block [$inst getName] is not a port slice"
+      continue
+    }
+    dict set slice_boxes $port [$inst getBBox]
+    if {[$inst getOrient] ne "R0"} {
+      fail "slice [$inst getName] is [$inst getOrient], its link pins must face north (R0)"
+    }
+    if {![keep_out_covers [$inst getBBox] $halo_x $halo_y]} {
+      fail "slice [$inst getName] has no keep-out of $halo_x x $halo_y um"
+    }
+  }
+  if {[lsort -integer [dict keys $slice_boxes]] ne {0 1 2 3 4 5 6 7}} {
+    fail "expected u_slice0 to u_slice7, found [lsort -integer [dict keys $slice_boxes]]"
+  }
+  set previous ""
+  foreach port [lsort -integer [dict keys $slice_boxes]] {
+    set box [dict get $slice_boxes $port]
+    set band [um [expr {[[$block getDieArea] yMax] - [$box yMax]}]]
+    if {abs($band - $link_band) > $band_margin} {
+      fail [format "u_slice%d leaves a %.2f um link band, not %.1f um" $port $band $link_band]
+    }
+    if {$previous ne ""} {
+      set channel [um [expr {[$box xMin] - [$previous xMax]}]]
+      if {$channel <= 0 || $channel > $channel_limit} {
+        fail [format "channel west of u_slice%d is %.2f um" $port $channel]
+      }
+      if {[$box yMin] != [$previous yMin]} {
+        fail "u_slice$port is not in the row of the slices west of it"
+      }
+    }
+    set previous $box
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Pin sides and layers
 # ----------------------------------------------------------------------------
+# The slice pin on a port's net, or past the port buffer placement adds
+proc slice_pin_of {bterm} {
+  set nets [list [$bterm getNet]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    foreach pin {A Y} {
+      set buffer_pin [[$iterm getInst] findITerm $pin]
+      if {$buffer_pin ne "NULL" && [$buffer_pin getNet] ne "NULL"} {
+        lappend nets [$buffer_pin getNet]
+      }
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+proc matches {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string match $prefix* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set die [$block getDieArea]
+set lane_bits [expr {[llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] axi_rdata*]] / 8}]
+set w_channel_west  [$die xMax]
+set other_axi_east  [$die xMin]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net  [$bterm getNet]
@@ -177,28 +279,70 @@ foreach bterm [$block getBTerms] {
         }
         continue
       }
-      set north 0
-      foreach prefix $north_prefixes {
-        if {[string match $prefix* $name]} {
-          set north 1
-        }
+      if {[matches $name $north_prefixes]} {
+        set side north
+        set ok [expr {[$pin_box yMax] == [$die yMax]}]
+        set layers $north_layers
+      } elseif {[matches $name $west_prefixes]} {
+        set side west
+        set ok [expr {[$pin_box xMin] == [$die xMin]}]
+        set layers $west_layers
+      } elseif {[matches $name $south_prefixes]} {
+        set side south
+        set ok [expr {[$pin_box yMin] == [$die yMin]}]
+        set layers $south_layers
+      } else {
+        fail "pin $name has no side"
+        continue
       }
-      if {$north && [$pin_box yMax] != [$die yMax]} {
-        fail "pin $name is not on the north edge"
-      } elseif {!$north && [$pin_box yMin] != [$die yMin]} {
-        fail "pin $name is not on the south edge"
+      if {!$ok} {
+        fail "pin $name is not on the $side edge"
       }
-      if {$north && $layer ni $north_layers || !$north && $layer ni $south_layers} {
+      if {$layer ni $layers} {
         fail "pin $name is on $layer"
+      }
+      if {$level eq "a2a_port_slice"} {
+        continue
+      }
+
+      # Link pins over their slice pins, R lanes under their slices, W at the east end
+      if {$side eq "north"} {
+        set slice_pin [slice_pin_of $bterm]
+        if {$slice_pin eq ""} {
+          fail "link pin $name reaches no slice pin"
+        } else {
+          set slice_box [$slice_pin getBBox]
+          set offset [um [expr {([$pin_box xMin] + [$pin_box xMax] - [$slice_box xMin] - [$slice_box xMax]) / 2}]]
+          if {abs($offset) > 0.05} {
+            fail [format "link pin %s stands %.3f um off its slice pin" $name $offset]
+          }
+        }
+      } elseif {[regexp {^axi_rdata\[([0-9]+)\]$} $name -> bit]} {
+        set port [expr {$bit / $lane_bits}]
+        if {[dict exists $slice_boxes $port]} {
+          set slice_box [dict get $slice_boxes $port]
+          if {[$pin_box xMin] < [$slice_box xMin] || [$pin_box xMax] > [$slice_box xMax]} {
+            fail "pin $name is not under u_slice$port"
+          }
+        }
+      } elseif {[string match axi_w* $name]} {
+        set w_channel_west [expr {min($w_channel_west, [$pin_box xMin])}]
+      } elseif {$side eq "south"} {
+        set other_axi_east [expr {max($other_axi_east, [$pin_box xMax])}]
       }
     }
   }
+}
+if {$level ne "a2a_port_slice" && $w_channel_west < $other_axi_east} {
+  fail "the W channel pins are not grouped at the east end of the south edge"
 }
 
 # ----------------------------------------------------------------------------
 # Scan chains, traced from each scan input
 # ----------------------------------------------------------------------------
+# At the top, a chain that enters a slice is checked with the slice
 set chains 0
+set slice_chains 0
 set scanned 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} {
@@ -206,22 +350,28 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set length 0
+  set into_slice 0
   set seen [dict create]
-  while {$net ne "NULL"} {
+  while {$net ne "NULL" && !$into_slice} {
     set next "NULL"
     set nets [list $net]
-    # Repair may put buffers or inverters between a flop and the next SI
-    for {set index 0} {$index < [llength $nets] && $index < 16 && $next eq "NULL"} {incr index} {
+    # Repair puts buffers, inverters and delay cells between a flop and the
+    # next SI, and long repeater chains on the top's wires to the slices
+    for {set index 0} {$index < [llength $nets] && $index < 256 && $next eq "NULL"} {incr index} {
       foreach iterm [[lindex $nets $index] getITerms] {
         set inst [$iterm getInst]
         set pin  [[$iterm getMTerm] getName]
+        if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+          set into_slice 1
+          break
+        }
         if {$pin eq "SI" && ![dict exists $seen $inst]} {
           dict set seen $inst 1
           set next [[$inst findITerm QN] getNet]
           incr length
           break
         }
-        if {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend nets $output
@@ -231,7 +381,13 @@ foreach bterm [$block getBTerms] {
     }
     set net $next
   }
-  if {$length == 0} {
+  if {$into_slice && $length == 0} {
+    incr slice_chains
+    continue
+  }
+  if {$into_slice} {
+    fail "[$bterm getName] runs through $length top flops into a slice"
+  } elseif {$length == 0} {
     fail "[$bterm getName] starts no chain"
   } elseif {$length > $chain_limit} {
     fail "[$bterm getName] chain holds $length flops"
@@ -252,7 +408,8 @@ if {$flops != $scanned} {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-puts [format "utilization %.1f%%, %d banks, %d chains holding %d flops" $utilization [llength $macros] $chains $scanned]
+puts [format "%s: utilization %.1f%%, %d macros, %d chains holding %d flops, %d chains into slices" \
+  $level $utilization [llength $macros] $chains $scanned $slice_chains]
 foreach failure $failures {
   puts "FAIL $failure"
 }
