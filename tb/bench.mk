@@ -1,0 +1,84 @@
+# ============================================================================
+# bench.mk : builds and runs the top-level testbench
+# ============================================================================
+
+SIM_VERILATOR ?= verilator
+BENCH_DIR     ?= build/bench
+BENCH_JOBS    ?= 4
+PERIOD_NS     ?= 0.941
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+DESIGN_JSON := designs/greenling_a2a.json
+RTL_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+BENCH_FILES := tb/models/fakeram_256x128.sv \
+               model/a2a_ref_pkg.sv \
+               tb/greenling_a2a_tb.sv
+
+# One entry a run, as the sign-off bench lists them
+BENCH_RUNS  := workload small stalls withhold errors timeout core_reset cfg_reset skew registers
+
+# The clock gate wrapper instantiates a kit cell, whose model is read at run time
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps \
+                   --top-module greenling_a2a_tb -j $(BENCH_JOBS) $(CELL_MODELS)
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+$(BENCH_DIR)/obj/greenling_a2a_tb: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)
+	$(SIM_VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj \
+	  -o greenling_a2a_tb $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; false)
+
+bench-build: $(BENCH_DIR)/obj/greenling_a2a_tb
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# A run passes only when its last line is BENCH PASS
+define bench_run
+	@start=$$(date +%s.%N); \
+	$(BENCH_DIR)/obj/greenling_a2a_tb +test=$(1) $(2) +period_ns=$(PERIOD_NS) \
+	  > $(BENCH_DIR)/$(1).log 2>&1; \
+	end=$$(date +%s.%N); \
+	last=$$(tail -n 1 $(BENCH_DIR)/$(1).log); \
+	grep '^FIGURE' $(BENCH_DIR)/$(1).log | sed 's/^/  /'; \
+	printf '%-12s %6.2f s  %s\n' $(1) $$(echo "$$end - $$start" | bc) "$$last"; \
+	test "$$last" = "BENCH PASS" || (grep -m3 'BENCH FAIL' $(BENCH_DIR)/$(1).log; false)
+endef
+
+bench: $(BENCH_DIR)/obj/greenling_a2a_tb
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory -f tb/bench.mk bench-one TEST=$$run || status=1; \
+	done; \
+	exit $$status
+
+bench-one: $(BENCH_DIR)/obj/greenling_a2a_tb
+	$(call bench_run,$(TEST),$(ARGS))
+
+# ----------------------------------------------------------------------------
+# Workload at the lowest slot count, outside the sign-off bench
+# ----------------------------------------------------------------------------
+SLOTS8_DIR := $(BENCH_DIR)/slots8
+
+$(SLOTS8_DIR)/a2a_pkg.sv: rtl/a2a_pkg.sv
+	mkdir -p $(SLOTS8_DIR)
+	sed 's/\(localparam int OPEN_SLOTS *= *\)[0-9]*;/\18;/' $< > $@
+	grep -q 'OPEN_SLOTS *= *8;' $@
+
+$(SLOTS8_DIR)/obj/greenling_a2a_tb: $(SLOTS8_DIR)/a2a_pkg.sv $(RTL_FILES) $(BENCH_FILES)
+	$(SIM_VERILATOR) $(VERILATOR_FLAGS) --Mdir $(SLOTS8_DIR)/obj -o greenling_a2a_tb \
+	  $(SLOTS8_DIR)/a2a_pkg.sv $(filter-out rtl/a2a_pkg.sv,$(RTL_FILES)) $(BENCH_FILES) \
+	  > $(SLOTS8_DIR)/build.log 2>&1 || (tail -40 $(SLOTS8_DIR)/build.log; false)
+
+workload-slots8: $(SLOTS8_DIR)/obj/greenling_a2a_tb
+	$(SLOTS8_DIR)/obj/greenling_a2a_tb +test=workload +period_ns=$(PERIOD_NS) > $(SLOTS8_DIR)/workload.log 2>&1; \
+	grep '^FIGURE' $(SLOTS8_DIR)/workload.log; \
+	test "$$(tail -n 1 $(SLOTS8_DIR)/workload.log)" = "BENCH PASS"
+
+.PHONY: bench bench-build bench-one workload-slots8

@@ -1,0 +1,2161 @@
+// ============================================================================
+// greenling_a2a_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+module greenling_a2a_tb;
+  import a2a_pkg::*;
+  import a2a_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic                       clk_core;
+  logic                       clk_cfg;
+  logic                       rst_core_n;
+  logic                       rst_cfg_n;
+  logic                       scan_en;
+  logic                       test_mode;
+  logic [SCAN_PORTS-1:0]      scan_in;
+  logic [SCAN_PORTS-1:0]      scan_out;
+
+  logic [PORTS-1:0]           link_tx_valid;
+  logic [PORTS-1:0]           link_tx_ready;
+  logic [PORTS-1:0]           link_tx_first;
+  logic [PORTS*LANE_BITS-1:0] link_tx_data;
+  logic [PORTS-1:0]           link_rx_valid;
+  logic [PORTS-1:0]           link_rx_first;
+  logic [PORTS*LANE_BITS-1:0] link_rx_data;
+
+  logic                       axi_arvalid;
+  logic                       axi_arready;
+  logic [ADDR_BITS-1:0]       axi_araddr;
+  logic [AXI_ID_BITS-1:0]     axi_arid;
+  logic [7:0]                 axi_arlen;
+  logic [2:0]                 axi_arsize;
+  logic [1:0]                 axi_arburst;
+  logic                       axi_rvalid;
+  logic                       axi_rready;
+  logic [ROW_BITS-1:0]        axi_rdata;
+  logic [AXI_ID_BITS-1:0]     axi_rid;
+  logic [1:0]                 axi_rresp;
+  logic                       axi_rlast;
+  logic                       axi_awvalid;
+  logic                       axi_awready;
+  logic [ADDR_BITS-1:0]       axi_awaddr;
+  logic [AXI_ID_BITS-1:0]     axi_awid;
+  logic [7:0]                 axi_awlen;
+  logic [2:0]                 axi_awsize;
+  logic [1:0]                 axi_awburst;
+  logic                       axi_wvalid;
+  logic                       axi_wready;
+  logic [ROW_BITS-1:0]        axi_wdata;
+  logic [ROW_BYTES-1:0]       axi_wstrb;
+  logic                       axi_wlast;
+  logic                       axi_bvalid;
+  logic                       axi_bready;
+  logic [AXI_ID_BITS-1:0]     axi_bid;
+  logic [1:0]                 axi_bresp;
+
+  logic                       cmd_valid;
+  logic                       cmd_ready;
+  logic [ADDR_BITS-1:0]       cmd_send_base;
+  logic [ADDR_BITS-1:0]       cmd_land_base;
+  logic [CHUNK_BITS-1:0]      cmd_chunks;
+  logic [XCHG_BITS-1:0]       cmd_tag;
+  logic                       cmd_done_valid;
+  logic [XCHG_BITS-1:0]       cmd_done_tag;
+  logic [STATUS_BITS-1:0]     cmd_done_status;
+
+  logic                       reg_req;
+  logic                       reg_write;
+  logic [15:0]                reg_addr;
+  logic [31:0]                reg_wdata;
+  logic                       reg_ack;
+  logic [31:0]                reg_rdata;
+
+  greenling_a2a dut (.*);
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  string           test_name;
+  int unsigned     seed;
+  real             core_period_ns;
+  longint          cycle;
+  longint          cycle_limit;
+  longint unsigned random_state;
+
+  function automatic void fail(string text);
+    $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    $fatal(1, "check failed");
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    if (limit == 0) begin
+      return 0;
+    end
+    return random_state[63:32] % limit;
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned low, int unsigned high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.941;
+    end
+    clk_core = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // The config clock starts off the core clock's grid, so edges drift apart
+  initial begin
+    clk_cfg = 1'b0;
+    #1.317;
+    forever begin
+      #2.0;
+      clk_cfg = ~clk_cfg;
+    end
+  end
+
+  // ==========================================================================
+  // Settings of a run
+  // ==========================================================================
+  int unsigned memory_latency_min;
+  int unsigned memory_latency_max;
+  int unsigned ar_ready_pct;
+  int unsigned aw_ready_pct;
+  int unsigned w_ready_pct;
+  int unsigned r_gap_pct;
+  int unsigned b_gap_pct;
+  int unsigned fabric_latency [PORTS];
+  int unsigned tx_stall_mode;
+  int unsigned rx_bubble_pct;
+  bit          peer_random_order;
+  int unsigned credit_hold_cycles;
+
+  // ==========================================================================
+  // Exchange state
+  // ==========================================================================
+  localparam int MAX_STEPS   = 128;
+  localparam int MAX_CHUNKS  = 256;
+  localparam int MAX_XCHG    = 64;
+  localparam int FABRIC_SLOTS = 512;
+
+  xchg_t       contexts [MAX_XCHG];
+  int          context_count;
+  int          current;
+  longint      accept_cycle;
+  bit          expect_crc;
+  bit          expect_protocol;
+  bit          expect_memory;
+  bit          expect_timeout;
+  bit          expect_config;
+  bit          injected_cut;
+  int          done_count;
+  logic [4:0]  last_status;
+  longint      last_progress;
+  longint      last_activity;
+
+  // Copies that a register write racing the command may have produced
+  xchg_t       candidates [4];
+  int          candidate_count;
+
+  // Send side, per step of the running exchange
+  int          tx_sent [MAX_STEPS];
+  int          dut_granted [MAX_STEPS];
+  int          dut_granted_port [PORTS];
+  int          dut_freed_port [PORTS];
+  int          pool_slack [PORTS];
+  int          steps_sent;
+
+  // Receive side
+  int          rx_chunks_in [MAX_STEPS];
+  int          credits_in [2][MAX_STEPS];
+  bit [7:0]    read_seen [MAX_STEPS][MAX_CHUNKS];
+  bit [7:0]    land_seen [MAX_STEPS][MAX_CHUNKS];
+  byte unsigned w_rows [MAX_STEPS][MAX_CHUNKS];
+  int          reads_done;
+  int          rows_landed;
+
+  // TX monitor, per port
+  bit           chunk_open [PORTS];
+  int           chunk_step [PORTS];
+  int           chunk_index [PORTS];
+  int           chunk_words [PORTS];
+  logic [31:0]  chunk_crc [PORTS];
+  logic [1023:0] chunk_row [PORTS];
+  bit           tx_waiting [PORTS];
+  bit           tx_prev_first [PORTS];
+  logic [127:0] tx_prev_data [PORTS];
+
+  // Throughput record
+  bit          measuring;
+  longint      stream_first [10];
+  longint      stream_last [10];
+  int          stream_total [10];
+  localparam int RECORD_CYCLES = 65536;
+  bit [9:0]    activity [RECORD_CYCLES];
+
+  // Resets
+  bit [3:0]    core_reset_history;
+  int          aborted_context;
+  int          cfg_low_core_edges;
+  int          reset_generation;
+
+  // ==========================================================================
+  // Peer ranks
+  // ==========================================================================
+  typedef struct {
+    bit           valid;
+    bit           first;
+    logic [127:0] data;
+    bit           real_credit;
+    int           credit_parity;
+    int           credit_step;
+    int           credit_count;
+    bit           real_chunk;
+    int           chunk_step;
+  } link_word_t;
+
+  typedef struct {
+    longint due;
+    int     parity;
+    int     step;
+    int     count;
+  } peer_event_t;
+
+  typedef struct {
+    longint due;
+    int     kind;
+    int     step;
+  } injection_t;
+
+  localparam int KIND_NORMAL    = 0;
+  localparam int KIND_BAD_CRC   = 1;
+  localparam int KIND_CUT       = 2;
+  localparam int KIND_BOGUS     = 3;
+  localparam int INJECT_HEADER_FLIP = 1;
+  localparam int INJECT_CREDIT_FLIP = 2;
+  localparam int INJECT_CLOSED_STEP = 3;
+  localparam int INJECT_WRONG_XCHG  = 4;
+  localparam int INJECT_BAD_CRC     = 5;
+  localparam int INJECT_CUT         = 6;
+
+  link_word_t  fabric [PORTS][FABRIC_SLOTS];
+  link_word_t  rx_now [PORTS];
+  peer_event_t credit_events [PORTS][$];
+  peer_event_t free_events [PORTS][$];
+  injection_t  injections [PORTS][$];
+
+  // Receivers, by exchange parity
+  bit          peer_armed [2];
+  bit          peer_grant_open [2];
+  xchg_t       peer_context [2];
+  int          pool_free [2][PORTS];
+  int          peer_granted [2][MAX_STEPS];
+  int          peer_owed [2][MAX_STEPS];
+  longint      peer_owed_since [2][MAX_STEPS];
+  longint      grant_start [2][MAX_STEPS];
+
+  // Senders, running exchange
+  xchg_t       sender_context;
+  bit          peers_sending;
+  int          sender_credits [MAX_STEPS];
+  int          sender_next [MAX_STEPS];
+  longint      sender_start [MAX_STEPS];
+  int          chunks_left;
+
+  // Launcher, per port
+  bit           launch_busy [PORTS];
+  int           launch_kind [PORTS];
+  int           launch_step [PORTS];
+  int           launch_chunk [PORTS];
+  int           launch_word [PORTS];
+  int           launch_cut_at [PORTS];
+  int           launch_salt [PORTS];
+  logic [127:0] launch_header [PORTS];
+  logic [31:0]  launch_crc [PORTS];
+  link_word_t   launch_meta [PORTS];
+
+  // TX backpressure
+  int           stall_left [PORTS];
+
+  // ==========================================================================
+  // Memory model state
+  // ==========================================================================
+  typedef struct {
+    longint       due;
+    logic [1023:0] data;
+    logic [1:0]   resp;
+  } read_beat_t;
+
+  typedef struct {
+    longint unsigned addr;
+    int              id;
+    int              context_index;
+    int              generation;
+  } write_address_t;
+
+  typedef struct {
+    logic [1023:0] data;
+    logic [127:0]  strobe;
+  } write_beat_t;
+
+  typedef struct {
+    longint          due;
+    longint unsigned addr;
+    int              context_index;
+    logic [1:0]      resp;
+    bit              counts;
+  } write_response_t;
+
+  logic [1023:0]   memory [longint unsigned];
+  read_beat_t      read_queue [$];
+  write_address_t  aw_queue [$];
+  write_beat_t     w_queue [$];
+  write_response_t b_queue [8][$];
+  longint          read_last_due;
+  longint          b_last_due [8];
+  bit              b_showing;
+  int              b_showing_id;
+  int              aw_accepted;
+  int              w_accepted;
+  int              ar_context;
+  int              aw_context;
+  int              aw_generation;
+  int              inject_rresp_beat;
+  int              inject_bresp_beat;
+  int              r_beats_total;
+  int              b_total;
+
+  bit              ar_waiting;
+  longint unsigned ar_prev_addr;
+  bit              aw_waiting;
+  longint unsigned aw_prev_addr;
+  int              aw_prev_id;
+  bit              w_waiting;
+  logic [1023:0]   w_prev_data;
+  logic [127:0]    w_prev_strobe;
+  bit              ar_prev_valid;
+  bit              aw_prev_valid;
+
+  function automatic logic [1023:0] memory_peek(longint unsigned addr);
+    if (memory.exists(addr)) begin
+      return memory[addr];
+    end
+    return memory_row(addr);
+  endfunction
+
+  function automatic bit axi_owed();
+    int pending;
+    pending = read_queue.size() + aw_queue.size() + w_queue.size();
+    for (int id = 0; id < 8; id++) begin
+      pending += b_queue[id].size();
+    end
+    return pending != 0 || b_showing;
+  endfunction
+
+  // ==========================================================================
+  // Exchange start and finish
+  // ==========================================================================
+  function automatic int parity_of(int unsigned tag);
+    return tag & 1;
+  endfunction
+
+  function automatic int first_step(int port);
+    return (port == 0) ? 8 : port;
+  endfunction
+
+  function automatic void clear_exchange_state();
+    for (int step = 0; step < MAX_STEPS; step++) begin
+      tx_sent[step]      = 0;
+      dut_granted[step]  = 0;
+      rx_chunks_in[step] = 0;
+      sender_credits[step] = 0;
+      sender_next[step]  = 0;
+      sender_start[step] = 0;
+      for (int chunk = 0; chunk < MAX_CHUNKS; chunk++) begin
+        read_seen[step][chunk] = '0;
+        land_seen[step][chunk] = '0;
+        w_rows[step][chunk]    = 0;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      dut_granted_port[port] = 0;
+      dut_freed_port[port]   = 0;
+      pool_slack[port]       = 0;
+      chunk_open[port]       = 0;
+      credit_events[port].delete();
+    end
+    steps_sent      = 0;
+    reads_done      = 0;
+    rows_landed     = 0;
+    expect_crc      = 0;
+    expect_protocol = 0;
+    expect_memory   = 0;
+    injected_cut    = 0;
+  endfunction
+
+  function automatic void arm_receivers(xchg_t x, longint start, int unsigned skew);
+    int parity;
+    parity = parity_of(x.tag);
+    peer_armed[parity]      = 1;
+    peer_grant_open[parity] = 1;
+    peer_context[parity]    = x;
+    for (int port = 0; port < PORTS; port++) begin
+      pool_free[parity][port] = 8;
+    end
+    for (int step = 0; step < MAX_STEPS; step++) begin
+      peer_granted[parity][step]    = 0;
+      peer_owed[parity][step]       = 0;
+      peer_owed_since[parity][step] = 0;
+      grant_start[parity][step]     = start + random_below(skew + 1) + hold_cycles[step];
+      hold_cycles[step]             = 0;
+    end
+  endfunction
+
+  function automatic void disarm_receivers(int parity);
+    peer_armed[parity]      = 0;
+    peer_grant_open[parity] = 0;
+    for (int step = 0; step < MAX_STEPS; step++) begin
+      credits_in[parity][step] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = free_events[port].size() - 1; index >= 0; index--) begin
+        if (free_events[port][index].parity == parity) begin
+          free_events[port].delete(index);
+        end
+      end
+    end
+  endfunction
+
+  bit          early_armed;
+  int unsigned start_skew;
+  longint      hold_cycles [MAX_STEPS];
+
+  function automatic void accept_command();
+    xchg_t x;
+    int    parity;
+    x.rank        = shadow[1] & 32'h7F;
+    x.nranks      = shadow[2] & 32'hFF;
+    x.window      = shadow[3] & 32'hFF;
+    x.send_stride = shadow[4] & 32'hFFFF_FF80;
+    x.land_stride = shadow[5] & 32'hFFFF_FF80;
+    x.timeout     = shadow[6];
+    x.err_enable  = shadow[7] & 32'h1F;
+    x.send_base   = cmd_send_base;
+    x.land_base   = cmd_land_base;
+    x.chunks      = cmd_chunks;
+    x.tag         = cmd_tag;
+    current       = context_count;
+    contexts[current] = x;
+    context_count = (context_count + 1) % MAX_XCHG;
+    accept_cycle  = cycle;
+    last_progress = cycle;
+    clear_exchange_state();
+    build_candidates(x);
+
+    if (expect_config) begin
+      return;
+    end
+
+    chunks_left = step_count(x) * x.chunks;
+    parity      = parity_of(x.tag);
+    if (early_armed && peer_armed[parity]) begin
+      if (!same_exchange(peer_context[parity], x)) begin
+        fail("the command's copy differs from the exchange that the peers started early");
+      end
+      peer_grant_open[parity] = 1;
+    end else begin
+      arm_receivers(x, cycle, start_skew);
+    end
+    early_armed    = 0;
+    peers_sending  = 1;
+    sender_context = x;
+    for (int step = 0; step < MAX_STEPS; step++) begin
+      sender_start[step] = cycle + random_below(start_skew + 1);
+    end
+  endfunction
+
+  function automatic void check_final_memory(xchg_t x);
+    for (int step = 1; step <= step_count(x); step++) begin
+      for (int chunk = 0; chunk < x.chunks; chunk++) begin
+        for (int row = 0; row < 8; row++) begin
+          if (memory_peek(land_row_addr(x, step, chunk, row)) != land_row_data(x, step, chunk, row)) begin
+            fail($sformatf("landing row of step %0d chunk %0d row %0d holds wrong data", step, chunk, row));
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void finish_exchange();
+    xchg_t      x;
+    logic [4:0] expected;
+    longint     quiet;
+    x = contexts[current];
+    if (expect_config) begin
+      x.err_enable = 32'h1F;
+    end
+    expected = expected_status(x, expect_crc, expect_protocol, expect_timeout, expect_config,
+                               expect_memory);
+    if (cmd_done_tag !== x.tag[7:0]) begin
+      fail($sformatf("completion tag %0h, expected %0h", cmd_done_tag, x.tag));
+    end
+    if (cmd_done_status !== expected) begin
+      fail($sformatf("completion status %b, expected %b", cmd_done_status, expected));
+    end
+    last_status = cmd_done_status;
+
+    if (expect_config) begin
+      // no traffic is checked where it would appear
+    end else if (expect_timeout) begin
+      quiet = cycle - last_progress;
+      if (quiet < longint'(x.timeout) - 2 || quiet > longint'(x.timeout) + 64) begin
+        fail($sformatf("time-out after %0d quiet cycles, TIMEOUT is %0d", quiet, x.timeout));
+      end
+    end else begin
+      for (int step = 1; step <= step_count(x); step++) begin
+        if (tx_sent[step] != x.chunks) begin
+          fail($sformatf("completion with step %0d sent %0d of %0d chunks", step, tx_sent[step], x.chunks));
+        end
+        if (dut_granted[step] != x.chunks) begin
+          fail($sformatf("completion with step %0d granted %0d of %0d credits", step, dut_granted[step], x.chunks));
+        end
+      end
+      if (reads_done != step_count(x) * x.chunks * 8) begin
+        fail($sformatf("completion after %0d of %0d row reads", reads_done, step_count(x) * x.chunks * 8));
+      end
+      if (rows_landed != step_count(x) * x.chunks * 8) begin
+        fail($sformatf("completion after %0d of %0d landing responses", rows_landed, step_count(x) * x.chunks * 8));
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (chunk_open[port]) begin
+          fail($sformatf("completion inside a chunk on port %0d", port));
+        end
+      end
+      check_final_memory(x);
+    end
+
+    $display("exchange %02h done at cycle %0d after %0d cycles: N %0d rank %0d chunks %0d status %b, %0d rows read, %0d rows landed",
+             x.tag, cycle, cycle - accept_cycle, x.nranks, x.rank, x.chunks, cmd_done_status,
+             reads_done, rows_landed);
+    disarm_receivers(parity_of(x.tag));
+    for (int port = 0; port < PORTS; port++) begin
+      launch_busy[port] = 0;
+      injections[port].delete();
+    end
+    peers_sending  = 0;
+    current        = -1;
+    expect_timeout = 0;
+    expect_config  = 0;
+    done_count++;
+  endfunction
+
+  // ==========================================================================
+  // Register model
+  // ==========================================================================
+  logic [31:0] shadow [8];
+  longint      write_ack_cycle [8];
+  logic [31:0] value_before [8];
+
+  function automatic void shadow_defaults();
+    for (int index = 0; index < 8; index++) begin
+      shadow[index] = reg_default(16'(index * 4));
+      value_before[index] = shadow[index];
+      write_ack_cycle[index] = -1000;
+    end
+  endfunction
+
+  // A send stride written just after the command may or may not be in the copy
+  function automatic void build_candidates(xchg_t x);
+    candidates[0]   = x;
+    candidate_count = 1;
+  endfunction
+
+  function automatic void add_candidate(logic [31:0] stride);
+    if (current < 0 || expect_config || reads_done != 0 || ar_context == current
+        || cycle > accept_cycle + 40 || candidate_count == 4) begin
+      return;
+    end
+    candidates[candidate_count]             = candidates[0];
+    candidates[candidate_count].send_stride = stride;
+    candidate_count++;
+  endfunction
+
+  // ==========================================================================
+  // TX monitor
+  // ==========================================================================
+  function automatic void take_credit(int port, logic [127:0] word, bit in_header);
+    xchg_t x;
+    int    step;
+    int    count;
+    int    unused;
+    x     = contexts[current];
+    step  = word_cr_step(word);
+    count = word_cr_count(word);
+    if (count < 1 || count > 8) begin
+      fail($sformatf("port %0d returns %0d credits in one word", port, count));
+    end
+    if (step < 1 || step > step_count(x) || step_port(step) != port) begin
+      fail($sformatf("port %0d returns credits for step %0d", port, step));
+    end
+    if (word_dest(word) != step_src(x, step)) begin
+      fail($sformatf("credits for step %0d go to rank %0d, not %0d", step, word_dest(word), step_src(x, step)));
+    end
+    if (dut_granted[step] + count > x.chunks) begin
+      fail($sformatf("step %0d granted %0d credits, more than its %0d chunks", step, dut_granted[step] + count, x.chunks));
+    end
+    if (dut_granted_port[port] + count - dut_freed_port[port] > 8 + pool_slack[port]) begin
+      fail($sformatf("port %0d grants past its landing pool (%0d granted, %0d freed)", port,
+                     dut_granted_port[port] + count, dut_freed_port[port]));
+    end
+    unused = dut_granted[step] - rx_chunks_in[step];
+    if (!in_header && !injected_cut && count < 3 && dut_granted[step] + count != x.chunks && unused > 1) begin
+      fail($sformatf("credit word of %0d for step %0d while the sender holds %0d unused credits",
+                     count, step, unused));
+    end
+    dut_granted[step]      += count;
+    dut_granted_port[port] += count;
+    credit_events[port].push_back('{cycle + fabric_latency[port], parity_of(x.tag), step, count});
+  endfunction
+
+  function automatic void tx_word(int port, bit first, logic [127:0] word);
+    xchg_t x;
+    int    step;
+    int    chunk;
+    logic [127:0] expected;
+    x = contexts[current];
+
+    if (!chunk_open[port]) begin
+      if (!first) begin
+        fail($sformatf("port %0d sends a payload word outside a chunk", port));
+      end
+      if (!word_check_ok(word)) begin
+        fail($sformatf("port %0d sends a word with a wrong check field: %h", port, word));
+      end
+      if (word_exchange(word) != x.tag || word_src(word) != x.rank || word[42:0] != 0) begin
+        fail($sformatf("port %0d sends a word with wrong exchange, source or zero field: %h", port, word));
+      end
+      if (word_type(word) == TYPE_HEADER) begin
+        step  = word_step(word);
+        chunk = word_chunk(word);
+        if (step < 1 || step > step_count(x) || step_port(step) != port) begin
+          fail($sformatf("port %0d sends a chunk of step %0d", port, step));
+        end
+        if (word_dest(word) != step_dest(x, step)) begin
+          fail($sformatf("step %0d chunk goes to rank %0d, not %0d", step, word_dest(word), step_dest(x, step)));
+        end
+        if (chunk != tx_sent[step] || chunk >= x.chunks) begin
+          fail($sformatf("step %0d sends chunk %0d, expected %0d", step, chunk, tx_sent[step]));
+        end
+        if (tx_sent[step] >= credits_in[parity_of(x.tag)][step]) begin
+          fail($sformatf("step %0d sends chunk %0d without a credit", step, chunk));
+        end
+        if (word_cr_valid(word)) begin
+          take_credit(port, word, 1);
+        end
+        chunk_open[port]  = 1;
+        chunk_step[port]  = step;
+        chunk_index[port] = chunk;
+        chunk_words[port] = 0;
+        chunk_crc[port]   = 32'hFFFF_FFFF;
+      end else if (word_type(word) == TYPE_CREDIT) begin
+        if (word_step(word) != 0 || word_chunk(word) != 0 || !word_cr_valid(word)) begin
+          fail($sformatf("port %0d sends a malformed credit word: %h", port, word));
+        end
+        take_credit(port, word, 0);
+      end else begin
+        fail($sformatf("port %0d sends a word of type %0d", port, word_type(word)));
+      end
+      return;
+    end
+
+    if (first) begin
+      fail($sformatf("port %0d cuts its chunk of step %0d", port, chunk_step[port]));
+    end
+    step  = chunk_step[port];
+    chunk = chunk_index[port];
+    if (chunk_words[port] < 64) begin
+      if (chunk_words[port] % 8 == 0) begin
+        chunk_row[port] = memory_peek(send_row_addr(x, step, chunk, chunk_words[port] / 8));
+      end
+      expected = chunk_row[port][128 * (chunk_words[port] % 8) +: 128];
+      if (word !== expected) begin
+        fail($sformatf("step %0d chunk %0d payload word %0d is %h, expected %h", step, chunk,
+                       chunk_words[port], word, expected));
+      end
+      chunk_crc[port] = crc32c_bytes(chunk_crc[port], word, 16);
+      chunk_words[port]++;
+    end else begin
+      if (word !== trailer_word(chunk_crc[port] ^ 32'hFFFF_FFFF)) begin
+        fail($sformatf("step %0d chunk %0d trailer is %h, expected CRC %h", step, chunk, word,
+                       chunk_crc[port] ^ 32'hFFFF_FFFF));
+      end
+      chunk_open[port] = 0;
+      tx_sent[step]++;
+      free_events[port].push_back('{cycle + fabric_latency[port] + random_range(4, 40),
+                                    parity_of(x.tag), step, 1});
+      if (tx_sent[step] == x.chunks) begin
+        steps_sent++;
+        last_progress = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void monitor_tx();
+    bit           valid;
+    bit           ready;
+    bit           first;
+    logic [127:0] word;
+    for (int port = 0; port < PORTS; port++) begin
+      valid = link_tx_valid[port];
+      ready = link_tx_ready[port];
+      first = link_tx_first[port];
+      word  = link_tx_data[128*port +: 128];
+      if (valid === 1'bx || valid === 1'bz) begin
+        fail($sformatf("link_tx_valid[%0d] is unknown", port));
+      end
+      if (tx_waiting[port] && core_reset_history[1:0] == 2'b11) begin
+        if (!valid || first !== tx_prev_first[port] || word !== tx_prev_data[port]) begin
+          fail($sformatf("port %0d changes a word before the link takes it", port));
+        end
+      end
+      tx_waiting[port]    = valid && !ready;
+      tx_prev_first[port] = first;
+      tx_prev_data[port]  = word;
+      if (valid && ready && !core_reset_history[0]) begin
+        continue;
+      end
+      if (valid && ready) begin
+        last_activity = cycle;
+        if (current < 0 || expect_config) begin
+          fail($sformatf("port %0d sends a word while no exchange runs", port));
+        end
+        tx_word(port, first, word);
+        record_stream(port);
+      end
+    end
+  endfunction
+
+  function automatic void record_stream(int stream);
+    if (!measuring) begin
+      return;
+    end
+    if (stream_total[stream] == 0) begin
+      stream_first[stream] = cycle;
+    end
+    stream_last[stream] = cycle;
+    stream_total[stream]++;
+    if (cycle < RECORD_CYCLES) begin
+      activity[cycle][stream] = 1'b1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Memory model
+  // ==========================================================================
+  function automatic void check_read_address(longint unsigned addr, int context_index);
+    row_ref_t found;
+    int       fits;
+    if (context_index < 0) begin
+      fail($sformatf("read of %h with no exchange running", addr));
+    end
+    if (context_index == current && expect_config) begin
+      fail("read after a configuration error");
+    end
+    if (context_index == current && candidate_count > 1) begin
+      fits = 0;
+      for (int index = 0; index < candidate_count; index++) begin
+        if (send_row_lookup(candidates[index], addr, found)) begin
+          candidates[fits] = candidates[index];
+          fits++;
+        end
+      end
+      if (fits == 0) begin
+        fail($sformatf("read of %h fits no copy of the configuration", addr));
+      end
+      candidate_count   = fits;
+      contexts[current] = candidates[0];
+    end
+    if (!send_row_lookup(contexts[context_index], addr, found)) begin
+      fail($sformatf("read of %h outside the send slices", addr));
+    end
+    if (context_index == current) begin
+      if (read_seen[found.step][found.chunk][found.row]) begin
+        fail($sformatf("row read twice: step %0d chunk %0d row %0d", found.step, found.chunk, found.row));
+      end
+      read_seen[found.step][found.chunk][found.row] = 1;
+      reads_done++;
+    end
+  endfunction
+
+  function automatic void land_write(write_address_t aw, write_beat_t beat);
+    row_ref_t found;
+    xchg_t    x;
+    int       port;
+    longint   due;
+    bit       counts;
+    x = contexts[aw.context_index];
+    if (!land_row_lookup(x, aw.addr, found)) begin
+      fail($sformatf("write of %h outside the landing zones", aw.addr));
+    end
+    port = step_port(found.step);
+    if (aw.id != port) begin
+      fail($sformatf("write of step %0d has AWID %0d, not %0d", found.step, aw.id, port));
+    end
+    counts = 0;
+    if (beat.strobe == '0) begin
+      if (aw.generation == reset_generation) begin
+        fail($sformatf("zero-strobe write of %h that no core reset left owed", aw.addr));
+      end
+    end else if (beat.strobe != '1) begin
+      fail($sformatf("write of %h with partial strobes", aw.addr));
+    end else begin
+      if (beat.data !== land_row_data(x, found.step, found.chunk, found.row)) begin
+        fail($sformatf("write of step %0d chunk %0d row %0d carries wrong data", found.step,
+                       found.chunk, found.row));
+      end
+      memory[aw.addr] = beat.data;
+      if (aw.context_index == current && aw.generation == reset_generation) begin
+        counts = 1;
+        w_rows[found.step][found.chunk]++;
+        if (w_rows[found.step][found.chunk] == 8) begin
+          dut_freed_port[port]++;
+        end
+      end
+    end
+    due = cycle + random_range(memory_latency_min, memory_latency_max);
+    if (due <= b_last_due[aw.id]) begin
+      due = b_last_due[aw.id] + 1;
+    end
+    b_last_due[aw.id] = due;
+    b_queue[aw.id].push_back('{due, aw.addr, aw.context_index, 2'b00, counts});
+  endfunction
+
+  function automatic void memory_cycle();
+    bit             in_reset;
+    read_beat_t     beat;
+    write_address_t aw;
+    write_beat_t    w;
+    write_response_t b;
+    row_ref_t       found;
+    int             ready_ids [$];
+    longint         due;
+    in_reset = core_reset_history[1:0] == 2'b00;
+
+    // read address
+    if (axi_arvalid === 1'bx) begin
+      fail("axi_arvalid is unknown");
+    end
+    if (ar_waiting && (!axi_arvalid || axi_araddr != ar_prev_addr)) begin
+      fail("AR changes before it is accepted");
+    end
+    if (axi_arvalid) begin
+      if (!ar_prev_valid || !ar_waiting) begin
+        if (core_reset_history == 4'b0000 && !ar_waiting) begin
+          fail("AR offered while the core is in reset");
+        end
+        ar_context = (current < 0 && core_reset_history != 4'b0000 && core_reset_history != 4'b1111)
+                     ? aborted_context : current;
+      end
+      if (axi_arid != 0 || axi_arlen != 0 || axi_arsize != 7 || axi_arburst != 1 || axi_araddr[6:0] != 0) begin
+        fail($sformatf("AR with id %0d len %0d size %0d burst %0d addr %h", axi_arid, axi_arlen,
+                       axi_arsize, axi_arburst, axi_araddr));
+      end
+      if (axi_arready) begin
+        check_read_address(axi_araddr, ar_context);
+        due = cycle + random_range(memory_latency_min, memory_latency_max);
+        if (due <= read_last_due) begin
+          due = read_last_due + 1;
+        end
+        read_last_due = due;
+        beat.due  = due;
+        beat.data = memory_peek(axi_araddr);
+        beat.resp = 2'b00;
+        if (inject_rresp_beat == 0) begin
+          beat.resp = 2'b10;
+          if (ar_context == current) begin
+            expect_memory = 1;
+          end
+        end
+        inject_rresp_beat--;
+        read_queue.push_back(beat);
+      end
+    end
+    ar_waiting    = axi_arvalid && !axi_arready;
+    ar_prev_valid = axi_arvalid;
+    ar_prev_addr  = axi_araddr;
+
+    // read data
+    if (axi_rvalid && axi_rready) begin
+      void'(read_queue.pop_front());
+      last_progress = cycle;
+      last_activity = cycle;
+      r_beats_total++;
+      record_stream(8);
+    end
+
+    // write address
+    if (axi_awvalid === 1'bx || axi_wvalid === 1'bx) begin
+      fail("axi_awvalid or axi_wvalid is unknown");
+    end
+    if (aw_waiting && (!axi_awvalid || axi_awaddr != aw_prev_addr || axi_awid != aw_prev_id)) begin
+      fail("AW changes before it is accepted");
+    end
+    if (axi_awvalid) begin
+      if (!aw_prev_valid || !aw_waiting) begin
+        if (core_reset_history == 4'b0000 && !aw_waiting) begin
+          fail("AW offered while the core is in reset");
+        end
+        aw_context    = current;
+        aw_generation = reset_generation;
+        if (current < 0 && core_reset_history != 4'b0000 && core_reset_history != 4'b1111) begin
+          aw_context    = aborted_context;
+          aw_generation = reset_generation - 1;
+        end else if (current < 0 || expect_config) begin
+          fail("AW offered with no exchange running");
+        end
+      end
+      if (axi_awlen != 0 || axi_awsize != 7 || axi_awburst != 1 || axi_awaddr[6:0] != 0) begin
+        fail($sformatf("AW with len %0d size %0d burst %0d addr %h", axi_awlen, axi_awsize,
+                       axi_awburst, axi_awaddr));
+      end
+    end
+
+    // write data
+    if (w_waiting && (!axi_wvalid || axi_wdata !== w_prev_data || axi_wstrb !== w_prev_strobe)) begin
+      fail("W changes before it is accepted");
+    end
+    if (axi_wvalid) begin
+      if (w_accepted >= aw_accepted + (axi_awvalid ? 1 : 0)) begin
+        fail("W beat offered before its AW");
+      end
+      if (axi_wlast !== 1'b1) begin
+        fail("W beat without WLAST");
+      end
+    end
+    if (axi_awvalid && axi_awready) begin
+      aw_queue.push_back('{axi_awaddr, axi_awid, aw_context, aw_generation});
+      aw_accepted++;
+    end
+    if (axi_wvalid && axi_wready) begin
+      w_queue.push_back('{axi_wdata, axi_wstrb});
+      w_accepted++;
+      last_progress = cycle;
+      last_activity = cycle;
+      record_stream(9);
+    end
+    aw_waiting    = axi_awvalid && !axi_awready;
+    aw_prev_valid = axi_awvalid;
+    aw_prev_addr  = axi_awaddr;
+    aw_prev_id    = axi_awid;
+    w_waiting     = axi_wvalid && !axi_wready;
+    w_prev_data   = axi_wdata;
+    w_prev_strobe = axi_wstrb;
+    while (aw_queue.size() > 0 && w_queue.size() > 0) begin
+      land_write(aw_queue.pop_front(), w_queue.pop_front());
+    end
+
+    // write response
+    if (axi_bvalid && axi_bready) begin
+      b = b_queue[b_showing_id].pop_front();
+      b_showing = 0;
+      b_total++;
+      last_progress = cycle;
+      last_activity = cycle;
+      if (b.counts && b.context_index == current) begin
+        void'(land_row_lookup(contexts[current], b.addr, found));
+        if (!land_seen[found.step][found.chunk][found.row]) begin
+          land_seen[found.step][found.chunk][found.row] = 1;
+          rows_landed++;
+        end
+      end
+    end
+
+    // next responses
+    if (!(axi_rvalid && !axi_rready)) begin
+      if (read_queue.size() > 0 && read_queue[0].due <= cycle && !chance(r_gap_pct)) begin
+        axi_rvalid <= 1'b1;
+        axi_rdata  <= read_queue[0].data;
+        axi_rresp  <= read_queue[0].resp;
+      end else begin
+        axi_rvalid <= 1'b0;
+        axi_rdata  <= {32{random_state[31:0]}};
+        axi_rresp  <= 2'b00;
+      end
+    end
+    if (!b_showing) begin
+      for (int id = 0; id < 8; id++) begin
+        if (b_queue[id].size() > 0 && b_queue[id][0].due <= cycle) begin
+          ready_ids.push_back(id);
+        end
+      end
+      if (ready_ids.size() > 0 && !chance(b_gap_pct)) begin
+        b_showing_id = ready_ids[random_below(ready_ids.size())];
+        b_showing    = 1;
+        if (inject_bresp_beat == 0) begin
+          b_queue[b_showing_id][0].resp = 2'b10;
+          if (b_queue[b_showing_id][0].context_index == current) begin
+            expect_memory = 1;
+          end
+        end
+        inject_bresp_beat--;
+        axi_bvalid <= 1'b1;
+        axi_bid    <= 3'(b_showing_id);
+        axi_bresp  <= b_queue[b_showing_id][0].resp;
+      end else begin
+        axi_bvalid <= 1'b0;
+        axi_bid    <= 3'(random_below(8));
+        axi_bresp  <= 2'b00;
+      end
+    end
+
+    axi_arready <= chance(ar_ready_pct);
+    axi_awready <= chance(aw_ready_pct);
+    axi_wready  <= chance(w_ready_pct);
+  endfunction
+
+  // ==========================================================================
+  // Peer receivers: credits for the engine's sends
+  // ==========================================================================
+  function automatic void peers_grant();
+    xchg_t x;
+    for (int parity = 0; parity < 2; parity++) begin
+      if (!peer_armed[parity] || !peer_grant_open[parity]) begin
+        continue;
+      end
+      x = peer_context[parity];
+      for (int port = 0; port < PORTS; port++) begin
+        if (pool_free[parity][port] == 0) begin
+          continue;
+        end
+        for (int step = first_step(port); step <= step_count(x); step += 8) begin
+          if (cycle >= grant_start[parity][step] && peer_granted[parity][step] < x.chunks) begin
+            pool_free[parity][port]--;
+            peer_granted[parity][step]++;
+            if (peer_owed[parity][step] == 0) begin
+              peer_owed_since[parity][step] = cycle;
+            end
+            peer_owed[parity][step]++;
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit credit_word_due(int port, output link_word_t word);
+    xchg_t x;
+    int    count;
+    int    parity;
+    for (int turn = 0; turn < 2; turn++) begin
+      parity = (current >= 0) ? (parity_of(contexts[current].tag) ^ turn) : turn;
+      if (!peer_armed[parity]) begin
+        continue;
+      end
+      x = peer_context[parity];
+      for (int step = first_step(port); step <= step_count(x); step += 8) begin
+        if (peer_owed[parity][step] > 0
+            && (peer_owed[parity][step] >= 3 || peer_granted[parity][step] == x.chunks
+                || cycle - peer_owed_since[parity][step] >= credit_hold_cycles)) begin
+          count = (peer_owed[parity][step] > 8) ? 8 : peer_owed[parity][step];
+          peer_owed[parity][step] -= count;
+          peer_owed_since[parity][step] = cycle;
+          word = '{1, 1, control_word(TYPE_CREDIT, x.tag, x.rank, step_dest(x, step), 0, 0, 1, step, count),
+                   1, parity, step, count, 0, 0};
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // Peer senders: chunks for the engine's landing zones
+  // ==========================================================================
+  function automatic void start_chunk(int port, int step, int kind, int salt);
+    xchg_t x;
+    int    parity;
+    int    back_step;
+    int    count;
+    bit    carry;
+    x      = sender_context;
+    parity = parity_of(x.tag);
+    launch_busy[port]  = 1;
+    launch_kind[port]  = kind;
+    launch_step[port]  = step;
+    launch_chunk[port] = sender_next[step];
+    launch_word[port]  = 0;
+    launch_salt[port]  = salt;
+    launch_crc[port]   = payload_crc(x.tag ^ salt, step_src(x, step), step, sender_next[step]);
+    launch_meta[port]  = '{1, 1, '0, 0, parity, 0, 0, kind != KIND_BOGUS, step};
+
+    // Credits ride in the header when its source also receives from the engine on this port
+    back_step = (x.nranks - step) % x.nranks;
+    carry     = 0;
+    count     = 0;
+    if (kind != KIND_BOGUS && back_step >= 1 && step_port(back_step) == port && peer_armed[parity]
+        && peer_owed[parity][back_step] > 0 && chance(80)) begin
+      carry = 1;
+      count = (peer_owed[parity][back_step] > 8) ? 8 : peer_owed[parity][back_step];
+      peer_owed[parity][back_step] -= count;
+      peer_owed_since[parity][back_step] = cycle;
+      launch_meta[port].real_credit  = 1;
+      launch_meta[port].credit_step  = back_step;
+      launch_meta[port].credit_count = count;
+    end
+    launch_header[port] = control_word(TYPE_HEADER, x.tag, x.rank, step_src(x, step), step,
+                                       sender_next[step], carry, carry ? back_step : 0, count);
+    if (kind == KIND_CUT) begin
+      launch_cut_at[port] = random_range(1, 63);
+    end
+    if (kind != KIND_BOGUS && kind != KIND_CUT) begin
+      sender_next[step]++;
+      chunks_left--;
+    end
+  endfunction
+
+  function automatic link_word_t chunk_word(int port);
+    xchg_t      x;
+    link_word_t word;
+    int         index;
+    x     = sender_context;
+    index = launch_word[port];
+    word  = '{1, 0, '0, 0, 0, 0, 0, 0, 0};
+    if (index == 0) begin
+      word = launch_meta[port];
+      word.data = launch_header[port];
+    end else if (index <= 64) begin
+      word.data = payload_word(x.tag ^ launch_salt[port], step_src(x, launch_step[port]),
+                               launch_step[port], launch_chunk[port], index - 1);
+    end else begin
+      word.data = trailer_word(launch_crc[port] ^ (launch_kind[port] == KIND_BAD_CRC ? 32'h1 : 32'h0));
+    end
+    launch_word[port]++;
+    if (launch_word[port] == 66) begin
+      launch_busy[port] = 0;
+    end
+    if (launch_kind[port] == KIND_CUT && index == launch_cut_at[port]) begin
+      // The same chunk starts again at once; its header cuts the partial one
+      launch_kind[port]   = KIND_NORMAL;
+      launch_word[port]   = 0;
+      launch_header[port] = control_word(TYPE_HEADER, x.tag, x.rank, step_src(x, launch_step[port]),
+                                         launch_step[port], launch_chunk[port], 0, 0, 0);
+      launch_meta[port].real_credit = 0;
+      sender_next[launch_step[port]]++;
+      chunks_left--;
+    end
+    return word;
+  endfunction
+
+  function automatic int pick_step(int port);
+    xchg_t x;
+    int    choices [$];
+    x = sender_context;
+    for (int step = first_step(port); step <= step_count(x); step += 8) begin
+      if (cycle >= sender_start[step] && sender_next[step] < x.chunks
+          && sender_credits[step] > sender_next[step]) begin
+        choices.push_back(step);
+        if (!peer_random_order) begin
+          break;
+        end
+      end
+    end
+    if (choices.size() == 0) begin
+      return 0;
+    end
+    return choices[random_below(choices.size())];
+  endfunction
+
+  function automatic bit start_injection(int port, injection_t item, output link_word_t word);
+    xchg_t x;
+    int    step;
+    int    flip;
+    x    = sender_context;
+    step = item.step;
+    word = '{1, 1, '0, 0, 0, 0, 0, 0, 0};
+    case (item.kind)
+      INJECT_HEADER_FLIP: begin
+        start_chunk(port, step, KIND_BOGUS, 8'h5A);
+        flip = random_below(128);
+        launch_header[port][flip] = ~launch_header[port][flip];
+      end
+      INJECT_WRONG_XCHG: begin
+        start_chunk(port, step, KIND_BOGUS, 8'h02);
+        launch_header[port] = control_word(TYPE_HEADER, (x.tag + 2) & 8'hFF, x.rank,
+                                           step_src(x, step), step, sender_next[step], 0, 0, 0);
+      end
+      INJECT_CLOSED_STEP: begin
+        if (sender_next[step] != x.chunks) begin
+          return 0;
+        end
+        start_chunk(port, step, KIND_BOGUS, 8'h33);
+        launch_header[port] = control_word(TYPE_HEADER, x.tag, x.rank, step_src(x, step), step,
+                                           0, 0, 0, 0);
+        launch_chunk[port] = 0;
+        launch_crc[port]   = payload_crc(x.tag ^ 8'h33, step_src(x, step), step, 0);
+      end
+      INJECT_CREDIT_FLIP: begin
+        word.data = control_word(TYPE_CREDIT, x.tag, x.rank, step_dest(x, step), 0, 0, 1, step, 1);
+        flip = random_below(128);
+        word.data[flip] = ~word.data[flip];
+        expect_protocol = 1;
+        return 1;
+      end
+      INJECT_BAD_CRC: begin
+        if (!(sender_next[step] < x.chunks && sender_credits[step] > sender_next[step])) begin
+          return 0;
+        end
+        start_chunk(port, step, KIND_BAD_CRC, 0);
+        expect_crc = 1;
+      end
+      INJECT_CUT: begin
+        if (!(sender_next[step] < x.chunks && sender_credits[step] > sender_next[step])) begin
+          return 0;
+        end
+        start_chunk(port, step, KIND_CUT, 0);
+        injected_cut = 1;
+        pool_slack[port]++;
+      end
+      default: begin
+        fail("unknown injection");
+      end
+    endcase
+    if (item.kind != INJECT_BAD_CRC) begin
+      expect_protocol = 1;
+    end
+    word = chunk_word(port);
+    return 1;
+  endfunction
+
+  function automatic void peers_launch();
+    link_word_t word;
+    int         step;
+    bit         have;
+    for (int port = 0; port < PORTS; port++) begin
+      have = 0;
+      if (launch_busy[port]) begin
+        if (launch_word[port] == 0 || !chance(rx_bubble_pct)) begin
+          word = chunk_word(port);
+          have = 1;
+        end
+      end else if (peers_sending || peer_armed[0] || peer_armed[1]) begin
+        if (peers_sending && injections[port].size() > 0 && injections[port][0].due <= cycle) begin
+          if (start_injection(port, injections[port][0], word)) begin
+            void'(injections[port].pop_front());
+            have = 1;
+          end else if (cycle > injections[port][0].due + 20000) begin
+            fail("an injection found no chunk to use");
+          end
+        end
+        if (!have) begin
+          have = credit_word_due(port, word);
+        end
+        if (!have && peers_sending) begin
+          step = pick_step(port);
+          if (step != 0) begin
+            start_chunk(port, step, KIND_NORMAL, 0);
+            word = chunk_word(port);
+            have = 1;
+          end
+        end
+      end
+      if (have) begin
+        fabric[port][(cycle + fabric_latency[port]) % FABRIC_SLOTS] = word;
+      end
+    end
+    if (chunks_left <= 0) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (current >= 0 && peer_armed[parity] && parity != parity_of(contexts[current].tag)) begin
+          peer_grant_open[parity] = 0;
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Link words reaching the engine
+  // ==========================================================================
+  function automatic void record_rx();
+    for (int port = 0; port < PORTS; port++) begin
+      if (!rx_now[port].valid) begin
+        continue;
+      end
+      last_activity = cycle;
+      if (core_reset_history[2:0] != 3'b111) begin
+        continue;
+      end
+      if (rx_now[port].real_credit) begin
+        credits_in[rx_now[port].credit_parity][rx_now[port].credit_step] += rx_now[port].credit_count;
+      end
+      if (rx_now[port].real_chunk) begin
+        rx_chunks_in[rx_now[port].chunk_step]++;
+      end
+    end
+  endfunction
+
+  function automatic void process_events();
+    peer_event_t item;
+    for (int port = 0; port < PORTS; port++) begin
+      while (credit_events[port].size() > 0 && credit_events[port][0].due <= cycle) begin
+        item = credit_events[port].pop_front();
+        if (current >= 0 && item.parity == parity_of(contexts[current].tag)) begin
+          sender_credits[item.step] += item.count;
+        end
+      end
+      while (free_events[port].size() > 0 && free_events[port][0].due <= cycle) begin
+        item = free_events[port].pop_front();
+        pool_free[item.parity][port]++;
+      end
+    end
+  endfunction
+
+  function automatic void drive_links();
+    int slot;
+    slot = (cycle + 1) % FABRIC_SLOTS;
+    for (int port = 0; port < PORTS; port++) begin
+      rx_now[port] = fabric[port][slot];
+      fabric[port][slot].valid = 0;
+      link_rx_valid[port] <= rx_now[port].valid;
+      link_rx_first[port] <= rx_now[port].valid ? rx_now[port].first : random_state[port];
+      link_rx_data[128*port +: 128] <= rx_now[port].valid ? rx_now[port].data : {4{random_state[63:32]}};
+
+      case (tx_stall_mode)
+        0: link_tx_ready[port] <= 1'b1;
+        1: link_tx_ready[port] <= !chance(15);
+        default: begin
+          if (stall_left[port] > 0) begin
+            stall_left[port]--;
+            link_tx_ready[port] <= 1'b0;
+          end else if (chance(1)) begin
+            stall_left[port] = random_range(20, 300);
+            link_tx_ready[port] <= 1'b0;
+          end else begin
+            link_tx_ready[port] <= !chance(10);
+          end
+        end
+      endcase
+    end
+  endfunction
+
+  // Old words in the fabric no longer count once the engine is reset
+  function automatic void forget_fabric();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < FABRIC_SLOTS; slot++) begin
+        fabric[port][slot].real_credit = 0;
+        fabric[port][slot].real_chunk  = 0;
+      end
+      rx_now[port].real_credit = 0;
+      rx_now[port].real_chunk  = 0;
+      launch_busy[port] = 0;
+      chunk_open[port]  = 0;
+      tx_waiting[port]  = 0;
+      credit_events[port].delete();
+      free_events[port].delete();
+      injections[port].delete();
+    end
+    disarm_receivers(0);
+    disarm_receivers(1);
+    peers_sending = 0;
+  endfunction
+
+  // ==========================================================================
+  // Command port
+  // ==========================================================================
+  bit              command_request;
+  longint unsigned request_send_base;
+  longint unsigned request_land_base;
+  int unsigned     request_chunks;
+  int unsigned     request_tag;
+
+  function automatic void check_command();
+    if (cmd_done_valid === 1'bx || cmd_ready === 1'bx) begin
+      fail("cmd_done_valid or cmd_ready is unknown");
+    end
+    if (cmd_done_valid) begin
+      if (current < 0) begin
+        fail("completion with no exchange running");
+      end
+      finish_exchange();
+    end
+    if (cmd_ready) begin
+      if (current >= 0) begin
+        fail("cmd_ready while an exchange runs");
+      end
+      if (cfg_low_core_edges > 4) begin
+        fail("cmd_ready while the config domain is in reset");
+      end
+      if (axi_owed() || axi_arvalid || axi_awvalid || axi_wvalid) begin
+        fail("cmd_ready while AXI transfers are owed");
+      end
+    end
+    if (cmd_valid && cmd_ready) begin
+      accept_command();
+      command_request = 0;
+    end
+  endfunction
+
+  function automatic void drive_command();
+    if (command_request) begin
+      cmd_valid     <= 1'b1;
+      cmd_send_base <= request_send_base;
+      cmd_land_base <= request_land_base;
+      cmd_chunks    <= request_chunks;
+      cmd_tag       <= request_tag;
+    end else begin
+      cmd_valid     <= 1'b0;
+      cmd_send_base <= {random_state[47:0]};
+      cmd_land_base <= {random_state[63:16]};
+      cmd_chunks    <= random_state[7:0];
+      cmd_tag       <= random_state[15:8];
+    end
+  endfunction
+
+  // Ports are checked from the third edge of a core reset, because the reset
+  // reaches the slices through a registered copy.
+  function automatic void check_reset_quiet();
+    if (core_reset_history[2:0] == 3'b000) begin
+      if (link_tx_valid != 0 || axi_rready || axi_bready || cmd_ready || cmd_done_valid) begin
+        fail($sformatf("a core port is active in reset: link_tx_valid %b rready %b bready %b cmd_ready %b done %b",
+                       link_tx_valid, axi_rready, axi_bready, cmd_ready, cmd_done_valid));
+      end
+    end
+    if (!rst_cfg_n) begin
+      cfg_low_core_edges++;
+    end else begin
+      cfg_low_core_edges = 0;
+    end
+  endfunction
+
+  // Where each step stands, printed before a watchdog failure
+  function automatic void report_steps();
+    xchg_t x;
+    int    landed;
+    x = contexts[current];
+    for (int step = 1; step <= step_count(x); step++) begin
+      landed = 0;
+      for (int chunk = 0; chunk < x.chunks; chunk++) begin
+        landed += $countones(land_seen[step][chunk]);
+      end
+      $display("step %0d: sent %0d/%0d with %0d credits in; granted %0d, received %0d, peer sent %0d with %0d credits; %0d rows landed",
+               step, tx_sent[step], x.chunks, credits_in[parity_of(x.tag)][step], dut_granted[step],
+               rx_chunks_in[step], sender_next[step], sender_credits[step], landed);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core clock process
+  // ==========================================================================
+  bit checks_on;
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (!checks_on) begin
+      core_reset_history = {core_reset_history[2:0], rst_core_n};
+    end else begin
+      core_reset_history = {core_reset_history[2:0], rst_core_n};
+      check_reset_quiet();
+      check_command();
+      monitor_tx();
+      memory_cycle();
+      record_rx();
+      process_events();
+      peers_grant();
+      peers_launch();
+      drive_links();
+      drive_command();
+      if (cycle > cycle_limit) begin
+        fail("watchdog: the run did not finish");
+      end
+      if (current >= 0 && cycle - last_activity > 30000) begin
+        report_steps();
+        fail("watchdog: the exchange stopped moving");
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register port driver
+  // ==========================================================================
+  typedef struct {
+    bit          write;
+    logic [15:0] addr;
+    logic [31:0] data;
+  } reg_access_t;
+
+  reg_access_t reg_queue [$];
+  reg_access_t reg_current;
+  bit          reg_busy;
+  int          reg_wait;
+  int          reg_done_count;
+  logic [31:0] reg_last_read;
+  bit [3:0]    cfg_reset_history;
+
+  function automatic void reg_complete();
+    int index;
+    index = reg_current.addr[4:2];
+    if (reg_current.write) begin
+      if (reg_mapped(reg_current.addr) && reg_current.addr != REG_ID) begin
+        value_before[index]    = shadow[index];
+        shadow[index]          = reg_current.data & reg_mask(reg_current.addr);
+        write_ack_cycle[index] = cycle;
+        if (reg_current.addr == REG_SEND_STRIDE) begin
+          add_candidate(shadow[index]);
+        end
+      end
+    end else begin
+      reg_last_read = reg_rdata;
+      if (reg_rdata !== (reg_mapped(reg_current.addr) ? shadow[index] : 32'd0)) begin
+        fail($sformatf("register %h reads %h, expected %h", reg_current.addr, reg_rdata,
+                       reg_mapped(reg_current.addr) ? shadow[index] : 32'd0));
+      end
+    end
+    reg_busy = 0;
+    reg_done_count++;
+  endfunction
+
+  function automatic void reg_present();
+    if (reg_queue.size() > 0) begin
+      reg_current = reg_queue.pop_front();
+      reg_busy    = 1;
+      reg_wait    = 0;
+      reg_req   <= 1'b1;
+      reg_write <= reg_current.write;
+      reg_addr  <= reg_current.addr;
+      reg_wdata <= reg_current.data;
+    end else begin
+      reg_req   <= 1'b0;
+      reg_write <= random_state[3];
+      reg_addr  <= random_state[23:8];
+      reg_wdata <= random_state[63:32];
+    end
+  endfunction
+
+  always @(posedge clk_cfg) begin
+    bit reset_near;
+    cfg_reset_history = {cfg_reset_history[2:0], rst_cfg_n};
+    reset_near = cfg_reset_history != 4'b1111;
+    if (checks_on) begin
+      if (reg_ack === 1'bx) begin
+        fail("reg_ack is unknown");
+      end
+      if (cfg_reset_history[1:0] == 2'b00 && reg_ack) begin
+        fail("reg_ack while the config domain is in reset");
+      end
+      if (reg_ack) begin
+        if (!reg_busy || reg_wait == 0) begin
+          fail("reg_ack with no request sampled");
+        end
+        reg_complete();
+      end else if (reg_busy && reg_wait >= 1 && !reset_near) begin
+        fail($sformatf("no reg_ack in the cycle after the request to %h", reg_current.addr));
+      end
+      if (reg_busy) begin
+        reg_wait++;
+      end else if (rst_cfg_n) begin
+        reg_present();
+      end else begin
+        reg_req <= 1'b0;
+      end
+    end
+  end
+
+  task automatic wait_registers();
+    while (reg_queue.size() > 0 || reg_busy) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic reg_write_one(logic [15:0] addr, logic [31:0] data);
+    reg_queue.push_back('{1, addr, data});
+    wait_registers();
+  endtask
+
+  task automatic reg_read_one(logic [15:0] addr);
+    reg_queue.push_back('{0, addr, 32'd0});
+    wait_registers();
+  endtask
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic void queue_configuration(int unsigned rank, int unsigned nranks,
+                                              int unsigned window, longint unsigned send_stride,
+                                              longint unsigned land_stride, int unsigned timeout,
+                                              int unsigned err_enable);
+    reg_queue.push_back('{1, REG_RANK, rank});
+    reg_queue.push_back('{1, REG_NRANKS, nranks});
+    reg_queue.push_back('{1, REG_WINDOW, window});
+    reg_queue.push_back('{1, REG_SEND_STRIDE, send_stride[31:0]});
+    reg_queue.push_back('{1, REG_LAND_STRIDE, land_stride[31:0]});
+    reg_queue.push_back('{1, REG_TIMEOUT, timeout});
+    reg_queue.push_back('{1, REG_ERR_ENABLE, err_enable});
+    for (int index = 0; index < 8; index++) begin
+      reg_queue.push_back('{0, 16'(index * 4), 32'd0});
+    end
+  endfunction
+
+  task automatic configure(int unsigned rank, int unsigned nranks, int unsigned window,
+                           longint unsigned send_stride, longint unsigned land_stride,
+                           int unsigned timeout, int unsigned err_enable);
+    queue_configuration(rank, nranks, window, send_stride, land_stride, timeout, err_enable);
+    wait_registers();
+  endtask
+
+  task automatic start_exchange(longint unsigned send_base, longint unsigned land_base,
+                                int unsigned chunks, int unsigned tag);
+    request_send_base = send_base;
+    request_land_base = land_base;
+    request_chunks    = chunks;
+    request_tag       = tag;
+    command_request   = 1;
+    while (command_request) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_done();
+    while (current >= 0) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic run_exchange(longint unsigned send_base, longint unsigned land_base,
+                              int unsigned chunks, int unsigned tag);
+    start_exchange(send_base, land_base, chunks, tag);
+    wait_done();
+  endtask
+
+  task automatic wait_idle();
+    while (current >= 0 || axi_owed()) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(8);
+  endtask
+
+  function automatic void default_settings();
+    memory_latency_min = 200;
+    memory_latency_max = 260;
+    ar_ready_pct       = 100;
+    aw_ready_pct       = 100;
+    w_ready_pct        = 100;
+    r_gap_pct          = 0;
+    b_gap_pct          = 0;
+    tx_stall_mode      = 0;
+    rx_bubble_pct      = 0;
+    peer_random_order  = 0;
+    credit_hold_cycles = 24;
+    start_skew         = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      fabric_latency[port] = random_range(100, 140);
+    end
+  endfunction
+
+  function automatic void stress_settings();
+    memory_latency_min = 200;
+    memory_latency_max = 420;
+    ar_ready_pct       = 70;
+    aw_ready_pct       = 60;
+    w_ready_pct        = 60;
+    r_gap_pct          = 20;
+    b_gap_pct          = 20;
+    peer_random_order  = 1;
+    credit_hold_cycles = random_range(0, 60);
+  endfunction
+
+  task automatic power_on_reset();
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    wait_cycles(8);
+    checks_on = 1;
+    wait_cycles(16);
+    #0.3;
+    rst_cfg_n = 1'b1;
+    wait_cycles(3);
+    #0.2;
+    rst_core_n = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  task automatic core_reset(int length);
+    #0.27;
+    rst_core_n = 1'b0;
+    reset_generation++;
+    $display("core reset at cycle %0d", cycle);
+    aborted_context = current;
+    current         = -1;
+    expect_timeout = 0;
+    expect_config  = 0;
+    command_request = 0;
+    forget_fabric();
+    wait_cycles(length);
+    #0.4;
+    rst_core_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  task automatic test_workload();
+    int unsigned chunks;
+    real figure [3];
+    longint window_start;
+    longint window_end;
+    int     count;
+    int     least;
+    if (!$value$plusargs("chunks=%d", chunks)) begin
+      chunks = 8;
+    end
+    configure(37, 128, 128, 64'h0001_0000, 64'h0001_0000, 0, 5'h1F);
+    measuring = 1;
+    run_exchange(48'h0100_0000_0000, 48'h0200_0000_0000, chunks, 8'h21);
+    measuring = 0;
+
+    window_start = 0;
+    window_end   = cycle;
+    for (int stream = 0; stream < 10; stream++) begin
+      if (stream_total[stream] == 0) begin
+        fail($sformatf("stream %0d never moved in the workload", stream));
+      end
+      if (stream_first[stream] > window_start) window_start = stream_first[stream];
+      if (stream_last[stream] < window_end) window_end = stream_last[stream];
+    end
+    if (window_end - window_start < 1000) begin
+      fail($sformatf("the window with all ports busy is only %0d cycles", window_end - window_start));
+    end
+    least = -1;
+    for (int stream = 0; stream < 10; stream++) begin
+      count = 0;
+      for (longint index = window_start; index <= window_end && index < RECORD_CYCLES; index++) begin
+        count += activity[index][stream];
+      end
+      if (stream < 8) begin
+        if (least < 0 || count < least) least = count;
+      end else begin
+        figure[stream - 8] = 100.0 * count / (window_end - window_start + 1);
+      end
+    end
+    figure[2] = 100.0 * least / (window_end - window_start + 1);
+    $display("workload window %0d to %0d (%0d cycles)", window_start, window_end, window_end - window_start + 1);
+    $display("FIGURE read_beat_pct %.1f", figure[0]);
+    $display("FIGURE write_beat_pct %.1f", figure[1]);
+    $display("FIGURE link_word_pct %.1f", figure[2]);
+  endtask
+
+  task automatic test_small();
+    configure(1, 2, 16, 64'h4000, 64'h4000, 0, 5'h1F);
+    run_exchange(48'h0000_1000_0000, 48'h0000_2000_0000, 3, 8'h01);
+    configure(4, 9, 16, 64'h8000, 64'h8000, 0, 5'h1F);
+    run_exchange(48'h0000_3000_0000, 48'h0000_4000_0000, 2, 8'h02);
+    configure(10, 12, 1, 64'h2000, 64'h2000, 0, 5'h1F);
+    run_exchange(48'h0000_5000_0000, 48'h0000_6000_0000, 1, 8'h03);
+    configure(3, 5, 4, 64'h2000, 64'h2000, 0, 5'h1F);
+    run_exchange(48'h0000_7000_0000, 48'h0000_8000_0000, 0, 8'h04);
+    configure(0, 1, 16, 64'h2000, 64'h2000, 0, 5'h1F);
+    run_exchange(48'h0000_9000_0000, 48'h0000_A000_0000, 5, 8'h05);
+    configure(127, 128, 16, 64'h0400, 64'h0400, 0, 5'h1F);
+    run_exchange(48'hFFFF_FFFF_C000, 48'h0000_B000_0000, 1, 8'h06);
+    configure(6, 17, 3, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    run_exchange(48'h0000_C000_0000, 48'hFFFF_FFFF_0000, 9, 8'hFF);
+    configure(1, 2, 1, 64'h0, 64'h0, 0, 5'h1F);
+    run_exchange(48'h0000_D000_0000, 48'h0000_E000_0000, 2, 8'h00);
+  endtask
+
+  task automatic test_stalls();
+    stress_settings();
+    tx_stall_mode = 1;
+    rx_bubble_pct = 5;
+    configure(5, 24, 24, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    run_exchange(48'h0010_0000_0000, 48'h0020_0000_0000, 3, 8'h40);
+    tx_stall_mode = 2;
+    configure(19, 20, 8, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    run_exchange(48'h0030_0000_0000, 48'h0040_0000_0000, 4, 8'h41);
+  endtask
+
+  task automatic test_withhold();
+    // an early step gets no credit for a long time while later steps run
+    peer_random_order = 1;
+    configure(9, 40, 40, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    hold_cycles[1] = 3000;
+    hold_cycles[2] = 2000;
+    run_exchange(48'h0050_0000_0000, 48'h0060_0000_0000, 4, 8'h51);
+    hold_cycles[random_range(1, 8)] = 2500;
+    run_exchange(48'h0070_0000_0000, 48'h0080_0000_0000, 6, 8'h52);
+  endtask
+
+  task automatic inject(int port, int delay, int kind, int step);
+    injections[port].push_back('{cycle + delay, kind, step});
+  endtask
+
+  task automatic test_errors();
+    configure(3, 16, 16, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h0090_0000_0000, 48'h00A0_0000_0000, 4, 8'h61);
+    inject(1, 150, INJECT_HEADER_FLIP, 1);
+    inject(2, 160, INJECT_CREDIT_FLIP, 2);
+    inject(3, 170, INJECT_WRONG_XCHG, 3);
+    inject(4, 180, INJECT_BAD_CRC, 4);
+    inject(6, 200, INJECT_CLOSED_STEP, 6);
+    wait_done();
+
+    // each error alone, with the status bits checked against their enables
+    configure(8, 10, 10, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h00B0_0000_0000, 48'h00C0_0000_0000, 2, 8'h62);
+    inject(4, 150, INJECT_BAD_CRC, 4);
+    wait_done();
+    configure(8, 10, 10, 64'h1_0000, 64'h1_0000, 0, 5'h1D);
+    start_exchange(48'h00B0_0000_0000, 48'h00C0_0000_0000, 2, 8'h63);
+    inject(3, 150, INJECT_HEADER_FLIP, 3);
+    inject(1, 100, INJECT_CLOSED_STEP, 1);
+    wait_done();
+    configure(8, 10, 10, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h00B0_0000_0000, 48'h00C0_0000_0000, 2, 8'h64);
+    inject(6, 150, INJECT_CREDIT_FLIP, 6);
+    wait_done();
+    configure(8, 10, 10, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h00B0_0000_0000, 48'h00C0_0000_0000, 2, 8'h65);
+    inject(2, 120, INJECT_WRONG_XCHG, 2);
+    wait_done();
+    configure(8, 10, 10, 64'h1_0000, 64'h1_0000, 0, 5'h0F);
+    inject_rresp_beat = 37;
+    run_exchange(48'h00B0_0000_0000, 48'h00C0_0000_0000, 2, 8'h66);
+    configure(8, 10, 10, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    inject_rresp_beat = 11;
+    inject_bresp_beat = 60;
+    run_exchange(48'h00B0_0000_0000, 48'h00C0_0000_0000, 2, 8'h67);
+    configure(8, 10, 10, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    run_exchange(48'h00B0_0000_0000, 48'h00D0_0000_0000, 2, 8'h68);
+
+    // cut chunks, each sent again whole at once
+    configure(3, 16, 16, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h0090_0000_0000, 48'h00E0_0000_0000, 4, 8'h69);
+    inject(5, 190, INJECT_CUT, 5);
+    inject(7, 210, INJECT_CUT, 15);
+    wait_done();
+  endtask
+
+  task automatic test_timeout();
+    configure(2, 16, 16, 64'h1_0000, 64'h1_0000, 600, 5'h1F);
+    hold_cycles[5] = 64'h0FFF_FFFF_FFFF;
+    expect_timeout = 1;
+    run_exchange(48'h00E0_0000_0000, 48'h00F0_0000_0000, 2, 8'h71);
+    wait_idle();
+    configure(2, 16, 16, 64'h1_0000, 64'h1_0000, 300, 5'h1B);
+    hold_cycles[3] = 64'h0FFF_FFFF_FFFF;
+    expect_timeout = 1;
+    run_exchange(48'h00E0_0000_0000, 48'h0100_0000_0000, 2, 8'h72);
+    wait_idle();
+    configure(2, 16, 16, 64'h1_0000, 64'h1_0000, 500, 5'h1F);
+    run_exchange(48'h00E0_0000_0000, 48'h0110_0000_0000, 3, 8'h73);
+  endtask
+
+  task automatic test_core_reset();
+    int waited;
+    stress_settings();
+    aw_ready_pct = 100;
+    configure(11, 32, 32, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h0120_0000_0000, 48'h0130_0000_0000, 4, 8'h81);
+    while (w_accepted < 20) begin
+      @(posedge clk_core);
+    end
+
+    // hold W back so an AW waits for its beat, with reads in flight
+    w_ready_pct = 0;
+    waited      = 0;
+    while (!(aw_accepted > w_accepted && read_queue.size() > 4)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 5000) begin
+        fail("the core reset run never had an AW and reads outstanding");
+      end
+    end
+    wait_cycles(random_range(0, 3));
+    core_reset(6);
+    w_ready_pct = 60;
+    command_now(48'h0140_0000_0000, 48'h0150_0000_0000, 3, 8'h82);
+    wait_done();
+    if (w_accepted != aw_accepted) begin
+      fail("AWs left without W beats after a core reset");
+    end
+
+    // a reset with no exchange running, and a command at once after it
+    wait_idle();
+    core_reset(3);
+    command_now(48'h0160_0000_0000, 48'h0170_0000_0000, 2, 8'h83);
+    wait_done();
+  endtask
+
+  // Offer a command from the first cycle after a reset ends
+  task automatic command_now(longint unsigned send_base, longint unsigned land_base,
+                             int unsigned chunks, int unsigned tag);
+    request_send_base = send_base;
+    request_land_base = land_base;
+    request_chunks    = chunks;
+    request_tag       = tag;
+    command_request   = 1;
+    cmd_valid     <= 1'b1;
+    cmd_send_base <= send_base;
+    cmd_land_base <= land_base;
+    cmd_chunks    <= chunks;
+    cmd_tag       <= tag;
+    while (command_request) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Offer a register read from the first cycle after a config reset ends
+  task automatic reg_read_now(logic [15:0] addr);
+    int ticket;
+    ticket      = reg_done_count + 1;
+    reg_current = '{0, addr, 32'd0};
+    reg_busy    = 1;
+    reg_wait    = 0;
+    reg_req   <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr  <= addr;
+    while (reg_done_count < ticket) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic cfg_reset(int length);
+    rst_cfg_n = 1'b0;
+    shadow_defaults();
+    repeat (length) @(posedge clk_cfg);
+    #1.1;
+    rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic test_cfg_reset();
+    stress_settings();
+    configure(7, 20, 20, 64'h1_0000, 64'h1_0000, 0, 5'h15);
+    start_exchange(48'h0180_0000_0000, 48'h0190_0000_0000, 3, 8'h91);
+    while (w_accepted < 40) begin
+      @(posedge clk_core);
+    end
+    @(posedge clk_cfg);
+    #0.9;
+    cfg_reset(5);
+    reg_read_now(REG_NRANKS);
+    reg_read_one(REG_ERR_ENABLE);
+    reg_read_one(REG_ID);
+    wait_done();
+
+    // defaults are in force for the next exchange
+    run_exchange(48'h01A0_0000_0000, 48'h01B0_0000_0000, 2, 8'h92);
+
+    // a config reset that meets the configuration copy
+    configure(7, 20, 20, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    wait_idle();
+    expect_config = 1;
+    fork
+      start_exchange(48'h01C0_0000_0000, 48'h01D0_0000_0000, 3, 8'h93);
+      begin
+        while (!command_request) begin
+          @(posedge clk_core);
+        end
+        while (command_request) begin
+          @(posedge clk_core);
+        end
+        #0.2;
+        cfg_reset(3);
+      end
+    join
+    wait_done();
+    reg_read_one(REG_RANK);
+    reg_read_one(REG_NRANKS);
+    configure(7, 20, 20, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    run_exchange(48'h01C0_0000_0000, 48'h01E0_0000_0000, 2, 8'h94);
+  endtask
+
+  task automatic test_skew();
+    xchg_t next;
+    stress_settings();
+    start_skew = 600;
+    configure(20, 48, 48, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h0200_0000_0000, 48'h0210_0000_0000, 3, 8'hA1);
+
+    // the next exchange's receivers start before this one ends
+    while (chunks_left > 70) begin
+      @(posedge clk_core);
+    end
+    next           = contexts[current];
+    next.send_base = 48'h0220_0000_0000;
+    next.land_base = 48'h0230_0000_0000;
+    next.tag       = 8'hA2;
+    arm_receivers(next, cycle, 200);
+    early_armed = 1;
+    wait_done();
+    run_exchange(next.send_base, next.land_base, 3, next.tag);
+
+    // again, with credits of the next exchange arriving near the end
+    start_exchange(48'h0260_0000_0000, 48'h0270_0000_0000, 3, 8'hA3);
+    while (chunks_left > 30) begin
+      @(posedge clk_core);
+    end
+    next           = contexts[current];
+    next.send_base = 48'h0240_0000_0000;
+    next.land_base = 48'h0250_0000_0000;
+    next.tag       = 8'hA4;
+    arm_receivers(next, cycle, 100);
+    early_armed = 1;
+    wait_done();
+    run_exchange(next.send_base, next.land_base, 3, next.tag);
+
+    // core reset in mid-exchange, then a new exchange number while old words still arrive
+    fabric_latency[3] = 400;
+    start_exchange(48'h0280_0000_0000, 48'h0290_0000_0000, 3, 8'hA5);
+    while (chunks_left > 60) begin
+      @(posedge clk_core);
+    end
+    core_reset(5);
+    configure(20, 48, 48, 64'h1_0000, 64'h1_0000, 0, 5'h1D);
+    run_exchange(48'h02A0_0000_0000, 48'h02B0_0000_0000, 3, 8'hA6);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int unsigned stride_primes [5] = '{13, 17, 19, 23, 29};
+    stress_settings();
+    for (int index = 0; index < 8; index++) begin
+      reg_read_one(16'(index * 4));
+    end
+    reg_write_one(REG_ID, 32'hFFFF_FFFF);
+    reg_read_one(REG_ID);
+    reg_write_one(16'h0020, 32'h1234_5678);
+    reg_read_one(16'h0020);
+    reg_write_one(16'h0005, 32'h1234_5678);
+    reg_read_one(16'h0005);
+    reg_read_one(16'h8004);
+    reg_write_one(REG_SEND_STRIDE, 32'hFFFF_FFFF);
+    reg_write_one(REG_RANK, 32'hFFFF_FFFF);
+    reg_write_one(REG_NRANKS, 32'hFFFF_FFFF);
+    reg_write_one(REG_WINDOW, 32'hFFFF_FFFF);
+    reg_write_one(REG_LAND_STRIDE, 32'hFFFF_FFFF);
+    reg_write_one(REG_TIMEOUT, 32'hFFFF_FFFF);
+    reg_write_one(REG_ERR_ENABLE, 32'hFFFF_FFFF);
+    for (int index = 0; index < 8; index++) begin
+      reg_read_one(16'(index * 4));
+    end
+
+    configure(random_range(0, 11), 12, random_range(1, 12), 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    for (int round = 0; round < 5; round++) begin
+      wait_idle();
+      fork
+        start_exchange(48'h0300_0000_0000 + 48'h10_0000_0000 * round,
+                       48'h0380_0000_0000 + 48'h10_0000_0000 * round, 2, 8'hB0 + round);
+        begin
+          // send stride writes race the command's copy; the prime multiples keep the copies apart
+          wait_cycles(random_range(0, 12));
+          repeat (random_range(2, 5)) begin
+            value = 32'h1_0000 * stride_primes[random_below(5)];
+            reg_write_one(REG_SEND_STRIDE, value);
+            wait_cycles(random_range(0, 6));
+          end
+        end
+      join
+      // writes while the exchange runs apply to the next one only
+      wait_cycles(40);
+      reg_write_one(REG_RANK, random_range(0, 11));
+      reg_write_one(REG_WINDOW, random_range(1, 12));
+      reg_write_one(REG_LAND_STRIDE, 32'h1_0000 * random_range(1, 3));
+      reg_write_one(REG_ERR_ENABLE, random_range(0, 31));
+      reg_write_one(REG_SEND_STRIDE, 32'h1_0000);
+      reg_read_one(REG_RANK);
+      reg_read_one(REG_SEND_STRIDE);
+      wait_done();
+    end
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(seed);
+    void'(random_below(2));
+    cycle_limit = 400000;
+    current     = -1;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = '0;
+    cmd_valid   = 1'b0;
+    reg_req     = 1'b0;
+    reg_write   = 1'b0;
+    reg_addr    = '0;
+    reg_wdata   = '0;
+    link_rx_valid = '0;
+    link_rx_first = '0;
+    link_rx_data  = '0;
+    link_tx_ready = '1;
+    axi_arready = 1'b0;
+    axi_awready = 1'b0;
+    axi_wready  = 1'b0;
+    axi_rvalid  = 1'b0;
+    axi_rdata   = '0;
+    axi_rid     = '0;
+    axi_rresp   = '0;
+    axi_rlast   = 1'b1;
+    axi_bvalid  = 1'b0;
+    axi_bid     = '0;
+    axi_bresp   = '0;
+    inject_rresp_beat = -1;
+    inject_bresp_beat = -1;
+    shadow_defaults();
+    default_settings();
+
+    if (crc32c_string("123456789") != 32'hE306_9283) begin
+      fail("the model's CRC-32C check value is wrong");
+    end
+
+    power_on_reset();
+    case (test_name)
+      "workload":   test_workload();
+      "small":      test_small();
+      "stalls":     test_stalls();
+      "withhold":   test_withhold();
+      "errors":     test_errors();
+      "timeout":    test_timeout();
+      "core_reset": test_core_reset();
+      "cfg_reset":  test_cfg_reset();
+      "skew":       test_skew();
+      "registers":  test_registers();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    if (done_count == 0) begin
+      fail("no exchange completed");
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
