@@ -39,13 +39,14 @@ bench-build: $(BENCH_DIR)/obj/greenling_a2a_tb
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-# A run passes only when its last line is BENCH PASS
+# A run passes only when its last line is BENCH PASS; the simulator's own
+# closing report lines start with "- " and are left out
 define bench_run
 	@start=$$(date +%s.%N); \
 	$(BENCH_DIR)/obj/greenling_a2a_tb +test=$(1) $(2) +period_ns=$(PERIOD_NS) \
 	  > $(BENCH_DIR)/$(1).log 2>&1; \
 	end=$$(date +%s.%N); \
-	last=$$(tail -n 1 $(BENCH_DIR)/$(1).log); \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/$(1).log | tail -n 1); \
 	grep '^FIGURE' $(BENCH_DIR)/$(1).log | sed 's/^/  /'; \
 	printf '%-12s %6.2f s  %s\n' $(1) $$(echo "$$end - $$start" | bc) "$$last"; \
 	test "$$last" = "BENCH PASS" || (grep -m3 'BENCH FAIL' $(BENCH_DIR)/$(1).log; false)
@@ -79,6 +80,6 @@ $(SLOTS8_DIR)/obj/greenling_a2a_tb: $(SLOTS8_DIR)/a2a_pkg.sv $(RTL_FILES) $(BENC
 workload-slots8: $(SLOTS8_DIR)/obj/greenling_a2a_tb
 	$(SLOTS8_DIR)/obj/greenling_a2a_tb +test=workload +period_ns=$(PERIOD_NS) > $(SLOTS8_DIR)/workload.log 2>&1; \
 	grep '^FIGURE' $(SLOTS8_DIR)/workload.log; \
-	test "$$(tail -n 1 $(SLOTS8_DIR)/workload.log)" = "BENCH PASS"
+	test "$$(grep -v '^- ' $(SLOTS8_DIR)/workload.log | tail -n 1)" = "BENCH PASS"
 
 .PHONY: bench bench-build bench-one workload-slots8

@@ -3,11 +3,11 @@
 // ============================================================================
 
 module greenling_a2a_tb;
-  import a2a_pkg::*;
-  import a2a_ref_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import a2a_pkg::*;
+  import a2a_ref_pkg::*;
 
   // ==========================================================================
   // Design under test
@@ -258,6 +258,8 @@ module greenling_a2a_tb;
   localparam int INJECT_WRONG_XCHG  = 4;
   localparam int INJECT_BAD_CRC     = 5;
   localparam int INJECT_CUT         = 6;
+  localparam int INJECT_WRONG_DEST  = 7;
+  localparam int INJECT_FALSE_CREDIT = 8;
 
   link_word_t  fabric [PORTS][FABRIC_SLOTS];
   link_word_t  rx_now [PORTS];
@@ -721,6 +723,20 @@ module greenling_a2a_tb;
     end
   endfunction
 
+  int idle_cycles [PORTS][2];
+
+  // A chunk of this port holds a credit and waits to be sent
+  function automatic bit credit_ready(int port);
+    xchg_t x;
+    x = contexts[current];
+    for (int step = first_step(port); step <= step_count(x); step += 8) begin
+      if (tx_sent[step] < x.chunks && tx_sent[step] < credits_in[parity_of(x.tag)][step]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void monitor_tx();
     bit           valid;
     bit           ready;
@@ -738,6 +754,9 @@ module greenling_a2a_tb;
         if (!valid || first !== tx_prev_first[port] || word !== tx_prev_data[port]) begin
           fail($sformatf("port %0d changes a word before the link takes it", port));
         end
+      end
+      if (measuring && current >= 0 && !valid) begin
+        idle_cycles[port][credit_ready(port) ? 1 : 0]++;
       end
       tx_waiting[port]    = valid && !ready;
       tx_prev_first[port] = first;
@@ -1203,6 +1222,17 @@ module greenling_a2a_tb;
         start_chunk(port, step, KIND_BOGUS, 8'h02);
         launch_header[port] = control_word(TYPE_HEADER, (x.tag + 2) & 8'hFF, x.rank,
                                            step_src(x, step), step, sender_next[step], 0, 0, 0);
+      end
+      INJECT_WRONG_DEST: begin
+        start_chunk(port, step, KIND_BOGUS, 8'h44);
+        launch_header[port] = control_word(TYPE_HEADER, x.tag, (x.rank + 1) % 128,
+                                           step_src(x, step), step, sender_next[step], 0, 0, 0);
+      end
+      INJECT_FALSE_CREDIT: begin
+        word.data = control_word(TYPE_CREDIT, x.tag, (x.rank + 1) % 128, step_dest(x, step), 0, 0, 1,
+                                 step, 2);
+        expect_protocol = 1;
+        return 1;
       end
       INJECT_CLOSED_STEP: begin
         if (sender_next[step] != x.chunks) begin
@@ -1759,6 +1789,10 @@ module greenling_a2a_tb;
       end
     end
     figure[2] = 100.0 * least / (window_end - window_start + 1);
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d idle %0d cycles with a credited chunk waiting, %0d without", port,
+               idle_cycles[port][1], idle_cycles[port][0]);
+    end
     $display("workload window %0d to %0d (%0d cycles)", window_start, window_end, window_end - window_start + 1);
     $display("FIGURE read_beat_pct %.1f", figure[0]);
     $display("FIGURE write_beat_pct %.1f", figure[1]);
@@ -1812,7 +1846,10 @@ module greenling_a2a_tb;
 
   task automatic test_errors();
     configure(3, 16, 16, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    hold_cycles[9] = 1500;
     start_exchange(48'h0090_0000_0000, 48'h00A0_0000_0000, 4, 8'h61);
+    inject(1, 130, INJECT_FALSE_CREDIT, 9);
+    inject(0, 140, INJECT_WRONG_DEST, 8);
     inject(1, 150, INJECT_HEADER_FLIP, 1);
     inject(2, 160, INJECT_CREDIT_FLIP, 2);
     inject(3, 170, INJECT_WRONG_XCHG, 3);
