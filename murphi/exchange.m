@@ -522,8 +522,9 @@ begin
 end;
 
 -- After a core reset a rank starts its next exchange only when every rank
--- has ended every earlier one, because a rank that runs two exchanges ahead
--- files credits under the parity of an exchange that its peer still runs.
+-- is out of reset and has ended every earlier one. A rank two exchanges
+-- ahead sends credits that its peer drops in reset or files under the
+-- parity of the exchange that it still runs.
 function Barrier(r : RankId) : boolean;
 begin
   return forall q : RankId do
@@ -617,7 +618,7 @@ ruleset r : RankId do
 end;
 
 -- ----------------------------------------------------------------------------
--- Receiver grants credits
+-- Credit words held back by a full link
 -- ----------------------------------------------------------------------------
 ruleset r : RankId; s : StepId do
   rule "credit word"

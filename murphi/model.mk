@@ -3,7 +3,7 @@
 # ============================================================================
 
 MODEL_SRC     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_OUT     ?= build/model
+MODEL_OUT     ?= $(if $(BUILD),$(BUILD)/model,build/model)
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_CFLAGS  ?= -O2 -mcx16 -std=gnu11
