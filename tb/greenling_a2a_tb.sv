@@ -194,6 +194,8 @@ module greenling_a2a_tb;
   byte unsigned w_rows [MAX_STEPS][MAX_CHUNKS];
   int          reads_done;
   int          rows_landed;
+  int          step_rows_landed [MAX_STEPS];
+  int          oldest_step;
 
   // TX monitor, per port
   bit           chunk_open [PORTS];
@@ -394,6 +396,7 @@ module greenling_a2a_tb;
       sender_credits[step] = 0;
       sender_next[step]  = 0;
       sender_start[step] = 0;
+      step_rows_landed[step] = 0;
       for (int chunk = 0; chunk < MAX_CHUNKS; chunk++) begin
         read_seen[step][chunk] = '0;
         land_seen[step][chunk] = '0;
@@ -408,6 +411,7 @@ module greenling_a2a_tb;
       credit_events[port].delete();
     end
     steps_sent      = 0;
+    oldest_step     = 1;
     reads_done      = 0;
     rows_landed     = 0;
     expect_crc      = 0;
@@ -531,7 +535,8 @@ module greenling_a2a_tb;
       // no traffic is checked where it would appear
     end else if (expect_timeout) begin
       quiet = cycle - last_progress;
-      if (quiet < longint'(x.timeout) - 2 || quiet > longint'(x.timeout) + 64) begin
+      $display("time-out after %0d quiet cycles, TIMEOUT %0d", quiet, x.timeout);
+      if (quiet < longint'(x.timeout) - 2 || quiet > longint'(x.timeout) + 24) begin
         fail($sformatf("time-out after %0d quiet cycles, TIMEOUT is %0d", quiet, x.timeout));
       end
     end else begin
@@ -606,6 +611,20 @@ module greenling_a2a_tb;
   // ==========================================================================
   // TX monitor
   // ==========================================================================
+  // A step may be open only below the oldest step that is not both sent and landed, plus WINDOW
+  function automatic void check_window(int step, string what);
+    xchg_t x;
+    x = contexts[current];
+    while (oldest_step <= step_count(x) && tx_sent[oldest_step] == x.chunks
+           && step_rows_landed[oldest_step] == x.chunks * 8) begin
+      oldest_step++;
+    end
+    if (step >= oldest_step + x.window) begin
+      fail($sformatf("%s step %0d while step %0d is the oldest open and WINDOW is %0d", what, step,
+                     oldest_step, x.window));
+    end
+  endfunction
+
   function automatic void take_credit(int port, logic [127:0] word, bit in_header);
     xchg_t x;
     int    step;
@@ -635,6 +654,7 @@ module greenling_a2a_tb;
       fail($sformatf("credit word of %0d for step %0d while the sender holds %0d unused credits",
                      count, step, unused));
     end
+    check_window(step, "credits granted to");
     dut_granted[step]      += count;
     dut_granted_port[port] += count;
     credit_events[port].push_back('{cycle + fabric_latency[port], parity_of(x.tag), step, count});
@@ -669,6 +689,7 @@ module greenling_a2a_tb;
         if (chunk != tx_sent[step] || chunk >= x.chunks) begin
           fail($sformatf("step %0d sends chunk %0d, expected %0d", step, chunk, tx_sent[step]));
         end
+        check_window(step, "a chunk sent for");
         if (tx_sent[step] >= credits_in[parity_of(x.tag)][step]) begin
           fail($sformatf("step %0d sends chunk %0d without a credit", step, chunk));
         end
@@ -1006,6 +1027,7 @@ module greenling_a2a_tb;
         if (!land_seen[found.step][found.chunk][found.row]) begin
           land_seen[found.step][found.chunk][found.row] = 1;
           rows_landed++;
+          step_rows_landed[found.step]++;
         end
       end
     end
@@ -1496,6 +1518,7 @@ module greenling_a2a_tb;
   // Core clock process
   // ==========================================================================
   bit checks_on;
+  int waiting_cycles;
 
   always @(posedge clk_core) begin
     cycle++;
@@ -1516,7 +1539,15 @@ module greenling_a2a_tb;
       if (cycle > cycle_limit) begin
         fail("watchdog: the run did not finish");
       end
-      if (current >= 0 && cycle - last_activity > 30000) begin
+      if (command_request || reg_busy) begin
+        waiting_cycles++;
+      end else begin
+        waiting_cycles = 0;
+      end
+      if (waiting_cycles > 20000) begin
+        fail("watchdog: a command or register access waits for its handshake");
+      end
+      if (current >= 0 && cycle - last_activity > 10000) begin
         report_steps();
         fail("watchdog: the exchange stopped moving");
       end
@@ -1899,13 +1930,14 @@ module greenling_a2a_tb;
     expect_timeout = 1;
     run_exchange(48'h00E0_0000_0000, 48'h00F0_0000_0000, 2, 8'h71);
     wait_idle();
+    configure(2, 16, 16, 64'h1_0000, 64'h1_0000, 500, 5'h1F);
+    run_exchange(48'h00E0_0000_0000, 48'h0110_0000_0000, 3, 8'h72);
+
+    // a time-out whose status bit is disabled still ends the exchange
     configure(2, 16, 16, 64'h1_0000, 64'h1_0000, 300, 5'h1B);
     hold_cycles[3] = 64'h0FFF_FFFF_FFFF;
     expect_timeout = 1;
-    run_exchange(48'h00E0_0000_0000, 48'h0100_0000_0000, 2, 8'h72);
-    wait_idle();
-    configure(2, 16, 16, 64'h1_0000, 64'h1_0000, 500, 5'h1F);
-    run_exchange(48'h00E0_0000_0000, 48'h0110_0000_0000, 3, 8'h73);
+    run_exchange(48'h00E0_0000_0000, 48'h0100_0000_0000, 2, 8'h73);
   endtask
 
   task automatic test_core_reset();
@@ -2138,7 +2170,7 @@ module greenling_a2a_tb;
     end
     random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(seed);
     void'(random_below(2));
-    cycle_limit = 400000;
+    cycle_limit = 120000;
     current     = -1;
     scan_en     = 1'b0;
     test_mode   = 1'b0;
