@@ -168,8 +168,10 @@ module greenling_a2a_tb;
   bit          expect_memory;
   bit          expect_timeout;
   bit          expect_config;
+  bit          config_race;
   bit          injected_cut;
   int          done_count;
+  int          race_aw_mark;
   logic [4:0]  last_status;
   longint      last_progress;
   longint      last_activity;
@@ -475,6 +477,7 @@ module greenling_a2a_tb;
     contexts[current] = x;
     context_count = (context_count + 1) % MAX_XCHG;
     accept_cycle  = cycle;
+    race_aw_mark  = aw_accepted;
     last_progress = cycle;
     clear_exchange_state();
     build_candidates(x);
@@ -518,6 +521,26 @@ module greenling_a2a_tb;
     logic [4:0] expected;
     longint     quiet;
     x = contexts[current];
+
+    // A config reset near the copy may or may not have met it
+    if (config_race && cmd_done_status == 5'b01000) begin
+      if (reads_done != 0 || aw_accepted != race_aw_mark || steps_sent != 0) begin
+        fail("traffic from an exchange whose configuration copy failed");
+      end
+      for (int step = 1; step <= step_count(x); step++) begin
+        if (tx_sent[step] != 0 || dut_granted[step] != 0) begin
+          fail("link words from an exchange whose configuration copy failed");
+        end
+      end
+      expect_config = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int slot = 0; slot < FABRIC_SLOTS; slot++) begin
+          fabric[port][slot].real_credit = 0;
+          fabric[port][slot].real_chunk  = 0;
+        end
+      end
+    end
+    config_race = 0;
     if (expect_config) begin
       x.err_enable = 32'h1F;
     end
@@ -2057,6 +2080,18 @@ module greenling_a2a_tb;
     reg_read_one(REG_NRANKS);
     configure(7, 20, 20, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
     run_exchange(48'h01C0_0000_0000, 48'h01E0_0000_0000, 2, 8'h94);
+
+    // config resets at later points of the copy
+    for (int delay = 1; delay <= 31; delay += 3) begin
+      configure(1, 4, 4, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+      wait_idle();
+      config_race = 1;
+      start_exchange(48'h01F0_0000_0000, 48'h01F8_0000_0000 + 48'h1_0000_0000 * delay, 1, 8'hC0 + delay);
+      wait_cycles(delay);
+      #0.3;
+      cfg_reset(2);
+      wait_done();
+    end
   endtask
 
   task automatic test_skew();
