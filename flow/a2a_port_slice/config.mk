@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 # Outline and bands are derived in the specification, floorplan section.
-export DIE_AREA            = 0 0 101.034 226.8
-export CORE_AREA           = 1.08 1.08 99.954 225.72
+export DIE_AREA            = 0 0 101.034 204.66
+export CORE_AREA           = 1.08 1.08 99.954 203.58
 export SLICE_SOUTH_BAND    = 29.7
 export SLICE_MACRO_GAP     = 1.08
 export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/slice_pins.tcl

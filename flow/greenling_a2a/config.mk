@@ -27,8 +27,8 @@ export ADDITIONAL_LIBS     = $(SLICE_ABSTRACT)/a2a_port_slice_SS.lib
 # and M5 pins and rows fall on the top's own tracks and sites. The row halo
 # beside the slices is more than half a channel, so the channels between
 # slices keep no rows and carry wires only.
-export DIE_AREA            = 0 0 868.752 394.92
-export CORE_AREA           = 1.08 1.08 867.672 393.84
+export DIE_AREA            = 0 0 868.752 372.78
+export CORE_AREA           = 1.08 1.08 867.672 371.70
 export SLICE_ROW_WEST      = 1.296
 export SLICE_ROW_SOUTH     = 163.08
 export SLICE_CHANNEL       = 8.262

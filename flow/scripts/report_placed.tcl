@@ -48,8 +48,13 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # Congestion after a trial global route
 # ----------------------------------------------------------------------------
 write_def $out/placed.def
+# The router writes no report when no edge is congested
+file delete $out/congestion.rpt
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt
-set overflow [exec sh -c "grep -c . $out/congestion.rpt || true"]
+set overflow 0
+if {[file exists $out/congestion.rpt]} {
+  set overflow [exec sh -c "grep -c 'violation type' $out/congestion.rpt || true"]
+}
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -64,6 +69,6 @@ puts $summary [format "slvt_pct         %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $summary [format "setup_wns_ps     %.1f" $setup_wns]
 puts $summary [format "setup_tns_ps     %.1f" $setup_tns]
 puts $summary [format "hold_wns_ps      %.1f" $hold_wns]
-puts $summary [format "congested_marks  %s" $overflow]
+puts $summary [format "congested_edges  %s" $overflow]
 close $summary
 puts [exec cat $out/summary.txt]
