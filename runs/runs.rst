@@ -7,13 +7,41 @@ Greenling-A2A layout runs
 
 Every layout run that decided something is listed below, newest last.
 Timing is at the SS corner with ideal clocks, scan flops, clock gates, 5%
-derates (10% on the staging banks) and 28 ps of setup uncertainty. Overflow
-counts the congested global-routing edges of a trial route. No run has been
-routed yet, so no DRC count exists. Each run has a record of the same title.
+derates (10% on the staging banks) and 28 ps of setup uncertainty, under the
+layout constraints of the run's commit. Overflow counts the congested edges of
+a trial global route. No run has been routed yet, so no DRC count exists. Top
+figures rest on the abstract of the placed slice and on the typical-only bank
+view, so they are estimates. Each run has a record of the same title, except
+where a later record covers it.
 
-==================  ===========  =========  ==========  ========  ==========  =========  ===========
-Run                 Stage        WNS (ps)   TNS (ns)    Hold      Overflow    DRC        Cell area
-==================  ===========  =========  ==========  ========  ==========  =========  ===========
-slice_place_1       placement    -647.7     -1104.0     -5.7      12 edges    not run    5,810 um2
-slice_place_2       placement    -566.7     -1114.3     -1.0      20 edges    not run    5,838 um2
-==================  ===========  =========  ==========  ========  ==========  =========  ===========
+==================  ===========  =========  ==========  ========  ============  =========  ===========
+Run                 Stage        WNS (ps)   TNS (ns)    Hold      Overflow      DRC        Cell area
+==================  ===========  =========  ==========  ========  ============  =========  ===========
+slice_place_1       placement    -647.7     -1104.0     -5.7      12 edges      not run    5,810 um2
+slice_place_2       placement    -566.7     -1114.3     -1.0      20 edges      not run    5,838 um2
+slice_place_3       placement    -61.3      -78.8       -9.0      8 edges       not run    5,546 um2
+top_place_1         placement    -430.8     -180.4      40.5      2,903 edges   not run    6,876 um2
+top_place_2         placement    -2193.3    -3442.7     25.7      20,000 edges  not run    9,986 um2
+top_place_3         placement    -408.0     -181.8      33.2      3,473 edges   not run    6,914 um2
+slice_place_4       placement    -93.0      -87.0       -9.0      none          not run    4,790 um2
+top_place_4         placement    -450.8     -195.1      37.9      2,999 edges   not run    6,822 um2
+slice_place_5       placement    -55.0      -56.8       -9.0      4 edges       not run    4,782 um2
+top_place_5         placement    -422.6     -109.5      32.1      3,379 edges   not run    6,804 um2
+==================  ===========  =========  ==========  ========  ============  =========  ===========
+
+The top's cell area counts the top's own cells only. The eight slices add
+165,421 um2 (183,316 um2 in the outline of slice_place_3).
+
+2 Equivalence
+=============
+
+The equivalence runs of the slice's global-placement netlist are listed
+below.
+
+==================  ==========  ================================  ==========  ======
+Run                 Commit      Netlist                           Result      Time
+==================  ==========  ================================  ==========  ======
+eq_slice_1          d4478d4     as placed                         equal       13 s
+eq_slice_1          d4478d4     one AND2 turned into OR2          not equal   67 s
+eq_slice_1          b55237e     as placed                         equal       13 s
+==================  ==========  ================================  ==========  ======
