@@ -8,7 +8,7 @@ set width  [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 # Pins of the given name patterns, bits in ascending order
 proc slice_ports {patterns} {

@@ -14,7 +14,7 @@ set core_right  [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 # Track offset, pitch and wire width of each pin layer
 set ::pin_tracks {
