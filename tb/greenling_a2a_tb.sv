@@ -172,7 +172,6 @@ module greenling_a2a_tb;
   bit          injected_cut;
   int          done_count;
   int          race_aw_mark;
-  logic [4:0]  last_status;
   longint      last_progress;
   longint      last_activity;
 
@@ -349,8 +348,6 @@ module greenling_a2a_tb;
   int              aw_generation;
   int              inject_rresp_beat;
   int              inject_bresp_beat;
-  int              r_beats_total;
-  int              b_total;
 
   bit              ar_waiting;
   longint unsigned ar_prev_addr;
@@ -552,7 +549,6 @@ module greenling_a2a_tb;
     if (cmd_done_status !== expected) begin
       fail($sformatf("completion status %b, expected %b", cmd_done_status, expected));
     end
-    last_status = cmd_done_status;
 
     if (expect_config) begin
       // no traffic is checked where it would appear
@@ -604,14 +600,10 @@ module greenling_a2a_tb;
   // Register model
   // ==========================================================================
   logic [31:0] shadow [8];
-  longint      write_ack_cycle [8];
-  logic [31:0] value_before [8];
 
   function automatic void shadow_defaults();
     for (int index = 0; index < 8; index++) begin
       shadow[index] = reg_default(16'(index * 4));
-      value_before[index] = shadow[index];
-      write_ack_cycle[index] = -1000;
     end
   endfunction
 
@@ -915,7 +907,6 @@ module greenling_a2a_tb;
   endfunction
 
   function automatic void memory_cycle();
-    bit             in_reset;
     read_beat_t     beat;
     write_address_t aw;
     write_beat_t    w;
@@ -923,7 +914,6 @@ module greenling_a2a_tb;
     row_ref_t       found;
     int             ready_ids [$];
     longint         due;
-    in_reset = core_reset_history[1:0] == 2'b00;
 
     // read address
     if (axi_arvalid === 1'bx) begin
@@ -973,7 +963,6 @@ module greenling_a2a_tb;
       void'(read_queue.pop_front());
       last_progress = cycle;
       last_activity = cycle;
-      r_beats_total++;
       record_stream(8);
     end
 
@@ -1042,7 +1031,6 @@ module greenling_a2a_tb;
     if (axi_bvalid && axi_bready) begin
       b = b_queue[b_showing_id].pop_front();
       b_showing = 0;
-      b_total++;
       last_progress = cycle;
       last_activity = cycle;
       if (b.counts && b.context_index == current) begin
@@ -1591,7 +1579,6 @@ module greenling_a2a_tb;
   bit          reg_busy;
   int          reg_wait;
   int          reg_done_count;
-  logic [31:0] reg_last_read;
   bit [3:0]    cfg_reset_history;
 
   function automatic void reg_complete();
@@ -1599,15 +1586,12 @@ module greenling_a2a_tb;
     index = reg_current.addr[4:2];
     if (reg_current.write) begin
       if (reg_mapped(reg_current.addr) && reg_current.addr != REG_ID) begin
-        value_before[index]    = shadow[index];
         shadow[index]          = reg_current.data & reg_mask(reg_current.addr);
-        write_ack_cycle[index] = cycle;
         if (reg_current.addr == REG_SEND_STRIDE) begin
           add_candidate(shadow[index]);
         end
       end
     end else begin
-      reg_last_read = reg_rdata;
       if (reg_rdata !== (reg_mapped(reg_current.addr) ? shadow[index] : 32'd0)) begin
         fail($sformatf("register %h reads %h, expected %h", reg_current.addr, reg_rdata,
                        reg_mapped(reg_current.addr) ? shadow[index] : 32'd0));
