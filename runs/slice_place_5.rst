@@ -37,6 +37,7 @@ Setup WNS / TNS             -93.0 / -87.0    -55.0 / -56.8
 Hold WNS                    -9.0 ps          -9.0 ps
 SLVT share                  9.4%             7.2%
 Congested edges             0                4
+WNS / TNS after trial route not reported     -48.1 / -42.7
 ==========================  ===============  ===============
 
 The worst path is ``scan_en`` to the enables of the slot flops

@@ -25,6 +25,7 @@ SLVT share of top cells     17.9%            25.2%
 Setup WNS / TNS             -450.8 / -195.1  -422.6 / -109.5
 Hold WNS (ideal clocks)     37.9 ps          32.1 ps
 Congested edges             2,999            3,379
+WNS / TNS after trial route not reported     -420.2 / -87.8
 ==========================  ===============  ===============
 
 The floorplan check passes on the top. CI's checks after global placement fail
@@ -51,7 +52,8 @@ Slice ``scan_out`` to top ``scan_out[130]``         -243.9    off       40% port
 ``axi_araddr[9]`` output                            -104.2    -104.2    Output register far from its pin.
 ==================================================  ========  ========  ==========================================
 
-The functional WNS is -267.8 ps. The RX rotator's path is the one a layout
+The functional WNS is -267.8 ps, and -248.9 ps (TNS -80.2 ns) once the
+trial route has put the long wires on the upper layers. The RX rotator's path is the one a layout
 change can shorten: the repair placed 11 buffers and two multiplexer levels
 on 800 um, about 650 ps, against the specification's estimate of 47 to 58 ps
 per 100 um on M6. The estimate assumes M6 for those nets, and the placement

@@ -56,6 +56,12 @@ if {[file exists $out/congestion.rpt]} {
   set overflow [exec sh -c "grep -c 'violation type' $out/congestion.rpt || true"]
 }
 
+# The trial route puts long wires on the upper layers, which the placement
+# estimate prices at the average layer
+estimate_parasitics -global_routing
+set routed_wns [worst_slack -max]
+set routed_tns [total_negative_slack -max]
+
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
@@ -69,6 +75,8 @@ puts $summary [format "slvt_pct         %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $summary [format "setup_wns_ps     %.1f" $setup_wns]
 puts $summary [format "setup_tns_ps     %.1f" $setup_tns]
 puts $summary [format "hold_wns_ps      %.1f" $hold_wns]
+puts $summary [format "routed_wns_ps    %.1f" $routed_wns]
+puts $summary [format "routed_tns_ps    %.1f" $routed_tns]
 puts $summary [format "congested_edges  %s" $overflow]
 close $summary
 puts [exec cat $out/summary.txt]
