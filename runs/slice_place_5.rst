@@ -25,20 +25,20 @@ core edge, so the link logic lies between the bank columns. The top loses 22.1 u
 
 The figures before and after are given below.
 
-==========================  ===============  ===============
-Figure                      slice_place_4    slice_place_5
-==========================  ===============  ===============
-Cells after synthesis       23,718           23,718
-Flops, chains               7,467, 16 x 467  7,467, 16 x 467
-Cells after placement       29,102           29,056
-Cell area                   4,790 um2        4,782 um2
-Utilization, banks counted  46.9%            51.9%
-Setup WNS / TNS             -93.0 / -87.0    -55.0 / -56.8
-Hold WNS                    -9.0 ps          -9.0 ps
-SLVT share                  9.4%             7.2%
-Congested edges             0                4
-WNS / TNS after trial route not reported     -48.1 / -42.7
-==========================  ===============  ===============
+=============================  ===============  ===============
+Figure                         slice_place_4    slice_place_5
+=============================  ===============  ===============
+Cells after synthesis          23,718           23,718
+Flops, chains                  7,467, 16 x 467  7,467, 16 x 467
+Cells after placement          29,102           29,056
+Cell area                      4,790 um2        4,782 um2
+Utilization, banks counted     46.9%            51.9%
+Setup WNS / TNS                -93.0 / -87.0    -55.0 / -56.8
+Hold WNS                       -9.0 ps          -9.0 ps
+SLVT share                     9.4%             7.2%
+Congested edges                0                4
+WNS / TNS after trial route    not reported     -48.1 / -42.7
+=============================  ===============  ===============
 
 The worst path is ``scan_en`` to the enables of the slot flops
 (``u_slots.early_xchg_q``), a tree of 7,467 loads under the one-period bound.

@@ -17,15 +17,15 @@ detailed placement (``make place-top``). Synthesis gave 27,165 cells and
 The outline follows from the slice of slice_place_3 (101.034 x 226.8 um) and
 the bands of the specification, as listed below.
 
-=========================  ===============  ===============================================
-Item                       Value            Derivation
-=========================  ===============  ===============================================
-Slice pitch                109.296 um       slice width and an 8.262 um channel, on 0.432 um
-Slice row                  x 1.296, y 163.08  origins on the grid of the M3, M5 tracks and sites
-Width                      868.752 um       8 slices, 7 channels, 1.3 um margins
-Height                     394.92 um        163 um strip, 226.8 um slice, 5 um link band
-Aspect                     2.2 : 1
-=========================  ===============  ===============================================
+=============  ===================  ====================================================
+Item           Value                Derivation
+=============  ===================  ====================================================
+Slice pitch    109.296 um           slice width and an 8.262 um channel, on 0.432 um
+Slice row      x 1.296, y 163.08    origins on the grid of the M3 and M5 tracks and sites
+Width          868.752 um           8 slices, 7 channels, 1.3 um margins
+Height         394.92 um            163 um strip, 226.8 um slice, 5 um link band
+Aspect         2.2 : 1
+=============  ===================  ====================================================
 
 The slices are found by instance name and placed R0, port 0 at the west, with
 a 1.08 um keep-out. The row halo of 4.32 um removes the rows from the

@@ -16,17 +16,17 @@ the lower slice row.
 The figures before and after the new slice outline are given below.
 top_place_4 is the same commit in the outline of top_place_1.
 
-==========================  ===============  ===============
-Figure                      top_place_4      top_place_5
-==========================  ===============  ===============
-Cells after placement       65,090           65,928
-Top cell area               6,822 um2        6,804 um2
-SLVT share of top cells     17.9%            25.2%
-Setup WNS / TNS             -450.8 / -195.1  -422.6 / -109.5
-Hold WNS (ideal clocks)     37.9 ps          32.1 ps
-Congested edges             2,999            3,379
-WNS / TNS after trial route not reported     -420.2 / -87.8
-==========================  ===============  ===============
+=============================  ===============  ===============
+Figure                         top_place_4      top_place_5
+=============================  ===============  ===============
+Cells after placement          65,090           65,928
+Top cell area                  6,822 um2        6,804 um2
+SLVT share of top cells        17.9%            25.2%
+Setup WNS / TNS                -450.8 / -195.1  -422.6 / -109.5
+Hold WNS (ideal clocks)        37.9 ps          32.1 ps
+Congested edges                2,999            3,379
+WNS / TNS after trial route    not reported     -420.2 / -87.8
+=============================  ===============  ===============
 
 The floorplan check passes on the top. CI's checks after global placement fail
 on 56 endpoints that nothing constrains (section 4).
