@@ -27,6 +27,8 @@ slice_place_4       placement    -93.0      -87.0       -9.0      none          
 top_place_4         placement    -450.8     -195.1      37.9      2,999 edges   not run    6,822 um2
 slice_place_5       placement    -55.0      -56.8       -9.0      4 edges       not run    4,782 um2
 top_place_5         placement    -422.6     -109.5      32.1      3,379 edges   not run    6,804 um2
+slice_place_6       placement    -53.4      -56.6       -9.0      1 edge        not run    4,827 um2
+top_place_6         placement    -357.0     -91.2       34.2      3,584 edges   not run    6,856 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add
