@@ -207,21 +207,23 @@ takes about 11 minutes.
 =========================  ====================  ==========  ========  ==================================
 Run                        Verdict               States      Time (s)  Change from the model as written
 =========================  ====================  ==========  ========  ==================================
-``exchange``               pass                  8,613,547   152
+``exchange``               pass                  8,613,547   148
 ``exchange_one_slot``      pass                  15,880      below 1   1 open slot, ``WINDOW`` 1
-``exchange_lowest_fetch``  pass                  2,909,139   47        strict lowest-step fetch
-``exchange_reset``         pass                  5,537,822   78        reset run, 1 chunk a step
-``exchange_idle_drop``     deadlock              15,542      below 1   idle rank drops credits, 1 chunk
-``exchange_no_barrier``    deadlock              14,550,387  202       reset run without the rule of 4.2
-``exchange_parity_tag``    early credits         749,866     9         reset run, 1-bit exchange numbers
+``exchange_lowest_fetch``  pass                  2,909,139   51        strict lowest-step fetch
+``exchange_reset``         pass                  5,537,822   80        reset run, 1 chunk a step
+``exchange_idle_drop``     deadlock              44,094      1         idle rank drops credits, 1 chunk
+``exchange_no_barrier``    deadlock              13,653,259  204       reset run without the rule of 4.2
+``exchange_parity_tag``    early credits         1,466,735   20        reset run, 1-bit exchange numbers
                            overflow
 ``slot_pipeline``          pass                  632,969     41
-``slot_no_add_bypass``     credit lost           327         below 1   no bypass of 4.4
-``slot_no_open_bypass``    deadlock              656,486     40        no bypass of 4.5
+``slot_no_add_bypass``     credit lost           343         below 1   no bypass of 4.4
+``slot_no_open_bypass``    deadlock              679,097     42        no bypass of 4.5
 =========================  ====================  ==========  ========  ==================================
 
-The ``exchange_no_barrier`` run finds its deadlock near the end of its
-state space, so it is the run closest to the limit.
+The threads share the search, so a run that stops on an error reports a
+slightly different count each time. The ``exchange_no_barrier`` run finds
+its deadlock near the end of its state space, so it is the run closest to
+the limit.
 
 6 Not modelled
 ==============
