@@ -277,6 +277,7 @@ module greenling_a2a_tb;
   int          pool_free [2][PORTS];
   int          peer_granted [2][MAX_STEPS];
   int          peer_owed [2][MAX_STEPS];
+  int          peer_received [2][MAX_STEPS];
   longint      peer_owed_since [2][MAX_STEPS];
   longint      grant_start [2][MAX_STEPS];
 
@@ -431,6 +432,7 @@ module greenling_a2a_tb;
     for (int step = 0; step < MAX_STEPS; step++) begin
       peer_granted[parity][step]    = 0;
       peer_owed[parity][step]       = 0;
+      peer_received[parity][step]   = 0;
       peer_owed_since[parity][step] = 0;
       grant_start[parity][step]     = start + random_below(skew + 1) + hold_cycles[step];
       hold_cycles[step]             = 0;
@@ -1115,10 +1117,13 @@ module greenling_a2a_tb;
     end
   endfunction
 
+  // Peers return credits by the rule of the interface specification, section 2.4,
+  // with a hold time after which owed credits go out anyway.
   function automatic bit credit_word_due(int port, output link_word_t word);
     xchg_t x;
     int    count;
     int    parity;
+    int    unused;
     for (int turn = 0; turn < 2; turn++) begin
       parity = (current >= 0) ? (parity_of(contexts[current].tag) ^ turn) : turn;
       if (!peer_armed[parity]) begin
@@ -1126,8 +1131,9 @@ module greenling_a2a_tb;
       end
       x = peer_context[parity];
       for (int step = first_step(port); step <= step_count(x); step += 8) begin
+        unused = peer_granted[parity][step] - peer_owed[parity][step] - peer_received[parity][step];
         if (peer_owed[parity][step] > 0
-            && (peer_owed[parity][step] >= 3 || peer_granted[parity][step] == x.chunks
+            && (peer_owed[parity][step] >= 3 || peer_granted[parity][step] == x.chunks || unused <= 1
                 || cycle - peer_owed_since[parity][step] >= credit_hold_cycles)) begin
           count = (peer_owed[parity][step] > 8) ? 8 : peer_owed[parity][step];
           peer_owed[parity][step] -= count;
@@ -1388,6 +1394,7 @@ module greenling_a2a_tb;
       while (free_events[port].size() > 0 && free_events[port][0].due <= cycle) begin
         item = free_events[port].pop_front();
         pool_free[item.parity][port]++;
+        peer_received[item.parity][item.step]++;
       end
     end
   endfunction
@@ -1735,7 +1742,7 @@ module greenling_a2a_tb;
     tx_stall_mode      = 0;
     rx_bubble_pct      = 0;
     peer_random_order  = 0;
-    credit_hold_cycles = 24;
+    credit_hold_cycles = 200;
     start_skew         = 0;
     for (int port = 0; port < PORTS; port++) begin
       fabric_latency[port] = random_range(100, 140);
@@ -2178,6 +2185,123 @@ module greenling_a2a_tb;
   endtask
 
   // ==========================================================================
+  // Bench state at time zero
+  // ==========================================================================
+  // Every variable is set here, because gate-level runs start the bench's
+  // own variables from random values.
+  function automatic void initialize_bench();
+    link_word_t empty_word;
+    empty_word = '{0, 0, '0, 0, 0, 0, 0, 0, 0};
+    cycle              = 0;
+    checks_on          = 0;
+    waiting_cycles     = 0;
+    context_count      = 0;
+    current            = -1;
+    accept_cycle       = 0;
+    done_count         = 0;
+    expect_timeout     = 0;
+    expect_config      = 0;
+    config_race        = 0;
+    race_aw_mark       = 0;
+    candidate_count    = 1;
+    last_progress      = 0;
+    last_activity      = 0;
+    measuring          = 0;
+    core_reset_history = '0;
+    cfg_reset_history  = '0;
+    cfg_low_core_edges = 0;
+    reset_generation   = 0;
+    aborted_context    = -1;
+    early_armed        = 0;
+    start_skew         = 0;
+    peers_sending      = 0;
+    chunks_left        = 0;
+    command_request    = 0;
+    request_send_base  = 0;
+    request_land_base  = 0;
+    request_chunks     = 0;
+    request_tag        = 0;
+    reg_busy           = 0;
+    reg_wait           = 0;
+    reg_done_count     = 0;
+    read_last_due      = 0;
+    b_showing          = 0;
+    b_showing_id       = 0;
+    aw_accepted        = 0;
+    w_accepted         = 0;
+    ar_context         = -1;
+    aw_context         = -1;
+    aw_generation      = 0;
+    ar_waiting         = 0;
+    aw_waiting         = 0;
+    w_waiting          = 0;
+    ar_prev_valid      = 0;
+    aw_prev_valid      = 0;
+    ar_prev_addr       = 0;
+    aw_prev_addr       = 0;
+    aw_prev_id         = 0;
+    w_prev_data        = '0;
+    w_prev_strobe      = '0;
+    clear_exchange_state();
+    for (int step = 0; step < MAX_STEPS; step++) begin
+      hold_cycles[step] = 0;
+      for (int parity = 0; parity < 2; parity++) begin
+        credits_in[parity][step]      = 0;
+        peer_granted[parity][step]    = 0;
+        peer_owed[parity][step]       = 0;
+        peer_received[parity][step]   = 0;
+        peer_owed_since[parity][step] = 0;
+        grant_start[parity][step]     = 0;
+      end
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      peer_armed[parity]      = 0;
+      peer_grant_open[parity] = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        pool_free[parity][port] = 0;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int slot = 0; slot < FABRIC_SLOTS; slot++) begin
+        fabric[port][slot] = empty_word;
+      end
+      rx_now[port]         = empty_word;
+      launch_meta[port]    = empty_word;
+      launch_busy[port]    = 0;
+      launch_kind[port]    = 0;
+      launch_step[port]    = 0;
+      launch_chunk[port]   = 0;
+      launch_word[port]    = 0;
+      launch_cut_at[port]  = 0;
+      launch_salt[port]    = 0;
+      launch_header[port]  = '0;
+      launch_crc[port]     = '0;
+      stall_left[port]     = 0;
+      tx_waiting[port]     = 0;
+      tx_prev_first[port]  = 0;
+      tx_prev_data[port]   = '0;
+      chunk_step[port]     = 0;
+      chunk_index[port]    = 0;
+      chunk_words[port]    = 0;
+      chunk_crc[port]      = '0;
+      chunk_row[port]      = '0;
+      idle_cycles[port][0] = 0;
+      idle_cycles[port][1] = 0;
+    end
+    for (int id = 0; id < 8; id++) begin
+      b_last_due[id] = 0;
+    end
+    for (int stream = 0; stream < 10; stream++) begin
+      stream_first[stream] = 0;
+      stream_last[stream]  = 0;
+      stream_total[stream] = 0;
+    end
+    for (int index = 0; index < RECORD_CYCLES; index++) begin
+      activity[index] = '0;
+    end
+  endfunction
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -2190,7 +2314,7 @@ module greenling_a2a_tb;
     random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(seed);
     void'(random_below(2));
     cycle_limit = 120000;
-    current     = -1;
+    initialize_bench();
     scan_en     = 1'b0;
     test_mode   = 1'b0;
     scan_in     = '0;
