@@ -104,7 +104,7 @@ Port                    Dir    Width  Meaning
 ``cmd_send_base``       in     48     send area base, a multiple of 128
 ``cmd_land_base``       in     48     landing area base, a multiple of 128
 ``cmd_chunks``          in     8      slice length per peer, in 1 KB chunks (0 to 255)
-``cmd_tag``             in     8      exchange number, carried in every link word
+``cmd_tag``             in     8      exchange number, carried in every link word (2.3)
 ``cmd_done_valid``      out    1      completion, one cycle
 ``cmd_done_tag``        out    8      the exchange number of that command
 ``cmd_done_status``     out    5      error bits, 0 when the exchange succeeded
@@ -200,6 +200,12 @@ value and final XOR 0xFFFFFFFF), taken over bytes in increasing order. The
 header check covers the 12 bytes of bits 95:0, and the chunk CRC the 1,024
 payload bytes. The CRC of the ASCII string ``123456789`` is 0xE3069283.
 
+Successive commands to an engine carry successive exchange numbers
+(``cmd_tag`` + 1 modulo 256), and every rank gives one exchange the same
+number. Every receive check and the early-credit table compare all 8 bits.
+The link layers deliver the words from one rank to another on one plane in
+order and lose none.
+
 2.4 Credits
 -----------
 
@@ -234,7 +240,8 @@ step is outstanding. A credit word is accepted only if ``exchange`` and
 early-credit table. Each failed check records a protocol error.
 
 The credit fields of a header whose check is right are used even when its
-chunk is discarded. A discarded chunk is dropped up to the next word with
+chunk is discarded. A credit word, or the credit fields of a header, that
+arrives while no exchange runs goes to the early-credit table. A discarded chunk is dropped up to the next word with
 ``first`` = 1. A ``first`` = 1 word that arrives inside a chunk cuts the
 chunk: the protocol error is recorded, the rows already complete are still
 written, and the chunk does not count. Words from before a core reset, and
@@ -337,6 +344,12 @@ config alone   Registers return to defaults and ``reg_ack`` stays 0. A running e
                finishes on its copy. No command is accepted until the config reset ends.
 both together  Everything above, and the record of owed AXI transfers is cleared.
 =============  =============================================================================
+
+After a core reset of any rank, or an exchange that ended with the time-out
+bit, the next command is given to a rank only when every rank is out of reset
+and has ended that exchange. The exchange running at the reset, and the next
+one where a rank had already started it, may end with the time-out bit. Later
+exchanges complete.
 
 While the core is in reset no link, AXI or command port accepts a transfer,
 from the first clock edge after the reset is asserted:

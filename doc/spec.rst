@@ -168,6 +168,15 @@ a credit, the one of the lowest step. The receiver grants credits to its lowest
 open step that still needs them. With these rules the lowest incomplete step
 of all ranks always moves, which the message model checks.
 
+Two cases in the slot pipeline need a bypass, which the slot pipeline model
+checks:
+
+* When a credit reaches a slot in the cycle in which the builder takes one
+  from it, the count becomes the old count plus the credits less one.
+* A credit that arrives in the cycle in which its step opens is added to the
+  credits that the slot takes from the early-credit table, and the entry is
+  cleared.
+
 3 Clocks, resets and modes
 ==========================
 
