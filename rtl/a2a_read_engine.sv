@@ -49,8 +49,8 @@ module a2a_read_engine
   // parity k mod 2. Each parity holds a fetch whose rows are being read and
   // a next fetch whose first row address is being built.
   localparam int PAIRS        = PORTS / 2;
-  localparam int PARITY_DEPTH = 256;
-  localparam int CHUNK_DEPTH  = 16;
+  localparam int PARITY_DEPTH = 512;
+  localparam int CHUNK_DEPTH  = 32;
   localparam int STAGED_DELAY = 4;
 
   function automatic logic [PAIRS-1:0] round_robin(logic [PAIRS-1:0] requests, logic [1:0] last);
@@ -260,13 +260,13 @@ module a2a_read_engine
   // --------------------------------------------------------------------------
   // Parity of every read in issue order
   // --------------------------------------------------------------------------
-  // At most 16 chunks of each parity are in flight, which bounds the reads
+  // At most 32 chunks of each parity are in flight, which bounds the reads
   // owed to the depth of this record.
   logic [PARITY_DEPTH-1:0] parity_bits;
-  logic [7:0]              parity_write;
-  logic [7:0]              parity_read;
-  logic [7:0]              parity_read_next;
-  logic [8:0]              parity_count;
+  logic [8:0]              parity_write;
+  logic [8:0]              parity_read;
+  logic [8:0]              parity_read_next;
+  logic [9:0]              parity_count;
   logic                    head_parity;
   logic                    second_parity;
   logic                    beat_taken;
@@ -280,17 +280,17 @@ module a2a_read_engine
     if (!rst_n || !active) begin
       parity_write     <= '0;
       parity_read      <= '0;
-      parity_read_next <= 8'd1;
+      parity_read_next <= 9'd1;
       parity_count     <= '0;
     end else begin
       if (ar_taken) begin
-        parity_write <= parity_write + 8'd1;
+        parity_write <= parity_write + 9'd1;
       end
       if (beat_taken) begin
-        parity_read      <= parity_read + 8'd1;
-        parity_read_next <= parity_read_next + 8'd1;
+        parity_read      <= parity_read + 9'd1;
+        parity_read_next <= parity_read_next + 9'd1;
       end
-      parity_count <= parity_count + {8'd0, ar_taken} - {8'd0, beat_taken};
+      parity_count <= parity_count + {9'd0, ar_taken} - {9'd0, beat_taken};
     end
   end
 
@@ -309,7 +309,7 @@ module a2a_read_engine
 
   always_comb begin
     if (active) begin
-      ready_next = ((parity_count > 9'd1) || ((parity_count == 9'd1) && !beat_taken))
+      ready_next = ((parity_count > 10'd1) || ((parity_count == 10'd1) && !beat_taken))
                 && !(beat_taken && (second_parity == head_parity));
     end else begin
       ready_next = (read_owed > 10'd1) || ((read_owed == 10'd1) && !read_accepted);
