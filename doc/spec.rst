@@ -130,6 +130,13 @@ cycle t+4 in every case. The top never issues two reads of the same port
 parity in consecutive cycles. The top pulses ``wdone_valid`` with the stage to
 slice p when the W beat of that row has been accepted.
 
+The top keeps no copy of a row in flight. When the W output register cannot
+take a row that arrives (``axi_wready`` low), that row and every later one in
+flight are read again from the landing staging, so a slice keeps a landing
+row until its ``wdone_valid``. The W channel therefore runs at full rate while
+``axi_wready`` is 1, and loses about four cycles after each cycle in which it
+is 0.
+
 2.7 Steps and chunks
 --------------------
 
