@@ -623,6 +623,8 @@ module greenling_a2a_tb;
     candidates[candidate_count]             = candidates[0];
     candidates[candidate_count].send_stride = stride;
     candidate_count++;
+    $display("send stride %h written %0d cycles after the command may be in its copy", stride,
+             cycle - accept_cycle);
   endfunction
 
   // ==========================================================================
@@ -849,6 +851,9 @@ module greenling_a2a_tb;
       end
       if (fits == 0) begin
         fail($sformatf("read of %h fits no copy of the configuration", addr));
+      end
+      if (fits < candidate_count) begin
+        $display("the copy holds send stride %h", candidates[0].send_stride);
       end
       candidate_count   = fits;
       contexts[current] = candidates[0];
