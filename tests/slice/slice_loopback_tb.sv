@@ -54,6 +54,7 @@ module slice_loopback_tb;
   logic [2:0] phase = '0;
   int   cycle = 0;
   int   stall_percent = 0;
+  int   stall_longest = 1;
 
   always #0.5 clk = ~clk;
 
@@ -229,6 +230,7 @@ module slice_loopback_tb;
   int       withheld_count = 0;
   logic [LANE_BITS-1:0] inject_word [8][$];
   int       credited [128];
+  int       stall_left [8];
 
   function automatic logic [LANE_BITS-1:0] reflect(logic [LANE_BITS-1:0] word);
     logic [95:0] fields;
@@ -266,7 +268,16 @@ module slice_loopback_tb;
       automatic logic                 first = link_tx_first[p];
       automatic logic [LANE_BITS-1:0] word  = link_tx_data[p];
 
-      link_tx_ready[p] <= ($urandom_range(99) >= stall_percent);
+      // a stall starts with the given chance and lasts 1 to stall_longest cycles
+      if (stall_left[p] > 0) begin
+        link_tx_ready[p] <= 1'b0;
+        stall_left[p]--;
+      end else if ($urandom_range(99) < stall_percent) begin
+        link_tx_ready[p] <= 1'b0;
+        stall_left[p] = $urandom_range(stall_longest - 1);
+      end else begin
+        link_tx_ready[p] <= 1'b1;
+      end
 
       if (moved) begin
         link_words[p]++;
@@ -344,6 +355,31 @@ module slice_loopback_tb;
   assign link_rx_valid = link_delay_valid[LINK_DELAY-1];
   assign link_rx_first = link_delay_first[LINK_DELAY-1];
   assign link_rx_data  = link_delay_data[LINK_DELAY-1];
+
+  // --------------------------------------------------------------------------
+  // Link TX rule
+  // --------------------------------------------------------------------------
+  // A word offered and not taken must stay, with its first flag, until it moves
+  logic [7:0]                tx_waiting = '0;
+  logic [7:0]                tx_wait_first;
+  logic [7:0][LANE_BITS-1:0] tx_wait_data;
+  int                        tx_stalls_seen = 0;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (tx_waiting[p]) begin
+        tx_stalls_seen++;
+        if (link_tx_valid[p] !== 1'b1 || link_tx_first[p] !== tx_wait_first[p] ||
+            link_tx_data[p] !== tx_wait_data[p]) begin
+          $display("ERROR cycle %0d: port %0d changed a TX word before it moved", cycle, p);
+          errors++;
+        end
+      end
+      tx_waiting[p]    <= rst_n && link_tx_valid[p] === 1'b1 && !link_tx_ready[p];
+      tx_wait_first[p] <= link_tx_first[p];
+      tx_wait_data[p]  <= link_tx_data[p];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Step opening
@@ -676,6 +712,9 @@ module slice_loopback_tb;
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 0;
     end
+    if (!$value$plusargs("stall_longest=%d", stall_longest)) begin
+      stall_longest = 1;
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "base";
     end
@@ -692,6 +731,7 @@ module slice_loopback_tb;
     link_delay_valid = '0;
     for (int p = 0; p < 8; p++) begin
       link_words[p]    = 0;
+      stall_left[p]    = 0;
       tx_in_chunk[p]   = 0;
       tx_word_index[p] = 0;
     end
@@ -759,7 +799,12 @@ module slice_loopback_tb;
     for (int p = 0; p < 8; p++) begin
       words += link_words[p];
     end
-    $display("test %s, stall %0d%%, link words %0d", test_name, stall_percent, words);
+    $display("test %s, stall %0d%% up to %0d cycles, link words %0d, stalled TX words %0d",
+             test_name, stall_percent, stall_longest, words, tx_stalls_seen);
+    if (stall_percent > 0 && tx_stalls_seen == 0) begin
+      $display("ERROR: stalls were asked for and no TX word waited");
+      errors++;
+    end
     if (errors == 0) begin
       $display("slice loopback: 1 passed, 0 failed");
     end else begin
