@@ -298,7 +298,7 @@ module a2a_slice_tx
     assign entry_data[e] = data_q;
   end
 
-  logic drain;
+  logic head_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
@@ -336,14 +336,14 @@ module a2a_slice_tx
         end
         write_ptr_q <= write_ptr_q + 5'd1;
       end
-      if (drain) begin
+      if (head_take) begin
         read_ptr_q <= read_ptr_q + 5'd1;
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Link TX registers
+  // Head of the buffer
   // --------------------------------------------------------------------------
   logic [3:0]           head_entry;
   logic                 head_ready;
@@ -353,13 +353,6 @@ module a2a_slice_tx
   logic [LANE_BITS-1:0] head_word;
   logic [31:0]          chunk_crc_q;
   logic [31:0]          chunk_crc_next;
-  logic                 out_payload_q;
-  logic                 out_valid_q;
-  logic                 out_first_q;
-  logic                 out_trailer_q;
-  logic [LANE_BITS-1:0] out_data_q;
-  logic                 trailer_left_q;
-  logic [STAGE_BITS-1:0] trailer_left_stage_q;
 
   assign head_entry   = read_ptr_q[3:0];
   assign head_ready   = active & (read_ptr_q != write_ptr_q) & entry_filled_q[head_entry];
@@ -377,57 +370,108 @@ module a2a_slice_tx
     end
   end
 
-  // link_tx_ready arrives late in the cycle, so it only steers the load of the output registers
-  assign drain        = head_ready & (~out_valid_q | link_tx_ready);
-  assign word_release = drain & head_first;
+  // --------------------------------------------------------------------------
+  // Output stage
+  // --------------------------------------------------------------------------
+  // The output register and a skid register form a queue of two words. The
+  // head leaves the buffer on register state alone, while there is room
+  // whether or not the link takes a word in this cycle. link_tx_ready reaches
+  // only the clock gate of the output word, the two valid flops and the
+  // trailer flop, one gate from the pin each.
+  logic                 out_valid_q;
+  logic                 out_first_q;
+  logic                 out_trailer_q;
+  logic [LANE_BITS-1:0] out_data_q;
+  logic                 skid_valid_q;
+  logic                 skid_first_q;
+  logic                 skid_trailer_q;
+  logic                 skid_payload_q;
+  logic [LANE_BITS-1:0] skid_data_q;
+  logic                 trailer_left_q;
+  logic [STAGE_BITS-1:0] trailer_left_stage_q;
 
-  // Each payload word enters the chunk CRC when the next word loads behind it, and the trailer takes the last one in directly
+  assign head_take    = head_ready & ~(out_valid_q & skid_valid_q);
+  assign word_release = head_take & head_first;
+
+  // The output register takes the skid word if there is one, else the head
+  logic                 take_valid;
+  logic                 hold_valid;
+  logic                 skid_after_move;
+  logic                 skid_after_hold;
+  logic                 trailer_out;
+  logic                 out_load;
+  logic                 out_clock;
+
+  assign take_valid      = skid_valid_q | head_take;
+  assign hold_valid      = out_valid_q | head_take;
+  assign skid_after_move = rst_n & active & skid_valid_q & head_take;
+  assign skid_after_hold = rst_n & active & (skid_valid_q | (out_valid_q & head_take));
+  assign trailer_out     = rst_n & active & out_valid_q & out_trailer_q;
+  assign out_load        = link_tx_ready | ~out_valid_q;
+
+  // The link valid also takes the reset from the pin, to be low from the first edge of a reset
+  always_ff @(posedge clk) begin
+    out_valid_q    <= link_rst_n & rst_n & (link_tx_ready ? take_valid : hold_valid);
+    skid_valid_q   <= link_tx_ready ? skid_after_move : skid_after_hold;
+    trailer_left_q <= link_tx_ready & trailer_out;
+  end
+
+  a2a_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    if (skid_valid_q) begin
+      out_first_q   <= skid_first_q;
+      out_trailer_q <= skid_trailer_q;
+      out_data_q    <= skid_data_q;
+    end else begin
+      out_first_q   <= head_first;
+      out_trailer_q <= head_trailer;
+      out_data_q    <= head_word;
+    end
+  end
+
+  // The skid register keeps the last word that left the buffer, also after it moves on
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      skid_first_q   <= head_first;
+      skid_trailer_q <= head_trailer;
+      skid_data_q    <= head_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trailer_left_stage_q <= '0;
+    end else begin
+      trailer_left_stage_q <= trailer_stage_q;
+    end
+  end
+
+  // Each payload word enters the chunk CRC when the next word leaves the buffer behind it, and the trailer takes the last one in directly
   a2a_crc32c #(
     .DATA_BITS (LANE_BITS)
   ) u_chunk_crc (
     .crc_in  (chunk_crc_q),
-    .data    (out_data_q),
+    .data    (skid_data_q),
     .crc_out (chunk_crc_next)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
-      chunk_crc_q   <= CRC_SEED;
-      out_payload_q <= 1'b0;
-    end else if (drain) begin
-      out_payload_q <= head_payload;
+      chunk_crc_q    <= CRC_SEED;
+      skid_payload_q <= 1'b0;
+    end else if (head_take) begin
+      skid_payload_q <= head_payload;
       if (head_trailer) begin
         chunk_crc_q <= CRC_SEED;
-      end else if (out_payload_q) begin
+      end else if (skid_payload_q) begin
         chunk_crc_q <= chunk_crc_next;
       end
-    end
-  end
-
-  // The link valid takes the reset from the pin to be low from the first edge of a reset
-  always_ff @(posedge clk) begin
-    if (!link_rst_n || !rst_n) begin
-      out_valid_q          <= 1'b0;
-      out_first_q          <= 1'b0;
-      out_trailer_q        <= 1'b0;
-      trailer_left_q       <= 1'b0;
-      trailer_left_stage_q <= '0;
-    end else begin
-      if (drain) begin
-        out_valid_q   <= 1'b1;
-        out_first_q   <= head_first;
-        out_trailer_q <= head_trailer;
-      end else if (link_tx_ready) begin
-        out_valid_q <= 1'b0;
-      end
-      trailer_left_q       <= active & out_valid_q & out_trailer_q & link_tx_ready;
-      trailer_left_stage_q <= trailer_stage_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (drain) begin
-      out_data_q <= head_word;
     end
   end
 
