@@ -44,6 +44,7 @@
       "rtl/a2a_register_block.sv",
       "rtl/greenling_a2a.sv",
       "tb/models/fakeram_256x128.sv",
+      "model/a2a_ref_pkg.sv",
       "tb/greenling_a2a_tb.sv"
     ],
     "inc": [],
@@ -51,7 +52,16 @@
     "instance": "dut.u_slice0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=small",
+      "+test=stalls",
+      "+test=withhold",
+      "+test=errors",
+      "+test=timeout",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=skew",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -56,13 +56,23 @@
     "top": "greenling_a2a_tb",
     "files": [
       "tb/models/fakeram_256x128.sv",
+      "model/a2a_ref_pkg.sv",
       "tb/greenling_a2a_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=small",
+      "+test=stalls",
+      "+test=withhold",
+      "+test=errors",
+      "+test=timeout",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=skew",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",
