@@ -467,8 +467,13 @@ module slice_loopback_tb;
       end
     end
 
-    // R rows
+    // R rows; an idle bus carries noise, which no slice may take
     rwr_valid <= 1'b0;
+    rwr_port  <= 3'($urandom);
+    rwr_addr  <= 8'($urandom);
+    for (int k = 0; k < 8; k++) begin
+      rwr_data[k] <= {$urandom, $urandom, $urandom, $urandom};
+    end
     staged_delay <= {staged_delay[4:0], 9'd0};
     if (read_queue[read_parity].size() != 0) begin
       automatic row_t r = read_queue[read_parity].pop_front();
@@ -524,6 +529,8 @@ module slice_loopback_tb;
     end
 
     lrd_valid <= 1'b0;
+    lrd_port  <= 3'($urandom);
+    lrd_addr  <= 8'($urandom);
     read_pipe_valid <= {read_pipe_valid[3:0], 1'b0};
     for (int i = 4; i > 0; i--) begin
       read_pipe[i] <= read_pipe[i-1];
