@@ -37,111 +37,108 @@ module a2a_slice_staging
   localparam int QUEUE = 4;
 
   // --------------------------------------------------------------------------
-  // Bank roles for the next cycle
+  // Bank roles
   // --------------------------------------------------------------------------
-  // Send bank phase_parity is free for row-wide writes; the other takes the rotated read
-  // Landing bank phase_parity takes the rotated write; the other is free for row-wide reads
-  logic       send_free_bank;
-  logic       land_free_bank;
-  logic       lrd_bank;
+  // Each kind of access has its own registers, and the phase parity of the
+  // cycle in which they drive the banks sends each to its bank. In that cycle
+  // the rotated send read uses send bank phase_parity and the landing row
+  // read uses landing bank phase_parity. Seen a cycle ahead, the send bank
+  // free for row writes is therefore phase_parity.
+  logic send_free_bank;
 
   assign send_free_bank = phase_parity;
-  assign land_free_bank = ~phase_parity;
-  assign lrd_bank       = slice_parity ^ lrd_port_parity;
 
   // --------------------------------------------------------------------------
   // Row-wide write queue
   // --------------------------------------------------------------------------
-  // Rows enter in arrival order at a tail chosen from registers, and the head
-  // is written when its bank is free. Banks alternate with the rows' port
-  // parity, and the queue holds at most two rows.
+  // Rows enter in arrival order and the head is written when its bank is
+  // free. Banks alternate with the rows' port parity, so the queue holds at
+  // most two rows and the entry next in line is always empty. That entry
+  // loads the row-wide bus in every cycle, and rwr_valid only goes into one
+  // flop, which makes the loaded entry valid in the next cycle.
   logic [QUEUE-1:0]                     queue_valid_q;
   logic [QUEUE-1:0]                     queue_parity_q;
   logic [QUEUE-1:0][BANK_ADDR_BITS-1:0] queue_addr_q;
   logic [QUEUE-1:0][LANE_BITS-1:0]      queue_data;
-  logic [QUEUE-1:0]                     queue_load;
   logic [QUEUE-1:0]                     queue_clock;
+  logic                                 row_valid_q;
+  logic [QUEUE-1:0]                     loaded_q;
+  logic [QUEUE-1:0]                     next_load;
+  logic [QUEUE-1:0]                     queue_full;
   logic [1:0]                           queue_head_q;
-  logic [1:0]                           queue_tail_q;
   logic                                 queue_pop;
 
-  assign queue_pop = queue_valid_q[queue_head_q] &
-                     ((slice_parity ^ queue_parity_q[queue_head_q]) == send_free_bank);
+  assign next_load  = row_valid_q ? {loaded_q[QUEUE-2:0], loaded_q[QUEUE-1]} : loaded_q;
+  assign queue_full = queue_valid_q | (row_valid_q ? loaded_q : '0);
+  assign queue_pop  = queue_full[queue_head_q] &
+                      ((slice_parity ^ queue_parity_q[queue_head_q]) == send_free_bank);
 
-  for (genvar q = 0; q < QUEUE; q++) begin : g_queue
-    assign queue_load[q] = rwr_valid & (queue_tail_q == 2'(q));
-
-    a2a_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (queue_load[q]),
-      .test_enable (scan_en),
-      .gated_clk   (queue_clock[q])
-    );
-
-    always_ff @(posedge queue_clock[q]) begin
-      queue_data[q] <= rwr_data;
-    end
+  always_ff @(posedge clk) begin
+    row_valid_q <= rst_n & rwr_valid;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid_q <= '0;
-      queue_parity_q <= '0;
-      queue_addr_q  <= '0;
+      loaded_q      <= 4'b0001;
       queue_head_q  <= '0;
-      queue_tail_q  <= '0;
     end else begin
+      queue_valid_q <= queue_full;
       if (queue_pop) begin
         queue_valid_q[queue_head_q] <= 1'b0;
         queue_head_q                <= queue_head_q + 2'd1;
       end
-      if (rwr_valid) begin
-        queue_tail_q <= queue_tail_q + 2'd1;
-      end
-      // The empty tail entry loads its address in every cycle, and only its valid waits for a row
-      for (int q = 0; q < QUEUE; q++) begin
-        if (queue_load[q]) begin
-          queue_valid_q[q] <= 1'b1;
-        end
-        if (queue_tail_q == 2'(q)) begin
-          queue_parity_q[q] <= rwr_port_parity;
-          queue_addr_q[q]   <= rwr_addr;
-        end
-      end
+      loaded_q <= next_load;
+    end
+  end
+
+  for (genvar q = 0; q < QUEUE; q++) begin : g_queue
+    a2a_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (next_load[q]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock[q])
+    );
+
+    always_ff @(posedge queue_clock[q]) begin
+      queue_parity_q[q] <= rwr_port_parity;
+      queue_addr_q[q]   <= rwr_addr;
+      queue_data[q]     <= rwr_data;
     end
   end
 
   // --------------------------------------------------------------------------
   // Send banks
   // --------------------------------------------------------------------------
-  // Both send banks share one data register, since only the free bank takes a row-wide write
-  logic [1:0]                     send_enable_q;
-  logic [1:0]                     send_write_q;
-  logic [1:0][BANK_ADDR_BITS-1:0] send_addr_q;
+  logic                           rotated_enable_q;
+  logic [BANK_ADDR_BITS-1:0]      rotated_addr_q;
+  logic                           wide_enable_q;
+  logic [BANK_ADDR_BITS-1:0]      wide_addr_q;
   logic [LANE_BITS-1:0]           send_wdata_q;
-  logic [1:0][LANE_BITS-1:0]      send_rdata;
   logic                           send_data_clock;
+  logic [1:0]                     send_enable;
+  logic [1:0]                     send_write;
+  logic [1:0][BANK_ADDR_BITS-1:0] send_addr;
+  logic [1:0][LANE_BITS-1:0]      send_rdata;
+
+  always_ff @(posedge clk) begin
+    rotated_enable_q <= rst_n & strd_valid;
+    rotated_addr_q   <= strd_addr;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      send_enable_q <= '0;
-      send_write_q  <= '0;
-      send_addr_q   <= '0;
+      wide_enable_q <= 1'b0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (send_free_bank == 1'(b)) begin
-          send_enable_q[b] <= queue_pop;
-          send_write_q[b]  <= 1'b1;
-          send_addr_q[b]   <= queue_addr_q[queue_head_q];
-        end else begin
-          send_enable_q[b] <= strd_valid;
-          send_write_q[b]  <= 1'b0;
-          send_addr_q[b]   <= strd_addr;
-        end
-      end
+      wide_enable_q <= queue_pop;
     end
   end
 
+  always_ff @(posedge clk) begin
+    wide_addr_q <= queue_addr_q[queue_head_q];
+  end
+
+  // Both send banks share one data register, since only one bank takes a row-wide write
   a2a_clock_gate u_send_gate (
     .clk         (clk),
     .enable      (queue_pop),
@@ -154,34 +151,38 @@ module a2a_slice_staging
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_send
+    assign send_enable[b] = (phase_parity == 1'(b)) ? rotated_enable_q : wide_enable_q;
+    assign send_write[b]  = (phase_parity != 1'(b));
+    assign send_addr[b]   = (phase_parity == 1'(b)) ? rotated_addr_q : wide_addr_q;
+
     a2a_sram_256x128 u_bank (
       .clk    (clk),
-      .enable (send_enable_q[b]),
-      .write  (send_write_q[b]),
-      .addr   (send_addr_q[b]),
+      .enable (send_enable[b]),
+      .write  (send_write[b]),
+      .addr   (send_addr[b]),
       .wdata  (send_wdata_q),
       .rdata  (send_rdata[b])
     );
   end
 
   // Rotated read return
-  logic [1:0]           send_read_valid_q;
-  logic [1:0]           send_read_bank_q;
+  logic                 send_return_q;
+  logic                 send_return_bank_q;
   logic [LANE_BITS-1:0] strd_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      send_read_valid_q <= '0;
-      send_read_bank_q  <= '0;
+      send_return_q      <= 1'b0;
+      send_return_bank_q <= 1'b0;
     end else begin
-      send_read_valid_q <= {send_read_valid_q[0], strd_valid};
-      send_read_bank_q  <= {send_read_bank_q[0], ~send_free_bank};
+      send_return_q      <= rotated_enable_q;
+      send_return_bank_q <= phase_parity;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send_read_valid_q[1]) begin
-      strd_data_q <= send_rdata[send_read_bank_q[1]];
+    if (send_return_q) begin
+      strd_data_q <= send_rdata[send_return_bank_q];
     end
   end
 
@@ -190,51 +191,49 @@ module a2a_slice_staging
   // --------------------------------------------------------------------------
   // Landing banks
   // --------------------------------------------------------------------------
+  // The request is registered as it comes, and decoded in the next cycle on
+  // its way to the bank pins. A row read for the bank in rotated use waits
+  // one cycle, when that bank is free. The top never reads one port parity in
+  // consecutive cycles, so a waiting read never meets one that goes at once.
+  logic                           request_valid_q;
+  logic                           request_parity_q;
+  logic [BANK_ADDR_BITS-1:0]      request_addr_q;
+  logic                           request_direct;
   logic                           defer_valid_q;
   logic [BANK_ADDR_BITS-1:0]      defer_addr_q;
-  logic                           direct_read;
-  logic [1:0]                     land_enable_q;
-  logic [1:0]                     land_write_q;
-  logic [1:0][BANK_ADDR_BITS-1:0] land_addr_q;
+  logic                           read_enable;
+  logic [BANK_ADDR_BITS-1:0]      read_addr;
+  logic                           write_enable_q;
+  logic [BANK_ADDR_BITS-1:0]      write_addr_q;
   logic [LANE_BITS-1:0]           land_wdata_q;
   logic                           land_data_clock;
+  logic [1:0]                     land_enable;
+  logic [1:0]                     land_write;
+  logic [1:0][BANK_ADDR_BITS-1:0] land_addr;
   logic [1:0][LANE_BITS-1:0]      land_rdata;
 
-  // A read for the bank in rotated use waits one cycle, when that bank is free.
-  // The port parity that reads at once is formed from registers, and the read
-  // request passes two gates before its flops.
-  logic direct_parity;
+  always_ff @(posedge clk) begin
+    request_valid_q  <= rst_n & lrd_valid;
+    request_parity_q <= lrd_port_parity;
+    request_addr_q   <= lrd_addr;
+    write_enable_q   <= rst_n & lwr_valid;
+    write_addr_q     <= lwr_addr;
+  end
 
-  logic read_if_even;
-  logic read_if_odd;
-
-  assign direct_parity = slice_parity ^ land_free_bank;
-  assign direct_read   = lrd_valid & (lrd_port_parity == direct_parity);
-  assign read_if_even  = defer_valid_q | ~direct_parity;
-  assign read_if_odd   = defer_valid_q | direct_parity;
+  assign request_direct = request_valid_q & ((slice_parity ^ request_parity_q) == phase_parity);
+  assign read_enable    = request_direct | defer_valid_q;
+  assign read_addr      = defer_valid_q ? defer_addr_q : request_addr_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       defer_valid_q <= 1'b0;
-      defer_addr_q  <= '0;
-      land_enable_q <= '0;
-      land_write_q  <= '0;
-      land_addr_q   <= '0;
     end else begin
-      defer_valid_q <= lrd_valid & ~direct_read;
-      defer_addr_q  <= lrd_addr;
-      for (int b = 0; b < 2; b++) begin
-        if (land_free_bank == 1'(b)) begin
-          land_enable_q[b] <= lrd_valid ? (lrd_port_parity ? read_if_odd : read_if_even) : defer_valid_q;
-          land_write_q[b]  <= 1'b0;
-          land_addr_q[b]   <= defer_valid_q ? defer_addr_q : lrd_addr;
-        end else begin
-          land_enable_q[b] <= lwr_valid;
-          land_write_q[b]  <= 1'b1;
-          land_addr_q[b]   <= lwr_addr;
-        end
-      end
+      defer_valid_q <= request_valid_q & ~request_direct;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    defer_addr_q <= request_addr_q;
   end
 
   // Both landing banks share one data register, since only the bank in rotated use is written
@@ -250,42 +249,81 @@ module a2a_slice_staging
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_land
+    assign land_enable[b] = (phase_parity == 1'(b)) ? read_enable : write_enable_q;
+    assign land_write[b]  = (phase_parity != 1'(b));
+    assign land_addr[b]   = (phase_parity == 1'(b)) ? read_addr : write_addr_q;
+
     a2a_sram_256x128 u_bank (
       .clk    (clk),
-      .enable (land_enable_q[b]),
-      .write  (land_write_q[b]),
-      .addr   (land_addr_q[b]),
+      .enable (land_enable[b]),
+      .write  (land_write[b]),
+      .addr   (land_addr[b]),
       .wdata  (land_wdata_q),
       .rdata  (land_rdata[b])
     );
   end
 
+  // --------------------------------------------------------------------------
   // Row-wide read return, fixed at four cycles
-  logic [2:0]           land_read_valid_q;
-  logic [2:0]           land_read_early_q;
-  logic [2:0]           land_read_bank_q;
+  // --------------------------------------------------------------------------
+  // A read that went at once is parked for a cycle in the hold register. The
+  // sources of lrd_data are chosen by one-hot registers, so the bank data
+  // passes one AND-OR gate.
+  logic                 read_valid_q;
+  logic                 read_early_q;
+  logic                 read_bank_q;
+  logic                 hold_load;
+  logic                 hold_clock;
+  logic                 return_load_q;
+  logic                 return_hold_q;
+  logic [1:0]           return_bank_q;
+  logic                 return_clock;
   logic [LANE_BITS-1:0] land_hold_q;
   logic [LANE_BITS-1:0] lrd_data_q;
 
+  assign hold_load = read_valid_q & read_early_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      land_read_valid_q <= '0;
-      land_read_early_q <= '0;
-      land_read_bank_q  <= '0;
+      read_valid_q  <= 1'b0;
+      read_early_q  <= 1'b0;
+      read_bank_q   <= 1'b0;
+      return_load_q <= 1'b0;
+      return_hold_q <= 1'b0;
+      return_bank_q <= '0;
     end else begin
-      land_read_valid_q <= {land_read_valid_q[1:0], lrd_valid};
-      land_read_early_q <= {land_read_early_q[1:0], direct_read};
-      land_read_bank_q  <= {land_read_bank_q[1:0], lrd_bank};
+      read_valid_q     <= request_valid_q;
+      read_early_q     <= request_direct;
+      read_bank_q      <= slice_parity ^ request_parity_q;
+      return_load_q    <= read_valid_q;
+      return_hold_q    <= read_valid_q & read_early_q;
+      return_bank_q[0] <= read_valid_q & ~read_early_q & ~read_bank_q;
+      return_bank_q[1] <= read_valid_q & ~read_early_q & read_bank_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (land_read_valid_q[1] && land_read_early_q[1]) begin
-      land_hold_q <= land_rdata[land_read_bank_q[1]];
-    end
-    if (land_read_valid_q[2]) begin
-      lrd_data_q <= land_read_early_q[2] ? land_hold_q : land_rdata[land_read_bank_q[2]];
-    end
+  a2a_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    land_hold_q <= land_rdata[read_bank_q];
+  end
+
+  a2a_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (return_clock)
+  );
+
+  always_ff @(posedge return_clock) begin
+    lrd_data_q <= ({LANE_BITS{return_hold_q}} & land_hold_q) |
+                  ({LANE_BITS{return_bank_q[0]}} & land_rdata[0]) |
+                  ({LANE_BITS{return_bank_q[1]}} & land_rdata[1]);
   end
 
   assign lrd_data = lrd_data_q;
