@@ -110,6 +110,7 @@ module a2a_port_slice
   // the slice keeps only 15% of the cycle on its inputs.
   logic                      rst_q;
   logic [2:0]                index_q;
+  logic [2:0]                phase_in_q;
   logic [2:0]                phase_q;
   logic                      active_q;
   logic [XCHG_BITS-1:0]      number_q;
@@ -125,7 +126,12 @@ module a2a_port_slice
     rst_q <= rst_n;
   end
 
-  // The phase register holds the phase of the current cycle, one ahead of its input
+  // The phase pin is registered as it comes, also in reset, and phase_q, two
+  // ahead of that register, holds the phase of the current cycle
+  always_ff @(posedge clk_core) begin
+    phase_in_q <= phase;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_q) begin
       index_q        <= '0;
@@ -140,7 +146,7 @@ module a2a_port_slice
       wdone_stage_q  <= '0;
     end else begin
       index_q        <= slice_index;
-      phase_q        <= phase + 3'd1;
+      phase_q        <= phase_in_q + 3'd2;
       active_q       <= xchg_active;
       number_q       <= xchg_number;
       rank_q         <= xchg_rank;
