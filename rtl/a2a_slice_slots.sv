@@ -245,20 +245,18 @@ module a2a_slice_slots
   logic                  credit_bypass;
 
   // The open request is registered first and opens its slot in the next cycle
-  logic                  open_capture;
   logic                  open_hold_q;
   logic [STEP_BITS-1:0]  open_step_q;
   logic [RANK_BITS-1:0]  open_dest_q;
   logic [RANK_BITS-1:0]  open_src_q;
 
-  assign open_capture = open_valid & open_ready_q;
+  // The reset and the ready are folded into one register term, so open_valid meets one gate
+  logic open_taken;
+
+  assign open_taken = rst_n & active & open_ready_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !active) begin
-      open_hold_q <= 1'b0;
-    end else begin
-      open_hold_q <= open_capture;
-    end
+    open_hold_q <= open_valid & open_taken;
   end
 
   // The fields load in every cycle because they are read only in the cycle after a capture
@@ -697,7 +695,6 @@ module a2a_slice_slots
       pick_mask_q       <= '0;
       pick_hold_q       <= 1'b0;
       due_q             <= '0;
-      open_ready_q      <= 1'b0;
     end else begin
       valid_q           <= valid_d;
       send_done_q       <= send_done_d;
@@ -711,7 +708,17 @@ module a2a_slice_slots
       pick_mask_q       <= valid_q & head_staged & credit_ready;
       pick_hold_q       <= pick_now;
       due_q             <= due_now & ~return_slot;
-      open_ready_q      <= open_capture ? at_least_two(~valid_d) : ~&valid_d;
+    end
+  end
+
+  // Ready counts every offer it showed as taken, so that open_valid meets
+  // only open_hold_q. With one slot free and no offer, ready is low every
+  // other cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      open_ready_q <= 1'b0;
+    end else begin
+      open_ready_q <= open_ready_q ? at_least_two(~valid_d) : ~&valid_d;
     end
   end
 
