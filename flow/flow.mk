@@ -128,7 +128,7 @@ eq-slice:
 # ----------------------------------------------------------------------------
 # Abstract of the placed slice, one corner a session
 # ----------------------------------------------------------------------------
-SLICE_CORNERS := SS FF
+SLICE_CORNERS := SS FF TT
 abstract-slice: place-slice
 	mkdir -p $(SLICE_BUILD)/abstract
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_BUILD)/abstract/no_driver.sdc

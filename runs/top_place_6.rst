@@ -62,3 +62,10 @@ they are -278.5 ps and -57.1 ns.
 The 56 unconstrained slice pins of top_place_5 remain. Clock tree, hold repair
 and routing were not run, and the WNS target of -47 ps is not met at either
 level.
+
+The early sign-off check (lock, constraints, exceptions, taps) passed on the
+top's global-placement DEF in about 3.5 minutes, with a scratch copy of the
+top's sign-off configuration that also lists a typical view of the slice. The
+committed configuration lists only the slow and fast views, and the check
+stops on it for want of a typical one. The slice's abstract now includes a TT
+view.
