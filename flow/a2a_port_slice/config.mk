@@ -21,7 +21,8 @@ export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline and bands are derived in the specification, floorplan section.
+# The core holds the placed cells and the four banks at 52%, with the banks'
+# 29.7 um south band below them.
 export DIE_AREA            = 0 0 101.034 204.66
 export CORE_AREA           = 1.08 1.08 99.954 203.58
 export SLICE_SOUTH_BAND    = 29.7

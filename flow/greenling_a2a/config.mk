@@ -22,9 +22,9 @@ export ADDITIONAL_LIBS     = $(SLICE_ABSTRACT)/a2a_port_slice_SS.lib
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline, slice row and bands are derived in the specification, floorplan
-# section. The slice origins sit on a 0.432 um grid, so that the slices' M3
-# and M5 pins and rows fall on the top's own tracks and sites. The row halo
+# The slice row lies under a 5 um link band, above a 163 um strip. The slice
+# origins sit on a 0.432 um grid, so that the slices' M3 and M5 pins and rows
+# fall on the top's own tracks and sites. The row halo
 # beside the slices is more than half a channel, so the channels between
 # slices keep no rows and carry wires only.
 export DIE_AREA            = 0 0 868.752 372.78
