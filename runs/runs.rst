@@ -29,6 +29,7 @@ slice_place_5       placement    -55.0      -56.8       -9.0      4 edges       
 top_place_5         placement    -422.6     -109.5      32.1      3,379 edges   not run    6,804 um2
 slice_place_6       placement    -53.4      -56.6       -9.0      1 edge        not run    4,827 um2
 top_place_6         placement    -357.0     -91.2       34.2      3,584 edges   not run    6,856 um2
+top_place_7         placement    -278.4     -112.7      38.8      2,337 edges   not run    6,853 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add
