@@ -30,6 +30,8 @@ top_place_5         placement    -422.6     -109.5      32.1      3,379 edges   
 slice_place_6       placement    -53.4      -56.6       -9.0      1 edge        not run    4,827 um2
 top_place_6         placement    -357.0     -91.2       34.2      3,584 edges   not run    6,856 um2
 top_place_7         placement    -278.4     -112.7      38.8      2,337 edges   not run    6,853 um2
+slice_place_8       placement    -54.1      -64.8       -7.1      4 edges       not run    4,868 um2
+top_place_8         placement    -330.8     -101.8      34.6      2,417 edges   not run    7,244 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add
@@ -47,4 +49,5 @@ Run                 Commit      Netlist                           Result      Ti
 eq_slice_1          d4478d4     as placed                         equal       13 s
 eq_slice_1          d4478d4     one AND2 turned into OR2          not equal   67 s
 eq_slice_1          b55237e     as placed                         equal       13 s
+eq_slice_1          33bb0ae     as placed                         equal       9 s
 ==================  ==========  ================================  ==========  ======
