@@ -20,10 +20,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Test controls
 # ----------------------------------------------------------------------------
 # Layout leaves both test controls free, so that the scan shift paths get
-# hold repair beside the functional ones. The controls stay steady while the
-# core runs, so they are bounded to one core period from the pin in place of
-# a port budget, and their hold is not checked.
-set_max_delay  $core_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+# hold repair beside the functional ones. The controls change only around a
+# shift, whose clock runs at 10 ns, so they are bounded from the pin in place
+# of a port budget (this is the 10 ns shift period less its 40% port budget, shared with the slices), and their hold is not checked.
+set test_control_bound 6000
+set_max_delay  $test_control_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------
