@@ -78,7 +78,8 @@
   "spec": "doc/spec.rst",
   "model": "model/a2a_ref_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "a2a_port_slice"
   ],
   "platform": "asap7",
   "flow": {
