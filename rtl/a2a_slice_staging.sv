@@ -100,11 +100,19 @@ module a2a_slice_staging
       .gated_clk   (queue_clock[q])
     );
 
+    logic                      parity_q;
+    logic [BANK_ADDR_BITS-1:0] addr_q;
+    logic [LANE_BITS-1:0]      data_q;
+
     always_ff @(posedge queue_clock[q]) begin
-      queue_parity_q[q] <= rwr_port_parity;
-      queue_addr_q[q]   <= rwr_addr;
-      queue_data[q]     <= rwr_data;
+      parity_q <= rwr_port_parity;
+      addr_q   <= rwr_addr;
+      data_q   <= rwr_data;
     end
+
+    assign queue_parity_q[q] = parity_q;
+    assign queue_addr_q[q]   = addr_q;
+    assign queue_data[q]     = data_q;
   end
 
   // --------------------------------------------------------------------------
