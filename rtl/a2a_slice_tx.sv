@@ -85,6 +85,7 @@ module a2a_slice_tx
   logic       allocate_credit;
   logic       allocate_header;
   logic [3:0] allocate_entry;
+  logic [1:0] allocate_kind;
   logic       word_free;
   logic       word_slot;
   logic [1:0] word_busy_q;
@@ -101,6 +102,18 @@ module a2a_slice_tx
   assign allocate_header  = ~chunk_active_q & word_free & ~credit_word_valid & next_valid;
   assign allocate         = active & ~buffer_full &
                             (allocate_payload | allocate_trailer | allocate_credit | allocate_header);
+
+  always_comb begin
+    if (allocate_payload) begin
+      allocate_kind = KIND_PAYLOAD;
+    end else if (allocate_trailer) begin
+      allocate_kind = KIND_TRAILER;
+    end else if (allocate_header) begin
+      allocate_kind = KIND_HEADER;
+    end else begin
+      allocate_kind = KIND_CREDIT;
+    end
+  end
 
   assign next_take        = allocate & allocate_header;
   assign credit_word_take = allocate & allocate_credit;
@@ -161,12 +174,14 @@ module a2a_slice_tx
     end
   end
 
+  // The word fields load in every cycle and are used only behind generate_valid_q
   always_ff @(posedge clk) begin
-    if (allocate && (allocate_header || allocate_credit)) begin
-      generate_entry_q  <= allocate_entry;
-      generate_slot_q   <= word_slot;
-      generate_fields_q <= allocate_header ? header_fields : credit_fields;
-    end
+    generate_entry_q  <= allocate_entry;
+    generate_slot_q   <= word_slot;
+    generate_fields_q <= allocate_header ? header_fields : credit_fields;
+  end
+
+  always_ff @(posedge clk) begin
     if (generate_valid_q) begin
       word_data_q[generate_slot_q] <= {~generate_crc, generate_fields_q};
     end
@@ -187,18 +202,25 @@ module a2a_slice_tx
   logic [ENTRIES-1:0]       request_candidate;
   logic [ENTRIES-1:0]       request_pick;
   logic                     request_now;
-  logic [3:0]               request_entry;
   logic [BANK_ADDR_BITS-1:0] request_addr;
   logic                     txreq_valid_q;
   logic [BANK_ADDR_BITS-1:0] txreq_addr_q;
   logic [READ_LATENCY:0]    pipe_valid_q;
-  logic [READ_LATENCY:0][3:0] pipe_entry_q;
+  logic [ENTRIES-1:0]       pipe_pick_q;
+  logic [3:0]               picked_entry;
+  logic [READ_LATENCY:1][3:0] pipe_entry_q;
 
   // Each entry is matched against the lane of the next cycle a cycle early,
   // and the pick starts from that register
   logic [ENTRIES-1:0] lane_match_q;
+  logic [2:0]         lane_ahead_q;
 
-  assign request_lane = slice_index + phase + 3'd2;
+  // Lane of the next cycle, formed from the phase of the cycle before
+  always_ff @(posedge clk) begin
+    lane_ahead_q <= slice_index + phase + 3'd3;
+  end
+
+  assign request_lane = lane_ahead_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,35 +236,44 @@ module a2a_slice_tx
     end
   end
 
+  // Entries from the read pointer on, registered with the pointer itself
+  logic [ENTRIES-1:0] after_read_q;
+  logic [ENTRIES-1:0] after_read_stay;
+  logic [ENTRIES-1:0] after_read_step;
+
   always_comb begin
-    logic [ENTRIES-1:0] newer;
-    logic [ENTRIES-1:0] after_read;
-    logic               found;
+    for (int e = 0; e < ENTRIES; e++) begin
+      after_read_stay[e] = (4'(e) >= read_ptr_q[3:0]);
+      after_read_step[e] = (4'(e) >= read_ptr_q[3:0] + 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      after_read_q <= '1;
+    end else begin
+      after_read_q <= head_take ? after_read_step : after_read_stay;
+    end
+  end
+
+  // The oldest candidate wins: first those from the read pointer on, then
+  // those that wrapped. Each bit of the doubled vector checks all lower bits
+  // at once, so the pick is a tree rather than a chain.
+  always_comb begin
+    logic [2*ENTRIES-1:0] ordered;
+    logic [2*ENTRIES-1:0] first;
     for (int e = 0; e < ENTRIES; e++) begin
       request_candidate[e] = entry_wanted_q[e] & lane_match_q[e];
-      after_read[e]        = (4'(e) >= read_ptr_q[3:0]);
     end
-    newer        = request_candidate & after_read;
-    request_pick = '0;
-    found        = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (newer[e] && !found) begin
-        request_pick[e] = 1'b1;
-        found           = 1'b1;
-      end
+    ordered = {request_candidate, request_candidate & after_read_q};
+    for (int i = 0; i < 2 * ENTRIES; i++) begin
+      first[i] = ordered[i] & ~|(ordered & ~({(2*ENTRIES){1'b1}} << i));
     end
+    request_addr = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (request_candidate[e] && !found) begin
-        request_pick[e] = 1'b1;
-        found           = 1'b1;
-      end
-    end
-    request_entry = '0;
-    request_addr  = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
+      request_pick[e] = first[e] | first[e+ENTRIES];
       if (request_pick[e]) begin
-        request_entry = request_entry | 4'(e);
-        request_addr  = request_addr | entry_addr_q[e];
+        request_addr = request_addr | entry_addr_q[e];
       end
     end
   end
@@ -259,15 +290,27 @@ module a2a_slice_tx
     end
   end
 
+  // The pick enters the read pipeline one-hot and is numbered a cycle later
+  always_comb begin
+    picked_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (pipe_pick_q[e]) begin
+        picked_entry = picked_entry | 4'(e);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       txreq_addr_q <= '0;
+      pipe_pick_q  <= '0;
       pipe_entry_q <= '0;
     end else begin
       if (request_now) begin
         txreq_addr_q <= request_addr;
       end
-      pipe_entry_q <= {pipe_entry_q[READ_LATENCY-1:0], request_entry};
+      pipe_pick_q  <= request_pick;
+      pipe_entry_q <= {pipe_entry_q[READ_LATENCY-1:1], picked_entry};
     end
   end
 
@@ -325,15 +368,7 @@ module a2a_slice_tx
         entry_wanted_q[allocate_entry]  <= allocate_payload;
         entry_lane_q[allocate_entry]    <= word_index_q[2:0];
         entry_addr_q[allocate_entry]    <= {slice_index[2:1], chunk_stage_q, word_index_q[5:3]};
-        if (allocate_payload) begin
-          entry_kind_q[allocate_entry] <= KIND_PAYLOAD;
-        end else if (allocate_trailer) begin
-          entry_kind_q[allocate_entry] <= KIND_TRAILER;
-        end else if (allocate_header) begin
-          entry_kind_q[allocate_entry] <= KIND_HEADER;
-        end else begin
-          entry_kind_q[allocate_entry] <= KIND_CREDIT;
-        end
+        entry_kind_q[allocate_entry]    <= allocate_kind;
         write_ptr_q <= write_ptr_q + 5'd1;
       end
       if (head_take) begin
@@ -346,6 +381,7 @@ module a2a_slice_tx
   // Head of the buffer
   // --------------------------------------------------------------------------
   logic [3:0]           head_entry;
+  logic [1:0]           head_kind_q;
   logic                 head_ready;
   logic                 head_first;
   logic                 head_trailer;
@@ -356,8 +392,8 @@ module a2a_slice_tx
 
   assign head_entry   = read_ptr_q[3:0];
   assign head_ready   = active & (read_ptr_q != write_ptr_q) & entry_filled_q[head_entry];
-  assign head_payload = (entry_kind_q[head_entry] == KIND_PAYLOAD);
-  assign head_trailer = (entry_kind_q[head_entry] == KIND_TRAILER);
+  assign head_payload = (head_kind_q == KIND_PAYLOAD);
+  assign head_trailer = (head_kind_q == KIND_TRAILER);
   assign head_first   = ~head_payload & ~head_trailer;
 
   always_comb begin
@@ -367,6 +403,25 @@ module a2a_slice_tx
       head_word = {96'd0, ~chunk_crc_next};
     end else begin
       head_word = word_data_q[entry_word_q[head_entry]];
+    end
+  end
+
+  // The head's kind is kept in a register of its own, because it steers the
+  // word multiplexers of both output registers. It follows the read pointer
+  // and an allocation into the head entry of an empty buffer.
+  logic [3:0] next_entry;
+  logic [1:0] kind_stay;
+  logic [1:0] kind_step;
+
+  assign next_entry = head_entry + 4'd1;
+  assign kind_stay  = (allocate && allocate_entry == head_entry) ? allocate_kind : entry_kind_q[head_entry];
+  assign kind_step  = (allocate && allocate_entry == next_entry) ? allocate_kind : entry_kind_q[next_entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      head_kind_q <= KIND_PAYLOAD;
+    end else begin
+      head_kind_q <= head_take ? kind_step : kind_stay;
     end
   end
 
@@ -436,12 +491,19 @@ module a2a_slice_tx
   end
 
   // The skid register keeps the last word that left the buffer, also after it moves on
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      skid_first_q   <= head_first;
-      skid_trailer_q <= head_trailer;
-      skid_data_q    <= head_word;
-    end
+  logic skid_clock;
+
+  a2a_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (head_take),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_first_q   <= head_first;
+    skid_trailer_q <= head_trailer;
+    skid_data_q    <= head_word;
   end
 
   always_ff @(posedge clk) begin
