@@ -63,7 +63,6 @@ module a2a_slice_rx
 );
 
   localparam int S         = OPEN_SLOTS;
-  localparam int SLOT_BITS = $clog2(OPEN_SLOTS);
 
   // A row event waits this long, so that every lane of the row has been driven on rxlane three cycles before the row is offered
   localparam int ROW_DELAY = 10;
@@ -73,17 +72,6 @@ module a2a_slice_rx
   localparam logic [1:0] MODE_IDLE  = 2'd0;
   localparam logic [1:0] MODE_SINK  = 2'd1;
   localparam logic [1:0] MODE_CHUNK = 2'd2;
-
-  function automatic logic [SLOT_BITS-1:0] slot_index(input logic [S-1:0] onehot);
-    logic [SLOT_BITS-1:0] index;
-    index = '0;
-    for (int i = 0; i < S; i++) begin
-      if (onehot[i]) begin
-        index = index | SLOT_BITS'(i);
-      end
-    end
-    return index;
-  endfunction
 
   // --------------------------------------------------------------------------
   // Link RX registers
@@ -403,11 +391,21 @@ module a2a_slice_rx
   logic                       finish_now;
   logic [3:0]                 finish_rows;
 
+  // Every stage is compared first, and the head stage picks its result
+  logic [7:0] stage_pending;
+  logic [7:0] stage_drained;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      stage_pending[s] = (stage_offered_q[s] != stage_ready_q[s]);
+      stage_drained[s] = stage_finished_q[s] & (stage_offered_q[s] == stage_rows_q[s]);
+    end
+  end
+
   assign order_any   = (order_head_q != order_tail_q);
   assign offer_stage = order_q[order_head_q[2:0]];
-  assign offer_row   = order_any & (stage_offered_q[offer_stage] != stage_ready_q[offer_stage]);
-  assign offer_pop   = order_any & stage_finished_q[offer_stage] &
-                       (stage_offered_q[offer_stage] == stage_rows_q[offer_stage]);
+  assign offer_row   = order_any & stage_pending[offer_stage];
+  assign offer_pop   = order_any & stage_drained[offer_stage];
 
   // The chunk ends at its trailer or is cut by a control word; a cut keeps only its complete rows
   assign finish_now  = trailer_word | cut_chunk;
@@ -505,14 +503,26 @@ module a2a_slice_rx
   logic [CHUNK_BITS-1:0]     wrow_chunk_q;
   logic [STEP_BITS-1:0]      wrow_step_q;
   logic                      wrow_last_q;
-  logic [SLOT_BITS-1:0]      offer_slot;
+  logic [S-1:0]              offer_slot;
+  logic [RANK_BITS-1:0]      offer_src;
+  logic [STEP_BITS-1:0]      offer_step;
   logic [ROW_INDEX_BITS-1:0] offer_row_index;
 
   // A row loads only into an empty offer register, which keeps wrow_ready one gate from its flop.
   // Rows of a port come at most one in eight cycles, and the idle cycle after each costs nothing.
   assign offer_load      = offer_row & ~wrow_valid_q;
-  assign offer_slot      = slot_index(stage_slot_q[offer_stage]);
+  assign offer_slot      = stage_slot_q[offer_stage];
   assign offer_row_index = stage_offered_q[offer_stage][2:0];
+
+  // The slot fields are picked by the one-hot slot of the stage, without an index
+  always_comb begin
+    offer_src  = '0;
+    offer_step = '0;
+    for (int i = 0; i < S; i++) begin
+      offer_src  = offer_src | (offer_slot[i] ? slot_src[i] : '0);
+      offer_step = offer_step | (offer_slot[i] ? slot_step[i] : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
@@ -527,9 +537,9 @@ module a2a_slice_rx
       wrow_valid_q <= 1'b1;
       wrow_stage_q <= offer_stage;
       wrow_row_q   <= offer_row_index;
-      wrow_src_q   <= slot_src[offer_slot];
+      wrow_src_q   <= offer_src;
       wrow_chunk_q <= stage_chunk_q[offer_stage];
-      wrow_step_q  <= slot_step[offer_slot];
+      wrow_step_q  <= offer_step;
       wrow_last_q  <= (offer_row_index == 3'd7) & (stage_chunk_q[offer_stage] == xchg_chunks - 8'd1);
     end else if (wrow_ready) begin
       wrow_valid_q <= 1'b0;
