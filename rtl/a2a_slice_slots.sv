@@ -238,6 +238,7 @@ module a2a_slice_slots
   logic [4:0]            credit_entry;
   logic                  credit_port_ok;
   logic [S-1:0]          credit_lookup;
+  logic [S-1:0]          credit_select;
   logic [S-1:0]          credit_match;
   logic                  credit_late_open;
   logic                  credit_to_slot;
@@ -301,8 +302,8 @@ module a2a_slice_slots
                             (credit_xchg == xchg_number) & (credit_src == open_dest_q);
   assign credit_late_open = credit_late_q;
 
-  assign credit_match    = (credit_lookup_q | (credit_late_open ? opened_slot_q : '0)) &
-                           ~(open_accept ? open_slot : '0);
+  assign credit_select   = credit_lookup_q | (credit_late_open ? opened_slot_q : '0);
+  assign credit_match    = credit_select & ~(open_accept ? open_slot : '0);
   assign credit_to_slot  = |credit_match;
   assign credit_to_table = credit_valid_q & ~credit_to_slot & credit_port_ok;
 
@@ -376,29 +377,39 @@ module a2a_slice_slots
   end
 
   assign pick_stage_index = stage_index(pick_stage);
-  assign pick_chunk       = stage_chunk_q[pick_stage_index];
+
+  // The chunk is picked by the one-hot stage, without an index
+  always_comb begin
+    pick_chunk = '0;
+    for (int s = 0; s < 8; s++) begin
+      pick_chunk = pick_chunk | (pick_stage[s] ? stage_chunk_q[s] : '0);
+    end
+  end
 
   // The next chunk of the picked slot becomes its head one cycle after the pick
   logic                  picked_q;
   logic [S-1:0]          picked_slot_q;
-  logic [CHUNK_BITS-1:0] picked_follow_q;
+  logic [CHUNK_BITS-1:0] picked_chunk_q;
+  logic [CHUNK_BITS-1:0] picked_follow;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
-      picked_q        <= 1'b0;
-      picked_slot_q   <= '0;
-      picked_follow_q <= '0;
+      picked_q       <= 1'b0;
+      picked_slot_q  <= '0;
+      picked_chunk_q <= '0;
     end else begin
-      picked_q        <= pick_now;
-      picked_slot_q   <= pick_slot;
-      picked_follow_q <= pick_chunk + 8'd1;
+      picked_q       <= pick_now;
+      picked_slot_q  <= pick_slot;
+      picked_chunk_q <= pick_chunk;
     end
   end
+
+  assign picked_follow = picked_chunk_q + 8'd1;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       pick_follow[s] = picked_q & stage_queued_q[s] & |(stage_slot_q[s] & picked_slot_q) &
-                       (stage_chunk_q[s] == picked_follow_q);
+                       (stage_chunk_q[s] == picked_follow);
     end
   end
 
@@ -547,7 +558,9 @@ module a2a_slice_slots
   logic [S-1:0][CHUNK_BITS-1:0]  receive_next_d;
   logic [3:0]                    pool_free_d;
 
-  // A credit and a fetch each reach one slot a cycle, and their sums are formed once
+  // A credit and a fetch each reach one slot a cycle, and their sums are formed once.
+  // The sums take the credit's slot before the mask of a slot that opens now,
+  // whose counts the open overwrites, so that the open pick stays off the adders.
   logic [3:0] match_credits;
   logic [4:0] match_balance;
   logic [4:0] fetch_balance;
@@ -566,7 +579,7 @@ module a2a_slice_slots
     for (int i = 0; i < S; i++) begin
       return_slot[i] = (credit_word_take & word_slot[i]) |
                        (next_take & header_credit_valid & header_slot_pick[i]);
-      if (credit_match[i]) begin
+      if (credit_select[i]) begin
         match_credits = match_credits | credits_q[i];
         match_balance = match_balance | balance_q[i];
       end
@@ -574,7 +587,7 @@ module a2a_slice_slots
         fetch_balance = fetch_balance | balance_q[i];
       end
     end
-    fetch_matched = fetch_go_q & |(fetch_slot_q & credit_match);
+    fetch_matched = fetch_go_q & |(fetch_slot_q & credit_select);
     word_outstanding   = select4(word_slot_q, outstanding_q) + select4(word_slot_q, owed_q);
     header_outstanding = select4(header_slot_q, outstanding_q) + select4(header_slot_q, owed_q);
     return_outstanding = credit_word_take ? word_outstanding : header_outstanding;
