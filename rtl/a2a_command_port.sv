@@ -184,8 +184,8 @@ module a2a_command_port
   // --------------------------------------------------------------------------
   // Completion
   // --------------------------------------------------------------------------
-  // Every bit follows its enable except the config bit, which is reported
-  // whatever ERR_ENABLE holds, because a failed copy brings no enables.
+  // The time-out and config bits end the exchange, so they are reported
+  // whatever ERR_ENABLE holds. A failed copy brings no enables at all.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       cmd_done_valid  <= 1'b0;
@@ -198,7 +198,7 @@ module a2a_command_port
         cmd_done_status              <= '0;
         cmd_done_status[ST_CRC]      <= crc_error && err_enable[ST_CRC];
         cmd_done_status[ST_PROTOCOL] <= protocol_error && err_enable[ST_PROTOCOL];
-        cmd_done_status[ST_TIMEOUT]  <= timed_out && err_enable[ST_TIMEOUT];
+        cmd_done_status[ST_TIMEOUT]  <= timed_out;
         cmd_done_status[ST_CONFIG]   <= config_error;
         cmd_done_status[ST_MEMORY]   <= memory_seen && err_enable[ST_MEMORY];
       end
