@@ -42,7 +42,8 @@ module a2a_register_block
 
   localparam logic [31:0] BLOCK_ID         = 32'h47A2_0001;
   localparam logic [7:0]  NRANKS_RESET     = 8'd2;
-  localparam logic [7:0]  WINDOW_RESET     = 8'd16;
+  localparam logic [7:0]  WINDOW_RESET     = 8'd127;
+  localparam logic [31:0] TIMEOUT_RESET    = 32'h0010_0000;
   localparam logic [4:0]  ERR_ENABLE_RESET = 5'h1F;
 
   logic                 access;
@@ -81,7 +82,7 @@ module a2a_register_block
       window      <= WINDOW_RESET;
       send_stride <= '0;
       land_stride <= '0;
-      timeout     <= '0;
+      timeout     <= TIMEOUT_RESET;
       err_enable  <= ERR_ENABLE_RESET;
     end else if (write_access) begin
       case (reg_addr)
@@ -163,7 +164,7 @@ module a2a_register_block
       held_window      <= WINDOW_RESET;
       held_send_stride <= '0;
       held_land_stride <= '0;
-      held_timeout     <= '0;
+      held_timeout     <= TIMEOUT_RESET;
       held_err_enable  <= ERR_ENABLE_RESET;
     end else if (!hold) begin
       held_rank        <= rank;
