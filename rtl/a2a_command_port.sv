@@ -7,6 +7,7 @@ module a2a_command_port
 (
   input  logic                    clk_core,
   input  logic                    rst_n,
+  input  logic                    config_rst_n,
 
   // command and completion
   input  logic                    cmd_valid,
@@ -59,6 +60,8 @@ module a2a_command_port
   localparam logic [1:0] DRAIN_CYCLES = 2'd3;
 
   command_state_t   state;
+  logic             command_ready;
+  logic             done_valid;
   logic             accept;
   logic [1:0]       drain_cycles;
   logic             crc_seen;
@@ -69,7 +72,12 @@ module a2a_command_port
   logic             timed_out;
   logic             config_error;
 
-  assign accept = cmd_valid && cmd_ready;
+  // The reset synchronizer outputs fall as soon as a reset is asserted, so
+  // the handshakes close from the first clock edge in reset, one cycle before
+  // the registers behind them are cleared.
+  assign cmd_ready      = command_ready && rst_n && config_rst_n;
+  assign cmd_done_valid = done_valid && rst_n;
+  assign accept         = cmd_valid && cmd_ready;
 
   // --------------------------------------------------------------------------
   // Command fields
@@ -93,18 +101,18 @@ module a2a_command_port
   // --------------------------------------------------------------------------
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      state        <= CMD_IDLE;
-      cmd_ready    <= 1'b0;
-      copy_start   <= 1'b0;
-      xchg_active  <= 1'b0;
-      xchg_start   <= 1'b0;
-      timed_out    <= 1'b0;
-      config_error <= 1'b0;
-      drain_cycles <= '0;
+      state         <= CMD_IDLE;
+      command_ready <= 1'b0;
+      copy_start    <= 1'b0;
+      xchg_active   <= 1'b0;
+      xchg_start    <= 1'b0;
+      timed_out     <= 1'b0;
+      config_error  <= 1'b0;
+      drain_cycles  <= '0;
     end else begin
-      copy_start <= 1'b0;
-      xchg_start <= 1'b0;
-      cmd_ready  <= (state == CMD_IDLE) && !accept && config_ready && tracker_clear;
+      copy_start    <= 1'b0;
+      xchg_start    <= 1'b0;
+      command_ready <= (state == CMD_IDLE) && !accept && config_ready && tracker_clear;
       case (state)
         CMD_IDLE: begin
           if (accept) begin
@@ -188,11 +196,11 @@ module a2a_command_port
   // whatever ERR_ENABLE holds. A failed copy brings no enables at all.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      cmd_done_valid  <= 1'b0;
+      done_valid      <= 1'b0;
       cmd_done_tag    <= '0;
       cmd_done_status <= '0;
     end else begin
-      cmd_done_valid <= (state == CMD_DONE);
+      done_valid <= (state == CMD_DONE);
       if (state == CMD_DONE) begin
         cmd_done_tag                 <= tag;
         cmd_done_status              <= '0;

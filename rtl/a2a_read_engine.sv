@@ -304,8 +304,10 @@ module a2a_read_engine
   // Read data ready
   // --------------------------------------------------------------------------
   // Beats of one parity are never taken in consecutive cycles. Outside an
-  // exchange every beat still owed is taken and dropped.
+  // exchange every beat still owed is taken and dropped. The core reset
+  // closes the port from the first edge in reset.
   logic ready_next;
+  logic ready;
 
   always_comb begin
     if (active) begin
@@ -318,11 +320,13 @@ module a2a_read_engine
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      axi_rready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      axi_rready <= ready_next;
+      ready <= ready_next;
     end
   end
+
+  assign axi_rready = ready && rst_n;
 
   // --------------------------------------------------------------------------
   // Beat tags

@@ -46,6 +46,7 @@ module a2a_register_block
   localparam logic [31:0] TIMEOUT_RESET    = 32'h0010_0000;
   localparam logic [4:0]  ERR_ENABLE_RESET = 5'h1F;
 
+  logic                 acknowledge;
   logic                 access;
   logic                 write_access;
   logic [31:0]          read_value;
@@ -61,14 +62,17 @@ module a2a_register_block
   // --------------------------------------------------------------------------
   // Access handshake
   // --------------------------------------------------------------------------
-  assign access       = reg_req && !reg_ack;
+  // The reset synchronizer output falls as soon as the config reset is
+  // asserted, so no acknowledge leaves from the first edge in reset.
+  assign access       = reg_req && !acknowledge;
   assign write_access = access && reg_write;
+  assign reg_ack      = acknowledge && rst_n;
 
   always_ff @(posedge clk_cfg) begin
     if (!rst_n) begin
-      reg_ack <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
-      reg_ack <= access;
+      acknowledge <= access;
     end
   end
 

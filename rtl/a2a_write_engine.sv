@@ -395,13 +395,9 @@ module a2a_write_engine
   logic [PORTS-1:0]             landed_match;
   logic [PORTS-1:0]             landed_pop;
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      axi_bready <= 1'b0;
-    end else begin
-      axi_bready <= 1'b1;
-    end
-  end
+  // Responses are taken whenever the core is out of reset, also those owed
+  // from before a reset, which are dropped.
+  assign axi_bready = rst_n;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

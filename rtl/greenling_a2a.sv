@@ -83,6 +83,7 @@ module greenling_a2a
   // ==========================================================================
   logic core_rst_n;
   logic config_rst_n;
+  logic config_rst_core_n;
   logic axi_rst_n;
   logic both_resets_n;
 
@@ -98,6 +99,15 @@ module greenling_a2a
     .rst_in_n  (rst_cfg_n),
     .test_mode (test_mode),
     .rst_out_n (config_rst_n)
+  );
+
+  // The core sees a config reset at once through a synchronizer of its own,
+  // so that no command is accepted from the first core edge in that reset.
+  a2a_reset_sync u_config_reset_core (
+    .clk       (clk_core),
+    .rst_in_n  (rst_cfg_n),
+    .test_mode (test_mode),
+    .rst_out_n (config_rst_core_n)
   );
 
   // The AXI request registers and owed counts see a reset only when both
@@ -233,6 +243,7 @@ module greenling_a2a
   a2a_command_port u_command_port (
     .clk_core           (clk_core),
     .rst_n              (core_rst_n),
+    .config_rst_n       (config_rst_core_n),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_send_base      (cmd_send_base),
