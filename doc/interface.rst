@@ -352,9 +352,10 @@ one where a rank had already started it, may end with the time-out bit. Later
 exchanges complete.
 
 While the core is in reset no link, AXI or command port accepts a transfer,
-from the first clock edge after the reset is asserted:
-``link_tx_valid``, ``axi_rready``, ``axi_bready``, ``cmd_ready`` and
-``cmd_done_valid`` are 0 and ``link_rx`` words are dropped. While the config
+from the first clock edge after the reset is asserted: ``axi_rready``,
+``axi_bready``, ``cmd_ready`` and ``cmd_done_valid`` are 0 and ``link_rx``
+words are dropped. The slices receive the reset through registers, so
+``link_tx_valid`` falls by the third clock edge after the reset is asserted. While the config
 domain is in reset, ``reg_ack`` is 0. A W beat is never offered before its AW
 has been offered.
 
