@@ -382,6 +382,23 @@ module slice_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Known control outputs
+  // --------------------------------------------------------------------------
+  // From the second cycle after a reset no control output may be unknown
+  int out_of_reset = 0;
+
+  always @(posedge clk) begin
+    out_of_reset <= rst_n ? out_of_reset + 1 : 0;
+    if (out_of_reset >= 2) begin
+      if ($isunknown({link_tx_valid, link_tx_first, open_ready, sent_valid, fetch_valid, txreq_valid,
+                      rxlane_valid, wrow_valid, wrow_last, err_crc, err_protocol})) begin
+        $display("ERROR cycle %0d: a control output is unknown after reset", cycle);
+        errors++;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Step opening
   // --------------------------------------------------------------------------
   int next_open [8];
