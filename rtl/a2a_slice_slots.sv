@@ -215,7 +215,9 @@ module a2a_slice_slots
   logic [S-1:0]                  pick_mask_q;
   logic                          pick_hold_q;
   logic [S-1:0]                  due_q;
-  logic                          open_ready_q;
+  logic                          ready_after_take_q;
+  logic                          ready_after_none_q;
+  logic                          open_ready_now;
   logic                          fetch_valid_q;
   logic [RANK_BITS-1:0]          fetch_dest_q;
   logic [CHUNK_BITS-1:0]         fetch_chunk_q;
@@ -251,10 +253,11 @@ module a2a_slice_slots
   logic [RANK_BITS-1:0]  open_dest_q;
   logic [RANK_BITS-1:0]  open_src_q;
 
-  // The reset and the ready are folded into one register term, so open_valid meets one gate
+  // The reset, the exchange and the ready fold into one term of registers, so open_valid meets one gate
   logic open_taken;
 
-  assign open_taken = rst_n & active & open_ready_q;
+  assign open_ready_now = open_hold_q ? ready_after_take_q : ready_after_none_q;
+  assign open_taken     = rst_n & active & open_ready_now;
 
   always_ff @(posedge clk) begin
     open_hold_q <= open_valid & open_taken;
@@ -724,14 +727,15 @@ module a2a_slice_slots
     end
   end
 
-  // Ready counts every offer it showed as taken, so that open_valid meets
-  // only open_hold_q. With one slot free and no offer, ready is low every
-  // other cycle.
+  // Ready is kept for both outcomes of the offer, and the capture flop picks
+  // one, so that open_valid meets only that flop
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
-      open_ready_q <= 1'b0;
+      ready_after_take_q <= 1'b0;
+      ready_after_none_q <= 1'b0;
     end else begin
-      open_ready_q <= open_ready_q ? at_least_two(~valid_d) : ~&valid_d;
+      ready_after_take_q <= at_least_two(~valid_d);
+      ready_after_none_q <= ~&valid_d;
     end
   end
 
@@ -896,7 +900,7 @@ module a2a_slice_slots
   // --------------------------------------------------------------------------
   // Outputs
   // --------------------------------------------------------------------------
-  assign open_ready  = open_ready_q;
+  assign open_ready  = open_ready_now;
   assign sent_valid  = sent_valid_q;
   assign sent_step   = sent_step_q;
   assign fetch_valid = fetch_valid_q;
