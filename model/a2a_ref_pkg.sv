@@ -58,7 +58,8 @@ package a2a_ref_pkg;
     case (addr)
       REG_ID:         return ID_VALUE;
       REG_NRANKS:     return 32'd2;
-      REG_WINDOW:     return 32'd16;
+      REG_WINDOW:     return 32'd127;
+      REG_TIMEOUT:    return 32'h0010_0000;
       REG_ERR_ENABLE: return 32'h1F;
       default:        return 32'd0;
     endcase
@@ -365,6 +366,27 @@ package a2a_ref_pkg;
     return x.nranks - 1;
   endfunction
 
+  // Row that a write of this port lands, for zones that may overlap
+  function automatic bit land_row_find(xchg_t x, longint unsigned addr, int unsigned port,
+                                       output row_ref_t found);
+    longint unsigned offset;
+    found = '{0, 0, 0};
+    for (int unsigned step = (port == 0) ? 8 : port; step <= step_count(x); step += 8) begin
+      offset = (addr - x.land_base - longint'(step_src(x, step)) * x.land_stride) & ADDR_MASK;
+      if (offset[6:0] == 0 && offset < 1024 * longint'(x.chunks)) begin
+        found.step  = step;
+        found.chunk = int'(offset / 1024);
+        found.row   = int'((offset % 1024) / 128);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit zones_overlap(xchg_t x);
+    return step_count(x) > 1 && x.land_stride < 1024 * longint'(x.chunks);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Completion status
   // --------------------------------------------------------------------------
@@ -373,12 +395,12 @@ package a2a_ref_pkg;
                                                  bit memory_error);
     logic [4:0] status;
     status                  = '0;
-    status[STATUS_CRC]      = crc_error;
-    status[STATUS_PROTOCOL] = protocol_error;
+    status[STATUS_CRC]      = crc_error && x.err_enable[STATUS_CRC];
+    status[STATUS_PROTOCOL] = protocol_error && x.err_enable[STATUS_PROTOCOL];
     status[STATUS_TIMEOUT]  = timeout;
     status[STATUS_CONFIG]   = config_error;
-    status[STATUS_MEMORY]   = memory_error;
-    return status & x.err_enable[4:0];
+    status[STATUS_MEMORY]   = memory_error && x.err_enable[STATUS_MEMORY];
+    return status;
   endfunction
 
 endpackage

@@ -327,7 +327,7 @@ module greenling_a2a_tb;
 
   typedef struct {
     longint          due;
-    longint unsigned addr;
+    row_ref_t        row;
     int              context_index;
     logic [1:0]      resp;
     bit              counts;
@@ -457,6 +457,8 @@ module greenling_a2a_tb;
   bit          early_armed;
   int unsigned start_skew;
   longint      hold_cycles [MAX_STEPS];
+  bit          tag_known;
+  int unsigned last_tag;
 
   function automatic void accept_command();
     xchg_t x;
@@ -472,6 +474,11 @@ module greenling_a2a_tb;
     x.land_base   = cmd_land_base;
     x.chunks      = cmd_chunks;
     x.tag         = cmd_tag;
+    if (tag_known && x.tag != ((last_tag + 1) & 8'hFF)) begin
+      fail($sformatf("the bench offers exchange %02h after %02h", x.tag, last_tag));
+    end
+    tag_known     = 1;
+    last_tag      = x.tag;
     current       = context_count;
     contexts[current] = x;
     context_count = (context_count + 1) % MAX_XCHG;
@@ -503,11 +510,32 @@ module greenling_a2a_tb;
     end
   endfunction
 
-  function automatic void check_final_memory(xchg_t x);
+  // Where zones overlap, a row may hold any of the rows landed at its address
+  function automatic bit landed_elsewhere(xchg_t x, longint unsigned addr, logic [1023:0] data);
+    if (!zones_overlap(x)) begin
+      return 0;
+    end
     for (int step = 1; step <= step_count(x); step++) begin
       for (int chunk = 0; chunk < x.chunks; chunk++) begin
         for (int row = 0; row < 8; row++) begin
-          if (memory_peek(land_row_addr(x, step, chunk, row)) != land_row_data(x, step, chunk, row)) begin
+          if (land_row_addr(x, step, chunk, row) == addr && land_row_data(x, step, chunk, row) == data) begin
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_final_memory(xchg_t x);
+    longint unsigned addr;
+    logic [1023:0]   data;
+    for (int step = 1; step <= step_count(x); step++) begin
+      for (int chunk = 0; chunk < x.chunks; chunk++) begin
+        for (int row = 0; row < 8; row++) begin
+          addr = land_row_addr(x, step, chunk, row);
+          data = memory_peek(addr);
+          if (data != land_row_data(x, step, chunk, row) && !landed_elsewhere(x, addr, data)) begin
             fail($sformatf("landing row of step %0d chunk %0d row %0d holds wrong data", step, chunk, row));
           end
         end
@@ -540,9 +568,6 @@ module greenling_a2a_tb;
       end
     end
     config_race = 0;
-    if (expect_config) begin
-      x.err_enable = 32'h1F;
-    end
     expected = expected_status(x, expect_crc, expect_protocol, expect_timeout, expect_config,
                                expect_memory);
     if (cmd_done_tag !== x.tag[7:0]) begin
@@ -877,7 +902,11 @@ module greenling_a2a_tb;
     longint   due;
     bit       counts;
     x = contexts[aw.context_index];
-    if (!land_row_lookup(x, aw.addr, found)) begin
+    if (zones_overlap(x)) begin
+      if (!land_row_find(x, aw.addr, aw.id, found)) begin
+        fail($sformatf("write of %h with AWID %0d lands no row of that port", aw.addr, aw.id));
+      end
+    end else if (!land_row_lookup(x, aw.addr, found)) begin
       fail($sformatf("write of %h outside the landing zones", aw.addr));
     end
     port = step_port(found.step);
@@ -910,7 +939,7 @@ module greenling_a2a_tb;
       due = b_last_due[aw.id] + 1;
     end
     b_last_due[aw.id] = due;
-    b_queue[aw.id].push_back('{due, aw.addr, aw.context_index, 2'b00, counts});
+    b_queue[aw.id].push_back('{due, found, aw.context_index, 2'b00, counts});
   endfunction
 
   function automatic void memory_cycle();
@@ -1041,7 +1070,7 @@ module greenling_a2a_tb;
       last_progress = cycle;
       last_activity = cycle;
       if (b.counts && b.context_index == current) begin
-        void'(land_row_lookup(contexts[current], b.addr, found));
+        found = b.row;
         if (!land_seen[found.step][found.chunk][found.row]) begin
           land_seen[found.step][found.chunk][found.row] = 1;
           rows_landed++;
@@ -1505,14 +1534,17 @@ module greenling_a2a_tb;
     end
   endfunction
 
-  // Ports are checked from the third edge of a core reset, because the reset
-  // reaches the slices through a registered copy.
+  // The handshakes close at the first edge of a core reset. Link TX may run
+  // for two more edges, because the slices take the reset through a register.
   function automatic void check_reset_quiet();
-    if (core_reset_history[2:0] == 3'b000) begin
-      if (link_tx_valid != 0 || axi_rready || axi_bready || cmd_ready || cmd_done_valid) begin
-        fail($sformatf("a core port is active in reset: link_tx_valid %b rready %b bready %b cmd_ready %b done %b",
-                       link_tx_valid, axi_rready, axi_bready, cmd_ready, cmd_done_valid));
+    if (!core_reset_history[0]) begin
+      if (axi_rready || axi_bready || cmd_ready || cmd_done_valid) begin
+        fail($sformatf("a core handshake is open in reset: rready %b bready %b cmd_ready %b done %b",
+                       axi_rready, axi_bready, cmd_ready, cmd_done_valid));
       end
+    end
+    if (core_reset_history[2:0] == 3'b000 && link_tx_valid != 0) begin
+      fail($sformatf("link_tx_valid is %b at the third edge of a core reset", link_tx_valid));
     end
     if (!rst_cfg_n) begin
       cfg_low_core_edges++;
@@ -1851,21 +1883,27 @@ module greenling_a2a_tb;
 
   task automatic test_small();
     configure(1, 2, 16, 64'h4000, 64'h4000, 0, 5'h1F);
-    run_exchange(48'h0000_1000_0000, 48'h0000_2000_0000, 3, 8'h01);
+    run_exchange(48'h0000_1000_0000, 48'h0000_2000_0000, 3, 8'hFA);
     configure(4, 9, 16, 64'h8000, 64'h8000, 0, 5'h1F);
-    run_exchange(48'h0000_3000_0000, 48'h0000_4000_0000, 2, 8'h02);
+    run_exchange(48'h0000_3000_0000, 48'h0000_4000_0000, 2, 8'hFB);
     configure(10, 12, 1, 64'h2000, 64'h2000, 0, 5'h1F);
-    run_exchange(48'h0000_5000_0000, 48'h0000_6000_0000, 1, 8'h03);
+    run_exchange(48'h0000_5000_0000, 48'h0000_6000_0000, 1, 8'hFC);
     configure(3, 5, 4, 64'h2000, 64'h2000, 0, 5'h1F);
-    run_exchange(48'h0000_7000_0000, 48'h0000_8000_0000, 0, 8'h04);
+    run_exchange(48'h0000_7000_0000, 48'h0000_8000_0000, 0, 8'hFD);
     configure(0, 1, 16, 64'h2000, 64'h2000, 0, 5'h1F);
-    run_exchange(48'h0000_9000_0000, 48'h0000_A000_0000, 5, 8'h05);
+    run_exchange(48'h0000_9000_0000, 48'h0000_A000_0000, 5, 8'hFE);
     configure(127, 128, 16, 64'h0400, 64'h0400, 0, 5'h1F);
-    run_exchange(48'hFFFF_FFFF_C000, 48'h0000_B000_0000, 1, 8'h06);
+    run_exchange(48'hFFFF_FFFF_C000, 48'h0000_B000_0000, 1, 8'hFF);
     configure(6, 17, 3, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
-    run_exchange(48'h0000_C000_0000, 48'hFFFF_FFFF_0000, 9, 8'hFF);
+    run_exchange(48'h0000_C000_0000, 48'hFFFF_FFFF_0000, 9, 8'h00);
     configure(1, 2, 1, 64'h0, 64'h0, 0, 5'h1F);
-    run_exchange(48'h0000_D000_0000, 48'h0000_E000_0000, 2, 8'h00);
+    run_exchange(48'h0000_D000_0000, 48'h0000_E000_0000, 2, 8'h01);
+
+    // landing zones that overlap, at the reset LAND_STRIDE of 0
+    configure(2, 5, 4, 64'h1_0000, 64'h0, 0, 5'h1F);
+    run_exchange(48'h0000_F000_0000, 48'h0001_0000_0000, 2, 8'h02);
+    configure(1, 4, 4, 64'h1_0000, 64'h200, 0, 5'h1F);
+    run_exchange(48'h0001_1000_0000, 48'h0001_2000_0000, 3, 8'h03);
   endtask
 
   task automatic test_stalls();
@@ -1952,7 +1990,7 @@ module greenling_a2a_tb;
     configure(2, 16, 16, 64'h1_0000, 64'h1_0000, 500, 5'h1F);
     run_exchange(48'h00E0_0000_0000, 48'h0110_0000_0000, 3, 8'h72);
 
-    // a time-out whose status bit is disabled still ends the exchange
+    // a time-out is reported whatever ERR_ENABLE holds
     configure(2, 16, 16, 64'h1_0000, 64'h1_0000, 300, 5'h1B);
     hold_cycles[3] = 64'h0FFF_FFFF_FFFF;
     expect_timeout = 1;
@@ -2082,7 +2120,8 @@ module greenling_a2a_tb;
       configure(1, 4, 4, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
       wait_idle();
       config_race = 1;
-      start_exchange(48'h01F0_0000_0000, 48'h01F8_0000_0000 + 48'h1_0000_0000 * delay, 1, 8'hC0 + delay);
+      start_exchange(48'h01F0_0000_0000, 48'h01F8_0000_0000 + 48'h1_0000_0000 * delay, 1,
+                     8'h95 + delay / 3);
       wait_cycles(delay);
       #0.3;
       cfg_reset(2);
@@ -2219,6 +2258,8 @@ module greenling_a2a_tb;
     aborted_context    = -1;
     early_armed        = 0;
     start_skew         = 0;
+    tag_known          = 0;
+    last_tag           = 0;
     peers_sending      = 0;
     chunks_left        = 0;
     command_request    = 0;
