@@ -197,6 +197,7 @@ module greenling_a2a_tb;
   int          rows_landed;
   int          step_rows_landed [MAX_STEPS];
   int          oldest_step;
+  longint      first_header_cycle [MAX_STEPS];
 
   // TX monitor, per port
   bit           chunk_open [PORTS];
@@ -349,6 +350,9 @@ module greenling_a2a_tb;
   int              aw_generation;
   int              inject_rresp_beat;
   int              inject_bresp_beat;
+  int              b_gate_id;
+  int              b_gate_budget;
+  longint          b_gate_cycle;
 
   bit              ar_waiting;
   longint unsigned ar_prev_addr;
@@ -397,6 +401,7 @@ module greenling_a2a_tb;
       sender_next[step]  = 0;
       sender_start[step] = 0;
       step_rows_landed[step] = 0;
+      first_header_cycle[step] = 0;
       for (int chunk = 0; chunk < MAX_CHUNKS; chunk++) begin
         read_seen[step][chunk] = '0;
         land_seen[step][chunk] = '0;
@@ -460,9 +465,9 @@ module greenling_a2a_tb;
   bit          tag_known;
   int unsigned last_tag;
 
-  function automatic void accept_command();
+  function automatic xchg_t shadow_context(longint unsigned send_base, longint unsigned land_base,
+                                          int unsigned chunks, int unsigned tag);
     xchg_t x;
-    int    parity;
     x.rank        = shadow[1] & 32'h7F;
     x.nranks      = shadow[2] & 32'hFF;
     x.window      = shadow[3] & 32'hFF;
@@ -470,10 +475,17 @@ module greenling_a2a_tb;
     x.land_stride = shadow[5] & 32'hFFFF_FF80;
     x.timeout     = shadow[6];
     x.err_enable  = shadow[7] & 32'h1F;
-    x.send_base   = cmd_send_base;
-    x.land_base   = cmd_land_base;
-    x.chunks      = cmd_chunks;
-    x.tag         = cmd_tag;
+    x.send_base   = send_base;
+    x.land_base   = land_base;
+    x.chunks      = chunks;
+    x.tag         = tag;
+    return x;
+  endfunction
+
+  function automatic void accept_command();
+    xchg_t x;
+    int    parity;
+    x = shadow_context(cmd_send_base, cmd_land_base, cmd_chunks, cmd_tag);
     if (tag_known && x.tag != ((last_tag + 1) & 8'hFF)) begin
       fail($sformatf("the bench offers exchange %02h after %02h", x.tag, last_tag));
     end
@@ -739,6 +751,9 @@ module greenling_a2a_tb;
         end
         if (word_cr_valid(word)) begin
           take_credit(port, word, 1);
+        end
+        if (chunk == 0) begin
+          first_header_cycle[step] = cycle;
         end
         chunk_open[port]  = 1;
         chunk_step[port]  = step;
@@ -1067,6 +1082,9 @@ module greenling_a2a_tb;
     if (axi_bvalid && axi_bready) begin
       b = b_queue[b_showing_id].pop_front();
       b_showing = 0;
+      if (b_showing_id == b_gate_id) begin
+        b_gate_cycle = cycle;
+      end
       last_progress = cycle;
       last_activity = cycle;
       if (b.counts && b.context_index == current) begin
@@ -1093,13 +1111,17 @@ module greenling_a2a_tb;
     end
     if (!b_showing) begin
       for (int id = 0; id < 8; id++) begin
-        if (b_queue[id].size() > 0 && b_queue[id][0].due <= cycle) begin
+        if (b_queue[id].size() > 0 && b_queue[id][0].due <= cycle
+            && !(id == b_gate_id && b_gate_budget <= 0)) begin
           ready_ids.push_back(id);
         end
       end
       if (ready_ids.size() > 0 && !chance(b_gap_pct)) begin
         b_showing_id = ready_ids[random_below(ready_ids.size())];
         b_showing    = 1;
+        if (b_showing_id == b_gate_id) begin
+          b_gate_budget--;
+        end
         if (inject_bresp_beat == 0) begin
           b_queue[b_showing_id][0].resp = 2'b10;
           if (b_queue[b_showing_id][0].context_index == current) begin
@@ -1356,6 +1378,9 @@ module greenling_a2a_tb;
     bit         have;
     for (int port = 0; port < PORTS; port++) begin
       have = 0;
+      if (fabric[port][(cycle + fabric_latency[port]) % FABRIC_SLOTS].valid) begin
+        continue;
+      end
       if (launch_busy[port]) begin
         if (launch_word[port] == 0 || !chance(rx_bubble_pct)) begin
           word = chunk_word(port);
@@ -1459,6 +1484,36 @@ module greenling_a2a_tb;
         end
       endcase
     end
+  endfunction
+
+  // The slot of the next edge may already have been read, so words go two edges ahead or more
+  function automatic void fabric_put(int port, longint arrive, link_word_t word);
+    if (arrive < cycle + 2 || arrive >= cycle + FABRIC_SLOTS) begin
+      fail($sformatf("bench places a word on port %0d for cycle %0d", port, arrive));
+    end
+    if (fabric[port][arrive % FABRIC_SLOTS].valid) begin
+      fail($sformatf("bench places two words on port %0d for cycle %0d", port, arrive));
+    end
+    fabric[port][arrive % FABRIC_SLOTS] = word;
+  endfunction
+
+  // A credit word from the rank that receives this step. A word that is not
+  // real must never be used, so it counts for no sender.
+  function automatic link_word_t credit_word(xchg_t x, int step, int count, bit real_credit);
+    return '{1, 1, control_word(TYPE_CREDIT, x.tag, x.rank, step_dest(x, step), 0, 0, 1, step, count),
+             real_credit, parity_of(x.tag), step, count, 0, 0};
+  endfunction
+
+  function automatic void place_credit(xchg_t x, int step, int count, longint arrive, bit real_credit);
+    link_word_t word;
+    int         parity;
+    parity = parity_of(x.tag);
+    word   = credit_word(x, step, count, real_credit);
+    if (real_credit) begin
+      peer_granted[parity][step]         += count;
+      pool_free[parity][step_port(step)] -= count;
+    end
+    fabric_put(step_port(step), arrive, word);
   endfunction
 
   // Old words in the fabric no longer count once the engine is reset
@@ -1926,6 +1981,201 @@ module greenling_a2a_tb;
     run_exchange(48'h0050_0000_0000, 48'h0060_0000_0000, 4, 8'h51);
     hold_cycles[random_range(1, 8)] = 2500;
     run_exchange(48'h0070_0000_0000, 48'h0080_0000_0000, 6, 8'h52);
+    test_credit_cases();
+  endtask
+
+  // ==========================================================================
+  // Credit cases of the protocol models
+  // ==========================================================================
+  // One engine runs against scripted peers, with short latencies so that the
+  // arrival of each scripted word can be placed to the cycle.
+  localparam longint NEVER = 64'h0FFF_FFFF_FFFF;
+
+  function automatic void quick_settings();
+    memory_latency_min = 30;
+    memory_latency_max = 40;
+    credit_hold_cycles = 40;
+    for (int port = 0; port < PORTS; port++) begin
+      fabric_latency[port] = 24;
+    end
+  endfunction
+
+  // Latencies change only while no word is in flight, to keep words in order
+  task automatic wait_fabric_empty();
+    bit busy;
+    busy = 1;
+    while (busy) begin
+      @(posedge clk_core);
+      busy = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int slot = 0; slot < FABRIC_SLOTS; slot++) begin
+          busy |= fabric[port][slot].valid;
+        end
+      end
+    end
+  endtask
+
+  function automatic int unsigned next_tag();
+    return (last_tag + 1) & 8'hFF;
+  endfunction
+
+  // Rank 1 grants the step-1 credit before the engine has the command
+  task automatic credit_before_command(longint unsigned send_base, longint unsigned land_base);
+    xchg_t x;
+    x = shadow_context(send_base, land_base, 1, next_tag());
+    hold_cycles[1] = NEVER;
+    arm_receivers(x, cycle, 0);
+    early_armed = 1;
+    place_credit(x, 1, 1, cycle + 20, 1);
+    wait_cycles(60);
+    run_exchange(send_base, land_base, 1, x.tag);
+  endtask
+
+  // The same credit in the header of a chunk that the engine drops, because
+  // no exchange runs when it arrives
+  task automatic header_credit_before_command(longint unsigned send_base, longint unsigned land_base);
+    xchg_t      x;
+    link_word_t word;
+    longint     arrive;
+    int         parity;
+    int         salt;
+    x      = shadow_context(send_base, land_base, 1, next_tag());
+    parity = parity_of(x.tag);
+    salt   = 8'h3C;
+    hold_cycles[1] = NEVER;
+    hold_cycles[9] = 200;
+    arm_receivers(x, cycle, 0);
+    early_armed = 1;
+    arrive = cycle + 20;
+    word   = '{1, 1, control_word(TYPE_HEADER, x.tag, x.rank, step_dest(x, 1), 9, 0, 1, 1, 1),
+               1, parity, 1, 1, 0, 0};
+    peer_granted[parity][1]++;
+    pool_free[parity][1]--;
+    fabric_put(1, arrive, word);
+    for (int index = 0; index < 64; index++) begin
+      word = '{1, 0, payload_word(x.tag ^ salt, step_src(x, 9), 9, 0, index), 0, 0, 0, 0, 0, 0};
+      fabric_put(1, arrive + 1 + index, word);
+    end
+    word = '{1, 0, trailer_word(payload_crc(x.tag ^ salt, step_src(x, 9), 9, 0)), 0, 0, 0, 0, 0, 0};
+    fabric_put(1, arrive + 65, word);
+    wait_cycles(120);
+    run_exchange(send_base, land_base, 1, x.tag);
+  endtask
+
+  // Step 2 opens when the last B of step 1 returns; its credit arrives offset from that
+  task automatic credit_at_open(int offset);
+    xchg_t  x;
+    longint release_at;
+    hold_cycles[2] = NEVER;
+    b_gate_id      = 1;
+    b_gate_budget  = 7;
+    start_exchange(48'h0400_0000_0000, 48'h0410_0000_0000 + 48'h1_0000_0000 * (offset + 4), 1, next_tag());
+    x = contexts[current];
+    while (!(tx_sent[1] == 1 && step_rows_landed[1] == 7 && b_queue[1].size() == 1
+             && b_queue[1][0].due <= cycle)) begin
+      if (current < 0) begin
+        fail("the exchange ended before step 1 had landed");
+      end
+      @(posedge clk_core);
+    end
+    release_at = cycle + 20;
+    place_credit(x, 2, 1, release_at + 2 + offset, 1);
+    while (cycle < release_at) begin
+      @(posedge clk_core);
+    end
+    b_gate_budget = 1;
+    wait_done();
+    $display("step 2 credit arrived %0d cycles after the last B of step 1", release_at + 2 + offset - b_gate_cycle);
+    b_gate_id = -1;
+  endtask
+
+  // Rank 1 grants one credit of step 1, then two more near the decrement of the first
+  task automatic credit_at_decrement(int offset, bit calibrate, inout longint lead);
+    xchg_t  x;
+    longint first;
+    longint second;
+    hold_cycles[1] = NEVER;
+    start_exchange(48'h0420_0000_0000, 48'h0430_0000_0000 + 48'h1_0000_0000 * (offset + 12), 3, next_tag());
+    x = contexts[current];
+    sender_start[1] = NEVER;
+    first  = cycle + 200;
+    first  = first + (8 - first % 8) % 8;
+    second = calibrate ? first + 200 : first + lead + offset;
+    if (second == first) begin
+      second = first + 1;
+    end
+    place_credit(x, 1, 1, first, 1);
+    place_credit(x, 1, 2, second, 1);
+    while (cycle < first + 300) begin
+      @(posedge clk_core);
+    end
+    sender_start[1] = cycle;
+    wait_done();
+    if (calibrate) begin
+      lead = first_header_cycle[1] - first;
+    end
+    $display("second credit of step 1 arrived %0d cycles from the first header", second - first_header_cycle[1]);
+  endtask
+
+  // A credit of the exchange two ahead, for a step that is not open yet
+  task automatic credit_two_ahead();
+    xchg_t x;
+    xchg_t ahead;
+    hold_cycles[2] = NEVER;
+    b_gate_id      = 1;
+    b_gate_budget  = 0;
+    start_exchange(48'h0440_0000_0000, 48'h0450_0000_0000, 1, next_tag());
+    x         = contexts[current];
+    ahead     = x;
+    ahead.tag = (x.tag + 2) & 8'hFF;
+    place_credit(ahead, 2, 1, cycle + 30, 0);
+    wait_cycles(60);
+    b_gate_budget = 8;
+    while (b_gate_budget > 0) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(200);
+    b_gate_id = -1;
+    place_credit(x, 2, 1, cycle + 10, 1);
+    wait_done();
+
+    // the entry was dropped when step 2 opened, so exchange T + 2 waits too
+    run_exchange(48'h0440_0000_0000, 48'h0460_0000_0000, 1, next_tag());
+    hold_cycles[2] = 300;
+    run_exchange(48'h0440_0000_0000, 48'h0470_0000_0000, 1, next_tag());
+  endtask
+
+  task automatic test_credit_cases();
+    longint lead;
+    wait_idle();
+    wait_fabric_empty();
+    quick_settings();
+
+    // the engine checks early credits against the rank of its last copy, so an
+    // exchange with the new registers runs first
+    configure(0, 3, 127, 64'h1_0000, 64'h1_0000, 2000, 5'h1F);
+    run_exchange(48'h0380_0000_0000, 48'h0388_0000_0000, 1, next_tag());
+    credit_before_command(48'h0380_0000_0000, 48'h0390_0000_0000);
+    credit_before_command(48'h0380_0000_0000, 48'h03A0_0000_0000);
+    configure(0, 10, 127, 64'h1_0000, 64'h1_0000, 2000, 5'h1D);
+    run_exchange(48'h03B0_0000_0000, 48'h03B8_0000_0000, 1, next_tag());
+    header_credit_before_command(48'h03B0_0000_0000, 48'h03C0_0000_0000);
+
+    configure(0, 3, 1, 64'h1_0000, 64'h1_0000, 2000, 5'h1F);
+    for (int offset = -4; offset <= 12; offset++) begin
+      credit_at_open(offset);
+    end
+
+    configure(0, 3, 127, 64'h1_0000, 64'h1_0000, 2000, 5'h1F);
+    lead = 0;
+    credit_at_decrement(0, 1, lead);
+    $display("first header of step 1 leaves %0d cycles after its credit", lead);
+    for (int offset = -12; offset <= 4; offset++) begin
+      credit_at_decrement(offset, 0, lead);
+    end
+
+    configure(1, 3, 1, 64'h1_0000, 64'h1_0000, 2000, 5'h1F);
+    credit_two_ahead();
   endtask
 
   task automatic inject(int port, int delay, int kind, int step);
@@ -1997,12 +2247,36 @@ module greenling_a2a_tb;
     run_exchange(48'h00E0_0000_0000, 48'h0100_0000_0000, 2, 8'h73);
   endtask
 
+  // A stale credit of exchange FF reaches the table of exchange 01, which has its parity
+  task automatic stale_credit_across_reset();
+    xchg_t old;
+    quick_settings();
+    configure(0, 3, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+    start_exchange(48'h0100_0000_0000, 48'h0108_0000_0000, 1, 8'hFF);
+    old = contexts[current];
+    while (w_accepted < 4) begin
+      @(posedge clk_core);
+    end
+    core_reset(5);
+    wait_fabric_empty();
+    place_credit(old, 1, 1, cycle + 10, 0);
+    wait_cycles(60);
+    run_exchange(48'h0100_0000_0000, 48'h0110_0000_0000, 1, 8'h00);
+    hold_cycles[1] = 250;
+    run_exchange(48'h0100_0000_0000, 48'h0118_0000_0000, 1, 8'h01);
+    wait_idle();
+    wait_fabric_empty();
+    default_settings();
+  endtask
+
   task automatic test_core_reset();
-    int waited;
+    int    waited;
+    xchg_t next;
+    stale_credit_across_reset();
     stress_settings();
     aw_ready_pct = 100;
     configure(11, 32, 32, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
-    start_exchange(48'h0120_0000_0000, 48'h0130_0000_0000, 4, 8'h81);
+    start_exchange(48'h0120_0000_0000, 48'h0130_0000_0000, 4, 8'h02);
     while (w_accepted < 20) begin
       @(posedge clk_core);
     end
@@ -2018,9 +2292,23 @@ module greenling_a2a_tb;
       end
     end
     wait_cycles(random_range(0, 3));
+
+    // Credits of the next exchange on the first, third and last edges of the
+    // reset must be dropped, and those steps get their own credits late. They
+    // replace whatever the aborted exchange had in flight there. The wait past
+    // the edge puts the bench's cycle count on the edge just taken.
+    #0.1;
+    next = shadow_context(48'h0140_0000_0000, 48'h0150_0000_0000, 3, 8'h03);
+    fabric[1][(cycle + 2) % FABRIC_SLOTS] = credit_word(next, 1, 3, 0);
+    fabric[2][(cycle + 4) % FABRIC_SLOTS] = credit_word(next, 2, 3, 0);
+    fabric[3][(cycle + 7) % FABRIC_SLOTS] = credit_word(next, 3, 3, 0);
+    @(posedge clk_core);
     core_reset(6);
+    hold_cycles[1] = 1500;
+    hold_cycles[2] = 1500;
+    hold_cycles[3] = 1500;
     w_ready_pct = 60;
-    command_now(48'h0140_0000_0000, 48'h0150_0000_0000, 3, 8'h82);
+    command_now(next.send_base, next.land_base, 3, next.tag);
     wait_done();
     if (w_accepted != aw_accepted) begin
       fail("AWs left without W beats after a core reset");
@@ -2029,7 +2317,7 @@ module greenling_a2a_tb;
     // a reset with no exchange running, and a command at once after it
     wait_idle();
     core_reset(3);
-    command_now(48'h0160_0000_0000, 48'h0170_0000_0000, 2, 8'h83);
+    command_now(48'h0160_0000_0000, 48'h0170_0000_0000, 2, 8'h04);
     wait_done();
   endtask
 
@@ -2386,6 +2674,9 @@ module greenling_a2a_tb;
     axi_bresp   = '0;
     inject_rresp_beat = -1;
     inject_bresp_beat = -1;
+    b_gate_id         = -1;
+    b_gate_budget     = 0;
+    b_gate_cycle      = 0;
     shadow_defaults();
     default_settings();
 
