@@ -172,15 +172,33 @@ module a2a_axi_tracker
   // --------------------------------------------------------------------------
   // Owed transfers
   // --------------------------------------------------------------------------
+  // The handshakes only select among counts formed from the registers, so
+  // the AXI ready and valid inputs stay a few gates from these flops.
+  logic w_loaded;
+
+  assign w_loaded = w_taken || zero_taken;
+
   always_ff @(posedge clk_core) begin
     if (!rst_axi_n) begin
       read_owed     <= '0;
       response_owed <= '0;
       data_owed     <= '0;
     end else begin
-      read_owed     <= read_owed + {9'd0, ar_taken} - {9'd0, read_accepted};
-      response_owed <= response_owed + {9'd0, aw_taken} - {9'd0, response_accepted};
-      data_owed     <= data_owed + {3'd0, aw_taken} - {3'd0, w_taken || zero_taken};
+      case ({ar_taken, read_accepted})
+        2'b10:   read_owed <= read_owed + 10'd1;
+        2'b01:   read_owed <= read_owed - 10'd1;
+        default: read_owed <= read_owed;
+      endcase
+      case ({aw_taken, response_accepted})
+        2'b10:   response_owed <= response_owed + 10'd1;
+        2'b01:   response_owed <= response_owed - 10'd1;
+        default: response_owed <= response_owed;
+      endcase
+      case ({aw_taken, w_loaded})
+        2'b10:   data_owed <= data_owed + 4'd1;
+        2'b01:   data_owed <= data_owed - 4'd1;
+        default: data_owed <= data_owed;
+      endcase
     end
   end
 

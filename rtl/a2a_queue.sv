@@ -17,39 +17,38 @@ module a2a_queue #(
   output logic             full
 );
 
+  // DEPTH is a power of two. The pointers carry one bit more than the index,
+  // so empty and full come from the pointers alone and no count is kept.
   localparam int INDEX_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]      entries [DEPTH];
-  logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
-  logic [INDEX_BITS:0]   count;
+  logic [WIDTH-1:0]    entries [DEPTH];
+  logic [INDEX_BITS:0] write_pointer;
+  logic [INDEX_BITS:0] read_pointer;
 
   // Pointers
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      write_index <= '0;
-      read_index  <= '0;
-      count       <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
     end else begin
       if (push) begin
-        write_index <= write_index + 1'b1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_index <= read_index + 1'b1;
+        read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + {{INDEX_BITS{1'b0}}, push} - {{INDEX_BITS{1'b0}}, pop};
     end
   end
 
   // Storage
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_index] <= push_data;
+      entries[write_pointer[INDEX_BITS-1:0]] <= push_data;
     end
   end
 
-  assign head      = entries[read_index];
-  assign not_empty = (count != '0);
-  assign full      = (count == DEPTH[INDEX_BITS:0]);
+  assign head      = entries[read_pointer[INDEX_BITS-1:0]];
+  assign not_empty = (write_pointer != read_pointer);
+  assign full      = (write_pointer == {~read_pointer[INDEX_BITS], read_pointer[INDEX_BITS-1:0]});
 
 endmodule

@@ -261,20 +261,26 @@ module a2a_read_engine
   // Parity of every read in issue order
   // --------------------------------------------------------------------------
   // At most 32 chunks of each parity are in flight, which bounds the reads
-  // owed to the depth of this record.
+  // owed to the depth of this record. The parity of the oldest read is
+  // kept in a register, so that the R handshake only selects between held
+  // values.
   logic [PARITY_DEPTH-1:0] parity_bits;
   logic [8:0]              parity_write;
   logic [8:0]              parity_read;
   logic [8:0]              parity_read_next;
   logic [9:0]              parity_count;
   logic                    head_parity;
-  logic                    second_parity;
+  logic                    head_parity_next;
   logic                    beat_taken;
+  logic                    count_zero;
+  logic                    count_one;
+  logic                    count_many;
 
   assign read_accepted = axi_rvalid && axi_rready;
   assign beat_taken    = read_accepted && active;
-  assign head_parity   = parity_bits[parity_read];
-  assign second_parity = parity_bits[parity_read_next];
+  assign count_zero    = (parity_count == 10'd0);
+  assign count_one     = (parity_count == 10'd1);
+  assign count_many    = !count_zero && !count_one;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || !active) begin
@@ -287,16 +293,40 @@ module a2a_read_engine
         parity_write <= parity_write + 9'd1;
       end
       if (beat_taken) begin
-        parity_read      <= parity_read + 9'd1;
+        parity_read      <= parity_read_next;
         parity_read_next <= parity_read_next + 9'd1;
       end
-      parity_count <= parity_count + {9'd0, ar_taken} - {9'd0, beat_taken};
+      case ({ar_taken, beat_taken})
+        2'b10:   parity_count <= parity_count + 10'd1;
+        2'b01:   parity_count <= parity_count - 10'd1;
+        default: parity_count <= parity_count;
+      endcase
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (ar_taken) begin
       parity_bits[parity_write] <= ar_parity;
+    end
+  end
+
+  // The next head is already in the record when more than one read is owed,
+  // and otherwise it is the read being issued in this cycle.
+  always_comb begin
+    if (beat_taken) begin
+      head_parity_next = count_many ? parity_bits[parity_read_next] : ar_parity;
+    end else if (count_zero) begin
+      head_parity_next = ar_parity;
+    end else begin
+      head_parity_next = head_parity;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      head_parity <= 1'b0;
+    end else begin
+      head_parity <= head_parity_next;
     end
   end
 
@@ -308,13 +338,18 @@ module a2a_read_engine
   // closes the port from the first edge in reset.
   logic ready_next;
   logic ready;
+  logic owed_many;
+  logic owed_one;
+
+  assign owed_many = (read_owed[9:1] != '0);
+  assign owed_one  = (read_owed == 10'd1);
 
   always_comb begin
     if (active) begin
-      ready_next = ((parity_count > 10'd1) || ((parity_count == 10'd1) && !beat_taken))
-                && !(beat_taken && (second_parity == head_parity));
+      ready_next = (count_many || (count_one && !beat_taken))
+                && !(beat_taken && (head_parity_next == head_parity));
     end else begin
-      ready_next = (read_owed > 10'd1) || ((read_owed == 10'd1) && !read_accepted);
+      ready_next = owed_many || (owed_one && !read_accepted);
     end
   end
 

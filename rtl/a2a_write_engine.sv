@@ -57,10 +57,13 @@ module a2a_write_engine
   // Accepted rows wait in a ring until their W beat is loaded. The landing
   // reads are issued from the ring, and a row whose data arrives while the W
   // register cannot take it is read again, with every row after it, so that
-  // no buffer is needed for the rows in flight. The ring holds one entry
-  // less than its depth, so that a full ring never looks fully issued.
+  // no buffer is needed for the rows in flight. A row stays in the ring for
+  // about nine cycles from its grant, so the ring holds 16 to keep W at full
+  // rate. It is filled to one entry less than its depth, so that a full ring
+  // never looks fully issued.
   localparam int PAIRS            = PORTS / 2;
-  localparam int RING_DEPTH       = 8;
+  localparam int RING_DEPTH       = 16;
+  localparam int RING_BITS        = $clog2(RING_DEPTH);
   localparam int READ_LATENCY     = 5;
   localparam int LANDED_DEPTH     = 4;
   localparam logic [9:0] RESPONSE_LIMIT = 10'd384;
@@ -109,8 +112,7 @@ module a2a_write_engine
   logic [PORTS-1:0]      accept_hot;
   logic                  accepted;
   logic [2:0]            accept_port;
-  logic [3:0]            ring_count;
-  logic [3:0]            ring_count_next;
+  logic [RING_BITS:0]    ring_count;
   logic                  room;
   logic [PORTS-1:0]      landed_full;
   logic [PORTS-1:0]      eligible;
@@ -127,8 +129,9 @@ module a2a_write_engine
   assign accept_hot      = wrow_ready & wrow_valid;
   assign accepted        = |accept_hot;
   assign accept_port     = encode_port(accept_hot);
-  assign ring_count_next = ring_count + {3'd0, accepted} - {3'd0, w_taken};
-  assign room            = (ring_count_next < 4'(RING_DEPTH - 1));
+  // Room is judged on the registered count, leaving space for the row
+  // accepted in this cycle and the one granted now.
+  assign room            = (ring_count < (RING_BITS + 1)'(RING_DEPTH - 2));
   assign granting        = |wrow_ready;
   assign granted_parity  = |(wrow_ready & 8'hAA);
 
@@ -177,10 +180,10 @@ module a2a_write_engine
   localparam int ENTRY_BITS = 3 + STAGE_BITS + ROW_INDEX_BITS + RANK_BITS + CHUNK_BITS;
 
   logic [ENTRY_BITS-1:0] ring [RING_DEPTH];
-  logic [2:0]            ring_tail;
-  logic [2:0]            ring_head;
-  logic [2:0]            ring_issue;
-  logic [2:0]            ring_address;
+  logic [RING_BITS-1:0]  ring_tail;
+  logic [RING_BITS-1:0]  ring_head;
+  logic [RING_BITS-1:0]  ring_issue;
+  logic [RING_BITS-1:0]  ring_address;
   logic [ENTRY_BITS-1:0] issue_entry;
   logic [2:0]            address_port;
   logic [ROW_INDEX_BITS-1:0] address_index;
@@ -215,32 +218,54 @@ module a2a_write_engine
       ring_count <= '0;
     end else begin
       if (accepted) begin
-        ring_tail <= ring_tail + 3'd1;
+        ring_tail <= ring_tail + 1'b1;
       end
       if (w_taken) begin
-        ring_head <= ring_head + 3'd1;
+        ring_head <= ring_head + 1'b1;
       end
-      ring_count <= ring_count_next;
+      case ({accepted, w_taken})
+        2'b10:   ring_count <= ring_count + 1'b1;
+        2'b01:   ring_count <= ring_count - 1'b1;
+        default: ring_count <= ring_count;
+      endcase
     end
   end
 
   // --------------------------------------------------------------------------
   // Write address
   // --------------------------------------------------------------------------
-  // The address pipeline holds while the AW register cannot take its
-  // output, so no queue is needed behind it.
-  logic        address_pending;
-  logic        address_advance;
-  logic        address_valid;
+  // The address pipeline never holds. Its rows wait in a queue for the AW
+  // register, which takes the pipeline output directly when the queue is
+  // empty, so axi_awready only moves the queue pointers. Rows in the
+  // pipeline and the queue are counted against the queue depth.
+  localparam int AW_DEPTH = 8;
+
+  logic                   address_pending;
+  logic                   address_enter;
+  logic                   address_valid;
+  logic [40:0]            address_row;
+  logic [2:0]             address_id;
+  logic [3:0]             address_count;
+  logic                   queue_waiting;
+  logic [40:0]            queue_row;
+  logic [2:0]             queue_id;
 
   assign address_pending = (ring_address != ring_tail);
-  assign address_advance = !(address_valid && !aw_taken);
+  assign address_enter   = address_pending && (address_count < 4'(AW_DEPTH));
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || !active) begin
-      ring_address <= '0;
-    end else if (address_pending && address_advance) begin
-      ring_address <= ring_address + 3'd1;
+      ring_address  <= '0;
+      address_count <= '0;
+    end else begin
+      if (address_enter) begin
+        ring_address <= ring_address + 1'b1;
+      end
+      case ({address_enter, aw_taken})
+        2'b10:   address_count <= address_count + 4'd1;
+        2'b01:   address_count <= address_count - 4'd1;
+        default: address_count <= address_count;
+      endcase
     end
   end
 
@@ -250,19 +275,36 @@ module a2a_write_engine
     .clk       (clk_core),
     .rst_n     (rst_n),
     .clear     (!active),
-    .advance   (address_advance),
-    .in_valid  (address_pending),
+    .advance   (1'b1),
+    .in_valid  (address_enter),
     .in_base   (land_base),
     .in_stride (land_stride),
     .in_peer   (address_peer),
     .in_offset ({address_chunk, address_index}),
     .in_tag    (address_port),
     .out_valid (address_valid),
-    .out_row   (aw_row),
-    .out_tag   (aw_id)
+    .out_row   (address_row),
+    .out_tag   (address_id)
   );
 
-  assign aw_request = address_valid;
+  a2a_queue #(
+    .WIDTH (44),
+    .DEPTH (AW_DEPTH)
+  ) u_address_queue (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .clear     (!active),
+    .push      (address_valid && (queue_waiting || !aw_taken)),
+    .push_data ({address_id, address_row}),
+    .pop       (aw_taken && queue_waiting),
+    .head      ({queue_id, queue_row}),
+    .not_empty (queue_waiting),
+    .full      ()
+  );
+
+  assign aw_request = queue_waiting || address_valid;
+  assign aw_row     = queue_waiting ? queue_row : address_row;
+  assign aw_id      = queue_waiting ? queue_id : address_id;
 
   // --------------------------------------------------------------------------
   // Landing staging read
@@ -288,7 +330,7 @@ module a2a_write_engine
         ring_issue <= ring_head;
         epoch      <= !epoch;
       end else if (issue) begin
-        ring_issue <= ring_issue + 3'd1;
+        ring_issue <= ring_issue + 1'b1;
       end
     end
   end
@@ -301,12 +343,12 @@ module a2a_write_engine
     end
   end
 
+  // The read fields load every cycle and count only with lrd_valid, so that
+  // axi_wready, which decides a rewind, reaches only the valid flops.
   always_ff @(posedge clk_core) begin
-    if (issue) begin
-      for (int lane = 0; lane < PORTS; lane++) begin
-        lrd_port[lane] <= issue_entry[ENTRY_BITS-1 -: 3];
-        lrd_addr[lane] <= {issue_entry[ENTRY_BITS-1 -: 2], issue_entry[ENTRY_BITS-4 -: 6]};
-      end
+    for (int lane = 0; lane < PORTS; lane++) begin
+      lrd_port[lane] <= issue_entry[ENTRY_BITS-1 -: 3];
+      lrd_addr[lane] <= {issue_entry[ENTRY_BITS-1 -: 2], issue_entry[ENTRY_BITS-4 -: 6]};
     end
   end
 
