@@ -170,6 +170,7 @@ module greenling_a2a_tb;
   bit          expect_config;
   bit          config_race;
   bit          injected_cut;
+  bit          late_beats;
   int          done_count;
   int          race_aw_mark;
   longint      last_progress;
@@ -264,6 +265,7 @@ module greenling_a2a_tb;
   localparam int INJECT_CUT         = 6;
   localparam int INJECT_WRONG_DEST  = 7;
   localparam int INJECT_FALSE_CREDIT = 8;
+  localparam int INJECT_STRAY       = 9;
 
   link_word_t  fabric [PORTS][FABRIC_SLOTS];
   link_word_t  rx_now [PORTS];
@@ -591,6 +593,8 @@ module greenling_a2a_tb;
 
     if (expect_config) begin
       // no traffic is checked where it would appear
+    end else if (expect_timeout && late_beats) begin
+      // the completion waited for R beats owed at the time-out
     end else if (expect_timeout) begin
       quiet = cycle - last_progress;
       $display("time-out after %0d quiet cycles, TIMEOUT %0d", quiet, x.timeout);
@@ -632,6 +636,7 @@ module greenling_a2a_tb;
     current        = -1;
     expect_timeout = 0;
     expect_config  = 0;
+    late_beats     = 0;
     done_count++;
   endfunction
 
@@ -1322,6 +1327,12 @@ module greenling_a2a_tb;
         start_chunk(port, step, KIND_BOGUS, 8'h44);
         launch_header[port] = control_word(TYPE_HEADER, x.tag, (x.rank + 1) % 128,
                                            step_src(x, step), step, sender_next[step], 0, 0, 0);
+      end
+      // payload words between chunks; the next header must still be taken
+      INJECT_STRAY: begin
+        word.first = 0;
+        word.data  = {4{random_state[63:32]}};
+        return 1;
       end
       INJECT_FALSE_CREDIT: begin
         word.data = control_word(TYPE_CREDIT, x.tag, (x.rank + 1) % 128, step_dest(x, step), 0, 0, 1,
@@ -2187,6 +2198,8 @@ module greenling_a2a_tb;
     hold_cycles[9] = 1500;
     start_exchange(48'h0090_0000_0000, 48'h00A0_0000_0000, 4, 8'h61);
     inject(1, 130, INJECT_FALSE_CREDIT, 9);
+    inject(5, 135, INJECT_STRAY, 5);
+    inject(5, 136, INJECT_STRAY, 5);
     inject(0, 140, INJECT_WRONG_DEST, 8);
     inject(1, 150, INJECT_HEADER_FLIP, 1);
     inject(2, 160, INJECT_CREDIT_FLIP, 2);
@@ -2245,6 +2258,23 @@ module greenling_a2a_tb;
     hold_cycles[3] = 64'h0FFF_FFFF_FFFF;
     expect_timeout = 1;
     run_exchange(48'h00E0_0000_0000, 48'h0100_0000_0000, 2, 8'h73);
+    wait_idle();
+
+    // a time-out while R beats are owed; cmd_ready waits for them
+    configure(2, 16, 16, 64'h1_0000, 64'h1_0000, 400, 5'h1F);
+    expect_timeout = 1;
+    start_exchange(48'h00E0_0000_0000, 48'h0120_0000_0000, 2, 8'h74);
+    while (read_queue.size() < 8) begin
+      @(posedge clk_core);
+    end
+    r_gap_pct = 100;
+    while (current >= 0 && cycle < last_progress + 500) begin
+      @(posedge clk_core);
+    end
+    late_beats = current >= 0;
+    r_gap_pct  = 0;
+    wait_done();
+    run_exchange(48'h00E0_0000_0000, 48'h0130_0000_0000, 2, 8'h75);
   endtask
 
   // A stale credit of exchange FF reaches the table of exchange 01, which has its parity
@@ -2534,6 +2564,7 @@ module greenling_a2a_tb;
     expect_timeout     = 0;
     expect_config      = 0;
     config_race        = 0;
+    late_beats         = 0;
     race_aw_mark       = 0;
     candidate_count    = 1;
     last_progress      = 0;
