@@ -168,9 +168,12 @@ reset.
 2.8 Fetch and credit rules
 --------------------------
 
-A slot fetches its chunks in order, the lowest open step first. At most 4 of
+A slot fetches its chunks in order, the lowest open step first. At most 6 of
 a port's 8 send stages may hold chunks that no credit covers yet, so credited
-chunks can always be fetched. The builder sends, among staged chunks that hold
+chunks can always be fetched. A chunk takes about 300 cycles from its fetch
+request to staged (memory latency of 200 to 260 cycles and about 40 in the
+engine), which is 4.5 chunk times on the link, so a limit of 4 left the link
+idle whenever credits arrived just in time. The builder sends, among staged chunks that hold
 a credit, the one of the lowest step. The receiver grants credits to its lowest
 open step that still needs them. With these rules the lowest incomplete step
 of all ranks always moves, which the message model checks.
@@ -373,9 +376,8 @@ window must hold eight times that. The values below are for ``F`` = 100 and
 8               1.9                16
 ==============  =================  ================
 
-The reset value of 16 is enough only for slices of 8 chunks or more, without
-margin. Software sets ``WINDOW`` to ``N - 1`` for full rate, which leaves
-the slots as the only limit.
+The reset value of 127 leaves the slots as the only limit, which is what full
+rate needs. A smaller window paces the exchange at the cost of rate.
 
 5.5 Early credits
 -----------------
@@ -700,9 +702,9 @@ Memory latency                    at least 200 cycles, reads and writes
 Fabric latency                    100 to 120 cycles each way
 ================================  ==========================================
 
-At ``cmd_chunks`` = 8 the beat figures cannot pass 96.4% (section 5.1). The
-throughput at ``OPEN_SLOTS`` = 8 is measured in a separate run outside the
-sign-off testbench, with the same conditions.
+At ``cmd_chunks`` = 8 the beat figures cannot pass 96.4% (section 5.1).
+``OPEN_SLOTS`` is 8, the lowest accepted value, so the sign-off workload run
+measures the throughput at that count.
 
 The exchange protocol and the slot pipeline are model-checked before their
 RTL (``make model``), with three ranks whose steps share one port, skewed
