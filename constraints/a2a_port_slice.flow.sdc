@@ -17,13 +17,17 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
-# Layout leaves both test controls free, so that the scan shift paths get
-# hold repair beside the functional ones. The controls change only around a
-# shift, whose clock runs at 10 ns, so they are bounded from the pin in place
-# of a port budget (the slice takes 4 ns of the 6 ns that shift mode leaves inside the block), and their hold is not checked.
+# Layout leaves scan_en free, so that the scan shift paths get hold repair
+# beside the functional ones. It changes only around a shift, whose clock runs
+# at 10 ns, so it is bounded from the pin in place of a port budget
+# (the slice takes 4 ns of the 6 ns that shift mode leaves inside the block), and its hold is not checked.
 set test_control_bound 4000
-set_max_delay  $test_control_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+set_max_delay  $test_control_bound -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# test_mode only bypasses the reset synchronizers for scan, so layout holds it
+# at its functional value to avoid timing reset pins as data through the bypass
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Port environment and variation
