@@ -186,6 +186,7 @@ module a2a_port_slice
   logic                          header_accept;
   logic [S-1:0]                  header_slot;
   logic                          chunk_done;
+  logic                          chunk_cut;
   logic [S-1:0]                  chunk_slot;
   logic                          credit_valid;
   logic                          credit_current;
@@ -241,6 +242,7 @@ module a2a_port_slice
     .header_accept       (header_accept),
     .header_slot         (header_slot),
     .chunk_done          (chunk_done),
+    .chunk_cut           (chunk_cut),
     .chunk_slot          (chunk_slot),
     .credit_valid        (credit_valid),
     .credit_current      (credit_current),
@@ -315,6 +317,7 @@ module a2a_port_slice
     .header_accept   (header_accept),
     .header_slot     (header_slot),
     .chunk_done      (chunk_done),
+    .chunk_cut       (chunk_cut),
     .chunk_slot      (chunk_slot),
     .credit_valid    (credit_valid),
     .credit_current  (credit_current),

@@ -30,6 +30,7 @@ module a2a_slice_rx
   output logic                                   header_accept,
   output logic [OPEN_SLOTS-1:0]                  header_slot,
   output logic                                   chunk_done,
+  output logic                                   chunk_cut,
   output logic [OPEN_SLOTS-1:0]                  chunk_slot,
   output logic                                   credit_valid,
   output logic                                   credit_current,
@@ -179,10 +180,12 @@ module a2a_slice_rx
   assign word_src   = word_data_q[F_SRC_LO +: RANK_BITS];
   assign word_chunk = word_data_q[F_CHUNK_LO +: CHUNK_BITS];
 
+  // A cut gives its credit back in the same cycle, so the header that cuts a
+  // chunk may be that chunk sent again
   always_comb begin
     for (int i = 0; i < S; i++) begin
-      header_match[i] = slot_valid[i] & slot_has_credit[i] & word_slot_q[i] &
-                        (slot_next_chunk[i] == word_chunk);
+      header_match[i] = slot_valid[i] & (slot_has_credit[i] | (cut_chunk & chunk_slot_q[i])) &
+                        word_slot_q[i] & (slot_next_chunk[i] == word_chunk);
     end
   end
 
@@ -221,6 +224,7 @@ module a2a_slice_rx
   assign header_accept = accept;
   assign header_slot   = header_match;
   assign chunk_done    = trailer_word;
+  assign chunk_cut     = cut_chunk;
   assign chunk_slot    = chunk_slot_q;
 
   a2a_crc32c #(
@@ -355,6 +359,7 @@ module a2a_slice_rx
   logic [7:0][3:0]              stage_written_q;
   logic [7:0][3:0]              stage_rows_q;
   logic [7:0]                   stage_finished_q;
+  logic [7:0]                   stage_cut_q;
   logic [7:0]                   stage_popped_q;
   logic [7:0]                   stage_release;
   logic [7:0]                   release_pick;
@@ -395,9 +400,12 @@ module a2a_slice_rx
   logic [7:0] stage_pending;
   logic [7:0] stage_drained;
 
+  // The last row waits until the chunk has ended, because only then is it
+  // known whether the chunk was cut and its row may carry wrow_last
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      stage_pending[s] = (stage_offered_q[s] != stage_ready_q[s]);
+      stage_pending[s] = (stage_offered_q[s] != stage_ready_q[s]) &
+                         ((stage_offered_q[s][2:0] != 3'd7) | stage_finished_q[s]);
       stage_drained[s] = stage_finished_q[s] & (stage_offered_q[s] == stage_rows_q[s]);
     end
   end
@@ -435,6 +443,7 @@ module a2a_slice_rx
       stage_written_q  <= '0;
       stage_rows_q     <= '0;
       stage_finished_q <= '0;
+      stage_cut_q      <= '0;
       stage_popped_q   <= '0;
       order_q          <= '0;
       order_head_q     <= '0;
@@ -455,6 +464,7 @@ module a2a_slice_rx
         end
         if (finish_now && chunk_stage_q == 3'(s)) begin
           stage_finished_q[s] <= 1'b1;
+          stage_cut_q[s]      <= cut_chunk;
           stage_rows_q[s]     <= finish_rows;
         end
         if (offer_pop && offer_stage == 3'(s)) begin
@@ -469,6 +479,7 @@ module a2a_slice_rx
           stage_written_q[s]  <= '0;
           stage_rows_q[s]     <= '0;
           stage_finished_q[s] <= 1'b0;
+          stage_cut_q[s]      <= 1'b0;
           stage_popped_q[s]   <= 1'b0;
         end
       end
@@ -540,7 +551,8 @@ module a2a_slice_rx
       wrow_src_q   <= offer_src;
       wrow_chunk_q <= stage_chunk_q[offer_stage];
       wrow_step_q  <= offer_step;
-      wrow_last_q  <= (offer_row_index == 3'd7) & (stage_chunk_q[offer_stage] == xchg_chunks - 8'd1);
+      wrow_last_q  <= (offer_row_index == 3'd7) & (stage_chunk_q[offer_stage] == xchg_chunks - 8'd1) &
+                      ~stage_cut_q[offer_stage];
     end else if (wrow_ready) begin
       wrow_valid_q <= 1'b0;
     end

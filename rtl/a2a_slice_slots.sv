@@ -57,6 +57,7 @@ module a2a_slice_slots
   input  logic                                   header_accept,
   input  logic [OPEN_SLOTS-1:0]                  header_slot,
   input  logic                                   chunk_done,
+  input  logic                                   chunk_cut,
   input  logic [OPEN_SLOTS-1:0]                  chunk_slot,
   input  logic                                   credit_valid,
   input  logic                                   credit_current,
@@ -206,7 +207,7 @@ module a2a_slice_slots
   logic [EARLY-1:0][3:0]         early_count_q;
 
   // shared counters and pipelines
-  logic [3:0]                    pool_free_q;
+  logic [4:0]                    pool_free_q;
   logic [2:0]                    uncovered_total_q;
   logic [S-1:0]                  fetch_mask_q;
   logic                          fetch_go_q;
@@ -479,7 +480,7 @@ module a2a_slice_slots
     end
   end
 
-  assign grant_now  = active & (pool_free_q != 4'd0) & (|grant_need);
+  assign grant_now  = active & ~pool_free_q[4] & (pool_free_q != 5'd0) & (|grant_need);
   assign grant_slot = oldest(grant_need, before_q);
 
   logic [S-1:0] word_slot_q;
@@ -559,7 +560,7 @@ module a2a_slice_slots
   logic [S-1:0][3:0]             owed_d;
   logic [S-1:0][3:0]             outstanding_d;
   logic [S-1:0][CHUNK_BITS-1:0]  receive_next_d;
-  logic [3:0]                    pool_free_d;
+  logic [4:0]                    pool_free_d;
 
   // A credit and a fetch each reach one slot a cycle, and their sums are formed once.
   // The sums take the credit's slot before the mask of a slot that opens now,
@@ -650,7 +651,8 @@ module a2a_slice_slots
       // a returned word carries every credit owed to its slot
       owed_d[i] = (return_slot[i] ? 4'd0 : owed_q[i]) + ((grant_now && grant_slot[i]) ? 4'd1 : 4'd0);
       outstanding_d[i] = (return_slot[i] ? return_outstanding : outstanding_q[i]) -
-                         ((header_accept && header_slot[i]) ? 4'd1 : 4'd0);
+                         ((header_accept && header_slot[i]) ? 4'd1 : 4'd0) +
+                         ((chunk_cut && chunk_slot[i]) ? 4'd1 : 4'd0);
 
       // chunk landed and checked
       if (chunk_done && chunk_slot[i]) begin
@@ -690,8 +692,10 @@ module a2a_slice_slots
       end
     end
 
-    // landing pool
-    pool_free_d = pool_free_q + (landing_free ? 4'd1 : 4'd0) - (grant_now ? 4'd1 : 4'd0);
+    // landing pool; a cut chunk keeps its credit, which takes a pool chunk
+    // back until the cut stage is freed, and may leave the pool at -1
+    pool_free_d = pool_free_q + (landing_free ? 5'd1 : 5'd0) - (grant_now ? 5'd1 : 5'd0) -
+                  (chunk_cut ? 5'd1 : 5'd0);
   end
 
   // --------------------------------------------------------------------------
@@ -703,7 +707,7 @@ module a2a_slice_slots
       send_done_q       <= '0;
       sent_pending_q    <= '0;
       uncovered_total_q <= '0;
-      pool_free_q       <= 4'(STAGE_CHUNKS);
+      pool_free_q       <= 5'(STAGE_CHUNKS);
       fetch_mask_q      <= '0;
       fetch_go_q        <= 1'b0;
       fetch_slot_q      <= '0;
