@@ -219,16 +219,22 @@ module slice_loopback_tb;
   logic [LINK_DELAY-1:0][7:0][LANE_BITS-1:0] link_delay_data;
   int       link_words [8];
   int       tx_word_index [8];
+  int       tx_chunk [8];
   bit       tx_in_chunk [8];
   fault_t   fault_kind = FAULT_NONE;
   int       fault_port = 0;
   bit       fault_armed = 0;
   bit       fault_done = 0;
-  int       cut_left = 0;
+  int       cut_after = 20;
+  bit       cut_last = 0;
+  bit       cut_dropping = 0;
+  int       cut_chunk = 0;
   int       withhold_port = -1;
   int       withhold_step = -1;
   int       withheld_count = 0;
+  int       withheld_by_step [128];
   logic [LANE_BITS-1:0] inject_word [8][$];
+  logic [LANE_BITS-1:0] replay_word [8][$];
   int       credited [128];
   int       stall_left [8];
 
@@ -261,6 +267,44 @@ module slice_loopback_tb;
     return {check_of(fields), fields};
   endfunction
 
+  function automatic logic [LANE_BITS-1:0] payload_word(int port, int chunk, int index);
+    return pattern(port, chunk, index / 8, index % 8);
+  endfunction
+
+  function automatic logic [31:0] chunk_crc(int port, int chunk);
+    logic [31:0]          state;
+    logic [LANE_BITS-1:0] word;
+    state = 32'hFFFFFFFF;
+    for (int index = 0; index < 64; index++) begin
+      word = payload_word(port, chunk, index);
+      for (int i = 0; i < LANE_BITS; i++) begin
+        if (state[0] ^ word[i]) begin
+          state = (state >> 1) ^ 32'h82F63B78;
+        end else begin
+          state = state >> 1;
+        end
+      end
+    end
+    return ~state;
+  endfunction
+
+  // The cut chunk is sent again whole, with the credit fields of its header
+  // cleared so that no credit arrives twice
+  task automatic queue_resend(int port, logic [LANE_BITS-1:0] header, int chunk);
+    logic [95:0] fields;
+    fields = header[95:0];
+    fields[F_CRVALID]                = 1'b0;
+    fields[F_CRSTEP_LO +: STEP_BITS] = '0;
+    fields[F_CRCOUNT_LO +: 4]        = '0;
+    replay_word[port].push_back({check_of(fields), fields});
+    for (int index = 0; index < 64; index++) begin
+      replay_word[port].push_back(payload_word(port, chunk, index));
+    end
+    replay_word[port].push_back({96'd0, chunk_crc(port, chunk)});
+  endtask
+
+  logic [LANE_BITS-1:0] cut_header;
+
   always @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       automatic bit                   moved = link_tx_valid[p] && link_tx_ready[p];
@@ -281,23 +325,33 @@ module slice_loopback_tb;
 
       if (moved) begin
         link_words[p]++;
-        if (first && word[F_TYPE_LO +: 4] == WORD_HEADER) begin
-          tx_in_chunk[p]   = 1;
+        if (first) begin
+          tx_in_chunk[p]   = (word[F_TYPE_LO +: 4] == WORD_HEADER);
           tx_word_index[p] = 0;
+          tx_chunk[p]      = int'(word[F_CHUNK_LO +: CHUNK_BITS]);
         end else if (tx_in_chunk[p]) begin
           tx_word_index[p]++;
           if (tx_word_index[p] == 65) begin
             tx_in_chunk[p] = 0;
+          end
+          // the resend of a cut chunk is built from the pattern, so the words sent must match it
+          if (!errors_allowed &&
+              (tx_word_index[p] <= 64 ? word !== payload_word(p, tx_chunk[p], tx_word_index[p] - 1)
+                                      : word !== {96'd0, chunk_crc(p, tx_chunk[p])})) begin
+            $display("ERROR cycle %0d: port %0d chunk %0d word %0d differs from the pattern", cycle, p,
+                     tx_chunk[p], tx_word_index[p]);
+            errors++;
           end
         end
         if (first) begin
           word = reflect(word);
         end
 
-        // credits of one step held back at the peer
+        // credits of one step, or of every step with withhold_step < 0, held back at the peer
         if (first && word[F_TYPE_LO +: 4] == WORD_CREDIT && p == withhold_port &&
-            int'(word[F_CRSTEP_LO +: STEP_BITS]) == withhold_step) begin
+            (withhold_step < 0 || int'(word[F_CRSTEP_LO +: STEP_BITS]) == withhold_step)) begin
           withheld_count += int'(word[F_CRCOUNT_LO +: 4]);
+          withheld_by_step[word[F_CRSTEP_LO +: STEP_BITS]] += int'(word[F_CRCOUNT_LO +: 4]);
           keep = 0;
         end
         if (first && word[F_TYPE_LO +: 4] == WORD_CREDIT && keep) begin
@@ -323,22 +377,45 @@ module slice_loopback_tb;
               fault_armed = 0;
               fault_done  = 1;
             end
-            FAULT_CUT: if (!first && tx_word_index[p] == 20) begin
-              cut_left    = 46;
-              fault_armed = 0;
-              fault_done  = 1;
+            FAULT_CUT: begin
+              if (first && word[F_TYPE_LO +: 4] == WORD_HEADER) begin
+                cut_header = word;
+                cut_chunk  = int'(word[F_CHUNK_LO +: CHUNK_BITS]);
+              end
+              if (tx_in_chunk[p] && tx_word_index[p] == cut_after &&
+                  (!cut_last || cut_chunk == chunks - 1)) begin
+                cut_dropping = 1;
+                fault_armed  = 0;
+                fault_done   = 1;
+                queue_resend(p, cut_header, cut_chunk);
+              end
             end
             default: ;
           endcase
         end
-        if (p == fault_port && cut_left > 0 && !first) begin
-          cut_left--;
+        // the rest of the cut chunk is dropped
+        if (p == fault_port && cut_dropping && tx_word_index[p] > cut_after) begin
           keep = 0;
+          if (!tx_in_chunk[p]) begin
+            cut_dropping = 0;
+          end
         end
-      end else if (!tx_in_chunk[p] && inject_word[p].size() != 0) begin
+      end
+
+      // a resend takes every cycle that carries no kept word
+      if (!keep && replay_word[p].size() != 0) begin
+        keep  = 1;
+        first = (replay_word[p].size() == 66);
+        word  = replay_word[p].pop_front();
+      end else if (!moved && !tx_in_chunk[p] && inject_word[p].size() != 0) begin
         keep  = 1;
         first = 1'b1;
         word  = inject_word[p].pop_front();
+      end
+
+      // TX waits while a resend is still to go out after the cut chunk
+      if (replay_word[p].size() != 0 && !cut_dropping) begin
+        link_tx_ready[p] <= 1'b0;
       end
 
       link_delay_valid[0][p] <= keep;
@@ -352,9 +429,38 @@ module slice_loopback_tb;
     end
   end
 
-  assign link_rx_valid = link_delay_valid[LINK_DELAY-1];
-  assign link_rx_first = link_delay_first[LINK_DELAY-1];
-  assign link_rx_data  = link_delay_data[LINK_DELAY-1];
+  // Control words placed straight at the RX pins at a chosen cycle, on a port
+  // whose link carries nothing then
+  typedef struct {
+    int                   at;
+    logic [LANE_BITS-1:0] word;
+  } timed_word_t;
+
+  timed_word_t               rx_timed [8][$];
+  logic [7:0]                rx_force_valid = '0;
+  logic [7:0][LANE_BITS-1:0] rx_force_data;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      rx_force_valid[p] <= 1'b0;
+      if (rx_timed[p].size() != 0 && rx_timed[p][0].at <= cycle + 1) begin
+        rx_force_valid[p] <= 1'b1;
+        rx_force_data[p]  <= rx_timed[p].pop_front().word;
+      end
+      if (rx_force_valid[p] && link_delay_valid[LINK_DELAY-1][p]) begin
+        $display("ERROR cycle %0d: a placed word meets link traffic on port %0d", cycle, p);
+        errors++;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      link_rx_valid[p] = link_delay_valid[LINK_DELAY-1][p] | rx_force_valid[p];
+      link_rx_first[p] = rx_force_valid[p] | link_delay_first[LINK_DELAY-1][p];
+      link_rx_data[p]  = rx_force_valid[p] ? rx_force_data[p] : link_delay_data[LINK_DELAY-1][p];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Link TX rule
@@ -402,17 +508,21 @@ module slice_loopback_tb;
   // Step opening
   // --------------------------------------------------------------------------
   int next_open [8];
+  int hold_step = -1;
+  int hold_until = 0;
+  int opened_at [128];
   int sent_count = 0;
   bit sent_seen [128];
 
   always @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       if (open_valid[p] && open_ready[p]) begin
+        opened_at[next_open[p]] = cycle;
         next_open[p] += 8;
       end
     end
     for (int p = 0; p < 8; p++) begin
-      open_valid[p] <= active && next_open[p] <= STEPS;
+      open_valid[p] <= active && next_open[p] <= STEPS && !(next_open[p] == hold_step && cycle < hold_until);
       open_step[p]  <= 7'(next_open[p]);
       if (sent_valid[p]) begin
         if (sent_step[p] % 8 != p || sent_seen[sent_step[p]]) begin
@@ -530,7 +640,9 @@ module slice_loopback_tb;
   logic [4:0] read_pipe_valid;
   int   write_parity = 0;
   int   rows_checked = 0;
+  int   rows_repeated = 0;
   int   steps_landed = 0;
+  bit   row_seen [128][8][8];
 
   always @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
@@ -572,7 +684,13 @@ module slice_loopback_tb;
           errors++;
         end
       end
-      rows_checked++;
+      // rows of a cut chunk are written again by its resend
+      if (row_seen[l.step][l.chunk][l.row]) begin
+        rows_repeated++;
+      end else begin
+        rows_checked++;
+      end
+      row_seen[l.step][l.chunk][l.row] = 1'b1;
       if (l.last) begin
         steps_landed++;
       end
@@ -620,13 +738,16 @@ module slice_loopback_tb;
   task automatic start_exchange(logic [7:0] number, int chunk_count);
     xchg         = number;
     chunks       = chunk_count;
-    sent_count   = 0;
-    steps_landed = 0;
-    rows_checked = 0;
+    sent_count    = 0;
+    steps_landed  = 0;
+    rows_checked  = 0;
+    rows_repeated = 0;
+    row_seen      = '{default: '0};
     for (int step = 0; step < 128; step++) begin
-      sent_seen[step] = 1'b0;
-      fetched[step]   = 0;
-      credited[step]  = 0;
+      sent_seen[step]        = 1'b0;
+      fetched[step]          = 0;
+      credited[step]         = 0;
+      withheld_by_step[step] = 0;
     end
     for (int p = 0; p < 8; p++) begin
       next_open[p]      = (p == 0) ? 8 : p;
@@ -674,7 +795,11 @@ module slice_loopback_tb;
     read_pipe_valid = '0;
     for (int p = 0; p < 8; p++) begin
       inject_word[p].delete();
+      replay_word[p].delete();
+      rx_timed[p].delete();
+      tx_in_chunk[p] = 0;
     end
+    cut_dropping = 0;
     rst_n <= 1'b1;
     repeat (LINK_DELAY + 20) @(posedge clk);
     fault_done     = 0;
@@ -724,7 +849,32 @@ module slice_loopback_tb;
       $display("ERROR: fault %0d exchange finished %0d, expected %0d", kind, finished(), completes);
       errors++;
     end
+    if (rows_repeated != (kind == FAULT_CUT ? cut_after / 8 : 0)) begin
+      $display("ERROR: fault %0d wrote %0d rows twice", kind, rows_repeated);
+      errors++;
+    end
     abandon(0);
+  endtask
+
+  // Withhold every credit word of a port, then end the exchange with the
+  // credits the test placed and those the port itself granted
+  task automatic close_exchange(string name, int port, int placed_step);
+    withhold_port = -1;
+    for (int step = port; step < 128; step += 8) begin
+      if (step != placed_step && withheld_by_step[step] != 0) begin
+        inject_word[port].push_back(credit_word(step, withheld_by_step[step]));
+        credited[step] += withheld_by_step[step];
+      end
+    end
+    expect_complete(name);
+    active <= 1'b0;
+    repeat (LINK_DELAY + 20) @(posedge clk);
+  endtask
+
+  // A credit word placed at the RX pins, counted as if it came over the link
+  task automatic place_credit(int port, int step, int count, int at);
+    rx_timed[port].push_back('{at, credit_word(step, count)});
+    credited[step] += count;
   endtask
 
   // --------------------------------------------------------------------------
@@ -783,13 +933,67 @@ module slice_loopback_tb;
         expect_complete("exchange after the abandoned one");
       end
 
+      // A cut chunk is sent again at once, and its own header cuts it: after
+      // 20 payload words, after its header alone, and as the last chunk of
+      // its step with only the trailer missing
       "errors": begin
         faulted_exchange(8'h40, FAULT_HEADER, 2, 0);
         faulted_exchange(8'h41, FAULT_CREDIT, 3, 0);
         faulted_exchange(8'h42, FAULT_TRAILER, 4, 1);
-        faulted_exchange(8'h43, FAULT_CUT, 5, 0);
-        start_exchange(8'h44, 4);
+        cut_after = 20;
+        faulted_exchange(8'h43, FAULT_CUT, 5, 1);
+        cut_after = 0;
+        faulted_exchange(8'h44, FAULT_CUT, 6, 1);
+        cut_after = 64;
+        cut_last  = 1;
+        faulted_exchange(8'h45, FAULT_CUT, 3, 1);
+        cut_last  = 0;
+        start_exchange(8'h46, 4);
         expect_complete("exchange after the faults");
+      end
+
+      // Step 2 holds all 4 of its chunks staged and no credit. Two credits
+      // arrive, and two more follow 1 to 12 cycles later, so that the second
+      // word meets each of the builder's first two takes.
+      "bypass_take": begin
+        for (int gap = 1; gap <= 12; gap++) begin
+          start_exchange(8'(8'h50 + gap), 4);
+          withhold_port = 2;
+          withhold_step = -1;
+          repeat (600) @(posedge clk);
+          if (uncovered_most[2] != 4) begin
+            $display("ERROR: port 2 fetched %0d chunks ahead of its credits, not 4", uncovered_most[2]);
+            errors++;
+          end
+          place_credit(2, 2, 2, cycle + 2);
+          place_credit(2, 2, 2, cycle + 2 + gap);
+          repeat (40) @(posedge clk);
+          close_exchange($sformatf("exchange with credits %0d cycles apart", gap), 2, 2);
+        end
+      end
+
+      // Step 10 opens late, and two of its credits arrive from 8 cycles
+      // before its opening to 8 cycles after it; the other two come later
+      "bypass_open": begin
+        for (int offset = -8; offset <= 8; offset++) begin
+          hold_step  = 10;
+          hold_until = cycle + 900;
+          start_exchange(8'(8'h70 + offset), 4);
+          withhold_port = 2;
+          withhold_step = -1;
+          while (cycle < hold_until - 20) begin
+            @(posedge clk);
+          end
+          place_credit(2, 10, 2, hold_until + offset);
+          repeat (60) @(posedge clk);
+          if (opened_at[10] < hold_until - 1 || opened_at[10] > hold_until + 2) begin
+            $display("ERROR: step 10 opened at %0d, not at %0d", opened_at[10], hold_until);
+            errors++;
+          end
+          place_credit(2, 10, 2, cycle + 2);
+          hold_step = -1;
+          close_exchange($sformatf("exchange with credits %0d cycles from the opening", offset), 2, 10);
+        end
       end
 
       // The peer of port 1 holds back the credits of step 1 until the later
