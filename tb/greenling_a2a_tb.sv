@@ -1992,6 +1992,14 @@ module greenling_a2a_tb;
     run_exchange(48'h0050_0000_0000, 48'h0060_0000_0000, 4, 8'h51);
     hold_cycles[random_range(1, 8)] = 2500;
     run_exchange(48'h0070_0000_0000, 48'h0080_0000_0000, 6, 8'h52);
+
+    // every send is held until all slots of every port are open, so headers
+    // reach every slot of the landing side
+    configure(3, 70, 127, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    for (int step = 1; step < 70; step++) begin
+      hold_cycles[step] = 1200;
+    end
+    run_exchange(48'h0090_0000_0000, 48'h00A0_0000_0000, 1, 8'h53);
     test_credit_cases();
   endtask
 
