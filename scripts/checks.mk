@@ -1,0 +1,89 @@
+# ============================================================================
+# checks.mk : scan, reset, flat timing and target checks
+# ============================================================================
+
+CHECKS_DIR ?= $(BUILD)/checks
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
+# The latest layout database that a level's flow has written
+LAYOUT_STAGES := 3_3_place_gp 3_place 4_cts 5_route 6_final
+latest_db = $(lastword $(wildcard $(addprefix $(1)/,$(addsuffix .odb,$(LAYOUT_STAGES)))))
+
+SLICE_DB := $(call latest_db,$(SLICE_RESULTS))
+TOP_DB   := $(call latest_db,$(TOP_RESULTS))
+
+.PHONY: checks scan-shift scan-shift-slice scan-shift-top xprop-after-reset flat-timing check-targets
+
+checks: scan-shift xprop-after-reset flat-timing check-targets
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice:
+	env LAYOUT_RUN='$(LAYOUT_RUN)' PLATFORM_DIR=$(PLATFORM_DIR) SCAN_CHAINS=$(SLICE_SCAN_CHAINS) \
+	  $(ROOT)/scripts/scan_shift '$(or $(SLICE_DB),no slice layout)' $(CHECKS_DIR)/scan_shift/a2a_port_slice
+
+scan-shift-top:
+	env LAYOUT_RUN='$(LAYOUT_RUN)' PLATFORM_DIR=$(PLATFORM_DIR) SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
+	  $(ROOT)/scripts/scan_shift '$(or $(TOP_DB),no top layout)' $(CHECKS_DIR)/scan_shift/greenling_a2a
+
+# ----------------------------------------------------------------------------
+# Four-state run through the resets
+# ----------------------------------------------------------------------------
+# tools/tools.mk gives the simulator's command as $(call simulate,FILE_LIST,TOP)
+XPROP_DIR := $(CHECKS_DIR)/xprop_after_reset
+
+xprop-after-reset:
+	@test -n '$(call simulate,files.f,top)' || \
+	  { echo "XPROP FAIL: tools/tools.mk defines no simulate command"; exit 1; }
+	env PLATFORM_DIR=$(PLATFORM_DIR) SOURCE_ROOT=$(SOURCE_ROOT) \
+	  $(ROOT)/scripts/xprop_after_reset $(XPROP_DIR) -- \
+	  $(call simulate,$(XPROP_DIR)/files.f,xprop_after_reset_tb)
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top with eight slices
+# ----------------------------------------------------------------------------
+# A level that has been routed brings its extracted SPEF; a placed one gets
+# estimated parasitics.
+FLAT_DIR     := $(CHECKS_DIR)/flat_timing
+FLAT_CORNERS := SS FF
+FLAT_MODES   := func shift
+clock_tree    = $(if $(filter 4_cts 5_route 6_final,$(basename $(notdir $(1)))),1,0)
+level_spef    = $(if $(filter 6_final,$(basename $(notdir $(1)))),$(wildcard $(dir $(1))6_final.spef))
+
+flat-timing:
+	@test -n '$(SLICE_DB)' -a -n '$(TOP_DB)' || { echo "FLAT FAIL: a level has no layout"; exit 1; }
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/*.v $(FLAT_DIR)/*.spef $(FLAT_DIR)/*.log
+	env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=SS OUT_DIR=$(FLAT_DIR) \
+	    LEVEL_DB=$(SLICE_DB) LEVEL_SPEF='$(call level_spef,$(SLICE_DB))' \
+	  $(LAYOUT_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/a2a_port_slice.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/a2a_port_slice.log; exit 1; }
+	env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=SS OUT_DIR=$(FLAT_DIR) \
+	    LEVEL_DB=$(TOP_DB) LEVEL_SPEF='$(call level_spef,$(TOP_DB))' \
+	  $(LAYOUT_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/greenling_a2a.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/greenling_a2a.log; exit 1; }
+	grep -h 'parasitics estimated\|extracted parasitics' $(FLAT_DIR)/a2a_port_slice.log $(FLAT_DIR)/greenling_a2a.log
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=$$corner MODE=$$mode \
+	        CLOCK_TREE=$(call clock_tree,$(TOP_DB)) OUT_DIR=$(FLAT_DIR) \
+	      $(LAYOUT_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^FLAT ' $(FLAT_DIR)/$${mode}_$$corner.log \
+	      || { echo "FLAT FAIL: $$mode at $$corner ended without a verdict"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Targets the sign-off command does not measure
+# ----------------------------------------------------------------------------
+check-targets:
+	env LAYOUT_RUN='$(LAYOUT_RUN)' OUT_DIR=$(CHECKS_DIR)/check_targets \
+	    SLICE_DB='$(SLICE_DB)' TOP_DB='$(TOP_DB)' \
+	    SLICE_REPORT=$(SIGNOFF_DIR)/a2a_port_slice/report.json \
+	    TOP_REPORT=$(SIGNOFF_DIR)/greenling_a2a/report.json \
+	  $(ROOT)/scripts/check_targets
