@@ -12,6 +12,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include murphi/model.mk
+-include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci early lock-bench signoff signoff-slice signoff-top check-floorplan
