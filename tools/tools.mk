@@ -33,6 +33,15 @@ LAYOUT_EXE  := $(PNR_EXE)
 LAYOUT_RUN   = $(PNR_EXE) -no_init -exit
 PICTURE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# Procedures for the flow's hooks where OpenROAD has no command
+LAYOUT_HOOKS := $(TOOLS_DIR)layout_hooks.tcl
+
+# laypnr's tree builder trades skew for slack unless it is bounded, and
+# the sign-off clocks check holds the port registers within 30 ps of the
+# mean. The sink slew is at the slow corner, under 60 ps at the typical one.
+# Times in ps.
+LAYOUT_CTS_ARGS := -max_skew 30 -max_sink_slew 100
+
 # ----------------------------------------------------------------------------
 # Equivalence of a layout netlist against the RTL
 # ----------------------------------------------------------------------------
