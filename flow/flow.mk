@@ -20,6 +20,7 @@ design_clocks = $(shell python3 -c 'import json,sys; print(" ".join(c["port"] fo
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCE_ROOT)/designs/$(1).json)
 
 .PHONY: synth-slice floorplan-slice gplace-slice place-slice abstract-slice \
+        cts-slice grt-slice route-slice eco-slice final-slice views-slice \
         ci-flow ci-slice ci-top check-floorplan eq-slice synth-top floorplan-top gplace-top place-top pictures
 
 # ----------------------------------------------------------------------------
@@ -54,7 +55,8 @@ SLICE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,slice_pins.tcl scan_swap.tcl 
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD)/orfs FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
-  SLICE_NETLIST=$(SLICE_BUILD)/synth/synth.v SLICE_SDC=$(SLICE_SDC) SCAN_CHAINS=$(SLICE_SCAN_CHAINS)
+  SLICE_NETLIST=$(SLICE_BUILD)/synth/synth.v SLICE_SDC=$(SLICE_SDC) SCAN_CHAINS=$(SLICE_SCAN_CHAINS) \
+  CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)'
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -92,6 +94,75 @@ place-slice: gplace-slice
 	  env DESIGN_DB=$(SLICE_RESULTS)/3_place.odb DESIGN_SDC=$(SLICE_SDC) REPORT_DIR=$(SLICE_BUILD)/place \
 	      PLATFORM_DIR=$(PLATFORM_DIR) SCAN_CHAIN_LIMIT=500 \
 	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/report_placed.tcl | tee $(SLICE_BUILD)/place/report.log)
+
+# ----------------------------------------------------------------------------
+# Clock tree, bank taps and repair
+# ----------------------------------------------------------------------------
+cts-slice: place-slice
+	$(call stage,cts-slice,$(STAMPS)/place-slice $(SLICE_CONFIG) $(addprefix $(ROOT)/flow/scripts/,slice_cts_prepare.tcl slice_post_cts.tcl), \
+	  $(SLICE_ORFS) do-4_1_cts do-4_cts)
+
+# ----------------------------------------------------------------------------
+# Global route, then detailed route and fillers
+# ----------------------------------------------------------------------------
+# The repairs after the first global route reroute incrementally, which ends
+# without an error on overflow, so the last congestion report is checked too
+SLICE_REPORTS := $(SLICE_BUILD)/orfs/reports/asap7/a2a_port_slice/base
+grt-slice: cts-slice
+	$(call stage,grt-slice,$(STAMPS)/cts-slice $(SLICE_CONFIG), \
+	  rm -f $(SLICE_REPORTS)/congestion*.rpt && \
+	  $(SLICE_ORFS) do-5_1_grt && \
+	  ! grep -H -c 'violation type' $(SLICE_REPORTS)/congestion_post_recover_power.rpt)
+
+route-slice: grt-slice
+	$(call stage,route-slice,$(STAMPS)/grt-slice $(SLICE_CONFIG), \
+	  $(SLICE_ORFS) do-5_2_route do-5_3_fillcell)
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database for what routing left
+# ----------------------------------------------------------------------------
+eco-slice: route-slice
+	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/scripts/slice_eco.tcl, \
+	  env DESIGN_DB=$(SLICE_RESULTS)/5_3_fillcell.odb OUT_DB=$(SLICE_RESULTS)/5_4_eco.odb \
+	      DESIGN_SDC=$(SLICE_SDC) REPORT_DIR=$(SLICE_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
+	      HOLD_SLACK_MARGIN=5 NUM_CORES=$(LAYOUT_CORES) \
+	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_eco.tcl > $(SLICE_BUILD)/eco.log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/eco.log; exit 1; }; \
+	  cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb && \
+	  cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/5_route.sdc)
+
+# ----------------------------------------------------------------------------
+# Final database, GDS and reports of both modes at both corners
+# ----------------------------------------------------------------------------
+SLICE_FINAL := $(SLICE_BUILD)/final
+final-slice: eco-slice
+	$(call stage,final-slice,$(STAMPS)/eco-slice $(ROOT)/flow/scripts/report_routed.tcl, \
+	  $(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  mkdir -p $(SLICE_FINAL) && \
+	  cp $(SLICE_RESULTS)/6_final.odb $(SLICE_FINAL)/final.odb && \
+	  cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/final.def && \
+	  cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/final.gds && \
+	  for mode in func shift; do for corner in SS FF; do \
+	    env DESIGN_DB=$(SLICE_FINAL)/final.odb DESIGN_SDC=$(SOURCE_ROOT)/constraints/a2a_port_slice.$$mode.sdc \
+	        CORNER_NAME=$$corner REPORT_DIR=$(SLICE_FINAL)/$${mode}_$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/report_routed.tcl > $(SLICE_FINAL)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_FINAL)/$${mode}_$$corner.log; exit 1; }; \
+	  done; done; \
+	  cat $(SLICE_FINAL)/*/summary.txt)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed slice, one corner a session
+# ----------------------------------------------------------------------------
+views-slice: final-slice
+	mkdir -p $(SLICE_BUILD)/abstract
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_BUILD)/abstract/no_driver.sdc
+	for corner in $(SLICE_CORNERS); do \
+	  env DESIGN_DB=$(SLICE_FINAL)/final.odb DESIGN_SDC=$(SLICE_BUILD)/abstract/no_driver.sdc \
+	      CORNER_NAME=$$corner OUT_DIR=$(SLICE_BUILD)/abstract FINAL_DIR=$(SLICE_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_views.tcl > $(SLICE_BUILD)/abstract/routed_$$corner.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/abstract/routed_$$corner.log; exit 1; }; \
+	done
+	ls -l $(SLICE_BUILD)/abstract $(SLICE_FINAL)
 
 # ----------------------------------------------------------------------------
 # CI: each level through global placement, then the checks that must hold

@@ -52,3 +52,41 @@ export SCAN_CHAIN_LIMIT       = 500
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at both. The bank has one
+# typical view, which the SDC derates, so it stands in both lists.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Every port path pays the 5% derate on the whole insertion delay on both
+# sides, since its budget counts from the mean arrival and gets no common
+# path credit. On the placed slice, large SLVT buffers in clusters of 48 built
+# the tree with 194 to 207 ps of insertion, against 266 to 279 ps with
+# BUFx8 to BUFx16f in clusters of 32. The 290 buffers count against the SLVT
+# limit, about 1% of the cells.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE       = 48
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -buf_list "$(CTS_BUF_LIST)" $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/slice_cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/slice_post_cts.tcl
+export BANK_CLOCK_EARLY       = 30
+export BANK_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/slice_fastroute.tcl
+
+# Fillers only: decaps laid after detailed routing can break spacing to wires
+override export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -49,13 +49,15 @@ set west_x $core_left
 set east_x [expr {$core_right - $bank_width}]
 set east_x [expr {floor($east_x / $site_width) * $site_width}]
 
+# The placer moves each bank by a few nanometres from the row grid, so that
+# its M4 pins lie on M4 tracks; the router finds no access to them otherwise
 foreach name $send_banks y $rows {
   set y [expr {round($y / $row_height) * $row_height}]
-  place_macro -macro_name $name -location [list $west_x $y] -orientation MY -exact
+  place_macro -macro_name $name -location [list $west_x $y] -orientation MY
 }
 foreach name $land_banks y $rows {
   set y [expr {round($y / $row_height) * $row_height}]
-  place_macro -macro_name $name -location [list $east_x $y] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $east_x $y] -orientation R0
 }
 
 # ----------------------------------------------------------------------------
