@@ -366,7 +366,8 @@ module a2a_slice_slots
       head_staged[i]  = 1'b0;
       for (int s = 0; s < 8; s++) begin
         head_staged[i] = head_staged[i] |
-                         (stage_queued_q[s] & stage_head_q[s] & stage_staged_q[s] & stage_slot_q[s][i]);
+                         (stage_queued_q[s] & stage_head_q[s] & stage_slot_q[s][i] &
+                          (stage_staged_q[s] | (staged_valid & (staged_stage == 3'(s)))));
       end
     end
   end
@@ -468,6 +469,8 @@ module a2a_slice_slots
   logic [S-1:0] word_slot;
   logic [SLOT_BITS-1:0] word_slot_index;
   logic [S-1:0] header_match;
+  logic [S-1:0] header_next;
+  logic [S-1:0][S-1:0] header_pair;
   logic [S-1:0] header_slot_pick;
   logic [SLOT_BITS-1:0] header_slot_index;
 
@@ -476,7 +479,7 @@ module a2a_slice_slots
       grant_need[i] = valid_q[i] & (grant_left_q[i] != '0);
       due_now[i]    = valid_q[i] & (owed_q[i] != 4'd0) &
                       ((owed_q[i] >= 4'd3) | (outstanding_q[i] <= 4'd1) | (grant_left_q[i] == '0));
-      header_match[i] = valid_q[i] & (owed_q[i] != 4'd0) & (src_q[i] == next_dest_q);
+      header_match[i] = valid_q[i] & (owed_q[i] != 4'd0) & header_next[i];
     end
   end
 
@@ -504,20 +507,32 @@ module a2a_slice_slots
   assign credit_word_step  = step_q[word_slot_index];
   assign credit_word_count = owed_q[word_slot_index];
 
-  // The header's credit slot is chosen a cycle ahead, so the builder takes a chunk only from its second cycle on
+  // The header's credit slot is chosen a cycle ahead, against the destination
+  // that the builder's chunk has in the next cycle, so a chunk can be taken in
+  // the first cycle it is offered. Every source is compared with every
+  // destination beside the pick, which then only selects a row.
   logic [S-1:0] header_slot_q;
   logic         header_found_q;
-  logic         next_settled_q;
+
+  always_comb begin
+    for (int i = 0; i < S; i++) begin
+      header_next[i] = (src_q[i] == next_dest_q);
+      for (int j = 0; j < S; j++) begin
+        header_pair[i][j] = (src_q[i] == dest_q[j]);
+      end
+      if (pick_now) begin
+        header_next[i] = |(header_pair[i] & pick_slot);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
       header_slot_q  <= '0;
       header_found_q <= 1'b0;
-      next_settled_q <= 1'b0;
     end else begin
       header_slot_q  <= lowest(header_match & ~return_slot);
       header_found_q <= |(header_match & ~return_slot);
-      next_settled_q <= next_valid_q & ~next_take;
     end
   end
 
@@ -571,6 +586,7 @@ module a2a_slice_slots
   logic       fetch_matched;
   logic [3:0] credit_credits;
   logic [4:0] credit_balance;
+  logic [4:0] credit_adjust;
   logic [S-1:0] return_slot;
   logic [3:0] return_outstanding;
   logic [3:0] word_outstanding;
@@ -596,7 +612,8 @@ module a2a_slice_slots
     header_outstanding = select4(header_slot_q, outstanding_q) + select4(header_slot_q, owed_q);
     return_outstanding = credit_word_take ? word_outstanding : header_outstanding;
     credit_credits = match_credits + credit_count_q;
-    credit_balance = match_balance + 5'(credit_count_q) - 5'(fetch_matched);
+    credit_adjust  = 5'(credit_count_q) - 5'(fetch_matched);
+    credit_balance = match_balance + credit_adjust;
     fetch_balance  = fetch_balance - 5'd1;
   end
 
@@ -778,6 +795,21 @@ module a2a_slice_slots
   // --------------------------------------------------------------------------
   // Send stages
   // --------------------------------------------------------------------------
+  // Each slot compares its next fetch with the last chunk index, and the
+  // fetch pick only selects the result
+  logic [CHUNK_BITS-1:0] last_chunk_q;
+  logic [S-1:0]          fetch_last;
+
+  always_ff @(posedge clk) begin
+    last_chunk_q <= xchg_chunks - 8'd1;
+  end
+
+  always_comb begin
+    for (int i = 0; i < S; i++) begin
+      fetch_last[i] = (fetch_next_q[i] == last_chunk_q);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
       stage_busy_q   <= '0;
@@ -817,7 +849,7 @@ module a2a_slice_slots
     end else begin
       for (int s = 0; s < 8; s++) begin
         if (fetch_go_q && fetch_free_stage[s]) begin
-          stage_last_q[s]  <= (fetch_next_q[fetch_slot_index] == xchg_chunks - 8'd1);
+          stage_last_q[s]  <= |(fetch_slot_q & fetch_last);
           stage_slot_q[s]  <= fetch_slot;
           stage_chunk_q[s] <= fetch_next_q[fetch_slot_index];
         end
@@ -911,7 +943,7 @@ module a2a_slice_slots
   assign fetch_dest  = fetch_dest_q;
   assign fetch_chunk = fetch_chunk_q;
   assign fetch_stage = fetch_stage_q;
-  assign next_valid  = next_valid_q & next_settled_q;
+  assign next_valid  = next_valid_q;
   assign next_stage  = next_stage_q;
   assign next_step   = next_step_q;
   assign next_dest   = next_dest_q;

@@ -79,7 +79,11 @@ module a2a_slice_tx
   // Position allocation
   // --------------------------------------------------------------------------
   logic       buffer_full;
+  logic [4:0] buffer_used_q;
   logic       allocate;
+  logic       allocate_pair;
+  logic [3:0] pair_entry;
+  logic [6:0] pair_index;
   logic       allocate_payload;
   logic       allocate_trailer;
   logic       allocate_credit;
@@ -94,7 +98,7 @@ module a2a_slice_tx
   assign word_free = ~&word_busy_q;
   assign word_slot = word_busy_q[0];
 
-  assign buffer_full      = (write_ptr_q[4] != read_ptr_q[4]) && (write_ptr_q[3:0] == read_ptr_q[3:0]);
+  assign buffer_full      = buffer_used_q[4];
   assign allocate_entry   = write_ptr_q[3:0];
   assign allocate_payload = chunk_active_q & ~word_index_q[6];
   assign allocate_trailer = chunk_active_q & word_index_q[6];
@@ -115,6 +119,14 @@ module a2a_slice_tx
     end
   end
 
+  // Payload positions are reserved two a cycle while there is room, so the
+  // buffer runs ahead of the link by up to 16 words soon after a chunk starts.
+  // A lane is reachable once in 8 cycles, and the next chunk's lanes must be
+  // requested that far ahead of their turn.
+  assign allocate_pair = allocate & allocate_payload & (word_index_q[5:0] != 6'd63) & (buffer_used_q < 5'd15);
+  assign pair_entry    = allocate_entry + 4'd1;
+  assign pair_index    = word_index_q + 7'd1;
+
   assign next_take        = allocate & allocate_header;
   assign credit_word_take = allocate & allocate_credit;
 
@@ -131,7 +143,7 @@ module a2a_slice_tx
         chunk_stage_q  <= next_stage;
       end
       if (allocate_payload) begin
-        word_index_q <= word_index_q + 7'd1;
+        word_index_q <= word_index_q + (allocate_pair ? 7'd2 : 7'd1);
       end
       if (allocate_trailer) begin
         chunk_active_q  <= 1'b0;
@@ -229,6 +241,8 @@ module a2a_slice_tx
       for (int e = 0; e < ENTRIES; e++) begin
         if (allocate && allocate_entry == 4'(e)) begin
           lane_match_q[e] <= (word_index_q[2:0] == request_lane);
+        end else if (allocate_pair && pair_entry == 4'(e)) begin
+          lane_match_q[e] <= (pair_index[2:0] == request_lane);
         end else begin
           lane_match_q[e] <= (entry_lane_q[e] == request_lane);
         end
@@ -353,7 +367,9 @@ module a2a_slice_tx
       entry_addr_q    <= '0;
       write_ptr_q     <= '0;
       read_ptr_q      <= '0;
+      buffer_used_q   <= '0;
     end else begin
+      buffer_used_q <= buffer_used_q + (allocate_pair ? 5'd2 : (allocate ? 5'd1 : 5'd0)) - (head_take ? 5'd1 : 5'd0);
       for (int e = 0; e < ENTRIES; e++) begin
         if (lane_write[e] || generate_write[e]) begin
           entry_filled_q[e] <= 1'b1;
@@ -369,7 +385,14 @@ module a2a_slice_tx
         entry_lane_q[allocate_entry]    <= word_index_q[2:0];
         entry_addr_q[allocate_entry]    <= {slice_index[2:1], chunk_stage_q, word_index_q[5:3]};
         entry_kind_q[allocate_entry]    <= allocate_kind;
-        write_ptr_q <= write_ptr_q + 5'd1;
+        write_ptr_q <= write_ptr_q + (allocate_pair ? 5'd2 : 5'd1);
+      end
+      if (allocate_pair) begin
+        entry_filled_q[pair_entry] <= 1'b0;
+        entry_wanted_q[pair_entry] <= 1'b1;
+        entry_lane_q[pair_entry]   <= pair_index[2:0];
+        entry_addr_q[pair_entry]   <= {slice_index[2:1], chunk_stage_q, pair_index[5:3]};
+        entry_kind_q[pair_entry]   <= KIND_PAYLOAD;
       end
       if (head_take) begin
         read_ptr_q <= read_ptr_q + 5'd1;
@@ -390,8 +413,14 @@ module a2a_slice_tx
   logic [31:0]          chunk_crc_q;
   logic [31:0]          chunk_crc_next;
 
+  // A header waits for the first payload word of its chunk, so that a chunk
+  // started from an empty buffer leaves no gap behind its header
+  logic next_filled;
+
   assign head_entry   = read_ptr_q[3:0];
-  assign head_ready   = active & (read_ptr_q != write_ptr_q) & entry_filled_q[head_entry];
+  assign next_filled  = entry_filled_q[head_entry + 4'd1] & (buffer_used_q > 5'd1);
+  assign head_ready   = active & (read_ptr_q != write_ptr_q) & entry_filled_q[head_entry] &
+                        ((head_kind_q != KIND_HEADER) | next_filled);
   assign head_payload = (head_kind_q == KIND_PAYLOAD);
   assign head_trailer = (head_kind_q == KIND_TRAILER);
   assign head_first   = ~head_payload & ~head_trailer;
@@ -415,7 +444,8 @@ module a2a_slice_tx
 
   assign next_entry = head_entry + 4'd1;
   assign kind_stay  = (allocate && allocate_entry == head_entry) ? allocate_kind : entry_kind_q[head_entry];
-  assign kind_step  = (allocate && allocate_entry == next_entry) ? allocate_kind : entry_kind_q[next_entry];
+  assign kind_step  = (allocate && allocate_entry == next_entry) ? allocate_kind :
+                      (allocate_pair && pair_entry == next_entry) ? KIND_PAYLOAD : entry_kind_q[next_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
