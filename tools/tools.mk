@@ -48,3 +48,7 @@ LAYOUT_CTS_ARGS := -max_skew 30 -max_sink_slew 100
 # $(call equivalence,TOP,FILES,NETLIST,WORK_DIR,SYNTH_DIR,CLOCKS)
 equivalence = $(TOOLS_DIR)equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)/stages' '$(6)' \
   $(PLATFORM_DIR) $(SOURCE_ROOT)/rtl
+
+# Four-state simulation of a file list: $(call simulate,FILE_LIST,TOP)
+SIM_THREADS ?= 4
+simulate = $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS)
