@@ -47,11 +47,11 @@ set partition_inputs [get_ports {
   xchg_active xchg_number xchg_rank xchg_chunks
   open_valid open_step open_dest open_src
   fetch_ready staged_valid staged_stage
-  rwr_valid rwr_port rwr_addr rwr_data
+  rwr_valid rwr_parity rwr_addr rwr_data
   strd_valid strd_addr txlane_data
   lwr_valid lwr_addr lwr_data
   wrow_ready
-  lrd_valid lrd_port lrd_addr
+  lrd_valid lrd_parity lrd_addr
   wdone_valid wdone_stage
   scan_in
 }]
@@ -60,7 +60,7 @@ set partition_outputs [get_ports {
   fetch_valid fetch_dest fetch_chunk fetch_stage
   txreq_valid txreq_addr strd_data
   rxlane_valid rxlane_addr rxlane_data
-  wrow_valid wrow_stage wrow_row wrow_src wrow_chunk wrow_step wrow_last
+  wrow_valid wrow_stage wrow_row wrow_src wrow_chunk wrow_round wrow_last
   lrd_data
   err_crc err_protocol
   scan_out

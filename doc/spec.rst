@@ -95,9 +95,10 @@ The staging read takes 5 cycles, within the 7 that the rotation allows.
 2.4 Send staging write (R, row-wide)
 ------------------------------------
 
-The top drives ``rwr_valid``, ``rwr_port``, ``rwr_addr`` and ``rwr_data``
+The top drives ``rwr_valid``, ``rwr_parity``, ``rwr_addr`` and ``rwr_data``
 (lane k) to every slice in the same cycle, from the R input registers. A slice
-registers the lane and writes it into bank ``(k - rwr_port) mod 2`` in the
+registers the lane and writes it into bank ``(k - p) mod 2`` of its port p
+(``rwr_parity`` is the parity of p) in the
 first cycle in which that bank is not in rotated use, at most two cycles after
 the offer. The top never offers two rows of the same port parity in
 consecutive cycles, so a slice holds at most one deferred write. Each slice
@@ -123,8 +124,9 @@ it drove the row's last lane, so every lane is written before the row is read.
 --------------------------------------
 
 The top accepts a row on ``wrow_valid`` and ``wrow_ready``, and later drives
-``lrd_valid``, ``lrd_port`` and ``lrd_addr`` to every slice in one cycle t,
-from registers. Slice k reads landing bank ``(k - lrd_port) mod 2`` in the
+``lrd_valid``, ``lrd_parity`` (the parity of the row's port p) and
+``lrd_addr`` to every slice in one cycle t,
+from registers. Slice k reads landing bank ``(k - p) mod 2`` in the
 first cycle that bank is free, and drives ``lrd_data`` from a register in
 cycle t+4 in every case. The top never issues two reads of the same port
 parity in consecutive cycles. The top pulses ``wdone_valid`` with the stage to
@@ -152,7 +154,8 @@ index and the send stage to fill. The top issues the 8 row reads and pulses
 trailer leaves.
 
 A landing row is offered on ``wrow_*`` with its stage, row, source rank, chunk
-index and step. ``wrow_last`` marks the last row of the step's last chunk. The
+index and round (``wrow_round``, the step divided by 8, because the low step
+bits equal the port). ``wrow_last`` marks the last row of the step's last chunk. The
 top writes it to ``land_base + src * LAND_STRIDE + 1024 chunk + 128 row`` with
 AWID equal to the port, and sets the step's landed bit when the B response of
 the ``wrow_last`` row returns. B responses return in order for each AWID, so

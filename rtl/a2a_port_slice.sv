@@ -53,7 +53,7 @@ module a2a_port_slice
 
   // send staging write, row-wide
   input  logic                      rwr_valid,
-  input  logic [2:0]                rwr_port,
+  input  logic                      rwr_parity,
   input  logic [BANK_ADDR_BITS-1:0] rwr_addr,
   input  logic [LANE_BITS-1:0]      rwr_data,
 
@@ -80,12 +80,12 @@ module a2a_port_slice
   output logic [ROW_INDEX_BITS-1:0] wrow_row,
   output logic [RANK_BITS-1:0]      wrow_src,
   output logic [CHUNK_BITS-1:0]     wrow_chunk,
-  output logic [STEP_BITS-1:0]      wrow_step,
+  output logic [STEP_BITS-4:0]      wrow_round,
   output logic                      wrow_last,
 
   // landing staging read, row-wide
   input  logic                      lrd_valid,
-  input  logic [2:0]                lrd_port,
+  input  logic                      lrd_parity,
   input  logic [BANK_ADDR_BITS-1:0] lrd_addr,
   output logic [LANE_BITS-1:0]      lrd_data,
 
@@ -295,6 +295,11 @@ module a2a_port_slice
   // --------------------------------------------------------------------------
   // Flit parser
   // --------------------------------------------------------------------------
+  // The low step bits equal the port number, so only the round leaves the slice
+  logic [STEP_BITS-1:0] wrow_step;
+
+  assign wrow_round = wrow_step[STEP_BITS-1:3];
+
   a2a_slice_rx u_rx (
     .clk             (clk_core),
     .rst_n           (rst_q),
@@ -354,7 +359,7 @@ module a2a_port_slice
     .slice_parity    (index_q[0]),
     .phase_parity    (phase_q[0]),
     .rwr_valid       (rwr_valid),
-    .rwr_port_parity (rwr_port[0]),
+    .rwr_port_parity (rwr_parity),
     .rwr_addr        (rwr_addr),
     .rwr_data        (rwr_data),
     .strd_valid      (strd_valid),
@@ -364,7 +369,7 @@ module a2a_port_slice
     .lwr_addr        (lwr_addr),
     .lwr_data        (lwr_data),
     .lrd_valid       (lrd_valid),
-    .lrd_port_parity (lrd_port[0]),
+    .lrd_port_parity (lrd_parity),
     .lrd_addr        (lrd_addr),
     .lrd_data        (lrd_data)
   );

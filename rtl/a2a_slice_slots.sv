@@ -72,7 +72,7 @@ module a2a_slice_slots
   localparam int S           = OPEN_SLOTS;
   localparam int SLOT_BITS   = $clog2(OPEN_SLOTS);
   localparam int EARLY       = 32;
-  localparam int UNCOVERED   = 4;
+  localparam int UNCOVERED   = 6;
   localparam int PAIRS       = S * (S - 1) / 2;
 
   // --------------------------------------------------------------------------

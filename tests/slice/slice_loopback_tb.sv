@@ -102,6 +102,7 @@ module slice_loopback_tb;
   logic [7:0][RANK_BITS-1:0]         wrow_src;
   logic [7:0][CHUNK_BITS-1:0]        wrow_chunk;
   logic [7:0][STEP_BITS-1:0]         wrow_step;
+  logic [7:0][STEP_BITS-4:0]         wrow_round;
   logic [7:0]                        wrow_last;
   logic                              lrd_valid;
   logic [2:0]                        lrd_port;
@@ -112,6 +113,8 @@ module slice_loopback_tb;
   logic [7:0]                        err_crc, err_protocol;
 
   for (genvar p = 0; p < 8; p++) begin : g_slice
+    assign wrow_step[p] = {wrow_round[p], 3'(p)};
+
     a2a_port_slice u_slice (
       .clk_core      (clk),
       .rst_n         (rst_n),
@@ -147,7 +150,7 @@ module slice_loopback_tb;
       .staged_valid  (staged_valid[p]),
       .staged_stage  (staged_stage[p]),
       .rwr_valid     (rwr_valid),
-      .rwr_port      (rwr_port),
+      .rwr_parity    (rwr_port[0]),
       .rwr_addr      (rwr_addr),
       .rwr_data      (rwr_data[p]),
       .txreq_valid   (txreq_valid[p]),
@@ -168,10 +171,10 @@ module slice_loopback_tb;
       .wrow_row      (wrow_row[p]),
       .wrow_src      (wrow_src[p]),
       .wrow_chunk    (wrow_chunk[p]),
-      .wrow_step     (wrow_step[p]),
+      .wrow_round    (wrow_round[p]),
       .wrow_last     (wrow_last[p]),
       .lrd_valid     (lrd_valid),
-      .lrd_port      (lrd_port),
+      .lrd_parity    (lrd_port[0]),
       .lrd_addr      (lrd_addr),
       .lrd_data      (lrd_data[p]),
       .wdone_valid   (wdone_valid[p]),
