@@ -1847,8 +1847,9 @@ module greenling_a2a_tb;
     peer_random_order  = 0;
     credit_hold_cycles = 200;
     start_skew         = 0;
+    // Eight landing chunks cover a fabric latency of about 120 cycles each way
     for (int port = 0; port < PORTS; port++) begin
-      fabric_latency[port] = random_range(100, 140);
+      fabric_latency[port] = random_range(100, 120);
     end
   endfunction
 
