@@ -155,7 +155,12 @@ trailer leaves.
 
 A landing row is offered on ``wrow_*`` with its stage, row, source rank, chunk
 index and round (``wrow_round``, the step divided by 8, because the low step
-bits equal the port). ``wrow_last`` marks the last row of the step's last chunk. The
+bits equal the port). ``wrow_last`` marks the last row of the step's last chunk.
+The last row of a chunk is offered only once the chunk has ended with its
+trailer, so the rows of a cut chunk never carry ``wrow_last``. A cut returns
+the chunk's credit to its slot, and the same chunk sent again lands normally.
+On the TX side a header waits for its chunk's first payload word, so a chunk
+leaves without gaps once it has started. The
 top writes it to ``land_base + src * LAND_STRIDE + 1024 chunk + 128 row`` with
 AWID equal to the port, and sets the step's landed bit when the B response of
 the ``wrow_last`` row returns. B responses return in order for each AWID, so
