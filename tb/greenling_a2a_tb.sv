@@ -1946,6 +1946,16 @@ module greenling_a2a_tb;
     $display("FIGURE read_beat_pct %.1f", figure[0]);
     $display("FIGURE write_beat_pct %.1f", figure[1]);
     $display("FIGURE link_word_pct %.1f", figure[2]);
+
+    // Goals of the specification, which hold from three chunks a slice
+    if (chunks >= 3) begin
+      if (figure[0] < 95.0 || figure[1] < 95.0) begin
+        fail($sformatf("beats at %.1f%% read and %.1f%% write, below the 95%% goal", figure[0], figure[1]));
+      end
+      if (figure[2] < 97.0) begin
+        fail($sformatf("the least busy port sends %.1f%% of cycles, below the 97%% goal", figure[2]));
+      end
+    end
   endtask
 
   task automatic test_small();
