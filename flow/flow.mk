@@ -105,14 +105,14 @@ cts-slice: place-slice
 # ----------------------------------------------------------------------------
 # Global route, then detailed route and fillers
 # ----------------------------------------------------------------------------
-# The repairs after the first global route reroute incrementally, which ends
-# without an error on overflow, so the last congestion report is checked too
+# An edge over its adjusted capacity ends the route without an error when
+# the layer has free tracks, so the final congestion report is checked too
 SLICE_REPORTS := $(SLICE_BUILD)/orfs/reports/asap7/a2a_port_slice/base
 grt-slice: cts-slice
-	$(call stage,grt-slice,$(STAMPS)/cts-slice $(SLICE_CONFIG), \
+	$(call stage,grt-slice,$(STAMPS)/cts-slice $(SLICE_CONFIG) $(ROOT)/flow/scripts/slice_post_grt.tcl, \
 	  rm -f $(SLICE_REPORTS)/congestion*.rpt && \
 	  $(SLICE_ORFS) do-5_1_grt && \
-	  ! grep -H -c 'violation type' $(SLICE_REPORTS)/congestion_post_recover_power.rpt)
+	  ! grep -H -c 'violation type' $(SLICE_REPORTS)/congestion_final.rpt)
 
 route-slice: grt-slice
 	$(call stage,route-slice,$(STAMPS)/grt-slice $(SLICE_CONFIG), \
@@ -121,13 +121,18 @@ route-slice: grt-slice
 # ----------------------------------------------------------------------------
 # ECO on the routed database for what routing left
 # ----------------------------------------------------------------------------
+# Setup and hold at SS first, then hold at FF, each corner in a session of its own
 eco-slice: route-slice
 	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/scripts/slice_eco.tcl, \
-	  env DESIGN_DB=$(SLICE_RESULTS)/5_3_fillcell.odb OUT_DB=$(SLICE_RESULTS)/5_4_eco.odb \
-	      DESIGN_SDC=$(SLICE_SDC) REPORT_DIR=$(SLICE_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
-	      HOLD_SLACK_MARGIN=5 NUM_CORES=$(LAYOUT_CORES) \
-	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_eco.tcl > $(SLICE_BUILD)/eco.log 2>&1 \
-	  || { tail -30 $(SLICE_BUILD)/eco.log; exit 1; }; \
+	  cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_4_eco.odb && \
+	  for corner in SS FF; do \
+	    cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_4_eco_in.odb && \
+	    env DESIGN_DB=$(SLICE_RESULTS)/5_4_eco_in.odb OUT_DB=$(SLICE_RESULTS)/5_4_eco.odb CORNER_NAME=$$corner \
+	        DESIGN_SDC=$(SLICE_SDC) REPORT_DIR=$(SLICE_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
+	        HOLD_SLACK_MARGIN=5 NUM_CORES=$(LAYOUT_CORES) \
+	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_eco.tcl > $(SLICE_BUILD)/eco_$$corner.log 2>&1 \
+	    || { tail -30 $(SLICE_BUILD)/eco_$$corner.log; exit 1; }; \
+	  done; \
 	  cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb && \
 	  cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/5_route.sdc)
 

@@ -86,7 +86,8 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export FASTROUTE_TCL = $(FLOW_DIR)/scripts/slice_fastroute.tcl
+export FASTROUTE_TCL         = $(FLOW_DIR)/scripts/slice_fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/slice_post_grt.tcl
 
 # Fillers only: decaps laid after detailed routing can break spacing to wires
-override export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+override export FILL_CELLS  = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

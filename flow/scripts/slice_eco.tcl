@@ -3,18 +3,12 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Both corners, extracted
+# One corner, extracted
 # ----------------------------------------------------------------------------
-define_corners slow fast
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach {corner kit_corner} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach {group release} {SEQ 220123.lib AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release
-    }
-  }
-  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
-}
+# Each corner is repaired in a session of its own, as sign-off times it. With
+# both loaded, the port budgets took one reference pin for both corners, and
+# hold at FF read 5 ps better than alone.
+source [file dirname [info script]]/read_corner.tcl
 read_db $::env(DESIGN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
@@ -28,21 +22,20 @@ set block [ord::get_db_block]
 set out   $::env(REPORT_DIR)
 file mkdir $out
 
-# One rules file serves both corners, so it is extracted once and read twice
-proc extract_both {spef} {
+# Timing sees the extracted wires only once they are read back
+proc extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  read_spef $spef
 }
 
-extract_both $out/before.spef
+extract $out/before_$::env(CORNER_NAME).spef
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
-report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_before.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_before.txt
-puts [format "before ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_before_$::env(CORNER_NAME).txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_before_$::env(CORNER_NAME).txt
+puts [format "before ECO at %s: setup %.1f ps, hold %.1f ps" $::env(CORNER_NAME) $setup_before $hold_before]
 
 if {$setup_before >= 0 && $hold_before >= 0} {
   puts "nothing to repair, the database is kept as it is"
@@ -105,7 +98,7 @@ foreach net [$block getNets] {
 puts "ECO: $touched nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $out/eco_route_drc_$::env(CORNER_NAME).rpt -verbose 1
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -122,7 +115,7 @@ check_placement
 # Result
 # ----------------------------------------------------------------------------
 write_db $::env(OUT_DB)
-extract_both $out/after.spef
-report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_after.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_after.txt
-puts [format "after ECO: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+extract $out/after_$::env(CORNER_NAME).spef
+report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_after_$::env(CORNER_NAME).txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_after_$::env(CORNER_NAME).txt
+puts [format "after ECO at %s: setup %.1f ps, hold %.1f ps" $::env(CORNER_NAME) [worst_slack -max] [worst_slack -min]]
