@@ -306,6 +306,15 @@ module greenling_a2a_tb;
 
   // TX backpressure
   int           stall_left [PORTS];
+  bit           tx_hold [PORTS];
+
+  // Landing pool frees of the running exchange, per port
+  longint       free_cycles [PORTS][$];
+
+  // Credits that a header to the source rank must carry
+  localparam int GRANT_MARGIN = 48;
+  longint       credit_base_cycle [MAX_STEPS];
+  int           credit_base_count [MAX_STEPS];
 
   // ==========================================================================
   // Memory model state
@@ -404,6 +413,8 @@ module greenling_a2a_tb;
       sender_start[step] = 0;
       step_rows_landed[step] = 0;
       first_header_cycle[step] = 0;
+      credit_base_cycle[step]  = 0;
+      credit_base_count[step]  = 0;
       for (int chunk = 0; chunk < MAX_CHUNKS; chunk++) begin
         read_seen[step][chunk] = '0;
         land_seen[step][chunk] = '0;
@@ -413,6 +424,7 @@ module greenling_a2a_tb;
     for (int port = 0; port < PORTS; port++) begin
       dut_granted_port[port] = 0;
       dut_freed_port[port]   = 0;
+      free_cycles[port].delete();
       pool_slack[port]       = 0;
       chunk_open[port]       = 0;
       credit_events[port].delete();
@@ -686,6 +698,58 @@ module greenling_a2a_tb;
     end
   endfunction
 
+  // Once every lower step of the port has all its credits back, each pool
+  // chunk freed on the port is granted at once to the lowest step still short
+  function automatic void update_credit_base(int port);
+    xchg_t x;
+    x = contexts[current];
+    for (int step = first_step(port); step <= step_count(x); step += 8) begin
+      if (dut_granted[step] < x.chunks) begin
+        if (dut_granted[step] > 0 && credit_base_cycle[step] == 0) begin
+          credit_base_cycle[step] = cycle;
+          credit_base_count[step] = dut_granted[step];
+        end
+        return;
+      end
+    end
+  endfunction
+
+  // A header to the source rank of a step carries every credit owed to it.
+  // Owed credits are counted from pool frees at least GRANT_MARGIN cycles old,
+  // which covers the grant and the header's wait in the TX buffer.
+  function automatic void check_header_credits(int port, logic [127:0] word);
+    xchg_t x;
+    int    frees;
+    int    owed;
+    int    carried;
+    x = contexts[current];
+    if (tx_stall_mode != 0 || tx_hold[port] || injected_cut) begin
+      return;
+    end
+    for (int step = first_step(port); step <= step_count(x); step += 8) begin
+      if (step_src(x, step) != word_dest(word) || credit_base_cycle[step] == 0) begin
+        continue;
+      end
+      frees = 0;
+      foreach (free_cycles[port][index]) begin
+        if (free_cycles[port][index] > credit_base_cycle[step]
+            && free_cycles[port][index] <= cycle - GRANT_MARGIN) begin
+          frees++;
+        end
+      end
+      owed = credit_base_count[step] + frees;
+      if (owed > x.chunks) begin
+        owed = x.chunks;
+      end
+      owed    = owed - dut_granted[step];
+      carried = (word_cr_valid(word) && word_cr_step(word) == step) ? word_cr_count(word) : 0;
+      if (carried < owed) begin
+        fail($sformatf("port %0d header to rank %0d carries %0d credits of step %0d, which is owed %0d",
+                       port, word_dest(word), carried, step, owed));
+      end
+    end
+  endfunction
+
   function automatic void take_credit(int port, logic [127:0] word, bit in_header);
     xchg_t x;
     int    step;
@@ -718,6 +782,7 @@ module greenling_a2a_tb;
     check_window(step, "credits granted to");
     dut_granted[step]      += count;
     dut_granted_port[port] += count;
+    update_credit_base(port);
     credit_events[port].push_back('{cycle + fabric_latency[port], parity_of(x.tag), step, count});
   endfunction
 
@@ -751,6 +816,7 @@ module greenling_a2a_tb;
           fail($sformatf("step %0d sends chunk %0d, expected %0d", step, chunk, tx_sent[step]));
         end
         check_window(step, "a chunk sent for");
+        check_header_credits(port, word);
         if (tx_sent[step] >= credits_in[parity_of(x.tag)][step]) begin
           fail($sformatf("step %0d sends chunk %0d without a credit", step, chunk));
         end
@@ -951,6 +1017,7 @@ module greenling_a2a_tb;
         w_rows[found.step][found.chunk]++;
         if (w_rows[found.step][found.chunk] == 8) begin
           dut_freed_port[port]++;
+          free_cycles[port].push_back(cycle);
         end
       end
     end
@@ -1479,6 +1546,10 @@ module greenling_a2a_tb;
       link_rx_first[port] <= rx_now[port].valid ? rx_now[port].first : random_state[port];
       link_rx_data[128*port +: 128] <= rx_now[port].valid ? rx_now[port].data : {4{random_state[63:32]}};
 
+      if (tx_hold[port]) begin
+        link_tx_ready[port] <= 1'b0;
+        continue;
+      end
       case (tx_stall_mode)
         0: link_tx_ready[port] <= 1'b1;
         1: link_tx_ready[port] <= !chance(15);
@@ -2661,6 +2732,7 @@ module greenling_a2a_tb;
       launch_header[port]  = '0;
       launch_crc[port]     = '0;
       stall_left[port]     = 0;
+      tx_hold[port]        = 0;
       tx_waiting[port]     = 0;
       tx_prev_first[port]  = 0;
       tx_prev_data[port]   = '0;
