@@ -6,10 +6,11 @@ Greenling-A2A layout runs
 ======
 
 Every layout run that decided something is listed below, newest last.
-Timing is at the SS corner with ideal clocks, scan flops, clock gates, 5%
-derates (10% on the staging banks) and 28 ps of setup uncertainty, under the
-layout constraints of the run's commit. Overflow counts the congested edges of
-a trial global route. No run has been routed yet, so no DRC count exists. Top
+Placed runs are timed at the SS corner with ideal clocks, scan flops, clock
+gates, 5% derates (10% on the staging banks) and 28 ps of setup uncertainty,
+under the layout constraints of the run's commit, and their overflow counts
+the congested edges of a trial global route. Routed runs give sign-off's
+figures, with hold at the worst corner. Top
 figures rest on the abstract of the placed slice and on the typical-only bank
 view, so they are estimates. Each run has a record of the same title, except
 where a later record covers it.
@@ -32,6 +33,7 @@ top_place_6         placement    -357.0     -91.2       34.2      3,584 edges   
 top_place_7         placement    -278.4     -112.7      38.8      2,337 edges   not run    6,853 um2
 slice_place_8       placement    -54.1      -64.8       -7.1      4 edges       not run    4,868 um2
 top_place_8         placement    -330.8     -101.8      34.6      2,417 edges   not run    7,244 um2
+slice_route_1       routed       -84.7      -138.3      5.5       none          0          5,278 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add
