@@ -6,10 +6,14 @@ include = "signoff/a2a_port_slice.limits.toml"
 design  = "designs/a2a_port_slice.json"
 patience = 2
 
+# A run may read another build folder: signoff run ... -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/a2a_port_slice/synth/synth.v"
-def   = "build/a2a_port_slice/final/final.def"
-gds   = "build/a2a_port_slice/final/final.gds"
+synth = "$build/a2a_port_slice/synth/synth.v"
+def   = "$build/a2a_port_slice/final/final.def"
+gds   = "$build/a2a_port_slice/final/final.gds"
 
 [[mode]]
 name = "func"

@@ -6,10 +6,14 @@ include = "signoff/greenling_a2a.limits.toml"
 design  = "designs/greenling_a2a.json"
 patience = 4
 
+# A run may read another build folder: signoff run ... -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/greenling_a2a/synth/synth.v"
-def   = "build/greenling_a2a/final/final.def"
-gds   = "build/greenling_a2a/final/final.gds"
+synth = "$build/greenling_a2a/synth/synth.v"
+def   = "$build/greenling_a2a/final/final.def"
+gds   = "$build/greenling_a2a/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,9 +30,9 @@ load_ff = 4.0
 
 [[macro]]
 name = "a2a_port_slice"
-lef  = "build/a2a_port_slice/abstract/a2a_port_slice.lef"
-gds  = "build/a2a_port_slice/final/final.gds"
-lib  = { slow = "build/a2a_port_slice/abstract/a2a_port_slice_SS.lib", typical = "build/a2a_port_slice/abstract/a2a_port_slice_TT.lib", fast = "build/a2a_port_slice/abstract/a2a_port_slice_FF.lib" }
+lef  = "$build/a2a_port_slice/abstract/a2a_port_slice.lef"
+gds  = "$build/a2a_port_slice/final/final.gds"
+lib  = { slow = "$build/a2a_port_slice/abstract/a2a_port_slice_SS.lib", typical = "$build/a2a_port_slice/abstract/a2a_port_slice_TT.lib", fast = "$build/a2a_port_slice/abstract/a2a_port_slice_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
