@@ -150,6 +150,39 @@ foreach line $tap_report {
 }
 
 # ----------------------------------------------------------------------------
+# Scan output buffers
+# ----------------------------------------------------------------------------
+# The stitch joins each scan output to its chain's last flop, and the port
+# needs a buffer of its own, as every port that switches does
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set chain_net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$chain_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  regexp {\[([0-9]+)\]} [$bterm getName] -> chain
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_out_net_$chain]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  lassign [center_of $pin_box] x y
+  $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 1.08]}]
+  $buffer setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree, then repair
 # ----------------------------------------------------------------------------
 # The flow drops SDC_FILE after floorplan, so the constraints come by a name
