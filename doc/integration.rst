@@ -2,12 +2,13 @@
 Greenling-A2A integration notes
 ===========================================
 
-Greenling-A2A is a hard block of about 800 x 365 um in ASAP7 that runs one
+Greenling-A2A is a hard block of 868.752 x 372.78 um in ASAP7 that runs one
 rank's all-to-all exchanges over eight link ports and one AXI4 master. It is
 delivered in two revisions. The base revision has the AXI W channel on the
 south edge. The late revision has it on the east edge for the NoC router's new
-place, with tighter R and W data budgets. Both revisions are signed off to the
-same targets, and the chip top uses whichever matches its floorplan.
+place, with tighter R and W data budgets. Both revisions are held to the
+same targets, and the chip top uses whichever matches its floorplan. The
+README gives which checks of each revision have passed.
 
 1 Views
 =======

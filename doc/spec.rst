@@ -474,32 +474,37 @@ estimate.
 9.1 Outline
 -----------
 
-The block is a rectangle of about 800 x 365 um (0.29 mm\ :sup:`2`, 2.2:1).
+The block is a rectangle of 868.752 x 372.78 um (0.32 mm\ :sup:`2`, 2.33:1).
 The regions are given below from north to south.
 
-==================  =============================================  ====================
+==================  =============================================  ======================
 Region              Place                                          Size
-==================  =============================================  ====================
-Link band           along the north edge, port buffers             800 x 5 um
-Slices 0 to 7       below the band, slice 0 at the west            91.962 x 197.1 um
-Channels            between neighbouring slices                    8 um
-Strip               along the south edge, top logic and wiring     800 x 163 um
-==================  =============================================  ====================
+==================  =============================================  ======================
+Link band           along the north edge, port buffers             868.752 x 5.04 um
+Slices 0 to 7       below the band, slice 0 at the west            101.034 x 204.66 um
+Channels            between neighbouring slices                    8.262 um
+Strip               along the south edge, top logic and wiring     868.752 x 163.08 um
+==================  =============================================  ======================
 
-Eight slices and seven channels take 792 um of the width. The outline is
-corrected after the first synthesis so that each slice is at 52% utilization
-with its macros counted.
+Eight slices and seven channels take 866.106 um of the width, starting
+1.296 um from the west edge. The outline was corrected after the first
+synthesis so that each slice is at 52% utilization with its macros counted.
+The plan's first estimate of 800 x 365 um rested on 3,800 um\ :sup:`2` of
+slice cells. The wider outline leaves the ratio at 2.33:1, against the
+specification's 2.2:1 given as an approximate figure.
 
 9.2 Slice
 ---------
 
-A slice holds four macros (5,618 um\ :sup:`2`) and an estimated 3,800
-um\ :sup:`2` of cells after scan, repair and the clock tree. At 52% with
-macros counted it needs 18,111 um\ :sup:`2`. Its height is set by two
-stacked macros (168 um), the gap between them (1.08 um), a south band of
-16.2 um, a north band of 9.66 um and a core margin of 1.08 um on each side,
-which is 197.1 um (730 rows). The width is then 91.9 um, rounded up to 1,703
-sites, or 91.962 um. The estimate gives 52.0%.
+A slice holds four macros (5,618 um\ :sup:`2`). The first synthesis gave
+about 23,600 cells, and placement with scan and repair measured 4,868
+um\ :sup:`2` of cells (run slice_place_8), to which the clock tree and
+hold repair add about 8%. With 5,130 um\ :sup:`2` of cells the slice needs
+20,650 um\ :sup:`2` at 52%. Its height is set by two stacked macros
+(168 um), the gap between them (1.08 um), a south band of 29.7 um, a north
+band of 3.72 um and a core margin of 1.08 um on each side, which is
+204.66 um (758 rows). The width is then 100.9 um, rounded up to 1,871
+sites, or 101.034 um. Placement measured 52.4% (run slice_place_8).
 
 The send macros stand in a column at the west edge, mirrored (``MY``), and the
 landing macros in a column at the east edge, unrotated (``R0``). Both pin
