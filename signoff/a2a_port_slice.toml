@@ -53,3 +53,18 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# The top ties slice_index to each slice's own number, and the slice samples
+# it into index_q once out of reset, so it never changes while it is read.
+[[crossing]]
+scheme = "static"
+from   = ["slice_index"]
+reason = "tied at the top to the slice's number, constant while the core runs"
+
+# The slice's clock gates take scan_en as their test enable, and it has no
+# other test logic. test_mode stays on the port list so that the slice's
+# scan ports match the top's.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no test logic in the slice reads the test mode; its clock gates are opened by scan_en"
