@@ -34,6 +34,8 @@ top_place_7         placement    -278.4     -112.7      38.8      2,337 edges   
 slice_place_8       placement    -54.1      -64.8       -7.1      4 edges       not run    4,868 um2
 top_place_8         placement    -330.8     -101.8      34.6      2,417 edges   not run    7,244 um2
 slice_route_1       routed       -84.7      -138.3      5.5       none          0          5,278 um2
+slice_route_2       routed       -87.7      -141.9      6.6       none          0          5,280 um2
+top_place_9         placement    -846.2     -68.2       20.9      3,286 edges   not run    7,398 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add
