@@ -49,6 +49,6 @@ through that gate, although ``test_mode`` is held at 0. The bound on
 the config period) exceeds the 941 ps bound. The fix has two parts: reset
 the output and counter registers from the synchronizers' outputs only, so
 that no reset pin reaches data logic, and then bound the reset pins only to
-the synchronizers. Neither has been made. top_place_8's table listed the
-tracker and the outputs as functional paths. They are reset paths in that
-run as well.
+the synchronizers. Neither has been made. top_place_8 names the same
+tracker endpoint with the same slack. Its record does not give that path's
+start, and its build is gone, so it was not read again.
