@@ -49,6 +49,6 @@ through that gate, although ``test_mode`` is held at 0. The bound on
 the config period) exceeds the 941 ps bound. The fix has two parts: reset
 the output and counter registers from the synchronizers' outputs only, so
 that no reset pin reaches data logic, and then bound the reset pins only to
-the synchronizers. Neither has been made. top_place_8 names the same
-tracker endpoint with the same slack. Its record does not give that path's
+the synchronizers. Neither has been made. top_place_8 gives -272.9 ps, the
+slack of ``axi_bready`` here, to ``read_owed[9]``. Its record does not give that path's
 start, and its build is gone, so it was not read again.
