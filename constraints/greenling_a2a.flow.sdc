@@ -27,8 +27,8 @@ set test_control_bound 6000
 set_max_delay  $test_control_bound -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
-# test_mode only bypasses the reset synchronizers for scan, so layout holds it
-# at its functional value to avoid timing reset pins as data through the bypass
+# test_mode only holds the synchronized resets off for scan, so layout holds
+# it at its functional value
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -104,6 +104,12 @@ set_input_delay  {*}$core_outside -max $core_budget $core_inputs
 set_input_delay  {*}$core_outside -min 0            $core_inputs
 set_output_delay {*}$core_outside -max $core_budget $core_outputs
 set_output_delay {*}$core_outside -min 0            $core_outputs
+
+# Scan ports change only around a shift at 10 ns, and the slices' chains are
+# gated with scan_en, so layout bounds them like scan_en in place of the core
+# budget. The shift mode times them against the shift clock.
+set_max_delay $test_control_bound -from [get_ports scan_in*]
+set_max_delay $test_control_bound -to   [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # clk_cfg ports

@@ -19,7 +19,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 # Shift mode selects the scan inputs of every flop, enables every clock gate
-# and drives each reset straight from its pin.
+# and holds the synchronized resets off.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -122,8 +122,7 @@ set_max_delay $config_bus_bound -ignore_clock_latency -from $held_registers -to 
 # ----------------------------------------------------------------------------
 set reset_bound $core_period
 
-# The resets stay asynchronous inputs in shift mode, where they reach the
-# flops through the synchronizers' bypass. They keep the functional bound and
-# are held steady while the chains shift.
+# The resets stay asynchronous inputs of the synchronizers in shift mode,
+# with the functional bound, and are held steady while the chains shift.
 set_max_delay  $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

@@ -183,9 +183,9 @@ proof of the bound. The testbench runs ``+test=registers`` and
 ``a2a_reset_sync``, and the AXI reset synchronizer takes their OR. They are
 bounded to one core period from the pin, so that both stages of each
 synchronizer see the release within one core cycle. Removal is not checked.
-In ``shift`` mode ``test_mode`` routes each reset from its pin to the flops
-past the synchronizers. The same bound then covers that path, and the resets
-are held steady while the chains shift.
+A reset pin reaches only the two stages of its synchronizer. Under
+``test_mode`` the synchronized resets are held off, so the resets are held
+steady while the chains shift and scan alone sets the registers.
 
 6.4 Slice index
 ---------------
@@ -198,9 +198,14 @@ budget and is bounded to one core period from the pin, with no hold check.
 -----------------
 
 ``scan_en`` and ``test_mode`` are held by case analysis, at 0 in ``func`` and
-at 1 in ``shift``. In the layout files they are free and bounded to one core
-period from the pin with no hold check, because they are steady while the
-core runs and change only between scan loads.
+at 1 in ``shift``. In the layout files ``scan_en`` is free and bounded from
+the pin with no hold check, because it is steady while the core runs and
+changes only between scan loads, and ``test_mode`` is held at 0.
+
+The top gates the slices' scan inputs and outputs with ``scan_en``, so in
+``func`` they are constant and carry no timing. The layout files bound the
+scan ports from and to the pin like ``scan_en``, and ``shift`` times them
+against the shift clock.
 
 7 Names
 =======

@@ -24,9 +24,9 @@ Port               Dir    Width  Meaning
 ``rst_core_n``     in     1      core reset, active low, asynchronous assertion
 ``rst_cfg_n``      in     1      config reset, active low, asynchronous assertion
 ``scan_en``        in     1      scan shift enable, 0 in functional mode
-``test_mode``      in     1      test mode, 0 in functional mode
+``test_mode``      in     1      1 holds the synchronized resets off for scan
 ``scan_in``        in     144    scan chain inputs
-``scan_out``       out    144    scan chain outputs (0 until chains are stitched)
+``scan_out``       out    144    scan chain outputs, 0 while ``scan_en`` is 0
 =================  =====  =====  ==================================================
 
 1.2 Link ports

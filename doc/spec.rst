@@ -656,9 +656,11 @@ block on ``clk_cfg`` and the others are on ``clk_core``. The top routes all
 144 chains to the west edge. No chain ends on the first stage of a
 synchronizer.
 
-In ``shift`` mode ``test_mode`` bypasses the reset synchronizers, so the
-resets are controlled from their pins. Clock gates are ``a2a_clock_gate``,
-with the test enable driven by ``scan_en``.
+``test_mode`` holds the synchronized resets off, so the reset pins reach no
+logic but the synchronizers and scan alone sets the registers. The slices'
+chains are gated with ``scan_en`` at the top, at both ends, so their ports and
+the wires to the west edge stay quiet outside a shift. Clock gates are
+``a2a_clock_gate``, with the test enable driven by ``scan_en``.
 
 13 Late change
 ==============

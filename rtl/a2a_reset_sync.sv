@@ -22,7 +22,8 @@ module a2a_reset_sync (
     end
   end
 
-  // In test mode the pin drives the reset directly, so scan controls it
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Test mode holds the reset off, so that scan alone sets the registers and
+  // the reset pin reaches no logic but the two stages
+  assign rst_out_n = stage2 | test_mode;
 
 endmodule

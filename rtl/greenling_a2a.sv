@@ -534,6 +534,16 @@ module greenling_a2a
   // The top's own chains are stitched in the layout.
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
+  // Slice chains
+  // The slices' chains are gated with scan_en at both ends, so that their
+  // ports and the long wires to the west edge stay quiet outside a shift and
+  // carry no functional timing.
+  logic [PORTS*SLICE_SCAN_CHAINS-1:0] slice_scan_in;
+  logic [PORTS*SLICE_SCAN_CHAINS-1:0] slice_scan_out;
+
+  assign slice_scan_in = scan_in[SCAN_PORTS-1:TOP_SCAN_CHAINS] & {(PORTS*SLICE_SCAN_CHAINS){scan_en}};
+  assign scan_out[SCAN_PORTS-1:TOP_SCAN_CHAINS] = slice_scan_out & {(PORTS*SLICE_SCAN_CHAINS){scan_en}};
+
   // Inputs that the engine never reads: the top's own scan inputs until the
   // chains are stitched, and the read ID and last flag of single-beat reads
   // verilator lint_off UNUSEDSIGNAL
@@ -549,8 +559,8 @@ module greenling_a2a
     .rst_n         (slice_rst_n[0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS + 0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS + 0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in       (slice_scan_in[0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out      (slice_scan_out[0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_index   (3'd0),
     .phase         (slice_phase[0]),
     .link_tx_valid (link_tx_valid[0]),
@@ -617,8 +627,8 @@ module greenling_a2a
     .rst_n         (slice_rst_n[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS + 1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS + 1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in       (slice_scan_in[1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out      (slice_scan_out[1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_index   (3'd1),
     .phase         (slice_phase[1]),
     .link_tx_valid (link_tx_valid[1]),
@@ -685,8 +695,8 @@ module greenling_a2a
     .rst_n         (slice_rst_n[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in       (slice_scan_in[2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out      (slice_scan_out[2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_index   (3'd2),
     .phase         (slice_phase[2]),
     .link_tx_valid (link_tx_valid[2]),
@@ -753,8 +763,8 @@ module greenling_a2a
     .rst_n         (slice_rst_n[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS + 3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS + 3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in       (slice_scan_in[3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out      (slice_scan_out[3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_index   (3'd3),
     .phase         (slice_phase[3]),
     .link_tx_valid (link_tx_valid[3]),
@@ -821,8 +831,8 @@ module greenling_a2a
     .rst_n         (slice_rst_n[4]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in       (slice_scan_in[4 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out      (slice_scan_out[4 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_index   (3'd4),
     .phase         (slice_phase[4]),
     .link_tx_valid (link_tx_valid[4]),
@@ -889,8 +899,8 @@ module greenling_a2a
     .rst_n         (slice_rst_n[5]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS + 5 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS + 5 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in       (slice_scan_in[5 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out      (slice_scan_out[5 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_index   (3'd5),
     .phase         (slice_phase[5]),
     .link_tx_valid (link_tx_valid[5]),
@@ -957,8 +967,8 @@ module greenling_a2a
     .rst_n         (slice_rst_n[6]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS + 6 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS + 6 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in       (slice_scan_in[6 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out      (slice_scan_out[6 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_index   (3'd6),
     .phase         (slice_phase[6]),
     .link_tx_valid (link_tx_valid[6]),
@@ -1025,8 +1035,8 @@ module greenling_a2a
     .rst_n         (slice_rst_n[7]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[TOP_SCAN_CHAINS + 7 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out      (scan_out[TOP_SCAN_CHAINS + 7 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in       (slice_scan_in[7 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out      (slice_scan_out[7 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .slice_index   (3'd7),
     .phase         (slice_phase[7]),
     .link_tx_valid (link_tx_valid[7]),
