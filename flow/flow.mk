@@ -158,16 +158,18 @@ final-slice: eco-slice
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed slice, one corner a session
 # ----------------------------------------------------------------------------
+SLICE_VIEWS := $(SLICE_BUILD)/views
 views-slice: final-slice
-	mkdir -p $(SLICE_BUILD)/abstract
-	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_BUILD)/abstract/no_driver.sdc
-	for corner in $(SLICE_CORNERS); do \
-	  env DESIGN_DB=$(SLICE_FINAL)/final.odb DESIGN_SDC=$(SLICE_BUILD)/abstract/no_driver.sdc \
-	      CORNER_NAME=$$corner OUT_DIR=$(SLICE_BUILD)/abstract FINAL_DIR=$(SLICE_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_views.tcl > $(SLICE_BUILD)/abstract/routed_$$corner.log 2>&1 \
-	  || { tail -20 $(SLICE_BUILD)/abstract/routed_$$corner.log; exit 1; }; \
-	done
-	ls -l $(SLICE_BUILD)/abstract $(SLICE_FINAL)
+	$(call stage,views-slice,$(STAMPS)/final-slice $(SLICE_SDC) $(ROOT)/flow/scripts/slice_views.tcl, \
+	  mkdir -p $(SLICE_VIEWS) && \
+	  grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/no_driver.sdc && \
+	  for corner in $(SLICE_CORNERS); do \
+	    env DESIGN_DB=$(SLICE_FINAL)/final.odb DESIGN_SDC=$(SLICE_VIEWS)/no_driver.sdc \
+	        CORNER_NAME=$$corner OUT_DIR=$(SLICE_VIEWS) FINAL_DIR=$(SLICE_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_views.tcl > $(SLICE_VIEWS)/routed_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE_VIEWS)/routed_$$corner.log; exit 1; }; \
+	  done && \
+	  ls -l $(SLICE_VIEWS) $(SLICE_FINAL))
 
 # ----------------------------------------------------------------------------
 # CI: each level through global placement, then the checks that must hold
@@ -186,7 +188,7 @@ ci-slice: gplace-slice
 ci-top: gplace-top
 	mkdir -p $(TOP_BUILD)/ci
 	env DESIGN_DB=$(TOP_RESULTS)/3_3_place_gp.odb DESIGN_SDC=$(TOP_SDC) OUT_DIR=$(TOP_BUILD)/ci \
-	    PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_ABSTRACT=$(SLICE_BUILD)/abstract \
+	    PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) \
 	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/ci_checks.tcl > $(TOP_BUILD)/ci/checks.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/ci/checks.log; exit 1; }
 	tail -12 $(TOP_BUILD)/ci/checks.log
@@ -222,10 +224,15 @@ abstract-slice: place-slice
 TOP_BUILD := $(BUILD)/greenling_a2a
 TOP_RTL   ?= $(addprefix $(SOURCE_ROOT)/,$(call design_files,greenling_a2a))
 TOP_SDC   ?= $(SOURCE_ROOT)/constraints/greenling_a2a.flow.sdc
-SLICE_LIB ?= $(SLICE_BUILD)/abstract/a2a_port_slice_SS.lib
+# The top is built on the views of the routed slice. An early top can take
+# the placed slice's abstract with TOP_SLICE_STAGE=abstract-slice and
+# TOP_SLICE_VIEWS=$(SLICE_BUILD)/abstract.
+TOP_SLICE_STAGE ?= views-slice
+TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
+SLICE_LIB       ?= $(TOP_SLICE_VIEWS)/a2a_port_slice_SS.lib
 
 # The slice stays a black box, so its units are read but not built.
-synth-top: abstract-slice
+synth-top: $(TOP_SLICE_STAGE)
 	$(call stage,synth-top,$(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(TOOLS_DIR)synth.tcl, \
 	  $(call synthesize,greenling_a2a,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,a2a_port_slice,$(SLICE_LIB)) && \
 	  $(ROOT)/flow/scripts/cell_mix.sh $(TOP_BUILD)/synth)
@@ -241,7 +248,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
   TOP_NETLIST=$(TOP_BUILD)/synth/synth.v TOP_SDC=$(TOP_SDC) SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
-  SLICE_ABSTRACT=$(SLICE_BUILD)/abstract
+  SLICE_ABSTRACT=$(TOP_SLICE_VIEWS)
 
 floorplan-top: synth-top
 	$(call stage,floorplan-top,$(STAMPS)/synth-top $(TOP_CONFIG) $(TOP_SCRIPTS), \
@@ -260,7 +267,7 @@ place-top: gplace-top
 	  $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  mkdir -p $(TOP_BUILD)/place && \
 	  env DESIGN_DB=$(TOP_RESULTS)/3_place.odb DESIGN_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/place \
-	      PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_ABSTRACT=$(SLICE_BUILD)/abstract \
+	      PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) \
 	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/report_placed.tcl | tee $(TOP_BUILD)/place/report.log)
 
 # ============================================================================
@@ -274,6 +281,6 @@ pictures:
 	    PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PICTURE_RUN) $(ROOT)/flow/scripts/picture.tcl
 	env DESIGN_DEF=$(TOP_BUILD)/place/placed.def PICTURE=$(BUILD)/pictures/greenling_a2a_full.png \
-	    PICTURE_RESOLUTION=0.25 EXTRA_LEFS=$(SLICE_BUILD)/abstract/a2a_port_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PICTURE_RESOLUTION=0.25 EXTRA_LEFS=$(TOP_SLICE_VIEWS)/a2a_port_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PICTURE_RUN) $(ROOT)/flow/scripts/picture.tcl
 	python3 $(ROOT)/flow/scripts/shrink_png.py $(BUILD)/pictures/greenling_a2a_full.png $(BUILD)/pictures/greenling_a2a.png 4

@@ -30,9 +30,9 @@ load_ff = 4.0
 
 [[macro]]
 name = "a2a_port_slice"
-lef  = "$build/a2a_port_slice/abstract/a2a_port_slice.lef"
+lef  = "$build/a2a_port_slice/views/a2a_port_slice.lef"
 gds  = "$build/a2a_port_slice/final/final.gds"
-lib  = { slow = "$build/a2a_port_slice/abstract/a2a_port_slice_SS.lib", typical = "$build/a2a_port_slice/abstract/a2a_port_slice_TT.lib", fast = "$build/a2a_port_slice/abstract/a2a_port_slice_FF.lib" }
+lib  = { slow = "$build/a2a_port_slice/views/a2a_port_slice_SS.lib", typical = "$build/a2a_port_slice/views/a2a_port_slice_TT.lib", fast = "$build/a2a_port_slice/views/a2a_port_slice_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

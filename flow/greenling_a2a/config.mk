@@ -11,7 +11,7 @@ FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))..
 # ----------------------------------------------------------------------------
 # Netlist, constraints and libraries
 # ----------------------------------------------------------------------------
-# The slices enter as hardened blocks, with the abstract of the placed slice
+# The slices enter as hardened blocks, by the views of the routed slice
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(TOP_SDC)
 export CORNER              = WC
