@@ -52,14 +52,11 @@ module a2a_axi_tracker
   // resets are asserted together, because the AXI slave is not reset with the
   // core. A request offered before a core reset stays valid until accepted.
 
-  logic       ar_free;
   logic       aw_free;
   logic       w_free;
   logic       zero_taken;
   logic       running;
   logic [3:0] data_owed;
-  logic [40:0] read_row;
-  logic [40:0] write_row;
   logic [PORTS-1:0] strobe;
 
   always_ff @(posedge clk_core) begin
@@ -71,30 +68,39 @@ module a2a_axi_tracker
   end
 
   // --------------------------------------------------------------------------
-  // Read address register
+  // Read address queue
   // --------------------------------------------------------------------------
-  assign ar_free  = !axi_arvalid || axi_arready;
-  assign ar_taken = ar_request && ar_free;
+  // Requests enter a two-entry queue whose head drives the AR pins. The
+  // ready input then only moves the queue's read pointer, so it stays a few
+  // gates from the pins and never reaches the address generator.
+  logic [40:0] read_row;
+  logic        ar_full;
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_axi_n) begin
-      axi_arvalid <= 1'b0;
-    end else if (ar_free) begin
-      axi_arvalid <= ar_request;
-    end
-  end
+  a2a_queue #(
+    .WIDTH (41),
+    .DEPTH (2)
+  ) u_ar_queue (
+    .clk       (clk_core),
+    .rst_n     (rst_axi_n),
+    .clear     (1'b0),
+    .push      (ar_taken),
+    .push_data (ar_row),
+    .pop       (axi_arvalid && axi_arready),
+    .head      (read_row),
+    .not_empty (axi_arvalid),
+    .full      (ar_full)
+  );
 
-  always_ff @(posedge clk_core) begin
-    if (ar_taken) begin
-      read_row <= ar_row;
-    end
-  end
-
+  assign ar_taken   = ar_request && !ar_full;
   assign axi_araddr = {read_row, 7'd0};
 
   // --------------------------------------------------------------------------
   // Write address register
   // --------------------------------------------------------------------------
+  // A W beat may follow its AW once the AW is offered, and the slave may wait
+  // for the W before it accepts the AW, so the AW stays a single register.
+  logic [40:0] write_row;
+
   assign aw_free  = !axi_awvalid || axi_awready;
   assign aw_taken = aw_request && aw_free;
 
