@@ -88,13 +88,25 @@ foreach name [top_ports {link_*}] {
 }
 
 # ----------------------------------------------------------------------------
-# South edge, east end: AR with the R handshake, AW, B, then the W channel
+# South edge, middle: the R handshake
+# ----------------------------------------------------------------------------
+# The read engine sits in the middle of the strip, where its beat logic meets
+# all eight lanes, so the R handshake enters in the channel between slices 3
+# and 4 rather than at the east end.
+set west_half [[dict get $slices 3] getBBox]
+set east_half [[dict get $slices 4] getBBox]
+set seam_from [expr {[ord::dbu_to_microns [$west_half xMax]] + 1.0}]
+set seam_to   [expr {[ord::dbu_to_microns [$east_half xMin]] - 1.0}]
+spread_on_edge [top_ports {axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast}] south $seam_from $seam_to {M3 M5}
+
+# ----------------------------------------------------------------------------
+# South edge, east end: AR, AW, B, then the W channel
 # ----------------------------------------------------------------------------
 # These groups share the east end with R lane 7, so they are packed at
 # SOUTH_EAST_DENSITY pins a micron on three layers, about the per-layer
 # density of the slices' south edges.
 set east_groups [list \
-  [top_ports {axi_ar* axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast}] \
+  [top_ports {axi_ar*}] \
   [top_ports {axi_aw*}] \
   [top_ports {axi_b*}] \
   [top_ports {axi_w*}]]
