@@ -258,7 +258,7 @@ together are listed below.
        chunk just begun. The first credit of each batch of three returns
        late, the port settles at one chunk every 69.7 cycles, and beats fall
        to 92%.
-     - The 8 landing stages cover fabric latency up to 120 cycles each way,
+     - The 8 landing stages cover fabric latency up to 119 cycles each way,
        and the workload stays within it (specification, section 5.2).
      - ``+test=workload``
    * - R3-9

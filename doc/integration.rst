@@ -111,7 +111,7 @@ to recover from faults.
   undefined contents.
 
 The throughput targets hold for slices of 3 chunks or more and for fabric
-latency up to 120 cycles each way, as derived in the Greenling-A2A
+latency up to 119 cycles each way, as derived in the Greenling-A2A
 specification, section 5.
 
 5 Power

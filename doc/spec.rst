@@ -130,14 +130,15 @@ from registers. Slice k reads landing bank ``(k - p) mod 2`` in the
 first cycle that bank is free, and drives ``lrd_data`` from a register in
 cycle t+4 in every case. The top never issues two reads of the same port
 parity in consecutive cycles. The top pulses ``wdone_valid`` with the stage to
-slice p when the W beat of that row has been accepted.
+slice p in the cycle after the W beat of that row is accepted.
 
 The top keeps no copy of a row in flight. When the W output register cannot
 take a row that arrives (``axi_wready`` low), that row and every later one in
 flight are read again from the landing staging, so a slice keeps a landing
-row until its ``wdone_valid``. The W channel therefore runs at full rate while
-``axi_wready`` is 1, and loses about four cycles after each cycle in which it
-is 0.
+row until its ``wdone_valid``. The rewind starts in the cycle after the row
+that was not taken, so ``axi_wready`` drives no more than the W register and
+one flop. The W channel therefore runs at full rate while ``axi_wready`` is 1,
+and loses about five cycles after each cycle in which it is 0.
 
 2.7 Steps and chunks
 --------------------
@@ -332,14 +333,14 @@ wait for two more credits of the same word                 up to 133
 wait for the end of the chunk on the port                  up to 65
 credit word to the pin, fabric, sender's parser            2 + F + 6
 header to trailer at the sender, fabric back               65 + F
-trailer to the last W beat accepted                        19
+trailer to the free after the last W beat                  20
 =========================================================  ==================
 
-The sum is ``2F + 93`` cycles plus the two waits. The port frees one stage
+The sum is ``2F + 94`` cycles plus the two waits. The port frees one stage
 every 66.33 cycles at full rate, so the 8 landing stages (528 words of the
 link) must come round within 531 cycles. In the worst alignment of both waits
-this holds for ``F`` up to 120 cycles, and at ``F`` = 100 the margin is 40
-cycles. Beyond 120 cycles the link idles for part of each three-credit batch.
+this holds for ``F`` up to 119 cycles, and at ``F`` = 100 the margin is 39
+cycles. Beyond 119 cycles the link idles for part of each three-credit batch.
 At ``cmd_chunks`` = 1 the credit leaves without batching, and the bound is
 ``F`` = 186.
 
@@ -354,7 +355,7 @@ A slot holds one step in both directions from its opening until the step is
 sent and every landing row of it has had its W beat accepted. It is not held
 through the write response. Its life is the credit's trip to the source, the
 source's chunks and their trip back, and the last landing writes. For a step
-of ``c`` chunks that is about ``2F + 158 + 66.33 (c - 1)`` cycles, or 358
+of ``c`` chunks that is about ``2F + 159 + 66.33 (c - 1)`` cycles, or 359
 cycles at ``F`` = 100 and ``c`` = 1.
 A port completes one chunk every 66.33 cycles, so it needs 6 slots for
 one-chunk steps at ``F`` = 100. ``OPEN_SLOTS`` = 8, the lowest accepted
@@ -714,7 +715,7 @@ Ranks                             ``N`` = 128
 Slice length                      ``cmd_chunks`` of 3 or more (8 in the run)
 Window                            ``WINDOW`` = 127
 Memory latency                    at least 200 cycles, reads and writes
-Fabric latency                    100 to 120 cycles each way
+Fabric latency                    100 to 119 cycles each way
 ================================  ==========================================
 
 At ``cmd_chunks`` = 8 the beat figures cannot pass 96.4% (section 5.1).

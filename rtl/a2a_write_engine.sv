@@ -343,8 +343,7 @@ module a2a_write_engine
     end
   end
 
-  // The read fields load every cycle and count only with lrd_valid, so that
-  // axi_wready, which decides a rewind, reaches only the valid flops.
+  // The read fields load every cycle and count only with lrd_valid
   always_ff @(posedge clk_core) begin
     for (int lane = 0; lane < PORTS; lane++) begin
       lrd_port[lane] <= issue_entry[ENTRY_BITS-1 -: 3];
@@ -372,10 +371,20 @@ module a2a_write_engine
 
   // The arriving row is always the ring head, and its data goes straight
   // from the slices' read registers to the W register.
-  assign arrived   = arrival_valid[READ_LATENCY-1] && (arrival_epoch[READ_LATENCY-1] == epoch);
+  assign arrived   = arrival_valid[READ_LATENCY-1] && (arrival_epoch[READ_LATENCY-1] == epoch) && !rewind;
   assign w_request = active && arrived;
   assign w_data    = lrd_data;
-  assign rewind    = arrived && !w_taken;
+
+  // A rewind takes effect a cycle after the arrival that was not taken, so
+  // that axi_wready reaches one flop here and not the read issue. The arrival
+  // in the rewind cycle is dropped with the rest.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      rewind <= 1'b0;
+    end else begin
+      rewind <= arrived && !w_taken;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // W beat accepted
@@ -401,12 +410,31 @@ module a2a_write_engine
     end
   end
 
+  // The acceptance is registered once near the W pins before it is sent to
+  // the slices, so axi_wready stays off the long wires
+  logic                  done_valid;
+  logic [2:0]            done_port;
+  logic [STAGE_BITS-1:0] done_stage;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !active) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= w_accepted && beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    done_port  <= beat_port;
+    done_stage <= beat_stage;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n || !active) begin
       wdone_valid <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
-        wdone_valid[port] <= w_accepted && beat_valid && (beat_port == 3'(port));
+        wdone_valid[port] <= done_valid && (done_port == 3'(port));
       end
     end
   end
@@ -415,7 +443,7 @@ module a2a_write_engine
   logic [STAGE_BITS-1:0] wdone_stage_shared;
 
   always_ff @(posedge clk_core) begin
-    wdone_stage_shared <= beat_stage;
+    wdone_stage_shared <= done_stage;
   end
 
   assign wdone_stage = {PORTS{wdone_stage_shared}};
@@ -512,7 +540,7 @@ module a2a_write_engine
       progress     <= 1'b0;
     end else begin
       memory_error <= response_seen && (response_code != 2'b00);
-      progress     <= response_seen || (w_accepted && beat_valid);
+      progress     <= response_seen || done_valid;
     end
   end
 
