@@ -13,6 +13,7 @@
     "rtl/a2a_sync.sv",
     "rtl/a2a_reset_sync.sv",
     "rtl/a2a_queue.sv",
+    "rtl/a2a_request_register.sv",
     "rtl/a2a_row_address.sv",
     "rtl/a2a_step_scheduler.sv",
     "rtl/a2a_read_engine.sv",

@@ -52,7 +52,6 @@ module a2a_axi_tracker
   // resets are asserted together, because the AXI slave is not reset with the
   // core. A request offered before a core reset stays valid until accepted.
 
-  logic       aw_free;
   logic       w_free;
   logic       zero_taken;
   logic       running;
@@ -68,65 +67,57 @@ module a2a_axi_tracker
   end
 
   // --------------------------------------------------------------------------
-  // Read address queue
+  // Read address register
   // --------------------------------------------------------------------------
-  // Requests enter a two-entry queue whose head drives the AR pins. The
-  // ready input then only moves the queue's read pointer, so it stays a few
-  // gates from the pins and never reaches the address generator.
   logic [40:0] read_row;
-  logic        ar_full;
+  logic        ar_space;
 
-  a2a_queue #(
-    .WIDTH (41),
-    .DEPTH (2)
-  ) u_ar_queue (
+  a2a_request_register #(
+    .WIDTH (41)
+  ) u_ar_register (
     .clk       (clk_core),
     .rst_n     (rst_axi_n),
-    .clear     (1'b0),
     .push      (ar_taken),
     .push_data (ar_row),
-    .pop       (axi_arvalid && axi_arready),
-    .head      (read_row),
-    .not_empty (axi_arvalid),
-    .full      (ar_full)
+    .space     (ar_space),
+    .out_valid (axi_arvalid),
+    .out_ready (axi_arready),
+    .out_data  (read_row),
+    .out_load  ()
   );
 
-  assign ar_taken   = ar_request && !ar_full;
+  assign ar_taken   = ar_request && ar_space;
   assign axi_araddr = {read_row, 7'd0};
 
   // --------------------------------------------------------------------------
   // Write address register
   // --------------------------------------------------------------------------
-  // A W beat may follow its AW once the AW is offered, and the slave may wait
-  // for the W before it accepts the AW, so the AW stays a single register.
-  logic [40:0] write_row;
+  // A W beat may follow its AW only once the AW is offered, so the beats owed
+  // are counted when an AW enters the output register, not when it is taken.
+  logic [40:0]            write_row;
+  logic [AXI_ID_BITS-1:0] write_id;
+  logic                   aw_space;
+  logic                   aw_offered;
 
-  assign aw_free  = !axi_awvalid || axi_awready;
-  assign aw_taken = aw_request && aw_free;
+  a2a_request_register #(
+    .WIDTH (41 + AXI_ID_BITS)
+  ) u_aw_register (
+    .clk       (clk_core),
+    .rst_n     (rst_axi_n),
+    .push      (aw_taken),
+    .push_data ({aw_id, aw_row}),
+    .space     (aw_space),
+    .out_valid (axi_awvalid),
+    .out_ready (axi_awready),
+    .out_data  ({write_id, write_row}),
+    .out_load  (aw_offered)
+  );
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_axi_n) begin
-      axi_awvalid <= 1'b0;
-    end else if (aw_free) begin
-      axi_awvalid <= aw_request;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (aw_taken) begin
-      write_row <= aw_row;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_axi_n) begin
-      axi_awid <= '0;
-    end else if (aw_taken) begin
-      axi_awid <= aw_id;
-    end
-  end
-
+  assign aw_taken   = aw_request && aw_space;
   assign axi_awaddr = {write_row, 7'd0};
+
+  // The output register has no reset, so the ID reads 0 until an AW is valid
+  assign axi_awid = write_id & {AXI_ID_BITS{axi_awvalid}};
 
   // --------------------------------------------------------------------------
   // Write data register
@@ -200,7 +191,7 @@ module a2a_axi_tracker
         2'b01:   response_owed <= response_owed - 10'd1;
         default: response_owed <= response_owed;
       endcase
-      case ({aw_taken, w_loaded})
+      case ({aw_offered, w_loaded})
         2'b10:   data_owed <= data_owed + 4'd1;
         2'b01:   data_owed <= data_owed - 4'd1;
         default: data_owed <= data_owed;

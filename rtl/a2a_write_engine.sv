@@ -43,7 +43,7 @@ module a2a_write_engine
 
   // write response
   input  logic                                  axi_bvalid,
-  output logic                                  axi_bready,
+  input  logic                                  axi_bready,
   input  logic [AXI_ID_BITS-1:0]                axi_bid,
   input  logic [1:0]                            axi_bresp,
   input  logic [9:0]                            response_owed,
@@ -467,8 +467,6 @@ module a2a_write_engine
 
   // Responses are taken whenever the core is out of reset, also those owed
   // from before a reset, which are dropped.
-  assign axi_bready = rst_n;
-
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       response_seen <= 1'b0;

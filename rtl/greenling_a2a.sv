@@ -121,6 +121,21 @@ module greenling_a2a
     .rst_out_n (axi_rst_n)
   );
 
+  // B responses are taken whenever the core is out of reset. A copy of the
+  // core reset synchronizer drives axi_bready from beside the B pins, since
+  // the core's own stands far from them. Responses taken while the two copies
+  // differ by a cycle are dropped like any other in reset.
+  logic response_ready;
+
+  a2a_reset_sync u_response_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (response_ready)
+  );
+
+  assign axi_bready = response_ready;
+
   // ==========================================================================
   // Phase and slice reset copies
   // ==========================================================================
