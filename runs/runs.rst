@@ -36,6 +36,9 @@ top_place_8         placement    -330.8     -101.8      34.6      2,417 edges   
 slice_route_1       routed       -84.7      -138.3      5.5       none          0          5,278 um2
 slice_route_2       routed       -87.7      -141.9      6.6       none          0          5,280 um2
 top_place_9         placement    -846.2     -68.2       20.9      3,286 edges   not run    7,398 um2
+top_place_10 a      placement    -139.5     -27.5       20.4      3,527 edges   not run    7,540 um2
+top_place_10 b      placement    -162.7     -24.6       32.8      3,372 edges   not run    7,564 um2
+top_place_10 c      placement    +1.6       0.0         40.8      2,939 edges   not run    8,096 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add
