@@ -6,9 +6,12 @@ include = "signoff/greenling_a2a.limits.toml"
 design  = "designs/greenling_a2a.json"
 patience = 4
 
-# A run may read another build folder: signoff run ... -D build=PATH
+# A run may read another build folder: signoff run ... -D build=PATH, and
+# the slice's views from elsewhere with -D slice_views=PATH (CI gives the
+# placed slice's abstract, build/a2a_port_slice/abstract)
 [vars]
-build = "build"
+build       = "build"
+slice_views = "build/a2a_port_slice/views"
 
 [files]
 synth = "$build/greenling_a2a/synth/synth.v"
@@ -30,9 +33,9 @@ load_ff = 4.0
 
 [[macro]]
 name = "a2a_port_slice"
-lef  = "$build/a2a_port_slice/views/a2a_port_slice.lef"
+lef  = "$slice_views/a2a_port_slice.lef"
 gds  = "$build/a2a_port_slice/final/final.gds"
-lib  = { slow = "$build/a2a_port_slice/views/a2a_port_slice_SS.lib", typical = "$build/a2a_port_slice/views/a2a_port_slice_TT.lib", fast = "$build/a2a_port_slice/views/a2a_port_slice_FF.lib" }
+lib  = { slow = "$slice_views/a2a_port_slice_SS.lib", typical = "$slice_views/a2a_port_slice_TT.lib", fast = "$slice_views/a2a_port_slice_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
