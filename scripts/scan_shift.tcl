@@ -62,10 +62,22 @@ proc stops_of {net} {
       } elseif {$pin eq "A" && [is_repeater $inst]} {
         set next [[$inst findITerm Y] getNet]
         lappend queue [list $next [expr {$parity ^ [is_inverter $inst]}]]
+      } elseif {[is_scan_gate $inst $pin]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $parity]
       }
     }
   }
   return $stops
+}
+
+# An AND2 whose other input comes from scan_en passes the chain in a shift,
+# as at the top's gates on the slices' chains
+proc is_scan_gate {inst pin} {
+  if {![string match AND2* [[$inst getMaster] getName]] || $pin ni {A B}} {
+    return 0
+  }
+  set other [expr {$pin eq "A" ? "B" : "A"}]
+  return [expr {[source_port [[$inst findITerm $other] getNet]] eq "scan_en"}]
 }
 
 # ----------------------------------------------------------------------------
