@@ -86,11 +86,15 @@ t+2    The address register of slice k drives send bank ``P(t) mod 2``.
 t+3    The bank returns the data, which is registered at the end of the cycle.
 t+4    Slice k drives ``strd_data``, and the top multiplexer drives slice p's
        ``txlane_data`` from slice ``(p + P(t+4) - 4) mod 8``.
-t+5    The lane is in slice p's TX buffer.
+t+5    The lane register at slice p's pins holds the lane.
+t+6    The lane is in slice p's TX buffer.
 =====  ==================================================================================
 
 Slice p keeps track of its own requests, so no valid returns with the data.
-The staging read takes 5 cycles, within the 7 that the rotation allows.
+The staging read takes 6 cycles, within the 7 that the rotation allows. The
+lane register gives ``txlane_data`` one load a bit at the pins, where a
+direct write would load all 16 entries of the TX buffer within the slice's
+15% of the cycle.
 
 2.4 Send staging write (R, row-wide)
 ------------------------------------
@@ -409,10 +413,10 @@ for landing reads absorb the jitter of strict parity alternation.
 
 A lane waits in the TX buffer up to 7 cycles for its turn in lane order. At
 full rate the buffer therefore holds the reads in flight plus at most 8 words,
-which is 13 of the 16 entries for the 5-cycle read of section 2.3. The two
-spare cycles of the 7 that the rotation allows are kept for a register stage
-in the TX rotator, should the wire across the strip not close in one cycle.
-The RX rotator has no such spare cycle.
+which is 14 of the 16 entries for the 6-cycle read of section 2.3. The spare
+cycle of the 7 that the rotation allows is kept for a register stage in the
+TX rotator, should the wire across the strip not close in one cycle. The RX
+rotator has no such spare cycle.
 
 The phase counter makes every slice serve each port once in 8 cycles.
 Because the bank follows the phase parity, no rotated access ever waits, and

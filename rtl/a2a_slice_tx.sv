@@ -46,7 +46,7 @@ module a2a_slice_tx
 );
 
   localparam int ENTRIES      = 16;
-  localparam int READ_LATENCY = 4;
+  localparam int READ_LATENCY = 5;
 
   localparam logic [1:0] KIND_PAYLOAD = 2'd0;
   localparam logic [1:0] KIND_HEADER  = 2'd1;
@@ -335,6 +335,22 @@ module a2a_slice_tx
   logic [ENTRIES-1:0] generate_write;
   logic [ENTRIES-1:0] entry_clock;
 
+  // The lane is registered at the pins and reaches the 16 entries a cycle
+  // later, because the slice keeps only 15% of the cycle on its inputs
+  logic                 lane_clock;
+  logic [LANE_BITS-1:0] lane_data_q;
+
+  a2a_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (pipe_valid_q[READ_LATENCY-1]),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clock)
+  );
+
+  always_ff @(posedge lane_clock) begin
+    lane_data_q <= txlane_data;
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     assign lane_write[e]     = pipe_valid_q[READ_LATENCY] & (pipe_entry_q[READ_LATENCY] == 4'(e));
     assign generate_write[e] = generate_valid_q & (generate_entry_q == 4'(e));
@@ -349,7 +365,7 @@ module a2a_slice_tx
     logic [LANE_BITS-1:0] data_q;
 
     always_ff @(posedge entry_clock[e]) begin
-      data_q <= txlane_data;
+      data_q <= lane_data_q;
     end
 
     assign entry_data[e] = data_q;
