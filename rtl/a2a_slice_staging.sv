@@ -214,7 +214,6 @@ module a2a_slice_staging
   logic                           write_enable_q;
   logic [BANK_ADDR_BITS-1:0]      write_addr_q;
   logic [LANE_BITS-1:0]           land_wdata_q;
-  logic                           land_data_clock;
   logic [1:0]                     land_enable;
   logic [1:0]                     land_write;
   logic [1:0][BANK_ADDR_BITS-1:0] land_addr;
@@ -244,15 +243,11 @@ module a2a_slice_staging
     defer_addr_q <= request_addr_q;
   end
 
-  // Both landing banks share one data register, since only the bank in rotated use is written
-  a2a_clock_gate u_land_gate (
-    .clk         (clk),
-    .enable      (lwr_valid),
-    .test_enable (scan_en),
-    .gated_clk   (land_data_clock)
-  );
-
-  always_ff @(posedge land_data_clock) begin
+  // Both landing banks share one data register, since only the bank in
+  // rotated use is written. It loads in every cycle, because a clock gate
+  // enabled from the lwr_valid pin would meet the gate's early clock inside
+  // the slice's 15% of the cycle.
+  always_ff @(posedge clk) begin
     land_wdata_q <= lwr_data;
   end
 
