@@ -53,8 +53,8 @@ set partition_inputs [get_ports {
   wrow_ready
   lrd_valid lrd_parity lrd_addr
   wdone_valid wdone_stage
-  scan_in
 }]
+set scan_inputs [get_ports scan_in]
 set partition_outputs [get_ports {
   open_ready sent_valid sent_step
   fetch_valid fetch_dest fetch_chunk fetch_stage
@@ -82,6 +82,11 @@ set link_budget    [expr {612 + $link_top_share}]
 set input_budget  [expr {0.85 * $core_period}]
 set output_budget [expr {0.80 * $core_period}]
 
+# Each input from the top or another slice leaves a register there. The
+# fastest launching flop of the kit at FF is DFFHQNx1 in SLVT, 22.3 ps at the
+# table's least clock slew and load, or 21 ps after the 5% early derate.
+set launch_minimum 21
+
 # Link port
 set_input_delay  {*}$outside -max $link_budget $link_inputs
 set_input_delay  {*}$outside -min 0            $link_inputs
@@ -89,10 +94,14 @@ set_output_delay {*}$outside -max $link_budget $link_outputs
 set_output_delay {*}$outside -min 0            $link_outputs
 
 # Top and other slices
-set_input_delay  {*}$outside -max $input_budget  $partition_inputs
-set_input_delay  {*}$outside -min 0              $partition_inputs
-set_output_delay {*}$outside -max $output_budget $partition_outputs
-set_output_delay {*}$outside -min 0              $partition_outputs
+set_input_delay  {*}$outside -max $input_budget   $partition_inputs
+set_input_delay  {*}$outside -min $launch_minimum $partition_inputs
+set_output_delay {*}$outside -max $output_budget  $partition_outputs
+set_output_delay {*}$outside -min 0               $partition_outputs
+
+# Scan chains reach the slice from the block's pins through the top's gate
+set_input_delay  {*}$outside -max $input_budget $scan_inputs
+set_input_delay  {*}$outside -min 0             $scan_inputs
 
 # ----------------------------------------------------------------------------
 # Slice index

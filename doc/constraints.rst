@@ -110,6 +110,44 @@ An input therefore leaves the slice 141 ps from its pin to the capturing
 register, 113 ps after setup uncertainty, and must meet a register at once.
 This holds for ``rst_n`` and ``phase`` as well.
 
+The ``-min`` delays of the slice are listed below.
+
+===============  ========  ==================================================
+Ports            ``-min``  Launched by
+===============  ========  ==================================================
+``link_*``       0         the link layers, whose timing is not known here
+``scan_in``      0         the block's scan pins, through the top's gate
+other inputs     21        a register in the top or in another slice
+all outputs      0         a register in the slice
+===============  ========  ==================================================
+
+Every slice input other than the link and scan ports comes from a register
+in the top or in another slice (specification, section 10.1). It can change
+no earlier than that register's clock-to-output after the mean clock
+arrival. The smallest clock-to-output of the kit's FF Liberty for each flop
+type that synthesis and the scan swap use is given below, at the least
+clock slew (5 ps) and load (0.72 fF) of the tables. The larger drive
+strengths are slower.
+
+==============  =======  =======  =======
+Cell            RVT      LVT      SLVT
+==============  =======  =======  =======
+``DFFHQNx1``    32.2     26.0     22.3
+``SDFHx1``      33.3     26.8     22.9
+==============  =======  =======  =======
+
+The smallest, 22.3 ps, less the 5% early derate that the launching cell
+carries in the assembled design, is 21.2 ps, and the constraints use 21 ps.
+The slices' boundary registers may be SLVT (specification, section 10.2),
+so no larger figure is safe. The skew between the launching and the
+capturing register is left to the 8 ps hold uncertainty, as the setup
+budgets leave it to the setup uncertainty, and the flat timing of both
+levels checks the actual paths.
+
+Outputs keep a ``-min`` of 0. A path between slices is held at its
+capturing end, whose ``-min`` counts the launching register alone, so an
+output need only not change before its own clock edge.
+
 6 Exceptions
 ============
 
@@ -123,7 +161,8 @@ Paths                                       Bound       Files        Reason
 held registers to ``clk_core``              1,882       top          configuration copy (6.2)
 from ``rst_core_n`` and ``rst_cfg_n``       941         top          asynchronous resets (6.3)
 from ``slice_index``                        941         slice        tied at the top (6.4)
-from ``scan_en`` and ``test_mode``          941         layout       static controls (6.5)
+from ``scan_en`` into the slice             4,000       layout       static control (6.5)
+from ``scan_en`` into the top               6,000       layout       static control (6.5)
 ``scan_en`` and ``test_mode``               held at 0   ``func``     functional mode (6.5)
 ``scan_en`` and ``test_mode``               held at 1   ``shift``    scan shift mode (6.5)
 ==========================================  ==========  ===========  ==========================
