@@ -56,7 +56,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD)/orfs FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
   SLICE_NETLIST=$(SLICE_BUILD)/synth/synth.v SLICE_SDC=$(SLICE_SDC) SCAN_CHAINS=$(SLICE_SCAN_CHAINS) \
-  CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)'
+  CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)' LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -81,7 +81,7 @@ floorplan-slice: synth-slice
 # Global placement and scan stitch
 # ----------------------------------------------------------------------------
 gplace-slice: floorplan-slice
-	$(call stage,gplace-slice,$(STAMPS)/floorplan-slice $(SLICE_CONFIG) $(ROOT)/flow/scripts/scan_stitch.tcl, \
+	$(call stage,gplace-slice,$(STAMPS)/floorplan-slice $(SLICE_CONFIG) $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl port_buffers.tcl) $(LAYOUT_HOOKS), \
 	  $(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # ----------------------------------------------------------------------------

@@ -47,6 +47,7 @@ export MAX_ROUTING_LAYER     = M6
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.62
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scripts/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAIN_LIMIT       = 500
 export TNS_END_PERCENT        = 100
