@@ -303,7 +303,6 @@ module a2a_port_slice
   a2a_slice_rx u_rx (
     .clk             (clk_core),
     .rst_n           (rst_q),
-    .link_rst_n      (rst_n),
     .scan_en         (scan_en),
     .active          (active_q),
     .slice_index     (index_q),

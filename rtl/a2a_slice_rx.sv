@@ -7,7 +7,6 @@ module a2a_slice_rx
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
-  input  logic                                   link_rst_n,
   input  logic                                   scan_en,
   input  logic                                   active,
   input  logic [2:0]                             slice_index,
@@ -81,9 +80,10 @@ module a2a_slice_rx
   logic                 pin_first_q;
   logic [LANE_BITS-1:0] pin_data_q;
 
-  // The pin reset is used here to drop words from the first edge of a reset
+  // Words are dropped from the first edge of a reset by the word check's own
+  // reset, which samples the reset pin in the same cycle as these registers
   always_ff @(posedge clk) begin
-    if (!link_rst_n || !rst_n) begin
+    if (!rst_n) begin
       pin_valid_q <= 1'b0;
       pin_first_q <= 1'b0;
     end else begin

@@ -510,11 +510,19 @@ module a2a_slice_tx
   assign trailer_out     = rst_n & active & out_valid_q & out_trailer_q;
   assign out_load        = link_tx_ready | ~out_valid_q;
 
-  // The link valid also takes the reset from the pin, to be low from the first edge of a reset
   always_ff @(posedge clk) begin
-    out_valid_q    <= link_rst_n & rst_n & (link_tx_ready ? take_valid : hold_valid);
+    out_valid_q    <= rst_n & (link_tx_ready ? take_valid : hold_valid);
     skid_valid_q   <= link_tx_ready ? skid_after_move : skid_after_hold;
     trailer_left_q <= link_tx_ready & trailer_out;
+  end
+
+  // The link valid is also masked by a register of the reset pin, to be low
+  // from the first edge of a reset. The register is its own so that it can
+  // stand at the reset pin, 200 um south of the link pins.
+  logic link_reset_q;
+
+  always_ff @(posedge clk) begin
+    link_reset_q <= link_rst_n;
   end
 
   a2a_clock_gate u_out_gate (
@@ -586,7 +594,7 @@ module a2a_slice_tx
   // --------------------------------------------------------------------------
   // Outputs
   // --------------------------------------------------------------------------
-  assign link_tx_valid = out_valid_q;
+  assign link_tx_valid = out_valid_q & link_reset_q;
   assign link_tx_first = out_first_q;
   assign link_tx_data  = out_data_q;
   assign trailer_left  = trailer_left_q;
