@@ -101,16 +101,16 @@ direct write would load all 16 entries of the TX buffer within the slice's
 
 The top drives ``rwr_valid``, ``rwr_parity``, ``rwr_addr`` and ``rwr_data``
 (lane k) to every slice in the same cycle, from the R input registers. A slice
-registers the lane and writes it into bank ``(k - p) mod 2`` of its port p
-(``rwr_parity`` is the parity of p) in the
-first cycle in which that bank is not in rotated use, at most two cycles after
-the offer. The top never offers two rows of the same port parity in
-consecutive cycles, so a slice holds at most one deferred write. Each slice
-keeps a queue of four rows for margin.
+registers the offer at its pins, moves it into a queue in the next cycle, and
+writes it into bank ``(k - p) mod 2`` of its port p (``rwr_parity`` is the
+parity of p) in the first cycle in which that bank is not in rotated use,
+three or four cycles after the offer. The top never offers two rows of the
+same port parity in consecutive cycles, so a slice holds at most one deferred
+write. Each slice keeps a queue of four rows for margin.
 
 The top pulses ``staged_valid`` to slice p at least 4 cycles after the last
-row of a stage was offered, so every slice has written it before the builder
-can read it.
+row of a stage was offered. Slice p registers the pulse before its slots see
+it, so every slice has written the stage before the builder can request it.
 
 2.5 Landing staging write (RX rotation)
 ---------------------------------------

@@ -49,13 +49,31 @@ module a2a_slice_staging
   assign send_free_bank = phase_parity;
 
   // --------------------------------------------------------------------------
+  // Row-wide offer registers
+  // --------------------------------------------------------------------------
+  // The offer is registered at the pins on the free clock, one load a bit.
+  // Queue entries loaded straight from the pins sat behind their clock gates
+  // and missed setup at SS and hold at FF within the slice's 15% of the cycle.
+  logic                      offer_valid_q;
+  logic                      offer_parity_q;
+  logic [BANK_ADDR_BITS-1:0] offer_addr_q;
+  logic [LANE_BITS-1:0]      offer_data_q;
+
+  always_ff @(posedge clk) begin
+    offer_valid_q  <= rst_n & rwr_valid;
+    offer_parity_q <= rwr_port_parity;
+    offer_addr_q   <= rwr_addr;
+    offer_data_q   <= rwr_data;
+  end
+
+  // --------------------------------------------------------------------------
   // Row-wide write queue
   // --------------------------------------------------------------------------
   // Rows enter in arrival order and the head is written when its bank is
   // free. Banks alternate with the rows' port parity, so the queue holds at
   // most two rows and the entry next in line is always empty. That entry
-  // loads the row-wide bus in every cycle, and rwr_valid only goes into one
-  // flop, which makes the loaded entry valid in the next cycle.
+  // loads the offer registers in every cycle, and their valid only goes into
+  // one flop, which makes the loaded entry valid in the next cycle.
   logic [QUEUE-1:0]                     queue_valid_q;
   logic [QUEUE-1:0]                     queue_parity_q;
   logic [QUEUE-1:0][BANK_ADDR_BITS-1:0] queue_addr_q;
@@ -74,7 +92,7 @@ module a2a_slice_staging
                       ((slice_parity ^ queue_parity_q[queue_head_q]) == send_free_bank);
 
   always_ff @(posedge clk) begin
-    row_valid_q <= rst_n & rwr_valid;
+    row_valid_q <= rst_n & offer_valid_q;
   end
 
   always_ff @(posedge clk) begin
@@ -105,9 +123,9 @@ module a2a_slice_staging
     logic [LANE_BITS-1:0]      data_q;
 
     always_ff @(posedge queue_clock[q]) begin
-      parity_q <= rwr_port_parity;
-      addr_q   <= rwr_addr;
-      data_q   <= rwr_data;
+      parity_q <= offer_parity_q;
+      addr_q   <= offer_addr_q;
+      data_q   <= offer_data_q;
     end
 
     assign queue_parity_q[q] = parity_q;
