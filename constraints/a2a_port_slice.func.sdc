@@ -22,6 +22,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# The top ANDs each slice's scan inputs with scan_en, so they are 0 here too
+set_case_analysis 0 [get_ports scan_in]
+
 # ----------------------------------------------------------------------------
 # Port environment and variation
 # ----------------------------------------------------------------------------

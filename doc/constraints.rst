@@ -164,6 +164,7 @@ from ``slice_index``                        941         slice        tied at the
 from ``scan_en`` into the slice             4,000       layout       static control (6.5)
 from ``scan_en`` into the top               6,000       layout       static control (6.5)
 ``scan_en`` and ``test_mode``               held at 0   ``func``     functional mode (6.5)
+slice ``scan_in``                           held at 0   ``func``     gated at the top (6.5)
 ``scan_en`` and ``test_mode``               held at 1   ``shift``    scan shift mode (6.5)
 ==========================================  ==========  ===========  ==========================
 
@@ -242,9 +243,12 @@ the pin with no hold check, because it is steady while the core runs and
 changes only between scan loads, and ``test_mode`` is held at 0.
 
 The top gates the slices' scan inputs and outputs with ``scan_en``, so in
-``func`` they are constant and carry no timing. The layout files bound the
-scan ports from and to the pin like ``scan_en``, and ``shift`` times them
-against the shift clock.
+``func`` they are constant and carry no timing. The slice's functional file
+holds ``scan_in`` at 0 for that reason, because the timer otherwise checks
+the scan data pins of the flops against the core clock even with ``scan_en``
+at 0. The top's layout file bounds the scan ports from and to the pin like
+``scan_en``, the slice's times them with its other inputs and outputs, and
+``shift`` times them against the shift clock.
 
 7 Names
 =======
