@@ -8,3 +8,10 @@
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
+
+# Hold repair pads ends that already meet the margin unless told otherwise.
+# At FF that put 328 buffers behind 11 failing ends, some on slice outputs
+# whose setup at SS could not take them.
+proc hold_repair_options {} {
+  return {-hold_missed_only}
+}
