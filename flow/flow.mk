@@ -127,13 +127,13 @@ route-slice: grt-slice
 # buffer costs about 34 ps at SS, more than the 15% setup budget has left.
 # Sign-off read hold 3 to 4 ps better than this step's own extraction.
 eco-slice: route-slice
-	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/scripts/slice_eco.tcl, \
+	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/scripts/slice_eco.tcl $(LAYOUT_HOOKS), \
 	  cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_4_eco.odb && \
 	  for corner in SS FF; do \
 	    cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_4_eco_in.odb && \
 	    env DESIGN_DB=$(SLICE_RESULTS)/5_4_eco_in.odb OUT_DB=$(SLICE_RESULTS)/5_4_eco.odb CORNER_NAME=$$corner \
 	        DESIGN_SDC=$(SLICE_SDC) REPORT_DIR=$(SLICE_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
-	        HOLD_SLACK_MARGIN=0 NUM_CORES=$(LAYOUT_CORES) \
+	        HOLD_SLACK_MARGIN=0 NUM_CORES=$(LAYOUT_CORES) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_eco.tcl > $(SLICE_BUILD)/eco_$$corner.log 2>&1 \
 	    || { tail -30 $(SLICE_BUILD)/eco_$$corner.log; exit 1; }; \
 	  done; \

@@ -67,9 +67,13 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
+# Hold is repaired only where it fails, because padding ends that meet it
+# costs setup at the other corner, which this session does not see
+source $::env(LAYOUT_HOOKS)
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose \
+  {*}[hold_repair_options]
 detailed_placement
 
 # Nets whose pins changed, moved or are new lose their wires and are routed again
