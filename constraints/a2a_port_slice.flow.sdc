@@ -109,12 +109,12 @@ set_output_delay {*}$outside -min 0               $partition_outputs
 set_input_delay  {*}$outside -max $input_budget $scan_inputs
 set_input_delay  {*}$outside -min 0             $scan_inputs
 
-# Scan ports change only around a shift at 10 ns, and the top gates the
-# chains with scan_en, so layout bounds them like scan_en in place of the
-# partition budget. Their hold stays, and the shift mode times them against
-# the shift clock.
+# Scan inputs change only around a shift at 10 ns, and the top gates them
+# with scan_en, so layout bounds them like scan_en in place of the partition
+# budget. Their hold stays, and the shift mode times them against the shift
+# clock. The scan outputs keep the partition budget, which the functional
+# mode checks.
 set_max_delay $test_control_bound -from $scan_inputs
-set_max_delay $test_control_bound -to   [get_ports scan_out]
 
 # ----------------------------------------------------------------------------
 # Slice index

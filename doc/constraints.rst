@@ -161,7 +161,7 @@ Paths                                       Bound       Files        Reason
 held registers to ``clk_core``              1,882       top          configuration copy (6.2)
 from ``rst_core_n`` and ``rst_cfg_n``       941         top          asynchronous resets (6.3)
 from ``slice_index``                        941         slice        tied at the top (6.4)
-``scan_en`` and scan ports of the slice     4,000       layout       static control (6.5)
+``scan_en`` and scan inputs of the slice    4,000       layout       static control (6.5)
 ``scan_en`` and scan ports of the top       6,000       layout       static control (6.5)
 ``scan_en`` and ``test_mode``               held at 0   ``func``     functional mode (6.5)
 slice ``scan_in``                           held at 0   ``func``     gated at the top (6.5)
@@ -248,8 +248,10 @@ The top gates the slices' scan inputs and outputs with ``scan_en``, so in
 ``func`` they are constant and carry no timing. The slice's functional file
 holds ``scan_in`` at 0 for that reason, because the timer otherwise checks
 the scan data pins of the flops against the core clock even with ``scan_en``
-at 0. The layout files bound the scan ports from and to the pin like
-``scan_en``, and ``shift`` times them against the shift clock.
+at 0. The top's layout file bounds the scan ports from and to the pin like
+``scan_en``. The slice's bounds its scan inputs so, and keeps the partition
+budget on its scan outputs, which ``func`` times. ``shift`` times all of them
+against the shift clock.
 
 7 Names
 =======
