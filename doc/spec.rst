@@ -634,6 +634,7 @@ Paths                                  Exception                  Reason
 Held registers to ``clk_core``         max delay 1,882 ps         the copy is steady a core cycle longer
 ``rst_core_n``, ``rst_cfg_n``          max delay 941 ps, no hold  released through ``a2a_reset_sync``
 ``scan_en``, ``test_mode`` in func     constant 0                 tied off in functional mode
+slice ``scan_in`` in func              constant 0                 gated with ``scan_en`` at the top
 ``slice_index`` in the slice           no timing                  tied at the top
 =====================================  =========================  ==============================================
 
