@@ -110,6 +110,44 @@ An input therefore leaves the slice 141 ps from its pin to the capturing
 register, 113 ps after setup uncertainty, and must meet a register at once.
 This holds for ``rst_n`` and ``phase`` as well.
 
+The ``-min`` delays of the slice are listed below.
+
+===============  ========  ==================================================
+Ports            ``-min``  Launched by
+===============  ========  ==================================================
+``link_*``       0         the link layers, whose timing is not known here
+``scan_in``      0         the block's scan pins, through the top's gate
+other inputs     21        a register in the top or in another slice
+all outputs      0         a register in the slice
+===============  ========  ==================================================
+
+Every slice input other than the link and scan ports comes from a register
+in the top or in another slice (specification, section 10.1). It can change
+no earlier than that register's clock-to-output after the mean clock
+arrival. The smallest clock-to-output of the kit's FF Liberty for each flop
+type that synthesis and the scan swap use is given below, at the least
+clock slew (5 ps) and load (0.72 fF) of the tables. The larger drive
+strengths are slower.
+
+==============  =======  =======  =======
+Cell            RVT      LVT      SLVT
+==============  =======  =======  =======
+``DFFHQNx1``    32.2     26.0     22.3
+``SDFHx1``      33.3     26.8     22.9
+==============  =======  =======  =======
+
+The smallest, 22.3 ps, less the 5% early derate that the launching cell
+carries in the assembled design, is 21.2 ps, and the constraints use 21 ps.
+The slices' boundary registers may be SLVT (specification, section 10.2),
+so no larger figure is safe. The skew between the launching and the
+capturing register is left to the 8 ps hold uncertainty, as the setup
+budgets leave it to the setup uncertainty, and the flat timing of both
+levels checks the actual paths.
+
+Outputs keep a ``-min`` of 0. A path between slices is held at its
+capturing end, whose ``-min`` counts the launching register alone, so an
+output need only not change before its own clock edge.
+
 6 Exceptions
 ============
 
@@ -123,13 +161,17 @@ Paths                                       Bound       Files        Reason
 held registers to ``clk_core``              1,882       top          configuration copy (6.2)
 from ``rst_core_n`` and ``rst_cfg_n``       941         top          asynchronous resets (6.3)
 from ``slice_index``                        941         slice        tied at the top (6.4)
-from ``scan_en`` and ``test_mode``          941         layout       static controls (6.5)
+``scan_en`` and scan inputs of the slice    4,000       layout       static control (6.5)
+``scan_en`` and scan ports of the top       6,000       layout       static control (6.5)
 ``scan_en`` and ``test_mode``               held at 0   ``func``     functional mode (6.5)
+slice ``scan_in``                           held at 0   ``func``     gated at the top (6.5)
 ``scan_en`` and ``test_mode``               held at 1   ``shift``    scan shift mode (6.5)
 ==========================================  ==========  ===========  ==========================
 
 Every ``set_max_delay`` takes ``-ignore_clock_latency``, and every bound is
-paired with a hold false path on the same paths. The shift files keep the
+paired with a hold false path on the same paths, except the bounds on the
+scan ports in the layout files. These keep the port budgets' clock and their
+hold checks, so that layout repairs hold on the shift paths. The shift files keep the
 functional bounds, because the data checks of ASAP7 scan flops do not depend
 on the scan enable, so the functional paths between the domains are still
 timed in shift mode.
@@ -203,8 +245,12 @@ the pin with no hold check, because it is steady while the core runs and
 changes only between scan loads, and ``test_mode`` is held at 0.
 
 The top gates the slices' scan inputs and outputs with ``scan_en``, so in
-``func`` they are constant and carry no timing. The layout files bound the
-scan ports from and to the pin like ``scan_en``, and ``shift`` times them
+``func`` they are constant and carry no timing. The slice's functional file
+holds ``scan_in`` at 0 for that reason, because the timer otherwise checks
+the scan data pins of the flops against the core clock even with ``scan_en``
+at 0. The top's layout file bounds the scan ports from and to the pin like
+``scan_en``. The slice's bounds its scan inputs so, and keeps the partition
+budget on its scan outputs, which ``func`` times. ``shift`` times all of them
 against the shift clock.
 
 7 Names

@@ -86,27 +86,31 @@ t+2    The address register of slice k drives send bank ``P(t) mod 2``.
 t+3    The bank returns the data, which is registered at the end of the cycle.
 t+4    Slice k drives ``strd_data``, and the top multiplexer drives slice p's
        ``txlane_data`` from slice ``(p + P(t+4) - 4) mod 8``.
-t+5    The lane is in slice p's TX buffer.
+t+5    The lane register at slice p's pins holds the lane.
+t+6    The lane is in slice p's TX buffer.
 =====  ==================================================================================
 
 Slice p keeps track of its own requests, so no valid returns with the data.
-The staging read takes 5 cycles, within the 7 that the rotation allows.
+The staging read takes 6 cycles, within the 7 that the rotation allows. The
+lane register gives ``txlane_data`` one load a bit at the pins, where a
+direct write would load all 16 entries of the TX buffer within the slice's
+15% of the cycle.
 
 2.4 Send staging write (R, row-wide)
 ------------------------------------
 
 The top drives ``rwr_valid``, ``rwr_parity``, ``rwr_addr`` and ``rwr_data``
 (lane k) to every slice in the same cycle, from the R input registers. A slice
-registers the lane and writes it into bank ``(k - p) mod 2`` of its port p
-(``rwr_parity`` is the parity of p) in the
-first cycle in which that bank is not in rotated use, at most two cycles after
-the offer. The top never offers two rows of the same port parity in
-consecutive cycles, so a slice holds at most one deferred write. Each slice
-keeps a queue of four rows for margin.
+registers the offer at its pins, moves it into a queue in the next cycle, and
+writes it into bank ``(k - p) mod 2`` of its port p (``rwr_parity`` is the
+parity of p) in the first cycle in which that bank is not in rotated use,
+three or four cycles after the offer. The top never offers two rows of the
+same port parity in consecutive cycles, so a slice holds at most one deferred
+write. Each slice keeps a queue of four rows for margin.
 
 The top pulses ``staged_valid`` to slice p at least 4 cycles after the last
-row of a stage was offered, so every slice has written it before the builder
-can read it.
+row of a stage was offered. Slice p registers the pulse before its slots see
+it, so every slice has written the stage before the builder can request it.
 
 2.5 Landing staging write (RX rotation)
 ---------------------------------------
@@ -410,10 +414,10 @@ for landing reads absorb the jitter of strict parity alternation.
 
 A lane waits in the TX buffer up to 7 cycles for its turn in lane order. At
 full rate the buffer therefore holds the reads in flight plus at most 8 words,
-which is 13 of the 16 entries for the 5-cycle read of section 2.3. The two
-spare cycles of the 7 that the rotation allows are kept for a register stage
-in the TX rotator, should the wire across the strip not close in one cycle.
-The RX rotator has no such spare cycle.
+which is 14 of the 16 entries for the 6-cycle read of section 2.3. The spare
+cycle of the 7 that the rotation allows is kept for a register stage in the
+TX rotator, should the wire across the strip not close in one cycle. The RX
+rotator has no such spare cycle.
 
 The phase counter makes every slice serve each port once in 8 cycles.
 Because the bank follows the phase parity, no rotated access ever waits, and
@@ -631,6 +635,7 @@ Paths                                  Exception                  Reason
 Held registers to ``clk_core``         max delay 1,882 ps         the copy is steady a core cycle longer
 ``rst_core_n``, ``rst_cfg_n``          max delay 941 ps, no hold  released through ``a2a_reset_sync``
 ``scan_en``, ``test_mode`` in func     constant 0                 tied off in functional mode
+slice ``scan_in`` in func              constant 0                 gated with ``scan_en`` at the top
 ``slice_index`` in the slice           no timing                  tied at the top
 =====================================  =========================  ==============================================
 

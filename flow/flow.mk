@@ -56,7 +56,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD)/orfs FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
   SLICE_NETLIST=$(SLICE_BUILD)/synth/synth.v SLICE_SDC=$(SLICE_SDC) SCAN_CHAINS=$(SLICE_SCAN_CHAINS) \
-  CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)'
+  CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)' LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -81,7 +81,7 @@ floorplan-slice: synth-slice
 # Global placement and scan stitch
 # ----------------------------------------------------------------------------
 gplace-slice: floorplan-slice
-	$(call stage,gplace-slice,$(STAMPS)/floorplan-slice $(SLICE_CONFIG) $(ROOT)/flow/scripts/scan_stitch.tcl, \
+	$(call stage,gplace-slice,$(STAMPS)/floorplan-slice $(SLICE_CONFIG) $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl port_buffers.tcl) $(LAYOUT_HOOKS), \
 	  $(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # ----------------------------------------------------------------------------
@@ -121,15 +121,19 @@ route-slice: grt-slice
 # ----------------------------------------------------------------------------
 # ECO on the routed database for what routing left
 # ----------------------------------------------------------------------------
-# Setup and hold at SS first, then hold at FF, each corner in a session of its own
+# Setup and hold at SS first, then hold at FF, each corner in a session of its own.
+# Hold is repaired to 0 ps with no margin. An input registered at its pin meets
+# hold at FF by 1 to 5 ps with its port buffer alone, and the smallest hold
+# buffer costs about 34 ps at SS, more than the 15% setup budget has left.
+# Sign-off read hold 3 to 4 ps better than this step's own extraction.
 eco-slice: route-slice
-	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/scripts/slice_eco.tcl, \
+	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/scripts/slice_eco.tcl $(LAYOUT_HOOKS), \
 	  cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_4_eco.odb && \
 	  for corner in SS FF; do \
 	    cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_4_eco_in.odb && \
 	    env DESIGN_DB=$(SLICE_RESULTS)/5_4_eco_in.odb OUT_DB=$(SLICE_RESULTS)/5_4_eco.odb CORNER_NAME=$$corner \
 	        DESIGN_SDC=$(SLICE_SDC) REPORT_DIR=$(SLICE_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
-	        HOLD_SLACK_MARGIN=5 NUM_CORES=$(LAYOUT_CORES) \
+	        HOLD_SLACK_MARGIN=0 NUM_CORES=$(LAYOUT_CORES) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_eco.tcl > $(SLICE_BUILD)/eco_$$corner.log 2>&1 \
 	    || { tail -30 $(SLICE_BUILD)/eco_$$corner.log; exit 1; }; \
 	  done; \

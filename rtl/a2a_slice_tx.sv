@@ -46,7 +46,7 @@ module a2a_slice_tx
 );
 
   localparam int ENTRIES      = 16;
-  localparam int READ_LATENCY = 4;
+  localparam int READ_LATENCY = 5;
 
   localparam logic [1:0] KIND_PAYLOAD = 2'd0;
   localparam logic [1:0] KIND_HEADER  = 2'd1;
@@ -335,6 +335,22 @@ module a2a_slice_tx
   logic [ENTRIES-1:0] generate_write;
   logic [ENTRIES-1:0] entry_clock;
 
+  // The lane is registered at the pins and reaches the 16 entries a cycle
+  // later, because the slice keeps only 15% of the cycle on its inputs
+  logic                 lane_clock;
+  logic [LANE_BITS-1:0] lane_data_q;
+
+  a2a_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (pipe_valid_q[READ_LATENCY-1]),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clock)
+  );
+
+  always_ff @(posedge lane_clock) begin
+    lane_data_q <= txlane_data;
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     assign lane_write[e]     = pipe_valid_q[READ_LATENCY] & (pipe_entry_q[READ_LATENCY] == 4'(e));
     assign generate_write[e] = generate_valid_q & (generate_entry_q == 4'(e));
@@ -349,7 +365,7 @@ module a2a_slice_tx
     logic [LANE_BITS-1:0] data_q;
 
     always_ff @(posedge entry_clock[e]) begin
-      data_q <= txlane_data;
+      data_q <= lane_data_q;
     end
 
     assign entry_data[e] = data_q;
@@ -494,11 +510,19 @@ module a2a_slice_tx
   assign trailer_out     = rst_n & active & out_valid_q & out_trailer_q;
   assign out_load        = link_tx_ready | ~out_valid_q;
 
-  // The link valid also takes the reset from the pin, to be low from the first edge of a reset
   always_ff @(posedge clk) begin
-    out_valid_q    <= link_rst_n & rst_n & (link_tx_ready ? take_valid : hold_valid);
+    out_valid_q    <= rst_n & (link_tx_ready ? take_valid : hold_valid);
     skid_valid_q   <= link_tx_ready ? skid_after_move : skid_after_hold;
     trailer_left_q <= link_tx_ready & trailer_out;
+  end
+
+  // The link valid is also masked by a register of the reset pin, to be low
+  // from the first edge of a reset. The register is its own so that it can
+  // stand at the reset pin, 200 um south of the link pins.
+  logic link_reset_q;
+
+  always_ff @(posedge clk) begin
+    link_reset_q <= link_rst_n;
   end
 
   a2a_clock_gate u_out_gate (
@@ -570,7 +594,7 @@ module a2a_slice_tx
   // --------------------------------------------------------------------------
   // Outputs
   // --------------------------------------------------------------------------
-  assign link_tx_valid = out_valid_q;
+  assign link_tx_valid = out_valid_q & link_reset_q;
   assign link_tx_first = out_first_q;
   assign link_tx_data  = out_data_q;
   assign trailer_left  = trailer_left_q;
