@@ -17,8 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bumps over the die. Narrow M7 straps take it down to the rails and to the
 # slices, because pdngen cannot join rails to M9 past parallel M8 straps.
 # pdngen's default cuts on V6 and V8 are too close for the kit's spacing
-# rules, hence the cut pitches.
-set v6_pitch {0.078 0.078}
+# rules, hence the cut pitches. At 0.078 the V6 cuts between M6 and M7
+# straps stand 34 nm apart, where the deck wants 45.
+set v6_pitch {0.34 0.08}
 set v8_pitch {0.114 0.114}
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
