@@ -284,3 +284,6 @@ pictures:
 	    PICTURE_RESOLUTION=0.25 EXTRA_LEFS=$(TOP_SLICE_VIEWS)/a2a_port_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PICTURE_RUN) $(ROOT)/flow/scripts/picture.tcl
 	python3 $(ROOT)/flow/scripts/shrink_png.py $(BUILD)/pictures/greenling_a2a_full.png $(BUILD)/pictures/greenling_a2a.png 4
+
+# Top level from the clock tree on
+-include $(ROOT)/flow/top_backend.mk

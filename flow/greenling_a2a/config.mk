@@ -60,3 +60,8 @@ export SCAN_DOMAIN_ORDER      = clk_cfg clk_core
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree to GDS
+# ----------------------------------------------------------------------------
+-include $(dir $(DESIGN_CONFIG))backend.mk

@@ -1,0 +1,103 @@
+# ============================================================================
+# top_backend.mk : top level from clock tree to hand-off views
+# ============================================================================
+
+.PHONY: cts-top grt-top route-top eco-top final-top views-top
+
+TOP_REPORTS  := $(TOP_BUILD)/orfs/reports/asap7/greenling_a2a/base
+TOP_FINAL    := $(TOP_BUILD)/final
+TOP_VIEWS    := $(TOP_BUILD)/views
+TOP_BACKEND  := $(ROOT)/flow/greenling_a2a/backend.mk
+TOP_CORNERS  := SS FF TT
+TOP_MODES    := func shift
+TOP_BACK_SCRIPT = $(addprefix $(ROOT)/flow/scripts/,$(1))
+
+# Placement stays at the slow corner; hold is repaired at both from the
+# tree on. The slices' GDS joins the top's at the merge.
+TOP_BACK_ORFS = $(TOP_ORFS) CORNERS='slow fast' CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)' \
+  SLICE_GDS=$(SLICE_FINAL)/final.gds
+
+# ----------------------------------------------------------------------------
+# Clock tree, slice taps and repair
+# ----------------------------------------------------------------------------
+cts-top: place-top
+	$(call stage,cts-top,$(STAMPS)/place-top $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_SLICE_VIEWS)/a2a_port_slice_SS.lib \
+	    $(call TOP_BACK_SCRIPT,top_cts_prepare.tcl top_post_cts.tcl), \
+	  $(TOP_BACK_ORFS) do-4_1_cts do-4_cts && \
+	  grep -h -E '^(slice insertion|register|port registers|slice (tree|tap|clock)|after tree)' $(TOP_BUILD)/orfs/logs/asap7/greenling_a2a/base/4_1_cts.log)
+
+# ----------------------------------------------------------------------------
+# Global route, then detailed route and fillers
+# ----------------------------------------------------------------------------
+# The last congestion report is of a whole route after every repair, and
+# any edge in it fails the stage
+grt-top: cts-top
+	$(call stage,grt-top,$(STAMPS)/cts-top $(TOP_BACKEND) $(call TOP_BACK_SCRIPT,top_fastroute.tcl top_post_grt.tcl), \
+	  rm -f $(TOP_REPORTS)/congestion*.rpt && \
+	  $(TOP_BACK_ORFS) do-5_1_grt && \
+	  ! grep -H -c 'violation type' $(TOP_REPORTS)/congestion_final.rpt)
+
+route-top: grt-top
+	$(call stage,route-top,$(STAMPS)/grt-top $(TOP_BACKEND), \
+	  $(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell && \
+	  echo "route-top: $$(grep -c 'violation type' $(TOP_REPORTS)/5_route_drc.rpt || true) DRC violations")
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database for what routing left
+# ----------------------------------------------------------------------------
+# Setup and hold at SS first, then hold at FF, each corner in a session of its own
+eco-top: route-top
+	$(call stage,eco-top,$(STAMPS)/route-top $(call TOP_BACK_SCRIPT,top_eco.tcl top_fastroute.tcl), \
+	  cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_eco.odb && \
+	  for corner in SS FF; do \
+	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_in.odb && \
+	    env DESIGN_DB=$(TOP_RESULTS)/5_4_eco_in.odb OUT_DB=$(TOP_RESULTS)/5_4_eco.odb CORNER_NAME=$$corner \
+	        DESIGN_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
+	        BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) HOLD_SLACK_MARGIN=5 NUM_CORES=$(LAYOUT_CORES) \
+	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco_$$corner.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/eco_$$corner.log; exit 1; }; \
+	    grep -h -E '^(before|after) ECO|^ECO:|^nothing' $(TOP_BUILD)/eco_$$corner.log; \
+	  done; \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
+	  cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc)
+
+# ----------------------------------------------------------------------------
+# Final database, merged GDS and reports of both modes at both corners
+# ----------------------------------------------------------------------------
+final-top: eco-top
+	$(call stage,final-top,$(STAMPS)/eco-top $(STAMPS)/final-slice $(TOP_BACKEND) \
+	    $(call TOP_BACK_SCRIPT,top_final_prepare.tcl top_final_corners.tcl report_routed.tcl), \
+	  $(TOP_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  mkdir -p $(TOP_FINAL) && \
+	  for kind in odb def gds v spef; do \
+	    cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/final.$$kind || exit 1; \
+	  done && \
+	  for mode in $(TOP_MODES); do for corner in SS FF; do \
+	    env DESIGN_DB=$(TOP_FINAL)/final.odb DESIGN_SDC=$(SOURCE_ROOT)/constraints/greenling_a2a.$$mode.sdc \
+	        CORNER_NAME=$$corner REPORT_DIR=$(TOP_FINAL)/$${mode}_$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	        BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) \
+	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/report_routed.tcl > $(TOP_FINAL)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_FINAL)/$${mode}_$$corner.log; exit 1; }; \
+	  done; done; \
+	  cat $(TOP_FINAL)/*/summary.txt)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed top, one corner a session
+# ----------------------------------------------------------------------------
+views-top: final-top
+	$(call stage,views-top,$(STAMPS)/final-top $(TOP_SDC) $(call TOP_BACK_SCRIPT,top_views.tcl), \
+	  mkdir -p $(TOP_VIEWS) && \
+	  grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/no_driver.sdc && \
+	  for corner in $(TOP_CORNERS); do \
+	    env DESIGN_DB=$(TOP_FINAL)/final.odb DESIGN_SDC=$(TOP_VIEWS)/no_driver.sdc \
+	        CORNER_NAME=$$corner OUT_DIR=$(TOP_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) \
+	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/top_views.tcl > $(TOP_VIEWS)/routed_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/routed_$$corner.log; exit 1; }; \
+	  done && \
+	  cp $(TOP_FINAL)/final.gds $(TOP_VIEWS)/greenling_a2a.gds && \
+	  cp $(TOP_FINAL)/final.v $(TOP_VIEWS)/greenling_a2a.v && \
+	  for mode in $(TOP_MODES); do \
+	    cp $(SOURCE_ROOT)/constraints/greenling_a2a.$$mode.sdc $(TOP_VIEWS)/ || exit 1; \
+	  done && \
+	  ls -l $(TOP_VIEWS))
