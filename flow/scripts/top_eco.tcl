@@ -1,0 +1,127 @@
+# ============================================================================
+# top_eco.tcl : timing ECO on the routed top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# One corner, extracted
+# ----------------------------------------------------------------------------
+# Each corner is repaired in a session of its own, as sign-off times it. The
+# slices enter by their routed view of the same corner.
+source [file dirname [info script]]/read_corner.tcl
+read_db $::env(DESIGN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/top_fastroute.tcl
+
+# The platform's barred cells: the xp and x1p sizes, scan flops and clock gates
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+set block  [ord::get_db_block]
+set corner $::env(CORNER_NAME)
+set out    $::env(REPORT_DIR)
+file mkdir $out
+
+# Timing sees the extracted wires only once they are read back
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+extract $out/before_$corner.spef
+set setup_before [worst_slack -max]
+set hold_before  [worst_slack -min]
+report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_before_$corner.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_before_$corner.txt
+puts [format "before ECO at %s: setup %.1f ps, hold %.1f ps" $corner $setup_before $hold_before]
+
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "nothing to repair, the database is kept as it is"
+  write_db $::env(OUT_DB)
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Cells and connections before the repair
+# ----------------------------------------------------------------------------
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+
+remove_fillers
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+detailed_placement
+
+# Nets whose pins changed, moved or are new lose their wires and are routed again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {![dict exists $places $inst_name] ||
+          [dict get $places $inst_name] ne [list [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "ECO: $touched nets to route again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route of the touched nets, antennas, fillers
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $out/eco_route_drc_$corner.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+puts "ECO: [check_antennas -report_file $out/eco_antennas_$corner.log] antenna violations"
+
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match FILLER* [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+write_db $::env(OUT_DB)
+extract $out/after_$corner.spef
+report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_after_$corner.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_after_$corner.txt
+puts [format "after ECO at %s: setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
