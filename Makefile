@@ -15,12 +15,27 @@ include tools/tools.mk
 -include scripts/checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci early lock-bench signoff signoff-slice signoff-top check-floorplan
+.PHONY: all handoff ci early lock-bench signoff signoff-slice signoff-top check-floorplan
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 all: handoff
+
+# GDS, abstract, Liberty and SPEF per corner, netlist and SDC of each level
+HANDOFF := $(BUILD)/handoff
+handoff: views-slice views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/a2a_port_slice $(HANDOFF)/greenling_a2a
+	cp $(SLICE_FINAL)/final.gds $(HANDOFF)/a2a_port_slice/a2a_port_slice.gds
+	cp $(SLICE_FINAL)/final.v $(HANDOFF)/a2a_port_slice/a2a_port_slice.v
+	cp $(SLICE_VIEWS)/a2a_port_slice.lef $(SLICE_VIEWS)/a2a_port_slice_*.lib $(HANDOFF)/a2a_port_slice/
+	for corner in $(SLICE_CORNERS); do \
+	  cp $(SLICE_VIEWS)/routed_$$corner.spef $(HANDOFF)/a2a_port_slice/a2a_port_slice_$$corner.spef; \
+	done
+	cp constraints/a2a_port_slice.func.sdc constraints/a2a_port_slice.shift.sdc $(HANDOFF)/a2a_port_slice/
+	cp $(TOP_VIEWS)/greenling_a2a.* $(TOP_VIEWS)/greenling_a2a_*.lib $(TOP_VIEWS)/greenling_a2a_*.spef $(HANDOFF)/greenling_a2a/
+	ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------------
 # Continuous integration
