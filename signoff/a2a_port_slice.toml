@@ -37,9 +37,12 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.047]
 output_ns = [0.0, 4.047]
 
+# Every other input leaves a register in the top or in another slice, so its
+# minimum delay is that register's least clock-to-output at FF (21 ps after
+# the early derate, 2.3% of the period), as the constraints document derives.
 [[timing.port]]
 name       = ["*"]
-input_pct  = [0, 85]
+input_pct  = [2.3, 85]
 output_pct = [0, 80]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4.0
