@@ -2052,6 +2052,11 @@ module greenling_a2a_tb;
     run_exchange(48'h0000_F000_0000, 48'h0001_0000_0000, 2, 8'h02);
     configure(1, 4, 4, 64'h1_0000, 64'h200, 0, 5'h1F);
     run_exchange(48'h0001_1000_0000, 48'h0001_2000_0000, 3, 8'h03);
+
+    // At N = 18 a header of step 5 goes to the source of step 13, so it
+    // carries credits of a slot other than its own; ports 1 and 9 pair alike
+    configure(3, 18, 18, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    run_exchange(48'h0001_3000_0000, 48'h0001_4000_0000, 12, 8'h04);
   endtask
 
   task automatic test_stalls();
