@@ -2068,6 +2068,39 @@ module greenling_a2a_tb;
     tx_stall_mode = 2;
     configure(19, 20, 8, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
     run_exchange(48'h0030_0000_0000, 48'h0040_0000_0000, 4, 8'h41);
+
+    // Each port stops taking words just after its first header, so the
+    // landing frees behind it owe the peer a whole pool of credits
+    tx_stall_mode = 0;
+    configure(2, 12, 12, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h0044_0000_0000, 48'h0048_0000_0000, 20, 8'h42);
+    hold_each_port(1500);
+    wait_done();
+  endtask
+
+  task automatic hold_each_port(int cycles);
+    longint release_at [PORTS];
+    int     released;
+    for (int port = 0; port < PORTS; port++) begin
+      release_at[port] = 0;
+    end
+    released = 0;
+    while (released < PORTS) begin
+      @(posedge clk_core);
+      if (current < 0) begin
+        fail("the exchange ended before every port had been held");
+      end
+      released = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (release_at[port] == 0 && chunk_open[port]) begin
+          tx_hold[port]    = 1;
+          release_at[port] = cycle + cycles;
+        end else if (release_at[port] != 0 && cycle >= release_at[port]) begin
+          tx_hold[port] = 0;
+          released++;
+        end
+      end
+    end
   endtask
 
   task automatic test_withhold();
