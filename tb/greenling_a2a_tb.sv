@@ -2562,12 +2562,12 @@ module greenling_a2a_tb;
     run_exchange(48'h01C0_0000_0000, 48'h01E0_0000_0000, 2, 8'h94);
 
     // config resets at later points of the copy
-    for (int delay = 1; delay <= 31; delay += 3) begin
+    for (int delay = 1; delay <= 31; delay++) begin
       configure(1, 4, 4, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
       wait_idle();
       config_race = 1;
       start_exchange(48'h01F0_0000_0000, 48'h01F8_0000_0000 + 48'h1_0000_0000 * delay, 1,
-                     8'h95 + delay / 3);
+                     8'h94 + delay);
       wait_cycles(delay);
       #0.3;
       cfg_reset(2);
