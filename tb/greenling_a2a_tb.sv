@@ -2054,7 +2054,8 @@ module greenling_a2a_tb;
     run_exchange(48'h0001_1000_0000, 48'h0001_2000_0000, 3, 8'h03);
 
     // At N = 18 a header of step 5 goes to the source of step 13, so it
-    // carries credits of a slot other than its own; ports 1 and 9 pair alike
+    // carries credits of a slot other than its own. Steps 1 and 17 of port 1
+    // pair in the same way.
     configure(3, 18, 18, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
     run_exchange(48'h0001_3000_0000, 48'h0001_4000_0000, 12, 8'h04);
   endtask
