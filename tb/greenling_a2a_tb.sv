@@ -2121,6 +2121,23 @@ module greenling_a2a_tb;
       hold_cycles[step] = 1200;
     end
     run_exchange(48'h0090_0000_0000, 48'h00A0_0000_0000, 1, 8'h53);
+
+    // The second to eighth steps of every port are held, so the first step
+    // hands its slot to a later step while the held ones wait, staged and
+    // without credit
+    configure(3, 80, 127, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    for (int step = 9; step <= 64; step++) begin
+      hold_cycles[step] = 3000;
+    end
+    run_exchange(48'h00B0_0000_0000, 48'h00C0_0000_0000, 1, 8'h54);
+
+    // Only the first step of every port is held, so the chunk of the second
+    // step is fetched behind it and gets its credit long before its data
+    configure(3, 24, 127, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    for (int step = 1; step <= 8; step++) begin
+      hold_cycles[step] = 1500;
+    end
+    run_exchange(48'h00D0_0000_0000, 48'h00E0_0000_0000, 1, 8'h55);
     test_credit_cases();
   endtask
 
