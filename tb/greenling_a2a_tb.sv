@@ -2052,6 +2052,12 @@ module greenling_a2a_tb;
     run_exchange(48'h0000_F000_0000, 48'h0001_0000_0000, 2, 8'h02);
     configure(1, 4, 4, 64'h1_0000, 64'h200, 0, 5'h1F);
     run_exchange(48'h0001_1000_0000, 48'h0001_2000_0000, 3, 8'h03);
+
+    // At N = 18 a header of step 5 goes to the source of step 13, so it
+    // carries credits of a slot other than its own. Steps 1 and 17 of port 1
+    // pair in the same way.
+    configure(3, 18, 18, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    run_exchange(48'h0001_3000_0000, 48'h0001_4000_0000, 12, 8'h04);
   endtask
 
   task automatic test_stalls();
@@ -2063,6 +2069,39 @@ module greenling_a2a_tb;
     tx_stall_mode = 2;
     configure(19, 20, 8, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
     run_exchange(48'h0030_0000_0000, 48'h0040_0000_0000, 4, 8'h41);
+
+    // Each port stops taking words just after its first header, so the
+    // landing frees behind it owe the peer a whole pool of credits
+    tx_stall_mode = 0;
+    configure(2, 12, 12, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h0044_0000_0000, 48'h0048_0000_0000, 20, 8'h42);
+    hold_each_port(1500);
+    wait_done();
+  endtask
+
+  task automatic hold_each_port(int cycles);
+    longint release_at [PORTS];
+    int     released;
+    for (int port = 0; port < PORTS; port++) begin
+      release_at[port] = 0;
+    end
+    released = 0;
+    while (released < PORTS) begin
+      @(posedge clk_core);
+      if (current < 0) begin
+        fail("the exchange ended before every port had been held");
+      end
+      released = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (release_at[port] == 0 && chunk_open[port]) begin
+          tx_hold[port]    = 1;
+          release_at[port] = cycle + cycles;
+        end else if (release_at[port] != 0 && cycle >= release_at[port]) begin
+          tx_hold[port] = 0;
+          released++;
+        end
+      end
+    end
   endtask
 
   task automatic test_withhold();
@@ -2082,6 +2121,23 @@ module greenling_a2a_tb;
       hold_cycles[step] = 1200;
     end
     run_exchange(48'h0090_0000_0000, 48'h00A0_0000_0000, 1, 8'h53);
+
+    // The second to eighth steps of every port are held, so the first step
+    // hands its slot to a later step while the held ones wait, staged and
+    // without credit
+    configure(3, 80, 127, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    for (int step = 9; step <= 64; step++) begin
+      hold_cycles[step] = 3000;
+    end
+    run_exchange(48'h00B0_0000_0000, 48'h00C0_0000_0000, 1, 8'h54);
+
+    // Only the first step of every port is held, so the chunk of the second
+    // step is fetched behind it and gets its credit long before its data
+    configure(3, 24, 127, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    for (int step = 1; step <= 8; step++) begin
+      hold_cycles[step] = 1500;
+    end
+    run_exchange(48'h00D0_0000_0000, 48'h00E0_0000_0000, 1, 8'h55);
     test_credit_cases();
   endtask
 
@@ -2524,12 +2580,12 @@ module greenling_a2a_tb;
     run_exchange(48'h01C0_0000_0000, 48'h01E0_0000_0000, 2, 8'h94);
 
     // config resets at later points of the copy
-    for (int delay = 1; delay <= 31; delay += 3) begin
+    for (int delay = 1; delay <= 31; delay++) begin
       configure(1, 4, 4, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
       wait_idle();
       config_race = 1;
       start_exchange(48'h01F0_0000_0000, 48'h01F8_0000_0000 + 48'h1_0000_0000 * delay, 1,
-                     8'h95 + delay / 3);
+                     8'h94 + delay);
       wait_cycles(delay);
       #0.3;
       cfg_reset(2);
