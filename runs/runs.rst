@@ -39,6 +39,9 @@ top_place_9         placement    -846.2     -68.2       20.9      3,286 edges   
 top_place_10 a      placement    -139.5     -27.5       20.4      3,527 edges   not run    7,540 um2
 top_place_10 b      placement    -162.7     -24.6       32.8      3,372 edges   not run    7,564 um2
 top_place_10 c      placement    +1.6       0.0         40.8      2,939 edges   not run    8,096 um2
+slice_place_9       placement    +26.7      0.0         -9.6      none          not run    5,101 um2
+slice_route_3       routed       +2.2       0.0         -5.5      none          0          5,284 um2
+top_place_11        placement    +19.9      0.0         5.1       2,780 edges   not run    7,822 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add
