@@ -252,7 +252,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
   TOP_NETLIST=$(TOP_BUILD)/synth/synth.v TOP_SDC=$(TOP_SDC) SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
-  SLICE_ABSTRACT=$(TOP_SLICE_VIEWS)
+  SLICE_ABSTRACT=$(TOP_SLICE_VIEWS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 floorplan-top: synth-top
 	$(call stage,floorplan-top,$(STAMPS)/synth-top $(TOP_CONFIG) $(TOP_SCRIPTS), \
@@ -263,7 +263,7 @@ floorplan-top: synth-top
 	    do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 gplace-top: floorplan-top
-	$(call stage,gplace-top,$(STAMPS)/floorplan-top $(TOP_CONFIG) $(ROOT)/flow/scripts/scan_stitch.tcl, \
+	$(call stage,gplace-top,$(STAMPS)/floorplan-top $(TOP_CONFIG) $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl top_post_gplace.tcl port_buffers.tcl) $(LAYOUT_HOOKS), \
 	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place-top: gplace-top

@@ -53,7 +53,8 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.35
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scripts/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_post_gplace.tcl
 export SCAN_CHAIN_LIMIT       = 500
 export SCAN_PORT_EDGE         = west
 export SCAN_DOMAIN_ORDER      = clk_cfg clk_core
