@@ -85,6 +85,9 @@ if {[catch {read_spef $out_dir/greenling_a2a.spef} message]} {
 # ----------------------------------------------------------------------------
 # Constraints of the mode
 # ----------------------------------------------------------------------------
+# Port budgets count from the registers' mean clock arrival once the tree
+# is built, as in sign-off
+set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc $::env(ROOT)/constraints/greenling_a2a.$mode.sdc
 
 # The slice's own constraints derate its typical-only banks; the top's
