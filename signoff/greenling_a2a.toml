@@ -46,3 +46,24 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Reads and writes are single beats of whole 128-byte rows with fixed IDs on
+# AR, so the burst fields, the AR ID, the last flag and the address bits
+# below the row are tied by the AXI profile of the interface specification.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]",
+          "axi_arid*", "axi_arlen*", "axi_arsize*", "axi_arburst*",
+          "axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_wlast"]
+reason = "single-beat row transfers: row-aligned addresses and fixed burst fields, as the interface specification gives"
+
+# Single-beat reads carry one ID and are always last, and the bases are row
+# addresses, so their low seven bits are not read.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rid*", "axi_rlast",
+          "cmd_send_base[0]", "cmd_send_base[1]", "cmd_send_base[2]", "cmd_send_base[3]", "cmd_send_base[4]", "cmd_send_base[5]", "cmd_send_base[6]",
+          "cmd_land_base[0]", "cmd_land_base[1]", "cmd_land_base[2]", "cmd_land_base[3]", "cmd_land_base[4]", "cmd_land_base[5]", "cmd_land_base[6]"]
+reason = "single-beat reads with one ID, and row-aligned bases whose byte offset within the row is not used"
+
