@@ -67,3 +67,40 @@ names  = ["axi_rid*", "axi_rlast",
           "cmd_land_base[0]", "cmd_land_base[1]", "cmd_land_base[2]", "cmd_land_base[3]", "cmd_land_base[4]", "cmd_land_base[5]", "cmd_land_base[6]"]
 reason = "single-beat reads with one ID, and row-aligned bases whose byte offset within the row is not used"
 
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# The copy handshake crosses each way through an a2a_sync, and the config
+# reset's synchronized level reaches the core through the same synchronizer
+# as the acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_copy.copy_request", "u_register_block.copy_acknowledge", "u_config_reset.stage2"]
+reason = "copy request and acknowledge, and the config reset level, each through a two-stage a2a_sync"
+
+# Each reset pin reaches only its synchronizers' two stages, in functional
+# mode; test mode holds the synchronized resets off.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_axi_reset.stage1", "u_axi_reset.stage2", "u_core_reset.stage1", "u_core_reset.stage2",
+          "u_response_reset.stage1", "u_response_reset.stage2"]
+reason = "asserted asynchronously, released through a2a_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_cfg_n"]
+to     = ["u_axi_reset.stage1", "u_axi_reset.stage2", "u_config_reset.stage1", "u_config_reset.stage2",
+          "u_config_reset_core.stage1", "u_config_reset_core.stage2"]
+reason = "asserted asynchronously, released through a2a_reset_sync"
+
+# The held registers stop loading before the acknowledge rises and the core
+# loads its copy only after the acknowledge has left its synchronizer.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_block.held_*"]
+to     = ["u_config_copy.*"]
+reason = "held configuration, loaded by the core only after the synchronized acknowledge"
