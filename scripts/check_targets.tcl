@@ -20,6 +20,9 @@ set used 0.0
 set slices {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller] || [string match FILLER* [$master getName]]} {
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     if {[$master getName] eq "a2a_port_slice"} {
@@ -47,7 +50,7 @@ puts "CENSUS cells [expr {[dict get $counts R] + [dict get $counts L] + [dict ge
 puts "CENSUS slvt [dict get $counts SL]"
 
 # ----------------------------------------------------------------------------
-# Utilization, macros counted
+# Utilization, macros counted and fillers left out
 # ----------------------------------------------------------------------------
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
