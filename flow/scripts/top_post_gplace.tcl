@@ -43,3 +43,6 @@ if {$gated != $::env(SCAN_CHAINS)} {
   error "gated $gated scan outputs, the top has $::env(SCAN_CHAINS) chains of its own"
 }
 puts "scan outputs gated: $gated"
+
+# The gates are new instances, so their supply pins join the grid here
+global_connect
