@@ -340,7 +340,31 @@ if {$level ne "a2a_port_slice" && $w_channel_west < $other_axi_east} {
 # ----------------------------------------------------------------------------
 # Scan chains, traced from each scan input
 # ----------------------------------------------------------------------------
-# At the top, a chain that enters a slice is checked with the slice
+# At the top, a chain that enters a slice is checked with the slice. The top
+# gates the slices' chains with scan_en, so an AND2 whose other input comes
+# from scan_en, through buffers and an even number of inverters, passes a
+# chain.
+proc from_scan_en {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return [expr {!$inverted}]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+        set inverted [expr {$inverted ^ [string match INV* $master]}]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 set chains 0
 set slice_chains 0
 set scanned 0
@@ -375,6 +399,12 @@ foreach bterm [$block getBTerms] {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend nets $output
+          }
+        }
+        if {$pin in {A B} && [string match AND2* [[$inst getMaster] getName]]} {
+          set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+          if {[from_scan_en [$other getNet]]} {
+            lappend nets [[$inst findITerm Y] getNet]
           }
         }
       }
