@@ -46,7 +46,13 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of every level, slice first
 # ----------------------------------------------------------------------------
-signoff: signoff-slice signoff-top
+# Every run goes ahead when one before it fails, and the target fails at the end
+signoff: final-slice final-top
+	status=0; \
+	$(SIGNOFF) run signoff/a2a_port_slice.toml --out $(BUILD)/signoff/a2a_port_slice || status=1; \
+	$(SIGNOFF) run signoff/greenling_a2a.toml --out $(BUILD)/signoff/greenling_a2a || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/a2a_port_slice.toml --out $(BUILD)/signoff/a2a_port_slice
