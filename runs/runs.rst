@@ -42,6 +42,7 @@ top_place_10 c      placement    +1.6       0.0         40.8      2,939 edges   
 slice_place_9       placement    +26.7      0.0         -9.6      none          not run    5,101 um2
 slice_route_3       routed       +2.2       0.0         -5.5      none          0          5,284 um2
 top_place_11        placement    +19.9      0.0         5.1       2,780 edges   not run    7,822 um2
+top_route_1         routed       -66.5      -18.5       10.0      499 edges     0          not read
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add
