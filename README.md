@@ -30,7 +30,7 @@ complete sign-off run in both modes at every corner. The RTL is frozen at
 | Slice sign-off                        | open   | hold at FF -5.5 ps on pin-registered inputs   |
 | Top placement at SS                   | met    | +31.1 ps, top_route_1                         |
 | Top to GDS and views                  | done   | `make handoff`, top_route_1                   |
-| Top sign-off                          | open   | TOP_SIGNOFF_LINE                              |
+| Top sign-off                          | open   | run of d137971 not finished at this commit   |
 | Flat timing of both levels            | open   | func SS setup -81.8 ps, hold met              |
 | Late W-channel ECO                    | not started |                                          |
 
@@ -57,9 +57,9 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Channels between slices         | <= 12 um             | 8.262 um                          | `make check-targets`, top_route_1 |
 | SLVT share                      | <= 28% of cells      | 10.3% of 325,234 cells            | `make check-targets`, top_route_1 |
 | Slice IR drop                   | <= 1%                | 0.28%                             | slice_route_3                |
-| Top IR drop                     | <= 2%                | TOP_IR                            | top_route_1                  |
+| Top IR drop                     | <= 2%                | not read yet                      | top_route_1                  |
 | Slice DRC, LVS                  | clean                | pass                              | slice_route_3                |
-| Top DRC, LVS                    | clean                | TOP_DRC                           | top_route_1                  |
+| Top DRC, LVS                    | clean                | not read yet                      | top_route_1                  |
 | Slice power at TT               | none                 | 43.5 mW                           | slice_route_3                |
 | R beats in workload             | >= 95%               | 96.9%                             | bench workload, 5365178      |
 | W beats in workload             | >= 95%               | 96.1%                             | bench workload, 5365178      |
