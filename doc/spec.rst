@@ -665,7 +665,8 @@ synchronizer.
 ``test_mode`` holds the synchronized resets off, so the reset pins reach no
 logic but the synchronizers and scan alone sets the registers. The slices'
 chains are gated with ``scan_en`` at the top, at both ends, so their ports and
-the wires to the west edge stay quiet outside a shift. Clock gates are
+the wires to the west edge stay quiet outside a shift. The layout gates the
+top's own scan outputs with ``scan_en`` in the same way. Clock gates are
 ``a2a_clock_gate``, with the test enable driven by ``scan_en``.
 
 13 Late change
