@@ -10,6 +10,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 # shift.
 set block      [ord::get_db_block]
 set gate       [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer     [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set enable_net [[$block findBTerm scan_en] getNet]
 set gated 0
 foreach bterm [$block getBTerms] {
@@ -27,15 +28,25 @@ foreach bterm [$block getBTerms] {
     continue
   }
   regexp {\[([0-9]+)\]} [$bterm getName] -> chain
-  set inst     [odb::dbInst_create $block $gate scan_out_gate_$chain]
-  set port_net [odb::dbNet_create $block scan_out_gated_$chain]
+  # The gate drives the port through a buffer of its own, as every port that
+  # switches needs one
+  set inst      [odb::dbInst_create $block $gate scan_out_gate_$chain]
+  set port_buf  [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
+  set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+  set port_net  [odb::dbNet_create $block scan_out_port_$chain]
   $bterm disconnect
   $bterm connect $port_net
   [$inst findITerm A] connect $chain_net
   [$inst findITerm B] connect $enable_net
-  [$inst findITerm Y] connect $port_net
+  [$inst findITerm Y] connect $gated_net
+  [$port_buf findITerm A] connect $gated_net
+  [$port_buf findITerm Y] connect $port_net
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2 + [ord::microns_to_dbu 2.0]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $port_buf setLocation [expr {$x + [ord::microns_to_dbu 1.0]}] $y
+  $inst setLocation [expr {$x + [ord::microns_to_dbu 3.0]}] $y
+  $port_buf setPlacementStatus PLACED
   $inst setPlacementStatus PLACED
   incr gated
 }
