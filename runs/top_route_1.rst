@@ -65,6 +65,26 @@ tried: hold padding inside the slice behind the link register's own input
 buffer, where it is cheaper at SS, and a later clock tap for the slices,
 which the link outputs' slack (+0.4 ps and more) barely allows.
 
+The sign-off run (``--record``) gave the lines below for the checks that
+had ended when this record was written.
+
+::
+
+    PASS  structure    7 of 7     PASS  crossings    6 of 6
+    PASS  equiv        6 of 6     PASS  gatesim      20 of 20
+    PASS  placement    4 of 4     PASS  parasitics   3 of 3
+    PASS  corners      11 of 11   PASS  sdc          21 of 21
+    OPEN  mutants      1 of 2     (25 of 30, pending)
+    FAIL  slack        41 of 42
+      fail setup/func/SS: -0.071021 ns (at least 0), link_tx_ready[0] to
+        u_slice0/link_tx_ready; 940 of 18197 endpoints miss
+    FAIL  electrical   12 of 13
+      fail port_buffers: 16 ports meet logic with no buffer or pad between:
+        scan_out[0], scan_out[10], ...
+
+Hold passes at every corner in both modes. The scan outputs' buffers were
+added in 55e3148, after this run.
+
 4 Flat timing and checks
 ========================
 

@@ -30,7 +30,7 @@ complete sign-off run in both modes at every corner. The RTL is frozen at
 | Slice sign-off                        | open   | hold at FF -5.5 ps on pin-registered inputs   |
 | Top placement at SS                   | met    | +31.1 ps, top_route_1                         |
 | Top to GDS and views                  | done   | `make handoff`, top_route_1                   |
-| Top sign-off                          | open   | run of d137971 not finished at this commit   |
+| Top sign-off                          | open   | setup func SS -71.0 ps on link inputs; scan output buffers |
 | Flat timing of both levels            | open   | func SS setup -81.8 ps, hold met              |
 | Late W-channel ECO                    | not started |                                          |
 
@@ -45,8 +45,8 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Slice hold, every corner        | >= 0                 | -5.5 ps at FF (127 ends)          | slice_route_3, 38a8c5d       |
 | Slice placed WNS at SS          | >= -47 ps            | +26.7 ps                          | slice_route_3, 38a8c5d       |
 | Top placed WNS at SS            | >= -47 ps            | +31.1 ps                          | top_route_1, d137971         |
-| Top setup at SS, routed         | >= 0                 | -66.5 ps (link inputs, 871 ends)  | top_route_1, d137971         |
-| Top hold, routed                | >= 0                 | +10.0 ps at FF                    | top_route_1, d137971         |
+| Top setup at SS, routed         | >= 0                 | -71.0 ps (link inputs, 940 ends)  | top_route_1 sign-off, d137971 |
+| Top hold, routed                | >= 0                 | met at every corner (sign-off)    | top_route_1, d137971         |
 | Flat timing, func at SS         | >= 0                 | setup -81.8 ps, hold +23.0 ps     | top_route_1, d137971         |
 | Flat timing, func at FF         | >= 0                 | setup +99.2 ps, hold +7.0 ps      | top_route_1, d137971         |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         | slice_route_3, 38a8c5d       |
@@ -97,5 +97,10 @@ both placed levels, and the floorplan and scan check. The layout runs use
 `LAYOUT_CORES` threads (4 unless given); the figures above come from runs at
 8 (`make handoff LAYOUT_CORES=8 SYNTH_THREADS=8`), and a run repeats exactly
 at a fixed count.
+
+A clean clone of f6d4be5 passed `.ci/run` with an empty HOME (8 passed,
+0 failed, 23 minutes). Later commits change the top's scan output script,
+whose flow through global placement and floorplan check were run on
+55e3148, and documents and records.
 
 `runs/signoff.csv` is written by `signoff run --record`.
