@@ -66,7 +66,7 @@ buffer, where it is cheaper at SS, and a later clock tap for the slices,
 which the link outputs' slack (+0.4 ps and more) barely allows.
 
 The sign-off run (``--record``) gave the lines below for the checks that
-had ended when this record was written.
+had ended when it was stopped.
 
 ::
 
@@ -74,6 +74,7 @@ had ended when this record was written.
     PASS  equiv        6 of 6     PASS  gatesim      20 of 20
     PASS  placement    4 of 4     PASS  parasitics   3 of 3
     PASS  corners      11 of 11   PASS  sdc          21 of 21
+    PASS  power        4 of 4
     OPEN  mutants      1 of 2     (25 of 30, pending)
     FAIL  slack        41 of 42
       fail setup/func/SS: -0.071021 ns (at least 0), link_tx_ready[0] to
@@ -83,7 +84,10 @@ had ended when this record was written.
         scan_out[0], scan_out[10], ...
 
 Hold passes at every corner in both modes. The scan outputs' buffers were
-added in 55e3148, after this run.
+added in 55e3148, after this run. The run was stopped at 23:17 in the clocks
+check, after 1 hour 55 minutes, so clocks, IR drop, DRC, LVS, routing, grid
+and macros have no result for the top, and runs/signoff.csv holds no top
+figures from it.
 
 4 Flat timing and checks
 ========================

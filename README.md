@@ -15,8 +15,9 @@ slices along the north edge, the top's logic in the strip below them.
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS, and each has a
-complete sign-off run in both modes at every corner. The RTL is frozen at
+The design is **not signed off**. Both levels reach GDS. The slice has a
+complete sign-off run in both modes at every corner; the top's run was
+stopped before its clocks, IR drop, DRC and LVS checks ended. The RTL is frozen at
 5365178 (`runs/rtl_freeze.rst`). Open items with their figures stand in
 `signoff/pending`, and each run is recorded in `runs/`.
 
@@ -30,7 +31,7 @@ complete sign-off run in both modes at every corner. The RTL is frozen at
 | Slice sign-off                        | open   | hold at FF -5.5 ps on pin-registered inputs   |
 | Top placement at SS                   | met    | +31.1 ps, top_route_1                         |
 | Top to GDS and views                  | done   | `make handoff`, top_route_1                   |
-| Top sign-off                          | open   | setup func SS -71.0 ps on link inputs; scan output buffers |
+| Top sign-off                          | open   | setup func SS -71.0 ps, scan output buffers; clocks, IR, DRC, LVS not run |
 | Flat timing of both levels            | open   | func SS setup -81.8 ps, hold met              |
 | Late W-channel ECO                    | not started |                                          |
 
@@ -57,9 +58,9 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Channels between slices         | <= 12 um             | 8.262 um                          | `make check-targets`, top_route_1 |
 | SLVT share                      | <= 28% of cells      | 10.3% of 325,234 cells            | `make check-targets`, top_route_1 |
 | Slice IR drop                   | <= 1%                | 0.28%                             | slice_route_3                |
-| Top IR drop                     | <= 2%                | not read yet                      | top_route_1                  |
+| Top IR drop                     | <= 2%                | not run (sign-off stopped)        | top_route_1                  |
 | Slice DRC, LVS                  | clean                | pass                              | slice_route_3                |
-| Top DRC, LVS                    | clean                | not read yet                      | top_route_1                  |
+| Top DRC, LVS                    | clean                | not run (sign-off stopped)        | top_route_1                  |
 | Slice power at TT               | none                 | 43.5 mW                           | slice_route_3                |
 | R beats in workload             | >= 95%               | 96.9%                             | bench workload, 5365178      |
 | W beats in workload             | >= 95%               | 96.1%                             | bench workload, 5365178      |
