@@ -24,6 +24,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# A scan input reaches only the scan input of its chain's first flop, which
+# this mode does not select. The shift mode times these ports.
+set_case_analysis 0 [get_ports scan_in*]
+
 # ----------------------------------------------------------------------------
 # Port environment and variation
 # ----------------------------------------------------------------------------
