@@ -51,19 +51,20 @@ route-top: grt-top
 # ECO on the routed database for what routing left
 # ----------------------------------------------------------------------------
 # Setup and hold at SS first, then hold at FF, each corner in a session of its
-# own; then hold buffers that FF no longer needs come off the paths that miss
-# setup at SS, in a session with both corners (top_eco_trim.tcl). A buffer
-# stays where it leaves less than TOP_TRIM_HOLD_MARGIN ps of hold at FF; the
-# hold repair after it works to TOP_TRIM_REPAIR_MARGIN, under 0 so that
-# ends which meet hold are not padded further, and the sizing before it to
-# TOP_TRIM_SETUP_MARGIN (ps). On top_route_1's routed database, margins of
-# 8 and 3 ps with no sizing left setup at -29.7 ps at SS (the hold repair
-# sized 973 cells down to pad ends that met hold); 5 and -0.5 ps left
-# -18.7 ps at SS and 4.1 ps of hold at FF, and the sizing then met setup
-# with 10 cells, hold unchanged, before routing.
-TOP_TRIM_HOLD_MARGIN   ?= 5
+# own and both to TOP_ECO_HOLD_MARGIN; then hold buffers that FF no longer
+# needs come off the paths that miss setup at SS, in a session with both
+# corners (top_eco_trim.tcl). A buffer stays where it would leave less than
+# TOP_TRIM_HOLD_MARGIN of hold at FF. The hold repair after it works to
+# TOP_TRIM_REPAIR_MARGIN, under 0 so that ends which meet hold are not padded
+# further, and the sizing before it to TOP_TRIM_SETUP_MARGIN. Flat timing
+# reads hold at the slices' link registers about 4 ps worse than the top
+# does on the slices' views (run top_route_2), so the hold margins are 6 ps.
+# Times in ps.
+TOP_ECO_HOLD_MARGIN    ?= 6
+TOP_TRIM_HOLD_MARGIN   ?= 6
 TOP_TRIM_REPAIR_MARGIN ?= -0.5
 TOP_TRIM_SETUP_MARGIN  ?= 3
+
 eco-top: route-top
 	$(call stage,eco-top,$(STAMPS)/route-top $(call TOP_BACK_SCRIPT,top_eco.tcl top_eco_trim.tcl top_fastroute.tcl), \
 	  cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_eco.odb && \
@@ -71,7 +72,7 @@ eco-top: route-top
 	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_in.odb && \
 	    env DESIGN_DB=$(TOP_RESULTS)/5_4_eco_in.odb OUT_DB=$(TOP_RESULTS)/5_4_eco.odb CORNER_NAME=$$corner \
 	        DESIGN_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
-	        BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) HOLD_SLACK_MARGIN=5 NUM_CORES=$(LAYOUT_CORES) \
+	        BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) NUM_CORES=$(LAYOUT_CORES) \
 	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco_$$corner.log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/eco_$$corner.log; exit 1; }; \
 	    grep -h -E '^(before|after) ECO|^ECO:|^nothing' $(TOP_BUILD)/eco_$$corner.log; \

@@ -9,9 +9,6 @@
 # slices enter by their routed view of the same corner.
 source [file dirname [info script]]/read_corner.tcl
 read_db $::env(DESIGN_DB)
-set ::clock_tree_built 1
-read_sdc $::env(DESIGN_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file dirname [info script]]/top_fastroute.tcl
 
@@ -32,13 +29,20 @@ proc extract {spef} {
 }
 
 extract $out/before_$corner.spef
+
+# The port budgets count from a register near the mean clock arrival, which
+# the constraints choose as they are read: with the extracted wires, as
+# sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
 report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_before_$corner.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_before_$corner.txt
 puts [format "before ECO at %s: setup %.1f ps, hold %.1f ps" $corner $setup_before $hold_before]
 
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= 0 && $hold_before >= $::env(HOLD_SLACK_MARGIN)} {
   puts "nothing to repair, the database is kept as it is"
   write_db $::env(OUT_DB)
   exit

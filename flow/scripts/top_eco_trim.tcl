@@ -38,9 +38,6 @@ if {[info exists ::env(NUM_CORES)]} {
   set_thread_count $::env(NUM_CORES)
 }
 read_db $::env(DESIGN_DB)
-set ::clock_tree_built 1
-read_sdc $::env(DESIGN_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file dirname [info script]]/top_fastroute.tcl
 
@@ -55,6 +52,13 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/trim_before.spef
 read_spef -corner slow $out/trim_before.spef
 read_spef -corner fast $out/trim_before.spef
+
+# The port budgets count from a register near the mean clock arrival, which
+# the constraints choose as they are read: with the extracted wires, as
+# sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
 
 proc slack_report {tag} {
   puts [format "%s trim: setup %.1f ps (slow), hold %.1f ps (fast)" $tag \
