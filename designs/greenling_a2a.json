@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=skew",
-      "+test=registers"
+      "+test=registers",
+      "+test=slots"
     ]
   },
   "spec": "doc/spec.rst",

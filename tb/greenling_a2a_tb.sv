@@ -183,6 +183,7 @@ module greenling_a2a_tb;
   // Send side, per step of the running exchange
   int          tx_sent [MAX_STEPS];
   int          dut_granted [MAX_STEPS];
+  int          header_carried [MAX_STEPS];
   int          dut_granted_port [PORTS];
   int          dut_freed_port [PORTS];
   int          pool_slack [PORTS];
@@ -407,6 +408,7 @@ module greenling_a2a_tb;
     for (int step = 0; step < MAX_STEPS; step++) begin
       tx_sent[step]      = 0;
       dut_granted[step]  = 0;
+      header_carried[step] = 0;
       rx_chunks_in[step] = 0;
       sender_credits[step] = 0;
       sender_next[step]  = 0;
@@ -780,6 +782,9 @@ module greenling_a2a_tb;
                      count, step, unused));
     end
     check_window(step, "credits granted to");
+    if (in_header) begin
+      header_carried[step]++;
+    end
     dut_granted[step]      += count;
     dut_granted_port[port] += count;
     update_credit_base(port);
@@ -2693,6 +2698,174 @@ module greenling_a2a_tb;
   endtask
 
   // ==========================================================================
+  // Slot cases
+  // ==========================================================================
+  // Headers of step s go to the source of step N - s. At N = 58 both steps of
+  // such a pair use one port on ports 1 and 5, which hold eight and seven
+  // steps, one a slot. The engine grants its steps in order, so each of its
+  // sends waits for the partner step's first credit (the partner of a port's
+  // first step sends at once), and the peer's chunks of a step wait for the
+  // partner's first header. Every slot is then owed credits while headers go
+  // to its source. A step takes up to 8 credits from the free pool as it
+  // opens, so slices of 12 chunks leave the first steps credits to carry.
+  task automatic header_credits_every_slot();
+    xchg_t x;
+    int    parity;
+    int    partner;
+    int    nranks;
+    nranks = 58;
+    configure(21, nranks, 127, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    for (int step = 1; step < nranks; step++) begin
+      if (step_port(nranks - step) == step_port(step) && nranks - step != first_step(step_port(step))) begin
+        hold_cycles[step] = NEVER;
+      end
+    end
+    start_exchange(48'h0500_0000_0000, 48'h0510_0000_0000, 12, next_tag());
+    x      = contexts[current];
+    parity = parity_of(x.tag);
+    for (int step = 1; step <= step_count(x); step++) begin
+      if (step_port(x.nranks - step) == step_port(step)) begin
+        sender_start[step] = NEVER;
+      end
+    end
+    while (current >= 0) begin
+      @(posedge clk_core);
+      for (int step = 1; step <= step_count(x); step++) begin
+        partner = x.nranks - step;
+        if (step_port(partner) != step_port(step)) begin
+          continue;
+        end
+        if (dut_granted[partner] > 0 && grant_start[parity][step] > cycle) begin
+          grant_start[parity][step] = cycle;
+        end
+        if (first_header_cycle[partner] != 0 && sender_start[step] > cycle) begin
+          sender_start[step] = cycle;
+        end
+      end
+    end
+    for (int step = 1; step <= step_count(x); step++) begin
+      if (step_port(x.nranks - step) == step_port(step) && header_carried[step] == 0) begin
+        fail($sformatf("no header to rank %0d carried credits of step %0d", step_src(x, step), step));
+      end
+    end
+  endtask
+
+  // Steps 29 to 32 are the fourth steps of ports 5, 6, 7 and 0, and open only
+  // once step 1 is done, because WINDOW is 28. Until then the ports' second
+  // and third steps keep their slots with every landing chunk granted and
+  // freed, because their own sends are held. The first step is held as well
+  // on the even ports, so the fourth step takes the fourth slot there, and
+  // runs to its end on the odd ports, so the fourth step reuses the first
+  // slot. Each port's link is held inside a chunk while the fourth step opens,
+  // and that step's slot is then owed the whole landing pool, which must
+  // leave before the port's next chunk.
+  task automatic pool_to_late_slot();
+    xchg_t  x;
+    int     parity;
+    int     chunks;
+    int     port;
+    int     held;
+    int     first;
+    bit     ready;
+    longint release_at;
+    bit     ended [PORTS];
+    chunks = 8;
+    configure(9, 34, 28, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    for (int step = 29; step <= 32; step++) begin
+      first = step_port(step) % 2 == 1 ? step - 16 : step - 24;
+      for (int earlier = first; earlier <= step; earlier += 8) begin
+        hold_cycles[earlier] = NEVER;
+      end
+    end
+    hold_cycles[1] = NEVER;
+    start_exchange(48'h0520_0000_0000, 48'h0530_0000_0000, chunks, next_tag());
+    x      = contexts[current];
+    parity = parity_of(x.tag);
+
+    // landing pools back in full, and the odd ports' first steps done
+    ready = 0;
+    while (!ready) begin
+      @(posedge clk_core);
+      ready = 1;
+      for (int step = 29; step <= 32; step++) begin
+        port  = step_port(step);
+        ready &= dut_freed_port[port] == 3 * chunks && dut_granted[step - 8] == chunks;
+        if (port % 2 == 1) begin
+          ready &= tx_sent[step - 24] == chunks && step_rows_landed[step - 24] == 8 * chunks;
+        end
+      end
+    end
+    wait_cycles(50);
+
+    // a held step of each port sends, and its link is held inside the first chunk
+    for (int step = 29; step <= 32; step++) begin
+      first = step_port(step) % 2 == 1 ? step - 16 : step - 24;
+      grant_start[parity][first] = cycle;
+    end
+    held = 0;
+    while (held < 4) begin
+      @(posedge clk_core);
+      for (int step = 29; step <= 32; step++) begin
+        port = step_port(step);
+        if (!tx_hold[port] && chunk_open[port]) begin
+          tx_hold[port] = 1;
+          held++;
+        end
+      end
+    end
+
+    // step 1 moves the window, and the fourth steps open
+    grant_start[parity][1] = cycle;
+    ready = 0;
+    while (!ready) begin
+      @(posedge clk_core);
+      ready = 1;
+      for (int step = 1; step <= 4; step++) begin
+        ready &= tx_sent[step] == chunks && step_rows_landed[step] == 8 * chunks;
+      end
+    end
+    wait_cycles(200);
+
+    // the held chunk ends, and the owed pool leaves before the next chunk
+    for (int step = 29; step <= 32; step++) begin
+      port          = step_port(step);
+      tx_hold[port] = 0;
+      ended[port]   = 0;
+    end
+    release_at = cycle;
+    while (cycle < release_at + 300) begin
+      @(posedge clk_core);
+      for (int step = 29; step <= 32; step++) begin
+        port = step_port(step);
+        if (!chunk_open[port]) begin
+          ended[port] = 1;
+        end else if (ended[port] && dut_granted[step] < 8) begin
+          fail($sformatf("port %0d starts a chunk while step %0d has %0d of the 8 credits of its pool",
+                         port, step, dut_granted[step]));
+        end
+      end
+    end
+    for (int step = 29; step <= 32; step++) begin
+      if (dut_granted[step] != 8) begin
+        fail($sformatf("step %0d was granted %0d credits in the %0d cycles after its link was released",
+                       step, dut_granted[step], cycle - release_at));
+      end
+    end
+    for (int step = 29; step <= 32; step++) begin
+      for (int later = step - 16; later <= step; later += 8) begin
+        grant_start[parity][later] = cycle;
+      end
+    end
+    wait_done();
+  endtask
+
+  task automatic test_slots();
+    quick_settings();
+    header_credits_every_slot();
+    pool_to_late_slot();
+  endtask
+
+  // ==========================================================================
   // Bench state at time zero
   // ==========================================================================
   // Every variable is set here, because gate-level runs start the bench's
@@ -2874,6 +3047,7 @@ module greenling_a2a_tb;
       "cfg_reset":  test_cfg_reset();
       "skew":       test_skew();
       "registers":  test_registers();
+      "slots":      test_slots();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
