@@ -97,7 +97,8 @@ The faults found in the architecture are listed below. All are fixed.
      - Credits in headers where possible, otherwise credit words carrying all
        credits owed to a rank. The cost is derived in the specification,
        section 5.1.
-     - Beat figures of ``+test=workload`` at N = 128.
+     - Beat figures of ``+test=workload`` at N = 128, and ``+test=slots``,
+       in which headers carry the credits of every slot of ports 1 and 5.
    * - DR-09
      - medium
      - A slice output port with 15% of the cycle keeps 113 ps. At SS an RVT

@@ -25,7 +25,7 @@ stopped before its clocks, IR drop, DRC and LVS checks ended. The RTL is frozen 
 |---------------------------------------|--------|-----------------------------------------------|
 | Specification, interface, review      | done   | `doc/`                                        |
 | Murphi models of protocol and slots   | pass   | `make model`, `doc/models.rst`                |
-| RTL and testbench, 10 runs            | pass   | `make -f tb/bench.mk bench`                   |
+| RTL and testbench, 11 runs            | pass   | `make -f tb/bench.mk bench`                   |
 | RTL freeze                            | 5365178 | `runs/rtl_freeze.rst`                        |
 | Slice to GDS and views                | done   | `make views-slice`, slice_route_3             |
 | Slice sign-off                        | open   | hold at FF -5.5 ps on pin-registered inputs   |
@@ -65,7 +65,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | R beats in workload             | >= 95%               | 96.9%                             | bench workload, 5365178      |
 | W beats in workload             | >= 95%               | 96.1%                             | bench workload, 5365178      |
 | Link words, least busy port     | >= 97%               | 98.3%                             | bench workload, 5365178      |
-| Mutants caught, top             | >= 85%               | 83.3% (25 of 30)                  | sign-off mutants, 56dc776    |
+| Mutants caught, top             | >= 85%               | 90.0% (27 of 30)                  | sign-off mutants, a353047    |
 | Mutants caught, slice           | >= 85%               | 86.7% (26 of 30)                  | sign-off mutants, 56dc776    |
 | Slice coverage, lines, branches | >= 90%               | 100%, 99.6%                       | slice_route_3                |
 
@@ -83,7 +83,7 @@ the project's sign-off. `build/` holds every result and is not committed.
 | Command                      | Does                                                          |
 |------------------------------|---------------------------------------------------------------|
 | `make ci`                    | the test command of CI (`.ci/run`), about 25 minutes          |
-| `make -f tb/bench.mk bench`  | the ten testbench runs on the RTL                             |
+| `make -f tb/bench.mk bench`  | the eleven testbench runs on the RTL                          |
 | `make model`                 | the Murphi models (needs the rumur package), outside CI       |
 | `make views-slice`           | the slice from synthesis to GDS, LEF, Liberty, netlist, SPEF  |
 | `make place-top`             | the top through placement on the routed slice's views         |
