@@ -43,6 +43,8 @@ slice_place_9       placement    +26.7      0.0         -9.6      none          
 slice_route_3       routed       +2.2       0.0         -5.5      none          0          5,284 um2
 top_place_11        placement    +19.9      0.0         5.1       2,780 edges   not run    7,822 um2
 top_route_1         routed       -66.5      -18.5       10.0      499 edges     0          not read
+top_route_2 a       routed       -2.2       not read    +0.1      489 edges     0          not read
+top_route_2 b       routed       -6.5       -304.2      +2.2      489 edges     0          not read
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add

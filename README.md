@@ -15,11 +15,14 @@ slices along the north edge, the top's logic in the strip below them.
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS. The slice has a
-complete sign-off run in both modes at every corner; the top's run was
-stopped before its clocks, IR drop, DRC and LVS checks ended. The RTL is frozen at
-5365178 (`runs/rtl_freeze.rst`). Open items with their figures stand in
-`signoff/pending`, and each run is recorded in `runs/`.
+The design is **not signed off**. Both levels reach GDS and every hand-off
+view with `make handoff`. The slice has a complete sign-off run in both
+modes at every corner, open on hold only. The top's last build (top_route_2
+b, a758254) was signed off in separate groups of checks, each with
+`signoff run --only` (section 4 of `runs/top_route_2.rst`), after a whole
+run of the build before it ended in errors when the disk filled up. The RTL
+is frozen at 5365178 (`runs/rtl_freeze.rst`). Open items with their figures
+stand in `signoff/pending`, and each run is recorded in `runs/`.
 
 | Item                                  | State  | Where                                         |
 |---------------------------------------|--------|-----------------------------------------------|
@@ -29,10 +32,10 @@ stopped before its clocks, IR drop, DRC and LVS checks ended. The RTL is frozen 
 | RTL freeze                            | 5365178 | `runs/rtl_freeze.rst`                        |
 | Slice to GDS and views                | done   | `make views-slice`, slice_route_3             |
 | Slice sign-off                        | open   | hold at FF -5.5 ps on pin-registered inputs   |
-| Top placement at SS                   | met    | +31.1 ps, top_route_1                         |
-| Top to GDS and views                  | done   | `make handoff`, top_route_1                   |
-| Top sign-off                          | open   | setup func SS -71.0 ps, scan output buffers; clocks, IR, DRC, LVS not run |
-| Flat timing of both levels            | open   | func SS setup -81.8 ps, hold met              |
+| Top placement at SS                   | met    | +21.0 ps, top_route_2                         |
+| Top to GDS and views                  | done   | `make handoff`, top_route_2 b                 |
+| Top sign-off                          | open   | setup func SS -6.5 ps (101 link inputs), slew 6 pins; IR, DRC, LVS, routing, clocks without result |
+| Flat timing of both levels            | open   | func SS setup -2.5 ps (43 link outputs), hold met |
 | Late W-channel ECO                    | not started |                                          |
 
 ## Targets and measured results
@@ -45,22 +48,22 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Slice setup at SS (941 ps)      | >= 0                 | +2.2 ps                           | slice_route_3, 38a8c5d       |
 | Slice hold, every corner        | >= 0                 | -5.5 ps at FF (127 ends)          | slice_route_3, 38a8c5d       |
 | Slice placed WNS at SS          | >= -47 ps            | +26.7 ps                          | slice_route_3, 38a8c5d       |
-| Top placed WNS at SS            | >= -47 ps            | +31.1 ps                          | top_route_1, d137971         |
-| Top setup at SS, routed         | >= 0                 | -71.0 ps (link inputs, 940 ends)  | top_route_1 sign-off, d137971 |
-| Top hold, routed                | >= 0                 | met at every corner (sign-off)    | top_route_1, d137971         |
-| Flat timing, func at SS         | >= 0                 | setup -81.8 ps, hold +23.0 ps     | top_route_1, d137971         |
-| Flat timing, func at FF         | >= 0                 | setup +99.2 ps, hold +7.0 ps      | top_route_1, d137971         |
+| Top placed WNS at SS            | >= -47 ps            | +21.0 ps                          | top_route_2, fe82d70         |
+| Top setup at SS, routed         | >= 0                 | -6.5 ps (link inputs, 101 ends)   | top_route_2 b sign-off, a758254 |
+| Top hold, routed                | >= 0                 | +2.2 ps at FF, met at every corner | top_route_2 b sign-off, a758254 |
+| Flat timing, func at SS         | >= 0                 | setup -2.5 ps, hold +23.0 ps      | top_route_2 b, a758254       |
+| Flat timing, func at FF         | >= 0                 | setup +125.6 ps, hold +1.9 ps     | top_route_2 b, a758254       |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         | slice_route_3, 38a8c5d       |
 | Top cells after synthesis       | about 17,000         | 30,830                            | top_route_1, d137971         |
 | Total cells after synthesis     | about 169,000        | 230,886 (8 x 25,007 + 30,830)     | as above                     |
 | SRAM macros                     | 32                   | 32                                | top_route_1                  |
 | Slice utilization               | 52%                  | 53.5% placed                      | slice_route_3                |
-| Channels between slices         | <= 12 um             | 8.262 um                          | `make check-targets`, top_route_1 |
-| SLVT share                      | <= 28% of cells      | 10.3% of 325,234 cells            | `make check-targets`, top_route_1 |
+| Channels between slices         | <= 12 um             | 8.262 um                          | `make check-targets`, top_route_2 b |
+| SLVT share                      | <= 28% of cells      | 10.7% of 322,684 cells            | `make check-targets`, top_route_2 b |
 | Slice IR drop                   | <= 1%                | 0.28%                             | slice_route_3                |
-| Top IR drop                     | <= 2%                | not run (sign-off stopped)        | top_route_1                  |
+| Top IR drop                     | <= 2%                | no result                         | top_route_2 b                |
 | Slice DRC, LVS                  | clean                | pass                              | slice_route_3                |
-| Top DRC, LVS                    | clean                | not run (sign-off stopped)        | top_route_1                  |
+| Top DRC, LVS                    | clean                | no result                         | top_route_2 b                |
 | Slice power at TT               | none                 | 43.5 mW                           | slice_route_3                |
 | R beats in workload             | >= 95%               | 96.9%                             | bench workload, 5365178      |
 | W beats in workload             | >= 95%               | 96.1%                             | bench workload, 5365178      |
@@ -99,9 +102,8 @@ both placed levels, and the floorplan and scan check. The layout runs use
 8 (`make handoff LAYOUT_CORES=8 SYNTH_THREADS=8`), and a run repeats exactly
 at a fixed count.
 
-A clean clone of f6d4be5 passed `.ci/run` with an empty HOME (8 passed,
-0 failed, 23 minutes). Later commits change the top's scan output script,
-whose flow through global placement and floorplan check were run on
-55e3148, and documents and records.
+A clean clone of 5c9957f passed `.ci/run` with an empty HOME (8 passed,
+0 failed, about 23 minutes). Later commits change only records, documents
+and `signoff/pending`.
 
 `runs/signoff.csv` is written by `signoff run --record`.
