@@ -106,7 +106,8 @@ slack                                  open, 41 of 42: setup func SS
 electrical                             open, 11 of 13: slew at SS
 sdc, constrained, exceptions, clocks   sdc, constrained, exceptions: no result; clocks: not ended
 power                                  pass
-ir                                     not ended
+ir                                     fail: 3.06% on VDD, 3.01% on VSS
+                                       (at most 2%), worst at u_slice7
 drc, lvs                               not ended
 routing                                not run (killed for memory in a first try)
 =====================================  =====================================
@@ -127,6 +128,11 @@ the ECO session's own extraction (-2.0 and +5.9 ps). The port buffers of
 the scan outputs, added in 55e3148, pass. The slew misses lie on load_slew
 buffers in the top's own logic, 4.5 ps over the limit, and were not
 repaired.
+
+The drop fails at the top: 21.4 mV (3.06%) on VDD and 21 mV (3.01%) on VSS
+at (816.9, 264.4) um, inside the outline of u_slice7 at the east end. The
+drop map (``ir/VDD.voltage.csv`` of the run) was not read, so the cause is
+not known yet.
 
 Flat timing of build b (``make checks``) gives func SS setup -2.5 ps over
 43 ends, all ``link_tx_data`` outputs of the slices, which the views read

@@ -34,7 +34,7 @@ stand in `signoff/pending`, and each run is recorded in `runs/`.
 | Slice sign-off                        | open   | hold at FF -5.5 ps on pin-registered inputs   |
 | Top placement at SS                   | met    | +21.0 ps, top_route_2                         |
 | Top to GDS and views                  | done   | `make handoff`, top_route_2 b                 |
-| Top sign-off                          | open   | setup func SS -6.5 ps (101 link inputs), slew 6 pins; IR, DRC, LVS, routing, clocks without result |
+| Top sign-off                          | open   | setup func SS -6.5 ps (101 link inputs), slew 6 pins, IR drop 3.06%; DRC, LVS, routing, clocks without result |
 | Flat timing of both levels            | open   | func SS setup -2.5 ps (43 link outputs), hold met |
 | Late W-channel ECO                    | not started |                                          |
 
@@ -61,7 +61,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Channels between slices         | <= 12 um             | 8.262 um                          | `make check-targets`, top_route_2 b |
 | SLVT share                      | <= 28% of cells      | 10.7% of 322,684 cells            | `make check-targets`, top_route_2 b |
 | Slice IR drop                   | <= 1%                | 0.28%                             | slice_route_3                |
-| Top IR drop                     | <= 2%                | no result                         | top_route_2 b                |
+| Top IR drop                     | <= 2%                | 3.06% VDD, 3.01% VSS (at u_slice7) | top_route_2 b sign-off, 5c9957f |
 | Slice DRC, LVS                  | clean                | pass                              | slice_route_3                |
 | Top DRC, LVS                    | clean                | no result                         | top_route_2 b                |
 | Slice power at TT               | none                 | 43.5 mW                           | slice_route_3                |
