@@ -130,9 +130,11 @@ buffers in the top's own logic, 4.5 ps over the limit, and were not
 repaired.
 
 The drop fails at the top: 21.4 mV (3.06%) on VDD and 21 mV (3.01%) on VSS
-at (816.9, 264.4) um, inside the outline of u_slice7 at the east end. The
-drop map (``ir/VDD.voltage.csv`` of the run) was not read, so the cause is
-not known yet.
+at (816.9, 264.4) um, inside the outline of u_slice7 at the east end. The drop
+map of VDD (``ir/VDD.voltage.csv`` of the run, top cells' M1 pins) reads a
+worst drop of 12 to 21 mV in every 100 um column across the die, so the
+grid or its sources fall short as a whole rather than at one place. The
+grid and the sources were not changed.
 
 Flat timing of build b (``make checks``) gives func SS setup -2.5 ps over
 43 ends, all ``link_tx_data`` outputs of the slices, which the views read
