@@ -104,11 +104,15 @@ parasitics, corners                    pass
 slack                                  open, 41 of 42: setup func SS
                                        -6.5 ps, 101 of 18,181 ends
 electrical                             open, 11 of 13: slew at SS
-sdc, constrained, exceptions, clocks   sdc, constrained, exceptions: no result; clocks: not ended
+sdc, constrained, exceptions, clocks   not ended when recorded (the clocks
+                                       check ran for over an hour)
 power                                  pass
 ir                                     fail: 3.06% on VDD, 3.01% on VSS
                                        (at most 2%), worst at u_slice7
-drc, lvs                               not ended
+drc, lvs                               killed twice for memory (over
+                                       23 GB in one process beside other
+                                       groups); a third run had not ended
+                                       when recorded
 routing                                not run (killed for memory in a first try)
 =====================================  =====================================
 
