@@ -73,7 +73,10 @@ foreach net [$block getNets] {
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
+
+# Sign-off's extraction read slews up to 0.3245 ns against 0.32 at SS on
+# nets that this session had left just under the limit (run top_route_2)
+repair_design -slew_margin 5
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 

@@ -172,6 +172,9 @@ repair_timing -setup -setup_margin $::env(TRIM_SETUP_MARGIN) -sequence sizeup,si
 # An end past a removed buffer on another branch may now miss hold: the
 # repair sees both corners and puts no buffer where SS setup would miss
 repair_timing -hold -hold_margin $::env(TRIM_REPAIR_MARGIN) -verbose
+
+# Smaller drivers must keep the slew margin of the first ECO session
+repair_design -slew_margin 5
 detailed_placement
 
 set touched 0

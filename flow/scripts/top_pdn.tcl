@@ -24,7 +24,26 @@ set v8_pitch {0.114 0.114}
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.0 -pitch 21.6 -offset 5.4
+
+# M7 straps at an eleventh of the slice pitch, with a VSS and VDD pair
+# astride the middle of every slice. The drop analysis draws a slice's
+# current at the middle of each of its M6 supply pins, which are 0.288 um
+# wide, and at the 21.6 um pitch half of the top's drop lay on those pins.
+# The closer pitch also halves the run of the edge rows' rails, which feed
+# the port buffers.
+set m7_width   0.544
+set m7_spacing 1.0
+set slice0     [[ord::get_db_block] findInst u_slice0]
+set slice1     [[ord::get_db_block] findInst u_slice1]
+set slice_step [expr {[[$slice1 getBBox] xMin] - [[$slice0 getBBox] xMin]}]
+set m7_pitch   [ord::dbu_to_microns [expr {$slice_step / 11}]]
+if {$slice_step % 11 != 0} {
+  error "slice pitch [ord::dbu_to_microns $slice_step] um is not eleven M7 strap pitches on the grid"
+}
+set slice0_middle [ord::dbu_to_microns [expr {([[$slice0 getBBox] xMin] + [[$slice0 getBBox] xMax]) / 2}]]
+set core_left     [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m7_offset [expr {fmod($slice0_middle - ($m7_width + $m7_spacing) / 2.0 - $core_left, $m7_pitch)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 2.0 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 2.0 -pitch 43.2 -offset 10.8
 add_pdn_connect -grid top -layers {M1 M2}
