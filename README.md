@@ -8,9 +8,9 @@ landing zones, in a pairwise schedule of up to 128 ranks. It is built in ASAP7
 at 1.0625 GHz (941 ps) as a top level with eight hardened port slices
 (`a2a_port_slice`, four 256x128 SRAMs each).
 
-![Placed top level, run top_route_1](runs/greenling_a2a_placed.png)
+![Placed top level, run top_route_3](runs/greenling_a2a_placed.png)
 
-The picture is the placed top of run top_route_1 (commit d137971): the eight
+The picture is the placed top of run top_route_3 (commit f91f768): the eight
 slices along the north edge, the top's logic in the strip below them.
 
 ## Status
