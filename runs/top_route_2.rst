@@ -40,11 +40,18 @@ are the same in both builds.
 ==========================  ===================  =====================
 Stage                       a (fe82d70)          b (a758254)
 ==========================  ===================  =====================
-Placement                   WNS +21.0 ps, hold +26.2 ps, 7,873 um2
-Clock tree                  register mean 566.5 ps over 6,388 registers,
-                            slices' registers -16.5 to +5.1 ps from it
-Global route                489 edges one track over the adjusted capacity
-Detailed route              0 DRC violations
+Placement                   WNS +21.0 ps,        same
+                            hold +26.2 ps,
+                            7,873 um2
+Clock tree                  mean 566.5 ps over   same
+                            6,388 registers,
+                            slices' registers
+                            -16.5 to +5.1 ps
+                            from it
+Global route                489 edges one        same
+                            track over the
+                            adjusted capacity
+Detailed route              0 DRC violations     same
 ECO at SS                   -42.2 to -0.4 ps     -37.9 to -3.3 ps
 ECO at FF, hold             -7.4 to +10.9 ps     +1.0 to +12.4 ps
 Trim, setup at SS           -71.0 to -3.7 ps     -41.6 to -2.0 ps
@@ -161,3 +168,33 @@ link_tx_data outputs of the same slices have only about 4 ps to spare, so a
 later clock for those slices would move the miss to the outputs. The input
 path inside the slice (a hold buffer of 46 ps at SS behind the pin) was not
 changed.
+
+6 Whole run of build b
+======================
+
+A whole run of build b, ``signoff run signoff/greenling_a2a.toml --record
+-j 4`` on commit 5af1ad9 with the build's files copied aside, was started
+alone on the machine with 40 GB of swap added, so that the kernel would not
+kill the DRC and routing checks for memory again. It was stopped after
+3 hours 12 minutes, since its DRC had finished 290 of 662 windows and the
+IR, grid, macros, routing and clock checks had not started or not ended,
+which would have run past the time left. The grid change of top_route_3
+had by then replaced this layout. The checks that ended are below.
+
+=====================================  =====================================
+Checks                                 Result
+=====================================  =====================================
+lock, size, structure, design, equiv,  pass
+rtl, bench (15), coverage, gatesim,
+crossings, mutants, placement, power
+lvs                                    pass (first result at the top)
+parasitics, corners                    pass
+slack                                  open: setup func SS -6.5 ps, as in
+                                       section 4
+electrical                             open: slew at SS, as in section 4
+drc, routing, grid, macros, ir,        no result (stopped)
+clocks, sdc, constrained, exceptions
+=====================================  =====================================
+
+The run did not reach ``--record``, so ``runs/signoff.csv`` holds no line
+of it.

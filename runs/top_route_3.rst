@@ -75,8 +75,10 @@ stays at 0. The detailed route after it wired them with no violation.
 ==========
 
 The rebuilt top was copied aside and judged with ``signoff run
-signoff/greenling_a2a.toml --only GROUP --out FOLDER`` while the whole run
-of top_route_2 b went on. The static drop passes at 1.91% on VDD (13.4 mV)
+signoff/greenling_a2a.toml --only GROUP --out FOLDER`` on commit f91f768,
+first beside the whole run of top_route_2 b and then, once that was
+stopped, in the groups of the table at the end of this section. The static
+drop passes at 1.91% on VDD (13.4 mV)
 and 1.95% on VSS (13.6 mV), against 2% (run so_b1, 99 minutes at -j 1,
 commit f91f768). The worst nodes are the middles of slices 1, 3, 5 and 7
 at 13.3 mV, and those of slices 0, 2, 4 and 6 read 7 to 10 mV, since the
@@ -89,3 +91,81 @@ Net            top_route_2 b      top_route_3
 VDD            21.4 mV, 3.06%     13.4 mV, 1.91%
 VSS            21.0 mV, 3.01%     13.6 mV, 1.95%
 =============  =================  =================
+
+Setup at SS misses at 6 of 18,181 ends by -12.7 ps at worst (101 ends and
+-6.5 ps in top_route_2 b), all link_tx_ready inputs into the slices. Hold
+is met at every corner, +6.9 ps at FF (+2.2 ps before). The slices'
+link_tx_data outputs now keep 38.9 ps at SS, where they kept about 4 ps,
+so a later clock at the slices' pins would take the remaining misses. The
+report's failing lines were:
+
+::
+
+    fail setup/func/SS: -0.012726 ns (at least 0), link_tx_ready[1] to
+      u_slice1/link_tx_ready; 6 of 18181 endpoints miss, by 0.05259 ns in all
+    fail slew/func/SS: 6 pins over; worst _34701_/A1 0.329 ns (at most
+      0.32), _44922_/A1 0.329 ns (at most 0.32)
+
+The slew margin did not take the six slews. The ECO's slew repair found
+only 2 nets to mend at SS and none in the trim session, so the router's own
+timing reads these nets under 0.304 ns where sign-off reads 0.329 ns. They
+lie behind the INVx1 ``_34699_``, which drives five loads from a chain of
+load_slew buffers.
+
+DRC, LVS and routing pass at the top for the first time. The DRC check ran
+the deck on 662 of the die's 3,306 windows, drawn by the check, and left
+351,134 markers in 16 rules that stock blocks break too, which it does not
+judge.
+
+6 Own checks
+============
+
+``make checks`` ran on the rebuilt top, with the target check reading the
+top's drop from the run of section 5. The scan shift passes at both levels
+(16 chains each, 752 and 682 cycles), and the four-state run passes
+(1,200 cycles after three resets). The target check passes all 13 items:
+SLVT 10.7% of 321,898 cells, slice utilization 54.78%, channels 8.262 um,
+and the drop of slice and top together at 2.23% against 3%.
+
+Flat timing fails, as the table below gives.
+
+============  ===========================  ==============================
+Mode, corner  Setup                        Hold
+============  ===========================  ==============================
+func SS       -17.8 ps, 723 ends           +23.0 ps
+func FF       +118.9 ps                    -5.8 ps, 264 ends
+shift SS      +305.0 ps                    +23.0 ps
+shift FF      +626.0 ps                    -5.8 ps, 264 ends
+============  ===========================  ==============================
+
+The setup misses are link_tx_data outputs of the slices (worst
+link_tx_data[596]), which sign-off reads on the slices' views at +38.9 ps,
+and the hold misses are link_rx_data inputs at the slices' pin registers
+(worst u_slice3, pin_data_q[98]), which sign-off reads at +6.9 ps. For
+top_route_2 b the two readings differed by about 6 ps on the outputs; here
+they differ by 57 ps. The constraints take the port budgets from a register
+near the mean clock arrival of the registers that are loaded, and in flat
+timing most of those are the slices' own. The cause of the larger gap was
+not traced, and the flat figures stand as misses.
+
+The groups run on the rebuilt top, each with its own output folder, and
+their results are below.
+
+========================================  ===================================
+Checks                                    Result
+========================================  ===================================
+ir                                        pass, 1.95% worst (so_b1)
+slack, electrical                         open, as above (so_b2)
+routing, drc, lvs                         pass (so_b3)
+crossings, placement, grid, macros,       pass (so_b4)
+power, clocks, exceptions, constrained,
+sdc
+lock, size, structure, design, rtl,       pass (so_b6)
+equiv, bench (15), coverage, gatesim
+mutants                                   no result when recorded (so_b6)
+parasitics, corners, levels, goals,       no result when recorded (so_b5)
+faults
+========================================  ===================================
+
+No whole run of this build was made, so the top still has no single
+complete sign-off report.

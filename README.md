@@ -17,12 +17,15 @@ slices along the north edge, the top's logic in the strip below them.
 
 The design is **not signed off**. Both levels reach GDS and every hand-off
 view with `make handoff`. The slice has a complete sign-off run in both
-modes at every corner, open on hold only. The top's last build (top_route_2
-b, a758254) was signed off in separate groups of checks, each with
-`signoff run --only` (section 4 of `runs/top_route_2.rst`), after a whole
-run of the build before it ended in errors when the disk filled up. The RTL
-is frozen at 5365178 (`runs/rtl_freeze.rst`). Open items with their figures
-stand in `signoff/pending`, and each run is recorded in `runs/`.
+modes at every corner, open on hold only. The top has no complete sign-off
+report yet. Its current build (top_route_3, f91f768) was judged in groups of
+checks with `signoff run --only`, each with its own output folder
+(`runs/top_route_3.rst`), and the checks whose inputs it did not change were
+taken from the whole run of the build before it (top_route_2 b), which was
+stopped after 3 hours 12 minutes with DRC, routing, IR and the clock checks
+unfinished. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`). Open
+items with their figures stand in `signoff/pending`, and each run is
+recorded in `runs/`.
 
 | Item                                  | State  | Where                                         |
 |---------------------------------------|--------|-----------------------------------------------|
@@ -32,10 +35,10 @@ stand in `signoff/pending`, and each run is recorded in `runs/`.
 | RTL freeze                            | 5365178 | `runs/rtl_freeze.rst`                        |
 | Slice to GDS and views                | done   | `make views-slice`, slice_route_3             |
 | Slice sign-off                        | open   | hold at FF -5.5 ps on pin-registered inputs   |
-| Top placement at SS                   | met    | +21.0 ps, top_route_2                         |
-| Top to GDS and views                  | done   | `make handoff`, top_route_2 b                 |
-| Top sign-off                          | open   | setup func SS -6.5 ps (101 link inputs), slew 6 pins, IR drop 3.06%; DRC, LVS, routing, clocks without result |
-| Flat timing of both levels            | open   | func SS setup -2.5 ps (43 link outputs), hold met |
+| Top placement at SS                   | met    | +23.4 ps, top_route_3                         |
+| Top to GDS and views                  | done   | `make handoff`, top_route_3                   |
+| Top sign-off                          | open   | setup func SS -12.7 ps (6 link inputs), slew 6 pins; every other layout check passes in groups; no complete run |
+| Flat timing of both levels            | open   | func SS setup -17.8 ps (723 ends), FF hold -5.8 ps (264 link inputs) |
 | Late W-channel ECO                    | not started |                                          |
 
 ## Targets and measured results
@@ -48,22 +51,22 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Slice setup at SS (941 ps)      | >= 0                 | +2.2 ps                           | slice_route_3, 38a8c5d       |
 | Slice hold, every corner        | >= 0                 | -5.5 ps at FF (127 ends)          | slice_route_3, 38a8c5d       |
 | Slice placed WNS at SS          | >= -47 ps            | +26.7 ps                          | slice_route_3, 38a8c5d       |
-| Top placed WNS at SS            | >= -47 ps            | +21.0 ps                          | top_route_2, fe82d70         |
-| Top setup at SS, routed         | >= 0                 | -6.5 ps (link inputs, 101 ends)   | top_route_2 b sign-off, a758254 |
-| Top hold, routed                | >= 0                 | +2.2 ps at FF, met at every corner | top_route_2 b sign-off, a758254 |
-| Flat timing, func at SS         | >= 0                 | setup -2.5 ps, hold +23.0 ps      | top_route_2 b, a758254       |
-| Flat timing, func at FF         | >= 0                 | setup +125.6 ps, hold +1.9 ps     | top_route_2 b, a758254       |
+| Top placed WNS at SS            | >= -47 ps            | +23.4 ps                          | top_route_3, f91f768         |
+| Top setup at SS, routed         | >= 0                 | -12.7 ps (link_tx_ready, 6 ends)  | top_route_3 sign-off, f91f768 |
+| Top hold, routed                | >= 0                 | +6.9 ps at FF, met at every corner | top_route_3 sign-off, f91f768 |
+| Flat timing, func at SS         | >= 0                 | setup -17.8 ps, hold +23.0 ps     | top_route_3, f91f768         |
+| Flat timing, func at FF         | >= 0                 | setup +118.9 ps, hold -5.8 ps     | top_route_3, f91f768         |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         | slice_route_3, 38a8c5d       |
 | Top cells after synthesis       | about 17,000         | 30,830                            | top_route_1, d137971         |
 | Total cells after synthesis     | about 169,000        | 230,886 (8 x 25,007 + 30,830)     | as above                     |
 | SRAM macros                     | 32                   | 32                                | top_route_1                  |
 | Slice utilization               | 52%                  | 53.5% placed                      | slice_route_3                |
-| Channels between slices         | <= 12 um             | 8.262 um                          | `make check-targets`, top_route_2 b |
-| SLVT share                      | <= 28% of cells      | 10.7% of 322,684 cells            | `make check-targets`, top_route_2 b |
+| Channels between slices         | <= 12 um             | 8.262 um                          | `make check-targets`, top_route_3 |
+| SLVT share                      | <= 28% of cells      | 10.7% of 321,898 cells            | `make check-targets`, top_route_3 |
 | Slice IR drop                   | <= 1%                | 0.28%                             | slice_route_3                |
-| Top IR drop                     | <= 2%                | 3.06% VDD, 3.01% VSS (at u_slice7) | top_route_2 b sign-off, 5c9957f |
+| Top IR drop                     | <= 2%                | 1.91% VDD, 1.95% VSS (at u_slice7) | top_route_3 sign-off, f91f768 |
 | Slice DRC, LVS                  | clean                | pass                              | slice_route_3                |
-| Top DRC, LVS                    | clean                | no result                         | top_route_2 b                |
+| Top DRC, LVS                    | clean                | pass (DRC on 662 drawn windows)   | top_route_3 sign-off, f91f768 |
 | Slice power at TT               | none                 | 43.5 mW                           | slice_route_3                |
 | R beats in workload             | >= 95%               | 96.9%                             | bench workload, 5365178      |
 | W beats in workload             | >= 95%               | 96.1%                             | bench workload, 5365178      |
@@ -102,8 +105,8 @@ both placed levels, and the floorplan and scan check. The layout runs use
 8 (`make handoff LAYOUT_CORES=8 SYNTH_THREADS=8`), and a run repeats exactly
 at a fixed count.
 
-A clean clone of 5c9957f passed `.ci/run` with an empty HOME (8 passed,
-0 failed, about 23 minutes). Later commits change only records, documents
-and `signoff/pending`.
+A clean clone of f6af4e2 passed `.ci/run` with an empty HOME (8 passed,
+0 failed). Later commits change only records, documents and
+`signoff/pending`.
 
 `runs/signoff.csv` is written by `signoff run --record`.
