@@ -17,7 +17,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/a2a_port_slice_FF
 # The tree builder balances each slice's clock pin by the insertion delay of
 # the slice's routed view. A slice whose registers still land more than
 # SLICE_CLOCK_TOLERANCE (ps) from the mean of the top's registers is tapped
-# again after the tree, from a tree net within SLICE_TAP_REACH (um).
+# again after the tree, from a tree net within SLICE_TAP_REACH (um). The
+# links reach the slices' own registers: top_route_3 kept slices 12 to 18 ps
+# early, and link_tx_ready then missed setup at SS by 12.7 ps, so the
+# tolerance is 5 ps.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE       = 48
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
@@ -28,7 +31,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/top_post_cts.tcl
 export SLICE_TAP_BUFFER       = BUFx12f_ASAP7_75t_SL
 export SLICE_TAP_REACH        = 120
-export SLICE_CLOCK_TOLERANCE  = 30
+export SLICE_CLOCK_TOLERANCE  = 5
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------

@@ -42,7 +42,21 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_before
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_before_$corner.txt
 puts [format "before ECO at %s: setup %.1f ps, hold %.1f ps" $corner $setup_before $hold_before]
 
-if {$setup_before >= 0 && $hold_before >= $::env(HOLD_SLACK_MARGIN)} {
+# The constraints hold test_mode at 0, and timing then carries no transition
+# along its nets, so the slew repair reads them at a default of about 35 ps;
+# sign-off judges their slew all the same (run top_route_3: six pins behind
+# the inverted test_mode at 0.329 ns against 0.32). Slews are read and
+# repaired with test_mode free, and the constant is set again for timing.
+proc slew_violations {} {
+  unset_case_analysis [get_ports test_mode]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports test_mode]
+  return $count
+}
+set slews_before [slew_violations]
+puts "before ECO at $corner: $slews_before slew violations with test_mode free"
+
+if {$setup_before >= 0 && $hold_before >= $::env(HOLD_SLACK_MARGIN) && $slews_before == 0} {
   puts "nothing to repair, the database is kept as it is"
   write_db $::env(OUT_DB)
   exit
@@ -76,7 +90,9 @@ global_route -start_incremental
 
 # Sign-off's extraction read slews up to 0.3245 ns against 0.32 at SS on
 # nets that this session had left just under the limit (run top_route_2)
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 5
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 
@@ -131,4 +147,5 @@ write_db $::env(OUT_DB)
 extract $out/after_$corner.spef
 report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_after_$corner.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_after_$corner.txt
-puts [format "after ECO at %s: setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+puts [format "after ECO at %s: setup %.1f ps, hold %.1f ps, %d slew violations with test_mode free" \
+  $corner [worst_slack -max] [worst_slack -min] [slew_violations]]

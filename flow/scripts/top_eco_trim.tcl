@@ -173,8 +173,11 @@ repair_timing -setup -setup_margin $::env(TRIM_SETUP_MARGIN) -sequence sizeup,si
 # repair sees both corners and puts no buffer where SS setup would miss
 repair_timing -hold -hold_margin $::env(TRIM_REPAIR_MARGIN) -verbose
 
-# Smaller drivers must keep the slew margin of the first ECO session
+# Smaller drivers must keep the slew margin of the first ECO session, on
+# the test_mode nets too (see top_eco.tcl)
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 5
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 set touched 0
