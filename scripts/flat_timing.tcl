@@ -86,9 +86,56 @@ if {[catch {read_spef $out_dir/greenling_a2a.spef} message]} {
 # Constraints of the mode
 # ----------------------------------------------------------------------------
 # Port budgets count from the registers' mean clock arrival once the tree
-# is built, as in sign-off
+# is built, as in sign-off. Sign-off times the top on the slices' views, so
+# its mean is that of the top's own registers. Flat, the 63,000 registers
+# inside the slices would outweigh the top's 6,400 and move the reference
+# (run top_route_3: a slice register 34 ps earlier than the top's reference
+# took 34 of the 57 ps between the two readings of link_tx_data). The
+# reference is therefore chosen among the top's own registers: the one
+# whose clock arrival lies nearest their mean at every corner loaded.
+proc top_level_mean_arrival {clock} {
+  set top {}
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    dict for {pin time} $pins {
+      if {[string first / [get_full_name [$pin instance]]] < 0} {
+        dict set top $scene $pin $time
+      }
+    }
+  }
+  if {[dict size $top] == 0} {
+    if {$::clock_tree_built} {
+      give_up "no register of the top level is clocked by $clock"
+    }
+    return [list -clock $clock]
+  }
+  set gaps {}
+  dict for {scene pins} $top {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    dict for {pin time} $pins {
+      set gap [expr {abs($time - $mean)}]
+      if {![dict exists $gaps $pin] || $gap > [dict get $gaps $pin]} {
+        dict set gaps $pin $gap
+      }
+    }
+  }
+  set ranked [lmap {pin gap} $gaps {list $gap [get_full_name $pin] $pin}]
+  set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  puts [format "reference register of %s: %s" [get_name [get_clocks $clock]] [lindex $reference 1]]
+  list -clock $clock -reference_pin [lindex $reference 2]
+}
+
 set ::clock_tree_built $::env(CLOCK_TREE)
-read_sdc $::env(ROOT)/constraints/greenling_a2a.$mode.sdc
+set handle [open $::env(ROOT)/constraints/greenling_a2a.$mode.sdc]
+set sdc_text [read $handle]
+close $handle
+set calls [regsub -all {\[at_mean_arrival } $sdc_text {[top_level_mean_arrival } sdc_text]
+if {$calls == 0} {
+  give_up "the $mode constraints name no at_mean_arrival reference"
+}
+set handle [open $out_dir/greenling_a2a.$mode.sdc w]
+puts -nonewline $handle $sdc_text
+close $handle
+read_sdc $out_dir/greenling_a2a.$mode.sdc
 
 # The slice's own constraints derate its typical-only banks; the top's
 # constraints never see a bank, so the derate is repeated here.
