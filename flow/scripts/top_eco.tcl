@@ -93,7 +93,26 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 5
 set_case_analysis 0 [get_ports test_mode]
+# Hold buffers come from the SLVT buffers. Their delay at SS is 1.6 to 1.7
+# times that at FF, against 1.9 to 2.0 for RVT (the kit's Liberty at 1 fF),
+# so a hold buffer costs less of the setup at SS. Run top_route_4: two RVT
+# BUFx4 hold buffers (41 ps each at SS) on link_rx_data inputs into the
+# slices left setup at SS 7.3 ps short on 163 ends.
+proc hold_buffers_slvt {on} {
+  set others {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
+  if {$on} {
+    set_dont_use $others
+  } else {
+    unset_dont_use $others
+  }
+}
+if {$corner eq "FF"} {
+  hold_buffers_slvt 1
+}
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+if {$corner eq "FF"} {
+  hold_buffers_slvt 0
+}
 detailed_placement
 
 # Nets whose pins changed, moved or are new lose their wires and are routed again

@@ -171,7 +171,10 @@ repair_timing -setup -setup_margin $::env(TRIM_SETUP_MARGIN) -sequence sizeup,si
 
 # An end past a removed buffer on another branch may now miss hold: the
 # repair sees both corners and puts no buffer where SS setup would miss
+# Hold buffers are SLVT, as in the ECO's FF session (see top_eco.tcl)
+set_dont_use {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
 repair_timing -hold -hold_margin $::env(TRIM_REPAIR_MARGIN) -verbose
+unset_dont_use {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
 
 # Smaller drivers must keep the slew margin of the first ECO session, on
 # the test_mode nets too (see top_eco.tcl)
