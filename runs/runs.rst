@@ -45,6 +45,9 @@ top_place_11        placement    +19.9      0.0         5.1       2,780 edges   
 top_route_1         routed       -66.5      -18.5       10.0      499 edges     0          not read
 top_route_2 a       routed       -2.2       not read    +0.1      489 edges     0          not read
 top_route_2 b       routed       -6.5       -304.2      +2.2      489 edges     0          not read
+top_route_3         routed       -12.7      -0.053      +6.9      not read      0          8,690 um2
+top_route_4         routed       -7.3       -0.519      +6.1      not read      not run    not read
+top_route_5         routed       -6.5       -0.317      +6.5      not read      not run    not read
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add

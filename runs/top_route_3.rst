@@ -169,3 +169,42 @@ faults
 
 No whole run of this build was made, so the top still has no single
 complete sign-off report.
+
+6 Whole run
+===========
+
+A whole run of this build, ``signoff run signoff/greenling_a2a.toml
+--record -j 10``, was made on commit 756ee7d (a clean worktree of the
+project, the build's files copied aside), from 15:24 to 20:19, 4 hours
+55 minutes. It is the top's first complete sign-off report, in both modes
+at every corner: **SIGNOFF OPEN**, 26 checks pass, and slack, electrical
+and levels are open, each under its pending row of that commit. Its 17
+figures are in ``runs/signoff.csv``. The report's lines:
+
+::
+
+    PASS  lock, size, structure, design, equiv, bench (15), rtl, coverage,
+          gatesim, mutants, placement, lvs, crossings, grid, drc, parasitics,
+          corners, power, macros, exceptions, clocks, constrained, sdc, ir,
+          routing, goals
+    OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 6 pins over; worst _34701_/A1 0.329 ns (at most 0.32)
+          fail slew/shift/SS: 6 pins over; worst _34701_/A1 0.329 ns (at most 0.32)
+    OPEN  slack        41 of 42 items passed
+          fail setup/func/SS: -0.012726 ns (at least 0), link_tx_ready[1] to
+          u_slice1/link_tx_ready; 6 of 18181 endpoints miss, by 0.05259 ns in all
+    OPEN  levels       0 of 1 items passed
+          fail a2a_port_slice: build/signoff/a2a_port_slice/report.json says OPEN
+    N/A   rebuilt, frozen, antenna, faults, record
+    SIGNOFF OPEN greenling_a2a (not signed off): 26 passed; open: slack,
+          electrical, levels
+
+Figures of the run: static drop 1.95% (13.6 mV) worst, DRC 0 violations on
+662 of 3306 windows, router 0 violations, 72,210 placed cells at the top,
+clock skew 25.5 ps, clock latency 500.2 ps, power 424.2 mW, mutants 90.0%,
+lines 99.9% and branches 99.7%. The figures agree with those of the groups
+above.
+
+``make check-targets`` on this build and this report (the slice of
+slice_route_3 and its report): 13 passed, 0 failed; SLVT share 10.7% of
+321,898 cells, channels 8.262 um, top drop 1.95%, slice and top 2.23%.

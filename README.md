@@ -11,20 +11,25 @@ at 1.0625 GHz (941 ps) as a top level with eight hardened port slices
 ![Placed top level, run top_route_3](runs/greenling_a2a_placed.png)
 
 The picture is the placed top of run top_route_3 (commit f91f768): the eight
-slices along the north edge, the top's logic in the strip below them.
+slices along the north edge, the top's logic in the strip below them. Builds
+top_route_4 and top_route_5 keep this placement.
 
 ## Status
 
 The design is **not signed off**. Both levels reach GDS and every hand-off
 view with `make handoff`. The slice has a complete sign-off run in both
-modes at every corner, open on hold only. The top has no complete sign-off
-report yet. Its current build (top_route_3, f91f768) was judged in groups of
-checks with `signoff run --only`, each with its own output folder
-(`runs/top_route_3.rst`), and the checks whose inputs it did not change were
-taken from the whole run of the build before it (top_route_2 b), which was
-stopped after 3 hours 12 minutes with DRC, routing, IR and the clock checks
-unfinished. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`). Open
-items with their figures stand in `signoff/pending`, and each run is
+modes at every corner, open on hold only. The top has its first complete
+sign-off report, a whole run of build top_route_3 (layout of f91f768, run
+on 756ee7d, 4 h 55 min at -j 10): SIGNOFF OPEN, 26 checks pass (DRC, LVS,
+routing, IR, grid, clocks and every function check among them), open on
+setup (-12.7 ps), slew (6 pins) and levels (the slice is open)
+(`runs/top_route_3.rst`, section 6). Two later builds mend the slew and
+move the setup misses: top_route_4 (6c08aff) and top_route_5 (7d60799,
+the current layout), judged with `signoff run --only slack,electrical`:
+electrical passes, setup at SS misses by 6.5 ps on 177 ends
+(`runs/top_route_4.rst`, `runs/top_route_5.rst`). Their other layout checks
+were not run again. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
+Open items with their figures stand in `signoff/pending`, and each run is
 recorded in `runs/`.
 
 | Item                                  | State  | Where                                         |
@@ -36,9 +41,10 @@ recorded in `runs/`.
 | Slice to GDS and views                | done   | `make views-slice`, slice_route_3             |
 | Slice sign-off                        | open   | hold at FF -5.5 ps on pin-registered inputs   |
 | Top placement at SS                   | met    | +23.4 ps, top_route_3                         |
-| Top to GDS and views                  | done   | `make handoff`, top_route_3                   |
-| Top sign-off                          | open   | setup func SS -12.7 ps (6 link inputs), slew 6 pins; every other layout check passes in groups; no complete run |
-| Flat timing of both levels            | open   | func SS setup -17.8 ps (723 ends), FF hold -5.8 ps (264 link inputs) |
+| Top to GDS and views                  | done   | `make handoff`, top_route_5                   |
+| Top sign-off, complete run            | open   | top_route_3: SIGNOFF OPEN, 26 pass; setup -12.7 ps, slew 6 pins, levels |
+| Top sign-off, current layout          | open   | top_route_5: setup func SS -6.5 ps (177 ends), electrical pass; other checks not rerun |
+| Flat timing of both levels            | open   | top_route_5: func SS setup -10.1 ps (189 ends), hold met |
 | Late W-channel ECO                    | not started |                                          |
 
 ## Targets and measured results
@@ -52,21 +58,22 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Slice hold, every corner        | >= 0                 | -5.5 ps at FF (127 ends)          | slice_route_3, 38a8c5d       |
 | Slice placed WNS at SS          | >= -47 ps            | +26.7 ps                          | slice_route_3, 38a8c5d       |
 | Top placed WNS at SS            | >= -47 ps            | +23.4 ps                          | top_route_3, f91f768         |
-| Top setup at SS, routed         | >= 0                 | -12.7 ps (link_tx_ready, 6 ends)  | top_route_3 sign-off, f91f768 |
-| Top hold, routed                | >= 0                 | +6.9 ps at FF, met at every corner | top_route_3 sign-off, f91f768 |
-| Flat timing, func at SS         | >= 0                 | setup -17.8 ps, hold +23.0 ps     | top_route_3, f91f768         |
-| Flat timing, func at FF         | >= 0                 | setup +118.9 ps, hold -5.8 ps     | top_route_3, f91f768         |
+| Top setup at SS, routed         | >= 0                 | -6.5 ps (177 ends)                | top_route_5 sign-off (so_c2), 7d60799 |
+| Top hold, routed                | >= 0                 | +6.5 ps at FF, met at every corner | top_route_5 sign-off (so_c2), 7d60799 |
+| Top slew, routed                | <= 0.32 ns           | pass                              | top_route_5 sign-off (so_c2), 7d60799 |
+| Flat timing, func at SS         | >= 0                 | setup -10.1 ps, hold +23.0 ps     | top_route_5, 7d60799         |
+| Flat timing, func at FF         | >= 0                 | setup +125.0 ps, hold +6.2 ps     | top_route_5, 7d60799         |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         | slice_route_3, 38a8c5d       |
 | Top cells after synthesis       | about 17,000         | 30,830                            | top_route_1, d137971         |
 | Total cells after synthesis     | about 169,000        | 230,886 (8 x 25,007 + 30,830)     | as above                     |
 | SRAM macros                     | 32                   | 32                                | top_route_1                  |
 | Slice utilization               | 52%                  | 53.5% placed                      | slice_route_3                |
 | Channels between slices         | <= 12 um             | 8.262 um                          | `make check-targets`, top_route_3 |
-| SLVT share                      | <= 28% of cells      | 10.7% of 321,898 cells            | `make check-targets`, top_route_3 |
+| SLVT share                      | <= 28% of cells      | 10.8% of 323,130 cells            | `make check-targets`, top_route_5 |
 | Slice IR drop                   | <= 1%                | 0.28%                             | slice_route_3                |
-| Top IR drop                     | <= 2%                | 1.91% VDD, 1.95% VSS (at u_slice7) | top_route_3 sign-off, f91f768 |
+| Top IR drop                     | <= 2%                | 1.95% worst                       | top_route_3 whole run, 756ee7d |
 | Slice DRC, LVS                  | clean                | pass                              | slice_route_3                |
-| Top DRC, LVS                    | clean                | pass (DRC on 662 drawn windows)   | top_route_3 sign-off, f91f768 |
+| Top DRC, LVS                    | clean                | pass (DRC on 662 drawn windows)   | top_route_3 whole run, 756ee7d |
 | Slice power at TT               | none                 | 43.5 mW                           | slice_route_3                |
 | R beats in workload             | >= 95%               | 96.9%                             | bench workload, 5365178      |
 | W beats in workload             | >= 95%               | 96.1%                             | bench workload, 5365178      |
@@ -105,7 +112,7 @@ both placed levels, and the floorplan and scan check. The layout runs use
 8 (`make handoff LAYOUT_CORES=8 SYNTH_THREADS=8`), and a run repeats exactly
 at a fixed count.
 
-A clean clone of f6af4e2 passed `.ci/run` with an empty HOME (8 passed,
+A clean clone of 7d60799 passed `.ci/run` with an empty HOME (8 passed,
 0 failed). Later commits change only records, documents and
 `signoff/pending`.
 
