@@ -43,15 +43,15 @@ ECO's slew repair never saw them. Sign-off judges them all the same.
 
 Flow (the ECO's and the final stage's own reports):
 
-=============================  ================  ================
-Item                           top_route_3       top_route_4
-=============================  ================  ================
-Slews over, test_mode free     6                 0 (after the ECO at SS)
-ECO at SS, setup after         n/a               -8.4 ps
-After trim, setup SS / hold FF n/a               0.0 / +5.5 ps
-Final, func SS setup           n/a               -1.9 ps, 52 ends
-Final, func FF hold            n/a               +11.1 ps
-=============================  ================  ================
+================================  ===========  =======================
+Item                              top_route_3  top_route_4
+================================  ===========  =======================
+Slews over, test_mode free        6            0 (after the ECO at SS)
+ECO at SS, setup after            not read     -8.4 ps
+After trim, setup SS / hold FF    not read     0.0 / +5.5 ps
+Final, func SS setup              not read     -1.9 ps, 52 ends
+Final, func FF hold               not read     +11.1 ps
+================================  ===========  =======================
 
 Sign-off, ``signoff run signoff/greenling_a2a.toml --only
 slack,electrical -j 2`` on commit 6c08aff (run so_c1, 65 minutes):
