@@ -67,3 +67,8 @@ min = 95
 [[goal]]
 figure = "bench_link_word_pct"
 min = 97
+
+# Outline at RTL freeze: eight slices at 52% utilization, their channels and the top's strip
+[[goal]]
+figure = "die_area_um2"
+max = 324000
