@@ -9,10 +9,12 @@ BUILD       := $(ROOT)/build
 SIGNOFF     ?= signoff
 
 include tools/tools.mk
+-include tools/equivalence.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include murphi/model.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all handoff ci early lock-bench signoff signoff-slice signoff-top check-floorplan
