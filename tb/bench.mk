@@ -82,4 +82,33 @@ workload-slots8: $(SLOTS8_DIR)/obj/greenling_a2a_tb
 	grep '^FIGURE' $(SLOTS8_DIR)/workload.log; \
 	test "$$(grep -v '^- ' $(SLOTS8_DIR)/workload.log | tail -n 1)" = "BENCH PASS"
 
-.PHONY: bench bench-build bench-one workload-slots8
+# ----------------------------------------------------------------------------
+# Workload with W back-pressure, outside the sign-off bench
+# ----------------------------------------------------------------------------
+# Each setting holds axi_wready low in that percentage of cycles, drawn
+# independently, and leaves the rest of the workload as it is. The goals
+# are not checked in these runs, but every other check of the bench is, and
+# a run fails without its BENCH PASS line or any of its three figures.
+W_LOW_PCTS       ?= 1 2 5
+BACKPRESSURE_DIR := $(BENCH_DIR)/backpressure
+
+backpressure: $(BENCH_DIR)/obj/greenling_a2a_tb
+	@mkdir -p $(BACKPRESSURE_DIR); \
+	status=0; \
+	for pct in $(W_LOW_PCTS); do \
+	  log=$(BACKPRESSURE_DIR)/workload_w_low_$$pct.log; \
+	  $(BENCH_DIR)/obj/greenling_a2a_tb +test=workload +w_ready_low_pct=$$pct \
+	    +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  figures=$$(grep -c '^FIGURE \(read_beat\|write_beat\|link_word\)_pct ' $$log); \
+	  echo "axi_wready low in $$pct% of cycles"; \
+	  grep '^FIGURE' $$log | sed 's/^/  /'; \
+	  if [ "$$last" != "BENCH PASS" ] || [ "$$figures" != 3 ]; then \
+	    echo "  FAIL: $$figures of 3 figures, last line: $$last"; \
+	    grep -m3 'BENCH FAIL' $$log; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: bench bench-build bench-one workload-slots8 backpressure

@@ -1981,9 +1981,20 @@ module greenling_a2a_tb;
     longint window_end;
     int     count;
     int     least;
+    int unsigned w_low_pct;
     if (!$value$plusargs("chunks=%d", chunks)) begin
       chunks = 8;
     end
+
+    // W back-pressure, outside the sign-off bench
+    if (!$value$plusargs("w_ready_low_pct=%d", w_low_pct)) begin
+      w_low_pct = 0;
+    end
+    if (w_low_pct > 100) begin
+      fail($sformatf("w_ready_low_pct %0d is above 100", w_low_pct));
+    end
+    w_ready_pct = 100 - w_low_pct;
+
     configure(37, 128, 128, 64'h0001_0000, 64'h0001_0000, 0, 5'h1F);
     measuring = 1;
     run_exchange(48'h0100_0000_0000, 48'h0200_0000_0000, chunks, 8'h21);
@@ -2000,6 +2011,11 @@ module greenling_a2a_tb;
     end
     if (window_end - window_start < 1000) begin
       fail($sformatf("the window with all ports busy is only %0d cycles", window_end - window_start));
+    end
+    // Activity is recorded for the first RECORD_CYCLES cycles only, so a
+    // window past them would read low
+    if (w_low_pct > 0 && window_end >= RECORD_CYCLES) begin
+      fail($sformatf("the window ends at cycle %0d, past the %0d cycles recorded", window_end, RECORD_CYCLES));
     end
     least = -1;
     for (int stream = 0; stream < 10; stream++) begin
@@ -2023,8 +2039,11 @@ module greenling_a2a_tb;
     $display("FIGURE write_beat_pct %.1f", figure[1]);
     $display("FIGURE link_word_pct %.1f", figure[2]);
 
-    // Goals of the specification, which hold from three chunks a slice
-    if (chunks >= 3) begin
+    // Goals of the specification, which hold from three chunks a slice and
+    // a memory that accepts every W beat offered
+    if (w_low_pct > 0) begin
+      $display("goals not checked: axi_wready low in %0d%% of cycles", w_low_pct);
+    end else if (chunks >= 3) begin
       if (figure[0] < 95.0 || figure[1] < 95.0) begin
         fail($sformatf("beats at %.1f%% read and %.1f%% write, below the 95%% goal", figure[0], figure[1]));
       end
