@@ -135,3 +135,27 @@ change is a script applied to the routed base database. It moves the W pins
 and their port buffers, and the W output registers stay where they are. The
 late revision's netlist is proved equivalent to the base netlist and signed
 off again on its own.
+
+7 Known limitations
+===================
+
+W throughput under back-pressure. The write engine keeps no copy of the rows
+it reads from the landing staging, so each W beat that the memory refuses
+(``axi_wready`` 0 while ``axi_wvalid`` is 1) is followed by six cycles
+without a W beat while the rows in flight are read again. The W channel
+runs at full rate only while ``axi_wready`` stays 1, and the 95% write goal
+holds while fewer than about 0.7% of cycles refuse a beat. The workload run
+with ``axi_wready`` low in a random share of cycles gave the figures below
+(run w_backpressure, specification section 14).
+
+==================  ===============  ================  ===============
+``axi_wready`` low  read_beat_pct    write_beat_pct    link_word_pct
+==================  ===============  ================  ===============
+0%                  96.9             96.1              98.3
+1%                  96.9             93.2              98.4
+2%                  96.8             87.0              96.4
+5%                  96.7             75.1              94.9
+==================  ===============  ================  ===============
+
+The limitation holds in both revisions, because their RTL is the same. A
+memory port that can accept a W beat in every cycle avoids it.

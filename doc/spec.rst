@@ -141,8 +141,10 @@ take a row that arrives (``axi_wready`` low), that row and every later one in
 flight are read again from the landing staging, so a slice keeps a landing
 row until its ``wdone_valid``. The rewind starts in the cycle after the row
 that was not taken, so ``axi_wready`` drives no more than the W register and
-one flop. The W channel therefore runs at full rate while ``axi_wready`` is 1,
-and loses about five cycles after each cycle in which it is 0.
+one flop. The W channel therefore runs at full rate while ``axi_wready`` is 1.
+After each beat that it refuses, the held beat goes in the next cycle and
+``axi_wvalid`` then stays 0 for six cycles while the row at the ring head is
+read again. Section 14 gives the throughput that results.
 
 2.7 Steps and chunks
 --------------------
@@ -727,6 +729,27 @@ Fabric latency                    100 to 119 cycles each way
 At ``cmd_chunks`` = 8 the beat figures cannot pass 96.4% (section 5.1).
 ``OPEN_SLOTS`` is 8, the lowest accepted value, so the sign-off workload run
 measures the throughput at that count.
+
+The figures also assume a memory that accepts every W beat offered. In this
+revision each refused W beat costs its own cycle and six more (section 2.6),
+which is a known limitation. With a share ``p`` of cycles in which
+``axi_wready`` is 0, W is bounded at ``1 / (1 + 7p)`` of the cycles, so the
+write goal of 95% holds only while fewer than about 0.7% of cycles refuse a
+beat. The workload run with ``axi_wready`` low in a random share of cycles,
+each cycle drawn independently (``make -f tb/bench.mk backpressure``, outside
+the sign-off bench), gave the figures below (run w_backpressure).
+
+==================  ===============  ================  ===============
+``axi_wready`` low  read_beat_pct    write_beat_pct    link_word_pct
+==================  ===============  ================  ===============
+0%                  96.9             96.1              98.3
+1%                  96.9             93.2              98.4
+2%                  96.8             87.0              96.4
+5%                  96.7             75.1              94.9
+==================  ===============  ================  ===============
+
+The link figure falls from 2% on, because landing stages wait longer for
+their W beats and their credits return later. R is not affected.
 
 The exchange protocol and the slot pipeline are model-checked before their
 RTL (``make model``), with three ranks whose steps share one port, skewed
