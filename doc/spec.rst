@@ -691,10 +691,19 @@ strip's part of the east edge (163 um, 5,950 M4 and M6 tracks). The W output
 registers do not move, because their clock tree is frozen and moving over a
 thousand clocked registers by up to 160 um would stretch its leaf wires and
 skew the port registers. The script therefore moves the pins and their port
-buffers and reroutes those nets. The 1,155 port buffers are 7% of the top's
-17,000 cells. Each register
-then has 395 ps for its clock-to-output, port buffer and at most about 250 um
-of wire.
+buffers and reroutes those nets. Each register then has 395 ps for its
+clock-to-output, port buffer and at most about 250 um of wire.
+
+The 20% limit applies to the instances of the routed top, not to the 17,000
+cells first estimated for it. Synthesis gave the top 30,830 cells (run
+top_route_1), and the layout adds port buffers, repeaters, the clock tree
+and repair. The routed top of run top_route_3 holds 72,210 cells of its own
+besides the eight slices, taps and fillers not counted, so the limit allows
+14,442 instances to be added or moved. The 1,155 port buffers that the
+change moves are 1.6% of them, which leaves about 13,300 for buffers that
+the change adds on the rerouted nets. The later routed tops (runs
+top_route_4 and top_route_5) differ from top_route_3 only by clock tree taps
+and the ECO's buffers, and their records give no count.
 
 R data is registered at its pins, which do not move, so the tighter budget
 costs nothing beyond the 395 ps left at each R input register.
