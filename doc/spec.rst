@@ -507,11 +507,35 @@ A slice holds four macros (5,618 um\ :sup:`2`). The first synthesis gave
 about 23,600 cells, and placement with scan and repair measured 4,868
 um\ :sup:`2` of cells (run slice_place_8), to which the clock tree and
 hold repair add about 8%. With 5,130 um\ :sup:`2` of cells the slice needs
-20,650 um\ :sup:`2` at 52%. Its height is set by two stacked macros
+a die of 20,650 um\ :sup:`2` at 52%. Its height is set by two stacked macros
 (168 um), the gap between them (1.08 um), a south band of 29.7 um, a north
 band of 3.72 um and a core margin of 1.08 um on each side, which is
 204.66 um (758 rows). The width is then 100.9 um, rounded up to 1,871
 sites, or 101.034 um. Placement measured 52.4% (run slice_place_8).
+
+The 52% target is measured at the end of the floorplan stage, after the scan
+swap and with the tap cells in. It is the share of the core (20,022
+um\ :sup:`2`) that the banks and cells take, with fillers left out. The
+netlist of slice_route_3 (25,007 cells) reads 52.1% there, and the later
+stages add cells as the table below gives (run slice_utilization_1, which
+repeats slice_route_3).
+
+==================  ===========  ===============================================
+Stage               Utilization  Cells added
+==================  ===========  ===============================================
+Floorplan           52.1%        scan flops of the swap, tap cells
+Global placement    53.4%        port buffers, repair
+Detailed placement  53.5%        setup repair
+Clock tree          54.3%        clock buffers, bank clock taps, hold buffers
+Routed              54.8%        setup repair and hold buffers
+==================  ===========  ===============================================
+
+The project's floorplan check reads the globally placed slice and its target
+check the routed slice, so both allow 3 points either side of 52%. The
+allowance covers the port buffers, clock tree, repair and hold buffers that
+come after the floorplan, 2.7 points on this netlist. With the outline
+frozen, the routed slice can take about 44 um\ :sup:`2` more cells (0.2
+points) before it leaves the allowance.
 
 The send macros stand in a column at the west edge, mirrored (``MY``), and the
 landing macros in a column at the east edge, unrotated (``R0``). Both pin
