@@ -87,6 +87,13 @@ if [[ $golden_kind == rtl ]]; then
   done
   test -f "$stages/hints.lec" || fail "no synthesis stages in $stages"
   cp -r "$stages" "$work/in/stages"
+
+  # The stage netlists instantiate the boxes without defining them, and the
+  # checker drops every stage with an undefined module. Without the stages
+  # the routed top ran out of its budget.
+  for stage in "$work"/in/stages/*.v; do
+    cat "$work/in/ref.v.boxes" >> "$stage"
+  done
   golden_paths="['in/ref.v', 'in/ref.v.boxes']"
   netlist_paths="['in/net.v', 'in/ref.v.boxes']"
 else
