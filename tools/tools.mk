@@ -33,6 +33,11 @@ LAYOUT_EXE  := $(PNR_EXE)
 LAYOUT_RUN   = $(PNR_EXE) -no_init -exit
 PICTURE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# Routed timing reads parasitics from OpenROAD's extractor, which sign-off
+# runs: on one slice the router's own gave 12% more capacitance
+EXTRACT_RUN  = openroad -no_init -exit -threads 4
+export EXTRACT_RUN
+
 # Procedures for the flow's hooks where OpenROAD has no command
 LAYOUT_HOOKS := $(TOOLS_DIR)layout_hooks.tcl
 
