@@ -42,6 +42,9 @@ define stage
 	fi
 endef
 
+# Every routed timing reads parasitics extracted as sign-off extracts
+EXTRACT_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,extract.tcl extracted.tcl)
+
 # ============================================================================
 # Port slice
 # ============================================================================
@@ -127,7 +130,7 @@ route-slice: grt-slice
 # buffer costs about 34 ps at SS, more than the 15% setup budget has left.
 # Sign-off read hold 3 to 4 ps better than this step's own extraction.
 eco-slice: route-slice
-	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/scripts/slice_eco.tcl $(LAYOUT_HOOKS), \
+	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/scripts/slice_eco.tcl $(EXTRACT_SCRIPTS) $(LAYOUT_HOOKS), \
 	  cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_4_eco.odb && \
 	  for corner in SS FF; do \
 	    cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_4_eco_in.odb && \
@@ -145,7 +148,7 @@ eco-slice: route-slice
 # ----------------------------------------------------------------------------
 SLICE_FINAL := $(SLICE_BUILD)/final
 final-slice: eco-slice
-	$(call stage,final-slice,$(STAMPS)/eco-slice $(ROOT)/flow/scripts/report_routed.tcl, \
+	$(call stage,final-slice,$(STAMPS)/eco-slice $(ROOT)/flow/scripts/report_routed.tcl $(EXTRACT_SCRIPTS), \
 	  $(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  mkdir -p $(SLICE_FINAL) && \
 	  cp $(SLICE_RESULTS)/6_final.odb $(SLICE_FINAL)/final.odb && \
@@ -164,7 +167,7 @@ final-slice: eco-slice
 # ----------------------------------------------------------------------------
 SLICE_VIEWS := $(SLICE_BUILD)/views
 views-slice: final-slice
-	$(call stage,views-slice,$(STAMPS)/final-slice $(SLICE_SDC) $(ROOT)/flow/scripts/slice_views.tcl, \
+	$(call stage,views-slice,$(STAMPS)/final-slice $(SLICE_SDC) $(ROOT)/flow/scripts/slice_views.tcl $(EXTRACT_SCRIPTS), \
 	  mkdir -p $(SLICE_VIEWS) && \
 	  grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEWS)/no_driver.sdc && \
 	  for corner in $(SLICE_CORNERS); do \

@@ -59,6 +59,9 @@ route-top: grt-top
 # further, and the sizing before it to TOP_TRIM_SETUP_MARGIN. Flat timing
 # reads hold at the slices' link registers about 4 ps worse than the top
 # does on the slices' views (run top_route_2), so the hold margins are 6 ps.
+# Last, SS once more alone: with both corners loaded, the port budgets count
+# from a register chosen for both, which sign-off, one corner a session,
+# does not choose.
 # Times in ps.
 TOP_ECO_HOLD_MARGIN    ?= 6
 TOP_TRIM_HOLD_MARGIN   ?= 6
@@ -66,7 +69,7 @@ TOP_TRIM_REPAIR_MARGIN ?= -0.5
 TOP_TRIM_SETUP_MARGIN  ?= 3
 
 eco-top: route-top
-	$(call stage,eco-top,$(STAMPS)/route-top $(call TOP_BACK_SCRIPT,top_eco.tcl top_eco_trim.tcl top_fastroute.tcl), \
+	$(call stage,eco-top,$(STAMPS)/route-top $(call TOP_BACK_SCRIPT,top_eco.tcl top_eco_trim.tcl top_fastroute.tcl) $(EXTRACT_SCRIPTS), \
 	  cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_eco.odb && \
 	  for corner in SS FF; do \
 	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_in.odb && \
@@ -86,6 +89,13 @@ eco-top: route-top
 	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/top_eco_trim.tcl > $(TOP_BUILD)/eco_trim.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/eco_trim.log; exit 1; }; \
 	  grep -h -E '^(before|after) trim|^trim:|^nothing' $(TOP_BUILD)/eco_trim.log; \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_in.odb && \
+	  env DESIGN_DB=$(TOP_RESULTS)/5_4_eco_in.odb OUT_DB=$(TOP_RESULTS)/5_4_eco.odb CORNER_NAME=SS \
+	      DESIGN_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/eco_last PLATFORM_DIR=$(PLATFORM_DIR) \
+	      BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) NUM_CORES=$(LAYOUT_CORES) \
+	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco_last.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/eco_last.log; exit 1; }; \
+	  grep -h -E '^(before|after) ECO|^ECO:|^nothing' $(TOP_BUILD)/eco_last.log; \
 	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
 	  cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc)
 
@@ -94,7 +104,7 @@ eco-top: route-top
 # ----------------------------------------------------------------------------
 final-top: eco-top
 	$(call stage,final-top,$(STAMPS)/eco-top $(STAMPS)/final-slice $(TOP_BACKEND) \
-	    $(call TOP_BACK_SCRIPT,top_final_prepare.tcl top_final_corners.tcl report_routed.tcl), \
+	    $(call TOP_BACK_SCRIPT,top_final_prepare.tcl top_final_corners.tcl report_routed.tcl) $(EXTRACT_SCRIPTS), \
 	  $(TOP_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  mkdir -p $(TOP_FINAL) && \
 	  for kind in odb def gds v spef; do \
@@ -113,7 +123,7 @@ final-top: eco-top
 # Hand-off views of the routed top, one corner a session
 # ----------------------------------------------------------------------------
 views-top: final-top
-	$(call stage,views-top,$(STAMPS)/final-top $(TOP_SDC) $(call TOP_BACK_SCRIPT,top_views.tcl), \
+	$(call stage,views-top,$(STAMPS)/final-top $(TOP_SDC) $(call TOP_BACK_SCRIPT,top_views.tcl) $(EXTRACT_SCRIPTS), \
 	  mkdir -p $(TOP_VIEWS) && \
 	  grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/no_driver.sdc && \
 	  for corner in $(TOP_CORNERS); do \

@@ -4,18 +4,21 @@
 
 source [file dirname [info script]]/read_corner.tcl
 read_db $::env(DESIGN_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics as sign-off extracts them
+source [file dirname [info script]]/extracted.tcl
+set out $::env(REPORT_DIR)
+file mkdir $out
+extract $out/routed.spef
+
+# The port budgets count from a register near the mean clock arrival, which
+# the constraints choose as they are read. Read before the parasitics, they
+# took a register whose early arrival was 4 ps later than sign-off's, and
+# hold at the slice's pin registers read 5 ps better (run slice_route_4).
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Timing sees the extracted wires only once they are read back
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set out $::env(REPORT_DIR)
-file mkdir $out
-write_spef $out/routed.spef
-read_spef $out/routed.spef
 
 # ----------------------------------------------------------------------------
 # Paths and limits

@@ -10,9 +10,6 @@
 # hold at FF read 5 ps better than alone.
 source [file dirname [info script]]/read_corner.tcl
 read_db $::env(DESIGN_DB)
-set ::clock_tree_built 1
-read_sdc $::env(DESIGN_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform's barred cells: the xp and x1p sizes, scan flops and clock gates
@@ -22,15 +19,18 @@ set block [ord::get_db_block]
 set out   $::env(REPORT_DIR)
 file mkdir $out
 
-# Timing sees the extracted wires only once they are read back
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
+# Parasitics as sign-off extracts them
+source [file dirname [info script]]/extracted.tcl
 
 extract $out/before_$::env(CORNER_NAME).spef
+
+# The port budgets count from a register near the mean clock arrival, which
+# the constraints choose as they are read. Read before the parasitics, they
+# took a register whose early arrival was 4 ps later than sign-off's, and
+# hold at the slice's pin registers read 5 ps better (run slice_route_4).
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
 report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_before_$::env(CORNER_NAME).txt

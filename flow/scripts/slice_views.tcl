@@ -4,16 +4,16 @@
 
 source [file dirname [info script]]/read_corner.tcl
 read_db $::env(DESIGN_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics as sign-off extracts them
+source [file dirname [info script]]/extracted.tcl
+extract $::env(OUT_DIR)/routed_$::env(CORNER_NAME).spef
+
+# Port budgets from a register chosen on the extracted wires, as in sign-off
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Timing sees the extracted wires only once they are read back
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/routed_$::env(CORNER_NAME).spef
-read_spef $::env(OUT_DIR)/routed_$::env(CORNER_NAME).spef
 
 # ----------------------------------------------------------------------------
 # Timing model

@@ -20,13 +20,8 @@ set corner $::env(CORNER_NAME)
 set out    $::env(REPORT_DIR)
 file mkdir $out
 
-# Timing sees the extracted wires only once they are read back
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
+# Parasitics as sign-off extracts them
+source [file dirname [info script]]/extracted.tcl
 
 extract $out/before_$corner.spef
 

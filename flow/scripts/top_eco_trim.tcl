@@ -46,12 +46,9 @@ set out    $::env(REPORT_DIR)
 set margin $::env(TRIM_HOLD_MARGIN)
 file mkdir $out
 
-# One set of extraction rules serves both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/trim_before.spef
-read_spef -corner slow $out/trim_before.spef
-read_spef -corner fast $out/trim_before.spef
+# One set of extraction rules serves both corners, extracted as sign-off does
+source [file dirname [info script]]/extracted.tcl
+extract $out/trim_before.spef {slow fast}
 
 # The port budgets count from a register near the mean clock arrival, which
 # the constraints choose as they are read: with the extracted wires, as
@@ -217,10 +214,7 @@ check_placement
 # Result
 # ----------------------------------------------------------------------------
 write_db $::env(OUT_DB)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/trim_after.spef
-read_spef -corner slow $out/trim_after.spef
-read_spef -corner fast $out/trim_after.spef
+extract $out/trim_after.spef {slow fast}
 slack_report after
 report_checks -corner slow -path_delay max -group_path_count 10 -digits 1 > $out/trim_setup_after.txt
 report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $out/trim_hold_after.txt
