@@ -51,18 +51,20 @@ FLAT_DIR     := $(CHECKS_DIR)/flat_timing
 FLAT_CORNERS := SS FF
 FLAT_MODES   := func shift
 clock_tree    = $(if $(filter 4_cts 5_route 6_final,$(basename $(notdir $(1)))),1,0)
-level_spef    = $(if $(filter 6_final,$(basename $(notdir $(1)))),$(wildcard $(dir $(1))6_final.spef))
+# A routed level's parasitics are those of its views, extracted as sign-off
+# extracts; the flow's own 6_final.spef comes from the router's extractor.
+level_spef    = $(if $(filter 6_final,$(basename $(notdir $(1)))),$(wildcard $(2)))
 
 flat-timing:
 	@test -n '$(SLICE_DB)' -a -n '$(TOP_DB)' || { echo "FLAT FAIL: a level has no layout"; exit 1; }
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/*.v $(FLAT_DIR)/*.spef $(FLAT_DIR)/*.log
 	env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=SS OUT_DIR=$(FLAT_DIR) \
-	    LEVEL_DB=$(SLICE_DB) LEVEL_SPEF='$(call level_spef,$(SLICE_DB))' \
+	    LEVEL_DB=$(SLICE_DB) LEVEL_SPEF='$(call level_spef,$(SLICE_DB),$(SLICE_VIEWS)/routed_SS.spef)' \
 	  $(LAYOUT_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/a2a_port_slice.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/a2a_port_slice.log; exit 1; }
 	env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=SS OUT_DIR=$(FLAT_DIR) \
-	    LEVEL_DB=$(TOP_DB) LEVEL_SPEF='$(call level_spef,$(TOP_DB))' \
+	    LEVEL_DB=$(TOP_DB) LEVEL_SPEF='$(call level_spef,$(TOP_DB),$(TOP_VIEWS)/greenling_a2a_SS.spef)' \
 	  $(LAYOUT_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/greenling_a2a.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/greenling_a2a.log; exit 1; }
 	grep -h 'parasitics estimated\|extracted parasitics' $(FLAT_DIR)/a2a_port_slice.log $(FLAT_DIR)/greenling_a2a.log
