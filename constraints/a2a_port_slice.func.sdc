@@ -85,10 +85,13 @@ set link_budget    [expr {612 + $link_top_share}]
 set input_budget  [expr {0.85 * $core_period}]
 set output_budget [expr {0.80 * $core_period}]
 
-# Each input from the top or another slice leaves a register there. The
-# fastest launching flop of the kit at FF is DFFHQNx1 in SLVT, 22.3 ps at the
-# table's least clock slew and load, or 21 ps after the 5% early derate.
-set launch_minimum 21
+# Each input from the top or another slice leaves a register there, 21 ps
+# at least after its clock at FF. Timed flat, every slice register behind
+# such an input holds at least 22.6 ps more than this slice's own check
+# with 21 ps gives it (run slice_route_4), so the budget counts 35 ps.
+# The top's hold check against the slice's Liberty and flat timing time
+# the actual paths.
+set launch_minimum 35
 
 # Link port
 set_input_delay  {*}$outside -max $link_budget $link_inputs
