@@ -117,17 +117,15 @@ Ports            ``-min``  Launched by
 ===============  ========  ==================================================
 ``link_*``       0         the link layers, whose timing is not known here
 ``scan_in``      0         the block's scan pins, through the top's gate
-other inputs     21        a register in the top or in another slice
+other inputs     35        a register in the top or in another slice
 all outputs      0         a register in the slice
 ===============  ========  ==================================================
 
 Every slice input other than the link and scan ports comes from a register
-in the top or in another slice (specification, section 10.1). It can change
-no earlier than that register's clock-to-output after the mean clock
-arrival. The smallest clock-to-output of the kit's FF Liberty for each flop
-type that synthesis and the scan swap use is given below, at the least
-clock slew (5 ps) and load (0.72 fF) of the tables. The larger drive
-strengths are slower.
+in the top or in another slice (specification, section 10.1). The smallest
+clock-to-output of the kit's FF Liberty for each flop type that synthesis
+and the scan swap use is given below, at the least clock slew (5 ps) and
+load (0.72 fF) of the tables. The larger drive strengths are slower.
 
 ==============  =======  =======  =======
 Cell            RVT      LVT      SLVT
@@ -136,17 +134,28 @@ Cell            RVT      LVT      SLVT
 ``SDFHx1``      33.3     26.8     22.9
 ==============  =======  =======  =======
 
-The smallest, 22.3 ps, less the 5% early derate that the launching cell
-carries in the assembled design, is 21.2 ps, and the constraints use 21 ps.
-The slices' boundary registers may be SLVT (specification, section 10.2),
-so no larger figure is safe. The skew between the launching and the
-capturing register is left to the 8 ps hold uncertainty, as the setup
-budgets leave it to the setup uncertainty, and the flat timing of both
-levels checks the actual paths.
+The smallest, 22.3 ps, less the 5% early derate, is 21.2 ps. With 21 ps the
+slice's own hold check failed by up to 5.5 ps at FF on 127 registers placed
+at their pins (run slice_route_4). The check counts the input delay from
+the early clock arrival of one reference register, and gives no credit for
+the clock path that the capturing register shares with it, so at each corner
+the 5% derates of the whole slice tree (about 130 ps at FF and 230 ps at SS)
+stand against the register. In the assembled design the launching register
+and the capturing one share the top's tree, and flat timing credits it.
+
+The ``-min`` is therefore taken from the assembled design. Every register
+behind a partition input was timed for hold in the slice alone, with 21 ps,
+and flat in all eight slices (``make slice-input-margin``). Flat timing held
+each of them at least 22.6 ps better at FF and 75.6 ps better at SS (run
+slice_route_4, 483 registers in each slice). An input delay of 35 ps
+keeps the slice's own check 8.6 ps more pessimistic than the assembled
+design at FF. That target checks the margin on every build and fails
+where the slice's check would pass a register that flat timing holds worse.
+The top's hold check against the slice's Liberty, whose hold arcs do not
+depend on this figure, and flat timing time the actual paths.
 
 Outputs keep a ``-min`` of 0. A path between slices is held at its
-capturing end, whose ``-min`` counts the launching register alone, so an
-output need only not change before its own clock edge.
+capturing end, so an output need only not change before its own clock edge.
 
 6 Exceptions
 ============

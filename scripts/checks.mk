@@ -12,9 +12,9 @@ latest_db = $(lastword $(wildcard $(addprefix $(1)/,$(addsuffix .odb,$(LAYOUT_ST
 SLICE_DB := $(call latest_db,$(SLICE_RESULTS))
 TOP_DB   := $(call latest_db,$(TOP_RESULTS))
 
-.PHONY: checks scan-shift scan-shift-slice scan-shift-top xprop-after-reset flat-timing check-targets
+.PHONY: checks scan-shift scan-shift-slice scan-shift-top xprop-after-reset flat-timing slice-input-margin check-targets
 
-checks: scan-shift xprop-after-reset flat-timing check-targets
+checks: scan-shift xprop-after-reset flat-timing slice-input-margin check-targets
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -80,6 +80,29 @@ flat-timing:
 	done; \
 	exit $$status
 
+
+# ----------------------------------------------------------------------------
+# Slice input hold: the slice's own budget against flat timing
+# ----------------------------------------------------------------------------
+# Every register behind a partition input is timed for hold on the slice's
+# own constraints and again flat, in all eight slices, on the netlists and
+# parasitics that flat-timing wrote. The slice's check must not be the
+# more optimistic one.
+MARGIN_CORNERS := SS FF
+slice-input-margin:
+	@test -f $(FLAT_DIR)/greenling_a2a.v || { echo "MARGIN FAIL: run flat-timing first"; exit 1; }
+	@status=0; \
+	for corner in $(MARGIN_CORNERS); do \
+	  env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=$$corner FLAT_DIR=$(FLAT_DIR) \
+	      LEVEL=slice SLICE_DB=$(SLICE_DB) \
+	    $(LAYOUT_RUN) $(ROOT)/scripts/slice_input_margin.tcl > $(FLAT_DIR)/margin_slice_$$corner.log 2>&1 \
+	    || { tail -5 $(FLAT_DIR)/margin_slice_$$corner.log; status=1; continue; }; \
+	  env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=$$corner FLAT_DIR=$(FLAT_DIR) LEVEL=flat \
+	    $(LAYOUT_RUN) $(ROOT)/scripts/slice_input_margin.tcl > $(FLAT_DIR)/margin_flat_$$corner.log 2>&1 || status=1; \
+	  grep -E '^MARGIN' $(FLAT_DIR)/margin_flat_$$corner.log \
+	    || { echo "MARGIN FAIL: $$corner ended without a verdict"; status=1; }; \
+	done; \
+	exit $$status
 # ----------------------------------------------------------------------------
 # Targets the sign-off command does not measure
 # ----------------------------------------------------------------------------
