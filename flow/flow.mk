@@ -125,10 +125,10 @@ route-slice: grt-slice
 # ECO on the routed database for what routing left
 # ----------------------------------------------------------------------------
 # Setup and hold at SS first, then hold at FF, each corner in a session of its own.
-# Hold is repaired to 0 ps with no margin. An input registered at its pin meets
-# hold at FF by 1 to 5 ps with its port buffer alone, and the smallest hold
-# buffer costs about 34 ps at SS, more than the 15% setup budget has left.
-# Sign-off read hold 3 to 4 ps better than this step's own extraction.
+# Hold is repaired to 0 ps with no margin, since the smallest hold buffer
+# costs about 34 ps at SS, more than the 15% input budget leaves an input
+# registered at its pin. Setup is repaired to 2 ps: the final database read
+# the ECO's last path 0.5 ps worse (run slice_route_5, land_wdata_q[59]).
 eco-slice: route-slice
 	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/scripts/slice_eco.tcl $(EXTRACT_SCRIPTS) $(LAYOUT_HOOKS), \
 	  cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_4_eco.odb && \
@@ -136,7 +136,7 @@ eco-slice: route-slice
 	    cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_4_eco_in.odb && \
 	    env DESIGN_DB=$(SLICE_RESULTS)/5_4_eco_in.odb OUT_DB=$(SLICE_RESULTS)/5_4_eco.odb CORNER_NAME=$$corner \
 	        DESIGN_SDC=$(SLICE_SDC) REPORT_DIR=$(SLICE_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
-	        HOLD_SLACK_MARGIN=0 NUM_CORES=$(LAYOUT_CORES) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	        HOLD_SLACK_MARGIN=0 SETUP_SLACK_MARGIN=2 NUM_CORES=$(LAYOUT_CORES) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_eco.tcl > $(SLICE_BUILD)/eco_$$corner.log 2>&1 \
 	    || { tail -30 $(SLICE_BUILD)/eco_$$corner.log; exit 1; }; \
 	  done; \

@@ -37,7 +37,7 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_before
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_before_$::env(CORNER_NAME).txt
 puts [format "before ECO at %s: setup %.1f ps, hold %.1f ps" $::env(CORNER_NAME) $setup_before $hold_before]
 
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= $::env(SETUP_SLACK_MARGIN) && $hold_before >= 0} {
   puts "nothing to repair, the database is kept as it is"
   write_db $::env(OUT_DB)
   exit
@@ -72,7 +72,8 @@ foreach net [$block getNets] {
 source $::env(LAYOUT_HOOKS)
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose \
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -verbose \
   {*}[hold_repair_options]
 detailed_placement
 
