@@ -57,14 +57,16 @@ late-pins: constraints-late $(LATE_BASE_STAGE)
 	  grep -h -E '^(W channel|east edge|pins on|port |reroute)' $(LATE_BUILD)/pins.log)
 
 # ----------------------------------------------------------------------------
-# Timing repair, SS then FF, each corner in a session of its own
+# Timing repair: SS, then FF, then the trim of hold buffers with both loaded
 # ----------------------------------------------------------------------------
-# The hold margin is the base ECO's (TOP_ECO_HOLD_MARGIN)
+# Each corner is repaired in a session of its own, as in the base revision's
+# ECO, and the trim takes off the hold buffers that FF does not need from
+# the paths that miss setup at SS. The margins are the base ECO's.
 LATE_HOLD_MARGIN ?= $(TOP_ECO_HOLD_MARGIN)
 
 late-repair: late-pins
-	$(call stage,late-repair,$(STAMPS)/late-pins $(STAMPS)/constraints-late $(call LATE_SCRIPT,late_repair.tcl) \
-	    $(call TOP_BACK_SCRIPT,read_corner.tcl top_fastroute.tcl), \
+	$(call stage,late-repair,$(STAMPS)/late-pins $(STAMPS)/constraints-late \
+	    $(call LATE_SCRIPT,late_repair.tcl late_trim.tcl) $(call TOP_BACK_SCRIPT,read_corner.tcl top_fastroute.tcl), \
 	  cp $(LATE_ECO)/1_pins.odb $(LATE_ECO)/2_repair.odb && \
 	  for corner in SS FF; do \
 	    cp $(LATE_ECO)/2_repair.odb $(LATE_ECO)/2_repair_in.odb && \
@@ -75,7 +77,16 @@ late-repair: late-pins
 	    $(LAYOUT_RUN) $(ROOT)/eco/late_repair.tcl > $(LATE_BUILD)/repair_$$corner.log 2>&1 \
 	    || { tail -30 $(LATE_BUILD)/repair_$$corner.log; exit 1; }; \
 	    grep -h -E '^(before|after) ECO|^ECO|^nothing|^W output' $(LATE_BUILD)/repair_$$corner.log; \
-	  done)
+	  done; \
+	  cp $(LATE_ECO)/2_repair.odb $(LATE_ECO)/2_repair_in.odb && \
+	  env DESIGN_DB=$(LATE_ECO)/2_repair_in.odb OUT_DB=$(LATE_ECO)/2_repair.odb \
+	      DESIGN_SDC=$(LATE_SDC) REPORT_DIR=$(LATE_ECO)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
+	      BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN) \
+	      TRIM_REPAIR_MARGIN=$(TOP_TRIM_REPAIR_MARGIN) TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) \
+	      FLOW_SCRIPTS=$(ROOT)/flow/scripts NUM_CORES=$(LAYOUT_CORES) \
+	  $(LAYOUT_RUN) $(ROOT)/eco/late_trim.tcl > $(LATE_BUILD)/trim.log 2>&1 \
+	  || { tail -30 $(LATE_BUILD)/trim.log; exit 1; }; \
+	  grep -h -E '^(before|after) trim|^trim:|^nothing' $(LATE_BUILD)/trim.log)
 
 eco-late: late-repair
 

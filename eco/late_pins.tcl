@@ -2,6 +2,7 @@
 # late_pins.tcl : W channel pins moved to the east edge
 # ============================================================================
 
+set_thread_count $::env(NUM_CORES)
 read_db $::env(DESIGN_DB)
 source $::env(FLOW_SCRIPTS)/top_fastroute.tcl
 
@@ -17,7 +18,10 @@ proc um {dbu} {
 # ----------------------------------------------------------------------------
 # W channel ports in bus order
 # ----------------------------------------------------------------------------
-# Data, then strobes, then the handshake, each bus by ascending bit
+# The handshake comes first, at the south end nearest the AXI tracker's
+# registers and the lanes' clock gates, then data and strobes by ascending
+# bit. Lane 0 of the data, whose registers stand farthest west, then lies
+# lowest in the strip beside them.
 proc ports_matching {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -29,7 +33,7 @@ proc ports_matching {pattern} {
 }
 
 set w_names {}
-foreach pattern {axi_wdata* axi_wstrb* axi_wlast axi_wvalid axi_wready} {
+foreach pattern {axi_wvalid axi_wready axi_wlast axi_wdata* axi_wstrb*} {
   set group [ports_matching $pattern]
   if {![llength $group]} {
     error "no W channel port matches $pattern"

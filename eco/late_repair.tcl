@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------------
 # One corner, extracted
 # ----------------------------------------------------------------------------
+set_thread_count $::env(NUM_CORES)
 source $::env(FLOW_SCRIPTS)/read_corner.tcl
 read_db $::env(DESIGN_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -177,6 +178,57 @@ if {$corner eq "FF"} {
 repair_timing -setup -hold -hold_margin $margin -repair_tns 100 -verbose
 if {$corner eq "FF"} {
   unset_dont_use $slower_buffers
+}
+
+# The setup repair gains nothing on the W outputs, whose repeaters were laid
+# for the south edge (run eco_late_1: -84.5 ps before and after it). Every
+# cell on a failing W output path, from the register on, is taken to SLVT
+# and then a size up, round by round, until the paths meet or nothing is left
+# to change. Sizes and thresholds keep each cell where it stands.
+set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f}
+proc stronger {master} {
+  global buffer_sizes
+  if {![regexp {^(SDFHx1|INVx[0-9]+|BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
+    return ""
+  }
+  if {$vt ne "SL"} {
+    return ${base}_ASAP7_75t_SL
+  }
+  set index [lsearch $buffer_sizes $base]
+  if {$index >= 0 && $index + 1 < [llength $buffer_sizes]} {
+    return [lindex $buffer_sizes [expr {$index + 1}]]_ASAP7_75t_SL
+  }
+  if {[regexp {^INVx([0-9]+)$} $base -> drive] && $drive < 4} {
+    return INVx[expr {$drive + 1}]_ASAP7_75t_SL
+  }
+  return ""
+}
+
+if {$corner eq "SS"} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set swaps 0
+    foreach path_end [sta::find_timing_paths -to $w_outputs -path_delay max -sort_by_slack \
+                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set launched 0
+      foreach pin [lreverse [[$path_end path] pins]] {
+        set pin_name [get_full_name $pin]
+        if {[regexp {^(.+)/(Q|QN)$} $pin_name -> inst]} {
+          set launched 1
+        } elseif {!$launched || ![regexp {^(.+)/Y$} $pin_name -> inst]} {
+          continue
+        }
+        set master [stronger [[[$block findInst $inst] getMaster] getName]]
+        if {$master ne "" && [[ord::get_db] findMaster $master] ne "NULL"} {
+          replace_cell [get_cells $inst] [get_lib_cells */$master]
+          incr swaps
+        }
+      }
+    }
+    puts "W outputs, round $round: $swaps cells changed, setup [path_slack max -to $w_outputs]"
+    if {$swaps == 0} {
+      break
+    }
+  }
 }
 
 # Only new and resized cells are made legal. Every unchanged cell and every
