@@ -47,11 +47,20 @@ top_route_2 a       routed       -2.2       not read    +0.1      489 edges     
 top_route_2 b       routed       -6.5       -304.2      +2.2      489 edges     0          not read
 top_route_3         routed       -12.7      -0.053      +6.9      not read      0          8,690 um2
 top_route_4         routed       -7.3       -0.519      +6.1      not read      not run    not read
-top_route_5         routed       -6.5       -0.317      +6.5      not read      not run    not read
+top_route_5         routed       -6.5       -0.317      +6.5      439 edges     0          8,931 um2
+slice_route_4       routed       +2.2       0.0         -5.5      none          0          5,284 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add
-165,421 um2 (183,316 um2 in the outline of slice_place_3).
+165,421 um2 (183,316 um2 in the outline of slice_place_3). The overflow,
+DRC and area of top_route_5 come from its repeat on a new machine, on
+0fd4f55 with the same flow code and 8 threads, which gave the same final
+slack (-0.2 ps in the flow's report) and the same sign-off slack in an
+OpenROAD session set up as sign-off's. The top's overflow counts gcell
+edges one track over the capacity that global routing keeps back for
+detailed routing, each with free tracks. Detailed routing of the same
+database ended with no violation. The overflow and area of top_route_3
+and top_route_4 were not read before their builds were removed.
 
 2 Equivalence
 =============

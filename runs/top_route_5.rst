@@ -83,3 +83,28 @@ layout.
 routing, drc, lvs, ir, grid, clocks and the other layout checks were not
 run on top_route_5; their last results are those of top_route_3, whose
 layout differs from this one by the tree taps and the ECO's buffers.
+
+6 Repeat on a new machine
+=========================
+
+The build was repeated with ``make views-top LAYOUT_CORES=8
+SYNTH_THREADS=8`` on 0fd4f55, whose flow code is that of 7d60799, after the
+slice of slice_route_4. The flow's final report read the same figures (func
+SS setup -0.2 ps on 1 end, FF hold +11.7 ps). Sign-off's timing was
+repeated in an OpenROAD session set up as sign-off sets it up (the DEF
+extracted in OpenROAD with the kit's via resistances, one corner loaded,
+the parasitics read before the constraints): func SS setup -6.5 ps on 177
+ends and FF hold +6.5 ps, as in sign-off's run so_c2. The difference is
+traced in slice_route_4 and top_route_6.
+
+Global routing of this build ended with 439 gcell edges one track over the
+capacity that it keeps back for detailed routing, each with free tracks,
+and none short of tracks::
+
+    [INFO GRT-9038] Overflow: 439 tracks on 439 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9010] 439 gcell edges exceed the adjusted capacity by 439 tracks; all have free tracks.
+
+Detailed routing of the same database ended with no violation
+(``5_route_drc.rpt``), and sign-off's routing check of top_route_3, which
+had 489 such edges, passed. The overflow is therefore in the reserve, not
+in tracks that detailed routing needs, and no change was made for it.
