@@ -105,6 +105,6 @@ and none short of tracks::
     [INFO GRT-9010] 439 gcell edges exceed the adjusted capacity by 439 tracks; all have free tracks.
 
 Detailed routing of the same database ended with no violation
-(``5_route_drc.rpt``), and sign-off's routing check of top_route_3, which
-had 489 such edges, passed. The overflow is therefore in the reserve, not
+(``5_route_drc.rpt``). Sign-off's routing check passed on top_route_3,
+whose overflow was not recorded. The overflow is therefore in the reserve, not
 in tracks that detailed routing needs, and no change was made for it.
