@@ -113,6 +113,6 @@ own equivalence check was not run for this record.
 
 The late netlist was proved while the late revision's final stage was still
 writing its timing reports, from the netlist file that stage had already
-written. Flow and constraint commits after 3dc98c5 (0103ad5, a50cd4f,
+written. The stage then ended with the same file (same SHA-256). Flow and constraint commits after 3dc98c5 (0103ad5, a50cd4f,
 7884971) came after the base netlist was written, so a rebuild of either
 revision needs ``make eq-all eq-faults`` again.
