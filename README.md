@@ -95,7 +95,7 @@ the project's sign-off. `build/` holds every result and is not committed.
 
 | Command                      | Does                                                          |
 |------------------------------|---------------------------------------------------------------|
-| `make ci`                    | the test command of CI (`.ci/run`), about 25 minutes          |
+| `make ci`                    | the test command of CI (`.ci/run`), 12 to 16 minutes          |
 | `make -f tb/bench.mk bench`  | the eleven testbench runs on the RTL                          |
 | `make model`                 | the Murphi models (needs the rumur package), outside CI       |
 | `make views-slice`           | the slice from synthesis to GDS, LEF, Liberty, netlist, SPEF  |
@@ -104,16 +104,25 @@ the project's sign-off. `build/` holds every result and is not committed.
 | `make signoff`               | both levels to GDS, then the sign-off run of each             |
 | `make checks`                | the project's own scan, four-state, flat timing and target checks |
 
-`make ci` runs the bench with mutants at both levels, the slice's flow
-through global placement with its equivalence check, the top's flow through
-global placement on the placed slice's abstract, `signoff run --early` on
-both placed levels, and the floorplan and scan check. The layout runs use
+`make ci` runs the function checks of both levels beside the flow steps.
+The function checks of each level are one `signoff run --only
+lock,design,bench,coverage,mutants`. The flow steps run in turn: the slice's
+flow through global placement with its equivalence check, the top's flow
+through global placement on the placed slice's abstract, `signoff run
+--early` on both placed levels, and the floorplan and scan check. They keep
+4 threads, and the function checks share the other cores 5 to 2 between the
+top and the slice. `CI_CORES` gives the number of cores, which is otherwise
+what `nproc` reports. Each step leaves its log in `build/ci`, and the summary
+lists each step's verdict with its wall and CPU seconds. The layout runs use
 `LAYOUT_CORES` threads (4 unless given); the figures above come from runs at
 8 (`make handoff LAYOUT_CORES=8 SYNTH_THREADS=8`), and a run repeats exactly
 at a fixed count.
 
-A clean clone of 7d60799 passed `.ci/run` with an empty HOME (8 passed,
-0 failed). Later commits change only records, documents and
-`signoff/pending`.
+A clean clone of f6ebbf6 ran `.ci/run` with an empty HOME in 1,415 s, held
+to 6 of the 15 cores because the machine was shared (run ci_2 of
+`runs/ci_time.rst`). Every step passed but the slice's early run, whose
+constraints check fails since a50cd4f raised the slice's least input delay
+to 35 ps. On the whole machine CI is estimated at 12 to 16 minutes, set by
+the flow steps. That time has not been measured.
 
 `runs/signoff.csv` is written by `signoff run --record`.
