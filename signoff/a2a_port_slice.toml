@@ -37,12 +37,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.047]
 output_ns = [0.0, 4.047]
 
-# Every other input leaves a register in the top or in another slice, so its
-# minimum delay is that register's least clock-to-output at FF (21 ps after
-# the early derate, 2.3% of the period), as the constraints document derives.
+# Every other input leaves a register in the top or in another slice. Its
+# minimum delay of 35 ps (3.72% of the period) is taken from flat timing of
+# the assembled design, as the constraints document derives in its slice
+# port budgets; make slice-input-margin checks it on every build.
 [[timing.port]]
 name       = ["*"]
-input_pct  = [2.3, 85]
+input_pct  = [3.72, 85]
 output_pct = [0, 80]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4.0
