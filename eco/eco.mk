@@ -61,8 +61,11 @@ late-pins: constraints-late $(LATE_BASE_STAGE)
 # ----------------------------------------------------------------------------
 # Each corner is repaired in a session of its own, as in the base revision's
 # ECO, and the trim takes off the hold buffers that FF does not need from
-# the paths that miss setup at SS. The margins are the base ECO's.
-LATE_HOLD_MARGIN ?= $(TOP_ECO_HOLD_MARGIN)
+# the paths near a setup miss at SS. The margins are the base ECO's. The
+# trim's target covers the 13.7 ps by which its session read the R data
+# ends better than SS alone (run eco_late_1). Times in ps.
+LATE_HOLD_MARGIN       ?= $(TOP_ECO_HOLD_MARGIN)
+LATE_TRIM_SETUP_TARGET ?= 15
 
 late-repair: late-pins
 	$(call stage,late-repair,$(STAMPS)/late-pins $(STAMPS)/constraints-late \
@@ -83,6 +86,7 @@ late-repair: late-pins
 	      DESIGN_SDC=$(LATE_SDC) REPORT_DIR=$(LATE_ECO)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
 	      BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN) \
 	      TRIM_REPAIR_MARGIN=$(TOP_TRIM_REPAIR_MARGIN) TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) \
+	      TRIM_SETUP_TARGET=$(LATE_TRIM_SETUP_TARGET) OUT_SDC=$(LATE_ECO)/2_repair.sdc \
 	      FLOW_SCRIPTS=$(ROOT)/flow/scripts NUM_CORES=$(LAYOUT_CORES) \
 	  $(LAYOUT_RUN) $(ROOT)/eco/late_trim.tcl > $(LATE_BUILD)/trim.log 2>&1 \
 	  || { tail -30 $(LATE_BUILD)/trim.log; exit 1; }; \
@@ -107,7 +111,7 @@ final-late: eco-late
 	    $(call TOP_BACK_SCRIPT,top_final_prepare.tcl top_final_corners.tcl report_routed.tcl), \
 	  mkdir -p $(LATE_RESULTS) && \
 	  cp $(LATE_ECO)/2_repair.odb $(LATE_RESULTS)/5_route.odb && \
-	  cp $(LATE_SDC) $(LATE_RESULTS)/5_route.sdc && \
+	  cp $(LATE_ECO)/2_repair.sdc $(LATE_RESULTS)/5_route.sdc && \
 	  $(LATE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  mkdir -p $(LATE_FINAL) && \
 	  for kind in odb def gds v spef; do \

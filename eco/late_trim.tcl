@@ -5,11 +5,17 @@
 # R data is registered at its pins by registers clocked about 70 ps before
 # the mean, behind hold buffers that the base revision's 424 ps left room
 # for. At 518 ps those paths miss setup at SS while hold at FF keeps slack.
-# Both corners are loaded. On each end that misses setup at SS, hold buffers
-# of its worst path come off, largest FF delay first, while the end's hold
-# slack at FF covers their delay with TRIM_HOLD_MARGIN left. Sizes and
-# thresholds then take what still misses, and a hold repair that sees both
-# corners mends any end past a removed buffer.
+# Both corners are loaded. On each end that misses setup at SS, and each
+# port path within TRIM_SETUP_TARGET of a miss, hold buffers of its worst
+# path come off, largest FF delay first, while the end's hold slack at FF
+# covers their delay with TRIM_HOLD_MARGIN left. Sizes and thresholds then take what still misses,
+# and a hold repair that sees both corners mends any end past a removed
+# buffer.
+#
+# With both corners loaded the port budgets take another reference register
+# than in a session of one corner. Run eco_late_1 read R data at 0.0 ps here
+# and at -13.7 ps (69 ends) at SS alone, where the same ends kept 71 ps of
+# hold slack at FF, hence the target above 0 on port paths.
 
 # ----------------------------------------------------------------------------
 # Both corners, each with the slices' view of its own
@@ -56,6 +62,10 @@ extract $out/trim_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
+
+# The final stage times the database by the constraints as written here,
+# with the reference registers of the port budgets resolved after the tree
+write_sdc $::env(OUT_SDC)
 
 # ----------------------------------------------------------------------------
 # Slack of the whole top and of the AXI data ports
@@ -109,8 +119,18 @@ proc step {from to} {
   expr {max($to_rise - $from_rise, $to_fall - $from_fall)}
 }
 
-set path_ends [sta::find_timing_paths -path_delay max -corner slow -sort_by_slack \
-                 -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+# Ends that miss setup at SS, and port paths within the target of a miss
+proc is_port {pin} {
+  return [expr {[string first / [get_full_name $pin]] < 0}]
+}
+set path_ends {}
+foreach path_end [sta::find_timing_paths -path_delay max -corner slow -sort_by_slack \
+                    -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::env(TRIM_SETUP_TARGET)] {
+  set pins [lreverse [[$path_end path] pins]]
+  if {[$path_end slack] < 0 || [is_port [lindex $pins 0]] || [is_port [lindex $pins end]]} {
+    lappend path_ends $path_end
+  }
+}
 set chosen {}
 set removed [dict create]
 set estimated_gain 0.0
@@ -123,7 +143,8 @@ foreach path_end $path_ends {
     if {![regexp {^(.+)/(Y|Q|QN)$} [get_full_name $pin] -> inst output]} {
       continue
     }
-    if {$output eq "Y" && [string match hold* $inst]} {
+    if {$output eq "Y" && [string match hold* $inst] &&
+        [string match BUF* [[[$block findInst $inst] getMaster] getName]]} {
       set delay [step $previous_output $pin]
       if {[dict exists $removed $inst]} {
         # Taken out for an end before: its delay is gone from this one too
@@ -145,7 +166,7 @@ foreach path_end $path_ends {
   }
 }
 set chosen [lsort -unique $chosen]
-puts [format "trim: %d ends miss setup at SS; %d hold buffers chosen, %.1f ps of FF delay" \
+puts [format "trim: %d ends within the target at SS; %d hold buffers chosen, %.1f ps of FF delay" \
   [llength $path_ends] [llength $chosen] $estimated_gain]
 
 if {![llength $chosen]} {
