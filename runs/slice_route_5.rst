@@ -10,7 +10,7 @@ BUILD=... LAYOUT_CORES=8 SYNTH_THREADS=8`` on commit 7884971, which adds to
 slice_route_4's code the extraction in OpenROAD for every routed timing,
 the constraints read after the parasitics, the 35 ps input minimum, and a
 setup margin of 2 ps in the ECO. It was signed off with ``signoff run
-signoff/a2a_port_slice.toml -j 6 --record`` on commit 8e3c5b2 (34 min,
+signoff/a2a_port_slice.toml -j 6 --record`` on commit b546bb6 (34 min,
 beside the top's layout)::
 
     PASS  slack        36 of 36 items passed, 643 s
