@@ -53,7 +53,7 @@ FLAT_MODES   := func shift
 clock_tree    = $(if $(filter 4_cts 5_route 6_final,$(basename $(notdir $(1)))),1,0)
 # A routed level's parasitics are those of its views, extracted as sign-off
 # extracts; the flow's own 6_final.spef comes from the router's extractor.
-level_spef    = $(if $(filter 6_final,$(basename $(notdir $(1)))),$(wildcard $(2)))
+level_spef    = $(if $(filter 6_final,$(basename $(notdir $(1)))),$(2))
 
 flat-timing:
 	@test -n '$(SLICE_DB)' -a -n '$(TOP_DB)' || { echo "FLAT FAIL: a level has no layout"; exit 1; }

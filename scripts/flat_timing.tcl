@@ -34,6 +34,9 @@ if {[info exists ::env(LEVEL_DB)]} {
     }
   }
   write_verilog -remove_cells $physical $out_dir/$level.v
+  if {[info exists ::env(LEVEL_SPEF)] && $::env(LEVEL_SPEF) ne "" && ![file exists $::env(LEVEL_SPEF)]} {
+    give_up "the routed $level has no $::env(LEVEL_SPEF)"
+  }
   if {[info exists ::env(LEVEL_SPEF)] && [file exists $::env(LEVEL_SPEF)]} {
     file copy -force $::env(LEVEL_SPEF) $out_dir/$level.spef
     puts "$level: extracted parasitics"
