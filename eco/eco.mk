@@ -156,6 +156,7 @@ LATE_DATA_BUDGET := 518
 
 check-late-budgets: constraints-late
 	test -f $(LATE_FINAL)/final.odb || { echo "BUDGET FAIL: no late final database"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/late_budgets
 	env DESIGN_DB=$(LATE_FINAL)/final.odb DESIGN_SDC=$(LATE_SDC_DIR)/greenling_a2a.func.sdc \
 	    OUT_DIR=$(CHECKS_DIR)/late_budgets LATE_DATA_BUDGET=$(LATE_DATA_BUDGET) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) FLOW_SCRIPTS=$(ROOT)/flow/scripts \
