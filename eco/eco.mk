@@ -57,40 +57,45 @@ late-pins: constraints-late $(LATE_BASE_STAGE)
 	  grep -h -E '^(W channel|east edge|pins on|port |reroute)' $(LATE_BUILD)/pins.log)
 
 # ----------------------------------------------------------------------------
-# Timing repair: SS, then FF, then the trim of hold buffers with both loaded
+# Timing repair: SS, FF, the trim of hold buffers with both loaded, SS again
 # ----------------------------------------------------------------------------
 # Each corner is repaired in a session of its own, as in the base revision's
 # ECO, and the trim takes off the hold buffers that FF does not need from
-# the paths near a setup miss at SS. The margins are the base ECO's. The
-# trim's target covers the 13.7 ps by which its session read the R data
-# ends better than SS alone (run eco_late_1). Times in ps.
+# the paths near a setup miss at SS. The last SS session sizes what the trim
+# left: run eco_late_1 went from -10.9 to -2.1 ps at SS with it, and hold at
+# FF from 5.4 to 5.7 ps. The hold margins are the base ECO's. The trim's
+# target covers the 13.7 ps by which its session read the R data ends better
+# than SS alone. Times in ps.
 LATE_HOLD_MARGIN       ?= $(TOP_ECO_HOLD_MARGIN)
 LATE_TRIM_SETUP_TARGET ?= 15
+LATE_W_SETUP_MARGIN    ?= 5
+
+LATE_REPAIR_RUN = cp $(LATE_ECO)/2_repair.odb $(LATE_ECO)/2_repair_in.odb && \
+  env DESIGN_DB=$(LATE_ECO)/2_repair_in.odb OUT_DB=$(LATE_ECO)/2_repair.odb CORNER_NAME=$(1) \
+      DESIGN_SDC=$(LATE_SDC) REPORT_DIR=$(LATE_ECO)/reports/$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+      BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) HOLD_SLACK_MARGIN=$(LATE_HOLD_MARGIN) \
+      W_SETUP_MARGIN=$(LATE_W_SETUP_MARGIN) FLOW_SCRIPTS=$(ROOT)/flow/scripts NUM_CORES=$(LAYOUT_CORES) \
+  $(LAYOUT_RUN) $(ROOT)/eco/late_repair.tcl > $(LATE_BUILD)/$(2).log 2>&1 \
+  || { tail -30 $(LATE_BUILD)/$(2).log; exit 1; }; \
+  grep -h -E '^(before|after) ECO|^ECO|^nothing|^W output' $(LATE_BUILD)/$(2).log
 
 late-repair: late-pins
 	$(call stage,late-repair,$(STAMPS)/late-pins $(STAMPS)/constraints-late \
 	    $(call LATE_SCRIPT,late_repair.tcl late_trim.tcl) $(call TOP_BACK_SCRIPT,read_corner.tcl top_fastroute.tcl), \
 	  cp $(LATE_ECO)/1_pins.odb $(LATE_ECO)/2_repair.odb && \
-	  for corner in SS FF; do \
-	    cp $(LATE_ECO)/2_repair.odb $(LATE_ECO)/2_repair_in.odb && \
-	    env DESIGN_DB=$(LATE_ECO)/2_repair_in.odb OUT_DB=$(LATE_ECO)/2_repair.odb CORNER_NAME=$$corner \
-	        DESIGN_SDC=$(LATE_SDC) REPORT_DIR=$(LATE_ECO)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
-	        BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) HOLD_SLACK_MARGIN=$(LATE_HOLD_MARGIN) \
-	        FLOW_SCRIPTS=$(ROOT)/flow/scripts NUM_CORES=$(LAYOUT_CORES) \
-	    $(LAYOUT_RUN) $(ROOT)/eco/late_repair.tcl > $(LATE_BUILD)/repair_$$corner.log 2>&1 \
-	    || { tail -30 $(LATE_BUILD)/repair_$$corner.log; exit 1; }; \
-	    grep -h -E '^(before|after) ECO|^ECO|^nothing|^W output' $(LATE_BUILD)/repair_$$corner.log; \
-	  done; \
+	  $(call LATE_REPAIR_RUN,SS,repair_SS) && \
+	  $(call LATE_REPAIR_RUN,FF,repair_FF) && \
 	  cp $(LATE_ECO)/2_repair.odb $(LATE_ECO)/2_repair_in.odb && \
 	  env DESIGN_DB=$(LATE_ECO)/2_repair_in.odb OUT_DB=$(LATE_ECO)/2_repair.odb \
-	      DESIGN_SDC=$(LATE_SDC) REPORT_DIR=$(LATE_ECO)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
+	      DESIGN_SDC=$(LATE_SDC) REPORT_DIR=$(LATE_ECO)/reports/trim PLATFORM_DIR=$(PLATFORM_DIR) \
 	      BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN) \
 	      TRIM_REPAIR_MARGIN=$(TOP_TRIM_REPAIR_MARGIN) TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) \
 	      TRIM_SETUP_TARGET=$(LATE_TRIM_SETUP_TARGET) OUT_SDC=$(LATE_ECO)/2_repair.sdc \
 	      FLOW_SCRIPTS=$(ROOT)/flow/scripts NUM_CORES=$(LAYOUT_CORES) \
 	  $(LAYOUT_RUN) $(ROOT)/eco/late_trim.tcl > $(LATE_BUILD)/trim.log 2>&1 \
 	  || { tail -30 $(LATE_BUILD)/trim.log; exit 1; }; \
-	  grep -h -E '^(before|after) trim|^trim:|^nothing' $(LATE_BUILD)/trim.log)
+	  grep -h -E '^(before|after) trim|^trim:|^nothing' $(LATE_BUILD)/trim.log && \
+	  $(call LATE_REPAIR_RUN,SS,repair_SS_last))
 
 eco-late: late-repair
 

@@ -182,9 +182,12 @@ if {$corner eq "FF"} {
 
 # The setup repair gains nothing on the W outputs, whose repeaters were laid
 # for the south edge (run eco_late_1: -84.5 ps before and after it). Every
-# cell on a failing W output path, from the register on, is taken to SLVT
-# and then a size up, round by round, until the paths meet or nothing is left
-# to change. Sizes and thresholds keep each cell where it stands.
+# cell on a W output path with less than W_SETUP_MARGIN of slack, from the
+# register on, is taken to SLVT and then a size up, round by round, until
+# the paths meet or nothing is left to change. Sizes and thresholds keep
+# each cell where it stands. The margin covers the wires that the detailed
+# route lays after this estimate (run eco_late_1: 0.1 ps here, -2.1 ps once
+# extracted).
 set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f}
 proc stronger {master} {
   global buffer_sizes
@@ -208,7 +211,7 @@ if {$corner eq "SS"} {
   for {set round 1} {$round <= 4} {incr round} {
     set swaps 0
     foreach path_end [sta::find_timing_paths -to $w_outputs -path_delay max -sort_by_slack \
-                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                        -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(W_SETUP_MARGIN)] {
       set launched 0
       foreach pin [lreverse [[$path_end path] pins]] {
         set pin_name [get_full_name $pin]
