@@ -21,7 +21,7 @@ design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(ope
 
 .PHONY: synth-slice floorplan-slice gplace-slice place-slice abstract-slice \
         cts-slice grt-slice route-slice eco-slice final-slice views-slice \
-        ci-flow ci-slice ci-top check-floorplan eq-slice synth-top floorplan-top gplace-top place-top pictures
+        ci-flow ci-slice ci-top check-floorplan eq-slice synth-top floorplan-top gplace-top place-top pictures pictures-routed
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -291,6 +291,18 @@ pictures:
 	    PICTURE_RESOLUTION=0.25 EXTRA_LEFS=$(TOP_SLICE_VIEWS)/a2a_port_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PICTURE_RUN) $(ROOT)/flow/scripts/picture.tcl
 	python3 $(ROOT)/flow/scripts/shrink_png.py $(BUILD)/pictures/greenling_a2a_full.png $(BUILD)/pictures/greenling_a2a.png 4
+
+# Both revisions of the routed top, drawn the same way. The late revision's
+# folder comes from eco/eco.mk.
+picture_top = env DESIGN_DEF=$(1)/final.def PICTURE=$(BUILD)/pictures/$(2)_full.png \
+    PICTURE_RESOLUTION=0.25 EXTRA_LEFS=$(TOP_SLICE_VIEWS)/a2a_port_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PICTURE_RUN) $(ROOT)/flow/scripts/picture.tcl && \
+  python3 $(ROOT)/flow/scripts/shrink_png.py $(BUILD)/pictures/$(2)_full.png $(BUILD)/pictures/$(2).png 4
+
+pictures-routed:
+	mkdir -p $(BUILD)/pictures
+	$(call picture_top,$(TOP_FINAL),greenling_a2a_routed)
+	$(call picture_top,$(LATE_FINAL),greenling_a2a_late_routed)
 
 # Top level from the clock tree on
 -include $(ROOT)/flow/top_backend.mk
