@@ -65,7 +65,7 @@ late-pins: constraints-late $(LATE_BASE_STAGE)
 # left: run eco_late_1 went from -10.9 to -2.1 ps at SS with it, and hold at
 # FF from 5.4 to 5.7 ps. The hold margins are the base ECO's. The trim's
 # target covers the 13.7 ps by which its session read the R data ends better
-# than SS alone. Times in ps.
+# than the final report did. Times in ps.
 LATE_HOLD_MARGIN       ?= $(TOP_ECO_HOLD_MARGIN)
 LATE_TRIM_SETUP_TARGET ?= 15
 LATE_W_SETUP_MARGIN    ?= 5

@@ -13,9 +13,10 @@
 # buffer.
 #
 # With both corners loaded the port budgets take another reference register
-# than in a session of one corner. Run eco_late_1 read R data at 0.0 ps here
-# and at -13.7 ps (69 ends) at SS alone, where the same ends kept 71 ps of
-# hold slack at FF, hence the target above 0 on port paths.
+# than in a session of one corner. In run eco_late_1 this session left R
+# data at 0.0 ps and the final report read -13.7 ps (69 ends), where the
+# same ends kept 71 ps of hold slack at FF, hence the target above 0 on
+# port paths.
 
 # ----------------------------------------------------------------------------
 # Both corners, each with the slices' view of its own
