@@ -8,29 +8,51 @@ landing zones, in a pairwise schedule of up to 128 ranks. It is built in ASAP7
 at 1.0625 GHz (941 ps) as a top level with eight hardened port slices
 (`a2a_port_slice`, four 256x128 SRAMs each).
 
-![Placed top level, run top_route_3](runs/greenling_a2a_placed.png)
+Release 1.0 hands off two revisions of the top. The base revision has the
+W channel (`axi_wdata`, `axi_wstrb`, `axi_wvalid`, `axi_wready`,
+`axi_wlast`) at the east end of the south edge; the late revision moves it
+to the east edge by an ECO on the routed base and budgets R and W data at
+518 ps in place of 424 ps.
 
-The picture is the placed top of run top_route_3 (commit f91f768): the eight
-slices along the north edge, the top's logic in the strip below them. Builds
-top_route_4 and top_route_5 keep this placement.
+![Routed top, base revision, run top_route_6](runs/greenling_a2a_routed.png)
+
+![Routed top, late revision, run eco_late_2](runs/greenling_a2a_late_routed.png)
+
+The pictures are the routed tops of runs top_route_6 and eco_late_2 (commit
+7884971 for the base, the late ECO scripts of 9e4f7e2): the eight slices
+along the north edge, the top's logic in the strip below them. In the late
+revision the W pins stand on the east edge of the strip.
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS and every hand-off
-view with `make handoff`. The slice has a complete sign-off run in both
-modes at every corner, open on hold only. The top has its first complete
-sign-off report, a whole run of build top_route_3 (layout of f91f768, run
-on 756ee7d, 4 h 55 min at -j 10): SIGNOFF OPEN, 26 checks pass (DRC, LVS,
-routing, IR, grid, clocks and every function check among them), open on
-setup (-12.7 ps), slew (6 pins) and levels (the slice is open)
-(`runs/top_route_3.rst`, section 6). Two later builds mend the slew and
-move the setup misses: top_route_4 (6c08aff) and top_route_5 (7d60799,
-the current layout), judged with `signoff run --only slack,electrical`:
-electrical passes, setup at SS misses by 6.5 ps on 177 ends
-(`runs/top_route_4.rst`, `runs/top_route_5.rst`). Their other layout checks
-were not run again. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
+**Release 1.0 is not signed off.** Its figures come from the build of
+commit 7884971 (slice_route_5, top_route_6, eco_late_2); `make signoff` as
+a whole was not run on one commit, and no release run of the sign-off
+command was made, since levels are open.
+
+- The port slice is signed off: a whole `signoff run
+  signoff/a2a_port_slice.toml --record` on b546bb6 gave SIGNOFF PASS with
+  28 checks passed (`runs/slice_route_5.rst`, 34 minutes at -j 6).
+- The base top misses setup at SS by 17.7 ps on 21 ends in the flow's
+  final report and in flat timing, which now read the parasitics and the
+  port-budget reference as sign-off does (`runs/top_route_6.rst`): W lane
+  clock-gate enables behind `axi_wready`, and `link_tx_ready` and
+  `link_rx_data` into slices whose clocks the repair after the tree left
+  8 to 10 ps early. Hold is met at every corner (+2.4 ps at FF). Its
+  sign-off run of slack and electrical was cut short twice on this machine
+  and no sign-off figure of top_route_6 is recorded. Its other layout
+  checks (DRC, LVS, IR, routing) were last run on top_route_3.
+- The late revision misses setup at SS by 23.1 ps on 24 ends in its final
+  report: the base's misses, and `axi_wready` into four lane clock gates
+  from the east edge (-9.5 ps). Its W outputs (+5.8 ps) and R data
+  (+17.9 ps) meet the 518 ps budgets. It is proved equal to the base's
+  netlist and to the RTL (`runs/equivalence_top.rst`). Its sign-off was run
+  only for the frozen, placement and goal checks (`runs/eco_late_1.rst`).
+- Both revisions' hand-off views build with `make handoff`, as built for
+  this release on 7884971's layouts.
+
 Open items with their figures stand in `signoff/pending`, and each run is
-recorded in `runs/`.
+recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
 
 | Item                                  | State  | Where                                         |
 |---------------------------------------|--------|-----------------------------------------------|
@@ -38,53 +60,57 @@ recorded in `runs/`.
 | Murphi models of protocol and slots   | pass   | `make model`, `doc/models.rst`                |
 | RTL and testbench, 11 runs            | pass   | `make -f tb/bench.mk bench`                   |
 | RTL freeze                            | 5365178 | `runs/rtl_freeze.rst`                        |
-| Slice to GDS and views                | done   | `make views-slice`, slice_route_3             |
-| Slice sign-off                        | open   | hold at FF -5.5 ps on pin-registered inputs   |
-| Top placement at SS                   | met    | +23.4 ps, top_route_3                         |
-| Top to GDS and views                  | done   | `make handoff`, top_route_5                   |
-| Top sign-off, complete run            | open   | top_route_3: SIGNOFF OPEN, 26 pass; setup -12.7 ps, slew 6 pins, levels |
-| Top sign-off, current layout          | open   | top_route_5: setup func SS -6.5 ps (177 ends), electrical pass; other checks not rerun |
-| Flat timing of both levels            | open   | top_route_5: func SS setup -10.1 ps (189 ends), hold met |
-| Late W-channel ECO                    | not started |                                          |
+| Slice sign-off                        | **PASS** | slice_route_5, b546bb6                      |
+| Top, base revision, setup at SS       | open   | -17.7 ps (21 ends), top_route_6               |
+| Top, base revision, whole sign-off    | open   | last whole run top_route_3 (SIGNOFF OPEN)     |
+| Top, late revision, setup at SS       | open   | -23.1 ps (24 ends), eco_late_2                |
+| Late revision equivalence             | pass   | `make eq-late-base eq-late-rtl`               |
+| Flat timing of both levels            | open   | func SS setup -17.7 ps, FF and shift pass, top_route_6 |
+| Slice input hold margin               | pass   | 10.6 ps at FF, 67.0 ps at SS, top_route_6     |
+| Scan shift, four-state run            | pass   | top_route_6 build                             |
+| Hand-off views of both revisions      | built  | `make handoff`, 7884971 layouts               |
 
 ## Targets and measured results
 
 Each figure names the run that made it. Run records are in `runs/`.
 Figures that rest on the typical-only SRAM view are estimates.
 
-| Target                          | Specification        | Measured                          | Run, commit                  |
-|---------------------------------|----------------------|-----------------------------------|------------------------------|
-| Slice setup at SS (941 ps)      | >= 0                 | +2.2 ps                           | slice_route_3, 38a8c5d       |
-| Slice hold, every corner        | >= 0                 | -5.5 ps at FF (127 ends)          | slice_route_3, 38a8c5d       |
-| Slice placed WNS at SS          | >= -47 ps            | +26.7 ps                          | slice_route_3, 38a8c5d       |
-| Top placed WNS at SS            | >= -47 ps            | +23.4 ps                          | top_route_3, f91f768         |
-| Top setup at SS, routed         | >= 0                 | -6.5 ps (177 ends)                | top_route_5 sign-off (so_c2), 7d60799 |
-| Top hold, routed                | >= 0                 | +6.5 ps at FF, met at every corner | top_route_5 sign-off (so_c2), 7d60799 |
-| Top slew, routed                | <= 0.32 ns           | pass                              | top_route_5 sign-off (so_c2), 7d60799 |
-| Flat timing, func at SS         | >= 0                 | setup -10.1 ps, hold +23.0 ps     | top_route_5, 7d60799         |
-| Flat timing, func at FF         | >= 0                 | setup +125.0 ps, hold +6.2 ps     | top_route_5, 7d60799         |
-| Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         | slice_route_3, 38a8c5d       |
-| Top cells after synthesis       | about 17,000         | 30,830                            | top_route_1, d137971         |
-| Total cells after synthesis     | about 169,000        | 230,886 (8 x 25,007 + 30,830)     | as above                     |
-| SRAM macros                     | 32                   | 32                                | top_route_1                  |
-| Slice utilization               | 52%                  | 53.5% placed                      | slice_route_3                |
-| Channels between slices         | <= 12 um             | 8.262 um                          | `make check-targets`, top_route_3 |
-| SLVT share                      | <= 28% of cells      | 10.8% of 323,130 cells            | `make check-targets`, top_route_5 |
-| Slice IR drop                   | <= 1%                | 0.28%                             | slice_route_3                |
-| Top IR drop                     | <= 2%                | 1.95% worst                       | top_route_3 whole run, 756ee7d |
-| Slice DRC, LVS                  | clean                | pass                              | slice_route_3                |
-| Top DRC, LVS                    | clean                | pass (DRC on 662 drawn windows)   | top_route_3 whole run, 756ee7d |
-| Slice power at TT               | none                 | 43.5 mW                           | slice_route_3                |
-| R beats in workload             | >= 95%               | 96.9%                             | bench workload, 5365178      |
-| W beats in workload             | >= 95%               | 96.1%                             | bench workload, 5365178      |
-| Link words, least busy port     | >= 97%               | 98.3%                             | bench workload, 5365178      |
-| Mutants caught, top             | >= 85%               | 90.0% (27 of 30)                  | sign-off mutants, a353047    |
-| Mutants caught, slice           | >= 85%               | 86.7% (26 of 30)                  | sign-off mutants, 56dc776    |
-| Slice coverage, lines, branches | >= 90%               | 100%, 99.6%                       | slice_route_3                |
+| Target                          | Specification        | Base revision                     | Late revision                     | Run, commit                  |
+|---------------------------------|----------------------|-----------------------------------|-----------------------------------|------------------------------|
+| Slice setup at SS (941 ps)      | >= 0                 | +0.09 ps                          | same slice                        | slice_route_5 sign-off, b546bb6 |
+| Slice hold, every corner        | >= 0                 | +0.72 ps                          | same slice                        | slice_route_5 sign-off, b546bb6 |
+| Top setup at SS, routed         | >= 0                 | -17.7 ps (21 ends)                | -23.1 ps (24 ends)                | top_route_6, eco_late_2 final reports, 7884971 |
+| Top hold, routed                | >= 0                 | +2.4 ps at FF                     | +2.6 ps at FF                     | as above                     |
+| W outputs, late budget          | 518 ps (55%)         | n/a                               | +5.8 ps                           | eco_late_2 ECO               |
+| R data, late budget             | 518 ps (55%)         | n/a                               | +17.9 ps                          | eco_late_2 ECO               |
+| Flat timing, func at SS         | >= 0                 | setup -17.7 ps, hold +23.7 ps     | not run                           | top_route_6, 95aa668         |
+| Flat timing, func at FF         | >= 0                 | setup +115.2 ps, hold +2.4 ps     | not run                           | top_route_6, 95aa668         |
+| Top slew, routed                | <= 0.32 ns           | 0 violations in the ECO           | 0 violations in the ECO           | flow ECO, not sign-off       |
+| Touched top instances           | <= 20%               | n/a                               | see `runs/eco_late_1.rst`         | eco_late_1                   |
+| Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         |                                   | slice_route_5                |
+| Top cells after synthesis       | about 17,000         | 30,830                            |                                   | top_route_1, d137971         |
+| Total cells after synthesis     | about 169,000        | 230,886 (8 x 25,007 + 30,830)     |                                   | as above                     |
+| SRAM macros                     | 32                   | 32                                | 32                                | top_route_1                  |
+| Slice utilization               | 52% at floorplan     | 52.1% floorplan, 54.8% routed     |                                   | slice_utilization_1          |
+| Channels between slices         | <= 12 um             | 8.262 um                          | same outline                      | `make check-targets`, top_route_3 |
+| SLVT share                      | <= 28% of cells      | 10.8% of 323,130 cells            | not measured                      | `make check-targets`, top_route_5 |
+| Slice IR drop                   | <= 1%                | within limit (ir pass)            | same slice                        | slice_route_5 sign-off       |
+| Top IR drop                     | <= 2%                | 1.95% worst                       | not run                           | top_route_3 whole run, 756ee7d |
+| Slice DRC, LVS                  | clean                | pass                              | same slice                        | slice_route_5 sign-off       |
+| Top DRC, LVS                    | clean                | pass (DRC on 662 drawn windows)   | not run                           | top_route_3 whole run, 756ee7d |
+| Slice power at TT               | none                 | 43.6 mW                           |                                   | slice_route_5 sign-off       |
+| R beats in workload             | >= 95%               | 96.9%                             | same RTL                          | bench workload, 5365178      |
+| W beats in workload             | >= 95%               | 96.1%                             | same RTL                          | bench workload, 5365178      |
+| Link words, least busy port     | >= 97%               | 98.3%                             | same RTL                          | bench workload, 5365178      |
+| Mutants caught, top             | >= 85%               | 90.0% (27 of 30)                  | same RTL                          | sign-off mutants, a353047    |
+| Mutants caught, slice           | >= 85%               | 86.7% (26 of 30)                  | same RTL                          | slice_route_5 sign-off       |
+| Slice coverage, lines, branches | >= 90%               | 100%, 99.6%                       | same RTL                          | slice_route_5 sign-off       |
 
-The slice and top are larger than the estimates with `OPEN_SLOTS` at 8, the
-lowest accepted value, so no setting of it brings them nearer. No function
-was cut or added to approach a size.
+W throughput falls below 95% when `axi_wready` is low in more than about
+0.7% of cycles (93.2% at 1%, `runs/w_backpressure.rst`), a known limitation
+of this revision. The slice and top are larger than the estimates with
+`OPEN_SLOTS` at 8, the lowest accepted value, so no setting of it brings
+them nearer. No function was cut or added to approach a size.
 
 ## Building and checking
 
@@ -100,9 +126,11 @@ the project's sign-off. `build/` holds every result and is not committed.
 | `make model`                 | the Murphi models (needs the rumur package), outside CI       |
 | `make views-slice`           | the slice from synthesis to GDS, LEF, Liberty, netlist, SPEF  |
 | `make place-top`             | the top through placement on the routed slice's views         |
-| `make` (`make handoff`)      | both levels to GDS and every hand-off view                    |
-| `make signoff`               | both levels to GDS, then the sign-off run of each             |
-| `make checks`                | the project's own scan, four-state, flat timing and target checks |
+| `make` (`make handoff`)      | the slice and both revisions of the top to GDS, every hand-off view and the equivalence proofs, in `build/handoff` |
+| `make signoff`               | every level and both revisions to GDS, the sign-off run of each, and the checks below |
+| `make checks`                | the project's own scan, four-state, flat timing, slice input margin and target checks |
+| `make views-late`            | the late revision by ECO on the routed base top, to its views  |
+| `make check-late-budgets`    | the late revision's 518 ps data budgets, read from its constraints |
 
 `make ci` runs the function checks of both levels beside the flow steps.
 The function checks of each level are one `signoff run --only
@@ -118,11 +146,10 @@ lists each step's verdict with its wall and CPU seconds. The layout runs use
 8 (`make handoff LAYOUT_CORES=8 SYNTH_THREADS=8`), and a run repeats exactly
 at a fixed count.
 
-A clean clone of f6ebbf6 ran `.ci/run` with an empty HOME in 1,415 s, held
-to 6 of the 15 cores because the machine was shared (run ci_2 of
-`runs/ci_time.rst`). Every step passed but the slice's early run, whose
-constraints check fails since a50cd4f raised the slice's least input delay
-to 35 ps. On the whole machine CI is estimated at 12 to 16 minutes, set by
-the flow steps. That time has not been measured.
+A clean clone of c83b713 passed `.ci/run` with an empty HOME (8 passed, 0
+failed) in 3,428 s, held to 6 cores (`CI_CORES=6`) while layout and
+sign-off runs shared the machine; the top's function checks took most of
+it. On the whole machine CI is estimated at 12 to 16 minutes
+(`runs/ci_time.rst`), which has not been measured.
 
 `runs/signoff.csv` is written by `signoff run --record`.
