@@ -314,3 +314,78 @@ together are listed below.
      - ``rst_n`` is registered at the slice boundary, and the top delays its
        own reset by one stage to match (specification, section 3).
      - Slice placement timing and flat timing.
+
+4 First full layout pass
+========================
+
+The review of the first layout pass through sign-off at both levels found
+the faults below. Each is fixed at its cause or answered with a
+measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 38 26 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R4-1
+     - high
+     - The slice misses hold by up to 5.5 ps at FF on 127 inputs registered
+       at their pins, where its own flow reads +0.1 ps.
+     - The flow reads the constraints after the parasitics, as sign-off
+       does. The input minimum is 35 ps, from flat hold margins of at least
+       22.6 ps above the slice's own check (constraints document, section
+       5). No hold buffer was added.
+     - slice_route_4, slice_route_5 (SIGNOFF PASS),
+       ``make slice-input-margin``
+   * - R4-2
+     - high
+     - The top's ECO reads setup 6 ps better than sign-off on the same
+       database.
+     - The router's extractor gave 12% more capacitance than sign-off's.
+       Every routed timing now reads parasitics extracted in OpenROAD as
+       sign-off extracts them, and the constraints after them. The top's
+       flow and sign-off's setup now agree; the remaining setup is open.
+     - slice_route_4, top_route_6
+   * - R4-3
+     - medium
+     - Flat and view-based timing differ by 10 ps on ``link_tx_data`` and
+       7 ps on ``link_rx_data``.
+     - Flat timing takes the levels' parasitics from their views, extracted
+       as sign-off extracts, and fails without them. On top_route_6 both
+       read -17.7 ps at SS and +2.4 ps at FF.
+     - top_route_6
+   * - R4-4
+     - medium
+     - About 500 gcell edges end one track over the adjusted capacity.
+     - None needed: the edges are in the router's reserve with free
+       tracks, none is short of tracks, and detailed routing ends with no
+       violation.
+     - top_route_5 (section 6), top_route_6
+   * - R4-5
+     - medium
+     - CI lacks coverage and the slice's mutants, and takes 23 to 25
+       minutes.
+     - Coverage and mutants at both levels, function checks beside the
+       flow steps. The time on a whole machine is estimated, not measured.
+     - ci_time, CI run of c83b713
+   * - R4-6
+     - medium
+     - W throughput under ``axi_wready`` back-pressure is not stated.
+     - Measured at 1%, 2% and 5% of low cycles and stated as a known
+       limitation (specification and integration notes).
+     - w_backpressure
+   * - R4-7
+     - low
+     - The late change is sized against 17,000 top cells.
+     - Recounted against the routed top's 72,210 cells.
+     - Specification, late change
+   * - R4-8
+     - low
+     - The stage at which the slice's 52% is measured is not given.
+     - Measured at the floorplan, with a 3-point allowance for what
+       follows it.
+     - slice_utilization_1
