@@ -6,7 +6,8 @@ The design was reviewed three times by working concrete cases through it and
 keeping only faults that a case shows. The first review covered the
 architecture before any design work, the second the interface specification,
 and the third the specification and the interface specification together,
-with its budgets recomputed. Every fault is listed below with the test or run
+with its budgets recomputed. A fourth review covered the first layout pass
+through sign-off at both levels. Every fault is listed below with the test or run
 that covers it. Testbench runs are named by their ``+test`` argument. Items
 marked open need a change that is not yet made.
 
