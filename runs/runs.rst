@@ -49,6 +49,9 @@ top_route_3         routed       -12.7      -0.053      +6.9      not read      
 top_route_4         routed       -7.3       -0.519      +6.1      not read      not run    not read
 top_route_5         routed       -6.5       -0.317      +6.5      439 edges     0          8,931 um2
 slice_route_4       routed       +2.2       0.0         -5.5      none          0          5,284 um2
+slice_route_5       routed       +0.09      0.0         +0.72     none          0          5,286 um2
+top_route_6         routed       -17.7      -0.158      +2.4      572 edges     0          8,936 um2
+eco_late_2          routed       -23.1      -0.218      +2.6      not run       0          8,850 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
 The top's cell area counts the top's own cells only. The eight slices add
