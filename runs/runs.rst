@@ -54,7 +54,9 @@ top_route_6         routed       -17.7      -0.158      +2.4      572 edges     
 eco_late_2          routed       -23.1      -0.218      +2.6      not run       0          8,850 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
-The top's cell area counts the top's own cells only. The eight slices add
+The figures of top_route_6 and eco_late_2 are the flow's final reports,
+which read the parasitics and constraints as sign-off does; sign-off's
+own timing run of them is named in their records where it ended. The top's cell area counts the top's own cells only. The eight slices add
 165,421 um2 (183,316 um2 in the outline of slice_place_3). The overflow,
 DRC and area of top_route_5 come from its repeat on a new machine, on
 0fd4f55 with the same flow code and 8 threads, which gave the same final
