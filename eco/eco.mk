@@ -81,7 +81,8 @@ LATE_REPAIR_RUN = cp $(LATE_ECO)/2_repair.odb $(LATE_ECO)/2_repair_in.odb && \
 
 late-repair: late-pins
 	$(call stage,late-repair,$(STAMPS)/late-pins $(STAMPS)/constraints-late \
-	    $(call LATE_SCRIPT,late_repair.tcl late_trim.tcl) $(call TOP_BACK_SCRIPT,read_corner.tcl top_fastroute.tcl), \
+	    $(call LATE_SCRIPT,late_repair.tcl late_trim.tcl) $(call TOP_BACK_SCRIPT,read_corner.tcl top_fastroute.tcl) \
+	    $(EXTRACT_SCRIPTS), \
 	  cp $(LATE_ECO)/1_pins.odb $(LATE_ECO)/2_repair.odb && \
 	  $(call LATE_REPAIR_RUN,SS,repair_SS) && \
 	  $(call LATE_REPAIR_RUN,FF,repair_FF) && \

@@ -20,13 +20,8 @@ set margin $::env(HOLD_SLACK_MARGIN)
 set out    $::env(REPORT_DIR)
 file mkdir $out
 
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
-
+# Parasitics as sign-off extracts them
+source $::env(FLOW_SCRIPTS)/extracted.tcl
 extract $out/before_$corner.spef
 
 # The port budgets count from a register near the mean clock arrival, which

@@ -51,15 +51,9 @@ set out    $::env(REPORT_DIR)
 set margin $::env(TRIM_HOLD_MARGIN)
 file mkdir $out
 
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-
-extract $out/trim_before.spef
+# Parasitics as sign-off extracts them, one set for both corners
+source $::env(FLOW_SCRIPTS)/extracted.tcl
+extract $out/trim_before.spef {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
@@ -317,7 +311,7 @@ check_placement
 # Result
 # ----------------------------------------------------------------------------
 write_db $::env(OUT_DB)
-extract $out/trim_after.spef
+extract $out/trim_after.spef {slow fast}
 slack_report after
 report_checks -corner slow -path_delay max -group_path_count 10 -digits 1 > $out/trim_setup_after.txt
 report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $out/trim_hold_after.txt
