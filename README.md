@@ -86,7 +86,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Flat timing, func at SS         | >= 0                 | setup -17.7 ps, hold +23.7 ps     | not run                           | top_route_6, 95aa668         |
 | Flat timing, func at FF         | >= 0                 | setup +115.2 ps, hold +2.4 ps     | not run                           | top_route_6, 95aa668         |
 | Top slew, routed                | <= 0.32 ns           | 0 violations in the ECO           | 0 violations in the ECO           | flow ECO, not sign-off       |
-| Touched top instances           | <= 20%               | n/a                               | see `runs/eco_late_1.rst`         | eco_late_1                   |
+| Touched top instances           | <= 20%               | n/a                               | 1.92% (frozen check pass)         | eco_late_1, top_route_5's base |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         |                                   | slice_route_5                |
 | Top cells after synthesis       | about 17,000         | 30,830                            |                                   | top_route_1, d137971         |
 | Total cells after synthesis     | about 169,000        | 230,886 (8 x 25,007 + 30,830)     |                                   | as above                     |
