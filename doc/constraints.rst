@@ -30,9 +30,12 @@ left free, so that the scan shift paths get hold repair along with the
 functional ones. The flow must source its file again after clock tree
 synthesis and before timing repair, with ``::clock_tree_built`` set to 1,
 because the port budgets then count from the mean clock arrival at the
-registers (section 4). Liberty views are written from the functional file
+registers (section 4). Liberty views are written from the layout file
 without its ``set_driving_cell`` line, which stands alone on one line so that
-it can be filtered out.
+it can be filtered out. Every routed timing of the flow reads the
+parasitics before the constraints, because the register that the budgets
+count from is chosen as the constraints are read, and sign-off chooses it
+on the extracted wires.
 
 Every file sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so
 synthesis must be allowed to read that folder.
