@@ -146,41 +146,43 @@ lwr_data bits of slices 1 and 7, and axi_wready into the clock gates of lanes
 The ECO sessions read all of them as met. On the same final database the
 final report put the slices' clock pins 11 to 16 ps later than the ECO's
 extraction did (u_slice0 323.6 ps against 311.0 ps at SS), and the trunk
-buffers' loads up to 1.3 fF higher. The final report's parasitics were
-extracted by OpenROAD's extractor, run by the layout program on a DEF it
-wrote (``final/func_SS/routed.extract.log``), and those of the ECO sessions
-and of the base revision's final report by the layout program's own. The
-base database gives the same clock arrivals as the late one under the
-layout program's extraction (309 to 317 ps), so the ECO did not move them.
-Which extraction sign-off agrees with was not measured here. The misses
-stay open.
+buffers' loads up to 1.3 fF higher. Since 0103ad5 the final report takes
+its parasitics from OpenROAD's extractor on the layout's DEF, as sign-off
+does (``flow/scripts/extracted.tcl``), while the ECO sessions of these runs
+still extracted inside the layout program. The base database gives the same
+clock arrivals as the late one under the layout program's extraction (309
+to 317 ps), so the ECO did not move them: the misses come from the reading,
+and the ECO had repaired against the other one.
 
 4 Cells added and moved
 =======================
 
 The sign-off frozen check compares the final DEF with the base revision's.
 It was run with ``signoff run signoff/greenling_a2a_late.toml --only
-frozen,placement,goals`` on the final database of 605e59a, and gave the
-figures below. Its goals item for the share passed. The goals of the bench
-had no figure in a run that leaves the bench out.
+frozen,placement,goals`` on the final databases of 605e59a and 9e4f7e2. The
+share of the top's instances added or moved is the configuration's goal
+(at most 20%), and passed in both. The goals of the bench had no figure in
+runs that leave the bench out. The frozen check found no change in ports,
+logic, clock tree or outline, and every changed pin was a W pin.
 
-===============================  ====================================
-Figure                           605e59a
-===============================  ====================================
-cells_added                      238
-cells_moved                      1,171
-cells_removed                    20
-cells_resized                    1,336
-placed_cells (final)             73,660
-Share added or moved             1.92% (at most 20%)
-frozen: ports, logic             pass, 0 changes
-frozen: clock tree, outline      pass, 0 changes
-frozen: pins                     pass, 1,155 changes, each a W pin
-placement                        pass, check_placement clean
-===============================  ====================================
+=============================  ====================  ====================
+Figure                         605e59a               9e4f7e2
+=============================  ====================  ====================
+cells_added                    238                   260
+cells_moved                    1,171                 1,179
+cells_removed                  20                    3,504
+cells_resized                  1,336                 1,627
+placed_cells (final)           73,660                70,198
+Share added or moved           1.92%                 1.96%
+frozen: ports, logic           pass                  pass
+frozen: clock tree, outline    pass                  pass
+frozen: pins                   pass (1,155 W pins)   pass (1,155 W pins)
+placement                      pass                  pass
+=============================  ====================  ====================
 
-The same check on the final database of 9e4f7e2 first stopped when the
-disk filled ("no space left on device") and was started again.
+The removed cells of 9e4f7e2 are the trim's hold buffers, which the share
+does not count. The first start of the check on 9e4f7e2 stopped when the
+disk filled ("no space left on device").
 
 5 Checks
 ========
