@@ -85,3 +85,18 @@ Global routing ended with 572 gcell edges one track into the router's
 reserve, none short of tracks; detailed routing ended with no violation.
 The final report at FF reads setup +115.2 ps and hold +2.4 ps; shift
 passes at both corners.
+
+6 Sign-off's timing
+===================
+
+``signoff run signoff/greenling_a2a.toml --only slack,electrical -j 8`` on
+commit 5700c13 (the first attempt, on 7884971, was stopped with the shell
+that ran it). Its func SS report reads the same paths as the flow's final
+report, 0.3 ps apart::
+
+    -0.0180 slack (VIOLATED)  link_tx_ready[7] to u_slice7
+    -0.0172 slack (VIOLATED)  axi_wready to u_axi_tracker.g_lane[4].u_data_gate.u_icg
+    -0.0158 slack (VIOLATED)  link_tx_ready[6] to u_slice6
+
+The flow's reading and sign-off's now differ by 0.3 ps where they differed
+by 6 ps on top_route_5.
