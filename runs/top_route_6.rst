@@ -90,7 +90,7 @@ passes at both corners.
 ===================
 
 ``signoff run signoff/greenling_a2a.toml --only slack,electrical -j 8`` on
-commit 5700c13 (the first attempt, on 7884971, was stopped with the shell
+commit 0e2bce4 (the first attempt, on 7884971, was stopped with the shell
 that ran it). Its func SS report reads the same paths as the flow's final
 report, 0.3 ps apart::
 
