@@ -90,8 +90,8 @@ passes at both corners.
 ===================
 
 ``signoff run signoff/greenling_a2a.toml --only slack,electrical -j 8`` on
-commit 0e2bce4 (the first attempt, on 7884971, was stopped with the shell
-that ran it). Its func SS report reads the same paths as the flow's final
+commit 0e2bce4, on the layout of 7884971 (an earlier attempt was stopped
+with the shell that ran it). Its func SS report reads the same paths as the flow's final
 report, 0.3 ps apart::
 
     -0.0180 slack (VIOLATED)  link_tx_ready[7] to u_slice7
