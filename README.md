@@ -38,9 +38,9 @@ command was made, since levels are open.
   port-budget reference as sign-off does (`runs/top_route_6.rst`): W lane
   clock-gate enables behind `axi_wready`, and `link_tx_ready` and
   `link_rx_data` into slices whose clocks the repair after the tree left
-  8 to 10 ps early. Hold is met at every corner (+2.4 ps at FF). Its
-  sign-off run of slack and electrical was cut short twice on this machine
-  and no sign-off figure of top_route_6 is recorded. Its other layout
+  8 to 10 ps early. Hold is met at every corner (+2.4 ps at FF). Sign-off's
+  own timing of the same layout reads -18.0 ps at SS, 0.3 ps from the
+  flow's report (`signoff run --only slack,electrical`). Its other layout
   checks (DRC, LVS, IR, routing) were last run on top_route_3.
 - The late revision misses setup at SS by 23.1 ps on 24 ends in its final
   report: the base's misses, and `axi_wready` into four lane clock gates
@@ -61,7 +61,7 @@ recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
 | RTL and testbench, 11 runs            | pass   | `make -f tb/bench.mk bench`                   |
 | RTL freeze                            | 5365178 | `runs/rtl_freeze.rst`                        |
 | Slice sign-off                        | **PASS** | slice_route_5, b546bb6                      |
-| Top, base revision, setup at SS       | open   | -17.7 ps (21 ends), top_route_6               |
+| Top, base revision, setup at SS       | open   | -18.0 ps in sign-off, -17.7 ps in the flow, top_route_6 |
 | Top, base revision, whole sign-off    | open   | last whole run top_route_3 (SIGNOFF OPEN)     |
 | Top, late revision, setup at SS       | open   | -23.1 ps (24 ends), eco_late_2                |
 | Late revision equivalence             | pass   | `make eq-late-base eq-late-rtl`               |
@@ -79,7 +79,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 |---------------------------------|----------------------|-----------------------------------|-----------------------------------|------------------------------|
 | Slice setup at SS (941 ps)      | >= 0                 | +0.09 ps                          | same slice                        | slice_route_5 sign-off, b546bb6 |
 | Slice hold, every corner        | >= 0                 | +0.72 ps                          | same slice                        | slice_route_5 sign-off, b546bb6 |
-| Top setup at SS, routed         | >= 0                 | -17.7 ps (21 ends)                | -23.1 ps (24 ends)                | top_route_6, eco_late_2 final reports, 7884971 |
+| Top setup at SS, routed         | >= 0                 | -18.0 ps (sign-off), -17.7 ps (flow, 21 ends) | -23.1 ps (24 ends, flow)  | top_route_6, eco_late_2, 7884971 |
 | Top hold, routed                | >= 0                 | +2.4 ps at FF                     | +2.6 ps at FF                     | as above                     |
 | W outputs, late budget          | 518 ps (55%)         | n/a                               | +5.8 ps                           | eco_late_2 ECO               |
 | R data, late budget             | 518 ps (55%)         | n/a                               | +17.9 ps                          | eco_late_2 ECO               |
