@@ -60,10 +60,24 @@ eq-late-base        base, late                   EQUIVALENT    3.2 s
 eq-late-rtl         RTL, late                    EQUIVALENT    13.3 s
 ==================  ===========================  ============  ======
 
-5 Not run
+5 Sign-off
+==========
+
+``signoff run signoff/greenling_a2a_late.toml --only
+slack,electrical,frozen,goals -j 4`` on commit aa33bb2, on
+this build. The frozen check passed (6 of 6 items). Its func reports, read
+before the run ended, give setup at SS -23.4 ps, 0.3 ps from the flow's
+final report, and hold met at every corner (+2.6 ps at FF, +9.8 ps at TT,
++18.0 ps at SS)::
+
+    -0.0234 slack (VIOLATED)  axi_wready to u_axi_tracker.g_lane[4].u_data_gate.u_icg
+    -0.0216 slack (VIOLATED)  axi_wready to u_axi_tracker.g_lane[5].u_data_gate.u_icg
+    -0.0180 slack (VIOLATED)  link_tx_ready[7] to u_slice7
+
+6 Not run
 =========
 
-The late revision's sign-off configuration was not run on this build, and
-the share of touched instances was not measured on it; ``runs/eco_late_1``
-gives both for the late revision on top_route_5's base. Flat timing and
+The verdicts of the slack, electrical and goals checks were not read
+before this record was written, and the share of touched instances was not
+read from this run; ``runs/eco_late_1`` gives 1.96% on top_route_5's base. Flat timing and
 ``make check-late-budgets`` were not run on this build.

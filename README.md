@@ -46,8 +46,10 @@ command was made, since levels are open.
   report: the base's misses, and `axi_wready` into four lane clock gates
   from the east edge (-9.5 ps). Its W outputs (+5.8 ps) and R data
   (+17.9 ps) meet the 518 ps budgets. It is proved equal to the base's
-  netlist and to the RTL (`runs/equivalence_top.rst`). Its sign-off was run
-  only for the frozen, placement and goal checks (`runs/eco_late_1.rst`).
+  netlist and to the RTL (`runs/equivalence_top.rst`, `runs/eco_late_2.rst`).
+  Sign-off's timing of it reads -23.4 ps at SS with hold met at every
+  corner, and its frozen check passes (`runs/eco_late_2.rst`); 1.96% of the
+  top's instances were touched on top_route_5's base (`runs/eco_late_1.rst`).
 - Both revisions' hand-off views build with `make handoff`, as built for
   this release on 7884971's layouts.
 
@@ -63,7 +65,7 @@ recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
 | Slice sign-off                        | **PASS** | slice_route_5, b546bb6                      |
 | Top, base revision, setup at SS       | open   | -18.0 ps in sign-off, -17.7 ps in the flow, top_route_6 |
 | Top, base revision, whole sign-off    | open   | last whole run top_route_3 (SIGNOFF OPEN)     |
-| Top, late revision, setup at SS       | open   | -23.1 ps (24 ends), eco_late_2                |
+| Top, late revision, setup at SS       | open   | -23.4 ps in sign-off, -23.1 ps in the flow, eco_late_2 |
 | Late revision equivalence             | pass   | `make eq-late-base eq-late-rtl`               |
 | Flat timing of both levels            | open   | func SS setup -17.7 ps, FF and shift pass, top_route_6 |
 | Slice input hold margin               | pass   | 10.6 ps at FF, 67.0 ps at SS, top_route_6     |
@@ -79,14 +81,14 @@ Figures that rest on the typical-only SRAM view are estimates.
 |---------------------------------|----------------------|-----------------------------------|-----------------------------------|------------------------------|
 | Slice setup at SS (941 ps)      | >= 0                 | +0.09 ps                          | same slice                        | slice_route_5 sign-off, b546bb6 |
 | Slice hold, every corner        | >= 0                 | +0.72 ps                          | same slice                        | slice_route_5 sign-off, b546bb6 |
-| Top setup at SS, routed         | >= 0                 | -18.0 ps (sign-off), -17.7 ps (flow, 21 ends) | -23.1 ps (24 ends, flow)  | top_route_6, eco_late_2, 7884971 |
+| Top setup at SS, routed         | >= 0                 | -18.0 ps (sign-off), -17.7 ps (flow, 21 ends) | -23.4 ps (sign-off), -23.1 ps (flow) | top_route_6, eco_late_2, 7884971 |
 | Top hold, routed                | >= 0                 | +2.4 ps at FF                     | +2.6 ps at FF                     | as above                     |
 | W outputs, late budget          | 518 ps (55%)         | n/a                               | +5.8 ps                           | eco_late_2 ECO               |
 | R data, late budget             | 518 ps (55%)         | n/a                               | +17.9 ps                          | eco_late_2 ECO               |
 | Flat timing, func at SS         | >= 0                 | setup -17.7 ps, hold +23.7 ps     | not run                           | top_route_6, 95aa668         |
 | Flat timing, func at FF         | >= 0                 | setup +115.2 ps, hold +2.4 ps     | not run                           | top_route_6, 95aa668         |
 | Top slew, routed                | <= 0.32 ns           | 0 violations in the ECO           | 0 violations in the ECO           | flow ECO, not sign-off       |
-| Touched top instances           | <= 20%               | n/a                               | 1.92% (frozen check pass)         | eco_late_1, top_route_5's base |
+| Touched top instances           | <= 20%               | n/a                               | 1.96% (frozen check pass)         | eco_late_1, top_route_5's base |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         |                                   | slice_route_5                |
 | Top cells after synthesis       | about 17,000         | 30,830                            |                                   | top_route_1, d137971         |
 | Total cells after synthesis     | about 169,000        | 230,886 (8 x 25,007 + 30,830)     |                                   | as above                     |
