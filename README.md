@@ -152,6 +152,9 @@ A clean clone of c83b713 passed `.ci/run` with an empty HOME (8 passed, 0
 failed) in 3,428 s, held to 6 cores (`CI_CORES=6`) while layout and
 sign-off runs shared the machine; the top's function checks took most of
 it. On the whole machine CI is estimated at 12 to 16 minutes
-(`runs/ci_time.rst`), which has not been measured.
+(`runs/ci_time.rst`), which has not been measured. Later commits change
+records, documents, the project's own checks, the hand-off and sign-off
+targets and a picture target; CI was not run again on them, and `make -n`
+of the CI targets was read on a clean clone of 2e0ef3e.
 
 `runs/signoff.csv` is written by `signoff run --record`.
