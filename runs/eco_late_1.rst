@@ -10,8 +10,8 @@ The late revision was built by ``make views-late LATE_BASE_STAGE=`` with
 database had been rebuilt by ``make final-top`` from a clean build folder at
 3dc98c5, whose layout scripts equal those of 7d60799, and its final reports
 equal those of top_route_5 (func SS setup -0.2 ps on one end, FF hold
-+11.7 ps). The ECO was run three times as its scripts were mended, and the
-figures below are those of the last run (commit 9e4f7e2) unless a section
++11.7 ps). The ECO was run four times as its scripts were mended, and the
+figures below are those of the last run (commit 619ffa6) unless a section
 names another.
 
 2 Pins and port cells
@@ -47,7 +47,8 @@ edge. With the handshake first it met by 6.4 ps before repair.
 
 The base database alone, timed at SS under the late flow constraints, shows
 what the 94 ps of the late budget cost before any pin moves. The figures are
-worst slacks with the base revision's final parasitics.
+worst slacks with the base revision's final parasitics, extracted inside
+the layout program.
 
 ====================  ===========  ===========
 Paths                 424 ps       518 ps
@@ -62,10 +63,12 @@ y = 5 and 83 um, and lane 0's between x = 571 and 615 um, so its paths to
 the east edge run about 270 um. They are clocked about 68 ps after the mean
 arrival that the budgets count from, which leaves about 327 ps at SS for
 clock to output, the wire and the port buffer. With the pins on the east
-edge the W outputs missed by 64.7 ps on 108 ends. The ECO's setup repair
-gained nothing on them in the first run (-84.5 ps before, -85.8 ps after),
-nor in trials with more area allowed (-84.5 ps) or with the old repeaters
-taken out and the nets buffered anew (-98.9 ps).
+edge the W outputs missed by 109.5 ps on 272 ends before repair, on
+OpenROAD's extraction (64.7 ps on 108 ends on the layout program's). The
+ECO's setup repair gained nothing on them in the first run, bf91bd3
+(-84.5 ps before, -85.8 ps after), nor in trials with more area allowed
+(-84.5 ps) or with the old repeaters taken out and the nets buffered anew
+(-98.9 ps).
 
 R data is registered at its pins by registers clocked about 70 ps before
 the mean, behind up to five hold buffers of the base revision (227 ps at SS
@@ -77,54 +80,63 @@ hold slack at FF.
 
 The W registers stay where the base revision placed them. Every cell on a
 W output path within 5 ps of a miss, from the register on, is taken to SLVT
-and then one size up, in the SS sessions (579 cells in the first, 118 in
-the last). Of the 1,033 registers, 131 became SLVT in place, and none moved
-(their places were compared with the base database).
+and then one size up, in the SS sessions (929 cells in the first of the
+last run, 47 in its last). Of the 1,033 registers, 178 became SLVT in
+place, and none moved (their places were compared with the base database).
 
-The trim session loads both corners, and its port budgets then count from
-another reference register than a session of one corner does (it read the
-W outputs at -53.1 ps where the SS session before it had left -11.1 ps).
-In the run of 605e59a it left R data at 0.0 ps, and the final report read
--13.7 ps on 69 ends. Port paths within 15 ps of a miss therefore also give
-up their hold buffers as far as hold at FF allows with 6 ps left, which
-took off 3,504 hold buffers. A last SS session then sizes what the trim
-left.
+The trim session loads both corners. In the run of 605e59a it left R data
+at 0.0 ps, and the final report read -13.7 ps on 69 ends whose hold slack
+at FF was 71 ps or more. Port paths within 15 ps of a miss therefore also
+give up their hold buffers as far as hold at FF allows with 6 ps left,
+which took off 3,897 hold buffers in the last run. A last SS session then
+sizes what the trim left.
+
+Up to 9e4f7e2 the ECO sessions extracted inside the layout program, while
+the final report, since 0103ad5, reads OpenROAD's extraction of the DEF, as
+sign-off does. On the final database of 9e4f7e2 the final report put the
+slices' clock pins 11 to 16 ps later than the sessions' extraction did
+(u_slice0 323.6 ps against 311.0 ps at SS), with the trunk buffers' loads up
+to 1.3 fF higher, and found 14 ends at up to -10.9 ps that the sessions
+read as met. The base database gives the same clock arrivals as the late
+one under the layout program's extraction (309 to 317 ps), so the ECO had
+not moved them. From 619ffa6 the sessions read OpenROAD's extraction too
+(``flow/scripts/extracted.tcl``).
 
 3.3 Results
 -----------
 
-The ECO sessions of the last run gave the figures below, each on its own
-extraction and the late flow constraints.
+The ECO sessions of the last run gave the figures below, each on
+OpenROAD's extraction and the late flow constraints.
 
 =========================  ==========  ==========  ==========  ==========  ==========
 Session                    Setup SS    W outputs   R data      axi_wready  Hold FF
 =========================  ==========  ==========  ==========  ==========  ==========
-Before the SS session      -64.7 ps    -64.7 ps    -49.0 ps    +6.4 ps
-After the SS session       -6.6 ps     -0.5 ps     -6.6 ps     +7.6 ps
-FF session                                                                 +6.2 ps
-After the trim             -1.8 ps     -1.8 ps     +13.4 ps                +5.8 ps
-After the last SS session  +3.1 ps     +3.2 ps     +13.4 ps    +8.3 ps
+Before the SS session      -109.5 ps   -109.5 ps   -59.1 ps    -4.7 ps
+After the SS session       -17.0 ps    -17.0 ps    -5.1 ps     +0.8 ps
+FF session                                                                 +6.1 ps
+After the trim             0.0 ps      +1.9 ps     +15.1 ps                +5.5 ps
+After the last SS session  0.0 ps      +4.2 ps     +15.1 ps    +4.0 ps
 =========================  ==========  ==========  ==========  ==========  ==========
 
-The FF session found nothing to repair. Every detailed route after a
-session left 0 DRC violations.
+Before the SS session 272 W output ends and 225 R data ends missed. The FF
+session found nothing to repair. Every detailed route after a session left
+0 DRC violations.
 
 The final reports of ``make final-late`` are given below, in both modes.
 
 ===========  ==============================  ===========
 Mode         Setup (TNS, ends)               Hold
 ===========  ==============================  ===========
-func, SS     -10.9 ps (-42.4 ps, 14 ends)    +22.2 ps
-func, FF     +119.2 ps                       +6.3 ps
-shift, SS    +310.1 ps                       +22.2 ps
-shift, FF    +624.2 ps                       +6.3 ps
+func, SS     -0.4 ps (-0.4 ps, 1 end)        +19.3 ps
+func, FF     +119.3 ps                       +5.5 ps
+shift, SS    +310.1 ps                       +19.3 ps
+shift, FF    +624.2 ps                       +5.5 ps
 ===========  ==============================  ===========
 
-By groups, func at SS: W outputs +3.4 ps, R data +4.3 ps, axi_wready
--5.7 ps (the clock gates of lanes 4 and 7). Hold at FF: W outputs +33.1 ps,
-R data +13.5 ps.
+By groups, func at SS: W outputs +3.9 ps, R data +14.7 ps, axi_wready
++3.7 ps. Hold at FF: W outputs +35.4 ps, R data +11.8 ps.
 
-The three runs ended as follows at func SS and FF.
+The four runs ended as follows at func SS and FF.
 
 =========  ==========================================  ===================  ========
 Commit     Change                                      Setup SS             Hold FF
@@ -132,27 +144,17 @@ Commit     Change                                      Setup SS             Hold
 605e59a    handshake first, W sizing, trim             -13.7 ps, 256 ends   +6.4 ps
 2c24357    trim of port paths within 15 ps of a miss   -10.9 ps, 17 ends    +5.4 ps
 9e4f7e2    last SS session, 5 ps on W paths            -10.9 ps, 14 ends    +6.3 ps
+619ffa6    sessions on OpenROAD's extraction           -0.4 ps, 1 end       +5.5 ps
 =========  ==========================================  ===================  ========
 
 3.4 What still misses
 ---------------------
 
-The 14 ends are two slice-to-slice paths through the top's rotators
-(u_slice0 to u_slice7/lwr_data[90], -10.95 ps, and u_slice6/txlane_data[67],
--7.5 ps), link_tx_ready into five slices (-4.4 to -0.3 ps), three more
-lwr_data bits of slices 1 and 7, and axi_wready into the clock gates of lanes
-4 and 7. None is a W or R data path.
-
-The ECO sessions read all of them as met. On the same final database the
-final report put the slices' clock pins 11 to 16 ps later than the ECO's
-extraction did (u_slice0 323.6 ps against 311.0 ps at SS), and the trunk
-buffers' loads up to 1.3 fF higher. Since 0103ad5 the final report takes
-its parasitics from OpenROAD's extractor on the layout's DEF, as sign-off
-does (``flow/scripts/extracted.tcl``), while the ECO sessions of these runs
-still extracted inside the layout program. The base database gives the same
-clock arrivals as the late one under the layout program's extraction (309
-to 317 ps), so the ECO did not move them: the misses come from the reading,
-and the ECO had repaired against the other one.
+One end misses at func SS: link_tx_ready into u_slice1, by 0.37 ps. The
+base revision's final report had one miss of the same kind (link_rx_data
+into u_slice4, -0.2 ps). No W or R data path misses. Hold at FF is met
+everywhere, but at +5.5 ps it is under the 6 ps margin that the ECO aims
+at, which the trim's hold repair does not restore.
 
 4 Cells added and moved
 =======================
@@ -187,7 +189,7 @@ disk filled ("no space left on device").
 5 Checks
 ========
 
-``make check-late-budgets`` passed on the final database of 9e4f7e2: every
+``make check-late-budgets`` passed on the final database of 619ffa6: every
 one of the 1,024 bits of axi_rdata and of axi_wdata has at least 518 ps of
 outside delay in the late functional constraints. On the base revision's
 functional constraints it fails, at 424 ps. The views (LEF, Liberty and
@@ -199,5 +201,7 @@ written by ``make views-late``.
 
 No whole sign-off run of the late revision was made. Equivalence, the
 bench on the netlists, DRC, LVS, routing, antennas, IR drop and sign-off's
-own timing were not run on it, so sign-off's reading of the 14 misses of
-section 3.4 is not known.
+own timing were not run on it from this build, so sign-off's reading of
+the end of section 3.4 is not known. The flow's final report put the static
+drop at 1.37% on VDD and 1.39% on VSS (OpenROAD's analysis in the final
+stage, not sign-off's).
