@@ -100,3 +100,13 @@ report, 0.3 ps apart::
 
 The flow's reading and sign-off's now differ by 0.3 ps where they differed
 by 6 ps on top_route_5.
+
+The run ended after 75 minutes::
+
+    PASS  electrical   13 of 13 items passed, 4487 s
+    OPEN  slack        41 of 42 items passed, 4488 s
+      fail setup/func/SS: -0.017977 ns (at least 0), link_tx_ready[7] to
+        u_slice7/link_tx_ready; 21 of 18181 endpoints miss, by 0.1647 ns in all
+
+Hold passes at every corner in both modes, and so does setup outside func
+at SS.
