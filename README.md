@@ -88,7 +88,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | R data, late budget             | 518 ps (55%)         | n/a                               | +17.9 ps                          | eco_late_2 ECO               |
 | Flat timing, func at SS         | >= 0                 | setup -17.7 ps, hold +23.7 ps     | not run                           | top_route_6, 95aa668         |
 | Flat timing, func at FF         | >= 0                 | setup +115.2 ps, hold +2.4 ps     | not run                           | top_route_6, 95aa668         |
-| Top slew, routed                | <= 0.32 ns           | electrical pass (sign-off)        | 0 violations in the ECO           | flow ECO, not sign-off       |
+| Top slew, routed                | <= 0.32 ns           | electrical pass (sign-off)        | 0 violations in the ECO           | top_route_6 sign-off; eco_late_2 flow ECO |
 | Touched top instances           | <= 20%               | n/a                               | 1.96% (frozen check pass)         | eco_late_1, top_route_5's base |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         |                                   | slice_route_5                |
 | Top cells after synthesis       | about 17,000         | 30,830                            |                                   | top_route_1, d137971         |
