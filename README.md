@@ -51,6 +51,8 @@ command was made, since levels are open.
   Sign-off's timing of it reads -23.4 ps at SS with hold met at every
   corner, and its frozen check passes (`runs/eco_late_2.rst`); 1.96% of the
   top's instances were touched on top_route_5's base (`runs/eco_late_1.rst`).
+  On that base, whose own misses were smaller, the late ECO with OpenROAD's
+  extraction reads -0.4 ps at SS on one end in the flow (eco_late_1, 619ffa6).
 - Both revisions' hand-off views build with `make handoff`, as built for
   this release on 7884971's layouts.
 
