@@ -161,30 +161,30 @@ at, which the trim's hold repair does not restore.
 
 The sign-off frozen check compares the final DEF with the base revision's.
 It was run with ``signoff run signoff/greenling_a2a_late.toml --only
-frozen,placement,goals`` on the final databases of 605e59a and 9e4f7e2. The
-share of the top's instances added or moved is the configuration's goal
-(at most 20%), and passed in both. The goals of the bench had no figure in
-runs that leave the bench out. The frozen check found no change in ports,
-logic, clock tree or outline, and every changed pin was a W pin.
+frozen,placement,goals`` on the final databases of three runs. The share
+of the top's instances added or moved is the configuration's goal (at most
+20%), and passed in each. The goals of the bench had no figure in runs that
+leave the bench out. The frozen check found no change in ports, logic,
+clock tree or outline, and every changed pin was a W pin.
 
-=============================  ====================  ====================
-Figure                         605e59a               9e4f7e2
-=============================  ====================  ====================
-cells_added                    238                   260
-cells_moved                    1,171                 1,179
-cells_removed                  20                    3,504
-cells_resized                  1,336                 1,627
-placed_cells (final)           73,660                70,198
-Share added or moved           1.92%                 1.96%
-frozen: ports, logic           pass                  pass
-frozen: clock tree, outline    pass                  pass
-frozen: pins                   pass (1,155 W pins)   pass (1,155 W pins)
-placement                      pass                  pass
-=============================  ====================  ====================
+=============================  ============  ============  ============
+Figure                         605e59a       9e4f7e2       619ffa6
+=============================  ============  ============  ============
+cells_added                    238           260           473
+cells_moved                    1,171         1,179         1,206
+cells_removed                  20            3,504         3,897
+cells_resized                  1,336         1,627         1,703
+placed_cells (final)           73,660        70,198        70,018
+Share added or moved           1.92%         1.96%         2.29%
+frozen: ports, logic           pass          pass          pass
+frozen: clock tree, outline    pass          pass          pass
+frozen: pins (W pins)          pass, 1,155   pass, 1,155   pass, 1,155
+placement                      pass          pass          pass
+=============================  ============  ============  ============
 
-The removed cells of 9e4f7e2 are the trim's hold buffers, which the share
-does not count. The first start of the check on 9e4f7e2 stopped when the
-disk filled ("no space left on device").
+The removed cells are mostly the trim's hold buffers, which the share does
+not count. The first start of the check on 9e4f7e2 stopped when the disk
+filled ("no space left on device").
 
 5 Checks
 ========
