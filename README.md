@@ -49,7 +49,10 @@ command was made, since levels are open.
   (+17.9 ps) meet the 518 ps budgets. It is proved equal to the base's
   netlist and to the RTL (`runs/equivalence_top.rst`, `runs/eco_late_2.rst`).
   Sign-off's timing of it reads -23.4 ps at SS with hold met at every
-  corner, and its frozen check passes (`runs/eco_late_2.rst`); 1.96% of the
+  corner, and its frozen check passes (`runs/eco_late_2.rst`). That build
+  used the ECO scripts of 9e4f7e2, whose sessions still extracted in the
+  layout program and saw 14 ends as met that the final report misses;
+  619ffa6 mends that and was not rebuilt on top_route_6's base. 2.29% of the
   top's instances were touched on top_route_5's base (`runs/eco_late_1.rst`).
   On that base, whose own misses were smaller, the late ECO with OpenROAD's
   extraction reads -0.4 ps at SS on one end in the flow (eco_late_1, 619ffa6).
@@ -91,7 +94,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Flat timing, func at SS         | >= 0                 | setup -17.7 ps, hold +23.7 ps     | not run                           | top_route_6, 95aa668         |
 | Flat timing, func at FF         | >= 0                 | setup +115.2 ps, hold +2.4 ps     | not run                           | top_route_6, 95aa668         |
 | Top slew, routed                | <= 0.32 ns           | electrical pass (sign-off)        | 0 violations in the ECO           | top_route_6 sign-off; eco_late_2 flow ECO |
-| Touched top instances           | <= 20%               | n/a                               | 1.96% (frozen check pass)         | eco_late_1, top_route_5's base |
+| Touched top instances           | <= 20%               | n/a                               | 2.29% (frozen check pass)         | eco_late_1, 619ffa6, top_route_5's base |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         |                                   | slice_route_5                |
 | Top cells after synthesis       | about 17,000         | 30,830                            |                                   | top_route_1, d137971         |
 | Total cells after synthesis     | about 169,000        | 230,886 (8 x 25,007 + 30,830)     |                                   | as above                     |
