@@ -22,9 +22,9 @@ TOP_BACK_ORFS = $(TOP_ORFS) CORNERS='slow fast' CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS
 # ----------------------------------------------------------------------------
 cts-top: place-top
 	$(call stage,cts-top,$(STAMPS)/place-top $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_SLICE_VIEWS)/a2a_port_slice_SS.lib \
-	    $(call TOP_BACK_SCRIPT,top_cts_prepare.tcl top_post_cts.tcl), \
+	    $(call TOP_BACK_SCRIPT,top_cts_prepare.tcl top_post_cts.tcl top_enable_clones.tcl), \
 	  $(TOP_BACK_ORFS) do-4_1_cts do-4_cts && \
-	  grep -h -E '^(slice insertion|register|port registers|slice (tree|tap|clock)|after tree)' $(TOP_BUILD)/orfs/logs/asap7/greenling_a2a/base/4_1_cts.log)
+	  grep -h -E '^(slice insertion|register|port registers|slice (tree|tap|clock)|after tree|enable copies)' $(TOP_BUILD)/orfs/logs/asap7/greenling_a2a/base/4_1_cts.log)
 
 # ----------------------------------------------------------------------------
 # Global route, then detailed route and fillers
@@ -36,7 +36,7 @@ cts-top: place-top
 # short of tracks, and lists the edges over the adjusted capacity.
 TOP_GRT_LOG := $(TOP_BUILD)/orfs/logs/asap7/greenling_a2a/base/5_1_grt.log
 grt-top: cts-top
-	$(call stage,grt-top,$(STAMPS)/cts-top $(TOP_BACKEND) $(call TOP_BACK_SCRIPT,top_fastroute.tcl top_post_grt.tcl), \
+	$(call stage,grt-top,$(STAMPS)/cts-top $(TOP_BACKEND) $(call TOP_BACK_SCRIPT,top_pre_grt.tcl top_fastroute.tcl top_post_grt.tcl), \
 	  rm -f $(TOP_REPORTS)/congestion*.rpt && \
 	  $(TOP_BACK_ORFS) do-5_1_grt && \
 	  echo "grt-top: $$(grep -c 'violation type' $(TOP_REPORTS)/congestion_final.rpt || true) edges over the adjusted capacity" && \
@@ -56,20 +56,24 @@ route-top: grt-top
 # corners (top_eco_trim.tcl). A buffer stays where it would leave less than
 # TOP_TRIM_HOLD_MARGIN of hold at FF. The hold repair after it works to
 # TOP_TRIM_REPAIR_MARGIN, under 0 so that ends which meet hold are not padded
-# further, and the sizing before it to TOP_TRIM_SETUP_MARGIN. Flat timing
-# reads hold at the slices' link registers about 4 ps worse than the top
-# does on the slices' views (run top_route_2), so the hold margins are 6 ps.
+# further, and the sizing before it to TOP_TRIM_SETUP_MARGIN. The hold
+# margins were 6 ps while flat timing read hold at the slices' link
+# registers about 4 ps worse than the top did on the slices' views (run
+# top_route_2). With the views' parasitics in flat timing the two agree
+# (top_route_6: +2.4 ps at FF in both, and in sign-off), so the margins are
+# 2 ps: each buffer kept for the other 4 ps cost 13 to 16 ps of setup at SS
+# on the link inputs into the slices.
 # Last, SS once more alone: with both corners loaded, the port budgets count
 # from a register chosen for both, which sign-off, one corner a session,
 # does not choose.
 # Times in ps.
-TOP_ECO_HOLD_MARGIN    ?= 6
-TOP_TRIM_HOLD_MARGIN   ?= 6
+TOP_ECO_HOLD_MARGIN    ?= 2
+TOP_TRIM_HOLD_MARGIN   ?= 2
 TOP_TRIM_REPAIR_MARGIN ?= -0.5
 TOP_TRIM_SETUP_MARGIN  ?= 3
 
 eco-top: route-top
-	$(call stage,eco-top,$(STAMPS)/route-top $(call TOP_BACK_SCRIPT,top_eco.tcl top_eco_trim.tcl top_fastroute.tcl) $(EXTRACT_SCRIPTS), \
+	$(call stage,eco-top,$(STAMPS)/route-top $(ROOT)/flow/top_backend.mk $(call TOP_BACK_SCRIPT,top_eco.tcl top_eco_trim.tcl top_fastroute.tcl) $(EXTRACT_SCRIPTS), \
 	  cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_eco.odb && \
 	  for corner in SS FF; do \
 	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_in.odb && \

@@ -38,7 +38,7 @@ export HOLD_SLACK_MARGIN      = 10
 # Routing
 # ----------------------------------------------------------------------------
 # Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry power.
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/top_fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/top_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/top_post_grt.tcl
 
 # Fillers only: decaps laid after detailed routing can break spacing to wires

@@ -146,6 +146,13 @@ proc untap_slice {pin buffer} {
 }
 
 # ----------------------------------------------------------------------------
+# W lane clock-gate enables, copied to the gates that the tree builder moved
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/top_enable_clones.tcl
+clone_lane_enables axi_wready {u_axi_tracker.g_lane*.u_data_gate.u_icg}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Slice registers against the top's
 # ----------------------------------------------------------------------------
 set ::slice_insertion [slice_clock_table $::env(SLICE_ABSTRACT)/a2a_port_slice_SS.lib max_clock_tree_path]
@@ -285,7 +292,14 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold buffers come from the SLVT buffers: their delay at SS is 1.6 to 1.9
+# times that at FF, against 2.5 for the RVT BUFx2 that the repair took
+# before (top_route_6: three on a link_rx_data input into u_slice6 took
+# 34 ps at FF and 84 ps at SS, and setup missed by 4.8 ps)
+set other_buffers {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
+set_dont_use $other_buffers
 repair_timing_helper
+unset_dont_use $other_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
