@@ -73,7 +73,7 @@ TOP_TRIM_REPAIR_MARGIN ?= -0.5
 TOP_TRIM_SETUP_MARGIN  ?= 3
 
 eco-top: route-top
-	$(call stage,eco-top,$(STAMPS)/route-top $(ROOT)/flow/top_backend.mk $(call TOP_BACK_SCRIPT,top_eco.tcl top_eco_trim.tcl top_fastroute.tcl) $(EXTRACT_SCRIPTS), \
+	$(call stage,eco-top,$(STAMPS)/route-top $(ROOT)/flow/top_backend.mk $(call TOP_BACK_SCRIPT,top_eco.tcl top_eco_trim.tcl link_chains.tcl top_fastroute.tcl) $(EXTRACT_SCRIPTS), \
 	  cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_eco.odb && \
 	  for corner in SS FF; do \
 	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_in.odb && \

@@ -161,6 +161,10 @@ foreach inst $chosen {
 global_route -start_incremental
 remove_buffers {*}$chosen
 
+# Link inputs into the slices that still miss: one port buffer, sized
+source [file dirname [info script]]/link_chains.tcl
+link_chains::size link_* $margin
+
 # What still misses setup at SS is mended by sizes and thresholds alone, the
 # input buffers chiefly; both corners are seen (run top_route_1: 10 cells
 # took the last 18.7 ps)
