@@ -635,6 +635,17 @@ Config ports               60%       2,400      2,372
 All ports in ``shift``     60%       6,000      5,972
 =========================  ========  =========  ===============================
 
+A link input that runs from its pin through the port buffer straight into a
+slice, such as ``link_tx_ready``, has little room at the top: in top_route_7
+setup at SS allowed about 30 ps from the pin to the slice, and hold at FF
+asked for about 17 ps, the two apart by the 5% derates on the top's tree,
+for which a port's reference register earns no clock reconvergence credit.
+Each ps of hold delay costs 1.5 to 1.9 ps at SS, the least in the large
+SLVT buffers at a light load, so the flow gives each such input one port
+buffer sized to its window, and a second before the slice where that fits
+better (``flow/scripts/link_chains.tcl``). The link outputs have the mirror
+window, with 15 to 47 ps of hold to spare at FF and a few ps of setup at SS.
+
 At SS an RVT scan flop's clock-to-output and a port buffer take 130 to 145 ps,
 so the slice's launching budget leaves 15 to 30 ps. The boundary registers and
 port buffers of the slices may be SLVT. There are about 1,250 of each per

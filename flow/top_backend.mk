@@ -70,6 +70,12 @@ route-top: grt-top
 TOP_ECO_HOLD_MARGIN    ?= 2
 TOP_TRIM_HOLD_MARGIN   ?= 2
 TOP_TRIM_REPAIR_MARGIN ?= -0.5
+# The link inputs into the slices are sized in the trim to keep this much
+# hold at FF (link_chains.tcl). On top_route_8's ends the trim's reading of
+# that hold was 0.5 to 0.8 ps above the final report's; at 2 ps the sizing
+# put a second buffer on four ends and gave up 6 to 8 ps of setup for it
+# (top_route_9, stopped).
+TOP_LINK_HOLD_MARGIN   ?= 1
 TOP_TRIM_SETUP_MARGIN  ?= 3
 
 eco-top: route-top
@@ -89,7 +95,7 @@ eco-top: route-top
 	      DESIGN_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
 	      BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN) \
 	      TRIM_REPAIR_MARGIN=$(TOP_TRIM_REPAIR_MARGIN) TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) \
-	      NUM_CORES=$(LAYOUT_CORES) \
+	      LINK_HOLD_MARGIN=$(TOP_LINK_HOLD_MARGIN) NUM_CORES=$(LAYOUT_CORES) \
 	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/top_eco_trim.tcl > $(TOP_BUILD)/eco_trim.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/eco_trim.log; exit 1; }; \
 	  grep -h -E '^(before|after) trim|^trim:|^nothing' $(TOP_BUILD)/eco_trim.log; \

@@ -163,7 +163,7 @@ remove_buffers {*}$chosen
 
 # Link inputs into the slices that still miss: one port buffer, sized
 source [file dirname [info script]]/link_chains.tcl
-link_chains::size link_* $margin
+link_chains::size link_* $::env(LINK_HOLD_MARGIN)
 
 # What still misses setup at SS is mended by sizes and thresholds alone, the
 # input buffers chiefly; both corners are seen (run top_route_1: 10 cells
