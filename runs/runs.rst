@@ -52,10 +52,12 @@ slice_route_4       routed       +2.2       0.0         -5.5      none          
 slice_route_5       routed       +0.09      0.0         +0.72     none          0          5,286 um2
 top_route_6         routed       -17.7      -0.158      +2.4      572 edges     0          8,936 um2
 top_route_7         routed       -8.4       -0.042      +2.5      652 edges     0          9,219 um2
+top_route_8         routed       +0.2       0.0         -4.0      652 edges     0          not read
+top_route_10        routed       -6.5       -0.008      +0.9      652 edges     0          9,215 um2
 eco_late_2          routed       -23.1      -0.218      +2.6      not run       0          8,850 um2
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
-The figures of top_route_6, top_route_7 and eco_late_2 are the flow's final reports,
+The figures of top_route_6 to top_route_10 and eco_late_2 are the flow's final reports (top_route_8's cell area was not read before its build was replaced by top_route_10's),
 which read the parasitics and constraints as sign-off does; sign-off's
 own timing run of them is named in their records where it ended. The top's cell area counts the top's own cells only. The eight slices add
 165,421 um2 (183,316 um2 in the outline of slice_place_3). The overflow,
