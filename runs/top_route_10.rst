@@ -120,3 +120,20 @@ read the netlists and parasitics that top_route_6's flat run had left
 (10.6 and 67.0 ps, the same as top_route_6's): the check does not see
 whether its inputs are current. The figures above are from the run after
 flat timing.
+
+5 Sign-off's timing
+===================
+
+``signoff run signoff/greenling_a2a.toml --only timing -j 6 --out ...`` on
+this build (commit 477d338's tree for the configuration). The run was
+stopped after 4,047 s, with the clocks, sdc, constrained and exceptions
+checks still going, to end the session between runs::
+
+    PASS  electrical   13 of 13 items passed, 4039 s
+    PASS  parasitics   3 of 3 items passed, 4046 s
+    OPEN  slack        41 of 42 items passed, 4046 s
+            fail setup/func/SS: -0.006496 ns (at least 0), link_tx_ready[4] to u_slice4/link_tx_ready;
+            3 of 18181 endpoints miss, by 0.007653 ns in all
+    PASS  corners      11 of 11 items passed, 4047 s
+
+Sign-off reads the flow's figure: -6.5 ps on the same three ends, hold met.

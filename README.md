@@ -14,50 +14,56 @@ W channel (`axi_wdata`, `axi_wstrb`, `axi_wvalid`, `axi_wready`,
 to the east edge by an ECO on the routed base and budgets R and W data at
 518 ps in place of 424 ps.
 
-![Routed top, base revision, run top_route_6](runs/greenling_a2a_routed.png)
+![Routed top, base revision, run top_route_10](runs/greenling_a2a_routed.png)
 
-![Routed top, late revision, run eco_late_2](runs/greenling_a2a_late_routed.png)
+![Routed top, late revision, run eco_late_3](runs/greenling_a2a_late_routed.png)
 
-The pictures are the routed tops of runs top_route_6 and eco_late_2 (commit
-7884971 for the base, the late ECO scripts of 9e4f7e2): the eight slices
-along the north edge, the top's logic in the strip below them. In the late
-revision the W pins stand on the east edge of the strip.
+The pictures are the routed tops of runs top_route_10 and eco_late_3 (the
+flow of commit 7a42b03): the eight slices along the north edge, the top's
+logic in the strip below them. In the late revision the W pins stand on the
+east edge of the strip.
 
 ## Status
 
-**Release 1.0 is not signed off.** Its figures come from the build of
-commit 7884971 (slice_route_5, top_route_6, eco_late_2); `make signoff` as
-a whole was not run on one commit, and no release run of the sign-off
-command was made, since levels are open.
+**Release 1.0 is not signed off.** Its figures come from the build of the
+flow of commit 7a42b03 (slice_route_5, top_route_10, eco_late_3);
+`make signoff` as a whole was not run on one commit, and no release run of
+the sign-off command was made, since levels are open.
 
 - The port slice is signed off: a whole `signoff run
   signoff/a2a_port_slice.toml --record` on b546bb6 gave SIGNOFF PASS with
-  28 checks passed (`runs/slice_route_5.rst`, 34 minutes at -j 6).
-- The base top misses setup at SS by 17.7 ps on 21 ends in the flow's
-  final report and in flat timing, which now read the parasitics and the
-  port-budget reference as sign-off does (`runs/top_route_6.rst`): W lane
-  clock-gate enables behind `axi_wready`, and `link_tx_ready` and
-  `link_rx_data` into slices whose clocks the repair after the tree left
-  8 to 10 ps early. Hold is met at every corner (+2.4 ps at FF). Sign-off's
-  own timing of the same layout reads -18.0 ps at SS, 0.3 ps from the
-  flow's report, on 21 ends; its electrical check passes (`signoff run --only
-  slack,electrical`). Its other layout
-  checks (DRC, LVS, IR, routing) were last run on top_route_3.
-- The late revision misses setup at SS by 23.1 ps on 24 ends in its final
-  report: the base's misses, and `axi_wready` into four lane clock gates
-  from the east edge (-9.5 ps). Its W outputs (+5.8 ps) and R data
-  (+17.9 ps) meet the 518 ps budgets. It is proved equal to the base's
-  netlist and to the RTL (`runs/equivalence_top.rst`, `runs/eco_late_2.rst`).
-  Sign-off's timing of it reads -23.4 ps at SS with hold met at every
-  corner, and its frozen check passes (`runs/eco_late_2.rst`). That build
-  used the ECO scripts of 9e4f7e2, whose sessions still extracted in the
-  layout program and saw 14 ends as met that the final report misses;
-  619ffa6 mends that and was not rebuilt on top_route_6's base. 2.29% of the
-  top's instances were touched on top_route_5's base (`runs/eco_late_1.rst`).
-  On that base, whose own misses were smaller, the late ECO with OpenROAD's
-  extraction reads -0.4 ps at SS on one end in the flow (eco_late_1, 619ffa6).
-- Both revisions' hand-off views build with `make handoff`, as built for
-  this release on 7884971's layouts.
+  28 checks passed (`runs/slice_route_5.rst`, 34 minutes at -j 6). The
+  slice has not changed since.
+- The base top misses setup at SS by 6.5 ps on `link_tx_ready[4]` and by
+  0.6 ps on `link_tx_ready[0]` and `[7]` in the flow's final report, which
+  reads the parasitics and port-budget reference as sign-off does; hold is
+  met at every corner (+0.9 ps at FF) (`runs/top_route_10.rst`). These link
+  inputs run from their pins straight into the slices, and their window at
+  the top is narrower than one buffer's step: the slice's setup and hold
+  arcs for `link_tx_ready` lie far apart, and the top's 560 ps clock tree
+  carries 5% derates with no reconvergence credit against a port's
+  reference register. Sign-off's timing of this layout (`signoff run --only timing`, stopped after
+  its slack, electrical, parasitics and corners checks) reads the same: slack
+  OPEN, setup func SS -6.5 ps on `link_tx_ready[4]`, 3 of 18,181 ends; electrical
+  PASS. Its other checks (DRC, LVS, IR, routing) were last run on top_route_3.
+- The late revision: the ECO on top_route_10's base (eco_late_3) misses setup at SS by 14.6 ps
+  on 11 ends (the same `link_tx_ready` inputs, worse than in the base, and
+  five `rwr_addr` registers) and hold at FF by 11.0 ps on one W lane data
+  register in its final report; W outputs (+1.6 ps) and R data (+22.5 ps) meet
+  the 518 ps budgets in its trim session (`runs/eco_late_3.rst`). Its
+  equivalence, frozen check and sign-off were not run on this build; the
+  last proofs and frozen check are those of eco_late_2 (`runs/eco_late_2.rst`,
+  `runs/equivalence_top.rst`).
+- Both revisions' hand-off views build with `make handoff`. They were last built on 7884971's layouts; `make handoff` was not run on
+  this session's build.
+
+The base top went from -17.7 ps on 21 ends (top_route_6) to -6.5 ps on 3
+ends in this session's runs: the W lane clock-gate enables are copied to
+their gates after the tree builder moves them, the repairs take SLVT hold
+buffers, the ECO keeps 2 ps of hold margin where it kept 6, and each link
+input into a slice gets a port buffer sized to its window
+(`runs/top_route_7.rst`, `runs/top_route_8.rst`, `runs/top_route_10.rst`;
+an attempt with RVT slice taps is recorded there and was dropped).
 
 Open items with their figures stand in `signoff/pending`, and each run is
 recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
@@ -69,14 +75,14 @@ recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
 | RTL and testbench, 11 runs            | pass   | `make -f tb/bench.mk bench`                   |
 | RTL freeze                            | 5365178 | `runs/rtl_freeze.rst`                        |
 | Slice sign-off                        | **PASS** | slice_route_5, b546bb6                      |
-| Top, base revision, setup at SS       | open   | -18.0 ps in sign-off, -17.7 ps in the flow, top_route_6 |
+| Top, base revision, setup at SS       | open   | -6.5 ps in sign-off and in the flow, 3 ends, top_route_10 |
 | Top, base revision, whole sign-off    | open   | last whole run top_route_3 (SIGNOFF OPEN)     |
-| Top, late revision, setup at SS       | open   | -23.4 ps in sign-off, -23.1 ps in the flow, eco_late_2 |
-| Late revision equivalence             | pass   | `make eq-late-base eq-late-rtl`               |
-| Flat timing of both levels            | open   | func SS setup -17.7 ps, FF and shift pass, top_route_6 |
-| Slice input hold margin               | pass   | 10.6 ps at FF, 67.0 ps at SS, top_route_6     |
-| Scan shift, four-state run            | pass   | top_route_6 build                             |
-| Hand-off views of both revisions      | built  | `make handoff`, 7884971 layouts               |
+| Top, late revision, setup and hold    | open   | -14.6 ps at SS, hold -11.0 ps at FF in the flow, eco_late_3 |
+| Equivalence, base and late            | pass / not run | `make eq-top` on top_route_10; late proofs last on eco_late_2 |
+| Flat timing of both levels            | open   | func SS setup -6.6 ps on 4 ends, FF and shift pass, top_route_10 |
+| Slice input hold margin               | pass   | 5.9 ps at FF, 67.4 ps at SS, top_route_10     |
+| Scan shift, four-state run            | pass   | top_route_10 build                            |
+| Hand-off views of both revisions      | built  | `make handoff`, 7884971 layouts (not rebuilt) |
 
 ## Targets and measured results
 
@@ -87,13 +93,13 @@ Figures that rest on the typical-only SRAM view are estimates.
 |---------------------------------|----------------------|-----------------------------------|-----------------------------------|------------------------------|
 | Slice setup at SS (941 ps)      | >= 0                 | +0.09 ps                          | same slice                        | slice_route_5 sign-off, b546bb6 |
 | Slice hold, every corner        | >= 0                 | +0.72 ps                          | same slice                        | slice_route_5 sign-off, b546bb6 |
-| Top setup at SS, routed         | >= 0                 | -18.0 ps (sign-off), -17.7 ps (flow, 21 ends) | -23.4 ps (sign-off), -23.1 ps (flow) | top_route_6, eco_late_2, 7884971 |
-| Top hold, routed                | >= 0                 | +2.4 ps at FF                     | +2.6 ps at FF                     | as above                     |
-| W outputs, late budget          | 518 ps (55%)         | n/a                               | +5.8 ps                           | eco_late_2 ECO               |
-| R data, late budget             | 518 ps (55%)         | n/a                               | +17.9 ps                          | eco_late_2 ECO               |
-| Flat timing, func at SS         | >= 0                 | setup -17.7 ps, hold +23.7 ps     | not run                           | top_route_6, 95aa668         |
-| Flat timing, func at FF         | >= 0                 | setup +115.2 ps, hold +2.4 ps     | not run                           | top_route_6, 95aa668         |
-| Top slew, routed                | <= 0.32 ns           | electrical pass (sign-off)        | 0 violations in the ECO           | top_route_6 sign-off; eco_late_2 flow ECO |
+| Top setup at SS, routed         | >= 0                 | -6.5 ps (sign-off and flow, 3 ends) | -14.6 ps (flow, 11 ends)        | top_route_10, eco_late_3, 7a42b03 |
+| Top hold, routed                | >= 0                 | +0.9 ps at FF                     | -11.0 ps at FF (flow, 1 end)      | as above                     |
+| W outputs, late budget          | 518 ps (55%)         | n/a                               | +1.6 ps                           | eco_late_3 trim session      |
+| R data, late budget             | 518 ps (55%)         | n/a                               | +22.5 ps                          | eco_late_3 trim session      |
+| Flat timing, func at SS         | >= 0                 | setup -6.6 ps, hold +23.7 ps      | not run                           | top_route_10, 7a42b03        |
+| Flat timing, func at FF         | >= 0                 | setup +121.6 ps, hold +0.9 ps     | not run                           | top_route_10, 7a42b03        |
+| Top slew, routed                | <= 0.32 ns           | electrical pass (sign-off)        | 0 violations in the ECO           | top_route_10 sign-off; eco_late_3 flow ECO |
 | Touched top instances           | <= 20%               | n/a                               | 2.29% (frozen check pass)         | eco_late_1, 619ffa6, top_route_5's base |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         |                                   | slice_route_5                |
 | Top cells after synthesis       | about 17,000         | 30,830                            |                                   | top_route_1, d137971         |
@@ -154,13 +160,12 @@ lists each step's verdict with its wall and CPU seconds. The layout runs use
 8 (`make handoff LAYOUT_CORES=8 SYNTH_THREADS=8`), and a run repeats exactly
 at a fixed count.
 
-A clean clone of c83b713 passed `.ci/run` with an empty HOME (8 passed, 0
-failed) in 3,428 s, held to 6 cores (`CI_CORES=6`) while layout and
+A clean clone of 525ebf5 passed `.ci/run` with an empty HOME (8 passed, 0
+failed) in 3,466 s, held to 6 cores (`CI_CORES=6`) while layout and
 sign-off runs shared the machine; the top's function checks took most of
 it. On the whole machine CI is estimated at 12 to 16 minutes
 (`runs/ci_time.rst`), which has not been measured. Later commits change
-records, documents, the project's own checks, the hand-off and sign-off
-targets and a picture target; CI was not run again on them, and `make -n`
-of the CI targets was read on a clean clone of 2e0ef3e.
+the top's flow after global placement, records and documents; CI was not
+run again on them.
 
 `runs/signoff.csv` is written by `signoff run --record`.
