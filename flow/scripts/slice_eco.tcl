@@ -37,7 +37,8 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_before
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_before_$::env(CORNER_NAME).txt
 puts [format "before ECO at %s: setup %.1f ps, hold %.1f ps" $::env(CORNER_NAME) $setup_before $hold_before]
 
-if {$setup_before >= $::env(SETUP_SLACK_MARGIN) && $hold_before >= 0} {
+# The FF session always runs, for the link_tx_ready branches below
+if {$setup_before >= $::env(SETUP_SLACK_MARGIN) && $hold_before >= 0 && $::env(CORNER_NAME) ne "FF"} {
   puts "nothing to repair, the database is kept as it is"
   write_db $::env(OUT_DB)
   exit
@@ -46,6 +47,11 @@ if {$setup_before >= $::env(SETUP_SLACK_MARGIN) && $hold_before >= 0} {
 # ----------------------------------------------------------------------------
 # Cells and connections before the repair
 # ----------------------------------------------------------------------------
+proc center_of_inst {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
@@ -75,6 +81,55 @@ repair_design
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -verbose \
   {*}[hold_repair_options]
+
+# ----------------------------------------------------------------------------
+# link_tx_ready's register branches, at FF
+# ----------------------------------------------------------------------------
+# At the top, link_tx_ready runs from its pin through its port buffer into
+# the slice, and the window that the slice's setup and hold arcs leave it
+# there is narrower than one buffer's step (run top_route_10: 10 ps at zero
+# delay, where one SLVT buffer costs 14 to 17 ps at SS for 8 to 9 ps at FF).
+# The input reaches the output clock gate's enable and three registers. The
+# hold arc is set by the register with the least hold, the setup arc by the
+# skid register and the clock gate. Each register whose branch holds less at
+# FF than the branch that holds most gets SLVT buffers at its D pin, one at a
+# time, until it comes within 1 ps of that branch. The shared net and the
+# clock gate's branch are left alone, so the setup arc stays as it was.
+proc link_branches {port} {
+  set branches {}
+  foreach path_end [find_timing_paths -from [get_ports $port] -path_delay min \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_full_name [lindex [[$path_end path] pins] 0]]
+    if {[regexp {^(.+)/D$} $pin -> inst]} {
+      dict set branches $pin [expr {[$path_end slack] * 1e12}]
+    }
+  }
+  return $branches
+}
+if {$::env(CORNER_NAME) eq "FF"} {
+  set branches [link_branches link_tx_ready]
+  if {[dict size $branches] < 2} {
+    error "link_tx_ready reaches [dict size $branches] registers, where the pad expects several"
+  }
+  set most [tcl::mathfunc::max {*}[dict values $branches]]
+  set padded 0
+  dict for {pin slack} $branches {
+    set inst [$block findInst [string range $pin 0 end-2]]
+    lassign [center_of_inst $inst] x y
+    set count 0
+    while {$slack < $most - 1.0 && $count < 3} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list [get_pins $pin]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "link_pad_$padded" -net_name "link_pad_net_$padded"
+      incr padded
+      incr count
+      set slack [dict get [link_branches link_tx_ready] $pin]
+    }
+    puts [format "link pad: %-45s hold %+.1f ps at FF, %d buffers, the most %+.1f ps" $pin $slack $count $most]
+  }
+  puts "link pad: $padded buffers"
+}
+
 detailed_placement
 
 # Nets whose pins changed, moved or are new lose their wires and are routed again
