@@ -57,7 +57,8 @@ late-pins: constraints-late $(LATE_BASE_STAGE)
 	  grep -h -E '^(W channel|east edge|pins on|port |reroute)' $(LATE_BUILD)/pins.log)
 
 # ----------------------------------------------------------------------------
-# Timing repair: SS, FF, the trim of hold buffers with both loaded, SS again
+# Timing repair: SS, FF, the trim of hold buffers with both loaded, SS again,
+# and hold with both loaded
 # ----------------------------------------------------------------------------
 # Each corner is repaired in a session of its own, as in the base revision's
 # ECO, and the trim takes off the hold buffers that FF does not need from
@@ -65,10 +66,18 @@ late-pins: constraints-late $(LATE_BASE_STAGE)
 # left: run eco_late_1 went from -10.9 to -2.1 ps at SS with it, and hold at
 # FF from 5.4 to 5.7 ps. The hold margins are the base ECO's. The trim's
 # target covers the 13.7 ps by which its session read the R data ends better
-# than the final report did. Times in ps.
+# than the final report did. The trim sizes the link chains into the slices
+# as the base's trim does. The last SS session sees no FF view: in run
+# eco_late_3 it resized an R data port buffer, whose net was routed again
+# 11 fF shorter, and the register behind it missed hold at FF by 11.0 ps.
+# A last session with both corners loaded therefore repairs hold alone, and
+# puts no buffer where setup at SS would miss. Times in ps.
 LATE_HOLD_MARGIN       ?= $(TOP_ECO_HOLD_MARGIN)
 LATE_TRIM_SETUP_TARGET ?= 15
 LATE_W_SETUP_MARGIN    ?= 5
+# The last hold repair keeps 1 ps, the link chains' margin, since the
+# two-corner session reads the port paths from one reference register
+LATE_LAST_HOLD_MARGIN  ?= 1
 
 LATE_REPAIR_RUN = cp $(LATE_ECO)/2_repair.odb $(LATE_ECO)/2_repair_in.odb && \
   env DESIGN_DB=$(LATE_ECO)/2_repair_in.odb OUT_DB=$(LATE_ECO)/2_repair.odb CORNER_NAME=$(1) \
@@ -79,24 +88,29 @@ LATE_REPAIR_RUN = cp $(LATE_ECO)/2_repair.odb $(LATE_ECO)/2_repair_in.odb && \
   || { tail -30 $(LATE_BUILD)/$(2).log; exit 1; }; \
   grep -h -E '^(before|after) ECO|^ECO|^nothing|^W output' $(LATE_BUILD)/$(2).log
 
+# $(call LATE_TRIM_RUN,MODE,LOG,HOLD REPAIR MARGIN)
+LATE_TRIM_RUN = cp $(LATE_ECO)/2_repair.odb $(LATE_ECO)/2_repair_in.odb && \
+  env DESIGN_DB=$(LATE_ECO)/2_repair_in.odb OUT_DB=$(LATE_ECO)/2_repair.odb TRIM_MODE=$(1) \
+      DESIGN_SDC=$(LATE_SDC) REPORT_DIR=$(LATE_ECO)/reports/$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+      BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN) \
+      TRIM_REPAIR_MARGIN=$(3) TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) \
+      TRIM_SETUP_TARGET=$(LATE_TRIM_SETUP_TARGET) LINK_HOLD_MARGIN=$(TOP_LINK_HOLD_MARGIN) \
+      OUT_SDC=$(LATE_ECO)/2_repair.sdc FLOW_SCRIPTS=$(ROOT)/flow/scripts NUM_CORES=$(LAYOUT_CORES) \
+  $(LAYOUT_RUN) $(ROOT)/eco/late_trim.tcl > $(LATE_BUILD)/$(2).log 2>&1 \
+  || { tail -30 $(LATE_BUILD)/$(2).log; exit 1; }; \
+  grep -h -E '^(before|after) trim|^trim:|^link chain' $(LATE_BUILD)/$(2).log
+
 late-repair: late-pins
 	$(call stage,late-repair,$(STAMPS)/late-pins $(STAMPS)/constraints-late \
-	    $(call LATE_SCRIPT,late_repair.tcl late_trim.tcl) $(call TOP_BACK_SCRIPT,read_corner.tcl top_fastroute.tcl) \
+	    $(call LATE_SCRIPT,late_repair.tcl late_trim.tcl) \
+	    $(call TOP_BACK_SCRIPT,read_corner.tcl top_fastroute.tcl link_chains.tcl) \
 	    $(EXTRACT_SCRIPTS), \
 	  cp $(LATE_ECO)/1_pins.odb $(LATE_ECO)/2_repair.odb && \
 	  $(call LATE_REPAIR_RUN,SS,repair_SS) && \
 	  $(call LATE_REPAIR_RUN,FF,repair_FF) && \
-	  cp $(LATE_ECO)/2_repair.odb $(LATE_ECO)/2_repair_in.odb && \
-	  env DESIGN_DB=$(LATE_ECO)/2_repair_in.odb OUT_DB=$(LATE_ECO)/2_repair.odb \
-	      DESIGN_SDC=$(LATE_SDC) REPORT_DIR=$(LATE_ECO)/reports/trim PLATFORM_DIR=$(PLATFORM_DIR) \
-	      BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN) \
-	      TRIM_REPAIR_MARGIN=$(TOP_TRIM_REPAIR_MARGIN) TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) \
-	      TRIM_SETUP_TARGET=$(LATE_TRIM_SETUP_TARGET) OUT_SDC=$(LATE_ECO)/2_repair.sdc \
-	      FLOW_SCRIPTS=$(ROOT)/flow/scripts NUM_CORES=$(LAYOUT_CORES) \
-	  $(LAYOUT_RUN) $(ROOT)/eco/late_trim.tcl > $(LATE_BUILD)/trim.log 2>&1 \
-	  || { tail -30 $(LATE_BUILD)/trim.log; exit 1; }; \
-	  grep -h -E '^(before|after) trim|^trim:|^nothing' $(LATE_BUILD)/trim.log && \
-	  $(call LATE_REPAIR_RUN,SS,repair_SS_last))
+	  $(call LATE_TRIM_RUN,trim,trim,$(TOP_TRIM_REPAIR_MARGIN)) && \
+	  $(call LATE_REPAIR_RUN,SS,repair_SS_last) && \
+	  $(call LATE_TRIM_RUN,hold,hold_last,$(LATE_LAST_HOLD_MARGIN)))
 
 eco-late: late-repair
 

@@ -48,6 +48,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 set block  [ord::get_db_block]
 set out    $::env(REPORT_DIR)
+# TRIM_MODE=hold runs only the hold repair that sees both corners, after a
+# session of one corner has sized cells for setup (see eco/eco.mk)
+set mode   [expr {[info exists ::env(TRIM_MODE)] ? $::env(TRIM_MODE) : "trim"}]
+if {$mode ni {trim hold}} {
+  error "TRIM_MODE is trim or hold, not $mode"
+}
 set margin $::env(TRIM_HOLD_MARGIN)
 file mkdir $out
 
@@ -119,8 +125,13 @@ proc is_port {pin} {
   return [expr {[string first / [get_full_name $pin]] < 0}]
 }
 set path_ends {}
-foreach path_end [sta::find_timing_paths -path_delay max -corner slow -sort_by_slack \
-                    -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::env(TRIM_SETUP_TARGET)] {
+if {$mode eq "trim"} {
+  set found_ends [sta::find_timing_paths -path_delay max -corner slow -sort_by_slack \
+                    -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::env(TRIM_SETUP_TARGET)]
+} else {
+  set found_ends {}
+}
+foreach path_end $found_ends {
   set pins [lreverse [[$path_end path] pins]]
   if {[$path_end slack] < 0 || [is_port [lindex $pins 0]] || [is_port [lindex $pins end]]} {
     lappend path_ends $path_end
@@ -165,9 +176,7 @@ puts [format "trim: %d ends within the target at SS; %d hold buffers chosen, %.1
   [llength $path_ends] [llength $chosen] $estimated_gain]
 
 if {![llength $chosen]} {
-  puts "nothing to trim, the database is kept as it is"
-  write_db $::env(OUT_DB)
-  exit
+  puts "trim: no hold buffers come off"
 }
 
 # ----------------------------------------------------------------------------
@@ -204,9 +213,36 @@ foreach inst $chosen {
 # Removal, sizing and hold repair
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-remove_buffers {*}$chosen
+if {[llength $chosen]} {
+  remove_buffers {*}$chosen
+}
 
-repair_timing -setup -setup_margin $::env(TRIM_SETUP_MARGIN) -sequence sizeup,sizedown,swap,vt_swap -verbose
+if {$mode eq "trim"} {
+  # Link inputs into the slices: the base's trim sized each chain to its
+  # window and left it dont_touch, and the late repair at FF pads them again
+  # for its own hold margin (run eco_late_3: link_tx_ready 8 ps worse than
+  # in the base). They are sized here as in the base, and every chain is
+  # dont_touch again afterwards.
+  source $::env(FLOW_SCRIPTS)/link_chains.tcl
+  proc link_chain_cells {} {
+    set cells {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [string match link_* [$bterm getName]]} {
+        lappend cells {*}[lindex [link_chains::chain $bterm] 0]
+      }
+    }
+    return $cells
+  }
+  foreach name [link_chain_cells] {
+    unset_dont_touch [get_cells $name]
+  }
+  link_chains::size link_* $::env(LINK_HOLD_MARGIN)
+  foreach name [link_chain_cells] {
+    set_dont_touch [get_cells $name]
+  }
+
+  repair_timing -setup -setup_margin $::env(TRIM_SETUP_MARGIN) -sequence sizeup,sizedown,swap,vt_swap -verbose
+}
 
 # Hold buffers come from the SLVT buffers, as in the FF session
 set slower_buffers {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
