@@ -646,6 +646,14 @@ buffer sized to its window, and a second before the slice where that fits
 better (``flow/scripts/link_chains.tcl``). The link outputs have the mirror
 window, with 15 to 47 ps of hold to spare at FF and a few ps of setup at SS.
 
+Inside the slice, ``link_tx_ready`` reaches the output clock gate's enable
+and three registers; the register with the least hold sets the slice's hold
+arc for the pin, and the skid register and the clock gate its setup arc. The
+slice's ECO pads each register branch at its D pin until it holds within
+1 ps of the branch that holds most (run slice_route_6: the hold arc at FF
+fell by 8.5 ps, the setup arc at SS stayed), so that one port buffer fits
+the top's window.
+
 At SS an RVT scan flop's clock-to-output and a port buffer take 130 to 145 ps,
 so the slice's launching budget leaves 15 to 30 ps. The boundary registers and
 port buffers of the slices may be SLVT. There are about 1,250 of each per
