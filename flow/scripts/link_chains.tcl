@@ -159,35 +159,60 @@ namespace eval link_chains {
         replace_cell [get_cells $port_buffer] ${size}_ASAP7_75t_SL
         set best [better $best [list $size] $pin $offsets $margin]
       }
-      # Two: the port buffer and one hold buffer before the slice, each at
-      # each size
+      # The port buffer and N buffers before the slice, N up to 4, the N of
+      # one size, each at each size; one more buffer stays only where it
+      # gains more than 0.5 ps. A top built again may clock a slice later
+      # against the port's reference register, and then asks for more FF
+      # delay than two buffers give (top_route_11: link_tx_ready[7] at -8.0
+      # ps of hold with two BUFx24).
       lassign [center_of [[$block findInst $port_buffer] getBBox]] x y
-      # The command appends a number to the names given
-      set hold_buffer [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL \
-        -load_pins [list [get_pins $pin]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name "link_hold_$changed" -net_name "link_hold_net_$changed"]]
-      set two [list -1e9 {} {}]
-      foreach size $sizes {
-        replace_cell [get_cells $port_buffer] ${size}_ASAP7_75t_SL
-        foreach hold_size $sizes {
-          replace_cell [get_cells $hold_buffer] ${hold_size}_ASAP7_75t_SL
-          set two [better $two [list $size $hold_size] $pin $offsets $margin]
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set extras {}
+      set chosen_count 0
+      foreach count {1 2 3 4} {
+        # The command appends a number to the names given
+        lappend extras [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL \
+          -load_pins [list [get_pins $pin]] -location $location \
+          -buffer_name "link_hold_${changed}_$count" -net_name "link_hold_net_${changed}_$count"]]
+        set candidate [list -1e9 {} {}]
+        foreach size $sizes {
+          replace_cell [get_cells $port_buffer] ${size}_ASAP7_75t_SL
+          foreach hold_size $sizes {
+            foreach extra $extras {
+              replace_cell [get_cells $extra] ${hold_size}_ASAP7_75t_SL
+            }
+            set candidate [better $candidate [concat $size [lrepeat $count $hold_size]] $pin $offsets $margin]
+          }
+        }
+        if {[lindex $candidate 0] > [lindex $best 0] + 0.5} {
+          set best $candidate
+          set chosen_count $count
         }
       }
-      # A second buffer stays only where it gains more than 0.5 ps
-      if {[lindex $two 0] > [lindex $best 0] + 0.5} {
-        set best $two
-        replace_cell [get_cells $hold_buffer] [lindex $best 1 1]_ASAP7_75t_SL
-        incr inserted
-      } else {
-        remove_buffers $hold_buffer
+      # The buffers past the chosen count come off, the rest take their sizes
+      if {$chosen_count < [llength $extras]} {
+        remove_buffers {*}[lrange $extras $chosen_count end]
       }
+      set extras [lrange $extras 0 [expr {$chosen_count - 1}]]
+      set inserted [expr {$inserted + $chosen_count}]
       replace_cell [get_cells $port_buffer] [lindex $best 1 0]_ASAP7_75t_SL
+      foreach extra $extras size [lrange [lindex $best 1] 1 end] {
+        replace_cell [get_cells $extra] ${size}_ASAP7_75t_SL
+      }
+      # Then each cell's size alone, once, for a finer step
+      set cells [concat [list $port_buffer] $extras]
+      foreach cell $cells index [lsearch -all $cells *] {
+        foreach size $sizes {
+          set trial [lreplace [lindex $best 1] $index $index $size]
+          replace_cell [get_cells $cell] ${size}_ASAP7_75t_SL
+          set best [better $best $trial $pin $offsets $margin]
+        }
+        replace_cell [get_cells $cell] [lindex $best 1 $index]_ASAP7_75t_SL
+      }
       # Later repairs see one corner or size for setup alone: they leave
       # the chain as sized here
-      set_dont_touch [get_cells $port_buffer]
-      if {[llength [lindex $best 1]] == 2} {
-        set_dont_touch [get_cells $hold_buffer]
+      foreach cell $cells {
+        set_dont_touch [get_cells $cell]
       }
       incr changed
       lassign [lindex $best 2] setup hold
