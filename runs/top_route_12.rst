@@ -1,0 +1,73 @@
+===================================================================
+top_route_12: the top on slice_route_6, link chains of up to five
+===================================================================
+
+1 Stopped: top_route_11, the top on slice_route_6
+==================================================
+
+The slice's FF hold arc for ``link_tx_ready`` fell by 8.5 ps in
+slice_route_6, and its Liberty changed, so the top was built again from
+synthesis (``make views-top BUILD=... LAYOUT_CORES=8 SYNTH_THREADS=8``,
+flow of a7f8cba). Synthesis to detailed routing took about 7 minutes;
+detailed routing ended with 0 violations and global routing with 472 edges
+one track over the adjusted capacity, none short of tracks. The ECO::
+
+    before ECO at SS: setup -32.7 ps, hold 23.6 ps
+    after ECO at SS:  setup  -6.9 ps, hold 32.7 ps
+    before ECO at FF: setup 116.7 ps, hold -1.4 ps
+    after ECO at FF:  setup 116.7 ps, hold 10.4 ps
+    before trim: setup -30.2 ps (slow), hold 10.4 ps (fast)
+    link chain link_tx_ready[7]  setup -1.3, hold +2.9 ps behind 5 buffers; now BUFx24 + BUFx24: setup +20.1, hold -8.0 ps
+    after trim:  setup   2.6 ps (slow), hold -8.2 ps (fast)
+
+In this build the tree clocks slice 7 later against the port's reference
+register than top_route_10's did, and ``link_tx_ready[7]`` needs about
+35 ps of FF delay; the sizer tried the port buffer with one buffer more at
+most, whose best left hold 8.0 ps short. The run was stopped after the trim.
+
+2 Run
+=====
+
+``link_chains.tcl`` now tries the port buffer with up to four buffers before
+the slice, those of one size, each at each size, and then each cell's size
+alone (commit 8a14a3c). The build folder was top_route_11's; the ECO and the
+stages after it ran again::
+
+    link chain link_tx_ready[7]  setup -1.3, hold +2.9 ps behind 5 buffers; now BUFx8 + BUFx24 + BUFx24: setup +6.7, hold +1.7 ps
+    link chains: 1 chains sized, 4 hold buffers removed, 2 put in
+    after trim: setup 2.6 ps (slow), hold 1.3 ps (fast)
+    before ECO at SS: setup 2.5 ps, hold 39.0 ps      (last session, nothing to repair)
+
+The final report::
+
+    greenling_a2a.func.sdc   func_FF  FF  setup 118.1 ps  0 ends  hold  1.3 ps  0 ends
+    greenling_a2a.func.sdc   func_SS  SS  setup   2.5 ps  0 ends  hold 39.0 ps  0 ends
+    greenling_a2a.shift.sdc  shift_FF FF  setup 611.0 ps  0 ends  hold  1.3 ps  0 ends
+    greenling_a2a.shift.sdc  shift_SS SS  setup 375.2 ps  0 ends  hold 39.0 ps  0 ends
+
+The flow's timing of the base top meets setup and hold in both modes at SS
+and FF. Its worst hold at FF is ``link_tx_ready[7]`` (+1.5 ps in the
+report's paths). The other link_tx_ready inputs no longer appear among the
+worst setup paths at SS.
+
+3 Project checks on this build
+==============================
+
+``make flat-timing slice-input-margin scan-shift xprop-after-reset
+BUILD=...`` on this build, flat timing first::
+
+    FLAT func  SS setup worst      2.8 ps  TNS 0.0 ps  0 failing endpoints
+    FLAT func  SS hold  worst     23.7 ps
+    FLAT func  FF setup worst    118.2 ps
+    FLAT func  FF hold  worst      1.3 ps
+    FLAT PASS: func at SS, func at FF, shift at SS, shift at FF
+    MARGIN SS flat hold less the slice's own, smallest 59.1 ps at u_slice2/u_staging.request_valid_q$_SDFF_PP0_/D, 3864 registers
+    MARGIN FF flat hold less the slice's own, smallest 1.0 ps at u_slice0/u_staging.offer_data_q[113]$_DFF_P_/D, 3864 registers
+    SCAN PASS: 16 chains, 752 cycles  (slice)
+    SCAN PASS: 16 chains, 682 cycles  (top)
+    XPROP PASS: 1200 cycles after three resets, no unknown control output
+
+Flat timing agrees with the flow's report within 0.3 ps. The input margin
+at FF fell from 5.9 ps (top_route_10) to 1.0 ps: the slices' registers
+behind top paths hold 1.0 ps more flat than in the slice's own check, which
+passes, but with little to spare.
