@@ -71,3 +71,20 @@ Flat timing agrees with the flow's report within 0.3 ps. The input margin
 at FF fell from 5.9 ps (top_route_10) to 1.0 ps: the slices' registers
 behind top paths hold 1.0 ps more flat than in the slice's own check, which
 passes, but with little to spare.
+
+4 Sign-off's timing
+===================
+
+``signoff run signoff/greenling_a2a.toml --only timing -j 6 --out ...`` on
+this build (tree of 9dd87de for the configuration), beside the late ECO::
+
+    PASS  electrical   13 of 13 items passed, 4167 s
+    PASS  parasitics   3 of 3 items passed, 4173 s
+    FAIL  slack        42 of 43 items passed, 4174 s
+            fail pending/*: nothing fails under the pending row greenling_a2a:slack: remove the row
+    PASS  corners      11 of 11 items passed, 4175 s
+
+Every slack item (setup, hold, recovery, removal, gating and pulse width in
+both modes at SS, TT and FF) passes; the one failure is the pending row
+for the misses of top_route_10, which was then removed. ``make eq-top``:
+EQUIVALENT, 12.4 s on 4 threads.

@@ -1,0 +1,65 @@
+=====================================================================
+eco_late_4: the late revision on top_route_12, both modes met in the flow
+=====================================================================
+
+1 Changes since eco_late_3
+==========================
+
+- The trim sizes the link chains into the slices as the base's trim does
+  (``link_chains.tcl``), after it has taken off the base chains' dont_touch;
+  every chain is dont_touch again afterwards (commit 4d50a15).
+- A last session with both corners loaded repairs hold alone
+  (``late_trim.tcl`` with ``TRIM_MODE=hold``, 1 ps margin), after the last
+  SS session. In eco_late_3 that SS session resized an R data port buffer
+  (``input1042``, BUFx3 to BUFx2), its net to the register was routed again
+  with 11.9 fF where the trim's route had 22.9 fF, and
+  ``u_read_engine.g_lane[7].lane_data[10]`` missed hold at FF by 11.0 ps.
+- The base is top_route_12 (flow of 8a14a3c, slices of slice_route_6).
+
+2 Run
+=====
+
+``make views-late BUILD=... LAYOUT_CORES=8`` (ECO scripts of 4d50a15, link
+chains of 8a14a3c), 14:11 to about 15:20 beside sign-off's timing of the
+base::
+
+    W channel: 1155 ports; east edge: pins from y = 2.080 to 161.000 um; 578 on M4, 577 on M6
+    SS:        before setup -103.3 ps (W outputs, 370 failing); after -26.7 ps
+    FF:        before hold 1.5 ps; after hold 7.4 ps (807 cells added)
+    trim:      before setup -30.7 ps (slow), hold 7.4 ps (fast); 2,166 hold buffers off
+               link chain link_tx_ready[7]  setup -10.1, hold +10.9 ps behind 4 buffers;
+                 now BUFx10 + BUFx24 + BUFx24: setup +7.5, hold +1.0 ps
+               after setup 2.7 ps (slow), hold 1.3 ps (fast)
+    SS last:   before setup -17.8 ps (W outputs, 7 failing); after 4.6 ps, W outputs +5.3 ps
+    hold last: before setup 4.6 ps (slow), hold 1.3 ps (fast); 1,184 cells added, 55 resized;
+               after setup 4.6 ps (slow), hold 1.3 ps (fast)
+
+The final report::
+
+    greenling_a2a.func.sdc   func_SS  SS  setup   4.6 ps  0 ends  hold 23.1 ps  0 ends
+    greenling_a2a.func.sdc   func_FF  FF  setup 119.7 ps  0 ends  hold  0.8 ps  0 ends
+    greenling_a2a.shift.sdc  shift_SS SS  setup 375.2 ps  0 ends  hold 23.1 ps  0 ends
+    greenling_a2a.shift.sdc  shift_FF FF  setup 611.0 ps  0 ends  hold  0.8 ps  0 ends
+
+``make check-late-budgets``::
+
+    BUDGET axi_rdata* input   1024 bits, least -max 518.0000 ps, at least 518 ps: pass
+    BUDGET axi_wdata* output  1024 bits, least -max 518.0000 ps, at least 518 ps: pass
+
+The last hold session added 1,184 cells while its own reading of the worst
+hold at FF stayed at 1.3 ps before and after; which repair added them was
+not traced.
+
+3 Equivalence and hand-off
+==========================
+
+``make handoff BUILD=... LAYOUT_CORES=8`` on this build ran the three
+proofs and copied the views of the slice and both revisions::
+
+    eq-top        EQUIVALENT, exit 0, wall 12.9 s   (base netlist against the RTL)
+    eq-late-base  EQUIVALENT, exit 0, wall  3.3 s   (late netlist against the base's, register by register)
+    eq-late-rtl   EQUIVALENT, exit 0, wall 12.1 s   (late netlist against the RTL)
+
+Not run on this build: the late revision's sign-off (``signoff run
+signoff/greenling_a2a_late.toml``), whose frozen check was started and had
+not ended when the session landed, and flat timing of the late revision.

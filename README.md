@@ -14,56 +14,58 @@ W channel (`axi_wdata`, `axi_wstrb`, `axi_wvalid`, `axi_wready`,
 to the east edge by an ECO on the routed base and budgets R and W data at
 518 ps in place of 424 ps.
 
-![Routed top, base revision, run top_route_10](runs/greenling_a2a_routed.png)
+![Routed top, base revision, run top_route_12](runs/greenling_a2a_routed.png)
 
-![Routed top, late revision, run eco_late_3](runs/greenling_a2a_late_routed.png)
+![Routed top, late revision, run eco_late_4](runs/greenling_a2a_late_routed.png)
 
-The pictures are the routed tops of runs top_route_10 and eco_late_3 (the
-flow of commit 7a42b03): the eight slices along the north edge, the top's
+The pictures are the routed tops of runs top_route_12 and eco_late_4 (the
+flow of commit 8a14a3c): the eight slices along the north edge, the top's
 logic in the strip below them. In the late revision the W pins stand on the
 east edge of the strip.
 
 ## Status
 
 **Release 1.0 is not signed off.** Its figures come from the build of the
-flow of commit 7a42b03 (slice_route_5, top_route_10, eco_late_3);
-`make signoff` as a whole was not run on one commit, and no release run of
-the sign-off command was made, since levels are open.
+flow of commit 8a14a3c (slice_route_6, top_route_12, eco_late_4). Both
+revisions of the top meet setup and hold in both modes at SS and FF in the
+flow's final reports, which read parasitics and port budgets as sign-off
+does, but no whole sign-off run of either top was made on them, `make
+signoff` was not run as a whole on one commit, and no release run of the
+sign-off command was made.
 
 - The port slice is signed off: a whole `signoff run
-  signoff/a2a_port_slice.toml --record` on b546bb6 gave SIGNOFF PASS with
-  28 checks passed (`runs/slice_route_5.rst`, 34 minutes at -j 6). The
-  slice has not changed since.
-- The base top misses setup at SS by 6.5 ps on `link_tx_ready[4]` and by
-  0.6 ps on `link_tx_ready[0]` and `[7]` in the flow's final report, which
-  reads the parasitics and port-budget reference as sign-off does; hold is
-  met at every corner (+0.9 ps at FF) (`runs/top_route_10.rst`). These link
-  inputs run from their pins straight into the slices, and their window at
-  the top is narrower than one buffer's step: the slice's setup and hold
-  arcs for `link_tx_ready` lie far apart, and the top's 560 ps clock tree
-  carries 5% derates with no reconvergence credit against a port's
-  reference register. Sign-off's timing of this layout (`signoff run --only timing`, stopped after
-  its slack, electrical, parasitics and corners checks) reads the same: slack
-  OPEN, setup func SS -6.5 ps on `link_tx_ready[4]`, 3 of 18,181 ends; electrical
-  PASS. Its other checks (DRC, LVS, IR, routing) were last run on top_route_3.
-- The late revision: the ECO on top_route_10's base (eco_late_3) misses setup at SS by 14.6 ps
-  on 11 ends (the same `link_tx_ready` inputs, worse than in the base, and
-  five `rwr_addr` registers) and hold at FF by 11.0 ps on one W lane data
-  register in its final report; W outputs (+1.6 ps) and R data (+22.5 ps) meet
-  the 518 ps budgets in its trim session (`runs/eco_late_3.rst`). Its
-  equivalence, frozen check and sign-off were not run on this build; the
-  last proofs and frozen check are those of eco_late_2 (`runs/eco_late_2.rst`,
-  `runs/equivalence_top.rst`).
-- Both revisions' hand-off views build with `make handoff`. They were last built on 7884971's layouts; `make handoff` was not run on
-  this session's build.
+  signoff/a2a_port_slice.toml --record` on slice_route_6 (flow of a7f8cba)
+  gave SIGNOFF PASS with 28 checks passed in 29 minutes at -j 6
+  (`runs/slice_route_6.rst`). Its ECO now pads the register branches of
+  `link_tx_ready` so that the slice's hold arc for that pin is 8.5 ps lower
+  at FF, which gives the top room for one port buffer on that input.
+- The base top (top_route_12) meets setup at SS by 2.5 ps and hold at FF by
+  1.3 ps in both modes in the flow's final report; flat timing passes in
+  both modes at SS and FF (func SS +2.8 ps, FF hold +1.3 ps); scan shift at
+  both levels, the four-state run and the slice input margin (1.0 ps at FF)
+  pass; `make eq-top` proves its netlist equal to the RTL
+  (`runs/top_route_12.rst`). Sign-off's timing of this layout (`signoff run
+  --only timing`) passes every slack item in both modes at SS, TT and FF,
+  and its electrical, parasitics and corners checks; its one failure was the
+  pending row of the earlier misses, since removed. Its clocks, sdc,
+  constrained and exceptions checks had not ended when the session landed.
+  DRC, LVS, IR and routing were last run on top_route_3.
+- The late revision (eco_late_4, ECO scripts of 4d50a15 on top_route_12's
+  base) meets setup at SS by 4.6 ps and hold at FF by 0.8 ps in both modes
+  in its final report, and `make check-late-budgets` reads 518 ps on R and W
+  data from its constraints (`runs/eco_late_4.rst`). Its final netlist is
+  proved equal to the base's (`make eq-late-base`, 3.3 s) and to the RTL
+  (`make eq-late-rtl`, 12.1 s), both EQUIVALENT. Its sign-off run, frozen
+  check and flat timing were not completed on this build.
+- Hand-off views of the slice and both revisions were built by `make
+  handoff` on this build (slice_route_6, top_route_12, eco_late_4), with the
+  three equivalence proofs' reports.
 
-The base top went from -17.7 ps on 21 ends (top_route_6) to -6.5 ps on 3
-ends in this session's runs: the W lane clock-gate enables are copied to
-their gates after the tree builder moves them, the repairs take SLVT hold
-buffers, the ECO keeps 2 ps of hold margin where it kept 6, and each link
-input into a slice gets a port buffer sized to its window
-(`runs/top_route_7.rst`, `runs/top_route_8.rst`, `runs/top_route_10.rst`;
-an attempt with RVT slice taps is recorded there and was dropped).
+The top's last misses (link_tx_ready into the slices, -6.5 ps in
+top_route_10) were closed by the slice's pad (slice_route_6) and by link
+chains of up to five buffers at the top (top_route_12); the earlier attempts
+are recorded in `runs/top_route_7.rst`, `runs/top_route_8.rst` and
+`runs/top_route_10.rst`.
 
 Open items with their figures stand in `signoff/pending`, and each run is
 recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
@@ -74,15 +76,18 @@ recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
 | Murphi models of protocol and slots   | pass   | `make model`, `doc/models.rst`                |
 | RTL and testbench, 11 runs            | pass   | `make -f tb/bench.mk bench`                   |
 | RTL freeze                            | 5365178 | `runs/rtl_freeze.rst`                        |
-| Slice sign-off                        | **PASS** | slice_route_5, b546bb6                      |
-| Top, base revision, setup at SS       | open   | -6.5 ps in sign-off and in the flow, 3 ends, top_route_10 |
+| Slice sign-off                        | **PASS** | slice_route_6, a7f8cba                      |
+| Top, base revision, flow timing       | met    | +2.5 ps at SS, +1.3 ps hold at FF, top_route_12 |
+| Top, base revision, sign-off timing   | slack pass | `--only timing` on top_route_12: slack, electrical, parasitics, corners |
 | Top, base revision, whole sign-off    | open   | last whole run top_route_3 (SIGNOFF OPEN)     |
-| Top, late revision, setup and hold    | open   | -14.6 ps at SS, hold -11.0 ps at FF in the flow, eco_late_3 |
-| Equivalence, base and late            | pass / not run | `make eq-top` on top_route_10; late proofs last on eco_late_2 |
-| Flat timing of both levels            | open   | func SS setup -6.6 ps on 4 ends, FF and shift pass, top_route_10 |
-| Slice input hold margin               | pass   | 5.9 ps at FF, 67.4 ps at SS, top_route_10     |
-| Scan shift, four-state run            | pass   | top_route_10 build                            |
-| Hand-off views of both revisions      | built  | `make handoff`, 7884971 layouts (not rebuilt) |
+| Top, late revision, flow timing       | met    | +4.6 ps at SS, +0.8 ps hold at FF, eco_late_4 |
+| Top, late revision, sign-off          | open   | not run on eco_late_4                         |
+| Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_12 and eco_late_4 |
+| Flat timing, base revision            | pass   | top_route_12                                  |
+| Flat timing, late revision            | not run |                                              |
+| Slice input hold margin               | pass   | 1.0 ps at FF, 59.1 ps at SS, top_route_12     |
+| Scan shift, four-state run            | pass   | top_route_12 build                            |
+| Hand-off views of both revisions      | built  | `make handoff` on slice_route_6, top_route_12, eco_late_4 |
 
 ## Targets and measured results
 
@@ -91,15 +96,15 @@ Figures that rest on the typical-only SRAM view are estimates.
 
 | Target                          | Specification        | Base revision                     | Late revision                     | Run, commit                  |
 |---------------------------------|----------------------|-----------------------------------|-----------------------------------|------------------------------|
-| Slice setup at SS (941 ps)      | >= 0                 | +0.09 ps                          | same slice                        | slice_route_5 sign-off, b546bb6 |
-| Slice hold, every corner        | >= 0                 | +0.72 ps                          | same slice                        | slice_route_5 sign-off, b546bb6 |
-| Top setup at SS, routed         | >= 0                 | -6.5 ps (sign-off and flow, 3 ends) | -14.6 ps (flow, 11 ends)        | top_route_10, eco_late_3, 7a42b03 |
-| Top hold, routed                | >= 0                 | +0.9 ps at FF                     | -11.0 ps at FF (flow, 1 end)      | as above                     |
-| W outputs, late budget          | 518 ps (55%)         | n/a                               | +1.6 ps                           | eco_late_3 trim session      |
-| R data, late budget             | 518 ps (55%)         | n/a                               | +22.5 ps                          | eco_late_3 trim session      |
-| Flat timing, func at SS         | >= 0                 | setup -6.6 ps, hold +23.7 ps      | not run                           | top_route_10, 7a42b03        |
-| Flat timing, func at FF         | >= 0                 | setup +121.6 ps, hold +0.9 ps     | not run                           | top_route_10, 7a42b03        |
-| Top slew, routed                | <= 0.32 ns           | electrical pass (sign-off)        | 0 violations in the ECO           | top_route_10 sign-off; eco_late_3 flow ECO |
+| Slice setup at SS (941 ps)      | >= 0                 | +0.09 ps                          | same slice                        | slice_route_6 sign-off, a7f8cba |
+| Slice hold, every corner        | >= 0                 | +0.72 ps                          | same slice                        | slice_route_6 sign-off, a7f8cba |
+| Top setup at SS, routed         | >= 0                 | +2.5 ps (flow)                    | +4.6 ps (flow)                    | top_route_12, eco_late_4, 8a14a3c |
+| Top hold, routed                | >= 0                 | +1.3 ps at FF (flow)              | +0.8 ps at FF (flow)              | as above                     |
+| W outputs, late budget          | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_4, `make check-late-budgets` |
+| R data, late budget             | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_4, `make check-late-budgets` |
+| Flat timing, func at SS         | >= 0                 | setup +2.8 ps, hold +23.7 ps      | not run                           | top_route_12, 8a14a3c        |
+| Flat timing, func at FF         | >= 0                 | setup +118.2 ps, hold +1.3 ps     | not run                           | top_route_12, 8a14a3c        |
+| Top slew, routed                | <= 0.32 ns           | electrical pass (sign-off)        | 0 violations in the ECO           | top_route_12; eco_late_4 flow ECO |
 | Touched top instances           | <= 20%               | n/a                               | 2.29% (frozen check pass)         | eco_late_1, 619ffa6, top_route_5's base |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         |                                   | slice_route_5                |
 | Top cells after synthesis       | about 17,000         | 30,830                            |                                   | top_route_1, d137971         |
@@ -166,6 +171,8 @@ sign-off runs shared the machine; the top's function checks took most of
 it. On the whole machine CI is estimated at 12 to 16 minutes
 (`runs/ci_time.rst`), which has not been measured. Later commits change
 the top's flow after global placement, records and documents; CI was not
-run again on them.
+run again on them by hand. The CI service passed commit 405faf3 in 733 s;
+the commits of the flow of 8a14a3c (slice ECO pad, link chains, late ECO)
+had not been through CI when these figures were written.
 
 `runs/signoff.csv` is written by `signoff run --record`.
