@@ -63,3 +63,17 @@ proofs and copied the views of the slice and both revisions::
 Not run on this build: the late revision's sign-off (``signoff run
 signoff/greenling_a2a_late.toml``), whose frozen check was started and had
 not ended when the session landed, and flat timing of the late revision.
+
+4 Frozen check
+==============
+
+``signoff run signoff/greenling_a2a_late.toml --only frozen -j 2 --out ...``
+on this build (979 s)::
+
+    PASS  frozen       6 of 6 items passed, 979 s
+            note: pins: frozen.except allows 1155 changes
+    logic: 0 changes; cells added 2,398, removed 2,091, moved 1,219, resized 1,858
+
+Added and moved cells are 3,617, about 5% of the routed top's instances
+(about 72,000); with the resized ones 5,475, about 8%. The goal on that
+share was not run (``goals`` needs the whole run's figures).

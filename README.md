@@ -55,8 +55,9 @@ sign-off command was made.
   in its final report, and `make check-late-budgets` reads 518 ps on R and W
   data from its constraints (`runs/eco_late_4.rst`). Its final netlist is
   proved equal to the base's (`make eq-late-base`, 3.3 s) and to the RTL
-  (`make eq-late-rtl`, 12.1 s), both EQUIVALENT. Its sign-off run, frozen
-  check and flat timing were not completed on this build.
+  (`make eq-late-rtl`, 12.1 s), both EQUIVALENT. Sign-off's frozen check
+  passes (6 of 6; 2,398 cells added and 1,219 moved, about 5% of the top's
+  instances). Its whole sign-off run and flat timing were not run on this build.
 - Hand-off views of the slice and both revisions were built by `make
   handoff` on this build (slice_route_6, top_route_12, eco_late_4), with the
   three equivalence proofs' reports.
@@ -81,7 +82,7 @@ recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
 | Top, base revision, sign-off timing   | slack pass | `--only timing` on top_route_12: slack, electrical, parasitics, corners |
 | Top, base revision, whole sign-off    | open   | last whole run top_route_3 (SIGNOFF OPEN)     |
 | Top, late revision, flow timing       | met    | +4.6 ps at SS, +0.8 ps hold at FF, eco_late_4 |
-| Top, late revision, sign-off          | open   | not run on eco_late_4                         |
+| Top, late revision, sign-off          | open   | frozen check PASS; the rest not run on eco_late_4 |
 | Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_12 and eco_late_4 |
 | Flat timing, base revision            | pass   | top_route_12                                  |
 | Flat timing, late revision            | not run |                                              |
@@ -105,7 +106,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Flat timing, func at SS         | >= 0                 | setup +2.8 ps, hold +23.7 ps      | not run                           | top_route_12, 8a14a3c        |
 | Flat timing, func at FF         | >= 0                 | setup +118.2 ps, hold +1.3 ps     | not run                           | top_route_12, 8a14a3c        |
 | Top slew, routed                | <= 0.32 ns           | electrical pass (sign-off)        | 0 violations in the ECO           | top_route_12; eco_late_4 flow ECO |
-| Touched top instances           | <= 20%               | n/a                               | 2.29% (frozen check pass)         | eco_late_1, 619ffa6, top_route_5's base |
+| Touched top instances           | <= 20%               | n/a                               | about 5% added or moved of about 72,000 (frozen check pass) | eco_late_4 frozen check, 8a14a3c |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         |                                   | slice_route_5                |
 | Top cells after synthesis       | about 17,000         | 30,830                            |                                   | top_route_1, d137971         |
 | Total cells after synthesis     | about 169,000        | 230,886 (8 x 25,007 + 30,830)     |                                   | as above                     |
