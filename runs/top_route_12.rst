@@ -88,3 +88,6 @@ Every slack item (setup, hold, recovery, removal, gating and pulse width in
 both modes at SS, TT and FF) passes; the one failure is the pending row
 for the misses of top_route_10, which was then removed. ``make eq-top``:
 EQUIVALENT, 12.4 s on 4 threads.
+
+The run was stopped after about 6,300 s, with its clocks, sdc, constrained
+and exceptions checks still going, to land the session between runs.
