@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: constraints-late late-pins late-repair eco-late final-late views-late \
-        signoff-late check-late-budgets
+        signoff-late check-late-budgets flat-timing-late
 
 LATE_BUILD   := $(BUILD)/greenling_a2a_late
 LATE_SDC_DIR := $(LATE_BUILD)/constraints
@@ -173,6 +173,15 @@ views-late: final-late
 # Sign-off holds the data ports to the locked 424 ps, so the late 518 ps
 # budget is read from the late constraints here
 LATE_DATA_BUDGET := 518
+
+# Flat timing and the slice input margin of the late revision: its routed
+# database, its parasitics as its views extract them, and its constraints,
+# in a folder of their own
+flat-timing-late: constraints-late
+	$(MAKE) --no-print-directory flat-timing slice-input-margin \
+	  FLAT_DIR=$(CHECKS_DIR)/flat_timing_late \
+	  FLAT_TOP_DB='$(call latest_db,$(LATE_RESULTS))' \
+	  FLAT_TOP_SPEF=$(LATE_VIEWS)/greenling_a2a_SS.spef FLAT_SDC_DIR=$(LATE_SDC_DIR)
 
 check-late-budgets: constraints-late
 	test -f $(LATE_FINAL)/final.odb || { echo "BUDGET FAIL: no late final database"; exit 1; }

@@ -77,3 +77,35 @@ on this build (979 s)::
 Added and moved cells are 3,617, about 5% of the routed top's instances
 (about 72,000); with the resized ones 5,475, about 8%. The goal on that
 share was not run (``goals`` needs the whole run's figures).
+
+5 Flat timing
+=============
+
+``make flat-timing-late BUILD=...`` (new with this record) times the late
+revision flat: the late database and the SPEF that its views extract, the
+slice's netlist and SPEF in all eight instances, and the late constraints
+of each mode (518 ps on R and W data). Until now the flat script read the
+base constraints only. Its folder is ``checks/flat_timing_late``::
+
+    FLAT func  SS setup worst      4.6 ps  TNS        0.0 ps       0 failing endpoints
+    FLAT func  SS hold  worst     23.1 ps  TNS        0.0 ps       0 failing endpoints
+    FLAT func  FF setup worst    119.8 ps  TNS        0.0 ps       0 failing endpoints
+    FLAT func  FF hold  worst      1.1 ps  TNS        0.0 ps       0 failing endpoints
+    FLAT shift SS setup worst    375.2 ps  TNS        0.0 ps       0 failing endpoints
+    FLAT shift SS hold  worst     23.1 ps  TNS        0.0 ps       0 failing endpoints
+    FLAT shift FF setup worst    611.0 ps  TNS        0.0 ps       0 failing endpoints
+    FLAT shift FF hold  worst      1.1 ps  TNS        0.0 ps       0 failing endpoints
+    MARGIN SS flat hold less the slice's own, smallest 59.1 ps at u_slice2/u_staging.request_valid_q$_SDFF_PP0_/D, 3864 registers
+    MARGIN FF flat hold less the slice's own, smallest 1.9 ps at u_slice0/u_staging.offer_data_q[29]$_DFF_P_/D, 3864 registers
+
+All four mode and corner pairs pass, and so does the slice input margin at
+both corners. Flat func SS setup equals the flow's final report (+4.6 ps);
+flat FF hold reads 1.1 ps against the flow's 0.8 ps.
+
+Two failures were seen on purpose: ``flat_timing.tcl`` given a constraints
+folder that does not exist stops with ``FLAT FAIL: .../greenling_a2a.func.sdc
+is missing`` (exit 1), and ``make slice-input-margin`` given a top database
+newer than flat timing's netlists stops with ``MARGIN FAIL: flat-timing's
+netlists are older than the layouts; run flat-timing again``. The second
+guard is new: until now the margin check read whatever netlists flat timing
+had last written.

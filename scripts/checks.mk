@@ -47,7 +47,12 @@ xprop-after-reset:
 # ----------------------------------------------------------------------------
 # A level that has been routed brings its extracted SPEF; a placed one gets
 # estimated parasitics.
-FLAT_DIR     := $(CHECKS_DIR)/flat_timing
+# The base revision by default; flat-timing-late gives the late revision's
+# database, parasitics and constraints in a folder of their own.
+FLAT_DIR     ?= $(CHECKS_DIR)/flat_timing
+FLAT_TOP_DB  ?= $(TOP_DB)
+FLAT_TOP_SPEF ?= $(TOP_VIEWS)/greenling_a2a_SS.spef
+FLAT_SDC_DIR ?= $(ROOT)/constraints
 FLAT_CORNERS := SS FF
 FLAT_MODES   := func shift
 clock_tree    = $(if $(filter 4_cts 5_route 6_final,$(basename $(notdir $(1)))),1,0)
@@ -56,7 +61,8 @@ clock_tree    = $(if $(filter 4_cts 5_route 6_final,$(basename $(notdir $(1)))),
 level_spef    = $(if $(filter 6_final,$(basename $(notdir $(1)))),$(2))
 
 flat-timing:
-	@test -n '$(SLICE_DB)' -a -n '$(TOP_DB)' || { echo "FLAT FAIL: a level has no layout"; exit 1; }
+	@test -n '$(SLICE_DB)' -a -n '$(FLAT_TOP_DB)' || { echo "FLAT FAIL: a level has no layout"; exit 1; }
+	@test -f '$(FLAT_TOP_DB)' || { echo "FLAT FAIL: no top database $(FLAT_TOP_DB)"; exit 1; }
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/*.v $(FLAT_DIR)/*.spef $(FLAT_DIR)/*.log
 	env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=SS OUT_DIR=$(FLAT_DIR) \
@@ -64,7 +70,7 @@ flat-timing:
 	  $(LAYOUT_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/a2a_port_slice.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/a2a_port_slice.log; exit 1; }
 	env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=SS OUT_DIR=$(FLAT_DIR) \
-	    LEVEL_DB=$(TOP_DB) LEVEL_SPEF='$(call level_spef,$(TOP_DB),$(TOP_VIEWS)/greenling_a2a_SS.spef)' \
+	    LEVEL_DB=$(FLAT_TOP_DB) LEVEL_SPEF='$(call level_spef,$(FLAT_TOP_DB),$(FLAT_TOP_SPEF))' \
 	  $(LAYOUT_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/greenling_a2a.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/greenling_a2a.log; exit 1; }
 	grep -h 'parasitics estimated\|extracted parasitics' $(FLAT_DIR)/a2a_port_slice.log $(FLAT_DIR)/greenling_a2a.log
@@ -72,7 +78,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=$$corner MODE=$$mode \
-	        CLOCK_TREE=$(call clock_tree,$(TOP_DB)) OUT_DIR=$(FLAT_DIR) \
+	        CLOCK_TREE=$(call clock_tree,$(FLAT_TOP_DB)) OUT_DIR=$(FLAT_DIR) SDC_DIR=$(FLAT_SDC_DIR) \
 	      $(LAYOUT_RUN) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^FLAT ' $(FLAT_DIR)/$${mode}_$$corner.log \
 	      || { echo "FLAT FAIL: $$mode at $$corner ended without a verdict"; status=1; }; \
@@ -91,6 +97,8 @@ flat-timing:
 MARGIN_CORNERS := SS FF
 slice-input-margin:
 	@test -f $(FLAT_DIR)/greenling_a2a.v || { echo "MARGIN FAIL: run flat-timing first"; exit 1; }
+	@test $(FLAT_DIR)/greenling_a2a.v -nt '$(FLAT_TOP_DB)' -a $(FLAT_DIR)/a2a_port_slice.v -nt '$(SLICE_DB)' \
+	  || { echo "MARGIN FAIL: flat-timing's netlists are older than the layouts; run flat-timing again"; exit 1; }
 	@status=0; \
 	for corner in $(MARGIN_CORNERS); do \
 	  env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=$$corner FLAT_DIR=$(FLAT_DIR) \
@@ -98,6 +106,7 @@ slice-input-margin:
 	    $(LAYOUT_RUN) $(ROOT)/scripts/slice_input_margin.tcl > $(FLAT_DIR)/margin_slice_$$corner.log 2>&1 \
 	    || { tail -5 $(FLAT_DIR)/margin_slice_$$corner.log; status=1; continue; }; \
 	  env ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=$$corner FLAT_DIR=$(FLAT_DIR) LEVEL=flat \
+	      SDC_DIR=$(FLAT_SDC_DIR) \
 	    $(LAYOUT_RUN) $(ROOT)/scripts/slice_input_margin.tcl > $(FLAT_DIR)/margin_flat_$$corner.log 2>&1 || status=1; \
 	  grep -E '^MARGIN' $(FLAT_DIR)/margin_flat_$$corner.log \
 	    || { echo "MARGIN FAIL: $$corner ended without a verdict"; status=1; }; \

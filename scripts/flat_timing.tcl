@@ -128,7 +128,13 @@ proc top_level_mean_arrival {clock} {
 }
 
 set ::clock_tree_built $::env(CLOCK_TREE)
-set handle [open $::env(ROOT)/constraints/greenling_a2a.$mode.sdc]
+# The base revision's constraints, or those of SDC_DIR (the late revision's)
+set sdc_file $::env(SDC_DIR)/greenling_a2a.$mode.sdc
+if {![file exists $sdc_file]} {
+  give_up "$sdc_file is missing"
+}
+puts "constraints: $sdc_file"
+set handle [open $sdc_file]
 set sdc_text [read $handle]
 close $handle
 set calls [regsub -all {\[at_mean_arrival } $sdc_text {[top_level_mean_arrival } sdc_text]

@@ -82,7 +82,12 @@ read_spef $flat_dir/greenling_a2a.spef
 # These paths run between registers, so the top's port budgets do not bear
 # on them and its own constraints serve as written
 set ::clock_tree_built 1
-read_sdc $::env(ROOT)/constraints/greenling_a2a.func.sdc
+set sdc_file $::env(SDC_DIR)/greenling_a2a.func.sdc
+if {![file exists $sdc_file]} {
+  give_up "$sdc_file is missing"
+}
+puts "constraints: $sdc_file"
+read_sdc $sdc_file
 set banks [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -early 0.90 $banks
 set_timing_derate -cell_delay -late  1.10 $banks

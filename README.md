@@ -57,7 +57,10 @@ sign-off command was made.
   proved equal to the base's (`make eq-late-base`, 3.3 s) and to the RTL
   (`make eq-late-rtl`, 12.1 s), both EQUIVALENT. Sign-off's frozen check
   passes (6 of 6; 2,398 cells added and 1,219 moved, about 5% of the top's
-  instances). Its whole sign-off run and flat timing were not run on this build.
+  instances). Flat timing with the late constraints passes in both modes at
+  SS and FF (func SS +4.6 ps, FF hold +1.1 ps; `make flat-timing-late`), as
+  does the slice input margin (1.9 ps at FF). Its whole sign-off run was not
+  run on this build.
 - Hand-off views of the slice and both revisions were built by `make
   handoff` on this build (slice_route_6, top_route_12, eco_late_4), with the
   three equivalence proofs' reports.
@@ -85,7 +88,7 @@ recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
 | Top, late revision, sign-off          | open   | frozen check PASS; the rest not run on eco_late_4 |
 | Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_12 and eco_late_4 |
 | Flat timing, base revision            | pass   | top_route_12                                  |
-| Flat timing, late revision            | not run |                                              |
+| Flat timing, late revision            | pass   | eco_late_4, `make flat-timing-late`           |
 | Slice input hold margin               | pass   | 1.0 ps at FF, 59.1 ps at SS, top_route_12     |
 | Scan shift, four-state run            | pass   | top_route_12 build                            |
 | Hand-off views of both revisions      | built  | `make handoff` on slice_route_6, top_route_12, eco_late_4 |
@@ -103,8 +106,8 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Top hold, routed                | >= 0                 | +1.3 ps at FF (flow)              | +0.8 ps at FF (flow)              | as above                     |
 | W outputs, late budget          | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_4, `make check-late-budgets` |
 | R data, late budget             | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_4, `make check-late-budgets` |
-| Flat timing, func at SS         | >= 0                 | setup +2.8 ps, hold +23.7 ps      | not run                           | top_route_12, 8a14a3c        |
-| Flat timing, func at FF         | >= 0                 | setup +118.2 ps, hold +1.3 ps     | not run                           | top_route_12, 8a14a3c        |
+| Flat timing, func at SS         | >= 0                 | setup +2.8 ps, hold +23.7 ps      | setup +4.6 ps, hold +23.1 ps      | top_route_12, eco_late_4, 8a14a3c |
+| Flat timing, func at FF         | >= 0                 | setup +118.2 ps, hold +1.3 ps     | setup +119.8 ps, hold +1.1 ps     | top_route_12, eco_late_4, 8a14a3c |
 | Top slew, routed                | <= 0.32 ns           | electrical pass (sign-off)        | 0 violations in the ECO           | top_route_12; eco_late_4 flow ECO |
 | Touched top instances           | <= 20%               | n/a                               | about 5% added or moved of about 72,000 (frozen check pass) | eco_late_4 frozen check, 8a14a3c |
 | Slice cells after synthesis     | about 19,000         | 25,007 (`OPEN_SLOTS` = 8)         |                                   | slice_route_5                |
@@ -151,6 +154,7 @@ the project's sign-off. `build/` holds every result and is not committed.
 | `make checks`                | the project's own scan, four-state, flat timing, slice input margin and target checks |
 | `make views-late`            | the late revision by ECO on the routed base top, to its views  |
 | `make check-late-budgets`    | the late revision's 518 ps data budgets, read from its constraints |
+| `make flat-timing-late`      | flat timing and the slice input margin of the late revision, with its constraints |
 
 `make ci` runs the function checks of both levels beside the flow steps.
 The function checks of each level are one `signoff run --only
