@@ -123,3 +123,21 @@ check will fail in the slice's whole sign-off run.
 The split on the whole machine (8, 3 and 4 cores) has not been run, and the
 time above for it is an estimate. The base run's CPU time and the step times
 of the 7d60799 run are not known.
+
+7 The CI service's runs
+=======================
+
+The CI service, which runs ``.ci/run`` on each landed commit, reported
+these results (wall time as it gives them; its step times were not read):
+
+========  =====================  ========
+Commit    Result                 Wall
+========  =====================  ========
+405faf3   passed                 733 s
+8938dd5   passed                 799 s
+========  =====================  ========
+
+These are the only whole-machine figures of the CI that has coverage and
+mutants at both levels: about 12 to 13 minutes, within the estimate of
+section 4 and under the 20 minutes aimed at. The service's machine is not
+known to be this one.

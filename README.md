@@ -144,7 +144,7 @@ the project's sign-off. `build/` holds every result and is not committed.
 
 | Command                      | Does                                                          |
 |------------------------------|---------------------------------------------------------------|
-| `make ci`                    | the test command of CI (`.ci/run`), 12 to 16 minutes          |
+| `make ci`                    | the test command of CI (`.ci/run`), 12 to 14 minutes          |
 | `make -f tb/bench.mk bench`  | the eleven testbench runs on the RTL                          |
 | `make model`                 | the Murphi models (needs the rumur package), outside CI       |
 | `make views-slice`           | the slice from synthesis to GDS, LEF, Liberty, netlist, SPEF  |
@@ -176,8 +176,8 @@ sign-off runs shared the machine; the top's function checks took most of
 it. On the whole machine CI is estimated at 12 to 16 minutes
 (`runs/ci_time.rst`), which has not been measured. Later commits change
 the top's flow after global placement, records and documents; CI was not
-run again on them by hand. The CI service passed commit 405faf3 in 733 s;
-the commits of the flow of 8a14a3c (slice ECO pad, link chains, late ECO)
-had not been through CI when these figures were written.
+run again on them by hand. The CI service passed commit 405faf3 in 733 s
+and 8938dd5, which holds the flow of 8a14a3c, in 799 s
+(`runs/ci_time.rst`, section 7).
 
 `runs/signoff.csv` is written by `signoff run --record`.
