@@ -47,8 +47,14 @@ The final report::
     BUDGET axi_wdata* output  1024 bits, least -max 518.0000 ps, at least 518 ps: pass
 
 The last hold session added 1,184 cells while its own reading of the worst
-hold at FF stayed at 1.3 ps before and after; which repair added them was
-not traced.
+hold at FF stayed at 1.3 ps before and after. Its log (``hold_last.log``,
+read after the run) gives the cause: the hold repair found no violation
+(RSZ-0033) and then padded 704 endpoints that meet hold by less than the
+layout tool's allowance for coupling and variation (RSZ-9495, up to 0.6% of
+the area), with 1,184 buffers and 111 resized cells. The tool's message says
+that a hold margin just under zero leaves that padding out. The padding
+raised R data hold from 22.0 to 27.1 ps. It was left in: the added and
+moved cells stay about 5% of the top's instances against the 20% limit.
 
 3 Equivalence and hand-off
 ==========================
