@@ -6,6 +6,8 @@
         eq-faults eq-fault-top eq-fault-late-base eq-fault-late-rtl
 
 EQ_BUILD        := $(BUILD)/equivalence
+# The files of each proof that the hand-off keeps
+HANDOFF_EQ_FILES := job.yaml verdict.txt report.json eqcheck.log
 EQ_FAULTS       := $(EQ_BUILD)/faults
 EQ_TOP_NETLIST  ?= $(BUILD)/greenling_a2a/final/final.v
 EQ_LATE_NETLIST ?= $(BUILD)/greenling_a2a_late/final/final.v

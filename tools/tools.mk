@@ -47,6 +47,10 @@ LAYOUT_HOOKS := $(TOOLS_DIR)layout_hooks.tcl
 # Times in ps.
 LAYOUT_CTS_ARGS := -max_skew 30 -max_sink_slew 100
 
+# Global routing passes when its last overflow line names no edge short of
+# tracks: $(call route_no_shortage,LOG)
+route_no_shortage = grep 'GRT-9038' $(1) | tail -1 | grep -qE ' 0 edges short of tracks'
+
 # ----------------------------------------------------------------------------
 # Equivalence of a layout netlist against the RTL
 # ----------------------------------------------------------------------------
