@@ -29,7 +29,6 @@ all: handoff
 # its ECO scripts and constraint patches; each revision's folder holds the
 # reports of its equivalence proofs.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_EQ_FILES := job.yaml verdict.txt report.json eqcheck.log
 
 # $(call handoff_top,VIEWS,FOLDER)
 handoff_top = cp $(1)/greenling_a2a.gds $(1)/greenling_a2a.lef $(1)/greenling_a2a.v \

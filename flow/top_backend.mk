@@ -40,7 +40,7 @@ grt-top: cts-top
 	  rm -f $(TOP_REPORTS)/congestion*.rpt && \
 	  $(TOP_BACK_ORFS) do-5_1_grt && \
 	  echo "grt-top: $$(grep -c 'violation type' $(TOP_REPORTS)/congestion_final.rpt || true) edges over the adjusted capacity" && \
-	  grep 'GRT-9038' $(TOP_GRT_LOG) | tail -1 | grep -qE ' 0 edges short of tracks')
+	  $(call route_no_shortage,$(TOP_GRT_LOG)))
 
 route-top: grt-top
 	$(call stage,route-top,$(STAMPS)/grt-top $(TOP_BACKEND), \

@@ -48,11 +48,12 @@ The final report::
 
 The last hold session added 1,184 cells while its own reading of the worst
 hold at FF stayed at 1.3 ps before and after. Its log (``hold_last.log``,
-read after the run) gives the cause: the hold repair found no violation
-(RSZ-0033) and then padded 704 endpoints that meet hold by less than the
-layout tool's allowance for coupling and variation (RSZ-9495, up to 0.6% of
-the area), with 1,184 buffers and 111 resized cells. The tool's message says
-that a hold margin just under zero leaves that padding out. The padding
+read after the run; the lines are kept with the tool files) gives the
+cause: the hold repair found no violation and then padded 704 endpoints
+that meet hold by less than the router's allowance for coupling and
+variation (up to 0.6% of the area), with 1,184 buffers and 111 resized
+cells. The router's message says that a hold margin just under zero leaves
+that padding out. The padding
 raised R data hold from 22.0 to 27.1 ps. It was left in: the added and
 moved cells stay about 5% of the top's instances against the 20% limit.
 

@@ -13,7 +13,7 @@ zero delay is about 10 ps (setup at SS +24.0 ps, hold at FF -13.7 ps on
 9 ps at FF, so no chain of buffers fits.
 
 The slice's own timing of that input, read on slice_route_5 with the
-constraints of functional mode (laypnr session on ``final.odb`` and the
+constraints of functional mode (router session on ``final.odb`` and the
 views' parasitics)::
 
     FF, hold                                    SS, setup

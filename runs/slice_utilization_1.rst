@@ -21,11 +21,11 @@ slice_route_3.
 2 Results
 =========
 
-The floorplan stage reports the synthesized netlist, then the scan swap, and
-then the area with the banks placed and the tap cells in::
+The floorplan stage reports the synthesized netlist (9,785.0 um2 of
+instances, an effective utilization of 0.489; the log lines are kept with
+the tool files), then the scan swap, and then the area with the banks
+placed and the tap cells in::
 
-    [INFO IFP-0103] Total instances area:              9785.001 um^2
-    [INFO IFP-0104] Effective utilization:                0.489
     scan swap: 7921 flops, 0 left as they are
     Design area 10364 um^2 52% utilization.
     Design area 10432 um^2 52% utilization.

@@ -68,7 +68,7 @@ Hold buffers removed        981 at 588 ends      43 at 21 ends
 The trim removed 43 hold buffers and resized 148 cells, and gained nothing
 at the worst end. Its log reports "0 nets to route again", because the
 router had already taken the wires off the 32 nets that the removal
-changed (GRT-1347), so the script's count of nets whose wires it destroyed
+changed (as its log says), so the script's count of nets whose wires it destroyed
 stays at 0. The detailed route after it wired them with no violation.
 
 5 Sign-off

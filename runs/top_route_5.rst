@@ -99,10 +99,9 @@ traced in slice_route_4 and top_route_6.
 
 Global routing of this build ended with 439 gcell edges one track over the
 capacity that it keeps back for detailed routing, each with free tracks,
-and none short of tracks::
-
-    [INFO GRT-9038] Overflow: 439 tracks on 439 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9010] 439 gcell edges exceed the adjusted capacity by 439 tracks; all have free tracks.
+and none short of tracks: its log gives 439 tracks of overflow on 439
+gcell edges, 0 edges short of tracks, and all 439 edges with free tracks
+(the log lines are kept with the tool files).
 
 Detailed routing of the same database ended with no violation
 (``5_route_drc.rpt``). Sign-off's routing check passed on top_route_3,
