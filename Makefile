@@ -82,7 +82,7 @@ signoff: views-slice
 	$(SIGNOFF) run signoff/greenling_a2a_late.toml -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/greenling_a2a_late || status=1; \
 	wait $$slice_run || status=1; \
 	tail -3 $(BUILD)/signoff/a2a_port_slice.log; \
-	$(MAKE) --no-print-directory checks check-late-budgets flat-timing-late || status=1; \
+	$(MAKE) --no-print-directory checks check-late-budgets flat-timing-late check-targets-late || status=1; \
 	exit $$status
 
 signoff-slice: final-slice

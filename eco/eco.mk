@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: constraints-late late-pins late-repair eco-late final-late views-late \
-        signoff-late check-late-budgets flat-timing-late
+        signoff-late check-late-budgets flat-timing-late check-targets-late
 
 LATE_BUILD   := $(BUILD)/greenling_a2a_late
 LATE_SDC_DIR := $(LATE_BUILD)/constraints
@@ -182,6 +182,13 @@ flat-timing-late: constraints-late
 	  FLAT_DIR=$(CHECKS_DIR)/flat_timing_late \
 	  FLAT_TOP_DB='$(call latest_db,$(LATE_RESULTS))' \
 	  FLAT_TOP_SPEF=$(LATE_VIEWS)/greenling_a2a_SS.spef FLAT_SDC_DIR=$(LATE_SDC_DIR)
+
+# The targets that sign-off does not measure, on the late revision's
+# database and its sign-off report
+check-targets-late:
+	$(MAKE) --no-print-directory check-targets TARGETS_DIR=$(CHECKS_DIR)/check_targets_late \
+	  TARGETS_TOP_DB='$(call latest_db,$(LATE_RESULTS))' \
+	  TARGETS_TOP_REPORT=$(SIGNOFF_DIR)/greenling_a2a_late/report.json
 
 check-late-budgets: constraints-late
 	test -f $(LATE_FINAL)/final.odb || { echo "BUDGET FAIL: no late final database"; exit 1; }

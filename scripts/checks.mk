@@ -115,9 +115,14 @@ slice-input-margin:
 # ----------------------------------------------------------------------------
 # Targets the sign-off command does not measure
 # ----------------------------------------------------------------------------
+# The base revision by default; check-targets-late gives the late
+# revision's database and sign-off report.
+TARGETS_DIR        ?= $(CHECKS_DIR)/check_targets
+TARGETS_TOP_DB     ?= $(TOP_DB)
+TARGETS_TOP_REPORT ?= $(SIGNOFF_DIR)/greenling_a2a/report.json
 check-targets:
-	env LAYOUT_RUN='$(LAYOUT_RUN)' OUT_DIR=$(CHECKS_DIR)/check_targets \
-	    SLICE_DB='$(SLICE_DB)' TOP_DB='$(TOP_DB)' \
+	env LAYOUT_RUN='$(LAYOUT_RUN)' OUT_DIR=$(TARGETS_DIR) \
+	    SLICE_DB='$(SLICE_DB)' TOP_DB='$(TARGETS_TOP_DB)' \
 	    SLICE_REPORT=$(SIGNOFF_DIR)/a2a_port_slice/report.json \
-	    TOP_REPORT=$(SIGNOFF_DIR)/greenling_a2a/report.json \
+	    TOP_REPORT=$(TARGETS_TOP_REPORT) \
 	  $(ROOT)/scripts/check_targets
