@@ -91,3 +91,58 @@ EQUIVALENT, 12.4 s on 4 threads.
 
 The run was stopped after about 6,300 s, with its clocks, sdc, constrained
 and exceptions checks still going, to land the session between runs.
+
+5 Whole sign-off run
+====================
+
+``signoff run signoff/greenling_a2a.toml --record -j 13`` on this build,
+from a clean worktree of commit 8938dd5 beside the project (the flow of
+8a14a3c; later commits change records, documents and check scripts only),
+with the slice's report of slice_route_6 in place for the levels check.
+
+A first start at -j 11 was killed by the kernel's out-of-memory killer after
+20 minutes, while two ``--only`` runs of the late revision (slack and
+electrical at -j 3; ir, routing, lvs, placement, power, grid, macros and
+crossings at -j 4) ran beside it. The sign-off command's own process held
+20.0 GB when it was killed, and that of the late layout groups 27.5 GB about
+25 minutes after its start. The run was started again alone at 16:55.
+
+Report lines of the second start, with each check's finish in seconds from
+the start::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 152 s
+    PASS  structure    7 of 7 items passed, 163 s
+    PASS  design       14 of 14 items passed, 189 s
+    PASS  equiv        6 of 6 items passed, 194 s
+    PASS  bench        15 of 15 items passed, 217 s
+    PASS  rtl          6 of 6 items passed, 256 s
+    PASS  coverage     3 of 3 items passed, 258 s
+    PASS  gatesim      22 of 22 items passed, 396 s
+    PASS  mutants      2 of 2 items passed, 816 s
+    PASS  placement    4 of 4 items passed, 841 s
+    PASS  lvs          7 of 7 items passed, 3222 s
+    PASS  grid         7 of 7 items passed, 3794 s
+    PASS  crossings    6 of 6 items passed, 4588 s
+    PASS  electrical   13 of 13 items passed, 7183 s
+    PASS  parasitics   3 of 3 items passed, 7183 s
+    PASS  slack        42 of 42 items passed, 7186 s
+    PASS  corners      11 of 11 items passed, 7191 s
+    PASS  macros       7 of 7 items passed, 7605 s
+    PASS  drc          3 of 3 items passed, 7738 s
+    PASS  clocks       16 of 16 items passed, 12112 s
+    PASS  exceptions   3 of 3 items passed, 12112 s
+    PASS  constrained  19 of 19 items passed, 12113 s
+    PASS  sdc          21 of 21 items passed, 12118 s
+    PASS  power        4 of 4 items passed, 13224 s
+    PASS  ir           2 of 2 items passed, 15073 s  (VDD 1.91%, VSS 1.96% worst drop)
+    N/A   antenna, rebuilt, frozen
+
+Where the time went, read from the files' times in the run's folder: DRC
+ran on all 13 threads from about 17:37 to 19:04; the timing audits of the
+two modes at SS, which the clocks, sdc, constrained and exceptions checks
+wait for, ran one after the other on one thread (shift 19:01 to 19:38, func
+19:39 to about 20:15); the drop analysis took 13 minutes a rail, one rail at
+a time; and the routing check rechecks its strips of the die one at a time
+on one thread (nine strips at one tile size took 55 minutes). Between
+17:05 and 17:35 and from 19:05 on, the load stayed near 1.

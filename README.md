@@ -29,9 +29,10 @@ east edge of the strip.
 flow of commit 8a14a3c (slice_route_6, top_route_12, eco_late_4). Both
 revisions of the top meet setup and hold in both modes at SS and FF in the
 flow's final reports, which read parasitics and port budgets as sign-off
-does, but no whole sign-off run of either top was made on them, `make
-signoff` was not run as a whole on one commit, and no release run of the
-sign-off command was made.
+does. The base top's whole sign-off run on top_route_12 is given below;
+the late revision's whole sign-off run was not made, `make signoff` was not
+run as a whole on one commit, and no release run of the sign-off command was
+made.
 
 - The port slice is signed off: a whole `signoff run
   signoff/a2a_port_slice.toml --record` on slice_route_6 (flow of a7f8cba)
@@ -47,9 +48,11 @@ sign-off command was made.
   (`runs/top_route_12.rst`). Sign-off's timing of this layout (`signoff run
   --only timing`) passes every slack item in both modes at SS, TT and FF,
   and its electrical, parasitics and corners checks; its one failure was the
-  pending row of the earlier misses, since removed. Its clocks, sdc,
-  constrained and exceptions checks had not ended when the session landed.
-  DRC, LVS, IR and routing were last run on top_route_3.
+  pending row of the earlier misses, since removed. A whole run on this build (`signoff
+  run --record -j 13`, from 16:55) passed every check that had ended after
+  15,073 s, 26 of them, DRC, LVS, IR (1.96% worst), slack and the timing
+  audits included; its routing check was still going when this was
+  written (`runs/top_route_12.rst`, section 5).
 - The late revision (eco_late_4, ECO scripts of 4d50a15 on top_route_12's
   base) meets setup at SS by 4.6 ps and hold at FF by 0.8 ps in both modes
   in its final report, and `make check-late-budgets` reads 518 ps on R and W
@@ -83,7 +86,7 @@ recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
 | Slice sign-off                        | **PASS** | slice_route_6, a7f8cba                      |
 | Top, base revision, flow timing       | met    | +2.5 ps at SS, +1.3 ps hold at FF, top_route_12 |
 | Top, base revision, sign-off timing   | slack pass | `--only timing` on top_route_12: slack, electrical, parasitics, corners |
-| Top, base revision, whole sign-off    | open   | last whole run top_route_3 (SIGNOFF OPEN)     |
+| Top, base revision, whole sign-off    | running | top_route_12: 26 checks passed, routing, levels, goals and record not ended |
 | Top, late revision, flow timing       | met    | +4.6 ps at SS, +0.8 ps hold at FF, eco_late_4 |
 | Top, late revision, sign-off          | open   | frozen check PASS; the rest not run on eco_late_4 |
 | Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_12 and eco_late_4 |
@@ -118,9 +121,9 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Channels between slices         | <= 12 um             | 8.262 um                          | same outline                      | `make check-targets`, top_route_3 |
 | SLVT share                      | <= 28% of cells      | 10.8% of 323,130 cells            | not measured                      | `make check-targets`, top_route_5 |
 | Slice IR drop                   | <= 1%                | within limit (ir pass)            | same slice                        | slice_route_5 sign-off       |
-| Top IR drop                     | <= 2%                | 1.95% worst                       | not run                           | top_route_3 whole run, 756ee7d |
+| Top IR drop                     | <= 2%                | 1.96% worst (VSS)                 | not run                           | top_route_12 whole run, 8938dd5 |
 | Slice DRC, LVS                  | clean                | pass                              | same slice                        | slice_route_5 sign-off       |
-| Top DRC, LVS                    | clean                | pass (DRC on 662 drawn windows)   | not run                           | top_route_3 whole run, 756ee7d |
+| Top DRC, LVS                    | clean                | pass (DRC on 662 drawn windows)   | not run                           | top_route_12 whole run, 8938dd5 |
 | Slice power at TT               | none                 | 43.6 mW                           |                                   | slice_route_5 sign-off       |
 | R beats in workload             | >= 95%               | 96.9%                             | same RTL                          | bench workload, 5365178      |
 | W beats in workload             | >= 95%               | 96.1%                             | same RTL                          | bench workload, 5365178      |
