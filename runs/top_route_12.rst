@@ -146,3 +146,34 @@ wait for, ran one after the other on one thread (shift 19:01 to 19:38, func
 a time; and the routing check rechecks its strips of the die one at a time
 on one thread (nine strips at one tile size took 55 minutes). Between
 17:05 and 17:35 and from 19:05 on, the load stayed near 1.
+
+The run's last lines::
+
+    PASS  routing      6 of 6 items passed, 16559 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS greenling_a2a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+**SIGNOFF PASS** for the base top, both modes at SS, TT and FF, levels
+included (the slice's report of slice_route_6 says PASS). Figures of the
+run's report: setup +3.1 ps (func SS), hold +1.6 ps (FF, both modes),
+clock skew 32.4 ps, latency 477.6 ps at SS, static drop 1.96% (13.7 mV, VSS),
+DRC 0 violations on 662 of 3,306 windows drawn by the check (332,684
+markers in 16 rules that stock blocks break too, not judged), router 0
+violations, 75,677 placed cells at the top, 230,639 cells over all levels,
+power 427.7 mW, die 323,853 um2 against the goal of at most 324,000. The
+17 recorded figures are in ``runs/signoff.csv``.
+
+Time and memory of the run (``/usr/bin/time -v``): wall 4 h 36 min 39 s,
+user and system CPU 89,496 s (about 5.4 cores on average of the 13 given),
+largest resident process 39.0 GB. A top sign-off run therefore takes most
+of the machine's 47 GB, and two cannot run side by side, as the first start
+showed.
+
+``make check-targets`` on this build and this report (and the slice's of
+slice_route_6): 13 passed, 0 failed; SLVT share 16.9% of 324,197 cells
+(at most 28%), slice utilization 54.80%, every channel 8.262 um, slice drop
+0.255%, top drop 1.96%, slice and top together 2.21% (at most 3%).

@@ -29,8 +29,8 @@ east edge of the strip.
 flow of commit 8a14a3c (slice_route_6, top_route_12, eco_late_4). Both
 revisions of the top meet setup and hold in both modes at SS and FF in the
 flow's final reports, which read parasitics and port budgets as sign-off
-does. The base top's whole sign-off run on top_route_12 is given below;
-the late revision's whole sign-off run was not made, `make signoff` was not
+does. The base top is signed off (SIGNOFF PASS on top_route_12); the late
+revision's whole sign-off run was not made, `make signoff` was not
 run as a whole on one commit, and no release run of the sign-off command was
 made.
 
@@ -48,11 +48,12 @@ made.
   (`runs/top_route_12.rst`). Sign-off's timing of this layout (`signoff run
   --only timing`) passes every slack item in both modes at SS, TT and FF,
   and its electrical, parasitics and corners checks; its one failure was the
-  pending row of the earlier misses, since removed. A whole run on this build (`signoff
-  run --record -j 13`, from 16:55) passed every check that had ended after
-  15,073 s, 26 of them, DRC, LVS, IR (1.96% worst), slack and the timing
-  audits included; its routing check was still going when this was
-  written (`runs/top_route_12.rst`, section 5).
+  pending row of the earlier misses, since removed. **The whole run on this build,
+  `signoff run signoff/greenling_a2a.toml --record -j 13`, gave SIGNOFF
+  PASS**: 29 checks passed, levels included, in both modes at SS, TT and
+  FF; setup +3.1 ps, hold +1.6 ps, drop 1.96%, DRC 0 on 662 drawn windows,
+  LVS and routing clean; 4 h 37 min wall, 39.0 GB largest process
+  (`runs/top_route_12.rst`, section 5).
 - The late revision (eco_late_4, ECO scripts of 4d50a15 on top_route_12's
   base) meets setup at SS by 4.6 ps and hold at FF by 0.8 ps in both modes
   in its final report, and `make check-late-budgets` reads 518 ps on R and W
@@ -64,6 +65,12 @@ made.
   SS and FF (func SS +4.6 ps, FF hold +1.1 ps; `make flat-timing-late`), as
   does the slice input margin (1.9 ps at FF). Its whole sign-off run was not
   run on this build.
+- `make signoff` does not fit in one session of this machine as it stands:
+  the rebuild takes about 2 hours, the base top's sign-off run took 4 h 37
+  min, the late revision's will take about as long, and the two cannot run
+  side by side, since one run's largest process held 39.0 GB of the 47 GB
+  (a first start beside two runs of the late revision was killed for
+  memory). It was not run as a whole.
 - Hand-off views of the slice and both revisions were built by `make
   handoff` on this build (slice_route_6, top_route_12, eco_late_4), with the
   three equivalence proofs' reports.
@@ -86,7 +93,7 @@ recorded in `runs/`. The RTL is frozen at 5365178 (`runs/rtl_freeze.rst`).
 | Slice sign-off                        | **PASS** | slice_route_6, a7f8cba                      |
 | Top, base revision, flow timing       | met    | +2.5 ps at SS, +1.3 ps hold at FF, top_route_12 |
 | Top, base revision, sign-off timing   | slack pass | `--only timing` on top_route_12: slack, electrical, parasitics, corners |
-| Top, base revision, whole sign-off    | running | top_route_12: 26 checks passed, routing, levels, goals and record not ended |
+| Top, base revision, whole sign-off    | **PASS** | top_route_12, 29 checks, `--record`, tree of 8938dd5 |
 | Top, late revision, flow timing       | met    | +4.6 ps at SS, +0.8 ps hold at FF, eco_late_4 |
 | Top, late revision, sign-off          | open   | frozen check PASS; the rest not run on eco_late_4 |
 | Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_12 and eco_late_4 |
@@ -105,8 +112,8 @@ Figures that rest on the typical-only SRAM view are estimates.
 |---------------------------------|----------------------|-----------------------------------|-----------------------------------|------------------------------|
 | Slice setup at SS (941 ps)      | >= 0                 | +0.09 ps                          | same slice                        | slice_route_6 sign-off, a7f8cba |
 | Slice hold, every corner        | >= 0                 | +0.72 ps                          | same slice                        | slice_route_6 sign-off, a7f8cba |
-| Top setup at SS, routed         | >= 0                 | +2.5 ps (flow)                    | +4.6 ps (flow)                    | top_route_12, eco_late_4, 8a14a3c |
-| Top hold, routed                | >= 0                 | +1.3 ps at FF (flow)              | +0.8 ps at FF (flow)              | as above                     |
+| Top setup at SS, routed         | >= 0                 | +3.1 ps (sign-off; flow +2.5 ps)  | +4.6 ps (flow)                    | top_route_12, eco_late_4, 8a14a3c |
+| Top hold, routed                | >= 0                 | +1.6 ps at FF (sign-off; flow +1.3 ps) | +0.8 ps at FF (flow)              | as above                     |
 | W outputs, late budget          | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_4, `make check-late-budgets` |
 | R data, late budget             | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_4, `make check-late-budgets` |
 | Flat timing, func at SS         | >= 0                 | setup +2.8 ps, hold +23.7 ps      | setup +4.6 ps, hold +23.1 ps      | top_route_12, eco_late_4, 8a14a3c |
@@ -118,8 +125,8 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Total cells after synthesis     | about 169,000        | 230,886 (8 x 25,007 + 30,830)     |                                   | as above                     |
 | SRAM macros                     | 32                   | 32                                | 32                                | top_route_1                  |
 | Slice utilization               | 52% at floorplan     | 52.1% floorplan, 54.8% routed     |                                   | slice_utilization_1          |
-| Channels between slices         | <= 12 um             | 8.262 um                          | same outline                      | `make check-targets`, top_route_3 |
-| SLVT share                      | <= 28% of cells      | 10.8% of 323,130 cells            | not measured                      | `make check-targets`, top_route_5 |
+| Channels between slices         | <= 12 um             | 8.262 um                          | same outline                      | `make check-targets`, top_route_12 |
+| SLVT share                      | <= 28% of cells      | 16.9% of 324,197 cells            | not measured                      | `make check-targets`, top_route_12 |
 | Slice IR drop                   | <= 1%                | within limit (ir pass)            | same slice                        | slice_route_5 sign-off       |
 | Top IR drop                     | <= 2%                | 1.96% worst (VSS)                 | not run                           | top_route_12 whole run, 8938dd5 |
 | Slice DRC, LVS                  | clean                | pass                              | same slice                        | slice_route_5 sign-off       |
