@@ -349,8 +349,8 @@ measurement.
      - The router's extractor gave 12% more capacitance than sign-off's.
        Every routed timing now reads parasitics extracted in OpenROAD as
        sign-off extracts them, and the constraints after them. The top's
-       flow and sign-off's setup now agree; the remaining setup is open.
-     - slice_route_4, top_route_6
+       flow and sign-off's setup now agree within 0.6 ps (+2.5 and +3.1 ps).
+     - slice_route_4, top_route_6, top_route_12 (SIGNOFF PASS)
    * - R4-3
      - medium
      - Flat and view-based timing differ by 10 ps on ``link_tx_data`` and
