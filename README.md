@@ -65,7 +65,7 @@ made.
   SS and FF (func SS +4.6 ps, FF hold +1.1 ps; `make flat-timing-late`), as
   does the slice input margin (1.9 ps at FF). Its whole sign-off run was not
   run on this build.
-- `make signoff` does not fit in one session of this machine as it stands:
+- `make signoff` does not fit in eight hours on this machine as it stands:
   the rebuild takes about 2 hours, the base top's sign-off run took 4 h 37
   min, the late revision's will take about as long, and the two cannot run
   side by side, since one run's largest process held 39.0 GB of the 47 GB
