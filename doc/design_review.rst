@@ -312,8 +312,9 @@ together are listed below.
      - ``rst_n`` enters a slice as a synchronous reset for about 7,000 flops.
        The slice's capture share leaves 113 ps, too little to buffer 7,000
        loads over the slice.
-     - ``rst_n`` is registered at the slice boundary, and the top delays its
-       own reset by one stage to match (specification, section 3).
+     - The top drives ``rst_n`` from a register, and the slice registers it
+       again at its boundary. The slices enter and leave reset two edges
+       after the top (specification, section 3).
      - Slice placement timing and flat timing.
 
 4 First full layout pass

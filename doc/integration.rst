@@ -349,10 +349,10 @@ specification, section 5.
 
 The block takes power from the chip's grid at its M9 straps over its whole
 area. Static IR drop inside the block is held to 3% of the supply, 1% in the
-port slices and 2% in the top's grid. The chip's drop up to the block's
-supply pins is not part of this budget. Each of the 32 SRAM macros counts 3
-mW. The cells' power comes from the sustained workload's activity, and its
-figure is in the run records.
+port slices and 2% in the top's grid, measured at the typical corner
+(0.70 V). The chip's drop up to the block's supply pins is not part of this
+budget. Each of the 32 SRAM macros counts 3 mW. The cells' power comes from
+the sustained workload's activity, and its figure is in the run records.
 
 7 Late revision
 ===============
@@ -464,7 +464,8 @@ without a W beat while the rows in flight are read again. The W channel
 runs at full rate only while ``axi_wready`` stays 1, and the 95% write goal
 holds while fewer than about 0.7% of cycles refuse a beat. The workload run
 with ``axi_wready`` low in a random share of cycles gave the figures below
-(run w_backpressure, Greenling-A2A specification, section 14).
+(run w_backpressure, Greenling-A2A specification, section 14). In these runs
+only this rank's memory refuses W beats, and its peers are unaffected.
 
 ==================  ===============  ================  ===============
 ``axi_wready`` low  read_beat_pct    write_beat_pct    link_word_pct

@@ -83,7 +83,8 @@ Port                   Dir    Width  Meaning
 ``axi_wvalid``         out    1
 ``axi_wready``         in     1
 ``axi_wdata``          out    1024
-``axi_wstrb``          out    128    all ones, or all zeros after a core reset
+``axi_wstrb``          out    128    all ones, or all zeros for a beat owed after
+                                     a core reset or a time-out
 ``axi_wlast``          out    1      always 1
 ``axi_bvalid``         in     1
 ``axi_bready``         out    1
@@ -162,7 +163,7 @@ landing, peer q, chunk c, row w ``cmd_land_base + q * LAND_STRIDE + 1024 c + 128
 =========================  ================================================
 
 Addresses wrap at 2^48. Every read and write moves one whole row with all
-strobes set, except the zero-strobe writes of section 5.
+strobes set, except the zero-strobe writes of sections 3 and 5.
 
 2.3 Link words
 --------------
@@ -235,17 +236,21 @@ A header or credit word is used only if its check is right, its type is 1 or
 2, and ``dest`` is this rank. A header is then accepted only if ``exchange``
 is the running exchange, a slot holds ``step`` with sender ``src``,
 ``chunk`` is the next chunk expected from it, and an unused credit of that
-step is outstanding. A credit word is accepted only if ``exchange`` and
-``cr_step`` match an open step whose destination is ``src``, or go to the
-early-credit table. Each failed check records a protocol error.
+step is outstanding. A credit word goes to the open step whose exchange,
+step and destination match its ``exchange``, ``cr_step`` and ``src``. A
+credit word that matches no open step goes to the early-credit table and
+records no error. The other failed checks each record a protocol error.
 
 The credit fields of a header whose check is right are used even when its
 chunk is discarded. A credit word, or the credit fields of a header, that
-arrives while no exchange runs goes to the early-credit table. A discarded chunk is dropped up to the next word with
-``first`` = 1. A ``first`` = 1 word that arrives inside a chunk cuts the
-chunk: the protocol error is recorded, the rows already complete are still
-written, and the chunk does not count. Words from before a core reset, and
-any word while the core is in reset, fail these checks or are dropped.
+arrives while no exchange runs goes to the early-credit table. Every other
+word that arrives while no exchange runs is dropped and records nothing. A
+discarded chunk is dropped up to the next word with ``first`` = 1. Payload
+words outside a chunk are dropped, and whether they record a protocol error
+is free. A ``first`` = 1 word that arrives inside a chunk cuts the chunk: the
+protocol error is recorded, the rows already complete are still written, and
+the chunk does not count. Words from before a core reset, and any word while
+the core is in reset, fail these checks or are dropped.
 
 A chunk whose trailer CRC is wrong is written and counts, and a CRC error is
 recorded. The exchange then ends with that error in its status.
@@ -280,8 +285,11 @@ Bit     Name          Set when
 ======  ============  ==========================================================
 
 Progress for the time-out is any accepted R beat, W beat or B response, and
-any step opened, sent or landed. An aborted exchange drops its slots and staging and
-waits for owed AXI transfers (section 5) before ``cmd_ready`` rises.
+any step opened, sent or landed. An exchange aborted by the time-out drops
+its slots and staging. A chunk that is being sent is left unfinished, so its
+receiver sees it cut. The W beats still owed are sent with zero strobes, as
+after a core reset (section 5), and ``cmd_done_valid`` comes once every owed
+AXI transfer is done.
 
 4 Registers
 ===========
@@ -289,21 +297,23 @@ waits for owed AXI transfers (section 5) before ``cmd_ready`` rises.
 4.1 Map
 -------
 
-The registers are listed below. Unmapped addresses read 0 and ignore writes.
-Write data bits above a register's width are ignored and read 0.
+The registers are listed below. Only the addresses listed are mapped. Any
+other address, including one that is not a multiple of 4, reads 0 and
+ignores writes. Write data bits above a register's width are ignored and
+read 0.
 
-=======  ================  ======  =======  =====================================
-Addr     Name              Access  Reset    Meaning
-=======  ================  ======  =======  =====================================
+=======  ================  ======  ==========  ======================================
+Addr     Name              Access  Reset       Meaning
+=======  ================  ======  ==========  ======================================
 0x0000   ``ID``            RO      0x47A20001  block identity
-0x0004   ``RANK``          RW      0        own rank, 7 bits
-0x0008   ``NRANKS``        RW      2        ranks N, 8 bits, 1 to 128
-0x000C   ``WINDOW``        RW      127      steps open past the oldest, 8 bits, at least 1
-0x0010   ``SEND_STRIDE``   RW      0        bytes between send slices, bits 6:0 read 0
-0x0014   ``LAND_STRIDE``   RW      0        bytes between landing zones, bits 6:0 read 0
-0x0018   ``TIMEOUT``       RW      0x100000 core cycles without progress, 32 bits, 0 disables
-0x001C   ``ERR_ENABLE``    RW      0x1F     status bit enables, 5 bits
-=======  ================  ======  =======  =====================================
+0x0004   ``RANK``          RW      0           own rank, 7 bits
+0x0008   ``NRANKS``        RW      2           ranks N, 8 bits, 1 to 128
+0x000C   ``WINDOW``        RW      127         steps open past the oldest, 8 bits, at least 1
+0x0010   ``SEND_STRIDE``   RW      0           bytes between send slices, 32 bits, bits 6:0 read 0
+0x0014   ``LAND_STRIDE``   RW      0           bytes between landing zones, 32 bits, bits 6:0 read 0
+0x0018   ``TIMEOUT``       RW      0x100000    core cycles without progress, 32 bits, 0 disables
+0x001C   ``ERR_ENABLE``    RW      0x1F        status bit enables, 5 bits
+=======  ================  ======  ==========  ======================================
 
 Values outside the ranges given (``NRANKS`` of 0 or above 128, ``WINDOW`` of
 0) give undefined exchanges but never hang the register port.
@@ -336,28 +346,35 @@ A reset of one domain alone has the effects listed below.
 Reset          Effect
 =============  =============================================================================
 core alone     The exchange is aborted without completion. Slots, credits, staging and the
-               early-credit table are cleared. Registers keep their values. AXI requests
-               already offered stay valid until accepted. Afterwards owed R beats and B
-               responses are taken and dropped, and each AW owed its W beat gets one with
-               zero strobes. ``cmd_ready`` stays 0 until nothing is owed.
+               early-credit table are cleared. Registers keep their values. The AR and AW
+               registers each hold up to two requests. Every request that one holds at the
+               first clock edge of the reset is offered until accepted and is owed after the
+               reset. A W beat loaded by that edge carries its row with every strobe set.
+               Afterwards owed R beats and B responses are taken and dropped, and each AW
+               still owed its W beat gets one with zero strobes. ``cmd_ready`` stays 0 until
+               nothing is owed.
 config alone   Registers return to defaults and ``reg_ack`` stays 0. A running exchange
                finishes on its copy. No command is accepted until the config reset ends.
-both together  Everything above, and the record of owed AXI transfers is cleared.
+both together  Resets that overlap count as both together. Everything above, and the
+               record of owed AXI transfers is cleared. The memory system must then be
+               reset with them.
 =============  =============================================================================
 
 After a core reset of any rank, or an exchange that ended with the time-out
 bit, the next command is given to a rank only when every rank is out of reset
 and has ended that exchange. The exchange running at the reset, and the next
-one where a rank had already started it, may end with the time-out bit. Later
-exchanges complete.
+one if a rank started it before the reset ended, may end with the time-out
+bit. Later exchanges complete.
 
 While the core is in reset no link, AXI or command port accepts a transfer,
 from the first clock edge after the reset is asserted: ``axi_rready``,
 ``axi_bready``, ``cmd_ready`` and ``cmd_done_valid`` are 0 and ``link_rx``
 words are dropped. The slices receive the reset through registers, so
-``link_tx_valid`` falls by the third clock edge after the reset is asserted. While the config
-domain is in reset, ``reg_ack`` is 0. A W beat is never offered before its AW
-has been offered.
+``link_tx_valid`` is 0 from the third clock edge after the reset is asserted,
+and a word can still move at the first two edges. While the config domain is
+in reset, ``reg_ack`` is 0. After ``rst_cfg_n`` rises, the first register
+request is sampled at the third or fourth ``clk_cfg`` edge. A W beat is never
+offered before its AW has been offered.
 
 6 Shared addresses
 ==================

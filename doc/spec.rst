@@ -219,10 +219,12 @@ in its own domain. All other registers have synchronous resets. The AR, AW and
 W output registers and the record of owed AXI transfers are reset only when
 both resets are asserted together, through a reset synchronizer of their own.
 
-The slice registers ``rst_n`` at its boundary like every other input, and
-drives its own reset tree from that register. The top delays its own core
-reset by one register stage as well, so both levels leave reset on the same
-clock edge and each reset tree has a whole cycle.
+The top's own logic takes the core reset synchronizer's output directly.
+The top drives each slice's ``rst_n`` from a register of that output, and
+the slice registers ``rst_n`` at its boundary like every other input and
+drives its own reset tree from that register. The slices therefore enter and
+leave reset two clock edges after the top, and each reset tree has a whole
+cycle.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz.
@@ -687,13 +689,15 @@ slice ``scan_in`` in func              constant 0                 gated with ``s
 11 Power
 ========
 
-Static IR drop is limited to 3% of the supply on each rail. The drops of the
-slice's own grid and of the top's grid add, so the slice takes 1% (6.3 mV at
-0.63 V) and the top 2% (12.6 mV). The slices route and strap on M1 to M6 with
-their supply pins on M6. The top routes signals up to M7 and carries power on
-M8 and M9, fed from bump sites over the die. Each macro counts 3 mW, so the
-macros take 12 mW a slice and 96 mW in all. The cells' power comes from the
-workload run's activity.
+Static IR drop is limited to 3% of the supply on each rail, and sign-off
+measures it at the typical corner (0.70 V). The drops of the slice's own grid
+and of the top's grid add, so the slice takes 1% (7.0 mV) and the top 2%
+(14.0 mV). The routed slice drops 0.255% (1.8 mV, run slice_route_6) and the
+top 1.96% (13.7 mV on VSS, run top_route_12). The slices route and strap on
+M1 to M6 with their supply pins on M6. The top routes signals up to M7 and
+carries power on M8 and M9, fed from bump sites over the die. Each macro
+counts 3 mW, so the macros take 12 mW a slice and 96 mW in all. The cells'
+power comes from the workload run's activity.
 
 12 Scan and clock gating
 ========================
@@ -756,7 +760,10 @@ costs nothing beyond the 395 ps left at each R input register.
 
 The top-level testbench is written from this specification and the interface
 specification by an author other than the RTL's. Its workload run prints the
-figures below over the window in which all ports are busy.
+figures below over the window in which every link port sends and receives
+chunks and R and W move beats, from the last of these to start to the first
+to stop. A link port sends from its first header to its last trailer, and
+receives from the first word of its first chunk to its last trailer.
 
 ====================  ============================================  ======
 Figure                Meaning                                       Goal
@@ -789,7 +796,8 @@ which is a known limitation. With a share ``p`` of cycles in which
 write goal of 95% holds only while fewer than about 0.7% of cycles refuse a
 beat. The workload run with ``axi_wready`` low in a random share of cycles,
 each cycle drawn independently (``make -f tb/bench.mk backpressure``, outside
-the sign-off bench), gave the figures below (run w_backpressure).
+the sign-off bench), gave the figures below (run w_backpressure). In these
+runs only this rank's memory refuses W beats, and its peers are unaffected.
 
 ==================  ===============  ================  ===============
 ``axi_wready`` low  read_beat_pct    write_beat_pct    link_word_pct
