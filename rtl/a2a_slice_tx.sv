@@ -371,6 +371,32 @@ module a2a_slice_tx
     assign entry_data[e] = data_q;
   end
 
+  // Entries whose lane is written in this cycle
+  logic [ENTRIES-1:0] lane_write_ahead;
+  logic [ENTRIES-1:0] entry_arriving_q;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_ahead
+    assign lane_write_ahead[e] = pipe_valid_q[READ_LATENCY-1] & (pipe_entry_q[READ_LATENCY-1] == 4'(e));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      entry_arriving_q <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (lane_write_ahead[e]) begin
+          entry_arriving_q[e] <= 1'b1;
+        end
+      end
+      if (allocate) begin
+        entry_arriving_q[allocate_entry] <= 1'b0;
+      end
+      if (allocate_pair) begin
+        entry_arriving_q[pair_entry] <= 1'b0;
+      end
+    end
+  end
+
   logic head_take;
 
   always_ff @(posedge clk) begin
@@ -430,16 +456,20 @@ module a2a_slice_tx
   logic [31:0]          chunk_crc_next;
 
   // A header waits for the first payload word of its chunk, so that a chunk
-  // started from an empty buffer leaves no gap behind its header
-  logic next_filled;
+  // started from an empty buffer leaves no gap behind its header. It leaves
+  // in the cycle in which that word is written, as the word reaches the head
+  // one cycle later. Waiting for entry_filled_q instead would leave the link
+  // idle for a cycle between back-to-back chunks whenever the word's lane
+  // comes last in the rotation.
+  logic next_arriving;
 
-  assign head_entry   = read_ptr_q[3:0];
-  assign next_filled  = entry_filled_q[head_entry + 4'd1] & (buffer_used_q > 5'd1);
-  assign head_ready   = active & (read_ptr_q != write_ptr_q) & entry_filled_q[head_entry] &
-                        ((head_kind_q != KIND_HEADER) | next_filled);
-  assign head_payload = (head_kind_q == KIND_PAYLOAD);
-  assign head_trailer = (head_kind_q == KIND_TRAILER);
-  assign head_first   = ~head_payload & ~head_trailer;
+  assign head_entry    = read_ptr_q[3:0];
+  assign next_arriving = entry_arriving_q[head_entry + 4'd1] & (buffer_used_q > 5'd1);
+  assign head_ready    = active & (read_ptr_q != write_ptr_q) & entry_filled_q[head_entry] &
+                         ((head_kind_q != KIND_HEADER) | next_arriving);
+  assign head_payload  = (head_kind_q == KIND_PAYLOAD);
+  assign head_trailer  = (head_kind_q == KIND_TRAILER);
+  assign head_first    = ~head_payload & ~head_trailer;
 
   always_comb begin
     if (head_payload) begin
