@@ -159,9 +159,9 @@ set_max_delay $config_bus_bound -ignore_clock_latency -from $held_registers -to 
 # ----------------------------------------------------------------------------
 set reset_bound $core_period
 
-# Both resets assert at any time and release through a2a_reset_sync, so they
-# have no port budget. The bound keeps the release at every synchronizer stage
-# within one core period of the pin, and removal is not checked against a
-# clock that the reset does not follow.
+# Both resets change at any time and reach only the first stage of an
+# a2a_reset_sync, so they have no port budget. The bound keeps each pin within
+# one core period of that stage, as for the other synchronizer inputs, and
+# hold is not checked against a clock that the reset does not follow.
 set_max_delay  $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

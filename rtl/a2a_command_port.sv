@@ -72,9 +72,9 @@ module a2a_command_port
   logic             timed_out;
   logic             config_error;
 
-  // The reset synchronizer outputs fall as soon as a reset is asserted, so
-  // the handshakes close from the first clock edge in reset, one cycle before
-  // the registers behind them are cleared.
+  // The resets are registered levels, so gating with them closes each
+  // handshake at the edge at which the logic behind it is cleared, and a
+  // command taken at an earlier edge is seen by the sequence below.
   assign cmd_ready      = command_ready && rst_n && config_rst_n;
   assign cmd_done_valid = done_valid && rst_n;
   assign accept         = cmd_valid && cmd_ready;

@@ -334,8 +334,8 @@ module a2a_read_engine
   // Read data ready
   // --------------------------------------------------------------------------
   // Beats of one parity are never taken in consecutive cycles. Outside an
-  // exchange every beat still owed is taken and dropped. The core reset
-  // closes the port from the first edge in reset.
+  // exchange every beat still owed is taken and dropped. The registered core
+  // reset closes the port at the edge at which the engine is cleared.
   logic ready_next;
   logic ready;
   logic owed_many;

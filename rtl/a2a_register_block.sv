@@ -62,8 +62,8 @@ module a2a_register_block
   // --------------------------------------------------------------------------
   // Access handshake
   // --------------------------------------------------------------------------
-  // The reset synchronizer output falls as soon as the config reset is
-  // asserted, so no acknowledge leaves from the first edge in reset.
+  // The synchronized reset changes only at clock edges, so gating with it
+  // closes the port at the edge at which the block is cleared.
   assign access       = reg_req && !acknowledge;
   assign write_access = access && reg_write;
   assign reg_ack      = acknowledge && rst_n;

@@ -1,5 +1,5 @@
 // ============================================================================
-// a2a_reset_sync.sv : reset synchronizer, asynchronous assertion
+// a2a_reset_sync.sv : reset synchronizer, assertion and release at an edge
 // ============================================================================
 
 module a2a_reset_sync (
@@ -12,14 +12,12 @@ module a2a_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The pin is sampled like any other asynchronous input, with no clear on
+  // the stages, so the reset asserts at a clock edge as well as releasing at
+  // one. Handshakes gated with it then change only at edges.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_in_n;
+    stage2 <= stage1;
   end
 
   // Test mode holds the reset off, so that scan alone sets the registers and

@@ -81,29 +81,29 @@ module greenling_a2a
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
+  logic core_level_n;
   logic core_rst_n;
   logic config_rst_n;
   logic config_rst_core_n;
   logic axi_rst_n;
   logic both_resets_n;
 
-  a2a_reset_sync u_core_reset (
+  a2a_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_level_n)
   );
 
-  a2a_reset_sync u_config_reset (
+  a2a_reset_sync u_config_reset_sync (
     .clk       (clk_cfg),
     .rst_in_n  (rst_cfg_n),
     .test_mode (test_mode),
     .rst_out_n (config_rst_n)
   );
 
-  // The core sees a config reset at once through a synchronizer of its own,
-  // so that no command is accepted from the first core edge in that reset.
-  a2a_reset_sync u_config_reset_core (
+  // The command port sees a config reset through a synchronizer of its own
+  a2a_reset_sync u_config_reset_core_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_cfg_n),
     .test_mode (test_mode),
@@ -121,19 +121,20 @@ module greenling_a2a
     .rst_out_n (axi_rst_n)
   );
 
-  // B responses are taken whenever the core is out of reset. A copy of the
-  // core reset synchronizer drives axi_bready from beside the B pins, since
-  // the core's own stands far from them. Responses taken while the two copies
-  // differ by a cycle are dropped like any other in reset.
+  // Core reset register and B ready
+  // The core logic takes its reset from a register after the synchronizer,
+  // and axi_bready is a second copy of that register placed beside the B
+  // pins, so B responses are taken exactly in the cycles in which the core
+  // logic is out of reset.
+  logic core_reset_q;
   logic response_ready;
 
-  a2a_reset_sync u_response_reset (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (response_ready)
-  );
+  always_ff @(posedge clk_core) begin
+    core_reset_q   <= core_level_n;
+    response_ready <= core_level_n;
+  end
 
+  assign core_rst_n = core_reset_q | test_mode;
   assign axi_bready = response_ready;
 
   // ==========================================================================
