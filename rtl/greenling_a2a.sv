@@ -86,7 +86,6 @@ module greenling_a2a
   logic config_rst_n;
   logic config_rst_core_n;
   logic axi_rst_n;
-  logic both_resets_n;
 
   a2a_reset_sync u_core_reset_sync (
     .clk       (clk_core),
@@ -102,23 +101,13 @@ module greenling_a2a
     .rst_out_n (config_rst_n)
   );
 
-  // The command port sees a config reset through a synchronizer of its own
+  // The command port and the AXI reset see a config reset through a
+  // synchronizer of their own in the core domain
   a2a_reset_sync u_config_reset_core_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_cfg_n),
     .test_mode (test_mode),
     .rst_out_n (config_rst_core_n)
-  );
-
-  // The AXI request registers and owed counts see a reset only when both
-  // resets are asserted together, because the AXI slave outlives a core reset.
-  assign both_resets_n = rst_core_n || rst_cfg_n;
-
-  a2a_reset_sync u_axi_reset (
-    .clk       (clk_core),
-    .rst_in_n  (both_resets_n),
-    .test_mode (test_mode),
-    .rst_out_n (axi_rst_n)
   );
 
   // Core reset register and B ready
@@ -136,6 +125,25 @@ module greenling_a2a
 
   assign core_rst_n = core_reset_q | test_mode;
   assign axi_bready = response_ready;
+
+  // Both resets together
+  // The AXI slave outlives a reset of either domain alone, so the request
+  // registers and owed counts are cleared only when both synchronized levels
+  // have been low for three core cycles. A handover, in which one pin is
+  // released within a core cycle of the other's assertion, shows both levels
+  // low for at most two cycles and acts as two resets alone.
+  logic       both_low;
+  logic [1:0] both_low_history;
+  logic       axi_reset_q;
+
+  assign both_low = !core_level_n && !config_rst_core_n;
+
+  always_ff @(posedge clk_core) begin
+    both_low_history <= {both_low_history[0], both_low};
+    axi_reset_q      <= !(both_low && (&both_low_history));
+  end
+
+  assign axi_rst_n = axi_reset_q | test_mode;
 
   // ==========================================================================
   // Phase and slice reset copies
