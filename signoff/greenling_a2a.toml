@@ -76,26 +76,25 @@ reason = "single-beat reads with one ID, and row-aligned bases whose byte offset
 # as the acknowledge.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config_copy.copy_request", "u_register_block.copy_acknowledge", "u_config_reset.stage2"]
+from   = ["u_config_copy.copy_request", "u_register_block.copy_acknowledge", "u_config_reset_sync.stage2"]
 reason = "copy request and acknowledge, and the config reset level, each through a two-stage a2a_sync"
 
-# Each reset pin reaches only its synchronizers' two stages, in functional
-# mode; test mode holds the synchronized resets off.
+# Each reset pin reaches only the first stage of its synchronizers, in
+# functional mode. The stages have no clear, so a pin is sampled like any
+# other asynchronous input, and test mode holds the synchronized resets off.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n"]
-to     = ["u_axi_reset.stage1", "u_axi_reset.stage2", "u_core_reset.stage1", "u_core_reset.stage2",
-          "u_response_reset.stage1", "u_response_reset.stage2"]
-reason = "asserted asynchronously, released through a2a_reset_sync"
+to     = ["u_core_reset_sync.stage1"]
+reason = "sampled by the two stages of a2a_reset_sync on clk_core, whose synchronized level alone reaches logic"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_cfg_n"]
-to     = ["u_axi_reset.stage1", "u_axi_reset.stage2", "u_config_reset.stage1", "u_config_reset.stage2",
-          "u_config_reset_core.stage1", "u_config_reset_core.stage2"]
-reason = "asserted asynchronously, released through a2a_reset_sync"
+to     = ["u_config_reset_sync.stage1", "u_config_reset_core_sync.stage1"]
+reason = "sampled by the two stages of an a2a_reset_sync on clk_cfg and of another on clk_core, whose synchronized levels alone reach logic"
 
 # The held registers stop loading before the acknowledge rises and the core
 # loads its copy only after the acknowledge has left its synchronizer.
