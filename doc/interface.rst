@@ -155,12 +155,12 @@ whose sent or landed bit is still 0.
 Each send slice and landing zone is ``cmd_chunks`` chunks of 1,024 bytes, and
 each chunk is 8 rows of 128 bytes.
 
-=========================  ================================================
-Row                        Address
-=========================  ================================================
-send, peer d, chunk c, row w    ``cmd_send_base + d * SEND_STRIDE + 1024 c + 128 w``
-landing, peer q, chunk c, row w ``cmd_land_base + q * LAND_STRIDE + 1024 c + 128 w``
-=========================  ================================================
+===============================  ======================================================
+Row                              Address
+===============================  ======================================================
+send, peer d, chunk c, row w     ``cmd_send_base + d * SEND_STRIDE + 1024 c + 128 w``
+landing, peer q, chunk c, row w  ``cmd_land_base + q * LAND_STRIDE + 1024 c + 128 w``
+===============================  ======================================================
 
 Addresses wrap at 2^48. Every read and write moves one whole row with all
 strobes set, except the zero-strobe writes of sections 3 and 5.
@@ -340,6 +340,12 @@ completes with the config status bit and no link word or AXI transfer.
 5 Resets
 ========
 
+Each reset pin is sampled by a two-stage synchronizer in every clock domain
+that it reaches, so a reset is asserted and released at clock edges. Below,
+edge 1 is the first edge of the domain's clock after the pin changes. Every
+edge given is one later when the pin changes within the sampling window of
+edge 1.
+
 A reset of one domain alone has the effects listed below.
 
 =============  =============================================================================
@@ -347,18 +353,22 @@ Reset          Effect
 =============  =============================================================================
 core alone     The exchange is aborted without completion. Slots, credits, staging and the
                early-credit table are cleared. Registers keep their values. The AR and AW
-               registers each hold up to two requests. Every request that one holds at the
-               first clock edge of the reset is offered until accepted and is owed after the
-               reset. A W beat loaded by that edge carries its row with every strobe set.
-               Afterwards owed R beats and B responses are taken and dropped, and each AW
-               still owed its W beat gets one with zero strobes. ``cmd_ready`` stays 0 until
-               nothing is owed.
+               registers each hold up to two requests. Every request that one holds at
+               edge 4, where the core logic is cleared, is offered until accepted and is
+               owed after the reset. A W beat loaded by that edge carries its row with
+               every strobe set. Afterwards owed R beats and B responses are taken and
+               dropped, and each AW still owed its W beat gets one with zero strobes.
+               ``cmd_ready`` stays 0 until nothing is owed.
 config alone   Registers return to defaults and ``reg_ack`` stays 0. A running exchange
                finishes on its copy. No command is accepted until the config reset ends.
-both together  Resets that overlap count as both together. Everything above, and the
-               record of owed AXI transfers is cleared. The memory system must then be
-               reset with them.
+both together  Everything above, and the record of owed AXI transfers is cleared. The
+               memory system must then be reset with them.
 =============  =============================================================================
+
+The two resets count as both together when both pins are low for at least
+four ``clk_core`` cycles. A shorter overlap may count either way. A handover,
+in which one reset is released within a core cycle of the other's assertion,
+has the effects of each reset alone.
 
 After a core reset of any rank, or an exchange that ended with the time-out
 bit, the next command is given to a rank only when every rank is out of reset
@@ -366,15 +376,34 @@ and has ended that exchange. The exchange running at the reset, and the next
 one if a rank started it before the reset ended, may end with the time-out
 bit. Later exchanges complete.
 
-While the core is in reset no link, AXI or command port accepts a transfer,
-from the first clock edge after the reset is asserted: ``axi_rready``,
-``axi_bready``, ``cmd_ready`` and ``cmd_done_valid`` are 0 and ``link_rx``
-words are dropped. The slices receive the reset through registers, so
-``link_tx_valid`` is 0 from the third clock edge after the reset is asserted,
-and a word can still move at the first two edges. While the config domain is
-in reset, ``reg_ack`` is 0. After ``rst_cfg_n`` rises, the first register
-request is sampled at the third or fourth ``clk_cfg`` edge. A W beat is never
-offered before its AW has been offered.
+No port accepts a transfer while the logic behind it is in reset. Each
+handshake output is a register output or a function of registers, so it
+changes only at clock edges, and the engine counts exactly the transfers that
+its pins show. The ports close at the edges listed below. A transfer at an
+earlier edge is taken as in normal operation.
+
+==================  ==========================  =========================================================
+Reset               Port closed from            A transfer at an earlier edge
+==================  ==========================  =========================================================
+core                ``axi_rready``, edge 4      The beat is counted. The reset then drops it with the
+                                                exchange.
+core                ``axi_bready``, edge 4      The response is counted as returned.
+core                ``cmd_ready``, edge 4       The command is accepted and then aborted by the reset,
+                                                with no completion.
+core                ``cmd_done_valid``, edge 4  The completion reaches the host.
+core                ``link_tx_valid``, edge 6   The word is sent. A chunk left unfinished is cut.
+core                ``link_rx``, edge 6         The word is taken until the slices are cleared, and
+                                                dropped from then on.
+config              ``cmd_ready``, core edge 3  The command starts its configuration copy, which the
+                                                reset meets as in section 4.3.
+config              ``reg_ack``, edge 3         The access completes before the registers return to
+                                                their defaults.
+==================  ==========================  =========================================================
+
+On release the top's logic runs from edge 4 after ``rst_core_n`` rises, and
+the slices from edge 6. After ``rst_cfg_n`` rises, the first register request
+is sampled at the third or fourth ``clk_cfg`` edge. A W beat is never offered
+before its AW has been offered.
 
 6 Shared addresses
 ==================
