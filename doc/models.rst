@@ -112,14 +112,11 @@ The rules below were ambiguous, and the models implement the reading given.
    credit, or is uncovered while fewer than half of the stages hold
    uncovered chunks. The stricter reading, in which only the lowest open
    step with chunks left may fetch, also passes at these sizes.
-2. "The sender holds at most one unused credit" is counted at the receiver,
-   as credits returned minus headers accepted, so chunks still on the link
-   count as unused.
-3. A credit for an early-credit entry that holds another exchange number
+2. A credit for an early-credit entry that holds another exchange number
    replaces it. A credit for the same number adds to it.
-4. The link layers keep the order of the words from one rank to another on
+3. The link layers keep the order of the words from one rank to another on
    one plane. The stale-credit argument of section 4.3 rests on it.
-5. A step opened with credits already in the early-credit table grants and
+4. A step opened with credits already in the early-credit table grants and
    fetches in the cycle that it opens, as any other open step.
 
 4 Findings and changes to the specifications
@@ -196,25 +193,41 @@ add: "A credit that arrives in the cycle in which its step opens is added
 to the credits that the slot takes from the early-credit table, and the
 entry is cleared."
 
+4.6 Credits held for a whole word
+---------------------------------
+
+A credit word waits for 3 owed credits or for the last grant of its step,
+so the lowest step still short of credits can hold one or two while the
+pool is empty. The word is then completed when a chunk covered by a credit
+already sent is freed. That holds only while the pool has more chunks than
+a word waits for. With a landing pool of one chunk and two chunks a step, the first
+credit of a step waits for a grant that only its own chunk could free, and
+every rank stops (run ``exchange_small_pool``). The design's pool of 8
+chunks leaves at least 6 in use beside a held word of at most 2. The
+interface specification, section 2.4, states the rule and this bound.
+
 5 Runs
 ======
 
 The runs of ``make model`` are listed below, each with 4 threads and a
-limit of 300 s. The runs after the first four hold a rule as first written
-or without a bypass, and each must stop on the error given. The whole set
-takes about 11 minutes.
+limit of 300 s. The runs after the first four hold a rule as first written,
+a bypass left out or a pool too small for the credit rule, and each must
+stop on the error given. The whole set takes about 11 minutes. The rows of
+``exchange``, ``exchange_lowest_fetch`` and ``exchange_small_pool`` were
+run with 3 threads.
 
 =========================  ====================  ==========  ========  ==================================
 Run                        Verdict               States      Time (s)  Change from the model as written
 =========================  ====================  ==========  ========  ==================================
-``exchange``               pass                  8,613,547   148
+``exchange``               pass                  3,508,256   70
 ``exchange_one_slot``      pass                  15,880      below 1   1 open slot, ``WINDOW`` 1
-``exchange_lowest_fetch``  pass                  2,909,139   51        strict lowest-step fetch
+``exchange_lowest_fetch``  pass                  1,674,143   35        strict lowest-step fetch
 ``exchange_reset``         pass                  5,537,822   80        reset run, 1 chunk a step
 ``exchange_idle_drop``     deadlock              44,094      1         idle rank drops credits, 1 chunk
 ``exchange_no_barrier``    deadlock              13,653,259  204       reset run without the rule of 4.2
 ``exchange_parity_tag``    early credits         1,466,735   20        reset run, 1-bit exchange numbers
                            overflow
+``exchange_small_pool``    deadlock              49          below 1   landing pool of 1 chunk
 ``slot_pipeline``          pass                  632,969     41
 ``slot_no_add_bypass``     credit lost           343         below 1   no bypass of 4.4
 ``slot_no_open_bypass``    deadlock              679,097     42        no bypass of 4.5
@@ -238,7 +251,8 @@ follow from the sizes chosen.
 * The prefetch of a step's first chunk before it opens.
 * More than three ranks, more than one port, and a window wider than two.
 * The owed-count trigger of 3 credits, which two chunks a step never
-  reach.
+  reach. Every credit word of the model waits for the last grant of its
+  step instead.
 * A config reset, the progress timer outside the reset run, and
   ``cmd_chunks`` of 0.
 * In the reset run, a reset of a rank other than rank 0 or outside its

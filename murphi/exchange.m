@@ -277,10 +277,7 @@ begin
     return false;
   end;
   alias sl : rank[r].slot[s] do
-    return sl.owed > 0
-           & (sl.owed >= OWED_LIMIT
-              | sl.granted - sl.owed - sl.received <= 1
-              | sl.granted = CHUNKS);
+    return sl.owed > 0 & (sl.owed >= OWED_LIMIT | sl.granted = CHUNKS);
   end;
 end;
 

@@ -48,6 +48,9 @@ $(eval $(call model_run,exchange_idle_drop,exchange,$(call set_const,IDLE_CREDIT
 $(eval $(call model_run,exchange_no_barrier,exchange,$(RESET_RUN) $(call set_const,RESET_BARRIER,0),"deadlock"))
 $(eval $(call model_run,exchange_parity_tag,exchange,$(RESET_RUN) $(call set_const,TAG_VALUES,2) $(call set_const,FIRST_TAG,1),"early credits overflow"))
 
+# A credit word waits for a full word, which a pool of fewer chunks never grants
+$(eval $(call model_run,exchange_small_pool,exchange,$(call set_const,POOL_CHUNKS,1),"deadlock"))
+
 # --------------------------------------------------------------------------
 # Slot pipeline model
 # --------------------------------------------------------------------------

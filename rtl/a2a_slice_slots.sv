@@ -474,11 +474,13 @@ module a2a_slice_slots
   logic [S-1:0] header_slot_pick;
   logic [SLOT_BITS-1:0] header_slot_index;
 
+  // Only the lowest step still short of credits can hold fewer than three,
+  // and only while the pool is empty, so a chunk that is already credited
+  // always frees the pool chunk that completes its word
   always_comb begin
     for (int i = 0; i < S; i++) begin
       grant_need[i] = valid_q[i] & (grant_left_q[i] != '0);
-      due_now[i]    = valid_q[i] & (owed_q[i] != 4'd0) &
-                      ((owed_q[i] >= 4'd3) | (outstanding_q[i] <= 4'd1) | (grant_left_q[i] == '0));
+      due_now[i]    = valid_q[i] & (owed_q[i] != 4'd0) & ((owed_q[i] >= 4'd3) | (grant_left_q[i] == '0));
       header_match[i] = valid_q[i] & (owed_q[i] != 4'd0) & header_next[i];
     end
   end
