@@ -219,9 +219,15 @@ credits, the lowest step is served first.
 Credits for step ``s`` go to the sender ``q = (r - s) mod N`` on port
 ``s mod 8``, with ``cr_step`` = ``s``. They are carried by the next header
 that the port sends to ``q``, or by a credit word when the owed count reaches
-3, when the sender holds at most one unused credit of that step, or when the
-step has been granted all its credits. A credit word is sent before the next
-chunk.
+3 or when the step has been granted all its credits. A credit word is sent
+before the next chunk and carries every credit of its step owed when it is
+built, which may be more than 3.
+
+Fewer than 3 owed credits wait only at the lowest step that still needs
+credits, and only while the pool has no free chunk. The other chunks of the
+pool (at least 6) are then held by credits already sent or due, or by chunks
+being landed. Each of them is freed in turn and granted to that step, so the
+exchange never stalls for a credit that is owed.
 
 A sender sends the chunks of a step in order, one credit each. Credits that
 arrive for a step that is not open are kept in an early-credit table with the

@@ -295,12 +295,13 @@ final memory contents depend on the memory's order and are not defined.
 -----------
 
 A chunk is 8 rows (1 KB, 64 payload words) and takes 66 words on the link.
-Credits are returned three to a credit word, or sooner under the rules of the
-interface specification, section 2.4. At ``N`` = 128 a credit rarely finds a
-header going to its rank, because port ``p`` sends headers to ranks
-``r + s'`` with ``s' mod 8 = p`` while the credits of step ``s`` go to
-``r - s``. The framing cost is therefore 66 + 1/3 words for 64 payload words,
-or 3.5% of the link.
+Credits are returned three to a credit word, and the last one or two
+credits of a step in a word of their own (the interface specification,
+section 2.4). At
+``N`` = 128 a credit rarely finds a header going to its rank, because port
+``p`` sends headers to ranks ``r + s'`` with ``s' mod 8 = p`` while the
+credits of step ``s`` go to ``r - s``. The framing cost is therefore 66 + 1/3
+words for 64 payload words, or 3.5% of the link.
 
 Each port carries one eighth of every row, so the beat rate is the link load
 times the payload share. The payload share is 64 / 66.33 = 96.5%, so beats
@@ -308,7 +309,8 @@ reach 95% when the links are 98.5% busy.
 
 A credit word carries the credits of one step only. A step that is granted
 all its credits at once sends them at once, so short slices pay more framing.
-The cost for each slice length is given below.
+The cost for each slice length is given below, as the most that the rule
+sends.
 
 ==============  =======================  =============  ================================
 ``cmd_chunks``  Credit words per chunk   Payload share  Link load for 95% of beats
@@ -320,6 +322,11 @@ The cost for each slice length is given below.
 8               3/8                      96.4%          98.5%
 large           1/3                      96.5%          98.5%
 ==============  =======================  =============  ================================
+
+A credit word that waits behind a chunk also takes the credits granted in
+the meantime, so a port sends a little less. Over seeds 1 to 32 the workload
+of section 14 measured at most 0.333, 0.467 and 0.365 credit words per chunk
+at ``cmd_chunks`` 3, 4 and 8.
 
 The throughput figures of section 14 are therefore specified for
 ``cmd_chunks`` of 3 or more.
@@ -802,10 +809,10 @@ runs only this rank's memory refuses W beats, and its peers are unaffected.
 ==================  ===============  ================  ===============
 ``axi_wready`` low  read_beat_pct    write_beat_pct    link_word_pct
 ==================  ===============  ================  ===============
-0%                  96.9             96.1              98.3
-1%                  96.9             93.2              98.4
-2%                  96.8             87.0              96.4
-5%                  96.7             75.1              94.9
+0%                  97.0             96.1              98.2
+1%                  97.0             92.9              98.4
+2%                  97.0             88.0              97.5
+5%                  97.0             73.8              95.0
 ==================  ===============  ================  ===============
 
 The link figure falls from 2% on, because landing stages wait longer for
