@@ -193,6 +193,7 @@ module a2a_port_slice
   logic [XCHG_BITS-1:0]          credit_xchg;
   logic [STEP_BITS-1:0]          credit_step;
   logic [RANK_BITS-1:0]          credit_src;
+  logic [RANK_BITS-1:0]          credit_dest;
   logic [3:0]                    credit_count;
   logic                          landing_free;
   logic [S-1:0]                  landing_busy;
@@ -203,6 +204,7 @@ module a2a_port_slice
     .active              (active_q),
     .slice_index         (index_q),
     .xchg_number         (number_q),
+    .xchg_rank           (rank_q),
     .xchg_chunks         (chunks_q),
     .open_valid          (open_valid),
     .open_ready          (open_ready),
@@ -249,6 +251,7 @@ module a2a_port_slice
     .credit_xchg         (credit_xchg),
     .credit_step         (credit_step),
     .credit_src          (credit_src),
+    .credit_dest         (credit_dest),
     .credit_count        (credit_count),
     .landing_free        (landing_free),
     .landing_busy        (landing_busy)
@@ -328,6 +331,7 @@ module a2a_port_slice
     .credit_xchg     (credit_xchg),
     .credit_step     (credit_step),
     .credit_src      (credit_src),
+    .credit_dest     (credit_dest),
     .credit_count    (credit_count),
     .landing_free    (landing_free),
     .landing_busy    (landing_busy),

@@ -36,6 +36,7 @@ module a2a_slice_rx
   output logic [XCHG_BITS-1:0]                   credit_xchg,
   output logic [STEP_BITS-1:0]                   credit_step,
   output logic [RANK_BITS-1:0]                   credit_src,
+  output logic [RANK_BITS-1:0]                   credit_dest,
   output logic [3:0]                             credit_count,
   output logic                                   landing_free,
   output logic [OPEN_SLOTS-1:0]                  landing_busy,
@@ -104,6 +105,8 @@ module a2a_slice_rx
   logic                 word_first_q;
   logic [LANE_BITS-1:0] word_data_q;
   logic                 word_good_q;
+  logic                 word_form_q;
+  logic                 word_credit_q;
   logic                 word_header_q;
   logic                 word_current_q;
   logic [S-1:0]         word_slot_q;
@@ -116,21 +119,34 @@ module a2a_slice_rx
     .crc_out (pin_crc)
   );
 
+  logic pin_form;
+  logic pin_dest;
+  logic pin_current;
+
+  assign pin_form    = (~pin_crc == pin_data_q[127:96]) &
+                       ((pin_data_q[95:92] == WORD_HEADER) | (pin_data_q[95:92] == WORD_CREDIT));
+  assign pin_dest    = (pin_data_q[F_DEST_LO +: RANK_BITS] == xchg_rank);
+  assign pin_current = (pin_data_q[F_XCHG_LO +: XCHG_BITS] == xchg_number);
+
+  // The rank is known only once the copy is loaded, so credits of another
+  // exchange keep their dest for the early-credit table to judge at open
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid_q   <= 1'b0;
       word_first_q   <= 1'b0;
       word_good_q    <= 1'b0;
+      word_form_q    <= 1'b0;
+      word_credit_q  <= 1'b0;
       word_header_q  <= 1'b0;
       word_current_q <= 1'b0;
     end else begin
       word_valid_q   <= pin_valid_q;
       word_first_q   <= pin_first_q;
-      word_good_q    <= (~pin_crc == pin_data_q[127:96]) &
-                        ((pin_data_q[95:92] == WORD_HEADER) | (pin_data_q[95:92] == WORD_CREDIT)) &
-                        (pin_data_q[F_DEST_LO +: RANK_BITS] == xchg_rank);
+      word_good_q    <= pin_form & pin_dest;
+      word_form_q    <= pin_form;
+      word_credit_q  <= pin_form & (pin_dest | ~pin_current);
       word_header_q  <= (pin_data_q[95:92] == WORD_HEADER);
-      word_current_q <= (pin_data_q[F_XCHG_LO +: XCHG_BITS] == xchg_number);
+      word_current_q <= pin_current;
     end
   end
 
@@ -210,15 +226,18 @@ module a2a_slice_rx
   assign cut_chunk    = control_word & (mode_q == MODE_CHUNK);
   assign header_ok    = word_good_q & word_header_q & word_current_q;
   assign accept       = control_word & header_ok & (|header_match) & stage_available;
-  assign reject       = control_word & ~(word_good_q & ~word_header_q) & ~accept;
+  assign reject       = control_word & ~(word_credit_q & ~word_header_q) & ~accept;
   assign trailer_bad  = trailer_word & ((chunk_crc_q ^ CRC_SEED) != word_data_q[31:0]);
 
-  // Credit fields of any good word, also while idle, go to the slots or the early table
-  assign credit_valid   = word_valid_q & word_first_q & word_good_q & word_data_q[F_CRVALID];
+  // Credit fields of any good word, also while idle, go to the slots or the early table.
+  // While an exchange runs, a credit of that exchange must name this rank at once.
+  assign credit_valid   = word_valid_q & word_first_q & word_data_q[F_CRVALID] &
+                          (active ? word_credit_q : word_form_q);
   assign credit_current = active & word_current_q;
   assign credit_xchg    = word_data_q[F_XCHG_LO +: XCHG_BITS];
   assign credit_step    = word_data_q[F_CRSTEP_LO +: STEP_BITS];
   assign credit_src     = word_src;
+  assign credit_dest    = word_data_q[F_DEST_LO +: RANK_BITS];
   assign credit_count   = word_data_q[F_CRCOUNT_LO +: 4];
 
   assign header_accept = accept;
@@ -250,7 +269,7 @@ module a2a_slice_rx
           chunk_slot_q  <= header_match;
           chunk_stage_q <= 3'(stage_index(stage_pick));
           chunk_crc_q   <= CRC_SEED;
-        end else if (word_good_q && !word_header_q) begin
+        end else if (word_credit_q && !word_header_q) begin
           mode_q <= MODE_IDLE;
         end else begin
           mode_q <= MODE_SINK;

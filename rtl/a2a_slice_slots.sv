@@ -10,6 +10,7 @@ module a2a_slice_slots
   input  logic                                   active,
   input  logic [2:0]                             slice_index,
   input  logic [XCHG_BITS-1:0]                   xchg_number,
+  input  logic [RANK_BITS-1:0]                   xchg_rank,
   input  logic [CHUNK_BITS-1:0]                  xchg_chunks,
 
   // step open and sent
@@ -64,6 +65,7 @@ module a2a_slice_slots
   input  logic [XCHG_BITS-1:0]                   credit_xchg,
   input  logic [STEP_BITS-1:0]                   credit_step,
   input  logic [RANK_BITS-1:0]                   credit_src,
+  input  logic [RANK_BITS-1:0]                   credit_dest,
   input  logic [3:0]                             credit_count,
   input  logic                                   landing_free,
   input  logic [OPEN_SLOTS-1:0]                  landing_busy
@@ -205,6 +207,8 @@ module a2a_slice_slots
   logic [EARLY-1:0]              early_valid_q;
   logic [EARLY-1:0][XCHG_BITS-1:0] early_xchg_q;
   logic [EARLY-1:0][3:0]         early_count_q;
+  logic [1:0][RANK_BITS-1:0]     early_dest_q;
+  logic                          early_rank_ok_q;
 
   // shared counters and pipelines
   logic [4:0]                    pool_free_q;
@@ -280,6 +284,7 @@ module a2a_slice_slots
   logic [XCHG_BITS-1:0]  credit_xchg_q;
   logic [3:0]            credit_group_q;
   logic [3:0]            credit_count_q;
+  logic [RANK_BITS-1:0]  credit_dest_q;
   logic [S-1:0]          credit_lookup_q;
   logic                  credit_port_ok_q;
   logic                  credit_same_q;
@@ -320,6 +325,7 @@ module a2a_slice_slots
       credit_xchg_q    <= '0;
       credit_group_q   <= '0;
       credit_count_q   <= '0;
+      credit_dest_q    <= '0;
       credit_lookup_q  <= '0;
       credit_port_ok_q <= 1'b0;
       credit_same_q    <= 1'b0;
@@ -330,6 +336,7 @@ module a2a_slice_slots
       credit_xchg_q    <= credit_xchg;
       credit_group_q   <= credit_step[6:3];
       credit_count_q   <= credit_count;
+      credit_dest_q    <= credit_dest;
       credit_lookup_q  <= credit_lookup;
       credit_port_ok_q <= credit_port_ok_now;
       credit_same_q    <= (credit_xchg == xchg_number);
@@ -338,10 +345,11 @@ module a2a_slice_slots
     end
   end
 
+  // The rank check gates the count, which settles before the exchange compare
   always_comb begin
     open_credits = '0;
     if (early_valid_q[open_entry] && early_xchg_q[open_entry] == xchg_number) begin
-      open_credits = early_count_q[open_entry];
+      open_credits = early_count_q[open_entry] & {4{early_rank_ok_q}};
     end
     if (credit_bypass) begin
       open_credits = open_credits + credit_count_q;
@@ -862,20 +870,49 @@ module a2a_slice_slots
   // --------------------------------------------------------------------------
   // Early credits
   // --------------------------------------------------------------------------
+  // Every entry of one parity holds credits for the same dest, which is kept
+  // once for the parity. A credit with another dest drops the parity's other
+  // entries, and the dest is judged against the rank of the exchange that
+  // opens the step.
+  logic                          credit_seen;
+  logic                          credit_dest_new;
+  logic [1:0][RANK_BITS-1:0]     early_dest_d;
+
+  assign credit_seen     = credit_valid_q & credit_port_ok;
+  assign credit_dest_new = credit_seen & (credit_dest_q != early_dest_q[credit_xchg_q[0]]);
+
+  always_comb begin
+    early_dest_d = early_dest_q;
+    if (credit_seen) begin
+      early_dest_d[credit_xchg_q[0]] = credit_dest_q;
+    end
+  end
+
   // Kept across exchanges and cleared only by reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      early_valid_q <= '0;
-      early_xchg_q  <= '0;
-      early_count_q <= '0;
+      early_valid_q   <= '0;
+      early_xchg_q    <= '0;
+      early_count_q   <= '0;
+      early_dest_q    <= '0;
+      early_rank_ok_q <= 1'b0;
     end else begin
+      early_dest_q    <= early_dest_d;
+      early_rank_ok_q <= (early_dest_d[xchg_number[0]] == xchg_rank);
+      if (credit_dest_new) begin
+        for (int e = 0; e < EARLY; e++) begin
+          if (e / 16 == 32'(credit_xchg_q[0])) begin
+            early_valid_q[e] <= 1'b0;
+          end
+        end
+      end
       if (open_accept) begin
         early_valid_q[open_entry] <= 1'b0;
       end
       if (credit_to_table && !credit_bypass) begin
         early_valid_q[credit_entry] <= 1'b1;
         early_xchg_q[credit_entry]  <= credit_xchg_q;
-        if (early_valid_q[credit_entry] && early_xchg_q[credit_entry] == credit_xchg_q) begin
+        if (early_valid_q[credit_entry] && early_xchg_q[credit_entry] == credit_xchg_q && !credit_dest_new) begin
           early_count_q[credit_entry] <= early_count_q[credit_entry] + credit_count_q;
         end else begin
           early_count_q[credit_entry] <= credit_count_q;
