@@ -175,13 +175,30 @@ module a2a_slice_rx
   logic [STAGE_BITS-1:0] chunk_stage_q;
   logic [31:0]           chunk_crc_q;
   logic [31:0]           chunk_crc_next;
+  logic [3:0]            chunk_skip_q;
+  logic                  skipping_q;
 
   logic [RANK_BITS-1:0]  word_src;
   logic [CHUNK_BITS-1:0] word_chunk;
   logic [S-1:0]          header_match;
   logic [7:0]            stage_busy_q;
+  logic [7:0]            free_pick;
   logic [7:0]            stage_pick;
   logic                  stage_available;
+  logic [7:0]            stage_hold_q;
+  logic [7:0][S-1:0]     stage_slot_q;
+  logic [7:0][3:0]       stage_rows_q;
+  logic [7:0]            stage_popped_q;
+  logic [S-1:0]          held_slot;
+  logic [S-1:0]          slot_room;
+  logic [7:0]            held_pick;
+  logic [7:0]            chunk_stage_onehot;
+  logic                  resume_now;
+  logic                  resume;
+  logic [7:0]            resume_stage;
+  logic [3:0]            resume_rows;
+  logic                  resume_popped;
+  logic [3:0]            cut_rows;
 
   logic                  control_word;
   logic                  payload_word;
@@ -197,27 +214,57 @@ module a2a_slice_rx
   assign word_chunk = word_data_q[F_CHUNK_LO +: CHUNK_BITS];
 
   // A cut gives its credit back in the same cycle, so the header that cuts a
-  // chunk may be that chunk sent again
+  // chunk may be that chunk sent again. A cut chunk keeps its stage for that
+  // chunk, so its slot always has room while any other slot needs a free stage.
   always_comb begin
     for (int i = 0; i < S; i++) begin
+      held_slot[i] = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        held_slot[i] = held_slot[i] | (stage_hold_q[s] & stage_slot_q[s][i]);
+      end
+      slot_room[i]    = stage_available | held_slot[i] | (cut_chunk & chunk_slot_q[i]);
       header_match[i] = slot_valid[i] & (slot_has_credit[i] | (cut_chunk & chunk_slot_q[i])) &
-                        word_slot_q[i] & (slot_next_chunk[i] == word_chunk);
+                        word_slot_q[i] & (slot_next_chunk[i] == word_chunk) & slot_room[i];
     end
   end
 
   always_comb begin
     logic found;
-    stage_pick = '0;
-    found      = 1'b0;
+    free_pick = '0;
+    found     = 1'b0;
     for (int s = 0; s < 8; s++) begin
       if (!stage_busy_q[s] && !found) begin
-        stage_pick[s] = 1'b1;
-        found         = 1'b1;
+        free_pick[s] = 1'b1;
+        found        = 1'b1;
       end
     end
   end
 
   assign stage_available = ~&stage_busy_q;
+
+  // Resume, decided from the slot compare of the previous cycle
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      held_pick[s]          = stage_hold_q[s] & |(stage_slot_q[s] & word_slot_q);
+      chunk_stage_onehot[s] = (chunk_stage_q == 3'(s));
+    end
+  end
+
+  assign resume_now   = cut_chunk & |(word_slot_q & chunk_slot_q);
+  assign resume       = resume_now | |(word_slot_q & held_slot);
+  assign resume_stage = resume_now ? chunk_stage_onehot : held_pick;
+  assign stage_pick   = resume ? resume_stage : free_pick;
+
+  always_comb begin
+    resume_rows   = resume_now ? cut_rows : 4'd0;
+    resume_popped = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      if (!resume_now && held_pick[s]) begin
+        resume_rows   = resume_rows | stage_rows_q[s];
+        resume_popped = resume_popped | stage_popped_q[s];
+      end
+    end
+  end
 
   assign control_word = active & word_valid_q & word_first_q;
   assign payload_word = active & word_valid_q & ~word_first_q & (mode_q == MODE_CHUNK) & ~word_index_q[6];
@@ -225,7 +272,7 @@ module a2a_slice_rx
   assign stray_word   = active & word_valid_q & ~word_first_q & (mode_q == MODE_IDLE);
   assign cut_chunk    = control_word & (mode_q == MODE_CHUNK);
   assign header_ok    = word_good_q & word_header_q & word_current_q;
-  assign accept       = control_word & header_ok & (|header_match) & stage_available;
+  assign accept       = control_word & header_ok & (|header_match);
   assign reject       = control_word & ~(word_credit_q & ~word_header_q) & ~accept;
   assign trailer_bad  = trailer_word & ((chunk_crc_q ^ CRC_SEED) != word_data_q[31:0]);
 
@@ -261,6 +308,8 @@ module a2a_slice_rx
       chunk_slot_q  <= '0;
       chunk_stage_q <= '0;
       chunk_crc_q   <= CRC_SEED;
+      chunk_skip_q  <= '0;
+      skipping_q    <= 1'b0;
     end else begin
       if (control_word) begin
         if (accept) begin
@@ -269,6 +318,8 @@ module a2a_slice_rx
           chunk_slot_q  <= header_match;
           chunk_stage_q <= 3'(stage_index(stage_pick));
           chunk_crc_q   <= CRC_SEED;
+          chunk_skip_q  <= resume_rows;
+          skipping_q    <= (resume_rows != 4'd0);
         end else if (word_credit_q && !word_header_q) begin
           mode_q <= MODE_IDLE;
         end else begin
@@ -277,6 +328,9 @@ module a2a_slice_rx
       end else if (payload_word) begin
         word_index_q <= word_index_q + 7'd1;
         chunk_crc_q  <= chunk_crc_next;
+        if (word_index_q[2:0] == 3'd7) begin
+          skipping_q <= ({1'b0, word_index_q[5:3]} + 4'd1 < chunk_skip_q);
+        end
       end else if (trailer_word) begin
         mode_q <= MODE_IDLE;
       end else if (stray_word) begin
@@ -310,7 +364,7 @@ module a2a_slice_rx
   logic [LANE_BITS-1:0]           rxlane_data_q;
 
   for (genvar k = 0; k < 8; k++) begin : g_lane
-    assign lane_write[k] = payload_word & (word_index_q[2:0] == 3'(k));
+    assign lane_write[k] = payload_word & (word_index_q[2:0] == 3'(k)) & ~skipping_q;
 
     a2a_clock_gate u_gate (
       .clk         (clk),
@@ -371,15 +425,12 @@ module a2a_slice_rx
   // --------------------------------------------------------------------------
   // Landing stages
   // --------------------------------------------------------------------------
-  logic [7:0][S-1:0]            stage_slot_q;
   logic [7:0][CHUNK_BITS-1:0]   stage_chunk_q;
   logic [7:0][3:0]              stage_ready_q;
   logic [7:0][3:0]              stage_offered_q;
   logic [7:0][3:0]              stage_written_q;
-  logic [7:0][3:0]              stage_rows_q;
   logic [7:0]                   stage_finished_q;
   logic [7:0]                   stage_cut_q;
-  logic [7:0]                   stage_popped_q;
   logic [7:0]                   stage_release;
   logic [7:0]                   release_pick;
 
@@ -389,7 +440,8 @@ module a2a_slice_rx
   logic                                 row_ready;
   logic [STAGE_BITS-1:0]                row_ready_stage;
 
-  assign row_event       = payload_word & (word_index_q[2:0] == 3'd7);
+  // Rows kept from a cut attempt of the same chunk are not written or counted again
+  assign row_event       = payload_word & (word_index_q[2:0] == 3'd7) & ~skipping_q;
   assign row_ready       = row_delay_valid_q[ROW_DELAY-1];
   assign row_ready_stage = row_delay_stage_q[ROW_DELAY-1];
 
@@ -419,12 +471,12 @@ module a2a_slice_rx
   logic [7:0] stage_pending;
   logic [7:0] stage_drained;
 
-  // The last row waits until the chunk has ended, because only then is it
-  // known whether the chunk was cut and its row may carry wrow_last
+  // The last row waits until the chunk has ended with its trailer, because
+  // only then may it carry wrow_last. A cut stage keeps it for the chunk sent again.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       stage_pending[s] = (stage_offered_q[s] != stage_ready_q[s]) &
-                         ((stage_offered_q[s][2:0] != 3'd7) | stage_finished_q[s]);
+                         ((stage_offered_q[s][2:0] != 3'd7) | (stage_finished_q[s] & ~stage_cut_q[s]));
       stage_drained[s] = stage_finished_q[s] & (stage_offered_q[s] == stage_rows_q[s]);
     end
   end
@@ -436,14 +488,15 @@ module a2a_slice_rx
 
   // The chunk ends at its trailer or is cut by a control word; a cut keeps only its complete rows
   assign finish_now  = trailer_word | cut_chunk;
-  assign finish_rows = trailer_word ? 4'd8 : word_index_q[6:3];
+  assign cut_rows    = skipping_q ? chunk_skip_q : word_index_q[6:3];
+  assign finish_rows = trailer_word ? 4'd8 : cut_rows;
 
   always_comb begin
     logic found;
     release_pick = '0;
     found        = 1'b0;
     for (int s = 0; s < 8; s++) begin
-      stage_release[s] = stage_busy_q[s] & stage_finished_q[s] & stage_popped_q[s] &
+      stage_release[s] = stage_busy_q[s] & stage_finished_q[s] & stage_popped_q[s] & ~stage_hold_q[s] &
                          (stage_written_q[s] == stage_rows_q[s]);
       if (stage_release[s] && !found) begin
         release_pick[s] = 1'b1;
@@ -464,6 +517,7 @@ module a2a_slice_rx
       stage_finished_q <= '0;
       stage_cut_q      <= '0;
       stage_popped_q   <= '0;
+      stage_hold_q     <= '0;
       order_q          <= '0;
       order_head_q     <= '0;
       order_tail_q     <= '0;
@@ -484,25 +538,31 @@ module a2a_slice_rx
         if (finish_now && chunk_stage_q == 3'(s)) begin
           stage_finished_q[s] <= 1'b1;
           stage_cut_q[s]      <= cut_chunk;
+          stage_hold_q[s]     <= cut_chunk;
           stage_rows_q[s]     <= finish_rows;
         end
         if (offer_pop && offer_stage == 3'(s)) begin
           stage_popped_q[s] <= 1'b1;
         end
+        // A resumed stage keeps its rows and counts
         if (accept && stage_pick[s]) begin
-          stage_busy_q[s]     <= 1'b1;
-          stage_slot_q[s]     <= header_match;
-          stage_chunk_q[s]    <= word_chunk;
-          stage_ready_q[s]    <= '0;
-          stage_offered_q[s]  <= '0;
-          stage_written_q[s]  <= '0;
-          stage_rows_q[s]     <= '0;
           stage_finished_q[s] <= 1'b0;
           stage_cut_q[s]      <= 1'b0;
+          stage_hold_q[s]     <= 1'b0;
           stage_popped_q[s]   <= 1'b0;
+          if (!resume) begin
+            stage_busy_q[s]    <= 1'b1;
+            stage_slot_q[s]    <= header_match;
+            stage_chunk_q[s]   <= word_chunk;
+            stage_ready_q[s]   <= '0;
+            stage_offered_q[s] <= '0;
+            stage_written_q[s] <= '0;
+            stage_rows_q[s]    <= '0;
+          end
         end
       end
-      if (accept) begin
+      // A resumed stage that still has its place in the order keeps it
+      if (accept && !(resume && !resume_popped)) begin
         order_q[order_tail_q[2:0]] <= stage_index(stage_pick);
         order_tail_q               <= order_tail_q + 4'd1;
       end

@@ -719,10 +719,9 @@ module a2a_slice_slots
       end
     end
 
-    // landing pool; a cut chunk keeps its credit, which takes a pool chunk
-    // back until the cut stage is freed, and may leave the pool at -1
-    pool_free_d = pool_free_q + (landing_free ? 5'd1 : 5'd0) - (grant_now ? 5'd1 : 5'd0) -
-                  (chunk_cut ? 5'd1 : 5'd0);
+    // landing pool; the credit that a cut returns is covered by the cut
+    // stage, which waits for the same chunk sent again
+    pool_free_d = pool_free_q + (landing_free ? 5'd1 : 5'd0) - (grant_now ? 5'd1 : 5'd0);
   end
 
   // --------------------------------------------------------------------------
