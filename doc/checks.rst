@@ -60,8 +60,9 @@ the level's own chain count (16)             ``N chains of L's own flops``
 
 Clock ports are found by tracing each flop's ``CLK`` back through buffers,
 inverters and clock gates. Flops without a scan twin are listed in
-``chains.txt`` as not scanned. At the top these are the six flops of the
-reset synchronizers, which have an asynchronous reset.
+``chains.txt`` as not scanned. No register of the RTL has an asynchronous
+clear, the reset synchronizers' stages included, so none is expected at
+either level.
 
 At the top, the slices are hardened blocks. Port ``scan_in[16 + 16k + c]``
 must reach pin ``scan_in[c]`` of ``u_slicek`` with no top flop between, and

@@ -171,7 +171,7 @@ Paths                                       Bound       Files        Reason
 ==========================================  ==========  ===========  ==========================
 ``clk_core`` to ``clk_cfg`` and back        941         top          synchronizers (6.1)
 held registers to ``clk_core``              1,882       top          configuration copy (6.2)
-from ``rst_core_n`` and ``rst_cfg_n``       941         top          asynchronous resets (6.3)
+from ``rst_core_n`` and ``rst_cfg_n``       941         top          reset pins (6.3)
 from ``slice_index``                        941         slice        tied at the top (6.4)
 ``scan_en`` and scan inputs of the slice    4,000       layout       static control (6.5)
 ``scan_en`` and scan ports of the top       6,000       layout       static control (6.5)
@@ -233,13 +233,16 @@ proof of the bound. The testbench runs ``+test=registers`` and
 6.3 Resets
 ----------
 
-``rst_core_n`` and ``rst_cfg_n`` are asserted at any time and released through
-``a2a_reset_sync``, and the AXI reset synchronizer takes their OR. They are
-bounded to one core period from the pin, so that both stages of each
-synchronizer see the release within one core cycle. Removal is not checked.
-A reset pin reaches only the two stages of its synchronizer. Under
-``test_mode`` the synchronized resets are held off, so the resets are held
-steady while the chains shift and scan alone sets the registers.
+``rst_core_n`` and ``rst_cfg_n`` change at any time. Each pin reaches only
+the first stage of its ``a2a_reset_sync`` instances, which sample it like any
+other asynchronous input (``u_core_reset_sync`` for ``rst_core_n``, and
+``u_config_reset_sync`` and ``u_config_reset_core_sync`` for ``rst_cfg_n``).
+The pins therefore have no port budget and are bounded to one core period
+from the pin, as the other synchronizer inputs are. Hold is not checked. The
+reset of both together is formed from the synchronized levels on
+``clk_core`` and is timed as core logic. Under ``test_mode`` the synchronized
+resets are held off, so the resets are held steady while the chains shift
+and scan alone sets the registers.
 
 6.4 Slice index
 ---------------

@@ -206,9 +206,11 @@ together are listed below.
        is taken while the core is in reset and never completes. A link word,
        an R beat or a B response can be taken the same way, and
        ``reg_ack`` on the config side.
-     - Open. The ready and valid outputs of the command, link, R, B and
-       register ports are gated by their domain's reset synchronizer output,
-       which falls as soon as the reset is asserted.
+     - Each reset pin is sampled at clock edges, and every handshake output
+       is a register or is gated with a registered reset level. A port closes
+       at the edge at which the logic behind it is cleared, and a transfer at
+       an earlier edge is taken and counted as in normal operation (interface
+       specification, section 5).
      - ``+test=core_reset`` and ``+test=cfg_reset``, with the reset asserted
        between edges during a transfer.
    * - R3-3
@@ -216,8 +218,11 @@ together are listed below.
      - ``rst_cfg_n`` falls just after a core edge. The core sees it through a
        synchronizer two edges later, and a command offered meanwhile is
        accepted while the config domain is in reset.
-     - Open. A reset synchronizer of ``rst_cfg_n`` on ``clk_core`` gates
-       ``cmd_ready`` from the moment the config reset is asserted.
+     - A reset synchronizer of ``rst_cfg_n`` on ``clk_core`` gates
+       ``cmd_ready``, which closes at the third core edge of the config
+       reset. A command taken before then starts its configuration copy,
+       which the config reset meets as in the interface specification,
+       section 4.3.
      - ``+test=cfg_reset``
    * - R3-4
      - medium

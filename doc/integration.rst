@@ -221,12 +221,17 @@ Clock          ``func``    ``shift``   Setup uncertainty  Hold uncertainty
 ``clk_cfg``    4 ns        10 ns       28 ps              8 ps
 =============  ==========  ==========  =================  ================
 
-``rst_core_n`` and ``rst_cfg_n`` are active low and may be asserted at any
-time. Each is released inside the block through a reset synchronizer in its
-own domain. All other registers clear synchronously, so each reset must be
-held for at least 8 cycles of its clock with that clock running. At power-on
-both resets must be asserted together, because only that clears the record
-of AXI transfers owed to the memory.
+``rst_core_n`` and ``rst_cfg_n`` are active low and may change at any time.
+Each is sampled by a two-stage synchronizer on every clock that it reaches
+(``rst_core_n`` on ``clk_core``, ``rst_cfg_n`` on ``clk_cfg`` and on
+``clk_core``), and no register has an asynchronous clear. A reset therefore
+acts only while the clocks that sample it run, and each reset must be held
+low for at least 8 cycles of its own clock with those clocks running. At
+power-on both resets must be held low together for at least 8 core cycles,
+because only both together clear the record of AXI transfers owed to the
+memory. A handover from one reset to the other acts as two resets alone.
+The overlap that counts as both together is given in the Greenling-A2A
+interface specification, section 5.
 
 A reset of one domain alone leaves the other running, with the effects given
 in the Greenling-A2A interface specification, section 5, and in the

@@ -21,8 +21,8 @@ Port               Dir    Width  Meaning
 =================  =====  =====  ==================================================
 ``clk_core``       in     1      core clock, 941 ps
 ``clk_cfg``        in     1      config clock, 4 ns, asynchronous to ``clk_core``
-``rst_core_n``     in     1      core reset, active low, asynchronous assertion
-``rst_cfg_n``      in     1      config reset, active low, asynchronous assertion
+``rst_core_n``     in     1      core reset, active low, sampled on ``clk_core``
+``rst_cfg_n``      in     1      config reset, active low, sampled on both clocks
 ``scan_en``        in     1      scan shift enable, 0 in functional mode
 ``test_mode``      in     1      1 holds the synchronized resets off for scan
 ``scan_in``        in     144    scan chain inputs

@@ -214,17 +214,42 @@ Clock          Edge  Functional  Scan shift  Domain
 ``clk_cfg``    west  4.0 ns      10 ns       register block
 =============  ====  ==========  ==========  ===================================
 
-Each reset is asserted asynchronously and released through ``a2a_reset_sync``
-in its own domain. All other registers have synchronous resets. The AR, AW and
-W output registers and the record of owed AXI transfers are reset only when
-both resets are asserted together, through a reset synchronizer of their own.
+Each reset pin is sampled by an ``a2a_reset_sync`` (two flops with no clear)
+on every clock that it reaches. ``rst_core_n`` is sampled by
+``u_core_reset_sync`` on ``clk_core``, and ``rst_cfg_n`` by
+``u_config_reset_sync`` on ``clk_cfg`` and by ``u_config_reset_core_sync`` on
+``clk_core``. A reset is therefore asserted and released at clock edges, and
+no register has an asynchronous clear. The pins reach no other logic.
 
-The top's own logic takes the core reset synchronizer's output directly.
-The top drives each slice's ``rst_n`` from a register of that output, and
-the slice registers ``rst_n`` at its boundary like every other input and
-drives its own reset tree from that register. The slices therefore enter and
-leave reset two clock edges after the top, and each reset tree has a whole
-cycle.
+The synchronized levels are used as listed below.
+
+==========================  ====================================================
+Logic                       Reset
+==========================  ====================================================
+top core logic              ``core_rst_n``, from the register ``core_reset_q``
+                            after ``u_core_reset_sync``
+``axi_bready``              a second copy of ``core_reset_q``, beside the B pins
+slices                      ``slice_rst_n``, a register of ``core_rst_n``,
+                            registered again in the slice
+register block              ``u_config_reset_sync``
+``cmd_ready``               also gated with ``u_config_reset_core_sync``
+AR, AW and W output         ``axi_reset_q``, low for both resets together
+registers, owed AXI record
+==========================  ====================================================
+
+``core_reset_q`` and the register of ``axi_bready`` load the same level at
+the same edge, so B responses are taken in exactly the cycles in which the
+core logic is out of reset. ``axi_reset_q`` goes low when the core level and
+the ``clk_core`` level of the config reset have both been low for three core
+cycles. Both levels pass two stages on ``clk_core``, so a pin overlap
+shorter than one core cycle shows both low for at most two cycles, and a
+handover acts as two resets alone. The overlap that counts as both together
+is given in the interface specification, section 5.
+
+The slice registers ``rst_n`` at its boundary like every other input and
+drives its own reset tree from that register. The slices therefore enter
+and leave reset two clock edges after the top's core logic, and each reset
+tree has a whole cycle.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz.
@@ -687,7 +712,7 @@ Paths                                  Exception                  Reason
 =====================================  =========================  ==============================================
 ``clk_core`` to ``clk_cfg`` and back   max delay 941 ps, no hold  every such path ends at an ``a2a_sync``
 Held registers to ``clk_core``         max delay 1,882 ps         the copy is steady a core cycle longer
-``rst_core_n``, ``rst_cfg_n``          max delay 941 ps, no hold  released through ``a2a_reset_sync``
+``rst_core_n``, ``rst_cfg_n``          max delay 941 ps, no hold  reach only ``a2a_reset_sync`` first stages
 ``scan_en``, ``test_mode`` in func     constant 0                 tied off in functional mode
 slice ``scan_in`` in func              constant 0                 gated with ``scan_en`` at the top
 ``slice_index`` in the slice           no timing                  tied at the top
