@@ -230,32 +230,46 @@ being landed. Each of them is freed in turn and granted to that step, so the
 exchange never stalls for a credit that is owed.
 
 A sender sends the chunks of a step in order, one credit each. Credits that
-arrive for a step that is not open are kept in an early-credit table with the
-exchange number, one entry per exchange parity and step of the port, and a
-slot takes them over when it opens that step in that exchange. An entry whose
-exchange number differs from the step's at opening is discarded.
+arrive for a step that is not open are kept in an early-credit table of the
+port, one entry per exchange parity and step, with their exchange number.
+The table also keeps one ``dest`` for each parity. A credit whose ``dest``
+differs from the one kept clears every entry of that parity, and its own
+``dest`` is kept instead. When a slot opens a step, it takes the step's entry
+over if the entry's exchange number is that of the opening exchange and the
+``dest`` kept for its parity equals ``RANK`` of that exchange. Any other
+entry is discarded at opening.
 
 2.5 Receive checks
 ------------------
 
-A header or credit word is used only if its check is right, its type is 1 or
-2, and ``dest`` is this rank. A header is then accepted only if ``exchange``
-is the running exchange, a slot holds ``step`` with sender ``src``,
-``chunk`` is the next chunk expected from it, and an unused credit of that
-step is outstanding. A credit word goes to the open step whose exchange,
-step and destination match its ``exchange``, ``cr_step`` and ``src``. A
-credit word that matches no open step goes to the early-credit table and
-records no error. The other failed checks each record a protocol error.
+A header or credit word is used only if its check is right and its type is 1
+or 2. While an exchange runs, every header, and every credit of that
+exchange, must also carry this rank in ``dest``. A credit of another
+exchange, and any credit that arrives while no exchange runs, keeps its
+``dest`` for the early-credit table to judge at opening (section 2.4),
+because ``RANK`` of the exchange that it serves is loaded only with that
+exchange's command. Here a credit means a credit word or the credit fields
+of a header.
 
-The credit fields of a header whose check is right are used even when its
-chunk is discarded. A credit word, or the credit fields of a header, that
-arrives while no exchange runs goes to the early-credit table. Every other
-word that arrives while no exchange runs is dropped and records nothing. A
-discarded chunk is dropped up to the next word with ``first`` = 1. Payload
-words outside a chunk are dropped, and whether they record a protocol error
-is free. A ``first`` = 1 word that arrives inside a chunk cuts the chunk: the
-protocol error is recorded, the rows already complete are still written, and
-the chunk does not count. Words from before a core reset, and any word while
+A header is accepted only if ``exchange`` is the running exchange, a slot
+holds ``step`` with sender ``src``, ``chunk`` is the next chunk expected from
+it, and an unused credit of that step is outstanding. A credit of the
+running exchange goes to the open step whose step and destination match its
+``cr_step`` and ``src``. A credit word of another exchange, or one that
+matches no open step, goes to the early-credit table and records no error.
+The other failed checks each record a protocol error.
+
+The credit fields of a header that passes the checks above for credits are
+used even when its chunk is discarded. A credit word, or the credit fields
+of a header, that arrives while no exchange runs goes to the early-credit
+table. Every other word that arrives while no exchange runs is dropped and
+records nothing. A discarded chunk is dropped up to the next word with
+``first`` = 1. Payload words outside a chunk are dropped, and whether they
+record a protocol error is free. A ``first`` = 1 word that arrives inside a
+chunk cuts the chunk: the protocol error is recorded, the rows already
+complete are still written, and the chunk does not count. When the same
+chunk is sent again, those rows are not written again and the rest of the
+chunk lands as usual. Words from before a core reset, and any word while
 the core is in reset, fail these checks or are dropped.
 
 A chunk whose trailer CRC is wrong is written and counts, and a CRC error is

@@ -249,6 +249,9 @@ follow from the sizes chosen.
 * Memory and link latency as such. A fetch is staged at once, and the
   landed bit is set when the slot frees, without a separate B response.
 * The prefetch of a step's first chunk before it opens.
+* The ``dest`` check and the ``dest`` that the early-credit table keeps for
+  each parity. Ranks keep their numbers, and every message reaches its
+  ``dest``.
 * More than three ranks, more than one port, and a window wider than two.
 * The owed-count trigger of 3 credits, which two chunks a step never
   reach. Every credit word of the model waits for the last grant of its

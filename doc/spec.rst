@@ -165,7 +165,10 @@ index and round (``wrow_round``, the step divided by 8, because the low step
 bits equal the port). ``wrow_last`` marks the last row of the step's last chunk.
 The last row of a chunk is offered only once the chunk has ended with its
 trailer, so the rows of a cut chunk never carry ``wrow_last``. A cut returns
-the chunk's credit to its slot, and the same chunk sent again lands normally.
+the chunk's credit to its slot, and its landing stage waits for the same
+chunk sent again (section 4.2). The last row of a chunk cut after its 64th
+payload word is therefore offered only after the chunk sent again ends, and
+the port's later landing rows wait behind it.
 On the TX side a header waits for its chunk's first payload word, so a chunk
 leaves without gaps once it has started. The
 top writes it to ``land_base + src * LAND_STRIDE + 1024 chunk + 128 row`` with
@@ -175,10 +178,12 @@ every earlier row of the step has landed by then.
 
 While ``xchg_active`` is 0 the slice holds every slot free, drops chunks, and
 clears its staging free lists and credit counts. Credit words and the credit
-fields of headers that pass their checks still go to the early-credit table,
-because a peer that has started the next exchange grants credits for it
-before this rank's command arrives. The early-credit table is cleared only by
-reset.
+fields of headers whose check and type are right still go to the
+early-credit table with their ``dest``, because a peer that has started the
+next exchange grants credits for it before this rank's command arrives. The
+slice judges that ``dest`` only when the step opens, against ``xchg_rank``
+of the opening exchange (section 5.5). The early-credit table is cleared
+only by reset.
 
 2.8 Fetch and credit rules
 --------------------------
@@ -300,6 +305,17 @@ are in, with AWID equal to the port and rows of even and odd ports
 alternating. The landing stage is freed
 when its eighth W beat has been accepted and its trailer checked. A bad CRC is
 recorded, and the chunk still counts.
+
+A chunk that is cut (the interface specification, section 2.5) keeps its
+landing stage, held for its slot. The credit that the cut returns to the
+slot is covered by that stage, so the landing pool is not charged for it and
+never goes below zero. The slot's next accepted header can only be the same
+chunk sent again, and it resumes the held stage even when no other stage is
+free. The rows that the cut attempt completed are written to memory once.
+Their words in the chunk sent again are checked by the chunk CRC and not
+written, and the remaining rows land as usual. A held stage is not freed
+until its chunk is sent again, so a cut chunk that is never sent again
+keeps its stage until the exchange ends.
 
 B responses return in order for each AWID. The top counts them per port and
 sets a step's landed bit when the B response of its ``wrow_last`` row returns
@@ -437,6 +453,16 @@ exchange number. Credits whose exchange number differs from the one held in
 their entry replace the entry. Words on one port from one rank arrive
 in order, so the later exchange is always the one to keep. This case arises
 only after an exchange was aborted at one rank and not at another.
+
+The table keeps one ``dest`` for each parity rather than one for each entry,
+because every credit of one exchange names the same rank. A credit with
+another ``dest`` clears the entries of its parity. The slice's copy of
+``RANK`` is loaded only while a command is taken, so the ``dest`` of a credit
+that arrives before then cannot be judged on arrival. A register compares
+the ``dest`` kept for the parity of ``xchg_number`` with ``xchg_rank`` in
+every cycle, and at opening it gates the entry's count, which settles before
+the exchange compare. The rule seen at the link is given in the interface
+specification, sections 2.4 and 2.5.
 
 6 Staging layout and rotation
 =============================
