@@ -167,9 +167,9 @@ fixed in it.
    * - R2-5
      - medium
      - Credit words raise the link overhead to 4.5% at N = 128.
-     - Credits returned three to a word, or sooner when the sender holds at
-       most one unused credit or the step has all its credits. The round trip
-       is derived in the specification, section 5.2.
+     - Credits returned three to a word, or fewer when the step has been
+       granted all its credits (interface specification, section 2.4). The
+       round trip is derived in the specification, section 5.2.
      - Beat figures of ``+test=workload``.
 
 3 Specification
@@ -254,9 +254,9 @@ together are listed below.
      - N = 128 and ``cmd_chunks`` = 1. Each step's single credit leaves alone
        in a credit word, so chunks cost 67 words. Beats reach at most 95.5%,
        and under 95% whenever the link is below 99.5% busy.
-     - The throughput figures are specified for ``cmd_chunks`` of 3 or more
-       (specification, section 5.1). A credit word carrying several steps
-       would remove the limit and is not taken.
+     - The throughput goals are measured at ``cmd_chunks`` of 3, 4 and 8,
+       and met at 4 and 8 (specification, section 14). A credit word
+       carrying several steps would remove the limit and is not taken.
      - ``+test=workload`` at ``cmd_chunks`` = 8, and ``+test=small`` for
        short slices.
    * - R3-8

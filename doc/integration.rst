@@ -467,19 +467,9 @@ it reads from the landing staging, so each W beat that the memory refuses
 (``axi_wready`` 0 while ``axi_wvalid`` is 1) is followed by six cycles
 without a W beat while the rows in flight are read again. The W channel
 runs at full rate only while ``axi_wready`` stays 1, and the 95% write goal
-holds while fewer than about 0.7% of cycles refuse a beat. The workload run
-with ``axi_wready`` low in a random share of cycles gave the figures below
-(run w_backpressure, Greenling-A2A specification, section 14). In these runs
-only this rank's memory refuses W beats, and its peers are unaffected.
-
-==================  ===============  ================  ===============
-``axi_wready`` low  read_beat_pct    write_beat_pct    link_word_pct
-==================  ===============  ================  ===============
-0%                  96.9             96.1              98.3
-1%                  96.9             93.2              98.4
-2%                  96.8             87.0              96.4
-5%                  96.7             75.1              94.9
-==================  ===============  ================  ===============
+holds while fewer than about 0.7% of cycles refuse a beat. The figures
+measured with ``axi_wready`` low in 1, 2 and 5% of cycles are given in the
+Greenling-A2A specification, section 14 (run w_backpressure).
 
 The limitation holds in both revisions, because their RTL is the same. A
 memory port that can accept a W beat in every cycle avoids it.

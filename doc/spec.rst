@@ -369,8 +369,8 @@ the meantime, so a port sends a little less. Over seeds 1 to 32 the workload
 of section 14 measured at most 0.333, 0.467 and 0.365 credit words per chunk
 at ``cmd_chunks`` 3, 4 and 8.
 
-The throughput figures of section 14 are therefore specified for
-``cmd_chunks`` of 3 or more.
+Short slices therefore pay more framing, and section 14 gives the slice
+lengths at which the throughput goals were measured and met.
 
 5.2 Credit round trip
 ---------------------
@@ -831,26 +831,49 @@ Figure                Meaning                                       Goal
 ``link_word_pct``     TX words per cycle x 100, least busy port     >= 97
 ====================  ============================================  ======
 
-The figures hold under the conditions below, and the workload run uses them.
+The goals apply under the conditions below, which the workload run uses.
 
 ================================  ==========================================
 Condition                         Value
 ================================  ==========================================
 Ranks                             ``N`` = 128
-Slice length                      ``cmd_chunks`` of 3 or more (8 in the run)
+Slice length                      ``cmd_chunks`` = 8
 Window                            ``WINDOW`` = 127
 Memory latency                    at least 200 cycles, reads and writes
 Fabric latency                    100 to 119 cycles each way
 ================================  ==========================================
 
-At ``cmd_chunks`` = 8 the beat figures cannot pass 96.4% (section 5.1).
 ``OPEN_SLOTS`` is 8, the lowest accepted value, so the sign-off workload run
-measures the throughput at that count.
+measures the throughput at that count. At ``cmd_chunks`` = 8 the write figure
+cannot pass 96.4% (section 5.1).
+
+The workload run was repeated over seeds 1 to 32 at three slice lengths,
+with the other conditions unchanged. The ranges over the seeds are given
+below, with the number of runs that miss any goal.
+
+==============  =============  ==============  =============  ============
+``cmd_chunks``  read_beat_pct  write_beat_pct  link_word_pct  Runs missing
+==============  =============  ==============  =============  ============
+3               98.2 to 99.3   94.8 to 95.5    96.2 to 97.2   24 of 32
+4               98.4 to 99.3   95.2 to 95.8    97.1 to 97.9   0 of 32
+8               97.2 to 97.7   95.9 to 96.2    98.5 to 98.9   0 of 32
+==============  =============  ==============  =============  ============
+
+The goals are therefore met at ``cmd_chunks`` of 4 and 8. Other slice
+lengths were not measured. At ``cmd_chunks`` = 3 the link figure misses in
+24 runs because of the start of the exchange, which takes a large part of a
+window of about 3,100 cycles. Over the second half of the window the least
+busy port measured 100.0% in every run. The write figure misses in 3 runs
+(94.8 to 94.9). The testbench's peer ranks also send a credit word when the
+engine holds at most one unused credit, which the rule of the interface
+specification, section 2.4, does not do, and their extra words take link
+cycles from the chunks that land here. With peers that follow that rule,
+the write figure at ``cmd_chunks`` = 3 measured 95.4 to 96.1.
 
 The figures also assume a memory that accepts every W beat offered. In this
 revision each refused W beat costs its own cycle and six more (section 2.6),
 which is a known limitation. With a share ``p`` of cycles in which
-``axi_wready`` is 0, W is bounded at ``1 / (1 + 7p)`` of the cycles, so the
+``axi_wready`` is 0, W runs at about ``1 / (1 + 7p)`` of the cycles, so the
 write goal of 95% holds only while fewer than about 0.7% of cycles refuse a
 beat. The workload run with ``axi_wready`` low in a random share of cycles,
 each cycle drawn independently (``make -f tb/bench.mk backpressure``, outside
@@ -860,14 +883,14 @@ runs only this rank's memory refuses W beats, and its peers are unaffected.
 ==================  ===============  ================  ===============
 ``axi_wready`` low  read_beat_pct    write_beat_pct    link_word_pct
 ==================  ===============  ================  ===============
-0%                  97.0             96.1              98.2
-1%                  97.0             92.9              98.4
-2%                  97.0             88.0              97.5
-5%                  97.0             73.8              95.0
+0%                  97.4             96.1              98.8
+1%                  97.6             94.1              98.8
+2%                  97.4             89.0              98.4
+5%                  97.1             74.9              95.1
 ==================  ===============  ================  ===============
 
-The link figure falls from 2% on, because landing stages wait longer for
-their W beats and their credits return later. R is not affected.
+The link figure falls below its goal at 5%, because landing stages wait
+longer for their W beats and their credits return later. R is not affected.
 
 The exchange protocol and the slot pipeline are model-checked before their
 RTL (``make model``), with three ranks whose steps share one port, skewed
