@@ -199,6 +199,8 @@ module a2a_slice_rx
   logic [3:0]            resume_rows;
   logic                  resume_popped;
   logic [3:0]            cut_rows;
+  logic [STAGE_BITS-1:0] offer_stage;
+  logic                  offer_pop;
 
   logic                  control_word;
   logic                  payload_word;
@@ -255,13 +257,15 @@ module a2a_slice_rx
   assign resume_stage = resume_now ? chunk_stage_onehot : held_pick;
   assign stage_pick   = resume ? resume_stage : free_pick;
 
+  // A held stage that leaves the order in the cycle it resumes is queued
+  // again, or its remaining rows would never be offered
   always_comb begin
     resume_rows   = resume_now ? cut_rows : 4'd0;
     resume_popped = 1'b0;
     for (int s = 0; s < 8; s++) begin
       if (!resume_now && held_pick[s]) begin
         resume_rows   = resume_rows | stage_rows_q[s];
-        resume_popped = resume_popped | stage_popped_q[s];
+        resume_popped = resume_popped | stage_popped_q[s] | (offer_pop & (offer_stage == 3'(s)));
       end
     end
   end
@@ -440,8 +444,11 @@ module a2a_slice_rx
   logic                                 row_ready;
   logic [STAGE_BITS-1:0]                row_ready_stage;
 
-  // Rows kept from a cut attempt of the same chunk are not written or counted again
-  assign row_event       = payload_word & (word_index_q[2:0] == 3'd7) & ~skipping_q;
+  // Rows kept from a cut attempt of the same chunk are not landed again. When
+  // all 8 were kept, the trailer adds a second offer of row 7, because the
+  // first was made without wrow_last.
+  assign row_event       = (payload_word & (word_index_q[2:0] == 3'd7) & ~skipping_q) |
+                           (trailer_word & chunk_skip_q[3]);
   assign row_ready       = row_delay_valid_q[ROW_DELAY-1];
   assign row_ready_stage = row_delay_stage_q[ROW_DELAY-1];
 
@@ -460,9 +467,7 @@ module a2a_slice_rx
   logic [3:0]                 order_head_q;
   logic [3:0]                 order_tail_q;
   logic                       order_any;
-  logic [STAGE_BITS-1:0]      offer_stage;
   logic                       offer_row;
-  logic                       offer_pop;
   logic                       offer_load;
   logic                       finish_now;
   logic [3:0]                 finish_rows;
@@ -470,14 +475,18 @@ module a2a_slice_rx
   // Every stage is compared first, and the head stage picks its result
   logic [7:0] stage_pending;
   logic [7:0] stage_drained;
+  logic [7:0] stage_closing;
 
-  // The last row waits until the chunk has ended with its trailer, because
-  // only then may it carry wrow_last. A cut stage keeps it for the chunk sent again.
+  // Row 7 waits until the chunk has ended, because only a trailer lets it
+  // carry wrow_last. A stage resumed with all 8 rows kept offers its first
+  // row 7 at once, and a ninth offer, of row 7 again, closes the chunk.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       stage_pending[s] = (stage_offered_q[s] != stage_ready_q[s]) &
-                         ((stage_offered_q[s][2:0] != 3'd7) | (stage_finished_q[s] & ~stage_cut_q[s]));
+                         ((stage_offered_q[s][2:0] != 3'd7) | stage_finished_q[s] | stage_rows_q[s][3]);
       stage_drained[s] = stage_finished_q[s] & (stage_offered_q[s] == stage_rows_q[s]);
+      stage_closing[s] = stage_finished_q[s] & ~stage_cut_q[s] &
+                         (stage_offered_q[s] + 4'd1 == stage_rows_q[s]);
     end
   end
 
@@ -489,7 +498,7 @@ module a2a_slice_rx
   // The chunk ends at its trailer or is cut by a control word; a cut keeps only its complete rows
   assign finish_now  = trailer_word | cut_chunk;
   assign cut_rows    = skipping_q ? chunk_skip_q : word_index_q[6:3];
-  assign finish_rows = trailer_word ? 4'd8 : cut_rows;
+  assign finish_rows = trailer_word ? 4'd8 + 4'(chunk_skip_q[3]) : cut_rows;
 
   always_comb begin
     logic found;
@@ -602,7 +611,7 @@ module a2a_slice_rx
   // Rows of a port come at most one in eight cycles, and the idle cycle after each costs nothing.
   assign offer_load      = offer_row & ~wrow_valid_q;
   assign offer_slot      = stage_slot_q[offer_stage];
-  assign offer_row_index = stage_offered_q[offer_stage][2:0];
+  assign offer_row_index = stage_offered_q[offer_stage][2:0] | {3{stage_offered_q[offer_stage][3]}};
 
   // The slot fields are picked by the one-hot slot of the stage, without an index
   always_comb begin
@@ -630,8 +639,7 @@ module a2a_slice_rx
       wrow_src_q   <= offer_src;
       wrow_chunk_q <= stage_chunk_q[offer_stage];
       wrow_step_q  <= offer_step;
-      wrow_last_q  <= (offer_row_index == 3'd7) & (stage_chunk_q[offer_stage] == xchg_chunks - 8'd1) &
-                      ~stage_cut_q[offer_stage];
+      wrow_last_q  <= stage_closing[offer_stage] & (stage_chunk_q[offer_stage] == xchg_chunks - 8'd1);
     end else if (wrow_ready) begin
       wrow_valid_q <= 1'b0;
     end
