@@ -269,7 +269,8 @@ record a protocol error is free. A ``first`` = 1 word that arrives inside a
 chunk cuts the chunk: the protocol error is recorded, the rows already
 complete are still written, and the chunk does not count. When the same
 chunk is sent again, those rows are not written again and the rest of the
-chunk lands as usual. Words from before a core reset, and any word while
+chunk lands as usual. Where the cut attempt completed all 8 rows, the last
+row is written once more when the chunk sent again ends with its trailer. Words from before a core reset, and any word while
 the core is in reset, fail these checks or are dropped.
 
 A chunk whose trailer CRC is wrong is written and counts, and a CRC error is

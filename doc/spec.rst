@@ -163,12 +163,13 @@ trailer leaves.
 A landing row is offered on ``wrow_*`` with its stage, row, source rank, chunk
 index and round (``wrow_round``, the step divided by 8, because the low step
 bits equal the port). ``wrow_last`` marks the last row of the step's last chunk.
-The last row of a chunk is offered only once the chunk has ended with its
-trailer, so the rows of a cut chunk never carry ``wrow_last``. A cut returns
-the chunk's credit to its slot, and its landing stage waits for the same
-chunk sent again (section 4.2). The last row of a chunk cut after its 64th
-payload word is therefore offered only after the chunk sent again ends, and
-the port's later landing rows wait behind it.
+The last row of a chunk is offered only once the chunk has ended, by its
+trailer or by a cut, and only a trailer lets it carry ``wrow_last``, so the
+rows of a cut chunk never carry it. A cut returns the chunk's credit to its
+slot, and its landing stage waits for the same chunk sent again (section
+4.2). When the cut attempt completed all 8 rows, the chunk sent again writes
+none of them and offers its last row once more at its trailer, with
+``wrow_last``, so the chunk counts.
 On the TX side a header waits for its chunk's first payload word, so a chunk
 leaves without gaps once it has started. The
 top writes it to ``land_base + src * LAND_STRIDE + 1024 chunk + 128 row`` with
