@@ -74,7 +74,9 @@
       "+test=cfg_reset",
       "+test=skew",
       "+test=registers",
-      "+test=slots"
+      "+test=slots",
+      "+test=early_rank",
+      "+test=cut_resend"
     ]
   },
   "spec": "doc/spec.rst",

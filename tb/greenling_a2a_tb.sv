@@ -2885,6 +2885,239 @@ module greenling_a2a_tb;
   endtask
 
   // ==========================================================================
+  // Early credits at a new rank
+  // ==========================================================================
+  // Step 1 has one chunk, and its one credit is placed by the test, so the
+  // chunk leaves only if the engine kept that credit
+  task automatic await_step_one(string label);
+    while (current >= 0 && tx_sent[1] == 0) begin
+      if (cycle > accept_cycle + 1500) begin
+        report_steps();
+        fail($sformatf("%s: expected step 1 to send its chunk on the peer's credit, saw no chunk in the 1500 cycles after the command",
+                       label));
+      end
+      @(posedge clk_core);
+    end
+    wait_done();
+    wait_idle();
+    wait_fabric_empty();
+  endtask
+
+  function automatic void arm_early_peer(xchg_t x);
+    hold_cycles[1] = NEVER;
+    arm_receivers(x, cycle, 0);
+    early_armed = 1;
+  endfunction
+
+  // The peer grants the credit 10 cycles before the command is offered
+  task automatic credit_ahead_of_command(string label, longint unsigned send_base,
+                                         longint unsigned land_base, int unsigned tag);
+    xchg_t  x;
+    longint arrive;
+    x = shadow_context(send_base, land_base, 1, tag);
+    arm_early_peer(x);
+    arrive = cycle + 20;
+    place_credit(x, 1, 1, arrive, 1);
+    while (cycle < arrive + 10) begin
+      @(posedge clk_core);
+    end
+    start_exchange(send_base, land_base, 1, tag);
+    $display("%s: credit arrived %0d cycles before the command was accepted", label, accept_cycle - arrive);
+    await_step_one(label);
+  endtask
+
+  task automatic test_early_rank();
+    xchg_t           x;
+    longint          arrive;
+    int unsigned     rank;
+    longint unsigned land_base;
+    string           label;
+    quick_settings();
+
+    // first command after power-on, at rank 1
+    configure(1, 2, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+    credit_ahead_of_command("power-on at rank 1", 48'h0600_0000_0000, 48'h0610_0000_0000, 8'hFF);
+
+    // one exchange at rank 0, then RANK changes and the peer starts first
+    reg_write_one(REG_RANK, 0);
+    run_exchange(48'h0600_0000_0000, 48'h0620_0000_0000, 1, 8'h00);
+    wait_idle();
+    reg_write_one(REG_RANK, 1);
+    credit_ahead_of_command("RANK changed from 0 to 1", 48'h0600_0000_0000, 48'h0630_0000_0000, 8'h01);
+
+    // credits that arrive while the configuration copy is taken
+    rank = 1;
+    for (int offset = 0; offset <= 30; offset++) begin
+      rank = 1 - rank;
+      reg_write_one(REG_RANK, rank);
+      land_base = 48'h0640_0000_0000 + 48'h1_0000_0000 * offset;
+      x = shadow_context(48'h0600_0000_0000, land_base, 1, next_tag());
+      arm_early_peer(x);
+      arrive = cycle + 3 + offset;
+      place_credit(x, 1, 1, arrive, 1);
+      start_exchange(x.send_base, x.land_base, 1, x.tag);
+      label = $sformatf("rank %0d, credit %0d cycles after the command", rank, arrive - accept_cycle);
+      $display("%s", label);
+      await_step_one(label);
+    end
+  endtask
+
+  // ==========================================================================
+  // Cut chunks sent again
+  // ==========================================================================
+  // Header and the first payload words of a chunk from the step's source,
+  // with its trailer when the payload is whole
+  function automatic void put_chunk(xchg_t x, int step, int chunk, int payload, longint arrive);
+    int         port;
+    int         src;
+    link_word_t word;
+    port = step_port(step);
+    src  = step_src(x, step);
+    word = '{1, 1, control_word(TYPE_HEADER, x.tag, x.rank, src, step, chunk, 0, 0, 0),
+             0, 0, 0, 0, payload == 64, step};
+    fabric_put(port, arrive, word);
+    for (int index = 0; index < payload; index++) begin
+      word = '{1, 0, payload_word(x.tag, src, step, chunk, index), 0, 0, 0, 0, 0, 0};
+      fabric_put(port, arrive + 1 + index, word);
+    end
+    if (payload == 64) begin
+      word = '{1, 0, trailer_word(payload_crc(x.tag, src, step, chunk)), 0, 0, 0, 0, 0, 0};
+      fabric_put(port, arrive + 65, word);
+    end
+  endfunction
+
+  // A lost chunk shows as rows missing while nothing lands for 1000 cycles,
+  // which comes well before the time-out of 3000
+  task automatic await_landing(string label);
+    xchg_t  x;
+    int     rows;
+    int     seen;
+    longint moved;
+    x     = contexts[current];
+    seen  = rows_landed;
+    moved = cycle;
+    while (current >= 0 && rows_landed < step_count(x) * x.chunks * 8) begin
+      if (rows_landed != seen) begin
+        seen  = rows_landed;
+        moved = cycle;
+      end
+      if (cycle > moved + 1000) begin
+        report_steps();
+        for (int step = 1; step <= step_count(x); step++) begin
+          for (int chunk = 0; chunk < x.chunks; chunk++) begin
+            rows = $countones(land_seen[step][chunk]);
+            if (rows < 8) begin
+              fail($sformatf("%s: expected every row of every delivered chunk to land, saw %0d of 8 rows of step %0d chunk %0d and no row landing for 1000 cycles",
+                             label, rows, step, chunk));
+            end
+          end
+        end
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Port 1 carries step 1 from rank 9 and step 9 from rank 1, and both are
+  // scripted. Rank 9's credits for step 9 are held, so that the cutting
+  // credit word is the first of them.
+  task automatic cut_with_w_held();
+    xchg_t  x;
+    int     parity;
+    longint start;
+    longint cut;
+    longint resend;
+    configure(0, 10, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+    hold_cycles[9] = NEVER;
+    w_ready_pct    = 0;
+    start_exchange(48'h0700_0000_0000, 48'h0710_0000_0000, 4, next_tag());
+    x               = contexts[current];
+    parity          = parity_of(x.tag);
+    sender_start[1] = NEVER;
+    sender_start[9] = NEVER;
+
+    // whole landing pool of port 1 granted
+    while (sender_credits[1] < 4 || sender_credits[9] < 4) begin
+      if (cycle > accept_cycle + 1000) begin
+        fail($sformatf("port 1 granted %0d credits of step 1 and %0d of step 9, expected 4 of each",
+                       sender_credits[1], sender_credits[9]));
+      end
+      @(posedge clk_core);
+    end
+
+    // chunk 0 whole, then chunk 1 cut after four payload words
+    start = cycle + 32;
+    cut   = start + 71;
+    put_chunk(x, 1, 0, 64, start);
+    put_chunk(x, 1, 1, 4, start + 66);
+    place_credit(x, 9, 1, cut, 1);
+    expect_protocol = 1;
+    injected_cut    = 1;
+
+    // step 9 whole behind the cut
+    for (int chunk = 0; chunk < 4; chunk++) begin
+      put_chunk(x, 9, chunk, 64, cut + 1 + 66 * chunk);
+    end
+    sender_next[1] = 1;
+    sender_next[9] = 4;
+    chunks_left   -= 5;
+    while (cycle < cut) begin
+      @(posedge clk_core);
+    end
+    grant_start[parity][9] = cycle;
+
+    // cut chunk again 400 cycles on, then chunks 2 and 3
+    resend = cut + 400;
+    while (cycle < cut + 100) begin
+      @(posedge clk_core);
+    end
+    for (int chunk = 1; chunk < 4; chunk++) begin
+      put_chunk(x, 1, chunk, 64, resend + 66 * (chunk - 1));
+    end
+    sender_next[1] = 4;
+    chunks_left   -= 3;
+    while (cycle < resend + 3 * 66 + 20) begin
+      @(posedge clk_core);
+    end
+
+    w_ready_pct = 100;
+    await_landing("chunk cut by a credit word, sent again 400 cycles later with W held");
+    wait_done();
+    wait_idle();
+    wait_fabric_empty();
+  endtask
+
+  // Steps 1 and 9 of port 1 have 12 chunks each, so the peer sends as fast as
+  // landing stages free. It cuts chunk 10 of step 1 and sends it again at
+  // once, while the cut stage waits behind rows that W drains slowly.
+  task automatic cut_with_w_slow();
+    string label;
+    configure(3, 10, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+    for (int round = 0; round < 5; round++) begin
+      w_ready_pct = 60 + 10 * round;
+      label       = $sformatf("chunk cut and sent again at once, axi_wready in %0d%% of cycles", w_ready_pct);
+      $display("%s", label);
+      start_exchange(48'h0720_0000_0000, 48'h0730_0000_0000 + 48'h1_0000_0000 * round, 12, next_tag());
+      while (sender_next[1] < 10) begin
+        if (current < 0) begin
+          fail($sformatf("%s: the exchange ended before the cut", label));
+        end
+        @(posedge clk_core);
+      end
+      inject(1, 0, INJECT_CUT, 1);
+      await_landing(label);
+      wait_done();
+      w_ready_pct = 100;
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_cut_resend();
+    quick_settings();
+    cut_with_w_held();
+    cut_with_w_slow();
+  endtask
+
+  // ==========================================================================
   // Bench state at time zero
   // ==========================================================================
   // Every variable is set here, because gate-level runs start the bench's
@@ -3067,6 +3300,8 @@ module greenling_a2a_tb;
       "skew":       test_skew();
       "registers":  test_registers();
       "slots":      test_slots();
+      "early_rank": test_early_rank();
+      "cut_resend": test_cut_resend();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
