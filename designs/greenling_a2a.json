@@ -76,7 +76,9 @@
       "+test=registers",
       "+test=slots",
       "+test=early_rank",
-      "+test=cut_resend"
+      "+test=cut_resend",
+      "+test=bubbles",
+      "+test=framing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1728,6 +1728,7 @@ module greenling_a2a_tb;
       monitor_tx();
       memory_cycle();
       record_rx();
+      monitor_flow();
       process_events();
       peers_grant();
       peers_launch();
@@ -1974,13 +1975,43 @@ module greenling_a2a_tb;
   // ==========================================================================
   // Tests
   // ==========================================================================
+  // Beat figures and the least busy port over the window in which every stream moved
+  function automatic void busy_figures(output real figure [3], output longint window_start,
+                                       output longint window_end);
+    int count;
+    int least;
+    window_start = 0;
+    window_end   = cycle;
+    for (int stream = 0; stream < 10; stream++) begin
+      if (stream_total[stream] == 0) begin
+        fail($sformatf("stream %0d never moved in the workload", stream));
+      end
+      if (stream_first[stream] > window_start) window_start = stream_first[stream];
+      if (stream_last[stream] < window_end) window_end = stream_last[stream];
+    end
+    if (window_end - window_start < 1000) begin
+      fail($sformatf("the window with all ports busy is only %0d cycles", window_end - window_start));
+    end
+    least = -1;
+    for (int stream = 0; stream < 10; stream++) begin
+      count = 0;
+      for (longint index = window_start; index <= window_end && index < RECORD_CYCLES; index++) begin
+        count += activity[index][stream];
+      end
+      if (stream < 8) begin
+        if (least < 0 || count < least) least = count;
+      end else begin
+        figure[stream - 8] = 100.0 * count / (window_end - window_start + 1);
+      end
+    end
+    figure[2] = 100.0 * least / (window_end - window_start + 1);
+  endfunction
+
   task automatic test_workload();
     int unsigned chunks;
     real figure [3];
     longint window_start;
     longint window_end;
-    int     count;
-    int     least;
     int unsigned w_low_pct;
     if (!$value$plusargs("chunks=%d", chunks)) begin
       chunks = 8;
@@ -2000,36 +2031,12 @@ module greenling_a2a_tb;
     run_exchange(48'h0100_0000_0000, 48'h0200_0000_0000, chunks, 8'h21);
     measuring = 0;
 
-    window_start = 0;
-    window_end   = cycle;
-    for (int stream = 0; stream < 10; stream++) begin
-      if (stream_total[stream] == 0) begin
-        fail($sformatf("stream %0d never moved in the workload", stream));
-      end
-      if (stream_first[stream] > window_start) window_start = stream_first[stream];
-      if (stream_last[stream] < window_end) window_end = stream_last[stream];
-    end
-    if (window_end - window_start < 1000) begin
-      fail($sformatf("the window with all ports busy is only %0d cycles", window_end - window_start));
-    end
+    busy_figures(figure, window_start, window_end);
     // Activity is recorded for the first RECORD_CYCLES cycles only, so a
     // window past them would read low
     if (w_low_pct > 0 && window_end >= RECORD_CYCLES) begin
       fail($sformatf("the window ends at cycle %0d, past the %0d cycles recorded", window_end, RECORD_CYCLES));
     end
-    least = -1;
-    for (int stream = 0; stream < 10; stream++) begin
-      count = 0;
-      for (longint index = window_start; index <= window_end && index < RECORD_CYCLES; index++) begin
-        count += activity[index][stream];
-      end
-      if (stream < 8) begin
-        if (least < 0 || count < least) least = count;
-      end else begin
-        figure[stream - 8] = 100.0 * count / (window_end - window_start + 1);
-      end
-    end
-    figure[2] = 100.0 * least / (window_end - window_start + 1);
     for (int port = 0; port < PORTS; port++) begin
       $display("port %0d idle %0d cycles with a credited chunk waiting, %0d without", port,
                idle_cycles[port][1], idle_cycles[port][0]);
@@ -3118,6 +3125,294 @@ module greenling_a2a_tb;
   endtask
 
   // ==========================================================================
+  // Chunk flow on the link
+  // ==========================================================================
+  // The monitor reads the ports alone, so it runs on netlists as well as RTL
+  bit              flow_on;
+  bit              flow_bubble_check;
+  longint unsigned flow_reads [$];
+  int              flow_rows [MAX_STEPS][MAX_CHUNKS];
+  longint          flow_staged [MAX_STEPS][MAX_CHUNKS];
+  int              flow_credits [MAX_STEPS];
+  longint          flow_credit_cycle [MAX_STEPS][MAX_CHUNKS];
+  int              flow_sent [MAX_STEPS];
+  int              flow_position [PORTS];
+  int              flow_step [PORTS];
+  int              flow_chunk [PORTS];
+  longint          flow_header_cycle [PORTS];
+  bit              flow_must_send [PORTS];
+  string           flow_waiting [PORTS];
+  int              flow_credit_words;
+  int              flow_chunks;
+  int              flow_followed;
+  int              flow_bubbles;
+  string           flow_first_bubble;
+
+  function automatic void flow_clear();
+    flow_reads.delete();
+    for (int step = 0; step < MAX_STEPS; step++) begin
+      flow_credits[step] = 0;
+      flow_sent[step]    = 0;
+      for (int chunk = 0; chunk < MAX_CHUNKS; chunk++) begin
+        flow_rows[step][chunk]         = 0;
+        flow_staged[step][chunk]       = 0;
+        flow_credit_cycle[step][chunk] = 0;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      flow_position[port]     = 0;
+      flow_step[port]         = 0;
+      flow_chunk[port]        = 0;
+      flow_header_cycle[port] = 0;
+      flow_must_send[port]    = 0;
+      flow_waiting[port]      = "";
+    end
+    flow_credit_words = 0;
+    flow_chunks       = 0;
+  endfunction
+
+  // Every chunk of the exchange must have passed the monitor, so that no check is left out
+  function automatic void flow_count_check(int expected);
+    if (flow_chunks != expected) begin
+      fail($sformatf("the chunk flow monitor saw %0d chunks, expected %0d", flow_chunks, expected));
+    end
+  endfunction
+
+  // The next chunk of a step on this port whose credit and rows were both in before a cycle
+  function automatic bit flow_ready(int port, longint cutoff, output int ready_step,
+                                    output int ready_chunk);
+    xchg_t x;
+    int    chunk;
+    x           = contexts[current];
+    ready_step  = 0;
+    ready_chunk = 0;
+    for (int step = first_step(port); step <= step_count(x); step += 8) begin
+      chunk = flow_sent[step];
+      if (chunk < x.chunks && flow_credits[step] > chunk && flow_credit_cycle[step][chunk] < cutoff
+          && flow_rows[step][chunk] == 8 && flow_staged[step][chunk] < cutoff) begin
+        ready_step  = step;
+        ready_chunk = chunk;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void monitor_flow();
+    xchg_t           x;
+    row_ref_t        found;
+    longint unsigned addr;
+    int              parity;
+    int              step;
+    int              ready_step;
+    int              ready_chunk;
+    logic [127:0]    word;
+    string           text;
+    if (!flow_on) begin
+      return;
+    end
+
+    // rows read, matched to their addresses in issue order
+    if (axi_arvalid && axi_arready) begin
+      flow_reads.push_back(axi_araddr);
+    end
+    if (axi_rvalid && axi_rready && flow_reads.size() > 0) begin
+      addr = flow_reads.pop_front();
+      if (current >= 0 && send_row_lookup(contexts[current], addr, found)) begin
+        flow_rows[found.step][found.chunk]++;
+        if (flow_rows[found.step][found.chunk] == 8) begin
+          flow_staged[found.step][found.chunk] = cycle;
+        end
+      end
+    end
+    if (current < 0) begin
+      return;
+    end
+    x      = contexts[current];
+    parity = parity_of(x.tag);
+
+    // credits reaching the link pins
+    for (int port = 0; port < PORTS; port++) begin
+      if (rx_now[port].valid && rx_now[port].real_credit && rx_now[port].credit_parity == parity) begin
+        step = rx_now[port].credit_step;
+        repeat (rx_now[port].credit_count) begin
+          if (flow_credits[step] < MAX_CHUNKS) begin
+            flow_credit_cycle[step][flow_credits[step]] = cycle;
+          end
+          flow_credits[step]++;
+        end
+      end
+    end
+
+    // words leaving
+    for (int port = 0; port < PORTS; port++) begin
+      if (flow_must_send[port] && !link_tx_valid[port]) begin
+        text = $sformatf("port %0d idle at cycle %0d %s", port, cycle, flow_waiting[port]);
+        flow_bubbles++;
+        if (flow_bubbles == 1) begin
+          flow_first_bubble = text;
+        end
+        if (flow_bubbles <= 10) begin
+          $display("%s", text);
+        end
+        flow_must_send[port] = 0;
+      end
+      if (!(link_tx_valid[port] && link_tx_ready[port])) begin
+        continue;
+      end
+      word = link_tx_data[128*port +: 128];
+      if (link_tx_first[port]) begin
+        if (word_type(word) == TYPE_CREDIT) begin
+          flow_credit_words++;
+        end else begin
+          flow_must_send[port]    = 0;
+          flow_position[port]     = 1;
+          flow_step[port]         = word_step(word);
+          flow_chunk[port]        = word_chunk(word);
+          flow_header_cycle[port] = cycle;
+        end
+        continue;
+      end
+      flow_position[port]++;
+      if (flow_position[port] != 66) begin
+        continue;
+      end
+
+      // A chunk that was credited and staged before this chunk's header must follow
+      // its trailer without an idle cycle. The header bound leaves the engine a
+      // whole chunk time for its parser and staging pipelines.
+      step = flow_step[port];
+      flow_sent[step]++;
+      flow_chunks++;
+      if (flow_bubble_check && flow_ready(port, flow_header_cycle[port], ready_step, ready_chunk)) begin
+        flow_followed++;
+        flow_must_send[port] = 1;
+        flow_waiting[port]   = $sformatf("after the trailer of step %0d chunk %0d, with step %0d chunk %0d credited at cycle %0d and its rows read by cycle %0d",
+                                         step, flow_chunk[port], ready_step, ready_chunk,
+                                         flow_credit_cycle[ready_step][ready_chunk],
+                                         flow_staged[ready_step][ready_chunk]);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Chunk flow tests
+  // ==========================================================================
+  // Short latencies and prompt credits keep the next chunk of every port
+  // credited and staged long before the trailer ahead of it. The memory
+  // model gives B the read latency; with every step inside WINDOW it sets
+  // no timing on the link.
+  task automatic test_bubbles();
+    memory_latency_min = 20;
+    memory_latency_max = 40;
+    credit_hold_cycles = 0;
+    flow_on            = 1;
+    flow_bubble_check  = 1;
+    flow_followed      = 0;
+    flow_bubbles       = 0;
+    configure(0, 16, 16, 64'h4000, 64'h4000, 0, 5'h1F);
+    for (int round = 0; round < 4; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        fabric_latency[port] = random_range(5, 10);
+      end
+      flow_clear();
+      run_exchange(48'h0300_0000_0000 + 48'h0010_0000_0000 * round,
+                   48'h0380_0000_0000 + 48'h0010_0000_0000 * round, 12, 8'hC0 + round);
+      flow_count_check(15 * 12);
+      wait_idle();
+      wait_fabric_empty();
+    end
+    flow_on = 0;
+    $display("%0d trailers were followed by a chunk credited and staged before their header",
+             flow_followed);
+    $display("%0d idle cycles between a trailer and a chunk that was credited and staged",
+             flow_bubbles);
+    // A run in which few chunks stood ready would judge little
+    if (flow_followed < 100) begin
+      fail($sformatf("only %0d trailers had a credited and staged chunk behind them", flow_followed));
+    end
+    if (flow_bubbles != 0) begin
+      fail($sformatf("%0d idle cycles on link_tx_valid before a credited and staged chunk, expected none; first: %s",
+                     flow_bubbles, flow_first_bubble));
+    end
+  endtask
+
+  // Credit words and the write goal at three chunks a slice, on the workload
+  // of the specification with new fabric latencies for each exchange
+  task automatic test_framing();
+    real    credit_words_limit;
+    real    write_goal;
+    real    figure [3];
+    real    least [3];
+    real    per_chunk;
+    longint window_start;
+    longint window_end;
+    int     credit_words;
+    int     chunks;
+
+    // Credit words per chunk at cmd_chunks 3 in the framing table of the
+    // specification, section 5.1, and the write goal of its section 14
+    credit_words_limit = 1.0 / 3.0;
+    write_goal         = 95.0;
+
+    flow_on      = 1;
+    credit_words = 0;
+    chunks       = 0;
+    for (int index = 0; index < 3; index++) begin
+      least[index] = 100.0;
+    end
+    configure(37, 128, 127, 64'h0001_0000, 64'h0001_0000, 0, 5'h1F);
+    for (int round = 0; round < 3; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        fabric_latency[port] = random_range(100, 119);
+      end
+      for (int stream = 0; stream < 10; stream++) begin
+        stream_first[stream] = 0;
+        stream_last[stream]  = 0;
+        stream_total[stream] = 0;
+      end
+      flow_clear();
+
+      measuring = 1;
+      run_exchange(48'h0400_0000_0000 + 48'h0010_0000_0000 * round,
+                   48'h0480_0000_0000 + 48'h0010_0000_0000 * round, 3, 8'h60 + round);
+      measuring = 0;
+      flow_count_check(127 * 3);
+
+      busy_figures(figure, window_start, window_end);
+      if (window_end >= RECORD_CYCLES) begin
+        fail($sformatf("the window ends at cycle %0d, past the %0d cycles recorded", window_end, RECORD_CYCLES));
+      end
+      per_chunk = real'(flow_credit_words) / flow_chunks;
+      $display("exchange %02h: %0d credit words for %0d chunks (%.3f a chunk), read %.1f%%, write %.1f%%, link %.1f%%, window %0d cycles",
+               8'h60 + round, flow_credit_words, flow_chunks, per_chunk, figure[0], figure[1],
+               figure[2], window_end - window_start + 1);
+      credit_words += flow_credit_words;
+      chunks       += flow_chunks;
+      for (int index = 0; index < 3; index++) begin
+        if (figure[index] < least[index]) least[index] = figure[index];
+      end
+      wait_idle();
+      wait_fabric_empty();
+    end
+    flow_on = 0;
+
+    per_chunk = real'(credit_words) / chunks;
+    $display("lowest figures of the three exchanges follow");
+    $display("FIGURE credit_words_per_chunk %.3f", per_chunk);
+    $display("FIGURE read_beat_pct %.1f", least[0]);
+    $display("FIGURE write_beat_pct %.1f", least[1]);
+    $display("FIGURE link_word_pct %.1f", least[2]);
+    if (real'(credit_words) > credit_words_limit * chunks + 1.0e-6) begin
+      fail($sformatf("%0d credit words for %0d chunks at cmd_chunks 3 (%.3f a chunk), expected at most %.3f a chunk",
+                     credit_words, chunks, per_chunk, credit_words_limit));
+    end
+    if (least[1] < write_goal) begin
+      fail($sformatf("write_beat_pct %.2f at cmd_chunks 3, expected at least %.1f", least[1], write_goal));
+    end
+  endtask
+
+  // ==========================================================================
   // Bench state at time zero
   // ==========================================================================
   // Every variable is set here, because gate-level runs start the bench's
@@ -3178,6 +3473,12 @@ module greenling_a2a_tb;
     aw_prev_id         = 0;
     w_prev_data        = '0;
     w_prev_strobe      = '0;
+    flow_on            = 0;
+    flow_bubble_check  = 0;
+    flow_followed      = 0;
+    flow_bubbles       = 0;
+    flow_first_bubble  = "";
+    flow_clear();
     clear_exchange_state();
     for (int step = 0; step < MAX_STEPS; step++) begin
       hold_cycles[step] = 0;
@@ -3302,6 +3603,8 @@ module greenling_a2a_tb;
       "slots":      test_slots();
       "early_rank": test_early_rank();
       "cut_resend": test_cut_resend();
+      "bubbles":    test_bubbles();
+      "framing":    test_framing();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
