@@ -78,7 +78,9 @@
       "+test=early_rank",
       "+test=cut_resend",
       "+test=bubbles",
-      "+test=framing"
+      "+test=framing",
+      "+test=reset_edges",
+      "+test=handover"
     ]
   },
   "spec": "doc/spec.rst",

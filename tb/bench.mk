@@ -18,7 +18,8 @@ BENCH_FILES := tb/models/fakeram_256x128.sv \
 
 # One entry a run, as the sign-off bench lists them
 BENCH_RUNS  := workload small stalls withhold errors timeout core_reset cfg_reset skew registers slots \
-               early_rank cut_resend bubbles framing
+               early_rank cut_resend bubbles framing \
+               reset_edges handover
 
 # The clock gate wrapper instantiates a kit cell, whose model is read at run time
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

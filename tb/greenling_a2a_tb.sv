@@ -136,6 +136,62 @@ module greenling_a2a_tb;
   end
 
   // ==========================================================================
+  // Handshake outputs as the memory and the host see them
+  // ==========================================================================
+  // The memory and the command host reach these outputs through 300 ps of
+  // wire and logic, within the outside budget of 376 ps, so their flops take
+  // at each edge the value that the pin held 300 ps before it. A second copy
+  // of cmd_done_valid stands for a host placed 50 ps from the pin.
+  logic    seen_axi_rready;
+  logic    seen_axi_bready;
+  logic    seen_cmd_ready;
+  logic    seen_cmd_done_valid;
+  logic    near_cmd_done_valid;
+
+  always @(posedge clk_core) begin
+    #(core_period_ns - 0.3);
+    seen_axi_rready     = axi_rready;
+    seen_axi_bready     = axi_bready;
+    seen_cmd_ready      = cmd_ready;
+    seen_cmd_done_valid = cmd_done_valid;
+  end
+
+  always @(posedge clk_core) begin
+    #(core_period_ns - 0.05);
+    near_cmd_done_valid = cmd_done_valid;
+  end
+
+  // Edge times, and the first handshake output that changed between edges
+  realtime last_core_edge;
+  realtime core_edge_period;
+  bit      edge_watch;
+  string   off_edge_change;
+  bit      seen_done_at_edge;
+  bit      near_done_at_edge;
+
+  always @(posedge clk_core) begin
+    core_edge_period  = $realtime - last_core_edge;
+    last_core_edge    = $realtime;
+    seen_done_at_edge = seen_cmd_done_valid;
+    near_done_at_edge = near_cmd_done_valid;
+  end
+
+  function automatic void note_change(string name, logic value);
+    if (edge_watch && off_edge_change == "" && $realtime != last_core_edge) begin
+      off_edge_change = $sformatf("%s went to %b at %.3f ns, %.0f ps after a clock edge", name, value,
+                                  $realtime, ($realtime - last_core_edge) * 1000.0);
+    end
+  endfunction
+
+  always @(axi_arvalid)    note_change("axi_arvalid", axi_arvalid);
+  always @(axi_rready)     note_change("axi_rready", axi_rready);
+  always @(axi_awvalid)    note_change("axi_awvalid", axi_awvalid);
+  always @(axi_wvalid)     note_change("axi_wvalid", axi_wvalid);
+  always @(axi_bready)     note_change("axi_bready", axi_bready);
+  always @(cmd_ready)      note_change("cmd_ready", cmd_ready);
+  always @(cmd_done_valid) note_change("cmd_done_valid", cmd_done_valid);
+
+  // ==========================================================================
   // Settings of a run
   // ==========================================================================
   int unsigned memory_latency_min;
@@ -1087,7 +1143,7 @@ module greenling_a2a_tb;
     ar_prev_addr  = axi_araddr;
 
     // read data
-    if (axi_rvalid && axi_rready) begin
+    if (axi_rvalid && seen_axi_rready) begin
       void'(read_queue.pop_front());
       last_progress = cycle;
       last_activity = cycle;
@@ -1156,7 +1212,7 @@ module greenling_a2a_tb;
     end
 
     // write response
-    if (axi_bvalid && axi_bready) begin
+    if (axi_bvalid && seen_axi_bready) begin
       b = b_queue[b_showing_id].pop_front();
       b_showing = 0;
       if (b_showing_id == b_gate_id) begin
@@ -1175,7 +1231,7 @@ module greenling_a2a_tb;
     end
 
     // next responses
-    if (!(axi_rvalid && !axi_rready)) begin
+    if (!(axi_rvalid && !seen_axi_rready)) begin
       if (read_queue.size() > 0 && read_queue[0].due <= cycle && !chance(r_gap_pct)) begin
         axi_rvalid <= 1'b1;
         axi_rdata  <= read_queue[0].data;
@@ -1637,15 +1693,16 @@ module greenling_a2a_tb;
     if (cmd_done_valid === 1'bx || cmd_ready === 1'bx) begin
       fail("cmd_done_valid or cmd_ready is unknown");
     end
-    if (cmd_done_valid) begin
+    if (seen_cmd_done_valid) begin
       if (current < 0) begin
         fail("completion with no exchange running");
       end
       finish_exchange();
     end
-    if (cmd_ready) begin
+    if (seen_cmd_ready) begin
       if (current >= 0) begin
-        fail("cmd_ready while an exchange runs");
+        fail($sformatf("cmd_ready while exchange %02h runs: it was taken at cycle %0d and has not completed",
+                       contexts[current].tag, accept_cycle));
       end
       if (cfg_low_core_edges > 4) begin
         fail("cmd_ready while the config domain is in reset");
@@ -1654,7 +1711,7 @@ module greenling_a2a_tb;
         fail("cmd_ready while AXI transfers are owed");
       end
     end
-    if (cmd_valid && cmd_ready) begin
+    if (cmd_valid && seen_cmd_ready) begin
       accept_command();
       command_request = 0;
     end
@@ -1678,8 +1735,12 @@ module greenling_a2a_tb;
 
   // The handshakes close at the first edge of a core reset. Link TX may run
   // for two more edges, because the slices take the reset through a register.
+  // The runs that assert a reset just before an edge judge the handshakes at
+  // that edge by agreement, and only hold them closed from the fourth edge.
+  bit closing_edge_free;
+
   function automatic void check_reset_quiet();
-    if (!core_reset_history[0]) begin
+    if (closing_edge_free ? (core_reset_history == 4'b0000) : !core_reset_history[0]) begin
       if (axi_rready || axi_bready || cmd_ready || cmd_done_valid) begin
         fail($sformatf("a core handshake is open in reset: rready %b bready %b cmd_ready %b done %b",
                        axi_rready, axi_bready, cmd_ready, cmd_done_valid));
@@ -1956,9 +2017,8 @@ module greenling_a2a_tb;
     wait_cycles(8);
   endtask
 
-  task automatic core_reset(int length);
-    #0.27;
-    rst_core_n = 1'b0;
+  // The exchange running at a core reset is aborted without completion
+  function automatic void abort_for_core_reset();
     reset_generation++;
     $display("core reset at cycle %0d", cycle);
     aborted_context = current;
@@ -1967,6 +2027,12 @@ module greenling_a2a_tb;
     expect_config  = 0;
     command_request = 0;
     forget_fabric();
+  endfunction
+
+  task automatic core_reset(int length);
+    #0.27;
+    rst_core_n = 1'b0;
+    abort_for_core_reset();
     wait_cycles(length);
     #0.4;
     rst_core_n = 1'b1;
@@ -3413,6 +3479,283 @@ module greenling_a2a_tb;
   endtask
 
   // ==========================================================================
+  // Resets between clock edges
+  // ==========================================================================
+  localparam int AT_RESPONSE   = 0;
+  localparam int AT_READ_BEAT  = 1;
+  localparam int AT_COMPLETION = 2;
+
+  int unsigned run_part;
+
+  // A run may be cut to one of its parts with +part=N
+  function automatic bit part_on(int part);
+    return run_part == 0 || run_part == part;
+  endfunction
+
+  function automatic int responses_owed();
+    int count;
+    count = 0;
+    for (int id = 0; id < 8; id++) begin
+      count += b_queue[id].size();
+    end
+    return count;
+  endfunction
+
+  // Returns 200 ps before the first edge at which the pins will move the
+  // chosen transfer
+  task automatic before_edge_with(int kind, string what);
+    bit     found;
+    longint start;
+    found = 0;
+    start = cycle;
+    while (!found) begin
+      @(posedge clk_core);
+      #0.1;
+      case (kind)
+        AT_RESPONSE:  found = axi_bvalid && axi_bready && !(axi_rvalid && axi_rready);
+        AT_READ_BEAT: found = axi_rvalid && axi_rready && !axi_bvalid;
+        default:      found = cmd_done_valid;
+      endcase
+      if (!found && cycle - start > 20000) begin
+        fail($sformatf("the run never reached an edge at which %s", what));
+      end
+    end
+    #(last_core_edge + core_edge_period - 0.2 - $realtime);
+  endtask
+
+  // Once the memory is owed nothing, cmd_ready must rise
+  task automatic expect_ready_after_reset(string what);
+    longint start;
+    start = cycle;
+    while (axi_owed() || axi_arvalid || axi_awvalid || axi_wvalid) begin
+      @(posedge clk_core);
+      #0.1;
+      if (cycle - start > 5000) begin
+        fail($sformatf("AXI transfers are still owed 5000 cycles after %s", what));
+      end
+    end
+    start = cycle;
+    while (!seen_cmd_ready) begin
+      @(posedge clk_core);
+      #0.1;
+      if (cycle - start > 200) begin
+        fail($sformatf("cmd_ready is still 0 200 cycles after the memory was last owed a transfer, after %s",
+                       what));
+      end
+    end
+  endtask
+
+  task automatic wait_completion(int unsigned tag, longint since);
+    while (current >= 0) begin
+      @(posedge clk_core);
+      if (cycle - since > 5000) begin
+        fail($sformatf("no completion of exchange %02h, which the host saw taken at cycle %0d", tag, since));
+      end
+    end
+  endtask
+
+  // Core reset 200 ps before an edge that moves a B response or an R beat
+  task automatic reset_at_transfer(int kind, string what, longint unsigned send_base,
+                                   longint unsigned land_base);
+    longint reset_edge;
+    configure(6, 32, 32, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(send_base, land_base, 4, next_tag());
+    while (rows_landed < 16) begin
+      @(posedge clk_core);
+    end
+
+    before_edge_with(kind, what);
+    reset_edge = cycle + 1;
+    rst_core_n = 1'b0;
+    abort_for_core_reset();
+    wait_cycles(8);
+    #0.4;
+    rst_core_n = 1'b1;
+
+    // The next exchange reads other rows, so a stale beat cannot pass for one of them
+    expect_ready_after_reset($sformatf("a core reset 200 ps before the edge of cycle %0d, at which %s",
+                                       reset_edge, what));
+    run_exchange(send_base + 48'h0008_0000_0000, land_base + 48'h0008_0000_0000, 3, next_tag());
+    wait_idle();
+  endtask
+
+  // Config reset 200 ps before the edge at which a command is taken
+  task automatic reset_at_command();
+    longint taken_edge;
+    int     tag;
+    configure(3, 8, 8, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    wait_idle();
+    taken_edge = cycle;
+    while (!seen_cmd_ready) begin
+      @(posedge clk_core);
+      if (cycle - taken_edge > 200) begin
+        fail("cmd_ready is still 0 200 cycles after the engine fell idle");
+      end
+    end
+
+    @(posedge clk_core);
+    #0.1;
+    if (!cmd_ready) begin
+      fail("cmd_ready fell with no command offered");
+    end
+    taken_edge        = cycle + 1;
+    tag               = next_tag();
+    request_send_base = 48'h0220_0000_0000;
+    request_land_base = 48'h0228_0000_0000;
+    request_chunks    = 2;
+    request_tag       = tag;
+    command_request   = 1;
+    cmd_valid     <= 1'b1;
+    cmd_send_base <= request_send_base;
+    cmd_land_base <= request_land_base;
+    cmd_chunks    <= request_chunks;
+    cmd_tag       <= request_tag;
+    #(last_core_edge + core_edge_period - 0.2 - $realtime);
+    rst_cfg_n = 1'b0;
+    shadow_defaults();
+
+    // The copy meets the reset, so the command completes with the config bit
+    expect_config = 1;
+    repeat (8) @(posedge clk_cfg);
+    #1.1;
+    rst_cfg_n = 1'b1;
+    if (command_request) begin
+      fail($sformatf("the host did not see exchange %02h taken at the edge of cycle %0d", tag, taken_edge));
+    end
+    wait_completion(tag, taken_edge);
+
+    configure(3, 8, 8, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    run_exchange(48'h0220_0000_0000, 48'h0230_0000_0000, 2, next_tag());
+    wait_idle();
+  endtask
+
+  // Core reset 200 ps before the edge at which the host takes a completion
+  task automatic reset_at_completion();
+    longint reset_edge;
+    int     tag;
+    configure(1, 4, 4, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h0240_0000_0000, 48'h0248_0000_0000, 1, next_tag());
+    tag = contexts[current].tag;
+
+    before_edge_with(AT_COMPLETION, "the engine shows a completion");
+    reset_edge = cycle + 1;
+    rst_core_n = 1'b0;
+    @(posedge clk_core);
+    #0.1;
+    if (seen_done_at_edge != near_done_at_edge) begin
+      fail($sformatf("completion of exchange %02h at the edge of cycle %0d, 200 ps into a core reset: a host 300 ps from the pin sees cmd_done_valid %b, one 50 ps from it sees %b",
+                     tag, reset_edge, seen_done_at_edge, near_done_at_edge));
+    end
+    abort_for_core_reset();
+    wait_cycles(7);
+    #0.4;
+    rst_core_n = 1'b1;
+
+    expect_ready_after_reset($sformatf("a core reset 200 ps before the edge of cycle %0d", reset_edge));
+    run_exchange(48'h0250_0000_0000, 48'h0258_0000_0000, 2, next_tag());
+    wait_idle();
+  endtask
+
+  task automatic test_reset_edges();
+    if (!$value$plusargs("part=%d", run_part)) begin
+      run_part = 0;
+    end
+    closing_edge_free = 1;
+    edge_watch        = 1;
+    if (part_on(1)) begin
+      reset_at_transfer(AT_RESPONSE, "the memory offered a B response with axi_bready at 1",
+                        48'h0200_0000_0000, 48'h0204_0000_0000);
+    end
+    if (part_on(2)) begin
+      reset_at_transfer(AT_READ_BEAT, "the memory offered an R beat with axi_rready at 1",
+                        48'h0210_0000_0000, 48'h0214_0000_0000);
+    end
+    if (part_on(3)) begin
+      reset_at_command();
+    end
+    if (part_on(4)) begin
+      reset_at_completion();
+    end
+    if (off_edge_change != "") begin
+      fail($sformatf("a handshake output changed between clock edges: %s", off_edge_change));
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset handover
+  // ==========================================================================
+  // A config reset alone ends as a core reset alone begins: rst_core_n falls
+  // after_edge past a clock edge, and rst_cfg_n rises overlap later.
+  task automatic handover(realtime after_edge, realtime overlap, longint unsigned send_base,
+                          longint unsigned land_base);
+    int    waited;
+    string what;
+    what = $sformatf("a config reset that ended %.0f ps after a core reset began", overlap * 1000.0);
+    configure(5, 16, 16, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(send_base, land_base, 4, next_tag());
+    while (rows_landed < 8) begin
+      @(posedge clk_core);
+    end
+
+    // hold every channel, so that requests wait and responses are owed
+    ar_ready_pct = 0;
+    aw_ready_pct = 0;
+    w_ready_pct  = 0;
+    r_gap_pct    = 100;
+    b_gap_pct    = 100;
+    waited       = 0;
+    while (!(ar_waiting && aw_waiting && read_queue.size() > 0 && responses_owed() > 0)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 5000) begin
+        fail("the handover run never had an AR and an AW waiting with R beats and B responses owed");
+      end
+    end
+    $display("handover with %0d R beats and %0d B responses owed", read_queue.size(), responses_owed());
+
+    // config reset alone
+    rst_cfg_n = 1'b0;
+    shadow_defaults();
+    repeat (8) @(posedge clk_cfg);
+
+    // core reset alone
+    @(posedge clk_core);
+    #(after_edge);
+    rst_core_n = 1'b0;
+    abort_for_core_reset();
+    #(overlap);
+    rst_cfg_n = 1'b1;
+    wait_cycles(8);
+    #0.4;
+    rst_core_n = 1'b1;
+
+    // memory answers again
+    wait_cycles(4);
+    ar_ready_pct = 100;
+    aw_ready_pct = 100;
+    w_ready_pct  = 100;
+    r_gap_pct    = 0;
+    b_gap_pct    = 0;
+    expect_ready_after_reset(what);
+    configure(5, 16, 16, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    run_exchange(send_base + 48'h0008_0000_0000, land_base + 48'h0008_0000_0000, 3, next_tag());
+    wait_idle();
+  endtask
+
+  task automatic test_handover();
+    if (!$value$plusargs("part=%d", run_part)) begin
+      run_part = 0;
+    end
+    closing_edge_free = 1;
+    if (part_on(1)) begin
+      handover(0.3, 0.005, 48'h0300_0000_0000, 48'h0304_0000_0000);
+    end
+    if (part_on(2)) begin
+      handover(0.5, 0.8, 48'h0310_0000_0000, 48'h0314_0000_0000);
+    end
+  endtask
+
+  // ==========================================================================
   // Bench state at time zero
   // ==========================================================================
   // Every variable is set here, because gate-level runs start the bench's
@@ -3420,6 +3763,13 @@ module greenling_a2a_tb;
   function automatic void initialize_bench();
     link_word_t empty_word;
     empty_word = '{0, 0, '0, 0, 0, 0, 0, 0, 0};
+    edge_watch         = 0;
+    off_edge_change    = "";
+    closing_edge_free  = 0;
+    last_core_edge     = 0;
+    core_edge_period   = 0;
+    seen_done_at_edge  = 0;
+    near_done_at_edge  = 0;
     cycle              = 0;
     checks_on          = 0;
     waiting_cycles     = 0;
@@ -3605,6 +3955,8 @@ module greenling_a2a_tb;
       "cut_resend": test_cut_resend();
       "bubbles":    test_bubbles();
       "framing":    test_framing();
+      "reset_edges": test_reset_edges();
+      "handover":    test_handover();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
