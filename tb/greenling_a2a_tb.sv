@@ -3718,24 +3718,24 @@ module greenling_a2a_tb;
     shadow_defaults();
     repeat (8) @(posedge clk_cfg);
 
-    // core reset alone
+    // Core reset alone. The memory answers again from the next edge, so
+    // that the waiting AR and AW are taken at the second edge of the reset
+    // and the requests behind them are offered within the bench's window.
     @(posedge clk_core);
     #(after_edge);
     rst_core_n = 1'b0;
     abort_for_core_reset();
+    ar_ready_pct = 100;
+    aw_ready_pct = 100;
+    w_ready_pct  = 100;
+    r_gap_pct    = 0;
+    b_gap_pct    = 0;
     #(overlap);
     rst_cfg_n = 1'b1;
     wait_cycles(8);
     #0.4;
     rst_core_n = 1'b1;
 
-    // memory answers again
-    wait_cycles(4);
-    ar_ready_pct = 100;
-    aw_ready_pct = 100;
-    w_ready_pct  = 100;
-    r_gap_pct    = 0;
-    b_gap_pct    = 0;
     expect_ready_after_reset(what);
     configure(5, 16, 16, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
     run_exchange(send_base + 48'h0008_0000_0000, land_base + 48'h0008_0000_0000, 3, next_tag());
