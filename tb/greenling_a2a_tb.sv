@@ -1104,7 +1104,7 @@ module greenling_a2a_tb;
       fail("axi_arvalid is unknown");
     end
     if (ar_waiting && (!axi_arvalid || axi_araddr != ar_prev_addr)) begin
-      fail("AR changes before it is accepted");
+      fail($sformatf("AR changes before it is accepted (axi_arvalid %b)", axi_arvalid));
     end
     if (axi_arvalid) begin
       if (!ar_prev_valid || !ar_waiting) begin
@@ -1155,7 +1155,7 @@ module greenling_a2a_tb;
       fail("axi_awvalid or axi_wvalid is unknown");
     end
     if (aw_waiting && (!axi_awvalid || axi_awaddr != aw_prev_addr || axi_awid != aw_prev_id)) begin
-      fail("AW changes before it is accepted");
+      fail($sformatf("AW changes before it is accepted (axi_awvalid %b)", axi_awvalid));
     end
     if (axi_awvalid) begin
       if (!aw_prev_valid || !aw_waiting) begin
@@ -1179,7 +1179,7 @@ module greenling_a2a_tb;
 
     // write data
     if (w_waiting && (!axi_wvalid || axi_wdata !== w_prev_data || axi_wstrb !== w_prev_strobe)) begin
-      fail("W changes before it is accepted");
+      fail($sformatf("W changes before it is accepted (axi_wvalid %b)", axi_wvalid));
     end
     if (axi_wvalid) begin
       if (w_accepted >= aw_accepted + (axi_awvalid ? 1 : 0)) begin
