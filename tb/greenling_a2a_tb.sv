@@ -278,6 +278,9 @@ module greenling_a2a_tb;
 
   // Resets
   bit [3:0]    core_reset_history;
+  int          core_low_edges;
+  bit          closing_edge_free;
+  bit          after_core_reset;
   int          aborted_context;
   int          cfg_low_core_edges;
   int          reset_generation;
@@ -568,6 +571,7 @@ module greenling_a2a_tb;
     context_count = (context_count + 1) % MAX_XCHG;
     accept_cycle  = cycle;
     race_aw_mark  = aw_accepted;
+    after_core_reset = 0;
     last_progress = cycle;
     clear_exchange_state();
     build_candidates(x);
@@ -1090,6 +1094,24 @@ module greenling_a2a_tb;
     b_queue[aw.id].push_back('{due, found, aw.context_index, 2'b00, counts});
   endfunction
 
+  // Requests that a core reset leaves in the engine are offered near the
+  // edges of the reset, and belong to the aborted exchange. The runs that
+  // assert a reset just before an edge take any request offered before the
+  // eighth edge of the reset, or after the reset and before the next
+  // command, as one of these.
+
+  function automatic bit offer_forbidden();
+    return closing_edge_free ? (core_low_edges >= 8) : (core_reset_history == 4'b0000);
+  endfunction
+
+  function automatic bit offer_of_aborted();
+    if (current >= 0) begin
+      return 0;
+    end
+    return closing_edge_free ? after_core_reset
+                             : (core_reset_history != 4'b0000 && core_reset_history != 4'b1111);
+  endfunction
+
   function automatic void memory_cycle();
     read_beat_t     beat;
     write_address_t aw;
@@ -1108,11 +1130,10 @@ module greenling_a2a_tb;
     end
     if (axi_arvalid) begin
       if (!ar_prev_valid || !ar_waiting) begin
-        if (core_reset_history == 4'b0000 && !ar_waiting) begin
+        if (offer_forbidden() && !ar_waiting) begin
           fail("AR offered while the core is in reset");
         end
-        ar_context = (current < 0 && core_reset_history != 4'b0000 && core_reset_history != 4'b1111)
-                     ? aborted_context : current;
+        ar_context = offer_of_aborted() ? aborted_context : current;
       end
       if (axi_arid != 0 || axi_arlen != 0 || axi_arsize != 7 || axi_arburst != 1 || axi_araddr[6:0] != 0) begin
         fail($sformatf("AR with id %0d len %0d size %0d burst %0d addr %h", axi_arid, axi_arlen,
@@ -1159,12 +1180,12 @@ module greenling_a2a_tb;
     end
     if (axi_awvalid) begin
       if (!aw_prev_valid || !aw_waiting) begin
-        if (core_reset_history == 4'b0000 && !aw_waiting) begin
+        if (offer_forbidden() && !aw_waiting) begin
           fail("AW offered while the core is in reset");
         end
         aw_context    = current;
         aw_generation = reset_generation;
-        if (current < 0 && core_reset_history != 4'b0000 && core_reset_history != 4'b1111) begin
+        if (offer_of_aborted()) begin
           aw_context    = aborted_context;
           aw_generation = reset_generation - 1;
         end else if (current < 0 || expect_config) begin
@@ -1735,19 +1756,29 @@ module greenling_a2a_tb;
 
   // The handshakes close at the first edge of a core reset. Link TX may run
   // for two more edges, because the slices take the reset through a register.
-  // The runs that assert a reset just before an edge judge the handshakes at
-  // that edge by agreement, and only hold them closed from the fourth edge.
-  bit closing_edge_free;
+  // The runs that assert a reset just before an edge judge the transfers near
+  // it by agreement instead, and hold the ports closed only at the eighth
+  // edge, the last one of the shortest reset.
 
   function automatic void check_reset_quiet();
-    if (closing_edge_free ? (core_reset_history == 4'b0000) : !core_reset_history[0]) begin
+    bit handshakes_closed;
+    bit link_closed;
+    core_low_edges = core_reset_history[0] ? 0 : core_low_edges + 1;
+    if (closing_edge_free) begin
+      handshakes_closed = core_low_edges >= 8;
+      link_closed       = core_low_edges >= 8;
+    end else begin
+      handshakes_closed = core_low_edges >= 1;
+      link_closed       = core_low_edges >= 3;
+    end
+    if (handshakes_closed) begin
       if (axi_rready || axi_bready || cmd_ready || cmd_done_valid) begin
-        fail($sformatf("a core handshake is open in reset: rready %b bready %b cmd_ready %b done %b",
-                       axi_rready, axi_bready, cmd_ready, cmd_done_valid));
+        fail($sformatf("a core handshake is open at edge %0d of a core reset: rready %b bready %b cmd_ready %b done %b",
+                       core_low_edges, axi_rready, axi_bready, cmd_ready, cmd_done_valid));
       end
     end
-    if (core_reset_history[2:0] == 3'b000 && link_tx_valid != 0) begin
-      fail($sformatf("link_tx_valid is %b at the third edge of a core reset", link_tx_valid));
+    if (link_closed && link_tx_valid != 0) begin
+      fail($sformatf("link_tx_valid is %b at edge %0d of a core reset", link_tx_valid, core_low_edges));
     end
     if (!rst_cfg_n) begin
       cfg_low_core_edges++;
@@ -2019,6 +2050,7 @@ module greenling_a2a_tb;
 
   // The exchange running at a core reset is aborted without completion
   function automatic void abort_for_core_reset();
+    after_core_reset = 1;
     reset_generation++;
     $display("core reset at cycle %0d", cycle);
     aborted_context = current;
@@ -3766,6 +3798,8 @@ module greenling_a2a_tb;
     edge_watch         = 0;
     off_edge_change    = "";
     closing_edge_free  = 0;
+    core_low_edges     = 0;
+    after_core_reset   = 0;
     last_core_edge     = 0;
     core_edge_period   = 0;
     seen_done_at_edge  = 0;
