@@ -340,7 +340,6 @@ module greenling_a2a_tb;
   int          pool_free [2][PORTS];
   int          peer_granted [2][MAX_STEPS];
   int          peer_owed [2][MAX_STEPS];
-  int          peer_received [2][MAX_STEPS];
   longint      peer_owed_since [2][MAX_STEPS];
   longint      grant_start [2][MAX_STEPS];
 
@@ -512,7 +511,6 @@ module greenling_a2a_tb;
     for (int step = 0; step < MAX_STEPS; step++) begin
       peer_granted[parity][step]    = 0;
       peer_owed[parity][step]       = 0;
-      peer_received[parity][step]   = 0;
       peer_owed_since[parity][step] = 0;
       grant_start[parity][step]     = start + random_below(skew + 1) + hold_cycles[step];
       hold_cycles[step]             = 0;
@@ -816,7 +814,6 @@ module greenling_a2a_tb;
     xchg_t x;
     int    step;
     int    count;
-    int    unused;
     x     = contexts[current];
     step  = word_cr_step(word);
     count = word_cr_count(word);
@@ -836,10 +833,9 @@ module greenling_a2a_tb;
       fail($sformatf("port %0d grants past its landing pool (%0d granted, %0d freed)", port,
                      dut_granted_port[port] + count, dut_freed_port[port]));
     end
-    unused = dut_granted[step] - rx_chunks_in[step];
-    if (!in_header && !injected_cut && count < 3 && dut_granted[step] + count != x.chunks && unused > 1) begin
-      fail($sformatf("credit word of %0d for step %0d while the sender holds %0d unused credits",
-                     count, step, unused));
+    if (!in_header && !injected_cut && count < 3 && dut_granted[step] + count != x.chunks) begin
+      fail($sformatf("credit word of %0d for step %0d, which then holds %0d of its %0d credits",
+                     count, step, dut_granted[step] + count, x.chunks));
     end
     check_window(step, "credits granted to");
     if (in_header) begin
@@ -1333,7 +1329,6 @@ module greenling_a2a_tb;
     xchg_t x;
     int    count;
     int    parity;
-    int    unused;
     for (int turn = 0; turn < 2; turn++) begin
       parity = (current >= 0) ? (parity_of(contexts[current].tag) ^ turn) : turn;
       if (!peer_armed[parity]) begin
@@ -1341,9 +1336,8 @@ module greenling_a2a_tb;
       end
       x = peer_context[parity];
       for (int step = first_step(port); step <= step_count(x); step += 8) begin
-        unused = peer_granted[parity][step] - peer_owed[parity][step] - peer_received[parity][step];
         if (peer_owed[parity][step] > 0
-            && (peer_owed[parity][step] >= 3 || peer_granted[parity][step] == x.chunks || unused <= 1
+            && (peer_owed[parity][step] >= 3 || peer_granted[parity][step] == x.chunks
                 || cycle - peer_owed_since[parity][step] >= credit_hold_cycles)) begin
           count = (peer_owed[parity][step] > 8) ? 8 : peer_owed[parity][step];
           peer_owed[parity][step] -= count;
@@ -1613,7 +1607,6 @@ module greenling_a2a_tb;
       while (free_events[port].size() > 0 && free_events[port][0].due <= cycle) begin
         item = free_events[port].pop_front();
         pool_free[item.parity][port]++;
-        peer_received[item.parity][item.step]++;
       end
     end
   endfunction
@@ -2437,14 +2430,12 @@ module greenling_a2a_tb;
     wait_fabric_empty();
     quick_settings();
 
-    // the engine checks early credits against the rank of its last copy, so an
-    // exchange with the new registers runs first
+    // The first credit comes before any exchange at this RANK and NRANKS, so
+    // it is judged against the registers of the command that it precedes
     configure(0, 3, 127, 64'h1_0000, 64'h1_0000, 2000, 5'h1F);
-    run_exchange(48'h0380_0000_0000, 48'h0388_0000_0000, 1, next_tag());
     credit_before_command(48'h0380_0000_0000, 48'h0390_0000_0000);
     credit_before_command(48'h0380_0000_0000, 48'h03A0_0000_0000);
     configure(0, 10, 127, 64'h1_0000, 64'h1_0000, 2000, 5'h1D);
-    run_exchange(48'h03B0_0000_0000, 48'h03B8_0000_0000, 1, next_tag());
     header_credit_before_command(48'h03B0_0000_0000, 48'h03C0_0000_0000);
 
     configure(0, 3, 1, 64'h1_0000, 64'h1_0000, 2000, 5'h1F);
@@ -3870,8 +3861,7 @@ module greenling_a2a_tb;
         credits_in[parity][step]      = 0;
         peer_granted[parity][step]    = 0;
         peer_owed[parity][step]       = 0;
-        peer_received[parity][step]   = 0;
-        peer_owed_since[parity][step] = 0;
+          peer_owed_since[parity][step] = 0;
         grant_start[parity][step]     = 0;
       end
     end
