@@ -75,12 +75,7 @@
       "+test=skew",
       "+test=registers",
       "+test=slots",
-      "+test=early_rank",
-      "+test=cut_resend",
-      "+test=bubbles",
-      "+test=framing",
-      "+test=reset_edges",
-      "+test=handover"
+      "+test=flow"
     ]
   },
   "spec": "doc/spec.rst",

@@ -17,9 +17,7 @@ BENCH_FILES := tb/models/fakeram_256x128.sv \
                tb/greenling_a2a_tb.sv
 
 # One entry a run, as the sign-off bench lists them
-BENCH_RUNS  := workload small stalls withhold errors timeout core_reset cfg_reset skew registers slots \
-               early_rank cut_resend bubbles framing \
-               reset_edges handover
+BENCH_RUNS  := workload small stalls withhold errors timeout core_reset cfg_reset skew registers slots flow
 
 # The clock gate wrapper instantiates a kit cell, whose model is read at run time
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -93,6 +93,15 @@ module greenling_a2a_tb;
     $fatal(1, "check failed");
   endfunction
 
+  // A run is a list of parts, and +part=NAME runs one of them alone, named
+  // by its test or by one of the test's cases
+  string run_part;
+  int    parts_run;
+
+  function automatic bit part_on(string test, string name = "");
+    return run_part == "" || run_part == test || (name != "" && run_part == name);
+  endfunction
+
   function automatic int unsigned random_below(int unsigned limit);
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 7);
@@ -268,22 +277,41 @@ module greenling_a2a_tb;
   bit           tx_prev_first [PORTS];
   logic [127:0] tx_prev_data [PORTS];
 
-  // Throughput record
-  bit          measuring;
-  longint      stream_first [10];
-  longint      stream_last [10];
-  int          stream_total [10];
+  // Throughput record. Streams 0 to 7 are the ports sending, 8 is R, 9 is W
+  // and 10 to 17 are the ports receiving. Only the first ten count words.
+  localparam int STREAMS       = 18;
+  localparam int RX_STREAM     = 10;
   localparam int RECORD_CYCLES = 65536;
+  bit          measuring;
+  longint      stream_first [STREAMS];
+  longint      stream_last [STREAMS];
+  int          stream_total [STREAMS];
+  int          rx_position [PORTS];
   bit [9:0]    activity [RECORD_CYCLES];
 
-  // Resets
-  bit [3:0]    core_reset_history;
-  int          core_low_edges;
-  bit          closing_edge_free;
+  // Resets, with the edges of each clock counted from the last change of each pin
+  localparam realtime SAMPLE_WINDOW = 0.03;
+  realtime     core_fall_time;
+  realtime     core_rise_time;
+  realtime     cfg_fall_time;
+  realtime     cfg_rise_time;
+  int          core_fall_edges;
+  int          core_rise_edges;
+  int          core_fall_slack;
+  int          core_rise_slack;
+  int          cfg_fall_core_edges;
+  int          cfg_fall_core_slack;
+  int          cfg_fall_edges;
+  int          cfg_rise_edges;
+  int          cfg_fall_slack;
+  int          cfg_rise_slack;
+  bit          abort_pending;
   bit          after_core_reset;
+  int          ar_held_left;
+  int          aw_held_left;
   int          aborted_context;
-  int          cfg_low_core_edges;
   int          reset_generation;
+  logic [31:0] shadow_before_reset [8];
 
   // ==========================================================================
   // Peer ranks
@@ -573,6 +601,11 @@ module greenling_a2a_tb;
     last_progress = cycle;
     clear_exchange_state();
     build_candidates(x);
+
+    // A command taken at the first core edges of a config reset starts a copy that the reset meets
+    if (cfg_rise_time < cfg_fall_time && cfg_fall_core_edges < 3 + cfg_fall_core_slack) begin
+      expect_config = 1;
+    end
 
     if (expect_config) begin
       return;
@@ -962,7 +995,7 @@ module greenling_a2a_tb;
       if (valid === 1'bx || valid === 1'bz) begin
         fail($sformatf("link_tx_valid[%0d] is unknown", port));
       end
-      if (tx_waiting[port] && core_reset_history[1:0] == 2'b11) begin
+      if (tx_waiting[port] && !core_closed(6)) begin
         if (!valid || first !== tx_prev_first[port] || word !== tx_prev_data[port]) begin
           fail($sformatf("port %0d changes a word before the link takes it", port));
         end
@@ -973,7 +1006,7 @@ module greenling_a2a_tb;
       tx_waiting[port]    = valid && !ready;
       tx_prev_first[port] = first;
       tx_prev_data[port]  = word;
-      if (valid && ready && !core_reset_history[0]) begin
+      if (valid && ready && current < 0 && core_closed(4)) begin
         continue;
       end
       if (valid && ready) begin
@@ -981,23 +1014,48 @@ module greenling_a2a_tb;
         if (current < 0 || expect_config) begin
           fail($sformatf("port %0d sends a word while no exchange runs", port));
         end
+        record_stream(port, !chunk_open[port] && word_type(word) == TYPE_HEADER,
+                      chunk_open[port] && chunk_words[port] == 64);
+        record_word(port);
         tx_word(port, first, word);
-        record_stream(port);
       end
     end
   endfunction
 
-  function automatic void record_stream(int stream);
+  // A port sends from its first header to its last trailer, and R and W move from their first beat to their last
+  function automatic void record_stream(int stream, bit starts, bit stops);
     if (!measuring) begin
       return;
     end
-    if (stream_total[stream] == 0) begin
-      stream_first[stream] = cycle;
+    if (starts) begin
+      if (stream_total[stream] == 0) begin
+        stream_first[stream] = cycle;
+      end
+      stream_total[stream]++;
     end
-    stream_last[stream] = cycle;
-    stream_total[stream]++;
-    if (cycle < RECORD_CYCLES) begin
+    if (stops) begin
+      stream_last[stream] = cycle;
+    end
+  endfunction
+
+  function automatic void record_word(int stream);
+    if (measuring && cycle < RECORD_CYCLES) begin
       activity[cycle][stream] = 1'b1;
+    end
+  endfunction
+
+  // A port receives from the first word of its first chunk to its last trailer
+  function automatic void record_receive(int port);
+    bit header;
+    header = rx_now[port].first && word_type(rx_now[port].data) == TYPE_HEADER;
+    if (rx_now[port].first) begin
+      rx_position[port] = header ? 1 : 0;
+    end else if (rx_position[port] > 0) begin
+      rx_position[port]++;
+    end
+    record_stream(RX_STREAM + port, header, rx_position[port] == 66);
+    if (rx_position[port] == 66) begin
+      rx_position[port] = 0;
     end
   endfunction
 
@@ -1090,22 +1148,28 @@ module greenling_a2a_tb;
     b_queue[aw.id].push_back('{due, found, aw.context_index, 2'b00, counts});
   endfunction
 
-  // Requests that a core reset leaves in the engine are offered near the
-  // edges of the reset, and belong to the aborted exchange. The runs that
-  // assert a reset just before an edge take any request offered before the
-  // eighth edge of the reset, or after the reset and before the next
-  // command, as one of these.
-
-  function automatic bit offer_forbidden();
-    return closing_edge_free ? (core_low_edges >= 8) : (core_reset_history == 4'b0000);
+  // Requests offered between the closing edge of a core reset and the next
+  // command belong to the aborted exchange
+  function automatic bit offer_of_aborted();
+    return current < 0 && after_core_reset;
   endfunction
 
-  function automatic bit offer_of_aborted();
-    if (current >= 0) begin
-      return 0;
+  // The AR and AW registers hold up to two requests each at edge 4 of a core
+  // reset, and the first of them shows at edge 5. Only the one behind it may
+  // be offered later, so a register empty at edge 5 offers nothing more.
+  function automatic void held_request(string channel, bit valid, bit fresh, inout int left);
+    if (!after_core_reset || current >= 0 || core_fall_edges < 5 + core_fall_slack) begin
+      return;
     end
-    return closing_edge_free ? after_core_reset
-                             : (core_reset_history != 4'b0000 && core_reset_history != 4'b1111);
+    if (core_fall_edges == 5 + core_fall_slack) begin
+      left = valid ? 1 : 0;
+    end else if (valid && fresh) begin
+      if (left == 0) begin
+        fail($sformatf("%s offered at edge %0d of a core reset, beyond the requests that its register held at edge %0d",
+                       channel, core_fall_edges, 4 + core_fall_slack));
+      end
+      left--;
+    end
   endfunction
 
   function automatic void memory_cycle();
@@ -1124,11 +1188,9 @@ module greenling_a2a_tb;
     if (ar_waiting && (!axi_arvalid || axi_araddr != ar_prev_addr)) begin
       fail($sformatf("AR changes before it is accepted (axi_arvalid %b)", axi_arvalid));
     end
+    held_request("AR", axi_arvalid, !ar_waiting, ar_held_left);
     if (axi_arvalid) begin
       if (!ar_prev_valid || !ar_waiting) begin
-        if (offer_forbidden() && !ar_waiting) begin
-          fail("AR offered while the core is in reset");
-        end
         ar_context = offer_of_aborted() ? aborted_context : current;
       end
       if (axi_arid != 0 || axi_arlen != 0 || axi_arsize != 7 || axi_arburst != 1 || axi_araddr[6:0] != 0) begin
@@ -1164,7 +1226,8 @@ module greenling_a2a_tb;
       void'(read_queue.pop_front());
       last_progress = cycle;
       last_activity = cycle;
-      record_stream(8);
+      record_stream(8, 1, 1);
+      record_word(8);
     end
 
     // write address
@@ -1174,11 +1237,9 @@ module greenling_a2a_tb;
     if (aw_waiting && (!axi_awvalid || axi_awaddr != aw_prev_addr || axi_awid != aw_prev_id)) begin
       fail($sformatf("AW changes before it is accepted (axi_awvalid %b)", axi_awvalid));
     end
+    held_request("AW", axi_awvalid, !aw_waiting, aw_held_left);
     if (axi_awvalid) begin
       if (!aw_prev_valid || !aw_waiting) begin
-        if (offer_forbidden() && !aw_waiting) begin
-          fail("AW offered while the core is in reset");
-        end
         aw_context    = current;
         aw_generation = reset_generation;
         if (offer_of_aborted()) begin
@@ -1202,6 +1263,10 @@ module greenling_a2a_tb;
       if (w_accepted >= aw_accepted + (axi_awvalid ? 1 : 0)) begin
         fail("W beat offered before its AW");
       end
+      if (!w_waiting && axi_wstrb == '0 && core_fall_edges <= 5 + core_fall_slack) begin
+        fail($sformatf("W beat with zero strobes at edge %0d of a core reset, loaded before edge %0d cleared the core logic",
+                       core_fall_edges, 4 + core_fall_slack));
+      end
       if (axi_wlast !== 1'b1) begin
         fail("W beat without WLAST");
       end
@@ -1215,7 +1280,8 @@ module greenling_a2a_tb;
       w_accepted++;
       last_progress = cycle;
       last_activity = cycle;
-      record_stream(9);
+      record_stream(9, 1, 1);
+      record_word(9);
     end
     aw_waiting    = axi_awvalid && !axi_awready;
     aw_prev_valid = axi_awvalid;
@@ -1583,9 +1649,10 @@ module greenling_a2a_tb;
         continue;
       end
       last_activity = cycle;
-      if (core_reset_history[2:0] != 3'b111) begin
+      if (core_closed(6) || (core_rise_time > core_fall_time && core_rise_edges < 6 + core_rise_slack)) begin
         continue;
       end
+      record_receive(port);
       if (rx_now[port].real_credit) begin
         credits_in[rx_now[port].credit_parity][rx_now[port].credit_step] += rx_now[port].credit_count;
       end
@@ -1684,7 +1751,6 @@ module greenling_a2a_tb;
       rx_now[port].real_chunk  = 0;
       launch_busy[port] = 0;
       chunk_open[port]  = 0;
-      tx_waiting[port]  = 0;
       credit_events[port].delete();
       free_events[port].delete();
       injections[port].delete();
@@ -1718,8 +1784,8 @@ module greenling_a2a_tb;
         fail($sformatf("cmd_ready while exchange %02h runs: it was taken at cycle %0d and has not completed",
                        contexts[current].tag, accept_cycle));
       end
-      if (cfg_low_core_edges > 4) begin
-        fail("cmd_ready while the config domain is in reset");
+      if (config_closed_core()) begin
+        fail($sformatf("cmd_ready at core edge %0d of a config reset", cfg_fall_core_edges));
       end
       if (axi_owed() || axi_arvalid || axi_awvalid || axi_wvalid) begin
         fail("cmd_ready while AXI transfers are owed");
@@ -1747,36 +1813,68 @@ module greenling_a2a_tb;
     end
   endfunction
 
-  // The handshakes close at the first edge of a core reset. Link TX may run
-  // for two more edges, because the slices take the reset through a register.
-  // The runs that assert a reset just before an edge judge the transfers near
-  // it by agreement instead, and hold the ports closed only at the eighth
-  // edge, the last one of the shortest reset.
+  // A pin change within SAMPLE_WINDOW before an edge may be taken there or
+  // at the next edge, so every edge of that reset may come one later
+  always @(negedge rst_core_n) begin
+    core_fall_time  = $realtime;
+    core_fall_edges = 0;
+    if (checks_on) begin
+      $display("core reset at cycle %0d", cycle);
+      abort_pending   = 1;
+      command_request = 0;
+    end
+  end
+
+  always @(posedge rst_core_n) begin
+    core_rise_time  = $realtime;
+    core_rise_edges = 0;
+  end
+
+  always @(negedge rst_cfg_n) begin
+    cfg_fall_time       = $realtime;
+    cfg_fall_core_edges = 0;
+    cfg_fall_edges      = 0;
+    shadow_before_reset = shadow;
+    shadow_defaults();
+  end
+
+  always @(posedge rst_cfg_n) begin
+    cfg_rise_time  = $realtime;
+    cfg_rise_edges = 0;
+  end
+
+  function automatic void count_core_edges();
+    core_fall_edges++;
+    core_rise_edges++;
+    cfg_fall_core_edges++;
+    if (core_fall_edges == 1) begin
+      core_fall_slack = ($realtime - core_fall_time < SAMPLE_WINDOW) ? 1 : 0;
+    end
+    if (core_rise_edges == 1) begin
+      core_rise_slack = ($realtime - core_rise_time < SAMPLE_WINDOW) ? 1 : 0;
+    end
+    if (cfg_fall_core_edges == 1) begin
+      cfg_fall_core_slack = ($realtime - cfg_fall_time < SAMPLE_WINDOW) ? 1 : 0;
+    end
+  endfunction
+
+  // The top closes its handshakes from edge 4 of a core reset, and the
+  // slices close the link from edge 6. Both are judged while the pin is low.
+  function automatic bit core_closed(int edge_number);
+    return core_fall_edges >= edge_number + core_fall_slack && core_rise_time < core_fall_time;
+  endfunction
+
+  function automatic bit config_closed_core();
+    return cfg_rise_time < cfg_fall_time && cfg_fall_core_edges >= 3 + cfg_fall_core_slack;
+  endfunction
 
   function automatic void check_reset_quiet();
-    bit handshakes_closed;
-    bit link_closed;
-    core_low_edges = core_reset_history[0] ? 0 : core_low_edges + 1;
-    if (closing_edge_free) begin
-      handshakes_closed = core_low_edges >= 8;
-      link_closed       = core_low_edges >= 8;
-    end else begin
-      handshakes_closed = core_low_edges >= 1;
-      link_closed       = core_low_edges >= 3;
+    if (core_closed(4) && (axi_rready || axi_bready || cmd_ready || cmd_done_valid)) begin
+      fail($sformatf("a core handshake is open at edge %0d of a core reset: rready %b bready %b cmd_ready %b done %b",
+                     core_fall_edges, axi_rready, axi_bready, cmd_ready, cmd_done_valid));
     end
-    if (handshakes_closed) begin
-      if (axi_rready || axi_bready || cmd_ready || cmd_done_valid) begin
-        fail($sformatf("a core handshake is open at edge %0d of a core reset: rready %b bready %b cmd_ready %b done %b",
-                       core_low_edges, axi_rready, axi_bready, cmd_ready, cmd_done_valid));
-      end
-    end
-    if (link_closed && link_tx_valid != 0) begin
-      fail($sformatf("link_tx_valid is %b at edge %0d of a core reset", link_tx_valid, core_low_edges));
-    end
-    if (!rst_cfg_n) begin
-      cfg_low_core_edges++;
-    end else begin
-      cfg_low_core_edges = 0;
+    if (core_closed(6) && link_tx_valid != 0) begin
+      fail($sformatf("link_tx_valid is %b at edge %0d of a core reset", link_tx_valid, core_fall_edges));
     end
   endfunction
 
@@ -1804,11 +1902,12 @@ module greenling_a2a_tb;
 
   always @(posedge clk_core) begin
     cycle++;
-    if (!checks_on) begin
-      core_reset_history = {core_reset_history[2:0], rst_core_n};
-    end else begin
-      core_reset_history = {core_reset_history[2:0], rst_core_n};
+    count_core_edges();
+    if (checks_on) begin
       check_reset_quiet();
+      if (abort_pending && core_fall_edges >= 4 + core_fall_slack) begin
+        abort_for_core_reset();
+      end
       check_command();
       monitor_tx();
       memory_cycle();
@@ -1851,11 +1950,24 @@ module greenling_a2a_tb;
   bit          reg_busy;
   int          reg_wait;
   int          reg_done_count;
-  bit [3:0]    cfg_reset_history;
 
   function automatic void reg_complete();
-    int index;
+    int          index;
+    logic [31:0] expected;
     index = reg_current.addr[4:2];
+
+    // An access acknowledged at the first edges of a config reset completes
+    // on the registers before they return to their defaults
+    if (cfg_rise_time < cfg_fall_time && cfg_fall_edges < 3 + cfg_fall_slack) begin
+      expected = reg_mapped(reg_current.addr) ? shadow_before_reset[index] : 32'd0;
+      if (!reg_current.write && reg_rdata !== expected) begin
+        fail($sformatf("register %h reads %h at edge %0d of a config reset, expected %h", reg_current.addr,
+                       reg_rdata, cfg_fall_edges, expected));
+      end
+      reg_busy = 0;
+      reg_done_count++;
+      return;
+    end
     if (reg_current.write) begin
       if (reg_mapped(reg_current.addr) && reg_current.addr != REG_ID) begin
         shadow[index]          = reg_current.data & reg_mask(reg_current.addr);
@@ -1890,23 +2002,39 @@ module greenling_a2a_tb;
     end
   endfunction
 
+  // reg_ack closes from edge 3 of a config reset. After the reset the first
+  // request is sampled at the third or fourth edge, so its reg_ack may come
+  // as late as the fifth.
+  function automatic bit config_closed();
+    return cfg_fall_edges >= 3 + cfg_fall_slack && cfg_rise_time < cfg_fall_time;
+  endfunction
+
+  function automatic bit config_waking();
+    return cfg_rise_time > cfg_fall_time && cfg_rise_edges < 5 + cfg_rise_slack;
+  endfunction
+
   always @(posedge clk_cfg) begin
-    bit reset_near;
-    cfg_reset_history = {cfg_reset_history[2:0], rst_cfg_n};
-    reset_near = cfg_reset_history != 4'b1111;
+    cfg_fall_edges++;
+    cfg_rise_edges++;
+    if (cfg_fall_edges == 1) begin
+      cfg_fall_slack = ($realtime - cfg_fall_time < SAMPLE_WINDOW) ? 1 : 0;
+    end
+    if (cfg_rise_edges == 1) begin
+      cfg_rise_slack = ($realtime - cfg_rise_time < SAMPLE_WINDOW) ? 1 : 0;
+    end
     if (checks_on) begin
       if (reg_ack === 1'bx) begin
         fail("reg_ack is unknown");
       end
-      if (cfg_reset_history[1:0] == 2'b00 && reg_ack) begin
-        fail("reg_ack while the config domain is in reset");
+      if (config_closed() && reg_ack) begin
+        fail($sformatf("reg_ack at edge %0d of a config reset", cfg_fall_edges));
       end
       if (reg_ack) begin
         if (!reg_busy || reg_wait == 0) begin
           fail("reg_ack with no request sampled");
         end
         reg_complete();
-      end else if (reg_busy && reg_wait >= 1 && !reset_near) begin
+      end else if (reg_busy && reg_wait >= 1 && !config_closed() && !config_waking()) begin
         fail($sformatf("no reg_ack in the cycle after the request to %h", reg_current.addr));
       end
       if (reg_busy) begin
@@ -1996,6 +2124,16 @@ module greenling_a2a_tb;
     wait_cycles(8);
   endtask
 
+  // Every part after the first starts idle and with the default settings
+  task automatic enter_part();
+    if (parts_run > 0) begin
+      wait_idle();
+      wait_fabric_empty();
+      default_settings();
+    end
+    parts_run++;
+  endtask
+
   function automatic void default_settings();
     memory_latency_min = 200;
     memory_latency_max = 260;
@@ -2042,22 +2180,23 @@ module greenling_a2a_tb;
   endtask
 
   // The exchange running at a core reset is aborted without completion
+  // The host stops offering its command when it asserts the reset. The
+  // exchange is aborted where the handshakes close, because a completion
+  // or an accepted command at an earlier edge is taken as in normal operation.
   function automatic void abort_for_core_reset();
+    abort_pending    = 0;
     after_core_reset = 1;
     reset_generation++;
-    $display("core reset at cycle %0d", cycle);
-    aborted_context = current;
-    current         = -1;
-    expect_timeout = 0;
-    expect_config  = 0;
-    command_request = 0;
+    aborted_context  = current;
+    current          = -1;
+    expect_timeout   = 0;
+    expect_config    = 0;
     forget_fabric();
   endfunction
 
   task automatic core_reset(int length);
     #0.27;
     rst_core_n = 1'b0;
-    abort_for_core_reset();
     wait_cycles(length);
     #0.4;
     rst_core_n = 1'b1;
@@ -2066,14 +2205,16 @@ module greenling_a2a_tb;
   // ==========================================================================
   // Tests
   // ==========================================================================
-  // Beat figures and the least busy port over the window in which every stream moved
+  // Beat figures and the least busy port over the window in which every
+  // port sends and receives chunks and R and W move beats, from the last of
+  // these to start to the first to stop
   function automatic void busy_figures(output real figure [3], output longint window_start,
                                        output longint window_end);
     int count;
     int least;
     window_start = 0;
     window_end   = cycle;
-    for (int stream = 0; stream < 10; stream++) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
       if (stream_total[stream] == 0) begin
         fail($sformatf("stream %0d never moved in the workload", stream));
       end
@@ -2652,7 +2793,6 @@ module greenling_a2a_tb;
 
   task automatic cfg_reset(int length);
     rst_cfg_n = 1'b0;
-    shadow_defaults();
     repeat (length) @(posedge clk_cfg);
     #1.1;
     rst_cfg_n = 1'b1;
@@ -2788,7 +2928,7 @@ module greenling_a2a_tb;
       wait_idle();
       fork
         start_exchange(48'h0300_0000_0000 + 48'h10_0000_0000 * round,
-                       48'h0380_0000_0000 + 48'h10_0000_0000 * round, 2, 8'hB0 + round);
+                       48'h0380_0000_0000 + 48'h10_0000_0000 * round, 2, next_tag());
         begin
           // send stride writes race the command's copy; the prime multiples keep the copies apart
           wait_cycles(random_range(0, 12));
@@ -3023,25 +3163,64 @@ module greenling_a2a_tb;
   endtask
 
   task automatic test_early_rank();
+    // first command after power-on, at rank 1
+    if (part_on("early_rank", "early_power_on")) begin
+      enter_part();
+      quick_settings();
+      configure(1, 2, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+      credit_ahead_of_command("power-on at rank 1", 48'h0600_0000_0000, 48'h0610_0000_0000, 8'hFF);
+    end
+
+    // one exchange at rank 0, then RANK changes and the peer starts first
+    if (part_on("early_rank", "early_rank_change")) begin
+      enter_part();
+      quick_settings();
+      configure(0, 2, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+      run_exchange(48'h0600_0000_0000, 48'h0620_0000_0000, 1, next_tag());
+      wait_idle();
+      reg_write_one(REG_RANK, 1);
+      credit_ahead_of_command("RANK changed from 0 to 1", 48'h0600_0000_0000, 48'h0630_0000_0000,
+                              next_tag());
+    end
+
+    // credits that arrive while the configuration copy is taken
+    if (part_on("early_rank", "early_copy")) begin
+      enter_part();
+      quick_settings();
+      configure(1, 2, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+      early_credits_during_copy();
+    end
+
+    // A core reset leaves the registers as they are, so the next exchange
+    // runs at the same RANK, here 3 of 4 after an idle reset and 1 of 2
+    // after a reset in mid-exchange
+    if (part_on("early_rank", "early_core_reset")) begin
+      enter_part();
+      quick_settings();
+      configure(3, 4, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+      core_reset(8);
+      wait_idle();
+      credit_ahead_of_command("core reset while idle, at rank 3", 48'h0600_0000_0000,
+                              48'h0660_0000_0000, next_tag());
+      configure(1, 2, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+      start_exchange(48'h0600_0000_0000, 48'h0670_0000_0000, 4, next_tag());
+      while (w_accepted < race_aw_mark + 6) begin
+        @(posedge clk_core);
+      end
+      core_reset(8);
+      wait_idle();
+      wait_fabric_empty();
+      credit_ahead_of_command("core reset in mid-exchange, at rank 1", 48'h0600_0000_0000,
+                              48'h0680_0000_0000, next_tag());
+    end
+  endtask
+
+  task automatic early_credits_during_copy();
     xchg_t           x;
     longint          arrive;
     int unsigned     rank;
     longint unsigned land_base;
     string           label;
-    quick_settings();
-
-    // first command after power-on, at rank 1
-    configure(1, 2, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
-    credit_ahead_of_command("power-on at rank 1", 48'h0600_0000_0000, 48'h0610_0000_0000, 8'hFF);
-
-    // one exchange at rank 0, then RANK changes and the peer starts first
-    reg_write_one(REG_RANK, 0);
-    run_exchange(48'h0600_0000_0000, 48'h0620_0000_0000, 1, 8'h00);
-    wait_idle();
-    reg_write_one(REG_RANK, 1);
-    credit_ahead_of_command("RANK changed from 0 to 1", 48'h0600_0000_0000, 48'h0630_0000_0000, 8'h01);
-
-    // credits that arrive while the configuration copy is taken
     rank = 1;
     for (int offset = 0; offset <= 30; offset++) begin
       rank = 1 - rank;
@@ -3062,21 +3241,22 @@ module greenling_a2a_tb;
   // Cut chunks sent again
   // ==========================================================================
   // Header and the first payload words of a chunk from the step's source,
-  // with its trailer when the payload is whole
-  function automatic void put_chunk(xchg_t x, int step, int chunk, int payload, longint arrive);
+  // with its trailer when asked
+  function automatic void put_chunk(xchg_t x, int step, int chunk, int payload, bit trailer,
+                                    longint arrive);
     int         port;
     int         src;
     link_word_t word;
     port = step_port(step);
     src  = step_src(x, step);
     word = '{1, 1, control_word(TYPE_HEADER, x.tag, x.rank, src, step, chunk, 0, 0, 0),
-             0, 0, 0, 0, payload == 64, step};
+             0, 0, 0, 0, trailer, step};
     fabric_put(port, arrive, word);
     for (int index = 0; index < payload; index++) begin
       word = '{1, 0, payload_word(x.tag, src, step, chunk, index), 0, 0, 0, 0, 0, 0};
       fabric_put(port, arrive + 1 + index, word);
     end
-    if (payload == 64) begin
+    if (trailer) begin
       word = '{1, 0, trailer_word(payload_crc(x.tag, src, step, chunk)), 0, 0, 0, 0, 0, 0};
       fabric_put(port, arrive + 65, word);
     end
@@ -3115,17 +3295,18 @@ module greenling_a2a_tb;
 
   // Port 1 carries step 1 from rank 9 and step 9 from rank 1, and both are
   // scripted. Rank 9's credits for step 9 are held, so that the cutting
-  // credit word is the first of them.
-  task automatic cut_with_w_held();
+  // credit word is the first of them. The cut comes after payload words of
+  // chunk 1, and the chunk is sent again 400 cycles later or never.
+  task automatic cut_with_w_held(int payload, bit resend, string label);
     xchg_t  x;
     int     parity;
     longint start;
     longint cut;
-    longint resend;
+    longint restart;
     configure(0, 10, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
     hold_cycles[9] = NEVER;
     w_ready_pct    = 0;
-    start_exchange(48'h0700_0000_0000, 48'h0710_0000_0000, 4, next_tag());
+    start_exchange(48'h0700_0000_0000, 48'h0710_0000_0000 + 48'h1_0000_0000 * payload, 4, next_tag());
     x               = contexts[current];
     parity          = parity_of(x.tag);
     sender_start[1] = NEVER;
@@ -3140,18 +3321,18 @@ module greenling_a2a_tb;
       @(posedge clk_core);
     end
 
-    // chunk 0 whole, then chunk 1 cut after four payload words
+    // chunk 0 whole, then chunk 1 cut after its payload words
     start = cycle + 32;
-    cut   = start + 71;
-    put_chunk(x, 1, 0, 64, start);
-    put_chunk(x, 1, 1, 4, start + 66);
+    cut   = start + 67 + payload;
+    put_chunk(x, 1, 0, 64, 1, start);
+    put_chunk(x, 1, 1, payload, 0, start + 66);
     place_credit(x, 9, 1, cut, 1);
     expect_protocol = 1;
     injected_cut    = 1;
 
     // step 9 whole behind the cut
     for (int chunk = 0; chunk < 4; chunk++) begin
-      put_chunk(x, 9, chunk, 64, cut + 1 + 66 * chunk);
+      put_chunk(x, 9, chunk, 64, 1, cut + 1 + 66 * chunk);
     end
     sender_next[1] = 1;
     sender_next[9] = 4;
@@ -3162,24 +3343,57 @@ module greenling_a2a_tb;
     grant_start[parity][9] = cycle;
 
     // cut chunk again 400 cycles on, then chunks 2 and 3
-    resend = cut + 400;
+    restart = cut + 400;
     while (cycle < cut + 100) begin
       @(posedge clk_core);
     end
-    for (int chunk = 1; chunk < 4; chunk++) begin
-      put_chunk(x, 1, chunk, 64, resend + 66 * (chunk - 1));
+    if (resend) begin
+      for (int chunk = 1; chunk < 4; chunk++) begin
+        put_chunk(x, 1, chunk, 64, 1, restart + 66 * (chunk - 1));
+      end
+      sender_next[1] = 4;
+      chunks_left   -= 3;
     end
-    sender_next[1] = 4;
-    chunks_left   -= 3;
-    while (cycle < resend + 3 * 66 + 20) begin
+    while (cycle < restart + 3 * 66 + 20) begin
       @(posedge clk_core);
     end
 
     w_ready_pct = 100;
-    await_landing("chunk cut by a credit word, sent again 400 cycles later with W held");
+    if (resend) begin
+      await_landing(label);
+    end else begin
+      await_lost_chunk(label, payload / 8);
+    end
     wait_done();
     wait_idle();
     wait_fabric_empty();
+  endtask
+
+  // Step 1 cannot complete without chunk 1, so the exchange ends with the
+  // time-out. The complete rows of the cut chunk and every chunk of step 9
+  // must still reach memory, well before the time-out of 3000.
+  task automatic await_lost_chunk(string label, int rows);
+    xchg_t  x;
+    int     landed;
+    bit     done;
+    longint start;
+    x              = contexts[current];
+    expect_timeout = 1;
+    start          = cycle;
+    done           = 0;
+    while (!done) begin
+      landed = $countones(land_seen[1][0]);
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        landed += $countones(land_seen[9][chunk]);
+      end
+      done = w_rows[1][1] == rows && landed == 5 * 8;
+      if (!done && (current < 0 || cycle > start + 2000)) begin
+        report_steps();
+        fail($sformatf("%s: expected the %0d complete rows of step 1 chunk 1 written and 40 rows of step 1 chunk 0 and step 9 landed, saw %0d rows written and %0d landed",
+                       label, rows, w_rows[1][1], landed));
+      end
+      @(posedge clk_core);
+    end
   endtask
 
   // Steps 1 and 9 of port 1 have 12 chunks each, so the peer sends as fast as
@@ -3208,9 +3422,26 @@ module greenling_a2a_tb;
   endtask
 
   task automatic test_cut_resend();
-    quick_settings();
-    cut_with_w_held();
-    cut_with_w_slow();
+    if (part_on("cut_resend", "cut_early")) begin
+      enter_part();
+      quick_settings();
+      cut_with_w_held(4, 1, "chunk cut by a credit word, sent again 400 cycles later with W held");
+    end
+    if (part_on("cut_resend", "cut_slow")) begin
+      enter_part();
+      quick_settings();
+      cut_with_w_slow();
+    end
+    if (part_on("cut_resend", "cut_whole_resent")) begin
+      enter_part();
+      quick_settings();
+      cut_with_w_held(64, 1, "chunk cut before its trailer, sent again 400 cycles later with W held");
+    end
+    if (part_on("cut_resend", "cut_whole_lost")) begin
+      enter_part();
+      quick_settings();
+      cut_with_w_held(64, 0, "chunk cut before its trailer and never sent again, with W held");
+    end
   endtask
 
   // ==========================================================================
@@ -3406,7 +3637,7 @@ module greenling_a2a_tb;
       end
       flow_clear();
       run_exchange(48'h0300_0000_0000 + 48'h0010_0000_0000 * round,
-                   48'h0380_0000_0000 + 48'h0010_0000_0000 * round, 12, 8'hC0 + round);
+                   48'h0380_0000_0000 + 48'h0010_0000_0000 * round, 12, next_tag());
       flow_count_check(15 * 12);
       wait_idle();
       wait_fabric_empty();
@@ -3455,7 +3686,7 @@ module greenling_a2a_tb;
       for (int port = 0; port < PORTS; port++) begin
         fabric_latency[port] = random_range(100, 119);
       end
-      for (int stream = 0; stream < 10; stream++) begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
         stream_first[stream] = 0;
         stream_last[stream]  = 0;
         stream_total[stream] = 0;
@@ -3464,7 +3695,7 @@ module greenling_a2a_tb;
 
       measuring = 1;
       run_exchange(48'h0400_0000_0000 + 48'h0010_0000_0000 * round,
-                   48'h0480_0000_0000 + 48'h0010_0000_0000 * round, 3, 8'h60 + round);
+                   48'h0480_0000_0000 + 48'h0010_0000_0000 * round, 3, next_tag());
       measuring = 0;
       flow_count_check(127 * 3);
 
@@ -3474,7 +3705,7 @@ module greenling_a2a_tb;
       end
       per_chunk = real'(flow_credit_words) / flow_chunks;
       $display("exchange %02h: %0d credit words for %0d chunks (%.3f a chunk), read %.1f%%, write %.1f%%, link %.1f%%, window %0d cycles",
-               8'h60 + round, flow_credit_words, flow_chunks, per_chunk, figure[0], figure[1],
+               last_tag, flow_credit_words, flow_chunks, per_chunk, figure[0], figure[1],
                figure[2], window_end - window_start + 1);
       credit_words += flow_credit_words;
       chunks       += flow_chunks;
@@ -3507,13 +3738,6 @@ module greenling_a2a_tb;
   localparam int AT_RESPONSE   = 0;
   localparam int AT_READ_BEAT  = 1;
   localparam int AT_COMPLETION = 2;
-
-  int unsigned run_part;
-
-  // A run may be cut to one of its parts with +part=N
-  function automatic bit part_on(int part);
-    return run_part == 0 || run_part == part;
-  endfunction
 
   function automatic int responses_owed();
     int count;
@@ -3590,7 +3814,6 @@ module greenling_a2a_tb;
     before_edge_with(kind, what);
     reset_edge = cycle + 1;
     rst_core_n = 1'b0;
-    abort_for_core_reset();
     wait_cycles(8);
     #0.4;
     rst_core_n = 1'b1;
@@ -3635,7 +3858,6 @@ module greenling_a2a_tb;
     cmd_tag       <= request_tag;
     #(last_core_edge + core_edge_period - 0.2 - $realtime);
     rst_cfg_n = 1'b0;
-    shadow_defaults();
 
     // The copy meets the reset, so the command completes with the config bit
     expect_config = 1;
@@ -3669,7 +3891,6 @@ module greenling_a2a_tb;
       fail($sformatf("completion of exchange %02h at the edge of cycle %0d, 200 ps into a core reset: a host 300 ps from the pin sees cmd_done_valid %b, one 50 ps from it sees %b",
                      tag, reset_edge, seen_done_at_edge, near_done_at_edge));
     end
-    abort_for_core_reset();
     wait_cycles(7);
     #0.4;
     rst_core_n = 1'b1;
@@ -3679,28 +3900,37 @@ module greenling_a2a_tb;
     wait_idle();
   endtask
 
-  task automatic test_reset_edges();
-    if (!$value$plusargs("part=%d", run_part)) begin
-      run_part = 0;
-    end
-    closing_edge_free = 1;
-    edge_watch        = 1;
-    if (part_on(1)) begin
-      reset_at_transfer(AT_RESPONSE, "the memory offered a B response with axi_bready at 1",
-                        48'h0200_0000_0000, 48'h0204_0000_0000);
-    end
-    if (part_on(2)) begin
-      reset_at_transfer(AT_READ_BEAT, "the memory offered an R beat with axi_rready at 1",
-                        48'h0210_0000_0000, 48'h0214_0000_0000);
-    end
-    if (part_on(3)) begin
-      reset_at_command();
-    end
-    if (part_on(4)) begin
-      reset_at_completion();
-    end
+  function automatic void check_edge_changes();
     if (off_edge_change != "") begin
       fail($sformatf("a handshake output changed between clock edges: %s", off_edge_change));
+    end
+  endfunction
+
+  task automatic test_reset_edges_core();
+    if (part_on("reset_edges", "edge_response")) begin
+      enter_part();
+      reset_at_transfer(AT_RESPONSE, "the memory offered a B response with axi_bready at 1",
+                        48'h0200_0000_0000, 48'h0204_0000_0000);
+      check_edge_changes();
+    end
+    if (part_on("reset_edges", "edge_read_beat")) begin
+      enter_part();
+      reset_at_transfer(AT_READ_BEAT, "the memory offered an R beat with axi_rready at 1",
+                        48'h0210_0000_0000, 48'h0214_0000_0000);
+      check_edge_changes();
+    end
+    if (part_on("reset_edges", "edge_completion")) begin
+      enter_part();
+      reset_at_completion();
+      check_edge_changes();
+    end
+  endtask
+
+  task automatic test_reset_edges_config();
+    if (part_on("reset_edges", "edge_command")) begin
+      enter_part();
+      reset_at_command();
+      check_edge_changes();
     end
   endtask
 
@@ -3738,16 +3968,14 @@ module greenling_a2a_tb;
 
     // config reset alone
     rst_cfg_n = 1'b0;
-    shadow_defaults();
     repeat (8) @(posedge clk_cfg);
 
     // Core reset alone. The memory answers again from the next edge, so
     // that the waiting AR and AW are taken at the second edge of the reset
-    // and the requests behind them are offered within the bench's window.
+    // and the engine loads the requests behind them before edge 4.
     @(posedge clk_core);
     #(after_edge);
     rst_core_n = 1'b0;
-    abort_for_core_reset();
     ar_ready_pct = 100;
     aw_ready_pct = 100;
     w_ready_pct  = 100;
@@ -3766,14 +3994,12 @@ module greenling_a2a_tb;
   endtask
 
   task automatic test_handover();
-    if (!$value$plusargs("part=%d", run_part)) begin
-      run_part = 0;
-    end
-    closing_edge_free = 1;
-    if (part_on(1)) begin
+    if (part_on("handover", "handover_5ps")) begin
+      enter_part();
       handover(0.3, 0.005, 48'h0300_0000_0000, 48'h0304_0000_0000);
     end
-    if (part_on(2)) begin
+    if (part_on("handover", "handover_800ps")) begin
+      enter_part();
       handover(0.5, 0.8, 48'h0310_0000_0000, 48'h0314_0000_0000);
     end
   endtask
@@ -3788,9 +4014,24 @@ module greenling_a2a_tb;
     empty_word = '{0, 0, '0, 0, 0, 0, 0, 0, 0};
     edge_watch         = 0;
     off_edge_change    = "";
-    closing_edge_free  = 0;
-    core_low_edges     = 0;
     after_core_reset   = 0;
+    abort_pending      = 0;
+    ar_held_left       = 0;
+    aw_held_left       = 0;
+    core_fall_time     = 0;
+    core_rise_time     = -1;
+    cfg_fall_time      = 0;
+    cfg_rise_time      = -1;
+    core_fall_edges    = 0;
+    core_rise_edges    = 0;
+    core_fall_slack    = 0;
+    core_rise_slack    = 0;
+    cfg_fall_core_edges = 0;
+    cfg_fall_core_slack = 0;
+    cfg_fall_edges     = 0;
+    cfg_rise_edges     = 0;
+    cfg_fall_slack     = 0;
+    cfg_rise_slack     = 0;
     last_core_edge     = 0;
     core_edge_period   = 0;
     seen_done_at_edge  = 0;
@@ -3811,9 +4052,6 @@ module greenling_a2a_tb;
     last_progress      = 0;
     last_activity      = 0;
     measuring          = 0;
-    core_reset_history = '0;
-    cfg_reset_history  = '0;
-    cfg_low_core_edges = 0;
     reset_generation   = 0;
     aborted_context    = -1;
     early_armed        = 0;
@@ -3903,10 +4141,13 @@ module greenling_a2a_tb;
     for (int id = 0; id < 8; id++) begin
       b_last_due[id] = 0;
     end
-    for (int stream = 0; stream < 10; stream++) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
       stream_first[stream] = 0;
       stream_last[stream]  = 0;
       stream_total[stream] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      rx_position[port] = 0;
     end
     for (int index = 0; index < RECORD_CYCLES; index++) begin
       activity[index] = '0;
@@ -3962,30 +4203,73 @@ module greenling_a2a_tb;
       fail("the model's CRC-32C check value is wrong");
     end
 
+    if (!$value$plusargs("part=%s", run_part)) begin
+      run_part = "";
+    end
+    parts_run = 0;
+
     power_on_reset();
+    edge_watch = 1;
     case (test_name)
       "workload":   test_workload();
       "small":      test_small();
       "stalls":     test_stalls();
       "withhold":   test_withhold();
-      "errors":     test_errors();
+      "errors": begin
+        if (part_on("errors")) begin
+          enter_part();
+          test_errors();
+        end
+        test_cut_resend();
+      end
       "timeout":    test_timeout();
-      "core_reset": test_core_reset();
-      "cfg_reset":  test_cfg_reset();
+      "core_reset": begin
+        if (part_on("core_reset")) begin
+          enter_part();
+          test_core_reset();
+        end
+        test_reset_edges_core();
+        test_handover();
+      end
+      "cfg_reset": begin
+        if (part_on("cfg_reset")) begin
+          enter_part();
+          test_cfg_reset();
+        end
+        test_reset_edges_config();
+      end
       "skew":       test_skew();
-      "registers":  test_registers();
+
+      // The first case of early_rank is the first command after power-on
+      "registers": begin
+        test_early_rank();
+        if (part_on("registers")) begin
+          enter_part();
+          test_registers();
+        end
+      end
       "slots":      test_slots();
-      "early_rank": test_early_rank();
-      "cut_resend": test_cut_resend();
-      "bubbles":    test_bubbles();
-      "framing":    test_framing();
-      "reset_edges": test_reset_edges();
-      "handover":    test_handover();
+      "flow": begin
+        if (part_on("bubbles")) begin
+          enter_part();
+          test_bubbles();
+        end
+        if (part_on("framing")) begin
+          enter_part();
+          test_framing();
+        end
+      end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+    if (run_part != "" && parts_run == 0) begin
+      fail($sformatf("run %s has no part %s", test_name, run_part));
+    end
     wait_idle();
     if (done_count == 0) begin
       fail("no exchange completed");
+    end
+    if (off_edge_change != "") begin
+      fail($sformatf("a handshake output changed between clock edges: %s", off_edge_change));
     end
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
