@@ -62,7 +62,8 @@
       "+test=cfg_reset",
       "+test=skew",
       "+test=registers",
-      "+test=slots"
+      "+test=slots",
+      "+test=flow"
     ]
   },
   "spec": "doc/spec.rst",
