@@ -57,6 +57,21 @@ lines for the 1% setting at b79e649::
       FIGURE link_word_pct 98.8
       FIGURE cycles 9466
 
+The bench then took the window of specification section 14 (from the last
+stream to start to the first to stop), its peer ranks the credit-word rule
+of interface section 2.4, and the workload its conditions (``WINDOW`` = 127,
+fabric latency 100 to 119 cycles). The same command on that bench and the
+RTL of 7afb9da gave the figures below, which section 14 now cites.
+
+==================  ===================  =======
+``axi_wready`` low  read / write / link  cycles
+==================  ===================  =======
+0%                  97.7 / 96.4 / 99.7   9,239
+1%                  97.8 / 94.2 / 100.0  9,506
+2%                  97.8 / 87.5 / 100.0  10,046
+5%                  97.9 / 72.8 / 100.0  11,948
+==================  ===================  =======
+
 2 Cause
 =======
 

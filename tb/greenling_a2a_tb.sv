@@ -2149,7 +2149,7 @@ module greenling_a2a_tb;
     start_skew         = 0;
     // Eight landing chunks cover a fabric latency of about 120 cycles each way
     for (int port = 0; port < PORTS; port++) begin
-      fabric_latency[port] = random_range(100, 120);
+      fabric_latency[port] = random_range(100, 119);
     end
   endfunction
 
@@ -2258,7 +2258,7 @@ module greenling_a2a_tb;
     end
     w_ready_pct = 100 - w_low_pct;
 
-    configure(37, 128, 128, 64'h0001_0000, 64'h0001_0000, 0, 5'h1F);
+    configure(37, 128, 127, 64'h0001_0000, 64'h0001_0000, 0, 5'h1F);
     measuring = 1;
     run_exchange(48'h0100_0000_0000, 48'h0200_0000_0000, chunks, 8'h21);
     measuring = 0;
