@@ -1,0 +1,111 @@
+======================================================================
+rtl_mend_1: six function defects at the ports, mended and tested
+======================================================================
+
+1 Defects
+=========
+
+Six defects were found at the block's ports on the RTL of 692324f (frozen at
+5365178). Each is mended at its cause, and each has a bench part that fails
+on that RTL and passes on the mended one. The mends are listed below.
+
+===  ==========================================  ===============  ==========================================
+No.  Defect                                      Commits          Mend
+===  ==========================================  ===============  ==========================================
+1    Early credits for a new ``RANK`` dropped    a2bb883          an early-credit entry keeps its ``dest``
+     until the configuration copy is loaded                       and is judged when its step opens
+2    Idle cycles between back-to-back chunks     2d2a213          a header leaves in the cycle its first
+     of one peer                                                  payload word is written
+3    A cut chunk sent again loses a later        b79e649,         a cut chunk keeps its landing stage for
+     chunk of its port while rows wait for W     abd3882          the same chunk sent again, and its rows
+                                                                  are written at once
+4    Credit words take more link time than       47c2993          a credit word waits for three owed
+     the framing table                                            credits or the step's last grant
+5    Handshake outputs fall between edges        e1939b6          resets are sampled at edges, and every
+     with a reset                                                 handshake output comes from registers
+6    Reset pins ORed ahead of the AXI reset      b62c13a          both resets together are taken from the
+     synchronizer                                                 two synchronized levels
+===  ==========================================  ===============  ==========================================
+
+The sign-off configurations' reset crossings now name only the
+synchronizers' first stages (6a95cbb). The specification, the interface
+specification, the integration notes and the design review state what the
+mended RTL does.
+
+2 Bench
+=======
+
+The new parts sit in the sign-off bench's twelve runs (the eleven runs
+before, and ``flow``). Each part can be run alone with ``+part=NAME``. The
+bench of e5fc5ba was built with the RTL files of 692324f, and each part run
+alone gave the first failure below.
+
+==================  ========  ============================================================================
+Part                Defect    First failure on the RTL of 692324f
+==================  ========  ============================================================================
+early_power_on      1         power-on at rank 1: saw no chunk in the 1500 cycles after the command
+early_rank_change   1         RANK changed from 0 to 1: saw no chunk
+early_copy          1         rank 1, credit 2 cycles after the command: saw no chunk
+early_core_reset    1         core reset while idle, at rank 3: saw no chunk
+bubbles             2         27 idle cycles on link_tx_valid before a credited and staged chunk, port 2
+cut_early           3         0 of 8 rows of step 1 chunk 3 and no row landing for 1000 cycles
+cut_whole_resent    3         0 of 8 rows of step 1 chunk 3 and no row landing for 1000 cycles
+cut_slow            3         2 of 8 rows of step 1 chunk 10
+framing             4         1001 credit words for 1143 chunks at cmd_chunks 3 (0.876 a chunk)
+edge_response       5         cmd_ready still 0 200 cycles after the memory was last owed a transfer
+edge_read_beat      5         cmd_ready still 0 200 cycles after the memory was last owed a transfer
+edge_command        5         cmd_ready while exchange 01 runs: taken at cycle 176, not completed
+edge_completion     5         a host 300 ps from the pin sees cmd_done_valid 1, one 50 ps from it sees 0
+handover_5ps        6         AR changes before it is accepted (axi_arvalid 0)
+handover_800ps      6         AR changes before it is accepted (axi_arvalid 0)
+==================  ========  ============================================================================
+
+The parts cut_slow, bubbles, framing, edge_response and edge_read_beat show
+the lines above with the bench's check of the engine's credit words turned
+off in a copy, because on the old RTL that check fires first (a credit word
+of 1 for a step that holds 1 of its 12 credits). The part cut_whole_lost (a
+chunk cut after its 64th payload word and never sent again) passes on
+692324f and fails on b79e649, where the cut stage held its last row back (7
+of 8 rows written). It passes from abd3882 on.
+
+On 75be98a every run passes (``make -f tb/bench.mk bench``, 4 threads, in
+33 s of run time together):
+
+====================  =========
+Run                   Cycles
+====================  =========
+workload              9,239
+small                 25,541
+stalls                15,673
+withhold              40,062
+errors                30,215
+timeout               6,501
+core_reset            19,053
+cfg_reset             23,052
+skew                  26,408
+registers             22,594
+slots                 13,275
+flow                  18,852
+====================  =========
+
+The workload run reads 97.7% read beats, 96.4% write beats and 99.7% link
+words. The flow run reads 0.333 credit words a chunk at ``cmd_chunks`` = 3.
+The workload over seeds 1 to 32 at ``cmd_chunks`` of 3, 4 and 8 met every
+goal in all 96 runs (specification, section 14).
+
+3 Not covered
+=============
+
+- The bench's cut injection hits the cycle in which a held stage is resumed
+  as it leaves the row order only in a scratch bench that was not kept, so
+  that path of abd3882 is not covered by the committed runs.
+- A resent chunk that is cut a second time, and an early-credit entry
+  replaced by a credit with another ``dest``, are not run.
+- The closing edges after a reset's release (top logic from edge 4, slices
+  from edge 6) are not judged by the bench. Its resets last 2 to 6 cycles,
+  shorter than the 8 cycles of the integration notes.
+- Only one reset timing is driven between edges: 200 ps before an edge, with
+  the memory and host 300 ps and 50 ps from the pins.
+- A wrong ``dest`` on a credit for the early-credit table replaces that
+  parity's entries, so a misaddressed word that passes its check can cost a
+  peer's credits and end in a time-out.
