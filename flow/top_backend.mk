@@ -63,9 +63,11 @@ route-top: grt-top
 # (top_route_6: +2.4 ps at FF in both, and in sign-off), so the margins are
 # 2 ps: each buffer kept for the other 4 ps cost 13 to 16 ps of setup at SS
 # on the link inputs into the slices.
-# Last, SS once more alone: with both corners loaded, the port budgets count
-# from a register chosen for both, which sign-off, one corner a session,
-# does not choose.
+# With both corners loaded, the port budgets count from a register chosen
+# for both, which sign-off, one corner a session, does not choose. So the
+# ends that the trim works on are listed by a session of SS alone
+# (top_setup_ends.tcl, to TOP_TRIM_SETUP_MARGIN), and SS is repaired once
+# more alone at the end.
 # Times in ps.
 TOP_ECO_HOLD_MARGIN    ?= 2
 TOP_TRIM_HOLD_MARGIN   ?= 2
@@ -79,7 +81,7 @@ TOP_LINK_HOLD_MARGIN   ?= 1
 TOP_TRIM_SETUP_MARGIN  ?= 3
 
 eco-top: route-top
-	$(call stage,eco-top,$(STAMPS)/route-top $(ROOT)/flow/top_backend.mk $(call TOP_BACK_SCRIPT,top_eco.tcl top_eco_trim.tcl link_chains.tcl top_fastroute.tcl) $(EXTRACT_SCRIPTS), \
+	$(call stage,eco-top,$(STAMPS)/route-top $(ROOT)/flow/top_backend.mk $(call TOP_BACK_SCRIPT,top_eco.tcl top_setup_ends.tcl top_eco_trim.tcl link_chains.tcl top_fastroute.tcl) $(EXTRACT_SCRIPTS), \
 	  cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_eco.odb && \
 	  for corner in SS FF; do \
 	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_in.odb && \
@@ -91,8 +93,15 @@ eco-top: route-top
 	    grep -h -E '^(before|after) ECO|^ECO:|^nothing' $(TOP_BUILD)/eco_$$corner.log; \
 	  done; \
 	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_in.odb && \
+	  env DESIGN_DB=$(TOP_RESULTS)/5_4_eco_in.odb DESIGN_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/eco \
+	      PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) \
+	      TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) SETUP_ENDS=$(TOP_BUILD)/eco/setup_ends_SS.tsv \
+	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/top_setup_ends.tcl > $(TOP_BUILD)/eco_ends.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/eco_ends.log; exit 1; }; \
+	  grep -h '^setup ends' $(TOP_BUILD)/eco_ends.log; \
 	  env DESIGN_DB=$(TOP_RESULTS)/5_4_eco_in.odb OUT_DB=$(TOP_RESULTS)/5_4_eco.odb \
 	      DESIGN_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
+	      SETUP_ENDS=$(TOP_BUILD)/eco/setup_ends_SS.tsv \
 	      BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN) \
 	      TRIM_REPAIR_MARGIN=$(TOP_TRIM_REPAIR_MARGIN) TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) \
 	      LINK_HOLD_MARGIN=$(TOP_LINK_HOLD_MARGIN) NUM_CORES=$(LAYOUT_CORES) \

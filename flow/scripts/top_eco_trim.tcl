@@ -81,9 +81,27 @@ proc step {from to} {
   expr {max($to_rise - $from_rise, $to_fall - $from_fall)}
 }
 
-# Every end that misses setup at SS, worst first
-set path_ends [sta::find_timing_paths -path_delay max -corner slow -sort_by_slack \
-                 -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+# Every end that misses setup at SS, worst first, as the session of SS alone
+# listed them (top_setup_ends.tcl); this session's slow reading of the ports
+# is not used to choose
+set path_ends {}
+set handle [open $::env(SETUP_ENDS)]
+foreach line [split [string trim [read $handle]] \n] {
+  set name [lindex [split $line \t] 0]
+  if {$name eq ""} {
+    continue
+  }
+  set object [get_ports -quiet $name]
+  if {![llength $object]} {
+    set object [get_pins -quiet $name]
+  }
+  if {![llength $object]} {
+    error "end $name of $::env(SETUP_ENDS) is not in the database"
+  }
+  lappend path_ends {*}[sta::find_timing_paths -path_delay max -corner slow -to $object \
+                          -group_path_count 1 -endpoint_path_count 1]
+}
+close $handle
 set chosen {}
 set removed [dict create]
 set ends 0
@@ -101,7 +119,9 @@ foreach path_end $path_ends {
     if {![regexp {^(.+)/(Y|Q|QN)$} [get_full_name $pin] -> inst output]} {
       continue
     }
-    if {$output eq "Y" && [string match hold* $inst]} {
+    # Hold delay cells (HB*) stay: remove_buffers takes buffers only
+    if {$output eq "Y" && [string match hold* $inst]
+        && [string match BUF* [[[$block findInst $inst] getMaster] getName]]} {
       set delay [step $previous_output $pin]
       if {[dict exists $removed $inst]} {
         # Taken out for an end before: its delay is gone from this one too
