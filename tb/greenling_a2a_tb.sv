@@ -1003,6 +1003,7 @@ module greenling_a2a_tb;
       if (measuring && current >= 0 && !valid) begin
         idle_cycles[port][credit_ready(port) ? 1 : 0]++;
       end
+
       tx_waiting[port]    = valid && !ready;
       tx_prev_first[port] = first;
       tx_prev_data[port]  = word;
@@ -3293,66 +3294,88 @@ module greenling_a2a_tb;
     end
   endtask
 
-  // Port 1 carries step 1 from rank 9 and step 9 from rank 1, and both are
-  // scripted. Rank 9's credits for step 9 are held, so that the cutting
-  // credit word is the first of them. The cut comes after payload words of
-  // chunk 1, and the chunk is sent again 400 cycles later or never.
-  task automatic cut_with_w_held(int payload, bit resend, string label);
+  // With 17 ranks every port carries two steps, first_step(port) and that
+  // step plus 8, and all of them are scripted. The source's credits for the
+  // second step are held, so that the cutting credit word is the first of
+  // them. On every port the cut comes after payload words of chunk 1 of the
+  // first step, and that chunk is sent again 400 cycles later or never. With
+  // W running, the complete rows of the cut attempt are written before the
+  // chunk comes again.
+  task automatic cut_on_every_port(int payload, bit resend, bit hold_w, string label);
     xchg_t  x;
     int     parity;
+    int     low;
+    int     high;
     longint start;
     longint cut;
     longint restart;
-    configure(0, 10, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
-    hold_cycles[9] = NEVER;
-    w_ready_pct    = 0;
+    configure(0, 17, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+    for (int port = 0; port < PORTS; port++) begin
+      hold_cycles[first_step(port) + 8] = NEVER;
+    end
+    w_ready_pct = hold_w ? 0 : 100;
     start_exchange(48'h0700_0000_0000, 48'h0710_0000_0000 + 48'h1_0000_0000 * payload, 4, next_tag());
-    x               = contexts[current];
-    parity          = parity_of(x.tag);
-    sender_start[1] = NEVER;
-    sender_start[9] = NEVER;
+    x      = contexts[current];
+    parity = parity_of(x.tag);
+    for (int port = 0; port < PORTS; port++) begin
+      sender_start[first_step(port)]     = NEVER;
+      sender_start[first_step(port) + 8] = NEVER;
+    end
 
-    // whole landing pool of port 1 granted
-    while (sender_credits[1] < 4 || sender_credits[9] < 4) begin
-      if (cycle > accept_cycle + 1000) begin
-        fail($sformatf("port 1 granted %0d credits of step 1 and %0d of step 9, expected 4 of each",
-                       sender_credits[1], sender_credits[9]));
+    // whole landing pool of every port granted
+    for (int port = 0; port < PORTS; port++) begin
+      low  = first_step(port);
+      high = low + 8;
+      while (sender_credits[low] < 4 || sender_credits[high] < 4) begin
+        if (cycle > accept_cycle + 1000) begin
+          fail($sformatf("port %0d granted %0d credits of step %0d and %0d of step %0d, expected 4 of each",
+                         port, sender_credits[low], low, sender_credits[high], high));
+        end
+        @(posedge clk_core);
       end
-      @(posedge clk_core);
     end
 
     // chunk 0 whole, then chunk 1 cut after its payload words
     start = cycle + 32;
     cut   = start + 67 + payload;
-    put_chunk(x, 1, 0, 64, 1, start);
-    put_chunk(x, 1, 1, payload, 0, start + 66);
-    place_credit(x, 9, 1, cut, 1);
+    for (int port = 0; port < PORTS; port++) begin
+      low  = first_step(port);
+      high = low + 8;
+      put_chunk(x, low, 0, 64, 1, start);
+      put_chunk(x, low, 1, payload, 0, start + 66);
+      place_credit(x, high, 1, cut, 1);
+
+      // second step whole behind the cut
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        put_chunk(x, high, chunk, 64, 1, cut + 1 + 66 * chunk);
+      end
+      sender_next[low]  = 1;
+      sender_next[high] = 4;
+      chunks_left      -= 5;
+    end
     expect_protocol = 1;
     injected_cut    = 1;
-
-    // step 9 whole behind the cut
-    for (int chunk = 0; chunk < 4; chunk++) begin
-      put_chunk(x, 9, chunk, 64, 1, cut + 1 + 66 * chunk);
-    end
-    sender_next[1] = 1;
-    sender_next[9] = 4;
-    chunks_left   -= 5;
     while (cycle < cut) begin
       @(posedge clk_core);
     end
-    grant_start[parity][9] = cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      grant_start[parity][first_step(port) + 8] = cycle;
+    end
 
-    // cut chunk again 400 cycles on, then chunks 2 and 3
+    // cut chunks again 400 cycles on, then chunks 2 and 3
     restart = cut + 400;
     while (cycle < cut + 100) begin
       @(posedge clk_core);
     end
     if (resend) begin
-      for (int chunk = 1; chunk < 4; chunk++) begin
-        put_chunk(x, 1, chunk, 64, 1, restart + 66 * (chunk - 1));
+      for (int port = 0; port < PORTS; port++) begin
+        low = first_step(port);
+        for (int chunk = 1; chunk < 4; chunk++) begin
+          put_chunk(x, low, chunk, 64, 1, restart + 66 * (chunk - 1));
+        end
+        sender_next[low] = 4;
+        chunks_left     -= 3;
       end
-      sender_next[1] = 4;
-      chunks_left   -= 3;
     end
     while (cycle < restart + 3 * 66 + 20) begin
       @(posedge clk_core);
@@ -3369,51 +3392,73 @@ module greenling_a2a_tb;
     wait_fabric_empty();
   endtask
 
-  // Step 1 cannot complete without chunk 1, so the exchange ends with the
-  // time-out. The complete rows of the cut chunk and every chunk of step 9
-  // must still reach memory, well before the time-out of 3000.
+  // No first step can complete without its chunk 1, so the exchange ends
+  // with the time-out. The complete rows of every cut chunk, and every
+  // chunk of the other steps, must still reach memory well before the
+  // time-out of 3000.
   task automatic await_lost_chunk(string label, int rows);
-    xchg_t  x;
-    int     landed;
     bit     done;
+    int     low;
+    int     landed;
+    int     short_port;
     longint start;
-    x              = contexts[current];
     expect_timeout = 1;
     start          = cycle;
     done           = 0;
     while (!done) begin
-      landed = $countones(land_seen[1][0]);
-      for (int chunk = 0; chunk < 4; chunk++) begin
-        landed += $countones(land_seen[9][chunk]);
+      done       = 1;
+      short_port = -1;
+      for (int port = 0; port < PORTS; port++) begin
+        low    = first_step(port);
+        landed = $countones(land_seen[low][0]);
+        for (int chunk = 0; chunk < 4; chunk++) begin
+          landed += $countones(land_seen[low + 8][chunk]);
+        end
+        if (w_rows[low][1] != rows || landed != 5 * 8) begin
+          done = 0;
+          if (short_port < 0) begin
+            short_port = port;
+          end
+        end
       end
-      done = w_rows[1][1] == rows && landed == 5 * 8;
       if (!done && (current < 0 || cycle > start + 2000)) begin
         report_steps();
-        fail($sformatf("%s: expected the %0d complete rows of step 1 chunk 1 written and 40 rows of step 1 chunk 0 and step 9 landed, saw %0d rows written and %0d landed",
-                       label, rows, w_rows[1][1], landed));
+        low    = first_step(short_port);
+        landed = $countones(land_seen[low][0]);
+        for (int chunk = 0; chunk < 4; chunk++) begin
+          landed += $countones(land_seen[low + 8][chunk]);
+        end
+        fail($sformatf("%s: expected on port %0d the %0d complete rows of step %0d chunk 1 written and 40 rows of step %0d chunk 0 and step %0d landed, saw %0d rows written and %0d landed",
+                       label, short_port, rows, low, low, low + 8, w_rows[low][1], landed));
       end
       @(posedge clk_core);
     end
   endtask
 
-  // Steps 1 and 9 of port 1 have 12 chunks each, so the peer sends as fast as
-  // landing stages free. It cuts chunk 10 of step 1 and sends it again at
-  // once, while the cut stage waits behind rows that W drains slowly.
+  // The peer sends the 12 chunks of each step as fast as landing stages
+  // free. Each round cuts chunk 10 of the first step of another port and
+  // sends it again at once, while the cut stage waits behind rows that W
+  // drains slowly.
   task automatic cut_with_w_slow();
     string label;
+    int    port;
+    int    step;
     configure(3, 10, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
     for (int round = 0; round < 5; round++) begin
+      port        = (1 + 3 * round) % PORTS;
+      step        = first_step(port);
       w_ready_pct = 60 + 10 * round;
-      label       = $sformatf("chunk cut and sent again at once, axi_wready in %0d%% of cycles", w_ready_pct);
+      label       = $sformatf("chunk of port %0d cut and sent again at once, axi_wready in %0d%% of cycles",
+                              port, w_ready_pct);
       $display("%s", label);
       start_exchange(48'h0720_0000_0000, 48'h0730_0000_0000 + 48'h1_0000_0000 * round, 12, next_tag());
-      while (sender_next[1] < 10) begin
+      while (sender_next[step] < 10) begin
         if (current < 0) begin
           fail($sformatf("%s: the exchange ended before the cut", label));
         end
         @(posedge clk_core);
       end
-      inject(1, 0, INJECT_CUT, 1);
+      inject(port, 0, INJECT_CUT, step);
       await_landing(label);
       wait_done();
       w_ready_pct = 100;
@@ -3425,7 +3470,7 @@ module greenling_a2a_tb;
     if (part_on("cut_resend", "cut_early")) begin
       enter_part();
       quick_settings();
-      cut_with_w_held(4, 1, "chunk cut by a credit word, sent again 400 cycles later with W held");
+      cut_on_every_port(4, 1, 1, "chunk cut by a credit word, sent again 400 cycles later with W held");
     end
     if (part_on("cut_resend", "cut_slow")) begin
       enter_part();
@@ -3435,12 +3480,17 @@ module greenling_a2a_tb;
     if (part_on("cut_resend", "cut_whole_resent")) begin
       enter_part();
       quick_settings();
-      cut_with_w_held(64, 1, "chunk cut before its trailer, sent again 400 cycles later with W held");
+      cut_on_every_port(64, 1, 1, "chunk cut before its trailer, sent again 400 cycles later with W held");
+    end
+    if (part_on("cut_resend", "cut_rows_written")) begin
+      enter_part();
+      quick_settings();
+      cut_on_every_port(20, 1, 0, "chunk cut after two rows, which are written before it is sent again 400 cycles later");
     end
     if (part_on("cut_resend", "cut_whole_lost")) begin
       enter_part();
       quick_settings();
-      cut_with_w_held(64, 0, "chunk cut before its trailer and never sent again, with W held");
+      cut_on_every_port(64, 0, 1, "chunk cut before its trailer and never sent again, with W held");
     end
   endtask
 
