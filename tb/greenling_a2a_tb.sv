@@ -276,6 +276,8 @@ module greenling_a2a_tb;
   bit           tx_waiting [PORTS];
   bit           tx_prev_first [PORTS];
   logic [127:0] tx_prev_data [PORTS];
+  longint       tx_gap_cycle [PORTS];
+  int           tx_gap_words [PORTS];
 
   // Throughput record. Streams 0 to 7 are the ports sending, 8 is R, 9 is W
   // and 10 to 17 are the ports receiving. Only the first ten count words.
@@ -1002,6 +1004,20 @@ module greenling_a2a_tb;
       end
       if (measuring && current >= 0 && !valid) begin
         idle_cycles[port][credit_ready(port) ? 1 : 0]++;
+      end
+
+      // Idle cycles inside a chunk
+      // An idle cycle with link_tx_ready 1 is judged when the chunk goes on,
+      // because a time-out or a core reset may leave the chunk unfinished.
+      if (!chunk_open[port]) begin
+        tx_gap_cycle[port] = -1;
+      end else if (!valid && ready === 1'b1 && tx_gap_cycle[port] < 0) begin
+        tx_gap_cycle[port] = cycle;
+        tx_gap_words[port] = chunk_words[port];
+      end
+      if (valid && ready && chunk_open[port] && !first && tx_gap_cycle[port] >= 0) begin
+        fail($sformatf("port %0d idle at cycle %0d with link_tx_ready 1, inside step %0d chunk %0d after %0d payload words, expected the words of a chunk back to back",
+                       port, tx_gap_cycle[port], chunk_step[port], chunk_index[port], tx_gap_words[port]));
       end
 
       tx_waiting[port]    = valid && !ready;
@@ -3707,6 +3723,50 @@ module greenling_a2a_tb;
     end
   endtask
 
+  // With 25 ranks and one chunk a step, every port opens three steps and
+  // sends a credit word for each, so its first header takes entry 3 of an
+  // empty TX buffer. The credit for that chunk is placed one cycle later
+  // against the rotation in each exchange, so the first payload words of a
+  // port are requested at all eight phases.
+  task automatic test_starts();
+    xchg_t  x;
+    int     parity;
+    longint credit_cycle;
+    quick_settings();
+    configure(0, 25, 127, 64'h4000, 64'h4000, 0, 5'h1F);
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int step = 1; step < 25; step++) begin
+        hold_cycles[step] = NEVER;
+      end
+      start_exchange(48'h0500_0000_0000 + 48'h0010_0000_0000 * offset,
+                     48'h0580_0000_0000 + 48'h0010_0000_0000 * offset, 1, next_tag());
+      x      = contexts[current];
+      parity = parity_of(x.tag);
+
+      // The peers send only after the placed credit words, which would cut
+      // a chunk of theirs. Rows and credit words are long done by then.
+      for (int step = 1; step < 25; step++) begin
+        sender_start[step] = NEVER;
+      end
+      credit_cycle = accept_cycle + 200;
+      credit_cycle = credit_cycle - credit_cycle % 8 + offset;
+      while (cycle < credit_cycle - 100) begin
+        @(posedge clk_core);
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        place_credit(x, first_step(port), 1, credit_cycle, 1);
+        grant_start[parity][first_step(port) + 8]  = credit_cycle;
+        grant_start[parity][first_step(port) + 16] = credit_cycle;
+      end
+      for (int step = 1; step < 25; step++) begin
+        sender_start[step] = credit_cycle;
+      end
+      wait_done();
+      wait_idle();
+      wait_fabric_empty();
+    end
+  endtask
+
   // Credit words and the write goal at three chunks a slice, on the workload
   // of the specification with new fabric latencies for each exchange
   task automatic test_framing();
@@ -4180,6 +4240,8 @@ module greenling_a2a_tb;
       tx_waiting[port]     = 0;
       tx_prev_first[port]  = 0;
       tx_prev_data[port]   = '0;
+      tx_gap_cycle[port]   = -1;
+      tx_gap_words[port]   = 0;
       chunk_step[port]     = 0;
       chunk_index[port]    = 0;
       chunk_words[port]    = 0;
@@ -4307,6 +4369,10 @@ module greenling_a2a_tb;
         if (part_on("framing")) begin
           enter_part();
           test_framing();
+        end
+        if (part_on("starts")) begin
+          enter_part();
+          test_starts();
         end
       end
       default:      fail($sformatf("unknown test %s", test_name));
