@@ -38,7 +38,11 @@ of ef13d97 on this build took 22 minutes (6.2 GB largest process)::
 
 A run of the same build from the tree of b86a6a6, whose bench still used
 ``WINDOW`` = 128 and fabric latency up to 120 cycles in its workload, had
-also passed (18 minutes). The figures below are the later run's.
+also passed (18 minutes). After the bench gained its check of chunks sent
+back to back and its cuts on every port, the same command from a clean tree
+of 23b861c gave SIGNOFF PASS again with the same figures (24 minutes, -j 6,
+6.2 GB), and ``--record`` left ``runs/signoff.csv`` unchanged. The figures
+below are these runs'.
 
 =============================  ===============  ===============
 Figure                         slice_route_6    slice_route_7
