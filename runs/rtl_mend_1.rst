@@ -109,3 +109,36 @@ goal in all 96 runs (specification, section 14).
 - A wrong ``dest`` on a credit for the early-credit table replaces that
   parity's entries, so a misaddressed word that passes its check can cost a
   peer's credits and end in a time-out.
+
+4 Mutants
+=========
+
+The top's function set, ``signoff run signoff/greenling_a2a.toml --only
+lock,design,bench,coverage,mutants -j 3``, on the bench of ef13d97 caught 25
+of 30 mutants over all modules (83.3%, at least 85 needed) and failed. One
+survivor sat in the TX builder's new flag (``rtl/a2a_slice_tx.sv``, in
+``u_slice6``): a header could leave before its first payload word, which
+shows only as an idle cycle inside a chunk. The bench now fails a run on
+such a cycle while ``link_tx_ready`` is 1 (23b861c), with a ``starts`` part
+in the flow run that puts a header at every phase of the lane rotation, and
+cuts chunks on every port (40bf580). The same command on that bench caught
+26 of 30 (86.7%) and 18 of 20 in control logic (90%), and passed.
+
+The survivors left, and why:
+
+==============================================  ================================================
+Survivor                                        Reason
+==============================================  ================================================
+``a2a_step_scheduler.sv:107``, landed_seen      no port behaviour shows it: the landed bits are
+                                                cleared at each command
+``a2a_config_copy.sv:124``, watch count         the interface specification gives no pin cycle
+                                                for a copy "being taken"
+``a2a_progress_timer.sv:29``, TIMEOUT bit 20    needs the reset value, about a million cycles
+                                                without progress
+``a2a_slice_rx.sv:250`` and ``:268``, held      each mutant acts on one landing stage, and the
+stage choice (the second in control logic)      bench's cut chunks always land in stage 1
+``a2a_slice_slots.sv:880``, credit_port_ok      not examined (control logic)
+==============================================  ================================================
+
+The slice's own function set, within its whole sign-off run, caught 90.0%
+of its mutants and 80.0% in control logic.
