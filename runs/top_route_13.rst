@@ -61,3 +61,74 @@ The final report::
 
 The flow's timing of the base top meets setup and hold in both modes at SS
 and FF, by 0.8 ps.
+
+4 Project checks and sign-off by groups
+=======================================
+
+``make scan-shift xprop-after-reset flat-timing slice-input-margin`` on this
+build::
+
+    SCAN PASS: 16 chains, 755 cycles  (slice)
+    SCAN PASS: 16 chains, 682 cycles  (top)
+    XPROP PASS: 1200 cycles after three resets, no unknown control output
+    FLAT func  SS setup worst      0.8 ps    hold 28.3 ps
+    FLAT func  FF setup worst    117.8 ps    hold  0.9 ps
+    MARGIN SS flat hold less the slice's own, smallest 38.3 ps
+    MARGIN FF flat hold less the slice's own, smallest 5.6 ps
+
+``make handoff`` proved the final netlist equal to the RTL (``make eq-top``,
+EQUIVALENT, 7.3 s).
+
+Sign-off was run by groups from a clean tree of 122da26, leaving out the
+function set, gatesim, drc and routing (``signoff run
+signoff/greenling_a2a.toml --only lock,size,structure,crossings,equiv,rtl,
+placement,macros,grid,antenna,power,ir,lvs,corners,parasitics,slack,clocks,
+electrical,sdc,constrained,exceptions,levels -j 7``, started 09:41)::
+
+    PASS  size         2 of 2 items passed, 126 s
+    PASS  structure    7 of 7 items passed, 130 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    PASS  rtl          6 of 6 items passed, 170 s
+    PASS  placement    4 of 4 items passed, 938 s
+    PASS  crossings    6 of 6 items passed, 1014 s
+    PASS  grid         7 of 7 items passed, 1407 s
+    PASS  macros       7 of 7 items passed, 1527 s
+    PASS  power        4 of 4 items passed, 3709 s
+    PASS  parasitics   3 of 3 items passed, 4406 s
+    PASS  electrical   13 of 13 items passed, 4406 s
+    PASS  slack        36 of 36 items passed, 4407 s
+    PASS  corners      11 of 11 items passed, 4416 s
+    PASS  lvs          7 of 7 items passed, 4766 s
+
+The worst slacks in its timing reports, per mode and corner::
+
+    func  SS  setup +0.8 ps (u_slice6/link_tx_ready)   hold +29.5 ps
+    func  TT  setup +80.7 ps                           hold +13.6 ps
+    func  FF  setup +118.2 ps                          hold  +1.3 ps (u_slice1/link_rx_data[46])
+    shift SS  setup +761.1 ps                          hold +29.5 ps
+
+The remaining groups of the same run::
+
+    PASS  clocks       16 of 16 items passed, 8260 s
+    PASS  exceptions   3 of 3 items passed, 8260 s
+    PASS  constrained  19 of 19 items passed, 8260 s
+    PASS  sdc          21 of 21 items passed, 8264 s
+    PASS  ir           2 of 2 items passed, 8961 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: cell_area_um2=8783.3 power_mw=425.35 setup_slack_ns=0.000788 hold_slack_ns=0.001292
+    SIGNOFF PARTIAL greenling_a2a (not signed off): 21 passed; not applicable: antenna;
+      not run: design, bench, coverage, mutants, gatesim, frozen, routing, drc, rebuilt, goals, faults, record
+
+It took 2 h 30 min, with a largest process of 39.6 GB; the drop was 1.94%
+(13.6 mV) and the placed cells 75,073. The crossings check judged the reset
+pins into the synchronizers' first stages alone, with the entries of
+6a95cbb. The levels check read the slice's whole run of 23b861c.
+
+5 Not run
+=========
+
+DRC, routing and gatesim of the top, and a whole sign-off run with
+``--record``, were not run on this build: with the function set they take a
+whole run to about 4.5 hours, which did not fit beside the rebuild in this
+working session. ``make check-targets`` needs that run's report and was not
+run either.
