@@ -185,7 +185,7 @@ top and the slice. `CI_CORES` gives the number of cores, which is otherwise
 what `nproc` reports. Each step leaves its log in `build/ci`, and the summary
 lists each step's verdict with its wall and CPU seconds. The layout runs use
 `LAYOUT_CORES` threads (4 unless given); the figures above come from runs at
-8 (`make handoff LAYOUT_CORES=8 SYNTH_THREADS=8`), and a run repeats exactly
+8 (`make handoff LAYOUT_CORES=8`, synthesis at its default of 4 threads), and a run repeats exactly
 at a fixed count.
 
 A clean clone of 525ebf5 passed `.ci/run` with an empty HOME (8 passed, 0
