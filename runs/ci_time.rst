@@ -141,3 +141,22 @@ These are the only whole-machine figures of the CI that has coverage and
 mutants at both levels: about 12 to 13 minutes, within the estimate of
 section 4 and under the 20 minutes aimed at. The service's machine is not
 known to be this one.
+
+8 Clean clone of the mended RTL on this machine
+===============================================
+
+A clean clone of 546fd67 ran ``.ci/run`` with an empty HOME on all 15
+cores, with no other job on the machine, and passed: 8 passed, 0 failed in
+561 s. The steps, from ``build/ci``::
+
+    --- flow_slice passed in 38 s
+    --- equivalence_slice passed in 11 s
+    --- flow_top passed in 104 s
+    --- early_slice passed in 118 s
+    --- function_slice passed in 437 s (1194 s of CPU)
+    --- early_top passed in 177 s
+    --- floorplan passed in 18 s
+    --- function_top passed in 561 s (3643 s of CPU)
+
+The lock check was not applicable in the clone, which stood outside the
+project's folder. The top's mutant draw read 86.7% there, and 90.0% in control logic.

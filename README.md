@@ -196,9 +196,8 @@ it. On the whole machine CI is estimated at 12 to 16 minutes
 the top's flow after global placement, records and documents; CI was not
 run again on them by hand. The CI service passed commit 405faf3 in 733 s
 and 8938dd5, which holds the flow of 8a14a3c, in 799 s
-(`runs/ci_time.rst`, section 7), and 692324f in 634 s. The commits of the
-RTL mends have not been through CI; the top's function set that CI runs
-passed by hand on the bench of 23b861c, and the slice's within its whole
-sign-off run.
+(`runs/ci_time.rst`, section 7), and 692324f in 634 s. A clean clone of 546fd67,
+with the RTL mends, passed `.ci/run` with an empty HOME on all 15 cores in
+561 s (8 passed, 0 failed; `runs/ci_time.rst`, section 8).
 
 `runs/signoff.csv` is written by `signoff run --record`.
