@@ -59,5 +59,6 @@ equivalence = $(TOOLS_DIR)equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)/stage
   $(PLATFORM_DIR) $(SOURCE_ROOT)/rtl
 
 # Four-state simulation of a file list: $(call simulate,FILE_LIST,TOP)
+# The build is held to the same thread count, since it otherwise takes every core.
 SIM_THREADS ?= 4
-simulate = $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS)
+simulate = $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
