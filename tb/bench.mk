@@ -111,4 +111,47 @@ backpressure: $(BENCH_DIR)/obj/greenling_a2a_tb
 	done; \
 	exit $$status
 
-.PHONY: bench bench-build bench-one workload-slots8 backpressure
+# ----------------------------------------------------------------------------
+# Slice loopback, outside the sign-off bench
+# ----------------------------------------------------------------------------
+# The slice's own test: eight port slices with every link looped back. It
+# runs in four states, so its check for unknown control outputs can act, and
+# a run passes on its line "slice loopback: 1 passed, 0 failed". A run's
+# plusargs follow its test name, joined by +.
+ifeq ($(origin simulate),undefined)
+include tools/tools.mk
+endif
+
+SLICE_JSON          := designs/a2a_port_slice.json
+SLICE_RTL_FILES     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_JSON))
+SLICE_LOOPBACK_TB   := tests/slice/slice_loopback_tb.sv
+SLICE_LOOPBACK_DIR  := build/slice_loopback
+SLICE_LOOPBACK_RUNS := base abort reset errors bypass_take bypass_open withhold \
+                       base+stall=30 errors+stall=30+stall_longest=12 \
+                       withhold+stall=30 reset+stall=30+stall_longest=12
+
+slice-loopback: SIM_THREADS = 2
+slice-loopback: $(SLICE_RTL_FILES) tb/models/fakeram_256x128.sv $(SLICE_LOOPBACK_TB)
+	@mkdir -p $(SLICE_LOOPBACK_DIR)
+	@printf '%s\n' $(SLICE_RTL_FILES) tb/models/fakeram_256x128.sv $(CELL_MODELS) $(SLICE_LOOPBACK_TB) \
+	  > $(SLICE_LOOPBACK_DIR)/files.f
+	@failed=0; \
+	for run in $(SLICE_LOOPBACK_RUNS); do \
+	  log=$(SLICE_LOOPBACK_DIR)/$$(echo $$run | tr '+=' '__').log; \
+	  $(call simulate,$(SLICE_LOOPBACK_DIR)/files.f,slice_loopback_tb) \
+	    +test=$$(echo $$run | sed 's/+/ +/g') > $$log 2>&1 || true; \
+	  verdict=$$(grep '^slice loopback:' $$log | tail -n 1); \
+	  printf '%-36s %s\n' $$run "$${verdict:-no verdict}"; \
+	  if [ "$$verdict" != "slice loopback: 1 passed, 0 failed" ]; then \
+	    grep -m5 'ERROR' $$log | sed 's/^/  /'; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed = 0 ]; then \
+	  echo "SLICE LOOPBACK PASS"; \
+	else \
+	  echo "SLICE LOOPBACK FAIL: $$failed runs failed"; \
+	  exit 1; \
+	fi
+
+.PHONY: bench bench-build bench-one workload-slots8 backpressure slice-loopback

@@ -12,6 +12,9 @@ module slice_loopback_tb;
   localparam int STEPS      = 40;
   localparam int LINK_DELAY = 24;
   localparam int TIMEOUT    = 40000;
+  localparam int WATCHDOG   = 400000;
+  localparam int UNCOVERED  = 6;
+  localparam int RESET_MIN  = 8;
 
   // The link turns the loopback into traffic with peers: step s sends to
   // rank RANK + s and lands from rank RANK - s, so every header and credit
@@ -239,6 +242,7 @@ module slice_loopback_tb;
   logic [LANE_BITS-1:0] inject_word [8][$];
   logic [LANE_BITS-1:0] replay_word [8][$];
   int       credited [128];
+  int       granted [128];
   int       stall_left [8];
 
   function automatic logic [LANE_BITS-1:0] reflect(logic [LANE_BITS-1:0] word);
@@ -348,6 +352,20 @@ module slice_loopback_tb;
         end
         if (first) begin
           word = reflect(word);
+        end
+
+        // A credit word goes out once 3 credits of its step are owed, or with
+        // the step's last grant, and a step is granted cmd_chunks credits at most
+        if (first && word[F_TYPE_LO +: 4] == WORD_CREDIT && word[F_XCHG_LO +: XCHG_BITS] == xchg &&
+            !errors_allowed) begin
+          automatic int step  = int'(word[F_CRSTEP_LO +: STEP_BITS]);
+          automatic int count = int'(word[F_CRCOUNT_LO +: 4]);
+          granted[step] += count;
+          if (count == 0 || count > 8 || granted[step] > chunks || (count < 3 && granted[step] != chunks)) begin
+            $display("ERROR cycle %0d: port %0d credit word of %0d for step %0d, %0d of %0d granted",
+                     cycle, p, count, step, granted[step], chunks);
+            errors++;
+          end
         end
 
         // credits of one step, or of every step with withhold_step < 0, held back at the peer
@@ -508,6 +526,37 @@ module slice_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Ports closed in reset
+  // --------------------------------------------------------------------------
+  // The link valid falls from the first edge of a reset and the rest of the
+  // slice is cleared at the second, so nothing is offered or accepted after it
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+    if (reset_edges >= 1 && link_tx_valid !== '0) begin
+      $display("ERROR cycle %0d: link_tx_valid %b in reset", cycle, link_tx_valid);
+      errors++;
+    end
+    if (reset_edges >= 2 &&
+        {open_ready, sent_valid, fetch_valid, txreq_valid, rxlane_valid, wrow_valid, err_crc, err_protocol} !== '0) begin
+      $display("ERROR cycle %0d: a slice offers or accepts a transfer in reset", cycle);
+      errors++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Watchdog
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (cycle == WATCHDOG) begin
+      $display("ERROR: the run passed %0d cycles", WATCHDOG);
+      $display("slice loopback: 0 passed, 1 failed (watchdog)");
+      $finish;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Step opening
   // --------------------------------------------------------------------------
   int next_open [8];
@@ -587,7 +636,7 @@ module slice_loopback_tb;
         if (uncovered(p) > uncovered_most[p]) begin
           uncovered_most[p] = uncovered(p);
         end
-        if (uncovered(p) > 4) begin
+        if (uncovered(p) > UNCOVERED) begin
           $display("ERROR cycle %0d: port %0d holds %0d uncovered chunks", cycle, p, uncovered(p));
           errors++;
         end
@@ -737,19 +786,22 @@ module slice_loopback_tb;
     return sent_count == STEPS && steps_landed == STEPS && rows_checked == STEPS * chunks * 8;
   endfunction
 
-  // Clear the models and start an exchange with a new number
-  task automatic start_exchange(logic [7:0] number, int chunk_count);
+  // Clear the models for an exchange with a new number
+  task automatic clear_exchange(logic [7:0] number, int chunk_count);
     xchg         = number;
     chunks       = chunk_count;
     sent_count    = 0;
     steps_landed  = 0;
     rows_checked  = 0;
     rows_repeated = 0;
-    row_seen      = '{default: '0};
+    foreach (row_seen[step, chunk, row]) begin
+      row_seen[step][chunk][row] = 1'b0;
+    end
     for (int step = 0; step < 128; step++) begin
       sent_seen[step]        = 1'b0;
       fetched[step]          = 0;
       credited[step]         = 0;
+      granted[step]          = 0;
       withheld_by_step[step] = 0;
     end
     for (int p = 0; p < 8; p++) begin
@@ -758,6 +810,10 @@ module slice_loopback_tb;
       crc_seen[p]       = 0;
       protocol_seen[p]  = 0;
     end
+  endtask
+
+  task automatic start_exchange(logic [7:0] number, int chunk_count);
+    clear_exchange(number, chunk_count);
     @(posedge clk);
     active <= 1'b1;
   endtask
@@ -782,14 +838,7 @@ module slice_loopback_tb;
     cycles = cycle - start;
   endtask
 
-  // Drop xchg_active, or also reset the slices, and drop all traffic the models hold
-  task automatic abandon(bit with_reset);
-    errors_allowed = 1;
-    active <= 1'b0;
-    if (with_reset) begin
-      rst_n <= 1'b0;
-    end
-    repeat (4) @(posedge clk);
+  task automatic drop_model_traffic();
     read_queue[0].delete();
     read_queue[1].delete();
     write_queue[0].delete();
@@ -803,12 +852,38 @@ module slice_loopback_tb;
       tx_in_chunk[p] = 0;
     end
     cut_dropping = 0;
-    rst_n <= 1'b1;
+  endtask
+
+  // Drop xchg_active and all traffic the models hold, and let the link drain
+  task automatic abandon();
+    errors_allowed = 1;
+    active <= 1'b0;
+    repeat (4) @(posedge clk);
+    drop_model_traffic();
     repeat (LINK_DELAY + 20) @(posedge clk);
     fault_done     = 0;
     fault_armed    = 0;
     fault_kind     = FAULT_NONE;
     errors_allowed = 0;
+  endtask
+
+  // Reset the slices in mid-traffic and start the next exchange in the cycle
+  // the reset ends. The reset is held until every word in flight has reached
+  // the RX pins, so each of them must be dropped there.
+  int released_at = 0;
+
+  task automatic reset_and_start(logic [7:0] number, int chunk_count);
+    errors_allowed = 1;
+    active <= 1'b0;
+    rst_n  <= 1'b0;
+    repeat (4) @(posedge clk);
+    drop_model_traffic();
+    repeat (LINK_DELAY + RESET_MIN) @(posedge clk);
+    clear_exchange(number, chunk_count);
+    errors_allowed = 0;
+    rst_n  <= 1'b1;
+    active <= 1'b1;
+    released_at = cycle;
   endtask
 
   task automatic expect_complete(string name);
@@ -832,6 +907,12 @@ module slice_loopback_tb;
   // Run an exchange with one fault, check its error and end it by an abort
   task automatic faulted_exchange(logic [7:0] number, fault_t kind, int port, bit completes);
     int cycles;
+    int repeats_expected;
+
+    // Rows that a cut completed are written once. Only when the cut left just
+    // the trailer out is the last row written again, by the trailer of the
+    // chunk sent again.
+    repeats_expected = (kind == FAULT_CUT && cut_after == 64) ? 1 : 0;
     start_exchange(number, 4);
     fault_kind  = kind;
     fault_port  = port;
@@ -852,11 +933,11 @@ module slice_loopback_tb;
       $display("ERROR: fault %0d exchange finished %0d, expected %0d", kind, finished(), completes);
       errors++;
     end
-    if (rows_repeated != (kind == FAULT_CUT ? cut_after / 8 : 0)) begin
-      $display("ERROR: fault %0d wrote %0d rows twice", kind, rows_repeated);
+    if (rows_repeated != repeats_expected) begin
+      $display("ERROR: fault %0d wrote %0d rows twice, not %0d", kind, rows_repeated, repeats_expected);
       errors++;
     end
-    abandon(0);
+    abandon();
   endtask
 
   // Withhold every credit word of a port, then end the exchange with the
@@ -912,7 +993,7 @@ module slice_loopback_tb;
       tx_in_chunk[p]   = 0;
       tx_word_index[p] = 0;
     end
-    repeat (4) @(posedge clk);
+    repeat (RESET_MIN) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
 
@@ -922,18 +1003,48 @@ module slice_loopback_tb;
         expect_complete("exchange");
       end
 
-      // xchg_active falls in mid-traffic; the next exchange has the same
-      // parity, so the early credits of the first must be discarded
-      "abort", "reset": begin
+      // xchg_active falls in mid-traffic and the credits in flight go to the
+      // early-credit table. The next exchange has the other parity, and the
+      // one after it the parity of the abandoned exchange, so it must discard
+      // those entries by their exchange number.
+      "abort": begin
         start_exchange(8'h3C, 4);
         repeat (700) @(posedge clk);
         if (rows_checked == 0 || finished()) begin
-          $display("ERROR: %s came outside the traffic", test_name);
+          $display("ERROR: abort came outside the traffic");
           errors++;
         end
-        abandon(test_name == "reset");
-        start_exchange(8'h3E, 4);
+        abandon();
+        start_exchange(8'h3D, 4);
         expect_complete("exchange after the abandoned one");
+        active <= 1'b0;
+        repeat (LINK_DELAY + 20) @(posedge clk);
+        start_exchange(8'h3E, 4);
+        expect_complete("exchange of the abandoned parity");
+      end
+
+      // The slices are reset in mid-traffic, and the next exchange offers its
+      // first steps from the first cycle after the reset. The slice logic
+      // runs from the second edge after release, registers xchg_active there
+      // and raises open_ready from it, so each first open is taken by the
+      // fourth edge.
+      "reset": begin
+        start_exchange(8'h3C, 4);
+        repeat (700) @(posedge clk);
+        if (rows_checked == 0 || finished()) begin
+          $display("ERROR: reset came outside the traffic");
+          errors++;
+        end
+        reset_and_start(8'h3D, 4);
+        repeat (8) @(posedge clk);
+        for (int p = 0; p < 8; p++) begin
+          automatic int step = (p == 0) ? 8 : p;
+          if (opened_at[step] < released_at + 2 || opened_at[step] > released_at + 4) begin
+            $display("ERROR: step %0d opened at cycle %0d, reset released at %0d", step, opened_at[step], released_at);
+            errors++;
+          end
+        end
+        expect_complete("exchange from the end of the reset");
       end
 
       // A cut chunk is sent again at once, and its own header cuts it: after
@@ -955,28 +1066,31 @@ module slice_loopback_tb;
         expect_complete("exchange after the faults");
       end
 
-      // Step 2 holds all 4 of its chunks staged and no credit. Two credits
-      // arrive, and two more follow 1 to 12 cycles later, so that the second
-      // word meets each of the builder's first two takes.
+      // Step 2 holds all 4 of its chunks staged and no credit. A peer sends a
+      // credit word once 3 credits are owed and another with the last grant
+      // of the step, so 3 credits arrive and the fourth follows 1 to 12
+      // cycles later, where the second word meets each of the builder's
+      // first two takes.
       "bypass_take": begin
         for (int gap = 1; gap <= 12; gap++) begin
           start_exchange(8'(8'h50 + gap), 4);
           withhold_port = 2;
           withhold_step = -1;
           repeat (600) @(posedge clk);
-          if (uncovered_most[2] != 4) begin
-            $display("ERROR: port 2 fetched %0d chunks ahead of its credits, not 4", uncovered_most[2]);
+          if (uncovered_most[2] != UNCOVERED) begin
+            $display("ERROR: port 2 fetched %0d chunks ahead of its credits, not %0d", uncovered_most[2], UNCOVERED);
             errors++;
           end
-          place_credit(2, 2, 2, cycle + 2);
-          place_credit(2, 2, 2, cycle + 2 + gap);
+          place_credit(2, 2, 3, cycle + 2);
+          place_credit(2, 2, 1, cycle + 2 + gap);
           repeat (40) @(posedge clk);
           close_exchange($sformatf("exchange with credits %0d cycles apart", gap), 2, 2);
         end
       end
 
-      // Step 10 opens late, and two of its credits arrive from 8 cycles
-      // before its opening to 8 cycles after it; the other two come later
+      // Step 10 opens late, and a word of 3 of its credits arrives from 8
+      // cycles before its opening to 8 cycles after it; the last grant comes
+      // later in a word of its own
       "bypass_open": begin
         for (int offset = -8; offset <= 8; offset++) begin
           hold_step  = 10;
@@ -987,13 +1101,13 @@ module slice_loopback_tb;
           while (cycle < hold_until - 20) begin
             @(posedge clk);
           end
-          place_credit(2, 10, 2, hold_until + offset);
+          place_credit(2, 10, 3, hold_until + offset);
           repeat (60) @(posedge clk);
           if (opened_at[10] < hold_until - 1 || opened_at[10] > hold_until + 2) begin
             $display("ERROR: step 10 opened at %0d, not at %0d", opened_at[10], hold_until);
             errors++;
           end
-          place_credit(2, 10, 2, cycle + 2);
+          place_credit(2, 10, 1, cycle + 2);
           hold_step = -1;
           close_exchange($sformatf("exchange with credits %0d cycles from the opening", offset), 2, 10);
         end
@@ -1010,8 +1124,8 @@ module slice_loopback_tb;
         end
         $display("withheld %0d credits of step 1, most uncovered on port 1: %0d, step 1 sent %0d",
                  withheld_count, uncovered_most[1], sent_seen[1]);
-        if (sent_seen[1] || withheld_count == 0 || uncovered_most[1] != 4) begin
-          $display("ERROR: the withheld step did not hold the uncovered limit at 4");
+        if (sent_seen[1] || withheld_count == 0 || uncovered_most[1] != UNCOVERED) begin
+          $display("ERROR: the withheld step did not hold the uncovered limit at %0d", UNCOVERED);
           errors++;
         end
         withhold_port = -1;
