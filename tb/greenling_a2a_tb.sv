@@ -260,6 +260,8 @@ module greenling_a2a_tb;
   bit [7:0]    read_seen [MAX_STEPS][MAX_CHUNKS];
   bit [7:0]    land_seen [MAX_STEPS][MAX_CHUNKS];
   byte unsigned w_rows [MAX_STEPS][MAX_CHUNKS];
+  bit [7:0]    w_row_seen [MAX_STEPS][MAX_CHUNKS];
+  bit          last_row_twice [MAX_STEPS][MAX_CHUNKS];
   int          reads_done;
   int          rows_landed;
   int          step_rows_landed [MAX_STEPS];
@@ -509,6 +511,8 @@ module greenling_a2a_tb;
         read_seen[step][chunk] = '0;
         land_seen[step][chunk] = '0;
         w_rows[step][chunk]    = 0;
+        w_row_seen[step][chunk]     = '0;
+        last_row_twice[step][chunk] = 0;
       end
     end
     for (int port = 0; port < PORTS; port++) begin
@@ -1150,6 +1154,18 @@ module greenling_a2a_tb;
       memory[aw.addr] = beat.data;
       if (aw.context_index == current && aw.generation == reset_generation) begin
         counts = 1;
+
+        // Rows kept from a cut attempt are not written again, but row 7 is
+        // written once more when that attempt completed all 8 rows
+        if (!zones_overlap(x) && w_row_seen[found.step][found.chunk][found.row]) begin
+          if (found.row == 7 && last_row_twice[found.step][found.chunk]) begin
+            last_row_twice[found.step][found.chunk] = 0;
+          end else begin
+            fail($sformatf("row %0d of step %0d chunk %0d written twice", found.row, found.step,
+                           found.chunk));
+          end
+        end
+        w_row_seen[found.step][found.chunk][found.row] = 1;
         w_rows[found.step][found.chunk]++;
         if (w_rows[found.step][found.chunk] == 8) begin
           dut_freed_port[port]++;
@@ -3266,6 +3282,9 @@ module greenling_a2a_tb;
     link_word_t word;
     port = step_port(step);
     src  = step_src(x, step);
+    if (payload == 64 && !trailer) begin
+      last_row_twice[step][chunk] = 1;
+    end
     word = '{1, 1, control_word(TYPE_HEADER, x.tag, x.rank, src, step, chunk, 0, 0, 0),
              0, 0, 0, 0, trailer, step};
     fabric_put(port, arrive, word);
@@ -3325,7 +3344,7 @@ module greenling_a2a_tb;
     longint start;
     longint cut;
     longint restart;
-    configure(0, 17, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+    configure(0, 17, 127, 64'h1_0000, 64'h1_0000, resend ? 3000 : 1500, 5'h1F);
     for (int port = 0; port < PORTS; port++) begin
       hold_cycles[first_step(port) + 8] = NEVER;
     end
@@ -3411,7 +3430,7 @@ module greenling_a2a_tb;
   // No first step can complete without its chunk 1, so the exchange ends
   // with the time-out. The complete rows of every cut chunk, and every
   // chunk of the other steps, must still reach memory well before the
-  // time-out of 3000.
+  // time-out of 1500.
   task automatic await_lost_chunk(string label, int rows);
     bit     done;
     int     low;
@@ -3482,6 +3501,111 @@ module greenling_a2a_tb;
     end
   endtask
 
+  // With 65 ranks every port carries eight steps of one chunk, which take
+  // the whole landing pool. Each chunk is cut by the header of the next, and
+  // the last by a header that fails its check, so all eight cut chunks wait
+  // at once, each with its own complete rows. The arrival order and the rows
+  // kept turn with the port. The chunks come again whole, in order of arrival
+  // on even ports and in reverse on odd ones, either once their kept rows are
+  // written or while axi_wready is held low.
+  task automatic cut_in_every_stage(bit w_low, string label);
+    xchg_t      x;
+    int         step;
+    int         rows;
+    int         payload;
+    int         order [PORTS][8];
+    int         kept [MAX_STEPS];
+    longint     start;
+    longint     arrive;
+    link_word_t word;
+    configure(0, 65, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+    w_ready_pct = w_low ? 0 : 100;
+    start_exchange(48'h0740_0000_0000, 48'h0750_0000_0000 + 48'h1_0000_0000 * w_low, 1, next_tag());
+    x = contexts[current];
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 8; index++) begin
+        order[port][index]  = first_step(port) + 8 * ((index + port) % 8);
+        sender_start[order[port][index]] = NEVER;
+      end
+    end
+
+    // one credit for each of the 64 steps
+    for (step = 1; step <= step_count(x); step++) begin
+      while (sender_credits[step] < 1) begin
+        if (cycle > accept_cycle + 1000) begin
+          fail($sformatf("%s: step %0d granted no credit", label, step));
+        end
+        @(posedge clk_core);
+      end
+    end
+
+    // eight cut chunks back to back on every port
+    expect_protocol = 1;
+    injected_cut    = 1;
+    start           = cycle + 8;
+    for (int port = 0; port < PORTS; port++) begin
+      arrive = start;
+      for (int index = 0; index < 8; index++) begin
+        step       = order[port][index];
+        rows       = (index + 3 * port) % 9;
+        payload    = (rows == 8) ? 64 : 8 * rows + 5;
+        kept[step] = rows;
+        put_chunk(x, step, 0, payload, 0, arrive);
+        arrive += 1 + payload;
+      end
+      word = '{1, 1, control_word(TYPE_HEADER, x.tag, x.rank, step_src(x, step), step, 0, 0, 0, 0),
+               0, 0, 0, 0, 0, 0};
+      word.data[127:96] = ~word.data[127:96];
+      fabric_put(port, arrive, word);
+    end
+    while (cycle < start + 8 * 70) begin
+      @(posedge clk_core);
+    end
+
+    // the complete rows of every cut chunk are written first
+    if (!w_low) begin
+      for (step = 1; step <= step_count(x); step++) begin
+        while (w_rows[step][0] < kept[step]) begin
+          if (cycle > start + 3000) begin
+            report_steps();
+            fail($sformatf("%s: %0d of the %0d complete rows of the cut chunk of step %0d written",
+                           label, w_rows[step][0], kept[step], step));
+          end
+          @(posedge clk_core);
+        end
+      end
+      wait_cycles(20);
+    end
+
+    // every chunk again whole
+    start = cycle + 100;
+    for (int index = 0; index < 8; index++) begin
+      while (cycle + 100 < start + 66 * index) begin
+        @(posedge clk_core);
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        step = order[port][(port % 2 == 0) ? index : 7 - index];
+        put_chunk(x, step, 0, 64, 1, start + 66 * index);
+        sender_next[step] = 1;
+      end
+    end
+    chunks_left -= 64;
+    while (cycle < start + 8 * 66 + 20) begin
+      @(posedge clk_core);
+    end
+    w_ready_pct = 100;
+    await_landing(label);
+    for (step = 1; step <= step_count(x); step++) begin
+      if (w_rows[step][0] != 8 + (kept[step] == 8 ? 1 : 0)) begin
+        fail($sformatf("%s: step %0d, cut after %0d complete rows, had %0d rows written, expected %0d",
+                       label, step, kept[step], w_rows[step][0], 8 + (kept[step] == 8 ? 1 : 0)));
+      end
+    end
+    wait_done();
+    wait_idle();
+    wait_fabric_empty();
+  endtask
+
   task automatic test_cut_resend();
     if (part_on("cut_resend", "cut_early")) begin
       enter_part();
@@ -3507,6 +3631,16 @@ module greenling_a2a_tb;
       enter_part();
       quick_settings();
       cut_on_every_port(64, 0, 1, "chunk cut before its trailer and never sent again, with W held");
+    end
+    if (part_on("cut_resend", "cut_every_stage")) begin
+      enter_part();
+      quick_settings();
+      cut_in_every_stage(0, "eight cut chunks on every port, sent again once their complete rows are written");
+    end
+    if (part_on("cut_resend", "cut_every_stage_w_low")) begin
+      enter_part();
+      quick_settings();
+      cut_in_every_stage(1, "eight cut chunks on every port, sent again with W held");
     end
   endtask
 
