@@ -135,11 +135,13 @@ module greenling_a2a_tb;
   end
 
   // The config clock starts off the core clock's grid, so edges drift apart
+  localparam realtime CONFIG_PERIOD_NS = 4.0;
+
   initial begin
     clk_cfg = 1'b0;
     #1.317;
     forever begin
-      #2.0;
+      #(CONFIG_PERIOD_NS / 2.0);
       clk_cfg = ~clk_cfg;
     end
   end
@@ -1858,9 +1860,16 @@ module greenling_a2a_tb;
     end
   end
 
+  // Every reset is held low for at least 8 cycles of its own clock
+  localparam int RESET_MIN_CYCLES = 8;
+
   always @(posedge rst_core_n) begin
     core_rise_time  = $realtime;
     core_rise_edges = 0;
+    if (core_rise_time - core_fall_time < RESET_MIN_CYCLES * core_period_ns) begin
+      fail($sformatf("the bench held rst_core_n low for %.3f ns, less than %0d core cycles",
+                     core_rise_time - core_fall_time, RESET_MIN_CYCLES));
+    end
   end
 
   always @(negedge rst_cfg_n) begin
@@ -1874,6 +1883,10 @@ module greenling_a2a_tb;
   always @(posedge rst_cfg_n) begin
     cfg_rise_time  = $realtime;
     cfg_rise_edges = 0;
+    if (cfg_rise_time - cfg_fall_time < RESET_MIN_CYCLES * CONFIG_PERIOD_NS) begin
+      fail($sformatf("the bench held rst_cfg_n low for %.3f ns, less than %0d config cycles",
+                     cfg_rise_time - cfg_fall_time, RESET_MIN_CYCLES));
+    end
   end
 
   function automatic void count_core_edges();
@@ -1897,6 +1910,11 @@ module greenling_a2a_tb;
     return core_fall_edges >= edge_number + core_fall_slack && core_rise_time < core_fall_time;
   endfunction
 
+  // An edge after the release of a core reset before which the logic is still held
+  function automatic bit core_waking(int edge_number);
+    return core_rise_time > core_fall_time && core_rise_edges < edge_number;
+  endfunction
+
   function automatic bit config_closed_core();
     return cfg_rise_time < cfg_fall_time && cfg_fall_core_edges >= 3 + cfg_fall_core_slack;
   endfunction
@@ -1908,6 +1926,15 @@ module greenling_a2a_tb;
     end
     if (core_closed(6) && link_tx_valid != 0) begin
       fail($sformatf("link_tx_valid is %b at edge %0d of a core reset", link_tx_valid, core_fall_edges));
+    end
+
+    // After the release the top runs from edge 4 and the slices from edge 6
+    if (core_waking(4) && (axi_rready || axi_bready || cmd_ready || cmd_done_valid)) begin
+      fail($sformatf("a core handshake is open at edge %0d after a core reset: rready %b bready %b cmd_ready %b done %b",
+                     core_rise_edges, axi_rready, axi_bready, cmd_ready, cmd_done_valid));
+    end
+    if (core_waking(6) && link_tx_valid != 0) begin
+      fail($sformatf("link_tx_valid is %b at edge %0d after a core reset", link_tx_valid, core_rise_edges));
     end
   endfunction
 
@@ -2062,6 +2089,11 @@ module greenling_a2a_tb;
       if (config_closed() && reg_ack) begin
         fail($sformatf("reg_ack at edge %0d of a config reset", cfg_fall_edges));
       end
+
+      // The first request after the release is sampled at edge 3 at the earliest
+      if (cfg_rise_time > cfg_fall_time && cfg_rise_edges < 4 && reg_ack) begin
+        fail($sformatf("reg_ack at edge %0d after a config reset", cfg_rise_edges));
+      end
       if (reg_ack) begin
         if (!reg_busy || reg_wait == 0) begin
           fail("reg_ack with no request sampled");
@@ -2203,7 +2235,7 @@ module greenling_a2a_tb;
     rst_cfg_n  = 1'b0;
     wait_cycles(8);
     checks_on = 1;
-    wait_cycles(16);
+    repeat (RESET_MIN_CYCLES + 2) @(posedge clk_cfg);
     #0.3;
     rst_cfg_n = 1'b1;
     wait_cycles(3);
@@ -2727,7 +2759,7 @@ module greenling_a2a_tb;
     while (w_accepted < 4) begin
       @(posedge clk_core);
     end
-    core_reset(5);
+    core_reset(9);
     wait_fabric_empty();
     place_credit(old, 1, 1, cycle + 10, 0);
     wait_cycles(60);
@@ -2741,6 +2773,7 @@ module greenling_a2a_tb;
 
   task automatic test_core_reset();
     int    waited;
+    int    length;
     xchg_t next;
     stale_credit_across_reset();
     stress_settings();
@@ -2764,19 +2797,24 @@ module greenling_a2a_tb;
     wait_cycles(random_range(0, 3));
 
     // Credits of the next exchange on the first, third and last edges of the
-    // reset must be dropped, and those steps get their own credits late. They
-    // replace whatever the aborted exchange had in flight there. The wait past
-    // the edge puts the bench's cycle count on the edge just taken.
+    // reset, and on the first, third and fifth edges after it, must be
+    // dropped, and those steps get their own credits late. They replace
+    // whatever the aborted exchange had in flight there. The wait past the
+    // edge puts the bench's cycle count on the edge just taken.
     #0.1;
-    next = shadow_context(48'h0140_0000_0000, 48'h0150_0000_0000, 3, 8'h03);
-    fabric[1][(cycle + 2) % FABRIC_SLOTS] = credit_word(next, 1, 3, 0);
-    fabric[2][(cycle + 4) % FABRIC_SLOTS] = credit_word(next, 2, 3, 0);
-    fabric[3][(cycle + 7) % FABRIC_SLOTS] = credit_word(next, 3, 3, 0);
+    length = 10;
+    next   = shadow_context(48'h0140_0000_0000, 48'h0150_0000_0000, 3, 8'h03);
+    fabric[1][(cycle + 2) % FABRIC_SLOTS]          = credit_word(next, 1, 3, 0);
+    fabric[2][(cycle + 4) % FABRIC_SLOTS]          = credit_word(next, 2, 3, 0);
+    fabric[3][(cycle + 1 + length) % FABRIC_SLOTS] = credit_word(next, 3, 3, 0);
+    fabric[4][(cycle + 2 + length) % FABRIC_SLOTS] = credit_word(next, 4, 3, 0);
+    fabric[5][(cycle + 4 + length) % FABRIC_SLOTS] = credit_word(next, 5, 3, 0);
+    fabric[6][(cycle + 6 + length) % FABRIC_SLOTS] = credit_word(next, 6, 3, 0);
     @(posedge clk_core);
-    core_reset(6);
-    hold_cycles[1] = 1500;
-    hold_cycles[2] = 1500;
-    hold_cycles[3] = 1500;
+    core_reset(length);
+    for (int step = 1; step <= 6; step++) begin
+      hold_cycles[step] = 1500;
+    end
     w_ready_pct = 60;
     command_now(next.send_base, next.land_base, 3, next.tag);
     wait_done();
@@ -2786,7 +2824,7 @@ module greenling_a2a_tb;
 
     // a reset with no exchange running, and a command at once after it
     wait_idle();
-    core_reset(3);
+    core_reset(8);
     command_now(48'h0160_0000_0000, 48'h0170_0000_0000, 2, 8'h04);
     wait_done();
   endtask
@@ -2840,7 +2878,7 @@ module greenling_a2a_tb;
     end
     @(posedge clk_cfg);
     #0.9;
-    cfg_reset(5);
+    cfg_reset(9);
     reg_read_now(REG_NRANKS);
     reg_read_one(REG_ERR_ENABLE);
     reg_read_one(REG_ID);
@@ -2863,7 +2901,7 @@ module greenling_a2a_tb;
           @(posedge clk_core);
         end
         #0.2;
-        cfg_reset(3);
+        cfg_reset(11);
       end
     join
     wait_done();
@@ -2881,7 +2919,7 @@ module greenling_a2a_tb;
                      8'h94 + delay);
       wait_cycles(delay);
       #0.3;
-      cfg_reset(2);
+      cfg_reset(9 + delay % 4);
       wait_done();
     end
   endtask
@@ -2926,7 +2964,7 @@ module greenling_a2a_tb;
     while (chunks_left > 60) begin
       @(posedge clk_core);
     end
-    core_reset(5);
+    core_reset(12);
     configure(20, 48, 48, 64'h1_0000, 64'h1_0000, 0, 5'h1D);
     run_exchange(48'h02A0_0000_0000, 48'h02B0_0000_0000, 3, 8'hA6);
   endtask
@@ -3240,7 +3278,7 @@ module greenling_a2a_tb;
       while (w_accepted < race_aw_mark + 6) begin
         @(posedge clk_core);
       end
-      core_reset(8);
+      core_reset(11);
       wait_idle();
       wait_fabric_empty();
       credit_ahead_of_command("core reset in mid-exchange, at rank 1", 48'h0600_0000_0000,
@@ -4058,7 +4096,7 @@ module greenling_a2a_tb;
     before_edge_with(kind, what);
     reset_edge = cycle + 1;
     rst_core_n = 1'b0;
-    wait_cycles(8);
+    wait_cycles(9);
     #0.4;
     rst_core_n = 1'b1;
 
@@ -4105,7 +4143,7 @@ module greenling_a2a_tb;
 
     // The copy meets the reset, so the command completes with the config bit
     expect_config = 1;
-    repeat (8) @(posedge clk_cfg);
+    repeat (10) @(posedge clk_cfg);
     #1.1;
     rst_cfg_n = 1'b1;
     if (command_request) begin
@@ -4135,7 +4173,7 @@ module greenling_a2a_tb;
       fail($sformatf("completion of exchange %02h at the edge of cycle %0d, 200 ps into a core reset: a host 300 ps from the pin sees cmd_done_valid %b, one 50 ps from it sees %b",
                      tag, reset_edge, seen_done_at_edge, near_done_at_edge));
     end
-    wait_cycles(7);
+    wait_cycles(8);
     #0.4;
     rst_core_n = 1'b1;
 
@@ -4183,7 +4221,7 @@ module greenling_a2a_tb;
   // ==========================================================================
   // A config reset alone ends as a core reset alone begins: rst_core_n falls
   // after_edge past a clock edge, and rst_cfg_n rises overlap later.
-  task automatic handover(realtime after_edge, realtime overlap, longint unsigned send_base,
+  task automatic handover(realtime after_edge, realtime overlap, int length, longint unsigned send_base,
                           longint unsigned land_base);
     int    waited;
     string what;
@@ -4212,7 +4250,7 @@ module greenling_a2a_tb;
 
     // config reset alone
     rst_cfg_n = 1'b0;
-    repeat (8) @(posedge clk_cfg);
+    repeat (9) @(posedge clk_cfg);
 
     // Core reset alone. The memory answers again from the next edge, so
     // that the waiting AR and AW are taken at the second edge of the reset
@@ -4227,7 +4265,7 @@ module greenling_a2a_tb;
     b_gap_pct    = 0;
     #(overlap);
     rst_cfg_n = 1'b1;
-    wait_cycles(8);
+    wait_cycles(length);
     #0.4;
     rst_core_n = 1'b1;
 
@@ -4240,11 +4278,11 @@ module greenling_a2a_tb;
   task automatic test_handover();
     if (part_on("handover", "handover_5ps")) begin
       enter_part();
-      handover(0.3, 0.005, 48'h0300_0000_0000, 48'h0304_0000_0000);
+      handover(0.3, 0.005, 9, 48'h0300_0000_0000, 48'h0304_0000_0000);
     end
     if (part_on("handover", "handover_800ps")) begin
       enter_part();
-      handover(0.5, 0.8, 48'h0310_0000_0000, 48'h0314_0000_0000);
+      handover(0.5, 0.8, 10, 48'h0310_0000_0000, 48'h0314_0000_0000);
     end
   endtask
 
