@@ -17,20 +17,21 @@ a2a_port_slice,setup_slack_ns,0.001316
 a2a_port_slice,synth_cells,25545
 a2a_port_slice,timed_endpoints,34170
 a2a_port_slice,wire_length_um,322506
-greenling_a2a,bench_cycles,9244
-greenling_a2a,bench_link_word_pct,98.3
-greenling_a2a,bench_read_beat_pct,96.9
-greenling_a2a,bench_write_beat_pct,96.1
-greenling_a2a,cell_area_um2,9064.09
+greenling_a2a,bench_credit_words_per_chunk,0.333
+greenling_a2a,bench_cycles,9239
+greenling_a2a,bench_link_word_pct,99.7
+greenling_a2a,bench_read_beat_pct,97.7
+greenling_a2a,bench_write_beat_pct,96.4
+greenling_a2a,cell_area_um2,8783.33
 greenling_a2a,core_area_um2,321020
 greenling_a2a,die_area_um2,323853
-greenling_a2a,excepted_endpoints,698
+greenling_a2a,excepted_endpoints,670
 greenling_a2a,exceptions,19
-greenling_a2a,hold_slack_ns,0.001557
+greenling_a2a,hold_slack_ns,0.001292
 greenling_a2a,max_delays_ns,2.823
 greenling_a2a,period_ns,0.941
-greenling_a2a,power_mw,427.746
-greenling_a2a,setup_slack_ns,0.003059
-greenling_a2a,synth_cells,30909
-greenling_a2a,timed_endpoints,41319
-greenling_a2a,wire_length_um,2.63267e+06
+greenling_a2a,power_mw,425.35
+greenling_a2a,setup_slack_ns,0.000788
+greenling_a2a,synth_cells,32935
+greenling_a2a,timed_endpoints,41330
+greenling_a2a,wire_length_um,2.59959e+06
