@@ -124,11 +124,48 @@ It took 2 h 30 min, with a largest process of 39.6 GB; the drop was 1.94%
 pins into the synchronizers' first stages alone, with the entries of
 6a95cbb. The levels check read the slice's whole run of 23b861c.
 
-5 Not run
-=========
+5 Whole sign-off run
+====================
 
-DRC, routing and gatesim of the top, and a whole sign-off run with
-``--record``, were not run on this build: with the function set they take a
-whole run to about 4.5 hours, which did not fit beside the rebuild in this
-working session. ``make check-targets`` needs that run's report and was not
-run either.
+The whole run was made from a clean tree of af5234d, with the slice's whole
+run of 23b861c in ``build/signoff/a2a_port_slice`` for the levels check and
+nothing else running beside it (``signoff run signoff/greenling_a2a.toml
+--record -j 13``, started 12:38)::
+
+    PASS  bench        16 of 16 items passed, 176 s
+    PASS  gatesim      24 of 24 items passed, 332 s
+    PASS  mutants      2 of 2 items passed, 721 s
+    PASS  drc          3 of 3 items passed, 3773 s
+    PASS  lvs          7 of 7 items passed, 4229 s
+    PASS  crossings    6 of 6 items passed, 4840 s
+    PASS  slack        36 of 36 items passed, 5177 s
+    PASS  ir           2 of 2 items passed, 5752 s
+    PASS  routing      6 of 6 items passed, 9445 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... setup_slack_ns=0.000788 hold_slack_ns=0.001292 power_mw=425.35
+    SIGNOFF PASS greenling_a2a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 2 h 38 min of wall time, 12.3 h of CPU, with a largest process of
+41.8 GB, and wrote its figures to the sign-off table (``runs/signoff.csv``).
+The slack, drop and power figures equal those of the run by groups. The DRC
+deck ran on 662 of the die's 3,306 windows, the sign-off's own draw. The
+mutant draw caught 26 of 30 on the bench of af5234d, with the survivors of
+``runs/rtl_mend_1.rst``.
+
+``make check-targets`` then read this report and the databases: 12 passed
+and 1 failed::
+
+    SLVT share of 326193 cells (%)       16.1           <= 28.0            pass
+    slice utilization (%)                55.12          52.0 +- 3.0        FAIL
+    channel u_slice0 to u_slice1 (um)    8.262          <= 12.0            pass
+    IR drop, slice and top (%)           2.30           <= 3.0             pass
+    check_targets: 12 passed, 1 failed
+
+The routed slice of slice_route_7 takes 55.12% of its core, 0.12 points
+over the allowance that the project's check gives the stages after the
+floorplan. The mended RTL synthesizes to 25,545 cells a slice, against
+25,007 when the outline was frozen, and the floorplan now reads 52.5%
+(10,503 um2 of 20,022 um2). The specification measures the 52% target at the
+floorplan, where it holds. The target check stays as it is, and the miss is
+listed.

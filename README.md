@@ -45,19 +45,14 @@ mends and no longer stand for this release.
   first build missed by 9.8 ps on 510 link outputs, because the ECO's trim
   chose its ends in a session with both corners loaded; the trim now takes
   them from a session of SS alone.
-- Sign-off of the base top on this build was run by groups, from a clean
-  tree of 122da26 (`signoff run signoff/greenling_a2a.toml --only ... -j
-  7`), beside the late revision's ECO, the project checks and a run of the
-  slice's sign-off. It ended
-  SIGNOFF PARTIAL with 21 checks passed in 2 h 30 min (39.6 GB largest
-  process): lock, size, structure, equiv, rtl, placement, crossings, grid,
-  macros, power (425.4 mW), ir (1.94%), lvs, corners, parasitics,
-  electrical, slack (36 of 36: setup +0.8 ps at SS and hold +1.3 ps at FF,
-  both modes at SS, TT and FF), clocks, sdc, constrained, exceptions and
-  levels; antenna had nothing to judge. Not run in it: the function set
-  (run by hand, below), gatesim, drc and routing, which with the rest would
-  take the whole run to about 4.5 hours. A whole run was not made, so the base top is not signed off on
-  the mended RTL.
+- The base top is signed off: a whole `signoff run
+  signoff/greenling_a2a.toml --record -j 13` on top_route_13, from a clean
+  tree of af5234d with nothing beside it, gave SIGNOFF PASS with 29 checks
+  in 2 h 38 min (41.8 GB largest process): setup +0.8 ps at SS and hold
+  +1.3 ps at FF in both modes, drop 1.94%, power 425.4 mW, DRC, LVS,
+  routing, crossings, gatesim, mutants 26 of 30 and levels
+  (`runs/top_route_13.rst`, section 5). An earlier run by groups on the
+  same build gave the same figures.
 - The late revision (eco_late_5, the ECO scripts of `eco/` on top_route_13)
   meets setup at SS by 0.7 ps and hold at FF by 2.0 ps in both modes in its
   final report, and `make check-late-budgets` reads 518 ps on R and W data
@@ -78,7 +73,10 @@ mends and no longer stand for this release.
 - Project checks on this build pass: scan shift at both levels, the
   four-state run, flat timing of the base (func SS +0.8 ps, FF hold +0.9 ps)
   and the slice input margin (5.6 ps at FF, 38.3 ps at SS). `make
-  check-targets` was not run, since it reads the top's sign-off report.
+  check-targets` passes 12 of 13 and fails one: the routed slice takes
+  55.12% of its core, 0.12 points over the 3 points that the check allows
+  after the floorplan, where it reads 52.5% (`runs/top_route_13.rst`,
+  section 5). The miss stays listed.
 - `make signoff` does not fit in eight hours on this machine: the rebuild
   takes under 2 hours (from the base's ECO to the hand-off, 1 h 21 min
   here), a top's whole sign-off run took 4 h 37 min on top_route_12, the
@@ -101,7 +99,7 @@ recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.rst`).
 | RTL freeze                            | abd3882 | `runs/rtl_freeze.rst`                        |
 | Slice sign-off                        | **PASS** | slice_route_7, whole run, tree of 23b861c   |
 | Top, base revision, flow timing       | met    | +0.8 ps at SS, +0.8 ps hold at FF, top_route_13 |
-| Top, base revision, sign-off          | open   | by groups on top_route_13: slack, crossings, lvs, equiv and others pass; no whole run |
+| Top, base revision, sign-off          | **PASS** | top_route_13, whole run, tree of af5234d   |
 | Top, late revision, flow timing       | met    | +0.7 ps at SS, +2.0 ps hold at FF, eco_late_5 |
 | Top, late revision, sign-off          | open   | not run on eco_late_5                         |
 | Top function checks (CI's set)        | pass   | mutants 86.7% and 90%, bench of 23b861c       |
@@ -132,13 +130,13 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Top cells after synthesis       | about 17,000         | 32,943                            |                                   | top_route_13                 |
 | Total cells after synthesis     | about 169,000        | 237,303 (8 x 25,545 + 32,943)     |                                   | as above                     |
 | SRAM macros                     | 32                   | 32                                | 32                                | top_route_13                 |
-| Slice utilization               | 52% at floorplan     | 55.1% routed                      |                                   | slice_route_7 sign-off       |
+| Slice utilization               | 52% at floorplan     | 52.5% at floorplan; routed 55.12%, over the check's 55.0 (**miss**) |                  | slice_route_7, `make check-targets` |
 | Channels between slices         | <= 12 um             | 8.262 um (top_route_12; the floorplan is unchanged) | same outline        | `make check-targets`, top_route_12 |
-| SLVT share                      | <= 28% of cells      | not measured on this build        | not measured                      | `make check-targets` not run |
+| SLVT share                      | <= 28% of cells      | 16.1% of 326,193 cells            | not measured                      | `make check-targets`, top_route_13 |
 | Slice IR drop                   | <= 1%                | 0.35% (2.5 mV)                    | same slice                        | slice_route_7 sign-off       |
 | Top IR drop                     | <= 2%                | 1.94% worst (sign-off ir)         | not run                           | top_route_13                 |
 | Slice DRC, LVS                  | clean                | pass                              | same slice                        | slice_route_7 sign-off       |
-| Top DRC, LVS                    | clean                | LVS pass; DRC not run            | not run                           | top_route_13                 |
+| Top DRC, LVS                    | clean                | pass (sign-off drc, lvs)          | not run                           | top_route_13 sign-off        |
 | Slice power at TT               | none                 | 43.5 mW                           |                                   | slice_route_7 sign-off       |
 | R beats in workload             | >= 95%               | 97.7%                             | same RTL                          | bench workload, 23b861c      |
 | W beats in workload             | >= 95%               | 96.4%                             | same RTL                          | bench workload, 23b861c      |
