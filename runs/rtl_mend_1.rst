@@ -142,3 +142,68 @@ stage choice (the second in control logic)      bench's cut chunks always land i
 
 The slice's own function set, within its whole sign-off run, caught 90.0%
 of its mutants and 80.0% in control logic.
+
+5 Survivors after the bench's cut and reset parts
+=================================================
+
+Two later bench commits (c43e624, 2521650) add cut chunks held in all eight
+landing stages of every port at once, sent again in and against arrival
+order, a check that no landing row is written twice, resets held for at
+least 8 cycles of their own clock, and checks of each port over the edges
+after a release. The mutant draw is fixed, so the figures compare directly.
+
+=============================  ===================  ===================
+Function set                   Bench of 23b861c     Bench of 2521650
+=============================  ===================  ===================
+Top, all modules               26 of 30 (86.7%)     27 of 30 (90.0%)
+Top, control logic             18 of 20 (90%)       18 of 20 (90%)
+Slice, all modules             90.0%                27 of 30 (90.0%)
+Slice, control logic           80.0%                18 of 20 (90%)
+=============================  ===================  ===================
+
+The top's figures on the new bench come from the mutant check of the late
+revision's whole sign-off run (tree of 2521650), the slice's from ``signoff
+run signoff/a2a_port_slice.toml --only lock,design,bench,coverage,mutants
+-j 2`` on the tree of bbb803f, whose bench and RTL are those of 2521650
+(8 min 26 s, SIGNOFF PARTIAL, 5 passed).
+
+Survivor 25 (``a2a_slice_rx.sv:250``, the held stage's choice) is now caught
+by the errors run. Survivor 91 of the top (``a2a_slice_rx.sv:268``) still
+survives. In the mutated netlist it clears the running ``resume_popped`` of
+stages 0 to 5 as it enters the loop's iteration for stage 6, in
+``u_slice2``, so it acts only when ``held_pick`` has two bits set in one
+cycle. By reading the RTL, ``held_pick`` is at most one-hot in every state
+reached from reset: a held stage keeps its slot open, a slot holds one stage
+at a time and resumes it with its own chunk, and no two open slots share a
+step and source. A probe bound into ``a2a_slice_rx`` (kept out of the tree)
+saw ``held_pick`` with at most one bit set in every cycle of all twelve
+runs. No stimulus at the pins can then reach this mutant. The sign-off's check did not find it
+equivalent, and it is counted as a survivor. This
+one-hot argument was not proved formally.
+
+The same probe found that the term ``offer_pop & (offer_stage == s)`` of
+that line, a held stage that leaves the arrival order in the cycle it
+resumes, is never exercised by the bench. No mutant of the draw sits there.
+
+The survivors left in the top's draw, and why:
+
+==============================================  ================================================
+Survivor                                        Reason
+==============================================  ================================================
+``a2a_step_scheduler.sv:107``, landed_seen      the specification gives no way for a step to be
+                                                landed while no exchange runs
+``a2a_config_copy.sv:124``, watch count         the specification bounds in no cycle count when
+                                                a config reset meets the copy
+``a2a_progress_timer.sv:29``, TIMEOUT bit 20    needs the reset value, about a million cycles
+                                                without progress
+``a2a_slice_slots.sv:880``, credit_port_ok      the interface specification does not say what a
+                                                credit word with another port's step, or a
+                                                count of 0, must do
+``a2a_slice_rx.sv:268``, resume_popped          unreachable by the argument above
+==============================================  ================================================
+
+The slice's draw leaves five survivors, which were not examined:
+``a2a_slice_staging.sv:308`` (``return_load_q``), ``a2a_slice_rx.sv:553``
+(``stage_popped_q``), ``a2a_slice_slots.sv:378`` (``head_staged``),
+``a2a_slice_slots.sv:969`` (``sent_step_q``, control) and
+``a2a_slice_tx.sv:539`` (``skid_after_hold``, control).
