@@ -36,9 +36,38 @@ final netlist against the RTL (``make eq-top``, 7.3 s), the late final
 netlist against the base's (``make eq-late-base``, 1.9 s) and against the
 RTL (``make eq-late-rtl``, 7.8 s).
 
-3 Not run
-=========
+3 Whole sign-off run
+====================
 
-Sign-off was not run on this revision, neither its whole run nor its frozen
-check, because the base's sign-off run held most of the machine's memory
-for the rest of the working session.
+The whole run was made from a clean tree of 2521650 with nothing beside it
+(``signoff run signoff/greenling_a2a_late.toml --record -j 13``). A first
+start at 15:17 stopped in its DRC check when the root file system filled
+(``Write error ... (errno=28)``); old build folders were removed and the
+run was started again at 15:42::
+
+    PASS  bench        16 of 16 items passed, 162 s
+    PASS  gatesim      24 of 24 items passed, 314 s
+    PASS  mutants      2 of 2 items passed, 698 s
+    PASS  frozen       6 of 6 items passed, 959 s
+    PASS  drc          3 of 3 items passed, 3765 s
+    PASS  lvs          7 of 7 items passed, 4168 s
+    FAIL  slack        36 of 37 items passed, 4986 s
+            fail pending/*: nothing fails under the pending row greenling_a2a_late:slack: remove the row
+    PASS  ir           2 of 2 items passed, 7165 s
+    PASS  routing      6 of 6 items passed, 9330 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... power_mw=427.08 setup_slack_ns=0.000473 hold_slack_ns=0.001846 eco_touched_pct=5.4187
+    SIGNOFF FAIL greenling_a2a_late (not signed off): 29 passed; failed: slack
+
+Every timing item passed: setup +0.5 ps and hold +1.8 ps over both modes and
+the three corners. The one failed item is the project's own pending row for
+slack, written before the run, under which nothing failed; the row was then
+removed (cbe273f). The frozen check passed with the W pins as its only
+exception, 5.4% of the top's instances were added or moved (at most 20%),
+and the drop was 1.95%. The run took 2 h 36 min, 12.0 h of CPU, and its
+figures are in the sign-off table. The revision is not signed off until a
+whole run without the row gives SIGNOFF PASS.
+
+``make check-targets-late`` then gave 12 passed and 1 failed, the same
+routed slice utilization (55.12%) as the base; the SLVT share is 16.8% of
+328,062 cells.

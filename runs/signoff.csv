@@ -35,3 +35,22 @@ greenling_a2a,setup_slack_ns,0.000788
 greenling_a2a,synth_cells,32935
 greenling_a2a,timed_endpoints,41330
 greenling_a2a,wire_length_um,2.59959e+06
+greenling_a2a_late,bench_credit_words_per_chunk,0.333
+greenling_a2a_late,bench_cycles,9240
+greenling_a2a_late,bench_link_word_pct,99.7
+greenling_a2a_late,bench_read_beat_pct,97.7
+greenling_a2a_late,bench_write_beat_pct,96.4
+greenling_a2a_late,cell_area_um2,8957.37
+greenling_a2a_late,core_area_um2,321020
+greenling_a2a_late,die_area_um2,323853
+greenling_a2a_late,eco_touched_pct,5.41873
+greenling_a2a_late,excepted_endpoints,670
+greenling_a2a_late,exceptions,19
+greenling_a2a_late,hold_slack_ns,0.001846
+greenling_a2a_late,max_delays_ns,2.823
+greenling_a2a_late,period_ns,0.941
+greenling_a2a_late,power_mw,427.082
+greenling_a2a_late,setup_slack_ns,0.000473
+greenling_a2a_late,synth_cells,32935
+greenling_a2a_late,timed_endpoints,41330
+greenling_a2a_late,wire_length_um,2.65941e+06
