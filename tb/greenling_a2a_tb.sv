@@ -3644,6 +3644,91 @@ module greenling_a2a_tb;
     wait_fabric_empty();
   endtask
 
+  // With 17 ranks every port lands two steps of four chunks, the whole
+  // landing pool. The first chunk of every port is cut by a credit word at a
+  // row boundary and sent again in the next cycle, while its last complete
+  // row still waits to be offered, and the other seven chunks follow with W
+  // held. All eight landing stages of every port are then taken behind the
+  // resumed one.
+  task automatic cut_at_order_head();
+    string  label;
+    xchg_t  x;
+    int     parity;
+    int     low;
+    int     high;
+    longint start;
+    longint cut;
+    label = "first chunk of every port cut at a row boundary and sent again at once, W held";
+    configure(0, 17, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+    for (int port = 0; port < PORTS; port++) begin
+      hold_cycles[first_step(port) + 8] = NEVER;
+    end
+    w_ready_pct = 0;
+    start_exchange(48'h0760_0000_0000, 48'h0770_0000_0000, 4, next_tag());
+    x      = contexts[current];
+    parity = parity_of(x.tag);
+    for (int port = 0; port < PORTS; port++) begin
+      sender_start[first_step(port)]     = NEVER;
+      sender_start[first_step(port) + 8] = NEVER;
+    end
+
+    // whole landing pool of every port granted
+    for (int port = 0; port < PORTS; port++) begin
+      low  = first_step(port);
+      high = low + 8;
+      while (sender_credits[low] < 4 || sender_credits[high] < 4) begin
+        if (cycle > accept_cycle + 1000) begin
+          fail($sformatf("%s: port %0d granted %0d credits of step %0d and %0d of step %0d, expected 4 of each",
+                         label, port, sender_credits[low], low, sender_credits[high], high));
+        end
+        @(posedge clk_core);
+      end
+    end
+
+    // three complete rows, the cut, then eight whole chunks back to back
+    start = cycle + 32;
+    cut   = start + 1 + 24;
+    for (int port = 0; port < PORTS; port++) begin
+      low  = first_step(port);
+      high = low + 8;
+      put_chunk(x, low, 0, 24, 0, start);
+      place_credit(x, high, 1, cut, 1);
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        put_chunk(x, low, chunk, 64, 1, cut + 1 + 66 * chunk);
+      end
+      sender_next[low] = 4;
+      chunks_left     -= 4;
+    end
+    expect_protocol = 1;
+    injected_cut    = 1;
+    while (cycle < cut) begin
+      @(posedge clk_core);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      grant_start[parity][first_step(port) + 8] = cycle;
+    end
+    while (cycle < cut + 100) begin
+      @(posedge clk_core);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      high = first_step(port) + 8;
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        put_chunk(x, high, chunk, 64, 1, cut + 1 + 66 * (chunk + 4));
+      end
+      sender_next[high] = 4;
+      chunks_left      -= 4;
+    end
+    while (cycle < cut + 8 * 66 + 20) begin
+      @(posedge clk_core);
+    end
+
+    w_ready_pct = 100;
+    await_landing(label);
+    wait_done();
+    wait_idle();
+    wait_fabric_empty();
+  endtask
+
   task automatic test_cut_resend();
     if (part_on("cut_resend", "cut_early")) begin
       enter_part();
@@ -3679,6 +3764,11 @@ module greenling_a2a_tb;
       enter_part();
       quick_settings();
       cut_in_every_stage(1, "eight cut chunks on every port, sent again with W held");
+    end
+    if (part_on("cut_resend", "cut_order_head")) begin
+      enter_part();
+      quick_settings();
+      cut_at_order_head();
     end
   endtask
 
@@ -4286,6 +4376,41 @@ module greenling_a2a_tb;
     end
   endtask
 
+  // Every port stops taking words inside a chunk, so its output queue is
+  // full when the core reset begins, and link_tx_ready stays 0 until well
+  // after the slices leave reset. The aborted exchange's words are cleared
+  // with the staging, so none may leave once the link is taken again.
+  task automatic reset_with_link_held();
+    int held;
+    quick_settings();
+    configure(3, 9, 127, 64'h1_0000, 64'h1_0000, 0, 5'h1F);
+    start_exchange(48'h0780_0000_0000, 48'h0790_0000_0000, 4, next_tag());
+    held = 0;
+    while (held < PORTS) begin
+      @(posedge clk_core);
+      if (current < 0) begin
+        fail($sformatf("the exchange ended with %0d of %0d ports held inside a chunk", held, PORTS));
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (!tx_hold[port] && chunk_open[port]) begin
+          tx_hold[port] = 1;
+          held++;
+        end
+      end
+    end
+    wait_cycles(4);
+    core_reset(RESET_MIN_CYCLES);
+
+    // link taken again once the slices are awake
+    wait_cycles(12);
+    for (int port = 0; port < PORTS; port++) begin
+      tx_hold[port] = 0;
+    end
+    wait_cycles(40);
+    expect_ready_after_reset("a core reset with link_tx_ready 0 on every port");
+    run_exchange(48'h07A0_0000_0000, 48'h07B0_0000_0000, 2, next_tag());
+  endtask
+
   // ==========================================================================
   // Bench state at time zero
   // ==========================================================================
@@ -4514,6 +4639,10 @@ module greenling_a2a_tb;
         end
         test_reset_edges_core();
         test_handover();
+        if (part_on("link_held")) begin
+          enter_part();
+          reset_with_link_held();
+        end
       end
       "cfg_reset": begin
         if (part_on("cfg_reset")) begin
