@@ -202,8 +202,48 @@ Survivor                                        Reason
 ``a2a_slice_rx.sv:268``, resume_popped          unreachable by the argument above
 ==============================================  ================================================
 
-The slice's draw leaves five survivors, which were not examined:
-``a2a_slice_staging.sv:308`` (``return_load_q``), ``a2a_slice_rx.sv:553``
-(``stage_popped_q``), ``a2a_slice_slots.sv:378`` (``head_staged``),
-``a2a_slice_slots.sv:969`` (``sent_step_q``, control) and
-``a2a_slice_tx.sv:539`` (``skid_after_hold``, control).
+The slice's draw on the bench of 2521650 left five survivors. Each was read
+in the RTL and applied by hand to a scratch copy of its file, and the twelve
+runs were made on each copy.
+
+==============================================  ================================================
+Survivor                                        Finding
+==============================================  ================================================
+``a2a_slice_tx.sv:539``, skid_after_hold        caught by the new ``link_held`` part of the
+(control)                                       core_reset run: "port 0 sends a word while no
+                                                exchange runs"
+``a2a_slice_rx.sv:553``, stage_popped_q         the drawn copy inverts stage 7 alone and still
+                                                survives; applied to stage 0 or to every stage,
+                                                the new ``cut_order_head`` part of the errors
+                                                run fails it ("completion after 336 of 512
+                                                landing responses")
+``a2a_slice_staging.sv:308``, return_load_q     zeros load ``lrd_data`` only in cycles with no
+                                                read return, which the slice specification
+                                                (section 2.6) leaves undefined; a probe saw
+                                                every W load take a loaded return register in
+                                                all twelve runs, and the copy's cycle counts
+                                                equal the RTL's
+``a2a_slice_slots.sv:378``, head_staged         delays the builder's pick by one cycle when a
+                                                chunk is staged just as it could be picked; no
+                                                specification bounds the time from the last R
+                                                beat to the header above its minimum of 4
+                                                cycles, and the workload figures are unchanged
+``a2a_slice_slots.sv:969``, sent_step_q         changes ``sent_step`` only while ``sent_valid``
+(control)                                       is 0, and the scheduler reads it only with that
+                                                pulse; the copy's runs match the RTL's cycle
+                                                for cycle
+==============================================  ================================================
+
+The last three findings are by reading and runs, not by proof. Stage 7 of
+the second survivor needs a resumed chunk at the head of the landing order
+in stage 7, with stages 0 to 6 busy and out of the order and eight stages
+queued behind it. Freeing stages for those needs W to move, which drains the
+head, and no short stimulus was found that reaches it. In every cut part of
+the bench the resumed chunk takes stage 0, which is a listed weakness.
+
+With the two parts in the bench (b979555), ``signoff run
+signoff/a2a_port_slice.toml --only lock,design,bench,coverage,mutants -j 2``
+gave SIGNOFF PARTIAL with 5 passed (6 min 38 s): the slice's draw caught 27
+of 30 (90.0%) and 19 of 20 in control logic (95%), with lines 100% and
+branches 99.68%. The twelve runs took 31.8 and 31.7 s of CPU in two passes,
+against 31.9 and 31.4 s before, on a machine shared with a sign-off run.
