@@ -71,3 +71,32 @@ whole run without the row gives SIGNOFF PASS.
 ``make check-targets-late`` then gave 12 passed and 1 failed, the same
 routed slice utilization (55.12%) as the base; the SLVT share is 16.8% of
 328,062 cells.
+
+The whole run was made again from a clean tree of 1be8a02, whose bench adds
+the two parts of b979555, with the pending list gone. A first start at 19:39
+was stopped by the kernel's out-of-memory killer 40 minutes in, when the
+sign-off process held 45.4 GB while a function set of the slice (about 1 GB)
+ran beside it on the 47 GB machine. The run was started again at 20:52 with
+12 GB of swap on the machine and nothing beside it but the slice's whole
+run for its last 24 minutes::
+
+    PASS  bench        16 of 16 items passed, 149 s
+    PASS  gatesim      24 of 24 items passed, 297 s
+    PASS  mutants      2 of 2 items passed, 685 s
+    PASS  frozen       6 of 6 items passed, 881 s
+    PASS  lvs          7 of 7 items passed, 2450 s
+    PASS  drc          3 of 3 items passed, 3471 s
+    PASS  slack        36 of 36 items passed, 4373 s
+    PASS  ir           2 of 2 items passed, 7544 s
+    PASS  routing      6 of 6 items passed, 8521 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... power_mw=427.08 setup_slack_ns=0.000473 hold_slack_ns=0.001846 eco_touched_pct=5.4187
+    SIGNOFF PASS greenling_a2a_late: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The late revision is signed off. Its figures equal the earlier run's, so the
+sign-off table is unchanged: setup +0.5 ps and hold +1.8 ps over both modes
+and the three corners, 5.4% of instances touched, drop 1.95%, power
+427.1 mW. The top's draw caught 27 of 30 mutants and 18 of 20 in control
+logic, with the same survivors as before. The run took 2 h 22 min and
+11.5 h of CPU, and its largest process held 44.5 GB.

@@ -1,6 +1,6 @@
 name,figure,value
 a2a_port_slice,bench_credit_words_per_chunk,0.333
-a2a_port_slice,bench_cycles,9239
+a2a_port_slice,bench_cycles,9240
 a2a_port_slice,bench_link_word_pct,99.7
 a2a_port_slice,bench_read_beat_pct,97.7
 a2a_port_slice,bench_write_beat_pct,96.4
@@ -12,7 +12,7 @@ a2a_port_slice,exceptions,9
 a2a_port_slice,hold_slack_ns,0.002564
 a2a_port_slice,max_delays_ns,0.941
 a2a_port_slice,period_ns,0.941
-a2a_port_slice,power_mw,43.4512
+a2a_port_slice,power_mw,43.4574
 a2a_port_slice,setup_slack_ns,0.001316
 a2a_port_slice,synth_cells,25545
 a2a_port_slice,timed_endpoints,34170

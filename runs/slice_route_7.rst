@@ -59,4 +59,22 @@ Mutants caught                 86.7%            90.0% (control 80.0%)
 Lines, branches covered        100%, 99.6%      100%, 99.7%
 =============================  ===============  ===============
 
-``runs/signoff.csv`` holds this run's figures.
+The same command at -j 4 from a clean tree of 1be8a02, whose bench adds a
+cut chunk sent again at the head of the landing order and a core reset with
+the link held (b979555), gave SIGNOFF PASS with 28 passed in 23 min 33 s
+(6.3 GB largest process), while the late revision's whole run went on
+beside it::
+
+    PASS  slack        36 of 36 items passed, 261 s
+    PASS  equiv        6 of 6 items passed, 479 s
+    PASS  bench        15 of 15 items passed, 890 s
+    PASS  ir           2 of 2 items passed, 1006 s
+    PASS  drc          3 of 3 items passed, 1294 s
+    PASS  mutants      2 of 2 items passed, 1408 s
+    SIGNOFF PASS a2a_port_slice: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+Slack, area, drop and coverage equal the figures above. Mutants caught rose
+to 90.0% (27 of 30) and 95% (19 of 20) in control logic. The workload's
+cycle count read 9,240 in place of 9,239 and its power 43.46 mW, which
+``--record`` wrote to ``runs/signoff.csv``.

@@ -25,9 +25,10 @@ east edge of the strip.
 
 ## Status
 
-**Release 1.0 is not signed off.** The slice and the base top have SIGNOFF
-PASS on the mended RTL. The late revision's whole run passed every check
-but a stale pending row of the project's, and must be run again. Six function defects found at the ports
+The slice and both revisions of the top have SIGNOFF PASS on the mended
+RTL, each in a whole run: the slice and the late revision from the tree of
+1be8a02, the base revision from the tree of af5234d, whose bench is older.
+No release run (`signoff run --release`) was made. Six function defects found at the ports
 were mended in the RTL, each with a bench part that fails on the RTL before
 and passes after (`runs/rtl_mend_1.rst`); the RTL freeze moved from 5365178
 to abd3882 for these mends only. The slice and both revisions of the top
@@ -38,10 +39,11 @@ slice_route_6, top_route_12 and eco_late_4 were made on the RTL before the
 mends and no longer stand for this release.
 
 - The port slice is signed off: a whole `signoff run
-  signoff/a2a_port_slice.toml --record -j 6` on slice_route_7, from a clean
-  tree of 23b861c, gave SIGNOFF PASS with 28 checks in 24 minutes; setup
-  +1.3 ps, hold +2.6 ps, drop 0.35%, DRC 0, mutants 90%
-  (`runs/slice_route_7.rst`).
+  signoff/a2a_port_slice.toml --record -j 4` on slice_route_7, from a clean
+  tree of 1be8a02, gave SIGNOFF PASS with 28 checks in 24 minutes; setup
+  +1.3 ps, hold +2.6 ps, drop 0.35%, DRC 0, mutants 90.0% and 95% in
+  control logic (`runs/slice_route_7.rst`). The run from 23b861c had given
+  the same figures but 80% in control logic.
 - The base top (top_route_13) meets setup at SS and hold at FF by 0.8 ps in
   both modes in the flow's final report (`runs/top_route_13.rst`). The
   first build missed by 9.8 ps on 510 link outputs, because the ECO's trim
@@ -62,23 +64,26 @@ mends and no longer stand for this release.
   equal to the base's and to the RTL (`make eq-late-base`, `make
   eq-late-rtl`, both EQUIVALENT). Flat timing with the late constraints
   passes in both modes at SS and FF (func SS +0.8 ps, FF hold +2.0 ps).
-- The late revision's whole sign-off run (`signoff run
-  signoff/greenling_a2a_late.toml --record -j 13`, tree of 2521650, 2 h 36
-  min) passed every check but one item: setup +0.5 ps and hold +1.8 ps,
-  frozen (5.4% of instances touched), DRC, LVS, routing, drop 1.95%. The
-  failed item is the project's pending row for slack, under which nothing
-  failed, so the run ended SIGNOFF FAIL. The row is removed (cbe273f); the
-  late revision is not signed off until a whole run without it passes
-  (`runs/eco_late_5.rst`, section 3).
-- The function checks pass on the bench of 2521650, which adds cut chunks
-  held in every landing stage, resets of at least 8 cycles and checks of
-  each port after a release. The top's draw caught 27 of 30 mutants (90.0%)
-  and 18 of 20 in control logic (90%), in the late revision's sign-off run;
-  the slice's function set caught 27 of 30 (90.0%) and 18 of 20 (90%).
-  Five survivors of the top and five of the slice remain, one of them
-  unreachable from the pins by reading the RTL (`runs/rtl_mend_1.rst`,
-  section 5). The slice's and base top's whole runs above used the bench of
-  23b861c and af5234d (86.7% at the top).
+- The late revision is signed off: a whole `signoff run
+  signoff/greenling_a2a_late.toml --record -j 13` on eco_late_5, from a
+  clean tree of 1be8a02, gave SIGNOFF PASS with 30 checks in 2 h 22 min
+  (44.5 GB largest process): setup +0.5 ps and hold +1.8 ps in both modes,
+  frozen (5.4% of instances touched), DRC, LVS, routing, gatesim, levels,
+  drop 1.95%, power 427.1 mW (`runs/eco_late_5.rst`, section 3). The run
+  from 2521650 had the same figures but ended SIGNOFF FAIL on a stale
+  pending row of the project's, since removed.
+- The function checks pass on the bench of b979555, which holds cut chunks
+  in every landing stage and at the head of the landing order, resets of at
+  least 8 cycles, a core reset with the link held, and checks of each port
+  after a release. The top's draw caught 27 of 30 mutants (90.0%) and 18 of
+  20 in control logic (90%), in the late revision's whole run and in the
+  base top's function set (`signoff run signoff/greenling_a2a.toml --only
+  lock,design,bench,coverage,mutants -j 12`, tree of 1be8a02, SIGNOFF
+  PARTIAL with 5 passed, 9 min). The slice's draw caught 27 of 30 and 19 of
+  20 (95%). Five survivors of the top and four of the slice remain, each
+  with its reason in `runs/rtl_mend_1.rst`, section 5. The base top's whole
+  run used the bench of af5234d (86.7% at the top), and it was not run
+  again on 1be8a02, since a whole top run takes about 2 h 30 min.
 - Project checks on this build pass: scan shift at both levels, the
   four-state run, flat timing of the base (func SS +0.8 ps, FF hold +0.9 ps)
   and the slice input margin (5.6 ps at FF, 38.3 ps at SS). `make
@@ -88,9 +93,11 @@ mends and no longer stand for this release.
   section 5). The miss stays listed.
 - `make signoff` was not run as a whole, and no release run was made. The
   rebuild takes under 2 hours (from the base's ECO to the hand-off, 1 h 21
-  min here), and each top's whole sign-off run about 2 h 37 min here. The
-  two cannot run side by side, since one run's largest process held 41.8
-  to 48.3 GB of the 47 GB.
+  min here), and each top's whole sign-off run 2 h 22 min to 2 h 38 min
+  here. Two cannot run side by side, since one run's largest process held
+  41.8 to 48.3 GB of the 47 GB. One late run was stopped by the kernel for
+  lack of memory when a 1 GB function set ran beside it; the run that
+  passed had 12 GB of swap on the machine.
 - The late revision's ECO scripts and constraint patches (`eco/`) run
   unchanged on the new base; no ECO script or patch of the earlier layout
   was left unused.
@@ -102,15 +109,15 @@ empty and removed, and each run is recorded in `runs/`. The RTL is frozen at abd
 |---------------------------------------|--------|-----------------------------------------------|
 | Specification, interface, review      | done   | `doc/`                                        |
 | Murphi models of protocol and slots   | pass   | `make model`, `doc/models.rst`                |
-| RTL and testbench, 12 runs            | pass   | `make -f tb/bench.mk bench`, 2521650          |
+| RTL and testbench, 12 runs            | pass   | `make -f tb/bench.mk bench`, b979555          |
 | Six function defects at the ports     | mended | `runs/rtl_mend_1.rst`                         |
 | RTL freeze                            | abd3882 | `runs/rtl_freeze.rst`                        |
-| Slice sign-off                        | **PASS** | slice_route_7, whole run, tree of 23b861c   |
+| Slice sign-off                        | **PASS** | slice_route_7, whole run, tree of 1be8a02   |
 | Top, base revision, flow timing       | met    | +0.8 ps at SS, +0.8 ps hold at FF, top_route_13 |
 | Top, base revision, sign-off          | **PASS** | top_route_13, whole run, tree of af5234d   |
 | Top, late revision, flow timing       | met    | +0.7 ps at SS, +2.0 ps hold at FF, eco_late_5 |
-| Top, late revision, sign-off          | open   | eco_late_5 whole run: every check passed but the stale pending row (FAIL); rerun needed |
-| Top function checks (CI's set)        | pass   | mutants 90.0% and 90%, bench of 2521650       |
+| Top, late revision, sign-off          | **PASS** | eco_late_5, whole run, tree of 1be8a02     |
+| Top function checks (CI's set)        | pass   | mutants 90.0% and 90%, tree of 1be8a02        |
 | Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT |
 | Flat timing, base and late            | pass   | top_route_13, eco_late_5                      |
 | Slice input hold margin               | pass   | 5.6 ps at FF, 38.3 ps at SS, top_route_13     |
@@ -124,8 +131,8 @@ Figures that rest on the typical-only SRAM view are estimates.
 
 | Target                          | Specification        | Base revision                     | Late revision                     | Run, commit                  |
 |---------------------------------|----------------------|-----------------------------------|-----------------------------------|------------------------------|
-| Slice setup at SS (941 ps)      | >= 0                 | +1.3 ps                           | same slice                        | slice_route_7 sign-off, 23b861c |
-| Slice hold, every corner        | >= 0                 | +2.6 ps                           | same slice                        | slice_route_7 sign-off, 23b861c |
+| Slice setup at SS (941 ps)      | >= 0                 | +1.3 ps                           | same slice                        | slice_route_7 sign-off, 1be8a02 |
+| Slice hold, every corner        | >= 0                 | +2.6 ps                           | same slice                        | slice_route_7 sign-off, 1be8a02 |
 | Top setup at SS, routed         | >= 0                 | +0.8 ps (sign-off slack; flow +0.8 ps)| +0.5 ps (sign-off slack; flow +0.7 ps) | top_route_13, eco_late_5, 6829832 |
 | Top hold, routed                | >= 0                 | +1.3 ps at FF (sign-off slack; flow +0.8 ps)| +1.8 ps (sign-off slack; flow +2.0 ps) | as above                |
 | W outputs, late budget          | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_5, `make check-late-budgets` |
@@ -146,12 +153,12 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Slice DRC, LVS                  | clean                | pass                              | same slice                        | slice_route_7 sign-off       |
 | Top DRC, LVS                    | clean                | pass (sign-off drc, lvs)          | pass (sign-off drc, lvs)          | top_route_13, eco_late_5 sign-off |
 | Slice power at TT               | none                 | 43.5 mW                           |                                   | slice_route_7 sign-off       |
-| R beats in workload             | >= 95%               | 97.7%                             | same RTL                          | bench workload, 23b861c      |
-| W beats in workload             | >= 95%               | 96.4%                             | same RTL                          | bench workload, 23b861c      |
-| Link words, least busy port     | >= 97%               | 99.7%                             | same RTL                          | bench workload, 23b861c      |
-| Mutants caught, top             | >= 85%               | 90.0% (27 of 30), control 90%     | same RTL                          | late sign-off run, 2521650's bench (86.7% on af5234d's, base run) |
-| Mutants caught, slice           | >= 85%               | 90.0% (27 of 30), control 90%     | same RTL                          | slice function set, 2521650's bench (80.0% control in slice_route_7's run) |
-| Slice coverage, lines, branches | >= 90%               | 100%, 99.7%                       | same RTL                          | slice_route_7 sign-off, 23b861c |
+| R beats in workload             | >= 95%               | 97.7%                             | same RTL                          | bench workload, 1be8a02      |
+| W beats in workload             | >= 95%               | 96.4%                             | same RTL                          | bench workload, 1be8a02      |
+| Link words, least busy port     | >= 97%               | 99.7%                             | same RTL                          | bench workload, 1be8a02      |
+| Mutants caught, top             | >= 85%               | 90.0% (27 of 30), control 90%     | same RTL                          | late sign-off run and base function set, 1be8a02 (86.7% in the base's whole run, af5234d) |
+| Mutants caught, slice           | >= 85%               | 90.0% (27 of 30), control 95%     | same RTL                          | slice_route_7 sign-off, 1be8a02 |
+| Slice coverage, lines, branches | >= 90%               | 100%, 99.7%                       | same RTL                          | slice_route_7 sign-off, 1be8a02 |
 
 W throughput falls below 95% when `axi_wready` is low in more than about
 0.7% of cycles (94.2% at 1%, `runs/w_backpressure.rst`), a known limitation
