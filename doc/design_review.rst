@@ -255,7 +255,7 @@ together are listed below.
        in a credit word, so chunks cost 67 words. Beats reach at most 95.5%,
        and under 95% whenever the link is below 99.5% busy.
      - The throughput goals are measured at ``cmd_chunks`` of 3, 4 and 8,
-       and met at 4 and 8 (specification, section 14). A credit word
+       and met at all three (specification, section 14). A credit word
        carrying several steps would remove the limit and is not taken.
      - ``+test=workload`` at ``cmd_chunks`` = 8, and ``+test=small`` for
        short slices.

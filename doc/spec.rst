@@ -751,8 +751,8 @@ slice ``scan_in`` in func              constant 0                 gated with ``s
 Static IR drop is limited to 3% of the supply on each rail, and sign-off
 measures it at the typical corner (0.70 V). The drops of the slice's own grid
 and of the top's grid add, so the slice takes 1% (7.0 mV) and the top 2%
-(14.0 mV). The routed slice drops 0.255% (1.8 mV, run slice_route_6) and the
-top 1.96% (13.7 mV on VSS, run top_route_12). The slices route and strap on
+(14.0 mV). The routed slice drops 0.35% (2.5 mV, run slice_route_7) and the
+top 1.94% (run top_route_13). The slices route and strap on
 M1 to M6 with their supply pins on M6. The top routes signals up to M7 and
 carries power on M8 and M9, fed from bump sites over the die. Each macro
 counts 3 mW, so the macros take 12 mW a slice and 96 mW in all. The cells'
