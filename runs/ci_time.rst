@@ -160,3 +160,24 @@ cores, with no other job on the machine, and passed: 8 passed, 0 failed in
 
 The lock check was not applicable in the clone, which stood outside the
 project's folder. The top's mutant draw read 86.7% there, and 90.0% in control logic.
+
+9 Clean clone of 9b0653b
+========================
+
+A clean clone of 9b0653b, whose bench holds the parts of b979555, ran
+``.ci/run`` with an empty HOME, held to 10 cores (``CI_CORES=10``) while a
+sign-off run of the slice shared the machine, and passed: 8 passed, 0 failed
+in 737 s. The steps, from ``build/ci``::
+
+    step               verdict   start     end    wall     cpu
+    function_top       passed        0     660     660    2968
+    function_slice     passed        0     737     737     738
+    flow_slice         passed        0      29      29      45
+    equivalence_slice  passed       29      37       8      18
+    flow_top           passed       37     113      76     159
+    early_slice        passed      113     194      81     202
+    early_top          passed      194     328     134     330
+    floorplan          passed      328     342      14      13
+
+The lock check was not applicable in the clone, which stood outside the
+project's folder.

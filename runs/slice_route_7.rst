@@ -78,3 +78,13 @@ Slack, area, drop and coverage equal the figures above. Mutants caught rose
 to 90.0% (27 of 30) and 95% (19 of 20) in control logic. The workload's
 cycle count read 9,240 in place of 9,239 and its power 43.46 mW, which
 ``--record`` wrote to ``runs/signoff.csv``.
+
+``signoff run signoff/a2a_port_slice.toml --release -j 4`` from a clean tree
+of 9b0653b then gave SIGNOFF PASS with 29 passed in 24 minutes, its figures
+compared with ``runs/signoff.csv``::
+
+    PASS  mutants      2 of 2 items passed, 1433 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS a2a_port_slice: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults

@@ -28,7 +28,8 @@ east edge of the strip.
 The slice and both revisions of the top have SIGNOFF PASS on the mended
 RTL, each in a whole run: the slice and the late revision from the tree of
 1be8a02, the base revision from the tree of af5234d, whose bench is older.
-No release run (`signoff run --release`) was made. Six function defects found at the ports
+The slice's release run (`signoff run --release`, tree of 9b0653b) gave
+SIGNOFF PASS; no release run of either top was made. Six function defects found at the ports
 were mended in the RTL, each with a bench part that fails on the RTL before
 and passes after (`runs/rtl_mend_1.rst`); the RTL freeze moved from 5365178
 to abd3882 for these mends only. The slice and both revisions of the top
@@ -91,7 +92,8 @@ mends and no longer stand for this release.
   55.12% of its core, 0.12 points over the 3 points that the check allows
   after the floorplan, where it reads 52.5% (`runs/top_route_13.rst`,
   section 5). The miss stays listed.
-- `make signoff` was not run as a whole, and no release run was made. The
+- `make signoff` was not run as a whole, and no release run of a top was
+  made. The
   rebuild takes under 2 hours (from the base's ECO to the hand-off, 1 h 21
   min here), and each top's whole sign-off run 2 h 22 min to 2 h 38 min
   here. Two cannot run side by side, since one run's largest process held
@@ -212,6 +214,7 @@ run again on them by hand. The CI service passed commit 405faf3 in 733 s
 and 8938dd5, which holds the flow of 8a14a3c, in 799 s
 (`runs/ci_time.rst`, section 7), and 692324f in 634 s. A clean clone of 546fd67,
 with the RTL mends, passed `.ci/run` with an empty HOME on all 15 cores in
-561 s (8 passed, 0 failed; `runs/ci_time.rst`, section 8).
+561 s (8 passed, 0 failed; `runs/ci_time.rst`, section 8), and one of
+9b0653b, with the bench of b979555, in 737 s on 10 cores (section 9).
 
 `runs/signoff.csv` is written by `signoff run --record`.
