@@ -93,9 +93,8 @@ mends and no longer stand for this release.
   after the floorplan, where it reads 52.5% (`runs/top_route_13.rst`,
   section 5). The miss stays listed.
 - `make signoff` was not run as a whole, and no release run of a top was
-  made. The
-  rebuild takes under 2 hours (from the base's ECO to the hand-off, 1 h 21
-  min here), and each top's whole sign-off run 2 h 22 min to 2 h 38 min
+  made. The rebuild takes under 2 hours (from the base's ECO to the
+  hand-off, 1 h 21 min here), and each top's whole sign-off run 2 h 22 min to 2 h 38 min
   here. Two cannot run side by side, since one run's largest process held
   41.8 to 48.3 GB of the 47 GB. One late run was stopped by the kernel for
   lack of memory when a 1 GB function set ran beside it; the run that
@@ -104,8 +103,8 @@ mends and no longer stand for this release.
   unchanged on the new base; no ECO script or patch of the earlier layout
   was left unused.
 
-Open items with their figures stand in `signoff/pending`, which is now
-empty and removed, and each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.rst`).
+No sign-off item is pending, so the project has no `signoff/pending`.
+Each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.rst`).
 
 | Item                                  | State  | Where                                         |
 |---------------------------------------|--------|-----------------------------------------------|
@@ -115,6 +114,7 @@ empty and removed, and each run is recorded in `runs/`. The RTL is frozen at abd
 | Six function defects at the ports     | mended | `runs/rtl_mend_1.rst`                         |
 | RTL freeze                            | abd3882 | `runs/rtl_freeze.rst`                        |
 | Slice sign-off                        | **PASS** | slice_route_7, whole run, tree of 1be8a02   |
+| Slice release run                     | **PASS** | slice_route_7, `--release`, tree of 9b0653b |
 | Top, base revision, flow timing       | met    | +0.8 ps at SS, +0.8 ps hold at FF, top_route_13 |
 | Top, base revision, sign-off          | **PASS** | top_route_13, whole run, tree of af5234d   |
 | Top, late revision, flow timing       | met    | +0.7 ps at SS, +2.0 ps hold at FF, eco_late_5 |
