@@ -595,8 +595,8 @@ The project's floorplan check reads the globally placed slice and its target
 check the routed slice, so both allow 3 points either side of 52%. The
 allowance covers the port buffers, clock tree, repair and hold buffers that
 come after the floorplan, 2.7 points on this netlist. With the outline
-frozen, the routed slice can take about 44 um\ :sup:`2` more cells (0.2
-points) before it leaves the allowance.
+frozen, the routed slice of run slice_route_7 takes 55.12%, 0.12 points
+past the allowance.
 
 The send macros stand in a column at the west edge, mirrored (``MY``), and the
 landing macros in a column at the east edge, unrotated (``R0``). Both pin

@@ -103,7 +103,7 @@ mends and no longer stand for this release.
   unchanged on the new base; no ECO script or patch of the earlier layout
   was left unused.
 
-No sign-off item is pending, so the project has no `signoff/pending`.
+The design is not signed off while the row of `signoff/pending` stands and no whole `make signoff` run has passed.
 Each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.rst`).
 
 | Item                                  | State  | Where                                         |
