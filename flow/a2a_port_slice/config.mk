@@ -50,6 +50,8 @@ export PLACE_DENSITY          = 0.62
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scripts/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAIN_LIMIT       = 500
+# Flops behind one clock gate are chained together, in columns of 6 um
+export SCAN_GATE_COLUMN       = 6
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_repair.tcl

@@ -40,6 +40,47 @@ proc clock_source {iterm} {
   return unknown
 }
 
+# The clock gate that drives a flop's clock, or "" where none does
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set gate [$driver getInst]
+      if {[string match ICG* [[$gate getMaster] getName]]} {
+        return [$gate getName]
+      }
+      set pin [$gate findITerm A]
+      if {$pin ne "NULL"} {
+        set next [$pin getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Placed flops in columns of the given width, west to east, each column
+# walked north and south in turn
+proc serpentine {placed width} {
+  set x_min [lindex [lsort -integer -index 0 $placed] 0 0]
+  set columns [dict create]
+  foreach item $placed {
+    dict lappend columns [expr {([lindex $item 0] - $x_min) / $width}] $item
+  }
+  set order {}
+  set north 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set direction [expr {$north ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lsort -integer $direction -index 1 [dict get $columns $column]]
+    set north [expr {!$north}]
+  }
+  return $order
+}
+
 # Removes the tie cell and any buffers that drive a scan output, then joins the
 # port to the net of the chain's last flop
 proc connect_scan_out {bterm net} {
@@ -149,17 +190,46 @@ if {[info exists ::env(SCAN_PORT_EDGE)] && $::env(SCAN_PORT_EDGE) eq "west"} {
   set cut 0
   set run 1
 }
+#
+# With SCAN_GATE_COLUMN set, only the flops clocked straight from the tree
+# are taken so. The flops behind clock gates are taken one gate at a time,
+# gates in order of their mean x and each gate's flops in columns of that
+# width (um), and each chain gets an equal share of that sequence at the turn
+# of its strip. The branches behind different gates reach their flops up to
+# 30 ps apart, and hops between them needed a hold buffer about every second
+# time, against one hop in forty behind one gate (run slice_route_8).
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set pair_index 0
 foreach domain $order {
   set flops [dict get $domains $domain]
   set strips [dict get $shares $domain]
   set placed {}
+  set gates [dict create]
   foreach inst $flops {
-    lappend placed [list {*}[center $inst] $inst]
+    set item [list {*}[center $inst] $inst]
+    set gate [expr {[info exists ::env(SCAN_GATE_COLUMN)] ? [clock_gate_of $inst] : ""}]
+    if {$gate eq ""} {
+      lappend placed $item
+    } else {
+      dict lappend gates $gate $item
+    }
+  }
+  set gate_order {}
+  dict for {gate members} $gates {
+    set sum 0
+    foreach item $members {
+      incr sum [lindex $item 0]
+    }
+    lappend gate_order [list [expr {$sum / [llength $members]}] $gate]
+  }
+  set gated {}
+  foreach entry [lsort -integer -index 0 $gate_order] {
+    set width [ord::microns_to_dbu $::env(SCAN_GATE_COLUMN)]
+    lappend gated {*}[serpentine [dict get $gates [lindex $entry 1]] $width]
   }
   set placed [lsort -integer -index $cut $placed]
   set count [llength $placed]
+  set gated_count [llength $gated]
   for {set strip 0} {$strip < $strips} {incr strip} {
     set first [expr {$strip * $count / $strips}]
     set last  [expr {($strip + 1) * $count / $strips - 1}]
@@ -167,8 +237,9 @@ foreach domain $order {
     set middle [expr {[llength $members] / 2}]
     set out  [lsort -integer -increasing -index $run [lrange $members 0 [expr {$middle - 1}]]]
     set back [lsort -integer -decreasing -index $run [lrange $members $middle end]]
+    set turn [lrange $gated [expr {$strip * $gated_count / $strips}] [expr {($strip + 1) * $gated_count / $strips - 1}]]
     set chain {}
-    foreach item [concat $out $back] {
+    foreach item [concat $out $turn $back] {
       lappend chain [lindex $item 2]
     }
     if {[string match $first_stage_pattern [[lindex $chain end] getName]]} {
