@@ -15,3 +15,11 @@ proc keep_port_buffers {} {
 proc hold_repair_options {} {
   return {-hold_missed_only}
 }
+
+# The routed ECO touches a few cells on the failing paths, so cell area counts
+# for little there. At the default price the repair left the slice's last
+# ends within 0.1 ps of zero, short of its 2 ps margin, with 151% of the
+# cells' area free in the core.
+proc eco_repair_settings {} {
+  set_opt_config -area_per_period 10
+}
