@@ -96,10 +96,20 @@ set output_budget [expr {0.80 * $core_period}]
 # the actual paths.
 set launch_minimum 35
 
+# The top's synthesis times the slices' link outputs by their arcs, and
+# where one leaves the top short of the cycle it builds the whole top for a
+# slower clock. A link_tx_valid 12 ps later at SS than before left it 20 ps
+# short, and the top then missed setup on its own paths by up to 24 ps (run
+# top_route_14). Layout therefore keeps the link outputs 65 ps inside their
+# budget, which binds on link_tx_valid alone. At 80 ps that path stopped
+# 15 ps short with every cell on it SLVT, and the repair left other paths
+# failing (run slice_route_8).
+set link_output_reserve 65
+
 # Link port
 set_input_delay  {*}$outside -max $link_budget $link_inputs
 set_input_delay  {*}$outside -min 0            $link_inputs
-set_output_delay {*}$outside -max $link_budget $link_outputs
+set_output_delay {*}$outside -max [expr {$link_budget + $link_output_reserve}] $link_outputs
 set_output_delay {*}$outside -min 0            $link_outputs
 
 # Top and other slices

@@ -27,7 +27,10 @@ File                          Level  Read by                    Test controls
 
 The layout files are the functional files with ``scan_en`` and ``test_mode``
 left free, so that the scan shift paths get hold repair along with the
-functional ones. The flow must source its file again after clock tree
+functional ones. The slice's layout file also holds its link outputs 65 ps
+inside their budget, because the top's synthesis builds the whole top for a
+slower clock where a slice's link output arc leaves the top short of the
+cycle (runs top_route_14 and slice_route_8). The flow must source its file again after clock tree
 synthesis and before timing repair, with ``::clock_tree_built`` set to 1,
 because the port budgets then count from the mean clock arrival at the
 registers (section 4). Liberty views are written from the layout file

@@ -124,21 +124,30 @@ route-slice: grt-slice
 # ----------------------------------------------------------------------------
 # ECO on the routed database for what routing left
 # ----------------------------------------------------------------------------
-# Setup and hold at SS first, then hold at FF, each corner in a session of its own.
+# Setup and hold at SS first, then hold at FF, each corner in a session of its
+# own, and both once more. The port budgets count from the register that the
+# constraints pick as they are read, and after the first sessions the final
+# report picked one whose budgets on three outputs were 5 ps tighter (run
+# slice_route_8), so the last sessions read them from the repaired database,
+# and the last SS session also gives SLVT registers to ends short of 2 ps.
 # Hold is repaired to 0 ps with no margin, since the smallest hold buffer
 # costs about 34 ps at SS, more than the 15% input budget leaves an input
 # registered at its pin. Setup is repaired to 2 ps: the final database read
 # the ECO's last path 0.5 ps worse (run slice_route_5, land_wdata_q[59]).
 eco-slice: route-slice
-	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/scripts/slice_eco.tcl $(EXTRACT_SCRIPTS) $(LAYOUT_HOOKS), \
+	$(call stage,eco-slice,$(STAMPS)/route-slice $(ROOT)/flow/flow.mk $(ROOT)/flow/scripts/slice_eco.tcl $(EXTRACT_SCRIPTS) $(LAYOUT_HOOKS), \
 	  cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_4_eco.odb && \
-	  for corner in SS FF; do \
+	  for session in SS FF SS_last FF_last; do \
+	    corner=$${session%_last}; \
+	    swap_below=$$([ $$session = SS_last ] && echo 2 || echo 0); \
 	    cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_4_eco_in.odb && \
 	    env DESIGN_DB=$(SLICE_RESULTS)/5_4_eco_in.odb OUT_DB=$(SLICE_RESULTS)/5_4_eco.odb CORNER_NAME=$$corner \
-	        DESIGN_SDC=$(SLICE_SDC) REPORT_DIR=$(SLICE_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
-	        HOLD_SLACK_MARGIN=0 SETUP_SLACK_MARGIN=2 NUM_CORES=$(LAYOUT_CORES) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_eco.tcl > $(SLICE_BUILD)/eco_$$corner.log 2>&1 \
-	    || { tail -30 $(SLICE_BUILD)/eco_$$corner.log; exit 1; }; \
+	        DESIGN_SDC=$(SLICE_SDC) REPORT_DIR=$(SLICE_BUILD)/eco/$$session PLATFORM_DIR=$(PLATFORM_DIR) \
+	        HOLD_SLACK_MARGIN=0 SETUP_SLACK_MARGIN=2 SWAP_BELOW=$$swap_below NUM_CORES=$(LAYOUT_CORES) \
+	        LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/slice_eco.tcl > $(SLICE_BUILD)/eco_$$session.log 2>&1 \
+	    || { tail -30 $(SLICE_BUILD)/eco_$$session.log; exit 1; }; \
+	    grep -h -E '^(before|after) ECO|^SLVT|^nothing' $(SLICE_BUILD)/eco_$$session.log; \
 	  done; \
 	  cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb && \
 	  cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/5_route.sdc)

@@ -76,11 +76,64 @@ foreach net [$block getNets] {
 # Hold is repaired only where it fails, because padding ends that meet it
 # costs setup at the other corner, which this session does not see
 source $::env(LAYOUT_HOOKS)
+eco_repair_settings
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -verbose \
   {*}[hold_repair_options]
+
+# ----------------------------------------------------------------------------
+# Registers that still miss setup, at SS
+# ----------------------------------------------------------------------------
+# The repair leaves registers as they are. Where an end is still below
+# SWAP_BELOW (ps), its register, or for an output the register that launches
+# it, takes the SLVT cell of its own size, whose setup time and
+# clock-to-output delay are shorter. A slice input whose register's clock
+# came 44 ps before the mean missed by 2.8 ps with every gate before it SLVT,
+# and met with an SLVT register (run slice_route_8). The first session swaps
+# only where an end misses: there 135 swaps of ends short of 2 ps moved the
+# register that the budgets count from, and the budgets with it, by 5 ps.
+# A register behind nothing but its input's port buffer keeps its cell, as
+# its hold is the least and an SLVT cell's is longer: one such link input
+# register held 0.05 ps at FF after the swap.
+if {$::env(CORNER_NAME) eq "SS"} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SWAP_BELOW) -group_path_count 1000 \
+                      -endpoint_path_count 1] {
+    set pins [[$path_end path] pins]
+    set inst ""
+    if {[[lindex $pins end] is_top_level_port] && [llength $pins] <= 4} {
+      continue
+    } elseif {[string match */D [get_full_name [lindex $pins 0]]]} {
+      set inst [[lindex $pins 0] instance]
+    } elseif {[[lindex $pins 0] is_top_level_port]} {
+      foreach pin [lreverse $pins] {
+        if {![$pin is_top_level_port] && [string match */CLK [get_full_name $pin]] &&
+            [string match SDFH* [get_name [[$pin instance] cell]]]} {
+          set inst [$pin instance]
+          break
+        }
+      }
+    }
+    if {$inst eq ""} {
+      continue
+    }
+    if {[regexp {^(SDFHx[0-9]+)_ASAP7_75t_(R|L)$} [get_name [$inst cell]] -> size]} {
+      replace_cell $inst ${size}_ASAP7_75t_SL
+      incr swapped
+    }
+  }
+  puts [format "SLVT registers: %d swapped, setup %.1f ps" $swapped [worst_slack -max]]
+
+  # The first repair stops at the end that it cannot mend, so it runs again,
+  # on budgets chosen again from the registers as they now are
+  if {$swapped > 0} {
+    read_sdc $::env(DESIGN_SDC)
+    set_propagated_clock [all_clocks]
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  }
+}
 
 # ----------------------------------------------------------------------------
 # link_tx_ready's register branches, at FF
