@@ -81,13 +81,14 @@ TOP_LINK_HOLD_MARGIN   ?= 1
 TOP_TRIM_SETUP_MARGIN  ?= 3
 
 eco-top: route-top
-	$(call stage,eco-top,$(STAMPS)/route-top $(ROOT)/flow/top_backend.mk $(call TOP_BACK_SCRIPT,top_eco.tcl top_setup_ends.tcl top_eco_trim.tcl link_chains.tcl top_fastroute.tcl) $(EXTRACT_SCRIPTS), \
+	$(call stage,eco-top,$(STAMPS)/route-top $(ROOT)/flow/top_backend.mk $(call TOP_BACK_SCRIPT,top_eco.tcl top_setup_ends.tcl top_eco_trim.tcl link_chains.tcl top_fastroute.tcl) $(EXTRACT_SCRIPTS) $(LAYOUT_HOOKS), \
 	  cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_eco.odb && \
 	  for corner in SS FF; do \
 	    cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_in.odb && \
 	    env DESIGN_DB=$(TOP_RESULTS)/5_4_eco_in.odb OUT_DB=$(TOP_RESULTS)/5_4_eco.odb CORNER_NAME=$$corner \
 	        DESIGN_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
 	        BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) NUM_CORES=$(LAYOUT_CORES) \
+	        LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	    $(LAYOUT_RUN) $(ROOT)/flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco_$$corner.log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/eco_$$corner.log; exit 1; }; \
 	    grep -h -E '^(before|after) ECO|^ECO:|^nothing' $(TOP_BUILD)/eco_$$corner.log; \
@@ -112,6 +113,7 @@ eco-top: route-top
 	  env DESIGN_DB=$(TOP_RESULTS)/5_4_eco_in.odb OUT_DB=$(TOP_RESULTS)/5_4_eco.odb CORNER_NAME=SS \
 	      DESIGN_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/eco_last PLATFORM_DIR=$(PLATFORM_DIR) \
 	      BLOCK_ABSTRACT=$(TOP_SLICE_VIEWS) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) NUM_CORES=$(LAYOUT_CORES) \
+	        LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	  $(LAYOUT_RUN) $(ROOT)/flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco_last.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/eco_last.log; exit 1; }; \
 	  grep -h -E '^(before|after) ECO|^ECO:|^nothing' $(TOP_BUILD)/eco_last.log; \

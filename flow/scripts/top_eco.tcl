@@ -104,6 +104,11 @@ proc hold_buffers_slvt {on} {
 if {$corner eq "FF"} {
   hold_buffers_slvt 1
 }
+# Repair prices period as the slice's ECO does: at the default price the
+# last session left one link input 0.8 ps short with its port buffer
+# unsized (run top_route_14)
+source $::env(LAYOUT_HOOKS)
+eco_repair_settings
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 if {$corner eq "FF"} {
   hold_buffers_slvt 0

@@ -126,12 +126,12 @@ proc spread {pin_names reference} {
 }
 
 # The buffer stands 3 um below the pin, in the strip
-proc tap_slice {pin net index} {
+proc tap_slice {pin net index cell} {
   $pin connect $net
   lassign [center_of [$pin getBBox]] x y
   set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 3.0}]]
   set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  insert_buffer -buffer_cell $::env(SLICE_TAP_BUFFER) -load_pins [list [get_pins $pin_name]] \
+  insert_buffer -buffer_cell $cell -load_pins [list [get_pins $pin_name]] \
     -location $location -buffer_name slice_clock_tap_$index -net_name slice_clock_$index
 }
 
@@ -228,9 +228,13 @@ proc tree_nets {block} {
 # ----------------------------------------------------------------------------
 # Each such slice gets a buffer of its own below its clock pin. Nets within
 # reach whose driver switches 10 to 150 ps before the pin's target are tried,
-# those nearest 40 ps before it first and ten at most, and the one that
-# brings the slice's registers nearest the top's mean is kept. Where no net
-# switches early enough, the earliest within reach are tried.
+# those nearest 40 ps before it first and ten at most, each with every size
+# of SLICE_TAP_BUFFERS, and the pair that brings the slice's registers
+# nearest the top's mean is kept. Where no net switches early enough, the
+# earliest within reach are tried. The sizes tune the tap's delay between
+# the nets: with one size, slices 0 and 2 ended 15.6 and 12.8 ps from the
+# mean, and a link input into slice 2 missed setup by 0.6 ps (run
+# top_route_14).
 set reach [ord::microns_to_dbu $::env(SLICE_TAP_REACH)]
 set index 0
 foreach slice_name $missed {
@@ -263,22 +267,26 @@ foreach slice_name $missed {
   }
 
   set best_net  ""
+  set best_cell ""
   set best_miss 1e9
   foreach try $tries {
     set net [lindex $try 1]
-    set buffer [tap_slice $pin $net $index]
-    estimate_parasitics -placement
-    set miss [expr {abs([slice_register_arrival $slice_name] - $register_mean)}]
-    untap_slice $pin $buffer
-    if {$miss < $best_miss} {
-      set best_miss $miss
-      set best_net  $net
+    foreach cell $::env(SLICE_TAP_BUFFERS) {
+      set buffer [tap_slice $pin $net $index $cell]
+      estimate_parasitics -placement
+      set miss [expr {abs([slice_register_arrival $slice_name] - $register_mean)}]
+      untap_slice $pin $buffer
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best_net  $net
+        set best_cell $cell
+      }
     }
   }
-  set_dont_touch [tap_slice $pin $best_net $index]
+  set_dont_touch [tap_slice $pin $best_net $index $best_cell]
   estimate_parasitics -placement
-  puts [format "slice tap %-9s on %-24s registers %+6.1f ps from the mean" $slice_name [$best_net getName] \
-    [expr {[slice_register_arrival $slice_name] - $register_mean}]]
+  puts [format "slice tap %-9s on %-24s %-21s registers %+6.1f ps from the mean" $slice_name [$best_net getName] \
+    $best_cell [expr {[slice_register_arrival $slice_name] - $register_mean}]]
   incr index
 }
 
