@@ -176,7 +176,9 @@ if {[llength $slices] != 8} {
 
 set tolerance $::env(SLICE_CLOCK_TOLERANCE)
 set missed {}
+set tree_net_of {}
 foreach slice_name $slices {
+  dict set tree_net_of $slice_name [[[$block findInst $slice_name] findITerm clk_core] getNet]
   set offset [expr {[slice_register_arrival $slice_name] - $register_mean}]
   puts [format "slice tree %-9s registers %+6.1f ps from the mean" $slice_name $offset]
   if {abs($offset) > $tolerance} {
@@ -228,13 +230,15 @@ proc tree_nets {block} {
 # ----------------------------------------------------------------------------
 # Each such slice gets a buffer of its own below its clock pin. Nets within
 # reach whose driver switches 10 to 150 ps before the pin's target are tried,
-# those nearest 40 ps before it first and ten at most, each with every size
+# those nearest 40 ps before it first and forty at most, each with every size
 # of SLICE_TAP_BUFFERS, and the pair that brings the slice's registers
-# nearest the top's mean is kept. Where no net switches early enough, the
-# earliest within reach are tried. The sizes tune the tap's delay between
-# the nets: with one size, slices 0 and 2 ended 15.6 and 12.8 ps from the
-# mean, and a link input into slice 2 missed setup by 0.6 ps (run
-# top_route_14).
+# nearest the top's mean is kept, unless the pin's own net of the tree does
+# better. Where no net switches early enough, the earliest within reach are
+# tried. The sizes tune the tap's delay between the nets: with one size and
+# ten nets, slice 2 ended 12.8 ps early and a link input into it missed
+# setup by 0.6 ps, and slice 0, 8.1 ps early on the tree, ended 15.6 ps late
+# on its tap, which left one of its input registers 1.4 ps less hold in flat
+# timing than its own check gives (run top_route_14).
 set reach [ord::microns_to_dbu $::env(SLICE_TAP_REACH)]
 set index 0
 foreach slice_name $missed {
@@ -258,17 +262,23 @@ foreach slice_name $missed {
     }
   }
   if {[llength $early] > 0} {
-    set tries [lrange [lsort -real -index 0 $early] 0 9]
+    set tries [lrange [lsort -real -index 0 $early] 0 39]
   } elseif {[llength $near] > 0} {
     puts "slice tap $slice_name: no net within reach switches by [format %.1f [expr {$target - 10}]] ps"
-    set tries [lrange [lsort -real -index 0 $near] 0 9]
+    set tries [lrange [lsort -real -index 0 $near] 0 39]
   } else {
     error "no clock net within $::env(SLICE_TAP_REACH) um of $slice_name/clk_core"
   }
 
-  set best_net  ""
+  # The pin's own net stands as the first choice, so a tap is kept only
+  # where it lands nearer the mean
+  set tree_net  [dict get $tree_net_of $slice_name]
+  $pin connect $tree_net
+  estimate_parasitics -placement
+  set best_net  $tree_net
   set best_cell ""
-  set best_miss 1e9
+  set best_miss [expr {abs([slice_register_arrival $slice_name] - $register_mean)}]
+  $pin disconnect
   foreach try $tries {
     set net [lindex $try 1]
     foreach cell $::env(SLICE_TAP_BUFFERS) {
@@ -282,6 +292,13 @@ foreach slice_name $missed {
         set best_cell $cell
       }
     }
+  }
+  if {$best_cell eq ""} {
+    $pin connect $tree_net
+    estimate_parasitics -placement
+    puts [format "slice tap %-9s none nearer than the tree's own net, registers %+6.1f ps from the mean" \
+      $slice_name [expr {[slice_register_arrival $slice_name] - $register_mean}]]
+    continue
   }
   set_dont_touch [tap_slice $pin $best_net $index $best_cell]
   estimate_parasitics -placement
