@@ -595,8 +595,8 @@ The project's floorplan check reads the globally placed slice and its target
 check the routed slice, so both allow 3 points either side of 52%. The
 allowance covers the port buffers, clock tree, repair and hold buffers that
 come after the floorplan, 2.7 points on this netlist. With the outline
-frozen, the routed slice of run slice_route_7 takes 55.12%, 0.12 points
-past the allowance.
+frozen, the routed slice of run slice_route_8 takes 54.55%, within the
+allowance.
 
 The send macros stand in a column at the west edge, mirrored (``MY``), and the
 landing macros in a column at the east edge, unrotated (``R0``). Both pin
@@ -751,8 +751,9 @@ slice ``scan_in`` in func              constant 0                 gated with ``s
 Static IR drop is limited to 3% of the supply on each rail, and sign-off
 measures it at the typical corner (0.70 V). The drops of the slice's own grid
 and of the top's grid add, so the slice takes 1% (7.0 mV) and the top 2%
-(14.0 mV). The routed slice drops 0.35% (2.5 mV, run slice_route_7) and the
-top 1.94% (run top_route_13). The slices route and strap on
+(14.0 mV). The routed slice drops 0.33% (2.3 mV, run slice_route_8). The
+top's drop on its current layout (run top_route_14) has not been measured;
+the earlier layout of run top_route_13 dropped 1.94%. The slices route and strap on
 M1 to M6 with their supply pins on M6. The top routes signals up to M7 and
 carries power on M8 and M9, fed from bump sites over the die. Each macro
 counts 3 mW, so the macros take 12 mW a slice and 96 mW in all. The cells'
@@ -769,6 +770,14 @@ more scan ports at the top. The top has 16 chains. Chain 0 holds the register
 block on ``clk_cfg`` and the others are on ``clk_core``. The top routes all
 144 chains to the west edge. No chain ends on the first stage of a
 synchronizer.
+
+The chains are stitched by placed location after the first global
+placement. In the slice, each chain climbs one strip of the flops clocked
+straight from the tree and comes back down beside it, so it starts and ends
+near its ports. At the turn it takes its share of the flops behind the clock
+gates, one gate after another, so that a hop rarely joins two branches of
+the tree whose arrivals differ. Hops between such branches needed a hold
+buffer about every second time (run slice_route_8).
 
 ``test_mode`` holds the synchronized resets off, so the reset pins reach no
 logic but the synchronizers and scan alone sets the registers. The slices'

@@ -4,19 +4,19 @@ a2a_port_slice,bench_cycles,9240
 a2a_port_slice,bench_link_word_pct,99.7
 a2a_port_slice,bench_read_beat_pct,97.7
 a2a_port_slice,bench_write_beat_pct,96.4
-a2a_port_slice,cell_area_um2,5351.52
+a2a_port_slice,cell_area_um2,5237.56
 a2a_port_slice,core_area_um2,20022
 a2a_port_slice,die_area_um2,20677.6
 a2a_port_slice,excepted_endpoints,12
 a2a_port_slice,exceptions,9
-a2a_port_slice,hold_slack_ns,0.002564
+a2a_port_slice,hold_slack_ns,0.001685
 a2a_port_slice,max_delays_ns,0.941
 a2a_port_slice,period_ns,0.941
-a2a_port_slice,power_mw,43.4574
-a2a_port_slice,setup_slack_ns,0.001316
+a2a_port_slice,power_mw,43.5569
+a2a_port_slice,setup_slack_ns,0.000492
 a2a_port_slice,synth_cells,25545
 a2a_port_slice,timed_endpoints,34170
-a2a_port_slice,wire_length_um,322506
+a2a_port_slice,wire_length_um,336893
 greenling_a2a,bench_credit_words_per_chunk,0.333
 greenling_a2a,bench_cycles,9239
 greenling_a2a,bench_link_word_pct,99.7

@@ -14,96 +14,69 @@ W channel (`axi_wdata`, `axi_wstrb`, `axi_wvalid`, `axi_wready`,
 to the east edge by an ECO on the routed base and budgets R and W data at
 518 ps in place of 424 ps.
 
-![Routed top, base revision, run top_route_13](runs/greenling_a2a_routed.png)
+![Routed top, base revision, run top_route_14](runs/greenling_a2a_routed.png)
 
-![Routed top, late revision, run eco_late_5](runs/greenling_a2a_late_routed.png)
+![Routed top, late revision, run eco_late_6](runs/greenling_a2a_late_routed.png)
 
-The pictures are the routed tops of runs top_route_13 and eco_late_5 (the
-flow of commit 6829832): the eight slices along the north edge, the top's
+The pictures are the routed tops of runs top_route_14 and eco_late_6 (the
+flow of commit 9259ba1): the eight slices along the north edge, the top's
 logic in the strip below them. In the late revision the W pins stand on the
 east edge of the strip.
 
 ## Status
 
-The slice and both revisions of the top have SIGNOFF PASS on the mended
-RTL, each in a whole run: the slice and the late revision from the tree of
-1be8a02, the base revision from the tree of af5234d, whose bench is older.
-The slice's release run (`signoff run --release`, tree of 9b0653b) gave
-SIGNOFF PASS; no release run of either top was made. Six function defects found at the ports
-were mended in the RTL, each with a bench part that fails on the RTL before
-and passes after (`runs/rtl_mend_1.rst`); the RTL freeze moved from 5365178
-to abd3882 for these mends only. The slice and both revisions of the top
-were then laid out again from synthesis. The figures below come from that
-build, made by `make handoff LAYOUT_CORES=8` with the flow of 6829832
-(slice_route_7, top_route_13, eco_late_5). The sign-off results of
-slice_route_6, top_route_12 and eco_late_4 were made on the RTL before the
-mends and no longer stand for this release.
+The design is not signed off: no whole `make signoff` run has passed, and
+the rows of `signoff/pending` stand. The figures below come from the build
+of the flow of 9259ba1, made by `make handoff LAYOUT_CORES=8` (slice_route_8,
+top_route_14, eco_late_6). That build laid out the slice and both
+revisions of the top again from synthesis, so the whole sign-off runs of
+slice_route_7, top_route_13 and eco_late_5 no longer stand for them.
 
-- The port slice is signed off: a whole `signoff run
-  signoff/a2a_port_slice.toml --record -j 4` on slice_route_7, from a clean
-  tree of 1be8a02, gave SIGNOFF PASS with 28 checks in 24 minutes; setup
-  +1.3 ps, hold +2.6 ps, drop 0.35%, DRC 0, mutants 90.0% and 95% in
-  control logic (`runs/slice_route_7.rst`). The run from 23b861c had given
-  the same figures but 80% in control logic.
-- The base top (top_route_13) meets setup at SS and hold at FF by 0.8 ps in
-  both modes in the flow's final report (`runs/top_route_13.rst`). The
-  first build missed by 9.8 ps on 510 link outputs, because the ECO's trim
-  chose its ends in a session with both corners loaded; the trim now takes
-  them from a session of SS alone.
-- The base top is signed off: a whole `signoff run
-  signoff/greenling_a2a.toml --record -j 13` on top_route_13, from a clean
-  tree of af5234d with nothing beside it, gave SIGNOFF PASS with 29 checks
-  in 2 h 38 min (41.8 GB largest process): setup +0.8 ps at SS and hold
-  +1.3 ps at FF in both modes, drop 1.94%, power 425.4 mW, DRC, LVS,
-  routing, crossings, gatesim, mutants 26 of 30 and levels
-  (`runs/top_route_13.rst`, section 5). An earlier run by groups on the
-  same build gave the same figures.
-- The late revision (eco_late_5, the ECO scripts of `eco/` on top_route_13)
-  meets setup at SS by 0.7 ps and hold at FF by 2.0 ps in both modes in its
-  final report, and `make check-late-budgets` reads 518 ps on R and W data
-  from its constraints (`runs/eco_late_5.rst`). Its final netlist is proved
-  equal to the base's and to the RTL (`make eq-late-base`, `make
-  eq-late-rtl`, both EQUIVALENT). Flat timing with the late constraints
-  passes in both modes at SS and FF (func SS +0.8 ps, FF hold +2.0 ps).
-- The late revision is signed off: a whole `signoff run
-  signoff/greenling_a2a_late.toml --record -j 13` on eco_late_5, from a
-  clean tree of 1be8a02, gave SIGNOFF PASS with 30 checks in 2 h 22 min
-  (44.5 GB largest process): setup +0.5 ps and hold +1.8 ps in both modes,
-  frozen (5.4% of instances touched), DRC, LVS, routing, gatesim, levels,
-  drop 1.95%, power 427.1 mW (`runs/eco_late_5.rst`, section 3). The run
-  from 2521650 had the same figures but ended SIGNOFF FAIL on a stale
-  pending row of the project's, since removed.
-- The function checks pass on the bench of b979555, which holds cut chunks
-  in every landing stage and at the head of the landing order, resets of at
-  least 8 cycles, a core reset with the link held, and checks of each port
-  after a release. The top's draw caught 27 of 30 mutants (90.0%) and 18 of
-  20 in control logic (90%), in the late revision's whole run and in the
-  base top's function set (`signoff run signoff/greenling_a2a.toml --only
-  lock,design,bench,coverage,mutants -j 12`, tree of 1be8a02, SIGNOFF
-  PARTIAL with 5 passed, 9 min). The slice's draw caught 27 of 30 and 19 of
-  20 (95%). Five survivors of the top and four of the slice remain, each
-  with its reason in `runs/rtl_mend_1.rst`, section 5. The base top's whole
-  run used the bench of af5234d (86.7% at the top), and it was not run
-  again on 1be8a02, since a whole top run takes about 2 h 30 min.
-- Project checks on this build pass: scan shift at both levels, the
-  four-state run, flat timing of the base (func SS +0.8 ps, FF hold +0.9 ps)
-  and the slice input margin (5.6 ps at FF, 38.3 ps at SS). `make
-  check-targets` passes 12 of 13 and fails one: the routed slice takes
-  55.12% of its core, 0.12 points over the 3 points that the check allows
-  after the floorplan, where it reads 52.5% (`runs/top_route_13.rst`,
-  section 5). The miss stays listed.
-- `make signoff` was not run as a whole, and no release run of a top was
-  made. The rebuild takes under 2 hours (from the base's ECO to the
-  hand-off, 1 h 21 min here), and each top's whole sign-off run 2 h 22 min to 2 h 38 min
-  here. Two cannot run side by side, since one run's largest process held
-  41.8 to 48.3 GB of the 47 GB. One late run was stopped by the kernel for
-  lack of memory when a 1 GB function set ran beside it; the run that
-  passed had 12 GB of swap on the machine.
-- The late revision's ECO scripts and constraint patches (`eco/`) run
-  unchanged on the new base; no ECO script or patch of the earlier layout
-  was left unused.
+- The port slice is signed off on its own: a whole `signoff run
+  signoff/a2a_port_slice.toml --record -j 4` on slice_route_8 gave SIGNOFF
+  PASS with 28 checks in 24 minutes (setup +0.5 ps, hold +1.7 ps, drop
+  0.33%, power 43.6 mW, mutants 90.0% and 95% in control logic). Its
+  routed utilization is 54.55%, inside the 52 +- 3 of the project's target
+  check, where slice_route_7 took 55.12%. The scan stitch now chains the
+  flops behind each clock gate together, which cut the hold buffers from
+  2,014 to 532 (`runs/slice_route_8.rst`). The run was made from a work
+  tree whose files were those of 9a636e3 before that commit was made; the
+  top's scripts changed after it, and the slice's run reads none of them.
+- The base top (top_route_14) meets setup at SS by 0.7 ps and hold at FF by
+  0.7 ps in both modes in the flow's final report, and flat timing passes
+  in both modes at SS and FF. Its first build missed by 23.8 ps on its own
+  paths, because the slice's later `link_tx_valid` made the top's synthesis
+  build for a slower clock; the slice's layout now keeps its link outputs
+  65 ps inside their budget. The slice clock taps were mended on the way
+  (`runs/top_route_14.rst`). No sign-off run of the base top was made on
+  this build.
+- The late revision (eco_late_6, the ECO scripts of `eco/` unchanged on
+  top_route_14) meets setup at SS by 0.5 ps and hold at FF by 6.6 ps in both
+  modes in its final report, `make check-late-budgets` reads 518 ps on R
+  and W data from its constraints, and flat timing with the late
+  constraints passes (func SS +0.5 ps, FF hold +4.7 ps). `make handoff`
+  proved the base's final netlist equal to the RTL and the late one equal
+  to the base's and to the RTL (`make eq-top`, `eq-late-base`,
+  `eq-late-rtl`, each EQUIVALENT; `runs/eco_late_6.rst`). No sign-off run
+  of the late revision was made on this build, so its share of touched
+  instances, DRC, LVS, drop and power were not measured.
+- Project checks on this build: scan shift at both levels and the
+  four-state run pass. The slice input margin passes at SS (17.5 ps) and
+  fails at FF by 1.4 ps at `u_slice0/u_rx.wrow_valid_q`, where flat timing
+  holds 26.6 ps against the slice's own 28.0 ps, so the slice's own hold
+  check is not the more cautious one there; this is a listed miss. `make
+  check-targets` passes the slice utilization and the channels, and fails
+  the top's drop, which needs the base top's sign-off report.
+- The function checks pass on the bench of b979555. The top's draw caught
+  27 of 30 mutants (90.0%) and 18 of 20 in control logic, on 1be8a02 in
+  the late revision's whole run and the base's function set; the slice's
+  draw caught 27 of 30 and 19 of 20 on slice_route_8. The survivors keep
+  their reasons in `runs/rtl_mend_1.rst`, section 5.
+- `make signoff` was not run as a whole, and no release run was made. Each
+  top's whole sign-off run took 2 h 22 min to 2 h 38 min on earlier builds,
+  with a largest process of 41.8 to 48.3 GB of the machine's 47 GB, so the
+  two run one after the other.
 
-The design is not signed off while the row of `signoff/pending` stands and no whole `make signoff` run has passed.
 Each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.rst`).
 
 | Item                                  | State  | Where                                         |
@@ -113,18 +86,19 @@ Each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.
 | RTL and testbench, 12 runs            | pass   | `make -f tb/bench.mk bench`, b979555          |
 | Six function defects at the ports     | mended | `runs/rtl_mend_1.rst`                         |
 | RTL freeze                            | abd3882 | `runs/rtl_freeze.rst`                        |
-| Slice sign-off                        | **PASS** | slice_route_7, whole run, tree of 1be8a02   |
-| Slice release run                     | **PASS** | slice_route_7, `--release`, tree of 9b0653b |
-| Top, base revision, flow timing       | met    | +0.8 ps at SS, +0.8 ps hold at FF, top_route_13 |
-| Top, base revision, sign-off          | **PASS** | top_route_13, whole run, tree of af5234d   |
-| Top, late revision, flow timing       | met    | +0.7 ps at SS, +2.0 ps hold at FF, eco_late_5 |
-| Top, late revision, sign-off          | **PASS** | eco_late_5, whole run, tree of 1be8a02     |
+| Slice sign-off                        | **PASS** | slice_route_8, whole run, files of 9a636e3    |
+| Slice release run                     | not run | on slice_route_8                             |
+| Top, base revision, flow timing       | met    | +0.7 ps at SS, +0.7 ps hold at FF, top_route_14 |
+| Top, base revision, sign-off          | not run | on top_route_14                              |
+| Top, late revision, flow timing       | met    | +0.5 ps at SS, +6.6 ps hold at FF, eco_late_6 |
+| Top, late revision, sign-off          | not run | on eco_late_6                                |
 | Top function checks (CI's set)        | pass   | mutants 90.0% and 90%, tree of 1be8a02        |
-| Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT |
-| Flat timing, base and late            | pass   | top_route_13, eco_late_5                      |
-| Slice input hold margin               | pass   | 5.6 ps at FF, 38.3 ps at SS, top_route_13     |
-| Scan shift, four-state run            | pass   | top_route_13 build                            |
-| Hand-off views of both revisions      | built  | `make handoff` on slice_route_7, top_route_13, eco_late_5 |
+| Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_14 and eco_late_6 |
+| Flat timing, base and late            | pass   | top_route_14, eco_late_6                      |
+| Slice input hold margin               | **miss** | 17.5 ps at SS, -1.4 ps at FF, top_route_14 (`signoff/pending`) |
+| Scan shift, four-state run            | pass   | slice_route_8, top_route_14                   |
+| Target checks                         | **miss** | slice utilization 54.55% passes; the top's drop has no sign-off report (`signoff/pending`) |
+| Hand-off views of both revisions      | built  | `make handoff` on slice_route_8, top_route_14, eco_late_6 |
 
 ## Targets and measured results
 
@@ -133,34 +107,34 @@ Figures that rest on the typical-only SRAM view are estimates.
 
 | Target                          | Specification        | Base revision                     | Late revision                     | Run, commit                  |
 |---------------------------------|----------------------|-----------------------------------|-----------------------------------|------------------------------|
-| Slice setup at SS (941 ps)      | >= 0                 | +1.3 ps                           | same slice                        | slice_route_7 sign-off, 1be8a02 |
-| Slice hold, every corner        | >= 0                 | +2.6 ps                           | same slice                        | slice_route_7 sign-off, 1be8a02 |
-| Top setup at SS, routed         | >= 0                 | +0.8 ps (sign-off slack; flow +0.8 ps)| +0.5 ps (sign-off slack; flow +0.7 ps) | top_route_13, eco_late_5, 6829832 |
-| Top hold, routed                | >= 0                 | +1.3 ps at FF (sign-off slack; flow +0.8 ps)| +1.8 ps (sign-off slack; flow +2.0 ps) | as above                |
-| W outputs, late budget          | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_5, `make check-late-budgets` |
-| R data, late budget             | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_5, `make check-late-budgets` |
-| Flat timing, func at SS         | >= 0                 | setup +0.8 ps, hold +28.3 ps      | setup +0.8 ps, hold +22.5 ps      | top_route_13, eco_late_5, 6829832 |
-| Flat timing, func at FF         | >= 0                 | setup +117.8 ps, hold +0.9 ps     | setup +117.7 ps, hold +2.0 ps     | top_route_13, eco_late_5, 6829832 |
-| Top slew, routed                | <= 0.32 ns           | electrical pass (sign-off)        | 0 violations in the ECO           | top_route_13; eco_late_5 flow ECO |
-| Touched top instances           | <= 20%               | n/a                               | 5.4% (frozen check pass)          | eco_late_5 sign-off          |
-| Slice cells after synthesis     | about 19,000         | 25,545 (`OPEN_SLOTS` = 8)         |                                   | slice_route_7                |
-| Top cells after synthesis       | about 17,000         | 32,943                            |                                   | top_route_13                 |
-| Total cells after synthesis     | about 169,000        | 237,303 (8 x 25,545 + 32,943)     |                                   | as above                     |
-| SRAM macros                     | 32                   | 32                                | 32                                | top_route_13                 |
-| Slice utilization               | 52% at floorplan     | 52.5% at floorplan; routed 55.12%, over the check's 55.0 (**miss**) |                  | slice_route_7, `make check-targets` |
-| Channels between slices         | <= 12 um             | 8.262 um (top_route_12; the floorplan is unchanged) | same outline        | `make check-targets`, top_route_12 |
-| SLVT share                      | <= 28% of cells      | 16.1% of 326,193 cells            | 16.8% of 328,062 cells            | `make check-targets`, `check-targets-late` |
-| Slice IR drop                   | <= 1%                | 0.35% (2.5 mV)                    | same slice                        | slice_route_7 sign-off       |
-| Top IR drop                     | <= 2%                | 1.94% worst (sign-off ir)         | 1.95% (sign-off ir)               | top_route_13, eco_late_5     |
-| Slice DRC, LVS                  | clean                | pass                              | same slice                        | slice_route_7 sign-off       |
-| Top DRC, LVS                    | clean                | pass (sign-off drc, lvs)          | pass (sign-off drc, lvs)          | top_route_13, eco_late_5 sign-off |
-| Slice power at TT               | none                 | 43.5 mW                           |                                   | slice_route_7 sign-off       |
-| R beats in workload             | >= 95%               | 97.7%                             | same RTL                          | bench workload, 1be8a02      |
-| W beats in workload             | >= 95%               | 96.4%                             | same RTL                          | bench workload, 1be8a02      |
-| Link words, least busy port     | >= 97%               | 99.7%                             | same RTL                          | bench workload, 1be8a02      |
-| Mutants caught, top             | >= 85%               | 90.0% (27 of 30), control 90%     | same RTL                          | late sign-off run and base function set, 1be8a02 (86.7% in the base's whole run, af5234d) |
-| Mutants caught, slice           | >= 85%               | 90.0% (27 of 30), control 95%     | same RTL                          | slice_route_7 sign-off, 1be8a02 |
-| Slice coverage, lines, branches | >= 90%               | 100%, 99.7%                       | same RTL                          | slice_route_7 sign-off, 1be8a02 |
+| Slice setup at SS (941 ps)      | >= 0                 | +0.5 ps                           | same slice                        | slice_route_8 sign-off       |
+| Slice hold, every corner        | >= 0                 | +1.7 ps                           | same slice                        | slice_route_8 sign-off       |
+| Top setup at SS, routed         | >= 0                 | +0.7 ps (flow; no sign-off run)   | +0.5 ps (flow; no sign-off run)   | top_route_14, eco_late_6, 9259ba1 |
+| Top hold, routed                | >= 0                 | +0.7 ps at FF (flow; no sign-off run) | +6.6 ps at FF (flow; no sign-off run) | as above                |
+| W outputs, late budget          | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_6, `make check-late-budgets` |
+| R data, late budget             | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_6, `make check-late-budgets` |
+| Flat timing, func at SS         | >= 0                 | setup +0.7 ps, hold +19.7 ps      | setup +0.5 ps, hold +19.7 ps      | top_route_14, eco_late_6, 9259ba1 |
+| Flat timing, func at FF         | >= 0                 | setup +116.5 ps, hold +0.7 ps     | setup +115.7 ps, hold +4.7 ps     | top_route_14, eco_late_6, 9259ba1 |
+| Top slew, routed                | <= 0.32 ns           | 0 slew violations in the ECO      | 0 slew violations in the ECO      | top_route_14, eco_late_6 flow ECO |
+| Touched top instances           | <= 20%               | n/a                               | not measured (no sign-off run)    | eco_late_6                   |
+| Slice cells after synthesis     | about 19,000         | 25,545 (`OPEN_SLOTS` = 8)         |                                   | slice_route_8                |
+| Top cells after synthesis       | about 17,000         | 31,974                            |                                   | top_route_14                 |
+| Total cells after synthesis     | about 169,000        | 236,334 (8 x 25,545 + 31,974)     |                                   | as above                     |
+| SRAM macros                     | 32                   | 32                                | 32                                | top_route_14                 |
+| Slice utilization               | 52% at floorplan     | 52.5% at floorplan; routed 54.55% (check: 52 +- 3) |                  | slice_route_8, `make check-targets` |
+| Channels between slices         | <= 12 um             | 8.262 um                          | same outline                      | `make check-targets`, top_route_14 |
+| SLVT share                      | <= 28% of cells      | 16.0% of 312,366 cells            | 17.0% of 314,374 cells            | `make check-targets`, `check-targets-late` |
+| Slice IR drop                   | <= 1%                | 0.33% (2.3 mV)                    | same slice                        | slice_route_8 sign-off       |
+| Top IR drop                     | <= 2%                | not measured on top_route_14 (1.94% on top_route_13) | not measured on eco_late_6 | no sign-off run |
+| Slice DRC, LVS                  | clean                | pass                              | same slice                        | slice_route_8 sign-off       |
+| Top DRC, LVS                    | clean                | not run on top_route_14           | not run on eco_late_6             | no sign-off run              |
+| Slice power at TT               | none                 | 43.6 mW                           |                                   | slice_route_8 sign-off       |
+| R beats in workload             | >= 95%               | 97.7%                             | same RTL                          | bench workload, slice_route_8 sign-off |
+| W beats in workload             | >= 95%               | 96.4%                             | same RTL                          | as above                     |
+| Link words, least busy port     | >= 97%               | 99.7%                             | same RTL                          | as above                     |
+| Mutants caught, top             | >= 85%               | 90.0% (27 of 30), control 90%     | same RTL                          | late sign-off run and base function set, 1be8a02 |
+| Mutants caught, slice           | >= 85%               | 90.0% (27 of 30), control 95%     | same RTL                          | slice_route_8 sign-off       |
+| Slice coverage, lines, branches | >= 90%               | 100%, 99.7%                       | same RTL                          | slice_route_8 sign-off       |
 
 W throughput falls below 95% when `axi_wready` is low in more than about
 0.7% of cycles (94.2% at 1%, `runs/w_backpressure.rst`), a known limitation
