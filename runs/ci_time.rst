@@ -181,3 +181,26 @@ in 737 s. The steps, from ``build/ci``::
 
 The lock check was not applicable in the clone, which stood outside the
 project's folder.
+
+10 Clean clone of c870fb9
+=========================
+
+A clean clone of c870fb9, with the new scan stitch of the slice, ran
+``.ci/run`` with an empty HOME on 12 cores (``CI_CORES=12``) while nothing
+else ran, and passed: 8 passed, 0 failed in 594 s. The steps::
+
+    step               verdict   start     end    wall     cpu
+    function_top       passed        0     594     594    3144
+    function_slice     passed        0     414     414     801
+    flow_slice         passed        0      29      29      45
+    equivalence_slice  passed       29      37       8      18
+    flow_top           passed       37     111      74     153
+    early_slice        passed      111     201      90     224
+    early_top          passed      201     347     146     358
+    floorplan          passed      347     360      13      12
+
+An earlier clone of 9259ba1 on 6 cores, started beside the late
+revision's layout, ended with an error of the function set's mutant run
+when the disk filled (no space left on device); it is not counted. The lock
+check was not applicable in the clone, which stood outside the project's
+folder.

@@ -189,6 +189,7 @@ and 8938dd5, which holds the flow of 8a14a3c, in 799 s
 (`runs/ci_time.rst`, section 7), and 692324f in 634 s. A clean clone of 546fd67,
 with the RTL mends, passed `.ci/run` with an empty HOME on all 15 cores in
 561 s (8 passed, 0 failed; `runs/ci_time.rst`, section 8), and one of
-9b0653b, with the bench of b979555, in 737 s on 10 cores (section 9).
+9b0653b, with the bench of b979555, in 737 s on 10 cores (section 9), and
+one of c870fb9, with the new scan stitch, in 594 s on 12 cores (section 10).
 
 `runs/signoff.csv` is written by `signoff run --record`.
