@@ -45,13 +45,17 @@ check-targets-late``::
     FLAT shift FF setup worst    820.2 ps    hold  4.7 ps
     MARGIN SS flat hold less the slice's own, smallest 17.5 ps at u_slice0/u_rx.wrow_valid_q$_SDFFE_PP0P_/D
     MARGIN FF flat hold less the slice's own, smallest -1.4 ps at u_slice0/u_rx.wrow_valid_q$_SDFFE_PP0P_/D
+    (with the check timing only paths through the slices' partition inputs:)
+    MARGIN SS flat hold less the slice's own, smallest 59.7 ps at u_slice3/u_staging.request_addr_q[6]$_DFF_P_/D
+    MARGIN FF flat hold less the slice's own, smallest 13.4 ps at u_slice5/u_staging.offer_addr_q[5]$_DFF_P_/D
     SLVT share of 314374 cells (%)       17.0           <= 28.0            pass
     greenling_a2a IR drop                no report      ...                FAIL
     check_targets: 11 passed, 1 failed
 
-The slice input margin misses at FF as on the base (run top_route_14), and
-the target check fails only the top's drop, which needs the late
-revision's sign-off report.
+The first margin reading timed the register's own hold loop, not its input
+path (run top_route_14, section 5); with the mended check it passes. The
+target check fails only the top's drop, which needs the late revision's
+sign-off report.
 
 3 Not run
 =========

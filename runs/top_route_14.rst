@@ -124,11 +124,33 @@ check-targets`` on this build::
     check_targets: 11 passed, 1 failed
 
 The margin at FF read the same -1.4 ps on the build with ``u_slice0`` 15.6 ps
-late and on the one with it 9.9 ps early, so the slice's clock arrival is
-not its cause; flat timing holds that register 26.6 ps and the slice's own
-check 28.0 ps. The cause was not read, and the miss is listed. The target
-check fails only the top's drop, which needs the base top's sign-off
-report.
+late and on the one with it 9.9 ps early. Flat, the least hold at that
+register was not its input path but its own hold loop, from QN back to D
+through its enable, at 26.6 ps::
+
+    u_slice0/u_rx.wrow_valid_q/CLK -> QN (SDFHx1_SL) 25.5 ps -> rebuffer2603 (INVx1) -> _42990_ (AO21x1) -> D
+    26.6 ps slack (MET)
+
+The slice's ECO had made that register SLVT, which shortened the loop. The
+slice's own check times only the paths from its partition inputs (28.0 ps
+there), while the flat side timed every path to the register, so the two
+readings were of different paths. The flat side now times only the paths
+through the slice's partition input pins (``scripts/slice_input_margin.tcl``),
+and the check passes on both revisions::
+
+    MARGIN SS flat hold less the slice's own, smallest 59.7 ps at u_slice3/u_staging.request_addr_q[6]$_DFF_P_/D, 3864 registers
+    MARGIN FF flat hold less the slice's own, smallest 13.3 ps at u_slice5/u_staging.offer_addr_q[5]$_DFF_P_/D, 3864 registers
+
+(13.4 ps at FF with the late revision's database and constraints.) On a
+scratch copy of the project whose slice constraints count 80 ps in place
+of 35 ps for the launch at a partition input, the changed check failed as
+it must::
+
+    MARGIN FF flat hold less the slice's own, smallest -31.7 ps at u_slice5/u_staging.offer_addr_q[5]$_DFF_P_/D, 3864 registers
+    MARGIN FAIL: the slice's own check at FF passes a register that flat timing holds worse
+
+The target check fails only the top's drop, which needs the base top's
+sign-off report.
 
 6 Not run
 =========

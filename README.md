@@ -25,8 +25,8 @@ east edge of the strip.
 
 ## Status
 
-The design is not signed off: no whole `make signoff` run has passed, and
-the rows of `signoff/pending` stand. The figures below come from the build
+The design is not signed off: no whole `make signoff` run has passed, and the
+row of `signoff/pending` stands. The figures below come from the build
 of the flow of 9259ba1, made by `make handoff LAYOUT_CORES=8` (slice_route_8,
 top_route_14, eco_late_6). That build laid out the slice and both
 revisions of the top again from synthesis, so the whole sign-off runs of
@@ -60,11 +60,13 @@ slice_route_7, top_route_13 and eco_late_5 no longer stand for them.
   `eq-late-rtl`, each EQUIVALENT; `runs/eco_late_6.rst`). No sign-off run
   of the late revision was made on this build, so its share of touched
   instances, DRC, LVS, drop and power were not measured.
-- Project checks on this build: scan shift at both levels and the
-  four-state run pass. The slice input margin passes at SS (17.5 ps) and
-  fails at FF by 1.4 ps at `u_slice0/u_rx.wrow_valid_q`, where flat timing
-  holds 26.6 ps against the slice's own 28.0 ps, so the slice's own hold
-  check is not the more cautious one there; this is a listed miss. `make
+- Project checks on this build: scan shift at both levels, the four-state
+  run and the slice input margin pass (13.3 ps at FF and 59.7 ps at SS on
+  the base, 13.4 ps and 59.7 ps on the late revision). The margin check
+  first read -1.4 ps at FF, where its flat side had timed a register's own
+  hold loop in place of its input path; it now times only paths through
+  the slices' partition inputs, and it fails on constraints with too
+  optimistic a launch (`runs/top_route_14.rst`, section 5). `make
   check-targets` passes the slice utilization and the channels, and fails
   the top's drop, which needs the base top's sign-off report.
 - The function checks pass on the bench of b979555. The top's draw caught
@@ -95,7 +97,7 @@ Each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.
 | Top function checks (CI's set)        | pass   | mutants 90.0% and 90%, tree of 1be8a02        |
 | Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_14 and eco_late_6 |
 | Flat timing, base and late            | pass   | top_route_14, eco_late_6                      |
-| Slice input hold margin               | **miss** | 17.5 ps at SS, -1.4 ps at FF, top_route_14 (`signoff/pending`) |
+| Slice input hold margin               | pass   | 13.3 ps at FF, 59.7 ps at SS, top_route_14 (13.4 ps at FF, eco_late_6) |
 | Scan shift, four-state run            | pass   | slice_route_8, top_route_14                   |
 | Target checks                         | **miss** | slice utilization 54.55% passes; the top's drop has no sign-off report (`signoff/pending`) |
 | Hand-off views of both revisions      | built  | `make handoff` on slice_route_8, top_route_14, eco_late_6 |
