@@ -255,6 +255,7 @@ module greenling_a2a_tb;
   int          dut_freed_port [PORTS];
   int          pool_slack [PORTS];
   int          steps_sent;
+  string       no_credit_reason;
 
   // Receive side
   int          rx_chunks_in [MAX_STEPS];
@@ -920,7 +921,7 @@ module greenling_a2a_tb;
         check_window(step, "a chunk sent for");
         check_header_credits(port, word);
         if (tx_sent[step] >= credits_in[parity_of(x.tag)][step]) begin
-          fail($sformatf("step %0d sends chunk %0d without a credit", step, chunk));
+          fail($sformatf("step %0d sends chunk %0d without a credit%s", step, chunk, no_credit_reason));
         end
         if (word_cr_valid(word)) begin
           take_credit(port, word, 1);
@@ -3284,6 +3285,138 @@ module greenling_a2a_tb;
       credit_ahead_of_command("core reset in mid-exchange, at rank 1", 48'h0600_0000_0000,
                               48'h0680_0000_0000, next_tag());
     end
+
+    // RANK changes from 2 to 3, and a credit of the next exchange still
+    // addressed to rank 2 comes ahead of rank 3's own
+    if (part_on("early_rank", "early_dest_stale")) begin
+      enter_part();
+      quick_settings();
+      configure(2, 10, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+      run_exchange(48'h0600_0000_0000, 48'h0690_0000_0000, 1, next_tag());
+      wait_idle();
+      wait_fabric_empty();
+      reg_write_one(REG_RANK, 3);
+      early_dest_stale();
+    end
+
+    // RANK changes from 2 to 3, and the first credit to rank 3 of one parity
+    // comes while the other parity holds an early credit
+    if (part_on("early_rank", "early_dest_lost")) begin
+      enter_part();
+      quick_settings();
+      configure(2, 10, 127, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+      run_exchange(48'h0600_0000_0000, 48'h06B0_0000_0000, 1, next_tag());
+      wait_idle();
+      wait_fabric_empty();
+      configure(3, 10, 8, 64'h1_0000, 64'h1_0000, 3000, 5'h1F);
+      early_dest_lost();
+    end
+  endtask
+
+  // Steps 1 and 9 share port 1 and the exchange parity. The credit for step
+  // 9 addressed to rank 2 is not real, and the peer grants step 9 its own
+  // credit 600 cycles later, so a chunk of step 9 before then was sent on
+  // the stale credit that rank 3's credit for step 1 should have cleared.
+  task automatic early_dest_stale();
+    xchg_t  x;
+    xchg_t  stale;
+    longint arrive;
+    longint granted_at;
+    x          = shadow_context(48'h0600_0000_0000, 48'h06A0_0000_0000, 1, next_tag());
+    stale      = x;
+    stale.rank = 2;
+    hold_cycles[9] = 600;
+    arm_early_peer(x);
+    granted_at = grant_start[parity_of(x.tag)][9];
+    arrive     = cycle + 20;
+    place_credit(stale, 9, 1, arrive, 0);
+    place_credit(x, 1, 1, arrive + 4, 1);
+    no_credit_reason = $sformatf(", and its only credit word before then was addressed to rank 2 at cycle %0d, ahead of rank 3's credit for step 1 at cycle %0d, which clears it",
+                                 arrive, arrive + 4);
+    while (cycle < arrive + 14) begin
+      @(posedge clk_core);
+    end
+    start_exchange(x.send_base, x.land_base, 1, x.tag);
+    await_step_one("rank 3 after a stale credit to rank 2");
+    no_credit_reason = "";
+    $display("step 9 sent at cycle %0d, after its peer granted the credit at cycle %0d",
+             first_header_cycle[9], granted_at);
+  endtask
+
+  // The first exchange holds an early credit for step 9, which opens only
+  // once step 1 has landed, because WINDOW is 8. Rank 4 receives step 1 of
+  // the first exchange and then grants step 1 of the second, the first
+  // credit to rank 3 of the second exchange's parity. That credit clears the
+  // entries of its own parity alone, so step 9 must still send on its early
+  // credit.
+  task automatic early_dest_lost();
+    xchg_t  first;
+    xchg_t  second;
+    longint early_arrive;
+    longint second_arrive;
+    longint landed_at;
+    string  label;
+    first = shadow_context(48'h0600_0000_0000, 48'h06C0_0000_0000, 1, next_tag());
+    hold_cycles[9] = NEVER;
+    arm_receivers(first, cycle, 0);
+    early_armed  = 1;
+    early_arrive = cycle + 20;
+    place_credit(first, 9, 1, early_arrive, 1);
+    while (cycle < early_arrive + 10) begin
+      @(posedge clk_core);
+    end
+    start_exchange(first.send_base, first.land_base, 1, first.tag);
+    sender_start[1] = NEVER;
+
+    while (tx_sent[1] == 0) begin
+      if (current < 0 || cycle > accept_cycle + 1500) begin
+        fail($sformatf("exchange %02h: step 1 sent no chunk in the 1500 cycles after the command", first.tag));
+      end
+      @(posedge clk_core);
+    end
+
+    // The second exchange's credit comes a round trip after step 1's chunk, in a cycle free on port 1
+    second = shadow_context(48'h0600_0000_0000, 48'h06D0_0000_0000, 1, next_tag());
+    hold_cycles[1] = NEVER;
+    hold_cycles[9] = NEVER;
+    arm_receivers(second, cycle, 0);
+    early_armed   = 1;
+    second_arrive = cycle + 60;
+    while (fabric[1][second_arrive % FABRIC_SLOTS].valid) begin
+      second_arrive++;
+    end
+    place_credit(second, 1, 1, second_arrive, 1);
+    label = $sformatf("exchange %02h step 9 credited at cycle %0d, exchange %02h step 1 credited to rank 3 at cycle %0d",
+                      first.tag, early_arrive, second.tag, second_arrive);
+    $display("%s", label);
+    while (cycle < second_arrive + 10) begin
+      @(posedge clk_core);
+    end
+
+    // Step 1 lands and step 9 opens
+    sender_start[1] = cycle;
+    while (step_rows_landed[1] < 8) begin
+      if (current < 0 || cycle > second_arrive + 1500) begin
+        fail($sformatf("%s: step 1 did not land", label));
+      end
+      @(posedge clk_core);
+    end
+    landed_at = cycle;
+    while (tx_sent[9] == 0) begin
+      if (current < 0 || cycle > landed_at + 600) begin
+        report_steps();
+        fail($sformatf("%s: expected step 9 of exchange %02h to send on its early credit once step 1 landed at cycle %0d, saw no chunk in 600 cycles",
+                       label, first.tag, landed_at));
+      end
+      @(posedge clk_core);
+    end
+    $display("step 9 sent %0d cycles after step 1 landed", first_header_cycle[9] - landed_at);
+    wait_done();
+
+    // Second exchange, whose step 1 has only the credit that came during the first
+    grant_start[parity_of(second.tag)][9] = cycle;
+    start_exchange(second.send_base, second.land_base, 1, second.tag);
+    await_step_one(label);
   endtask
 
   task automatic early_credits_during_copy();
@@ -4459,6 +4592,7 @@ module greenling_a2a_tb;
     last_progress      = 0;
     last_activity      = 0;
     measuring          = 0;
+    no_credit_reason   = "";
     reset_generation   = 0;
     aborted_context    = -1;
     early_armed        = 0;
