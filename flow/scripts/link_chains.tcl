@@ -10,9 +10,10 @@
 # 1.44 fF and 10 ps), so a single port buffer of the right size can meet
 # both where a port buffer and hold buffers cannot.
 #
-# For each chain whose end misses setup at SS, the hold buffers come off
-# and the port buffer takes, among the SLVT buffers, the size that leaves the
-# most setup at SS while hold at FF keeps the margin (where no size keeps
+# For each chain whose end misses setup at SS, or holds less than the
+# margin at FF, the hold buffers come off and the port buffer takes, among
+# the SLVT buffers, the size that leaves the most setup at SS while hold at
+# FF keeps the margin (where no size keeps
 # it, the most hold); a second buffer before the slice is tried at every
 # size too. Hold comes first because a hold miss fails at any clock. The
 # sized cells are then dont_touch: in top_route_8 the last session at SS
@@ -134,7 +135,7 @@ namespace eval link_chains {
       }
       lassign $found buffers pin
       lassign [slacks $pin $offsets] setup hold
-      if {$setup >= 0} {
+      if {$setup >= 0 && $hold >= $margin} {
         continue
       }
       set before [format "setup %+.1f, hold %+.1f ps behind %d buffers" $setup $hold [llength $buffers]]
