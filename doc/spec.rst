@@ -752,7 +752,7 @@ Static IR drop is limited to 3% of the supply on each rail, and sign-off
 measures it at the typical corner (0.70 V). The drops of the slice's own grid
 and of the top's grid add, so the slice takes 1% (7.0 mV) and the top 2%
 (14.0 mV). The routed slice drops 0.33% (2.3 mV, run slice_route_8). The
-top's drop on its current layout (run top_route_14) has not been measured;
+top's drop on its current layout (run top_route_15) has not been measured;
 the earlier layout of run top_route_13 dropped 1.94%. The slices route and strap on
 M1 to M6 with their supply pins on M6. The top routes signals up to M7 and
 carries power on M8 and M9, fed from bump sites over the die. Each macro

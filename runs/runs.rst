@@ -63,9 +63,11 @@ eco_late_5          routed       +0.5       0.0         +1.8      not run       
 slice_route_8       routed       +0.5       0.0         +1.7      none          0          5,238 um2
 top_route_14        routed       +0.7       0.0         +0.7      301 edges     0          not read
 eco_late_6          routed       +0.5       0.0         +6.6      not run       0          not read
+top_route_15        routed       +0.6       0.0         +1.7      293 edges     0          not read
+eco_late_7          routed       +0.5       0.0         +6.6      not run       0          not read
 ==================  ===========  =========  ==========  ========  ============  =========  ===========
 
-slice_route_8's figures are its whole sign-off run's (SIGNOFF PASS; cell area by the sign-off's count). top_route_14's and eco_late_6's are the flow's final reports of the build of 9259ba1, as no sign-off run of them was made; top_route_14's DRC count is the router's after detailed routing, and the cell areas of both were not read. slice_route_6's, top_route_12's and slice_route_7's slack figures are their whole sign-off runs' (SIGNOFF PASS; the flow's final report read +2.5 and +1.3 ps for top_route_12). top_route_13's are its whole sign-off run (SIGNOFF PASS, tree of af5234d), whose DRC count and cell area are also given, and eco_late_5's its whole sign-off run (SIGNOFF PASS, tree of 1be8a02; a run from 2521650 gave the same figures); both are on the mended RTL of abd3882, as slice_route_7 is. top_route_12's cell area counts the final database's standard cells without taps, fillers and decaps (top_route_10 reads 8,877 um2 by the same count; its figure above was read another way); its overflow is top_route_11's global route, which it shares. The figures of top_route_6 to top_route_12 and eco_late_2 are the flow's final reports (top_route_8's cell area was not read before its build was replaced by top_route_10's),
+slice_route_8's figures are its whole sign-off run's (SIGNOFF PASS; cell area by the sign-off's count), which the build of a3f873d gave again. top_route_15's slacks come from the slack check of its whole sign-off run, which was stopped before its end; its DRC count is the router's. eco_late_7's are the flow's final report. top_route_14's and eco_late_6's are the flow's final reports of the build of 9259ba1, as no sign-off run of them was made; top_route_14's DRC count is the router's after detailed routing, and the cell areas of both were not read. slice_route_6's, top_route_12's and slice_route_7's slack figures are their whole sign-off runs' (SIGNOFF PASS; the flow's final report read +2.5 and +1.3 ps for top_route_12). top_route_13's are its whole sign-off run (SIGNOFF PASS, tree of af5234d), whose DRC count and cell area are also given, and eco_late_5's its whole sign-off run (SIGNOFF PASS, tree of 1be8a02; a run from 2521650 gave the same figures); both are on the mended RTL of abd3882, as slice_route_7 is. top_route_12's cell area counts the final database's standard cells without taps, fillers and decaps (top_route_10 reads 8,877 um2 by the same count; its figure above was read another way); its overflow is top_route_11's global route, which it shares. The figures of top_route_6 to top_route_12 and eco_late_2 are the flow's final reports (top_route_8's cell area was not read before its build was replaced by top_route_10's),
 which read the parasitics and constraints as sign-off does; sign-off's
 own timing run of them is named in their records where it ended. The top's cell area counts the top's own cells only. The eight slices add
 165,421 um2 (183,316 um2 in the outline of slice_place_3). The overflow,

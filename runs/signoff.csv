@@ -32,7 +32,7 @@ greenling_a2a,max_delays_ns,2.823
 greenling_a2a,period_ns,0.941
 greenling_a2a,power_mw,425.35
 greenling_a2a,setup_slack_ns,0.000788
-greenling_a2a,synth_cells,32935
+greenling_a2a,synth_cells,31966
 greenling_a2a,timed_endpoints,41330
 greenling_a2a,wire_length_um,2.59959e+06
 greenling_a2a_late,bench_credit_words_per_chunk,0.333
@@ -51,6 +51,6 @@ greenling_a2a_late,max_delays_ns,2.823
 greenling_a2a_late,period_ns,0.941
 greenling_a2a_late,power_mw,427.082
 greenling_a2a_late,setup_slack_ns,0.000473
-greenling_a2a_late,synth_cells,32935
+greenling_a2a_late,synth_cells,31966
 greenling_a2a_late,timed_endpoints,41330
 greenling_a2a_late,wire_length_um,2.65941e+06

@@ -73,3 +73,28 @@ worst FF hold end      u_slice5/link_rx_first  u_slice5/link_rx_data[118]
 The ends now lowest at FF are link inputs that the trim read at 2.5 ps or
 more; the final report reads them 0.8 ps lower, and sign-off's reference
 was 0.9 ps earlier than the final report's.
+
+4 Sign-off
+==========
+
+A whole ``signoff run signoff/greenling_a2a.toml --record -j 10`` on this
+build, with the slice's whole run of the same build in
+``build/signoff/a2a_port_slice``, started at 16:29. When the session ended
+it had passed 20 checks and failed none::
+
+    PASS  mutants      2 of 2 items passed, 918 s
+    PASS  crossings    6 of 6 items passed, 995 s
+    PASS  lvs          7 of 7 items passed, 3269 s
+    PASS  electrical   13 of 13 items passed, 8057 s
+    PASS  slack        36 of 36 items passed, 8058 s
+    PASS  drc          3 of 3 items passed, 9396 s
+
+The worst slacks in its timing reports were setup +0.6 ps at SS (func) and
+hold +1.7 ps at FF in both modes, on ``link_rx_data[758]`` into a slice.
+Routing, drop, power, clocks, the constraint audits, levels, goals and the
+record had not reported, and the run was stopped with the session, so the
+base top is not signed off on this build. Its largest process held 36.7 GB.
+
+The synthesized cell count in ``runs/signoff.csv`` came from top_route_13
+(32,935). It was renewed for both revisions by ``signoff run --only size
+--record``, which reads this build's synthesized netlist (31,966 cells).

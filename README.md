@@ -14,70 +14,76 @@ W channel (`axi_wdata`, `axi_wstrb`, `axi_wvalid`, `axi_wready`,
 to the east edge by an ECO on the routed base and budgets R and W data at
 518 ps in place of 424 ps.
 
-![Routed top, base revision, run top_route_14](runs/greenling_a2a_routed.png)
+![Routed top, base revision, run top_route_15](runs/greenling_a2a_routed.png)
 
-![Routed top, late revision, run eco_late_6](runs/greenling_a2a_late_routed.png)
+![Routed top, late revision, run eco_late_7](runs/greenling_a2a_late_routed.png)
 
-The pictures are the routed tops of runs top_route_14 and eco_late_6 (the
-flow of commit 9259ba1): the eight slices along the north edge, the top's
+The pictures are the routed tops of runs top_route_15 and eco_late_7 (the
+flow of commit a3f873d): the eight slices along the north edge, the top's
 logic in the strip below them. In the late revision the W pins stand on the
 east edge of the strip.
 
 ## Status
 
-The design is not signed off: no whole `make signoff` run has passed, and the
-row of `signoff/pending` stands. The figures below come from the build
-of the flow of 9259ba1, made by `make handoff LAYOUT_CORES=8` (slice_route_8,
-top_route_14, eco_late_6). That build laid out the slice and both
-revisions of the top again from synthesis, so the whole sign-off runs of
-slice_route_7, top_route_13 and eco_late_5 no longer stand for them.
+The slice is signed off. The base revision of the top is not yet: its
+whole sign-off run was still going when the session ended, with 20 checks
+passed and none failed. The late revision had no sign-off run on this
+build, and the row of `signoff/pending` stands. The figures below come from
+one build of the flow of a3f873d from an empty build folder, with
+`make views-late` and `make handoff` at the default of 4 threads
+(slice_route_8 again, top_route_15, eco_late_7).
 
-- The port slice is signed off on its own: a whole `signoff run
-  signoff/a2a_port_slice.toml --record -j 4` on slice_route_8 gave SIGNOFF
-  PASS with 28 checks in 24 minutes (setup +0.5 ps, hold +1.7 ps, drop
-  0.33%, power 43.6 mW, mutants 90.0% and 95% in control logic). Its
-  routed utilization is 54.55%, inside the 52 +- 3 of the project's target
-  check, where slice_route_7 took 55.12%. The scan stitch now chains the
-  flops behind each clock gate together, which cut the hold buffers from
-  2,014 to 532 (`runs/slice_route_8.rst`). The run was made from a work
-  tree whose files were those of 9a636e3 before that commit was made; the
-  top's scripts changed after it, and the slice's run reads none of them.
-- The base top (top_route_14) meets setup at SS by 0.7 ps and hold at FF by
-  0.7 ps in both modes in the flow's final report, and flat timing passes
-  in both modes at SS and FF. Its first build missed by 23.8 ps on its own
-  paths, because the slice's later `link_tx_valid` made the top's synthesis
-  build for a slower clock; the slice's layout now keeps its link outputs
-  65 ps inside their budget. The slice clock taps were mended on the way
-  (`runs/top_route_14.rst`). No sign-off run of the base top was made on
-  this build.
-- The late revision (eco_late_6, the ECO scripts of `eco/` unchanged on
-  top_route_14) meets setup at SS by 0.5 ps and hold at FF by 6.6 ps in both
+- The port slice: a whole `signoff run signoff/a2a_port_slice.toml
+  --record -j 6` on this build gave SIGNOFF PASS with 28 checks in 39
+  minutes, with the figures of slice_route_8 (setup +0.5 ps, hold +1.7 ps,
+  drop 0.33%, power 43.6 mW, mutants 90.0% and 95% in control logic) and
+  its routed utilization of 54.55%, inside the 52 +- 3 of the project's
+  target check (`runs/slice_route_8.rst`).
+- The base top (top_route_15): a whole `signoff run
+  signoff/greenling_a2a.toml --record -j 10` had passed 20 checks and
+  failed none when the session ended, more than 3 h in, among them slack (hold and setup at every corner in both modes), DRC,
+  LVS, electrical, equivalence, RTL match, crossings and the function
+  checks; routing, drop, power, clocks, the constraint audits, levels,
+  goals and the record had not reported, and the run was stopped with the
+  session (`runs/top_route_15.rst`, section 4). The
+  build of 1923c2e had failed sign-off's hold at FF by 0.16 ps on
+  `link_rx_first[5]` into `u_slice5`, where the flow's final report read
+  +0.7 ps: sign-off's reference register for the port budgets arrives
+  0.9 ps earlier than the flow's. The trim now sizes every link input
+  chain short of 2.5 ps of hold at FF, not only those that miss setup
+  (`runs/top_route_15.rst`). The final report reads setup +0.7 ps at SS and
+  hold +1.7 ps at FF, and flat timing passes in both modes (func SS +0.7
+  ps, FF hold +1.7 ps).
+- The late revision (eco_late_7, the ECO scripts of `eco/` on
+  top_route_15) meets setup at SS by 0.5 ps and hold at FF by 6.6 ps in both
   modes in its final report, `make check-late-budgets` reads 518 ps on R
   and W data from its constraints, and flat timing with the late
   constraints passes (func SS +0.5 ps, FF hold +4.7 ps). `make handoff`
   proved the base's final netlist equal to the RTL and the late one equal
-  to the base's and to the RTL (`make eq-top`, `eq-late-base`,
-  `eq-late-rtl`, each EQUIVALENT; `runs/eco_late_6.rst`). No sign-off run
-  of the late revision was made on this build, so its share of touched
-  instances, DRC, LVS, drop and power were not measured.
+  to the base's and to the RTL (each EQUIVALENT; `runs/eco_late_7.rst`).
+  Its share of touched instances, DRC, LVS, drop, power and sign-off slack
+  were not measured on this build.
 - Project checks on this build: scan shift at both levels, the four-state
   run and the slice input margin pass (13.3 ps at FF and 59.7 ps at SS on
-  the base, 13.4 ps and 59.7 ps on the late revision). The margin check
-  first read -1.4 ps at FF, where its flat side had timed a register's own
-  hold loop in place of its input path; it now times only paths through
-  the slices' partition inputs, and it fails on constraints with too
-  optimistic a launch (`runs/top_route_14.rst`, section 5). `make
-  check-targets` passes the slice utilization and the channels, and fails
-  the top's drop, which needs the base top's sign-off report.
-- The function checks pass on the bench of b979555. The top's draw caught
-  27 of 30 mutants (90.0%) and 18 of 20 in control logic, on 1be8a02 in
-  the late revision's whole run and the base's function set; the slice's
-  draw caught 27 of 30 and 19 of 20 on slice_route_8. The survivors keep
-  their reasons in `runs/rtl_mend_1.rst`, section 5.
-- `make signoff` was not run as a whole, and no release run was made. Each
-  top's whole sign-off run took 2 h 22 min to 2 h 38 min on earlier builds,
-  with a largest process of 41.8 to 48.3 GB of the machine's 47 GB, so the
-  two run one after the other.
+  the base, 13.4 ps and 59.7 ps on the late revision). `make
+  check-targets` was not run again, since the top's drop item needs the
+  whole run's report.
+- The function checks pass on the bench of 96c2808, which adds two parts
+  to the `registers` run for the early-credit table's change of `dest`
+  (the specification, section 5.5): a stale credit of the old `dest` must
+  be cleared, and the other parity's credits kept. Both parts fail on the
+  RTL with the clear of `rtl/a2a_slice_slots.sv`, line 903, turned to the
+  other parity, which had passed every test. The top's draw caught 27 of 30
+  mutants (90.0%) and 18 of 20 in control logic in the function set of
+  96c2808 and in the base's whole run, with the survivors that
+  `runs/rtl_mend_1.rst`, section 5, gives reasons for; the slice's draw
+  caught 27 of 30 and 19 of 20.
+- `make signoff` was not run as one command on this build; its three
+  sign-off runs and checks were run one by one, and the late revision's
+  sign-off run was left out for time. No release run was made. A top's
+  whole run took 2 h 22 min to 2 h 38 min on earlier builds and over 3 h
+  10 min on this one, with a largest process of 36.7 to 48.3 GB of the
+  machine's 47 GB, so the two revisions run one after the other.
 
 Each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.rst`).
 
@@ -85,22 +91,22 @@ Each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.
 |---------------------------------------|--------|-----------------------------------------------|
 | Specification, interface, review      | done   | `doc/`                                        |
 | Murphi models of protocol and slots   | pass   | `make model`, `doc/models.rst`                |
-| RTL and testbench, 12 runs            | pass   | `make -f tb/bench.mk bench`, b979555          |
+| RTL and testbench, 12 runs            | pass   | `make -f tb/bench.mk bench`, 96c2808          |
 | Six function defects at the ports     | mended | `runs/rtl_mend_1.rst`                         |
 | RTL freeze                            | abd3882 | `runs/rtl_freeze.rst`                        |
-| Slice sign-off                        | **PASS** | slice_route_8, whole run, files of 9a636e3    |
+| Slice sign-off                        | **PASS** | slice_route_8, whole run, build of a3f873d    |
 | Slice release run                     | not run | on slice_route_8                             |
-| Top, base revision, flow timing       | met    | +0.7 ps at SS, +0.7 ps hold at FF, top_route_14 |
-| Top, base revision, sign-off          | not run | on top_route_14                              |
-| Top, late revision, flow timing       | met    | +0.5 ps at SS, +6.6 ps hold at FF, eco_late_6 |
-| Top, late revision, sign-off          | not run | on eco_late_6                                |
-| Top function checks (CI's set)        | pass   | mutants 90.0% and 90%, tree of 1be8a02        |
-| Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_14 and eco_late_6 |
-| Flat timing, base and late            | pass   | top_route_14, eco_late_6                      |
-| Slice input hold margin               | pass   | 13.3 ps at FF, 59.7 ps at SS, top_route_14 (13.4 ps at FF, eco_late_6) |
-| Scan shift, four-state run            | pass   | slice_route_8, top_route_14                   |
-| Target checks                         | **miss** | slice utilization 54.55% passes; the top's drop has no sign-off report (`signoff/pending`) |
-| Hand-off views of both revisions      | built  | `make handoff` on slice_route_8, top_route_14, eco_late_6 |
+| Top, base revision, flow timing       | met    | +0.7 ps at SS, +1.7 ps hold at FF, top_route_15 |
+| Top, base revision, sign-off          | partial | top_route_15, whole run stopped after 20 checks passed, none failed |
+| Top, late revision, flow timing       | met    | +0.5 ps at SS, +6.6 ps hold at FF, eco_late_7 |
+| Top, late revision, sign-off          | not run | on eco_late_7 (`signoff/pending`)            |
+| Top function checks (CI's set)        | pass   | mutants 90.0% and 90%, 96c2808                |
+| Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_15 and eco_late_7 |
+| Flat timing, base and late            | pass   | top_route_15, eco_late_7                      |
+| Slice input hold margin               | pass   | 13.3 ps at FF, 59.7 ps at SS, top_route_15 (13.4 ps at FF, eco_late_7) |
+| Scan shift, four-state run            | pass   | slice_route_8, top_route_15                   |
+| Target checks                         | **miss** | slice utilization 54.55% passes; the top's drop has no whole sign-off report (`signoff/pending`) |
+| Hand-off views of both revisions      | built  | `make handoff` on slice_route_8, top_route_15, eco_late_7 |
 
 ## Targets and measured results
 
@@ -111,30 +117,30 @@ Figures that rest on the typical-only SRAM view are estimates.
 |---------------------------------|----------------------|-----------------------------------|-----------------------------------|------------------------------|
 | Slice setup at SS (941 ps)      | >= 0                 | +0.5 ps                           | same slice                        | slice_route_8 sign-off       |
 | Slice hold, every corner        | >= 0                 | +1.7 ps                           | same slice                        | slice_route_8 sign-off       |
-| Top setup at SS, routed         | >= 0                 | +0.7 ps (flow; no sign-off run)   | +0.5 ps (flow; no sign-off run)   | top_route_14, eco_late_6, 9259ba1 |
-| Top hold, routed                | >= 0                 | +0.7 ps at FF (flow; no sign-off run) | +6.6 ps at FF (flow; no sign-off run) | as above                |
-| W outputs, late budget          | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_6, `make check-late-budgets` |
-| R data, late budget             | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_6, `make check-late-budgets` |
-| Flat timing, func at SS         | >= 0                 | setup +0.7 ps, hold +19.7 ps      | setup +0.5 ps, hold +19.7 ps      | top_route_14, eco_late_6, 9259ba1 |
-| Flat timing, func at FF         | >= 0                 | setup +116.5 ps, hold +0.7 ps     | setup +115.7 ps, hold +4.7 ps     | top_route_14, eco_late_6, 9259ba1 |
-| Top slew, routed                | <= 0.32 ns           | 0 slew violations in the ECO      | 0 slew violations in the ECO      | top_route_14, eco_late_6 flow ECO |
-| Touched top instances           | <= 20%               | n/a                               | not measured (no sign-off run)    | eco_late_6                   |
+| Top setup at SS, routed         | >= 0                 | +0.6 ps (slack check of the whole run; flow +0.7 ps) | +0.5 ps (flow; no sign-off run) | top_route_15, eco_late_7, a3f873d |
+| Top hold, routed                | >= 0                 | +1.7 ps at FF (slack check of the whole run; flow +1.7 ps) | +6.6 ps at FF (flow; no sign-off run) | as above |
+| W outputs, late budget          | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_7, `make check-late-budgets` |
+| R data, late budget             | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_7, `make check-late-budgets` |
+| Flat timing, func at SS         | >= 0                 | setup +0.7 ps, hold +19.7 ps      | setup +0.5 ps, hold +19.7 ps      | top_route_15, eco_late_7, a3f873d |
+| Flat timing, func at FF         | >= 0                 | setup +115.6 ps, hold +1.7 ps     | setup +115.7 ps, hold +4.7 ps     | top_route_15, eco_late_7, a3f873d |
+| Top slew, routed                | <= 0.32 ns           | electrical check passed (whole run) | 0 slew violations in the ECO    | top_route_15, eco_late_7     |
+| Touched top instances           | <= 20%               | n/a                               | not measured (no sign-off run)    | eco_late_7                   |
 | Slice cells after synthesis     | about 19,000         | 25,545 (`OPEN_SLOTS` = 8)         |                                   | slice_route_8                |
-| Top cells after synthesis       | about 17,000         | 31,974                            |                                   | top_route_14                 |
-| Total cells after synthesis     | about 169,000        | 236,334 (8 x 25,545 + 31,974)     |                                   | as above                     |
-| SRAM macros                     | 32                   | 32                                | 32                                | top_route_14                 |
+| Top cells after synthesis       | about 17,000         | 31,966 (sign-off's count)         |                                   | top_route_15                 |
+| Total cells after synthesis     | about 169,000        | 236,326 (8 x 25,545 + 31,966)     |                                   | as above                     |
+| SRAM macros                     | 32                   | 32                                | 32                                | top_route_15                 |
 | Slice utilization               | 52% at floorplan     | 52.5% at floorplan; routed 54.55% (check: 52 +- 3) |                  | slice_route_8, `make check-targets` |
-| Channels between slices         | <= 12 um             | 8.262 um                          | same outline                      | `make check-targets`, top_route_14 |
-| SLVT share                      | <= 28% of cells      | 16.0% of 312,366 cells            | 17.0% of 314,374 cells            | `make check-targets`, `check-targets-late` |
+| Channels between slices         | <= 12 um             | 8.262 um                          | same outline                      | `make check-targets`, top_route_14 (same floorplan) |
+| SLVT share                      | <= 28% of cells      | 16.0% of 312,366 cells            | 17.0% of 314,374 cells            | `make check-targets`, `check-targets-late`, top_route_14, eco_late_6 (not run again) |
 | Slice IR drop                   | <= 1%                | 0.33% (2.3 mV)                    | same slice                        | slice_route_8 sign-off       |
-| Top IR drop                     | <= 2%                | not measured on top_route_14 (1.94% on top_route_13) | not measured on eco_late_6 | no sign-off run |
+| Top IR drop                     | <= 2%                | not reported on top_route_15 (1.94% on top_route_13) | not measured on eco_late_7 | whole run stopped |
 | Slice DRC, LVS                  | clean                | pass                              | same slice                        | slice_route_8 sign-off       |
-| Top DRC, LVS                    | clean                | not run on top_route_14           | not run on eco_late_6             | no sign-off run              |
+| Top DRC, LVS                    | clean                | pass                              | not run on eco_late_7             | top_route_15 whole run (stopped after them) |
 | Slice power at TT               | none                 | 43.6 mW                           |                                   | slice_route_8 sign-off       |
 | R beats in workload             | >= 95%               | 97.7%                             | same RTL                          | bench workload, slice_route_8 sign-off |
 | W beats in workload             | >= 95%               | 96.4%                             | same RTL                          | as above                     |
 | Link words, least busy port     | >= 97%               | 99.7%                             | same RTL                          | as above                     |
-| Mutants caught, top             | >= 85%               | 90.0% (27 of 30), control 90%     | same RTL                          | late sign-off run and base function set, 1be8a02 |
+| Mutants caught, top             | >= 85%               | 90.0% (27 of 30), control 90%     | same RTL                          | base whole run and function set, 96c2808 |
 | Mutants caught, slice           | >= 85%               | 90.0% (27 of 30), control 95%     | same RTL                          | slice_route_8 sign-off       |
 | Slice coverage, lines, branches | >= 90%               | 100%, 99.7%                       | same RTL                          | slice_route_8 sign-off       |
 
@@ -193,5 +199,6 @@ with the RTL mends, passed `.ci/run` with an empty HOME on all 15 cores in
 561 s (8 passed, 0 failed; `runs/ci_time.rst`, section 8), and one of
 9b0653b, with the bench of b979555, in 737 s on 10 cores (section 9), and
 one of c870fb9, with the new scan stitch, in 594 s on 12 cores (section 10).
+The CI service passed 1923c2e in 535 s.
 
 `runs/signoff.csv` is written by `signoff run --record`.
