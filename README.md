@@ -183,8 +183,8 @@ top and the slice. `CI_CORES` gives the number of cores, which is otherwise
 what `nproc` reports. Each step leaves its log in `build/ci`, and the summary
 lists each step's verdict with its wall and CPU seconds. The layout runs use
 `LAYOUT_CORES` threads (4 unless given); the figures above come from runs at
-8 (`make handoff LAYOUT_CORES=8`, synthesis at its default of 4 threads), and a run repeats exactly
-at a fixed count.
+the default of 4, synthesis at its default of 4 threads too, and a run
+repeats exactly at a fixed count.
 
 A clean clone of 525ebf5 passed `.ci/run` with an empty HOME (8 passed, 0
 failed) in 3,466 s, held to 6 cores (`CI_CORES=6`) while layout and
