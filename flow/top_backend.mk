@@ -74,13 +74,8 @@ TOP_TRIM_HOLD_MARGIN   ?= 2
 TOP_TRIM_REPAIR_MARGIN ?= -0.5
 # The link inputs into the slices are sized in the trim to keep this much
 # hold at FF (link_chains.tcl), those that miss setup at SS and those short
-# of the margin. At 1 ps only ends that missed setup were sized, and the
-# trim's hold repair left the others where it read them: sign-off then read
-# link_rx_first[5] at -0.16 ps, 0.85 ps below the final report and 1.8 ps
-# below the trim's uncorrected reading (top_route_14). On top_route_8 the
-# same margin at 2 ps put a second buffer on four ends that missed setup
-# and gave up 6 to 8 ps of setup for it (top_route_9, stopped); the ends
-# short of hold now have about 40 ps of setup at SS.
+# of the margin. Sign-off reads these ends up to about 1 ps below the final
+# report, and the final report reads them about 0.8 ps below the trim.
 TOP_LINK_HOLD_MARGIN   ?= 2.5
 TOP_TRIM_SETUP_MARGIN  ?= 3
 
