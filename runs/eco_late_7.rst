@@ -45,12 +45,46 @@ late revision's equal to the base's and to the RTL (``make eq-top``,
     MARGIN SS flat hold less the slice's own, smallest 59.7 ps at u_slice3/u_staging.request_addr_q[6]$_DFF_P_/D
     MARGIN FF flat hold less the slice's own, smallest 13.4 ps at u_slice5/u_staging.offer_addr_q[5]$_DFF_P_/D
 
-3 Not run
+3 Sign-off checks run alone
+==========================
+
+Two runs of single checks on this build, each in a folder of its own.
+Neither is a sign-off run (each ends SIGNOFF PARTIAL or, for the first,
+FAIL on the goals it cannot judge alone).
+
+``signoff run signoff/greenling_a2a_late.toml --only frozen,placement,goals
+-j 2``::
+
+    PASS  placement    4 of 4 items passed, 530 s
+    PASS  frozen       6 of 6 items passed, 1054 s
+            note: pins: frozen.except allows 1155 changes
+    ERROR goals        2 of 5 items passed, 0 s
+    figures: ... eco_touched_pct=7.3322
+
+The share of touched instances is 7.33%, within the 20% bar: 4,155 cells
+added, 1,239 moved and 2,153 removed (2,187 resized) of 75,568 placed. The
+goals check passed the two items it had figures for (touched share 7.33%,
+at most 20; die area 323,850 um2, at most 324,000) and could not judge the
+three bench figures (read beats, write beats, link words), which the bench
+check measures and this run left out. Neither run was recorded, so the
+late revision's row in ``runs/signoff.csv`` keeps its earlier figures.
+
+``signoff run signoff/greenling_a2a_late.toml --only slack -j 4``
+(3,983 s)::
+
+    PASS  slack        36 of 36 items passed, 3983 s
+    figures: period_ns=0.941 setup_slack_ns=0.000487 hold_slack_ns=0.006642
+
+Setup +0.5 ps at SS and hold +6.6 ps at FF in both modes, as in the final
+report (func: SS setup +0.5, hold +21.3; TT setup +76.2, hold +11.8; FF
+setup +115.8, hold +6.6 ps).
+
+4 Not run
 =========
 
-No sign-off run of this revision was made: the base's whole run took the
-machine for 2.6 hours, and a second whole run would not have ended inside
-the session. The late revision's share of touched instances, DRC, LVS,
-drop, power and sign-off slack were therefore not measured on this build,
-and ``make check-targets-late`` fails its drop item for want of the
-report.
+No whole sign-off run of this revision was made on this build: a top's
+whole run takes more than four hours here, and the base revision's took
+the session's time. DRC, LVS, routing, drop, power, the audits, levels
+and the record of this revision were not measured on this build, and
+``make check-targets-late`` fails its drop item for want of the whole
+run's report.

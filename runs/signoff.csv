@@ -18,23 +18,23 @@ a2a_port_slice,synth_cells,25545
 a2a_port_slice,timed_endpoints,34170
 a2a_port_slice,wire_length_um,336893
 greenling_a2a,bench_credit_words_per_chunk,0.333
-greenling_a2a,bench_cycles,9239
+greenling_a2a,bench_cycles,9240
 greenling_a2a,bench_link_word_pct,99.7
 greenling_a2a,bench_read_beat_pct,97.7
 greenling_a2a,bench_write_beat_pct,96.4
-greenling_a2a,cell_area_um2,8783.33
+greenling_a2a,cell_area_um2,8688.98
 greenling_a2a,core_area_um2,321020
 greenling_a2a,die_area_um2,323853
 greenling_a2a,excepted_endpoints,670
 greenling_a2a,exceptions,19
-greenling_a2a,hold_slack_ns,0.001292
+greenling_a2a,hold_slack_ns,0.001718
 greenling_a2a,max_delays_ns,2.823
 greenling_a2a,period_ns,0.941
-greenling_a2a,power_mw,425.35
-greenling_a2a,setup_slack_ns,0.000788
+greenling_a2a,power_mw,423.038
+greenling_a2a,setup_slack_ns,0.000611
 greenling_a2a,synth_cells,31966
 greenling_a2a,timed_endpoints,41330
-greenling_a2a,wire_length_um,2.59959e+06
+greenling_a2a,wire_length_um,2.60516e+06
 greenling_a2a_late,bench_credit_words_per_chunk,0.333
 greenling_a2a_late,bench_cycles,9240
 greenling_a2a_late,bench_link_word_pct,99.7

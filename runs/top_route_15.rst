@@ -79,22 +79,40 @@ was 0.9 ps earlier than the final report's.
 
 A whole ``signoff run signoff/greenling_a2a.toml --record -j 10`` on this
 build, with the slice's whole run of the same build in
-``build/signoff/a2a_port_slice``, started at 16:29. When the session ended
-it had passed 20 checks and failed none::
+``build/signoff/a2a_port_slice``, gave SIGNOFF PASS in 4 h 58 min, with a
+largest process of 41.9 GB. Runs of single checks of the late revision
+shared the machine for part of it (``runs/eco_late_7.rst``, section 3).
+Excerpt of its summary::
 
-    PASS  mutants      2 of 2 items passed, 918 s
-    PASS  crossings    6 of 6 items passed, 995 s
-    PASS  lvs          7 of 7 items passed, 3269 s
-    PASS  electrical   13 of 13 items passed, 8057 s
-    PASS  slack        36 of 36 items passed, 8058 s
-    PASS  drc          3 of 3 items passed, 9396 s
+    PASS  gatesim      24 of 24 items passed, 618 s
+    PASS  crossings    6 of 6 items passed, 799 s
+    PASS  mutants      2 of 2 items passed, 1008 s
+    PASS  power        4 of 4 items passed, 6963 s
+    PASS  lvs          7 of 7 items passed, 9632 s
+    PASS  electrical   13 of 13 items passed, 10367 s
+    PASS  slack        36 of 36 items passed, 10372 s
+    PASS  drc          3 of 3 items passed, 10428 s
+            note: the deck ran on 662 of the die's 3306 windows; --seed draws others
+    PASS  clocks       16 of 16 items passed, 14964 s
+    PASS  exceptions   3 of 3 items passed, 14964 s
+    PASS  constrained  19 of 19 items passed, 14965 s
+    PASS  sdc          21 of 21 items passed, 14980 s
+    PASS  ir           2 of 2 items passed, 16024 s
+    PASS  routing      6 of 6 items passed, 17800 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS greenling_a2a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The worst slacks in its timing reports were setup +0.6 ps at SS (func) and
-hold +1.7 ps at FF in both modes, on ``link_rx_data[758]`` into a slice.
-Routing, drop, power, clocks, the constraint audits, levels, goals and the
-record had not reported, and the run was stopped with the session, so the
-base top is not signed off on this build. Its largest process held 36.7 GB.
+=====================  ==================================
+setup, func SS         +0.6 ps (0.000611 ns)
+hold, FF               +1.7 ps (0.001718 ns)
+IR drop                1.95% (13.6 mV), static
+power                  423.0 mW
+DRC violations         0 (in the deck's 662 sampled windows)
+wire length            2,605,158 um
+=====================  ==================================
 
-The synthesized cell count in ``runs/signoff.csv`` came from top_route_13
-(32,935). It was renewed for both revisions by ``signoff run --only size
---record``, which reads this build's synthesized netlist (31,966 cells).
+The run's figures are in ``runs/signoff.csv``. The synthesized cell count
+there (31,966) was written by ``signoff run --only size --record`` on this
+build and equals this run's.

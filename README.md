@@ -25,28 +25,28 @@ east edge of the strip.
 
 ## Status
 
-The slice is signed off. The base revision of the top is not: its whole
-sign-off run on this build has not finished. Slack, DRC, LVS, electrical,
-equivalence, RTL match, crossings and the function checks passed; routing,
-drop, power, clocks, the constraint audits, levels, goals and the record
-have not reported. The late revision has no sign-off run on this build,
-and the row of `signoff/pending` stands. The figures below come from one
-build of the flow of a3f873d from an empty build folder, with `make
-views-late` and `make handoff` at the default of 4 threads (slice_route_8,
-top_route_15, eco_late_7).
+The slice and the base revision of the top are signed off: each whole
+sign-off run on this build gave SIGNOFF PASS. The late revision is not:
+it has no whole sign-off run on this build, only runs of single checks,
+and the row of `signoff/pending` stands for it. The figures below come
+from one build of the flow of a3f873d (later commits change only comments
+and documents) from an empty build folder, with `make views-late` and
+`make handoff` at the default of 4 threads (slice_route_8, top_route_15,
+eco_late_7).
 
 - The port slice: a whole `signoff run signoff/a2a_port_slice.toml
-  --record -j 6` on this build gave SIGNOFF PASS with 28 checks in 39
-  minutes, with the figures of slice_route_8 (setup +0.5 ps, hold +1.7 ps,
-  drop 0.33%, power 43.6 mW, mutants 90.0% and 95% in control logic) and
-  its routed utilization of 54.55%, inside the 52 +- 3 of the project's
-  target check (`runs/slice_route_8.rst`).
-- The base top (top_route_15): in the whole run's slack check, setup is
-  +0.6 ps at SS and hold +1.7 ps at FF (`runs/top_route_15.rst`, section
-  4). The trim sizes each link input chain whose hold at FF is under
-  2.5 ps. The final report reads setup +0.7 ps at SS and hold +1.7 ps at
-  FF, and flat timing passes in both modes (func SS +0.7 ps, FF hold
-  +1.7 ps).
+  --record -j 6` gave SIGNOFF PASS with 28 checks in 39 minutes (setup
+  +0.5 ps, hold +1.7 ps, drop 0.33%, power 43.6 mW, mutants 90.0% and 95%
+  in control logic); its routed utilization of 54.55% is inside the
+  52 +- 3 of the project's target check (`runs/slice_route_8.rst`).
+- The base top (top_route_15): a whole `signoff run
+  signoff/greenling_a2a.toml --record -j 10` gave SIGNOFF PASS with 29
+  checks in 4 h 58 min: setup +0.6 ps at SS, hold +1.7 ps at FF, drop
+  1.95%, power 423.0 mW, DRC and LVS clean (`runs/top_route_15.rst`,
+  section 4). `make check-targets` passes all 13 items on it. The trim
+  sizes each link input chain whose hold at FF is under 2.5 ps. The final
+  report reads setup +0.7 ps at SS and hold +1.7 ps at FF, and flat timing
+  passes in both modes (func SS +0.7 ps, FF hold +1.7 ps).
 - The late revision (eco_late_7, the ECO scripts of `eco/` on
   top_route_15) meets setup at SS by 0.5 ps and hold at FF by 6.6 ps in both
   modes in its final report, `make check-late-budgets` reads 518 ps on R
@@ -54,13 +54,15 @@ top_route_15, eco_late_7).
   constraints passes (func SS +0.5 ps, FF hold +4.7 ps). `make handoff`
   proved the base's final netlist equal to the RTL and the late one equal
   to the base's and to the RTL (each EQUIVALENT; `runs/eco_late_7.rst`).
-  Its share of touched instances, DRC, LVS, drop, power and sign-off slack
-  were not measured on this build.
+  Run alone, sign-off's frozen check passes, with 7.33% of the top's
+  instances touched, and its slack check passes (setup +0.5 ps at SS,
+  hold +6.6 ps at FF; `runs/eco_late_7.rst`, section 3). DRC, LVS,
+  routing, the audits and the record of this revision were not run on
+  this build.
 - Project checks on this build: scan shift at both levels, the four-state
   run and the slice input margin pass (13.3 ps at FF and 59.7 ps at SS on
   the base, 13.4 ps and 59.7 ps on the late revision). `make
-  check-targets` was not run again, since the top's drop item needs the
-  whole run's report.
+  check-targets` passes on the base (13 of 13).
 - The function checks pass on the bench of 96c2808, which adds two parts
   to the `registers` run for the early-credit table's change of `dest`
   (the specification, section 5.5): a stale credit of the old `dest` must
@@ -70,10 +72,11 @@ top_route_15, eco_late_7).
   `runs/rtl_mend_1.rst`, section 5, gives reasons for; the slice's draw
   caught 27 of 30 and 19 of 20.
 - `make signoff` was not run as one command on this build; its sign-off
-  runs and checks were run one by one. The late revision has no sign-off
-  run on this build, and no release run was made. A top's whole run on
-  this build takes over 3 h 10 min, with a largest process of 36.7 GB of
-  the machine's 47 GB, so the two revisions run one after the other.
+  runs and checks were run one by one. No release run was made. A top's
+  whole run on this build took 4 h 58 min with a largest process of
+  41.9 GB of the machine's 47 GB, so the two revisions cannot run side by
+  side, and the late revision's whole run does not fit in the same
+  session as the base's.
 
 Each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.rst`).
 
@@ -87,15 +90,15 @@ Each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.
 | Slice sign-off                        | **PASS** | slice_route_8, whole run, build of a3f873d    |
 | Slice release run                     | not run | on slice_route_8                             |
 | Top, base revision, flow timing       | met    | +0.7 ps at SS, +1.7 ps hold at FF, top_route_15 |
-| Top, base revision, sign-off          | partial | top_route_15, whole run not finished: 20 checks passed, none failed |
+| Top, base revision, sign-off          | **PASS** | top_route_15, whole run, build of a3f873d    |
 | Top, late revision, flow timing       | met    | +0.5 ps at SS, +6.6 ps hold at FF, eco_late_7 |
-| Top, late revision, sign-off          | not run | on eco_late_7 (`signoff/pending`)            |
+| Top, late revision, sign-off          | partial | eco_late_7: frozen, placement and slack pass, run alone; no whole run (`signoff/pending`) |
 | Top function checks (CI's set)        | pass   | mutants 90.0% and 90%, 96c2808                |
 | Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_15 and eco_late_7 |
 | Flat timing, base and late            | pass   | top_route_15, eco_late_7                      |
 | Slice input hold margin               | pass   | 13.3 ps at FF, 59.7 ps at SS, top_route_15 (13.4 ps at FF, eco_late_7) |
 | Scan shift, four-state run            | pass   | slice_route_8, top_route_15                   |
-| Target checks                         | **miss** | slice utilization 54.55% passes; the top's drop has no whole sign-off report (`signoff/pending`) |
+| Target checks                         | pass (base) | `make check-targets` 13 of 13 on top_route_15; the late revision has no whole sign-off report (`signoff/pending`) |
 | Hand-off views of both revisions      | built  | `make handoff` on slice_route_8, top_route_15, eco_late_7 |
 
 ## Targets and measured results
@@ -107,26 +110,27 @@ Figures that rest on the typical-only SRAM view are estimates.
 |---------------------------------|----------------------|-----------------------------------|-----------------------------------|------------------------------|
 | Slice setup at SS (941 ps)      | >= 0                 | +0.5 ps                           | same slice                        | slice_route_8 sign-off       |
 | Slice hold, every corner        | >= 0                 | +1.7 ps                           | same slice                        | slice_route_8 sign-off       |
-| Top setup at SS, routed         | >= 0                 | +0.6 ps (slack check of the whole run; flow +0.7 ps) | +0.5 ps (flow; no sign-off run) | top_route_15, eco_late_7, a3f873d |
-| Top hold, routed                | >= 0                 | +1.7 ps at FF (slack check of the whole run; flow +1.7 ps) | +6.6 ps at FF (flow; no sign-off run) | as above |
+| Top setup at SS, routed         | >= 0                 | +0.6 ps (sign-off; flow +0.7 ps) | +0.5 ps (slack check run alone; flow +0.5 ps) | top_route_15, eco_late_7, a3f873d |
+| Top hold, routed                | >= 0                 | +1.7 ps at FF (sign-off; flow +1.7 ps) | +6.6 ps at FF (slack check run alone; flow +6.6 ps) | as above |
 | W outputs, late budget          | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_7, `make check-late-budgets` |
 | R data, late budget             | 518 ps (55%)         | n/a                               | met in the final report; 518 ps read from the constraints | eco_late_7, `make check-late-budgets` |
 | Flat timing, func at SS         | >= 0                 | setup +0.7 ps, hold +19.7 ps      | setup +0.5 ps, hold +19.7 ps      | top_route_15, eco_late_7, a3f873d |
 | Flat timing, func at FF         | >= 0                 | setup +115.6 ps, hold +1.7 ps     | setup +115.7 ps, hold +4.7 ps     | top_route_15, eco_late_7, a3f873d |
 | Top slew, routed                | <= 0.32 ns           | electrical check passed (whole run) | 0 slew violations in the ECO    | top_route_15, eco_late_7     |
-| Touched top instances           | <= 20%               | n/a                               | not measured (no sign-off run)    | eco_late_7                   |
+| Touched top instances           | <= 20%               | n/a                               | 7.33% (frozen check run alone)    | eco_late_7                   |
 | Slice cells after synthesis     | about 19,000         | 25,545 (`OPEN_SLOTS` = 8)         |                                   | slice_route_8                |
 | Top cells after synthesis       | about 17,000         | 31,966 (sign-off's count)         |                                   | top_route_15                 |
 | Total cells after synthesis     | about 169,000        | 236,326 (8 x 25,545 + 31,966)     |                                   | as above                     |
 | SRAM macros                     | 32                   | 32                                | 32                                | top_route_15                 |
 | Slice utilization               | 52% at floorplan     | 52.5% at floorplan; routed 54.55% (check: 52 +- 3) |                  | slice_route_8, `make check-targets` |
-| Channels between slices         | <= 12 um             | 8.262 um                          | same outline                      | `make check-targets`, top_route_14 (same floorplan) |
-| SLVT share                      | <= 28% of cells      | 16.0% of 312,366 cells            | 17.0% of 314,374 cells            | `make check-targets`, `check-targets-late`, top_route_14, eco_late_6 (not run again) |
+| Channels between slices         | <= 12 um             | 8.262 um                          | same outline                      | `make check-targets`, top_route_15 |
+| SLVT share                      | <= 28% of cells      | 16.0% of 312,366 cells            | 17.0% of 314,374 cells            | `make check-targets`, top_route_15; late: `check-targets-late`, eco_late_6 |
 | Slice IR drop                   | <= 1%                | 0.33% (2.3 mV)                    | same slice                        | slice_route_8 sign-off       |
-| Top IR drop                     | <= 2%                | not reported on top_route_15 (1.94% on top_route_13) | not measured on eco_late_7 | whole run stopped |
+| Top IR drop                     | <= 2%                | 1.95% (13.6 mV)                   | not measured on eco_late_7        | top_route_15 sign-off        |
 | Slice DRC, LVS                  | clean                | pass                              | same slice                        | slice_route_8 sign-off       |
-| Top DRC, LVS                    | clean                | pass                              | not run on eco_late_7             | top_route_15 whole run (stopped after them) |
+| Top DRC, LVS                    | clean                | pass                              | not run on eco_late_7             | top_route_15 sign-off        |
 | Slice power at TT               | none                 | 43.6 mW                           |                                   | slice_route_8 sign-off       |
+| Top power at TT                 | none                 | 423.0 mW                          | not measured on eco_late_7        | top_route_15 sign-off        |
 | R beats in workload             | >= 95%               | 97.7%                             | same RTL                          | bench workload, slice_route_8 sign-off |
 | W beats in workload             | >= 95%               | 96.4%                             | same RTL                          | as above                     |
 | Link words, least busy port     | >= 97%               | 99.7%                             | same RTL                          | as above                     |
@@ -176,19 +180,9 @@ lists each step's verdict with its wall and CPU seconds. The layout runs use
 the default of 4, synthesis at its default of 4 threads too, and a run
 repeats exactly at a fixed count.
 
-A clean clone of 525ebf5 passed `.ci/run` with an empty HOME (8 passed, 0
-failed) in 3,466 s, held to 6 cores (`CI_CORES=6`) while layout and
-sign-off runs shared the machine; the top's function checks took most of
-it. On the whole machine CI is estimated at 12 to 16 minutes
-(`runs/ci_time.rst`), which has not been measured. Later commits change
-the top's flow after global placement, records and documents; CI was not
-run again on them by hand. The CI service passed commit 405faf3 in 733 s
-and 8938dd5, which holds the flow of 8a14a3c, in 799 s
-(`runs/ci_time.rst`, section 7), and 692324f in 634 s. A clean clone of 546fd67,
-with the RTL mends, passed `.ci/run` with an empty HOME on all 15 cores in
-561 s (8 passed, 0 failed; `runs/ci_time.rst`, section 8), and one of
-9b0653b, with the bench of b979555, in 737 s on 10 cores (section 9), and
-one of c870fb9, with the new scan stitch, in 594 s on 12 cores (section 10).
-The CI service passed 1923c2e in 535 s.
+A clean clone of c870fb9 passed `.ci/run` with an empty HOME on 12 cores
+in 594 s (8 passed, 0 failed; `runs/ci_time.rst`, section 10). Later
+commits change the top's flow after global placement, the bench, records
+and documents; the CI service passed 5a0598c in 936 s.
 
 `runs/signoff.csv` is written by `signoff run --record`.
