@@ -79,12 +79,23 @@ Setup +0.5 ps at SS and hold +6.6 ps at FF in both modes, as in the final
 report (func: SS setup +0.5, hold +21.3; TT setup +76.2, hold +11.8; FF
 setup +115.8, hold +6.6 ps).
 
+``signoff run signoff/greenling_a2a_late.toml --only power,ir -j 4``,
+stopped when the session had to land, while the drop analysis of VSS was
+still running::
+
+    PASS  power        4 of 4 items passed, 1512 s
+
+The analysis of VDD had finished (``ir/VDD.log`` of that run): total
+power 0.425 W, worst drop 13.4 mV, 1.91%, within the 2% of the top. The
+run reported no ir verdict, and VSS was not measured; the base's VSS read
+1.95% (``runs/top_route_15.rst``, section 4).
+
 4 Not run
 =========
 
 No whole sign-off run of this revision was made on this build: a top's
 whole run takes more than four hours here, and the base revision's took
-the session's time. DRC, LVS, routing, drop, power, the audits, levels
-and the record of this revision were not measured on this build, and
+the session's time. DRC, LVS, routing, the drop of VSS, the audits,
+levels and the record of this revision were not measured on this build, and
 ``make check-targets-late`` fails its drop item for want of the whole
 run's report.

@@ -56,9 +56,10 @@ eco_late_7).
   to the base's and to the RTL (each EQUIVALENT; `runs/eco_late_7.rst`).
   Run alone, sign-off's frozen check passes, with 7.33% of the top's
   instances touched, and its slack check passes (setup +0.5 ps at SS,
-  hold +6.6 ps at FF; `runs/eco_late_7.rst`, section 3). DRC, LVS,
-  routing, the audits and the record of this revision were not run on
-  this build.
+  hold +6.6 ps at FF), and so does its power check; the drop of VDD read
+  1.91% (`runs/eco_late_7.rst`, section 3). DRC, LVS, routing, the drop
+  of VSS, the audits and the record of this revision were not run to the
+  end on this build.
 - Project checks on this build: scan shift at both levels, the four-state
   run and the slice input margin pass (13.3 ps at FF and 59.7 ps at SS on
   the base, 13.4 ps and 59.7 ps on the late revision). `make
@@ -92,7 +93,7 @@ Each run is recorded in `runs/`. The RTL is frozen at abd3882 (`runs/rtl_freeze.
 | Top, base revision, flow timing       | met    | +0.7 ps at SS, +1.7 ps hold at FF, top_route_15 |
 | Top, base revision, sign-off          | **PASS** | top_route_15, whole run, build of a3f873d    |
 | Top, late revision, flow timing       | met    | +0.5 ps at SS, +6.6 ps hold at FF, eco_late_7 |
-| Top, late revision, sign-off          | partial | eco_late_7: frozen, placement and slack pass, run alone; no whole run (`signoff/pending`) |
+| Top, late revision, sign-off          | partial | eco_late_7: frozen, placement, slack and power pass, run alone; no whole run (`signoff/pending`) |
 | Top function checks (CI's set)        | pass   | mutants 90.0% and 90%, 96c2808                |
 | Equivalence, base and late            | pass   | `make eq-top`, `eq-late-base`, `eq-late-rtl`, EQUIVALENT, top_route_15 and eco_late_7 |
 | Flat timing, base and late            | pass   | top_route_15, eco_late_7                      |
@@ -126,11 +127,11 @@ Figures that rest on the typical-only SRAM view are estimates.
 | Channels between slices         | <= 12 um             | 8.262 um                          | same outline                      | `make check-targets`, top_route_15 |
 | SLVT share                      | <= 28% of cells      | 16.0% of 312,366 cells            | 17.0% of 314,374 cells            | `make check-targets`, top_route_15; late: `check-targets-late`, eco_late_6 |
 | Slice IR drop                   | <= 1%                | 0.33% (2.3 mV)                    | same slice                        | slice_route_8 sign-off       |
-| Top IR drop                     | <= 2%                | 1.95% (13.6 mV)                   | not measured on eco_late_7        | top_route_15 sign-off        |
+| Top IR drop                     | <= 2%                | 1.95% (13.6 mV)                   | VDD 1.91% (13.4 mV); VSS not measured | top_route_15 sign-off; eco_late_7, ir run alone, stopped |
 | Slice DRC, LVS                  | clean                | pass                              | same slice                        | slice_route_8 sign-off       |
 | Top DRC, LVS                    | clean                | pass                              | not run on eco_late_7             | top_route_15 sign-off        |
 | Slice power at TT               | none                 | 43.6 mW                           |                                   | slice_route_8 sign-off       |
-| Top power at TT                 | none                 | 423.0 mW                          | not measured on eco_late_7        | top_route_15 sign-off        |
+| Top power at TT                 | none                 | 423.0 mW                          | not read: the power check passed in a run stopped before its report | top_route_15 sign-off        |
 | R beats in workload             | >= 95%               | 97.7%                             | same RTL                          | bench workload, slice_route_8 sign-off |
 | W beats in workload             | >= 95%               | 96.4%                             | same RTL                          | as above                     |
 | Link words, least busy port     | >= 97%               | 99.7%                             | same RTL                          | as above                     |
